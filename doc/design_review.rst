@@ -1,0 +1,210 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering runs
+.. ============================================================================
+
+==========================
+Knapweed-DSR Design Review
+==========================
+
+The plan was reviewed before any design work by working concrete cases
+through it, recomputing its budgets and keeping only faults that could be
+shown with a failing case. Findings R1 to R13 come from the review of the
+plan, and C1 to C5 from a second review of the settled design, which also
+changed the fixes of R2, R5, R10 and R12 as noted. Every fix is part of
+Knapweed-DSR Specification and Knapweed-DSR Interface. Nothing has been run
+yet, so each finding is listed below with the bench run or flow check that
+will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - After reset ``out_tvalid`` and ``out_tready`` are both low. With the
+       stall taken from the registered bare ``out_tready``, a sink that waits
+       for ``out_tvalid`` before raising ``out_tready``, as AXI4-Stream
+       allows, stalled the block for good.
+     - high
+     - The stall is the registered held beat (``out_tvalid`` high and
+       ``out_tready`` low), so a low ready alone never stalls.
+     - Bench runs with a sink that raises ready only after valid, and with a
+       sink that drops ready while nothing is offered.
+     - planned
+   * - R2
+     - No marker ended a stripe, so its last three lines waited for the next
+       stripe's first beat. At a frame end that is about 11.8 ms against a
+       bound of 3w + 11 cycles, and the last frame of a reel never finished.
+     - high
+     - The geometry is programmed and loaded at each frame start, and a
+       three-line flush follows line H − 1 of every stripe. Markers are only
+       checked. C4 added the width of the last stripe.
+     - Bench run with one stripe followed by an idle source, latency checked
+       on its last three lines.
+     - planned
+   * - R3
+     - The stall also froze the skid buffers. With ``*_tready`` still high in
+       the first stalled cycle, the beat transferred at that edge was lost and
+       the line came out one beat short.
+     - medium
+     - The skid buffers keep accepting, and only the join's pop stalls.
+     - Bench run with one-cycle ``out_tready`` drops under continuous input,
+       every output beat compared.
+     - planned
+   * - R4
+     - Reading one column ahead of the write left no time for stage 1 words
+       to cross the west channel, so the pixel left at 3w + 12. Taking the
+       stage 1 flag from stage 2 formed a read and write loop that no
+       schedule meets.
+     - high
+     - Each macro has its own read lead. Each move takes its flag from the
+       destination macro's own read, so a stage 1 word of line L holds the
+       flags of L and L − 1, and a stage 2 word those of L − 1 and L − 2.
+     - Bench runs with the latency checked on every output pixel in both
+       window sizes, at w = 16 and w = 512.
+     - planned
+   * - R5
+     - Stagger muxes switched by ``scan_en`` between a clock and its inverse
+       made an extra rising edge on groups 2 and 3 at one of the two changes,
+       which corrupted capture in 8 of the 16 chains.
+     - high
+     - The delay lines and switched muxes were removed. Four tester-driven
+       ``scan_clk`` ports, one per group, are selected by the static
+       ``scan_mode``, with shift edges 5 ns apart. Capture uses
+       ``scan_clk[0]`` alone (C2).
+     - Gate-level load, capture and unload of all 16 chains on the final
+       netlist across both ``scan_en`` changes, and the stagger measured on
+       the routed design at every corner.
+     - planned
+   * - R6
+     - Group 3's last delayed shift edge came 10 ns less its delay before the
+       capture edge, as little as 1.4 ns at the slow corner, and no mode
+       timed that launch.
+     - high
+     - ``scan_en`` changes only in a dead period of at least one full period
+       with every scan clock low.
+     - The scan simulation of R5, run with that protocol.
+     - planned
+   * - R7
+     - The scan flop's D setup and hold arcs carry no scan-enable condition,
+       so the shift mode timed functional paths between groups. Their hold
+       needed about 5 ns, which buffers cannot add without breaking func
+       setup and the hold-buffer share.
+     - high
+     - In the shift mode, paths between group clocks are bounded by
+       ``set_max_delay`` with a false hold path, each with its reason. Chains
+       stay in their group, and groups follow the data flow.
+     - Sign-off timing and exception checks in the shift mode, and the
+       hold-buffer share measured on the routed design.
+     - planned
+   * - R8
+     - With on-chip delays a group 3 ``scan_out`` was due at the port up to
+       3.8 ns before its own clock edge at the slow corner, and ``scan_in``
+       hold into group 1 failed by 2 to 5 ns.
+     - medium
+     - The scan ports of each group are timed against that group's own
+       ``scan_clk``.
+     - Sign-off constraint check and slack in shift and capture.
+     - planned
+   * - R9
+     - The locked ceiling of 58,000 cells lets a netlist of up to 87,000
+       cells pass the size check, three times the planned 29,000.
+     - medium
+     - None. Synthesis settings alone move the count by half, so the ceiling
+       is twice the estimate. The size is held by the project's own count of
+       placed instances, ``MEDIAN_TAPS`` and the outline.
+     - Own count of placed instances after each synthesis, kept with the
+       runs.
+     - planned
+   * - R10
+     - With a two-stage reset synchronizer in the fabric domain, a transfer
+       in the first cycle after ``fabric_rst_n`` rose was lost while the
+       master got OKAY.
+     - high
+     - A transfer taken while the synchronized reset is still active is held
+       with ``hreadyout`` low and then completes. The address-phase register
+       is reset by the raw reset port (C5).
+     - Bench runs with a write and a read in the first cycle after each reset
+       ends, and each reset alone in mid-traffic.
+     - planned
+   * - R11
+     - In the test modes the fabric registers hung off their own short tree,
+       0.8 to 1.3 ns early against group 0's mean, which failed the port skew
+       bar and capture hold.
+     - medium
+     - In the test modes the fabric registers take ``scan_clk[0]`` and are
+       balanced to group 0 by delay on the test input of their clock mux.
+     - Sign-off clock check in shift and capture, and the capture alignment
+       script with the fabric and port registers.
+     - planned
+   * - R12
+     - A framing error on one stream left the streams one beat apart for
+       good, because recovery waited behind the join for a ``tuser[0]`` that
+       no joined beat carried.
+     - medium
+     - Each stream searches alone in the ingress, and the join restarts when
+       all three heads carry ``tuser[1]`` (C1).
+     - Bench run with a framing error on one stream only, then clean output
+       from the next frame.
+     - planned
+   * - R13
+     - The throughput figure counts only stripe bodies, while the flush lines
+       cost 0.19% of a 2048x1556 frame and far more of a short test stripe.
+     - medium
+     - None in the design. One pixel per cycle holds within a stripe, and the
+       flush cost is reported as its own figure and derived for the full
+       frame (3.240 million cycles, 28.2 ms of 40 ms).
+     - Bench figures ``pixels_per_cycle`` and ``frame_cycles`` from the
+       workload run.
+     - planned
+   * - C1
+     - After an error or a core reset each stream searched for its next
+       ``tuser[0]`` alone, so the streams could restart one stripe apart and
+       stay wrong until the next error.
+     - high
+     - The search waits for ``tuser[1]`` on all three heads, and a held head
+       is dropped after 16 cycles without a match.
+     - Bench runs with a framing error on one stream and with a core reset in
+       mid-stripe, each followed by a clean frame.
+     - planned
+   * - C2
+     - Capture hold between groups rested on the tester's skew between the
+       four ``scan_clk`` pins, which the block cannot time.
+     - high
+     - Every group captures on ``scan_clk[0]``, so capture skew is the
+       block's own tree skew.
+     - Sign-off hold in capture, the capture alignment script, and the scan
+       simulation of R5.
+     - planned
+   * - C3
+     - The reset synchronizers sat in the chains, so shifting could reset a
+       domain in the middle of a load.
+     - high
+     - With ``scan_mode`` high, each internal reset is taken from its reset
+       port through a mux after the synchronizer.
+     - The scan simulation of R5, and the four-state check after reset.
+     - planned
+   * - C4
+     - Five stripes of one width cannot give a 2048-pixel line, because 2048
+       output columns are not a multiple of five (416 columns give 2050).
+     - medium
+     - A LAST_WIDTH register sets the width of the last stripe. The reset
+       values 416 and 414 give 4 x 410 + 408 = 2048.
+     - Bench run with a last stripe narrower than the others, output columns
+       and markers checked.
+     - planned
+   * - C5
+     - A write in its data phase when ``fabric_rst_n`` fell was carried out
+       after the reset, because the address-phase register had no reset.
+     - medium
+     - The address-phase register is reset by the raw ``fabric_rst_n``,
+       ``hreadyout`` is high during reset, and the pending write is
+       discarded.
+     - Bench run with a fabric reset during a write's data phase, then a read
+       of that register.
+     - planned

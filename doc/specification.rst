@@ -1,0 +1,458 @@
+.. ============================================================================
+.. specification.rst : plan, floorplan, clocking and budgets of the block
+.. ============================================================================
+
+==========================
+Knapweed-DSR Specification
+==========================
+
+1  Design
+=========
+
+Knapweed-DSR removes dirt and sparkle from scanned film in the archive
+film-to-video converter. The motion compensator delivers the current frame and
+the backward- and forward-compensated frames as three lockstep AXI4-Stream
+inputs. The block marks pixels that stand out sharply from both compensated
+frames, widens the marked area, and replaces each marked pixel with a median
+of the compensated neighbourhood. One pixel is accepted in every cycle of the
+115 MHz core clock, and the result leaves on one AXI4-Stream output. A 32-bit
+AHB-Lite port on the 50 MHz fabric clock holds the configuration and status.
+
+The block is implemented flat as one level, ``knapweed_dsr``, on IHP SG13G2.
+It contains 11 two-port SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist``) and about
+29,000 placed standard-cell instances. What is seen at the ports, including
+the bit-exact processing, is defined in Knapweed-DSR Interface. The chip-level
+view is given in Knapweed-DSR Integration Notes.
+
+2  Units
+========
+
+The RTL is written with one module per file. Macros, clock gates, clock muxes
+and synchronizers stand behind wrappers. The units are listed in the following
+table in the order of the data flow.
+
+=====================  ========================================================
+Unit                   Function
+=====================  ========================================================
+``stream_ingress``     two-entry skid buffer per input stream, lockstep join,
+                       marker checks, search for the frame start after an error
+``stripe_sequencer``   column, line and stripe counters against the programmed
+                       geometry, and the three-line flush after each stripe
+``line_store``         the 11 SRAM wrappers as three cascades, read-ahead
+                       addressing and the stored flag bits
+``spike_detector``     one rank-order detector per colour, three stages
+``flag_dilation``      3x3 or 5x5 dilation of the pixel flag
+``density_monitor``    flag count per frame and the window choice for the next
+``median_filter``      one per colour over both compensated 3x3 windows, four
+                       stages, ``MEDIAN_TAPS`` samples
+``output_stage``       replacement select, overlap removal, held-beat stall
+                       and the two-entry output buffer
+``ahb_registers``      AHB-Lite slave and register file in the fabric domain
+``config_sync``        configuration and status crossings between the domains
+``reset_sync``         two-stage reset synchronizer with the scan bypass
+``scan_clock_select``  group and fabric clock muxes for the three modes
+=====================  ========================================================
+
+The window choice follows *FPGA implementation of an adaptive window size
+image impulse noise suppression system* (section 3.2.1, Window Size Selector).
+The median leaves the flagged current pixel out of its population and averages
+the two middle values of an even count, following the same paper (section
+3.2.5, Median Filter). ``MEDIAN_TAPS`` is 18, which covers both full 3x3
+windows. It moves the area more than any other choice, so 14 and 10 are
+accepted after trial synthesis, with throughput kept at one pixel per cycle.
+
+3  Line Store
+=============
+
+Each SRAM is read on port A and written on port B in every cycle. The macros
+form three cascades in which a stage's read word is written into the next
+stage, so every macro keeps one fixed role and no rotation multiplexer is
+needed. While input line r + 3 arrives, the backward and forward cascades hold
+lines r + 2, r + 1, r and r − 1 in stages 0 to 3, and the current cascade
+holds lines r + 2, r + 1 and r in stages 0 to 2.
+
+The detector works on line r + 2. It takes the compensated lines r + 1 and
+r + 2 from stages 1 and 0 and line r + 3 from the live input. The median for
+output line r uses compensated stages 1 to 3, and the current pixel comes from
+current stage 2. The pixel flag needs no macro of its own. Bits 30 and 31 of a
+current stage 1 word of line L hold the flags of lines L and L − 1, and those
+of a stage 2 word hold the flags of lines L − 1 and L − 2. Each move takes the
+flag that it keeps from the destination macro's own read of the word that it
+overwrites, so no write waits on the read of another macro. The 5x5 dilation
+for line r thus has line r + 2 from the detector and lines r + 1 to r − 2 from
+the two stored words.
+
+Every macro has its own read address, which leads its write address by the
+columns that its consumers need and by at least one. A macro is therefore
+never read and written at one address in one cycle, which it could not resolve
+(the SRAM's datasheet, Introduction). The lead stays below 16 columns less the
+write delay, so a read at a line wrap finds the previous line even on the
+narrowest stripe.
+
+4  Pipeline and Latency
+=======================
+
+The longest path runs through the detector. Output pixel (x, r) in the 5x5
+mode needs the flag at (x + 2, r + 2), and that flag needs the compensated
+samples at (x + 2, r + 3). That input arrives 3 lines and 2 cycles after input
+(x, r), that is 3w + 2 cycles later on a stripe of w columns. The bound of
+3w + 11 cycles (Knapweed-DSR Interface, section 4.5) therefore leaves 9 cycles
+from the handshake of the critical input to the first offer on the output.
+The 3x3 mode runs through the same stages, so its latency is the same.
+
+The planned use of those 9 cycles is listed below, counted from the cycle in
+which the critical input is accepted into its skid buffer.
+
+======  =======================================================================
+Cycle   Stage
+======  =======================================================================
+0       handshake into the skid buffer
+1       join pop, stored words (read ahead, channel crossing included) aligned
+        with the live column
+2 to 4  rank-order detection per colour
+5       vertical and horizontal flag dilation, median result ready
+6       replacement select into the output buffer
+7       ``out_tvalid`` with the pixel
+8, 9    spare, for transport registers across the die
+======  =======================================================================
+
+The median for (x, r) needs columns up to x + 1 only. Its window registers
+take that column one slot before the detector's critical column, so its four
+stages finish in cycle 5 alongside the dilation. The pipeline meets the bound
+with 2 cycles to spare, which are kept for registers on the 2.5 mm paths
+between the bands.
+
+A held output beat (``out_tvalid`` high and ``out_tready`` low) is registered.
+In the next cycle it freezes every SRAM enable and, through the enable of each
+bank's clock gate (``sg13g2_slgcp_1``), every pipeline register. The gates'
+test enable is ``scan_en``, so they are open in the shift mode. The held
+signal is registered in one flop in each band and each channel, all fed from
+the east port, so no net crosses the die in the cycle after a register. With
+``out_tready`` arriving 4.3 ns after the clock, about 3.8 ns remain for the
+2.5 mm run to the farthest stall flop.
+
+5  Throughput, Flush and Frame Time
+===================================
+
+With the sources valid in every cycle and the sink ready, one beat per stream
+is accepted in every cycle from a stripe's first beat to its last. After the
+last beat of a stripe the block runs three lines of flush slots (3w) and at
+most 16 drain slots, then takes the next stripe. The 2048x1556 format uses
+four stripes of 416 columns and a last stripe of 414 columns. Its frame time
+is derived in the next table.
+
+=================================  =================  =========================
+Item                               Cycles             Note
+=================================  =================  =========================
+stripe bodies                      3,233,368          1556 x (4 x 416 + 414)
+flush lines                        6,234              3 x 2078
+drain slots, at most               80                 5 x 16
+frame, at most                     3,239,682          28.17 ms at 8.695 ns
+=================================  =================  =========================
+
+The frame takes 70.4% of the 40 ms frame time at 25 fps and leaves 11.8 ms.
+The flush and drain cost 0.195% of the frame and are left out of the
+throughput figure, so the bench reports them as their own figure
+(``frame_cycles``). On a short test stripe the flush share is much larger (3
+of 7 lines at the smallest height).
+
+6  Clocks, Resets and Modes
+===========================
+
+``core_clk`` runs at 115 MHz (8.695 ns), and ``fabric_clk`` at 50 MHz
+asynchronous to it. In the test modes the tester drives the four ``scan_clk``
+ports at 50 MHz. Each of the four scan groups takes its clock through a clock
+mux wrapper selected by the static ``scan_mode`` and by ``scan_en``, and no
+select changes while a clock that it passes can pulse. The modes are defined
+by case analysis as follows.
+
+=======  =========  =======  =============================================  ========
+Mode     scan_mode  scan_en  Group clock                                    Stagger
+=======  =========  =======  =============================================  ========
+func     0          0        ``core_clk``, fabric side ``fabric_clk``       off
+shift    1          1        ``scan_clk[g]`` for group g, edges 0 to 15 ns  on
+capture  1          0        ``scan_clk[0]`` for every group                off
+=======  =========  =======  =============================================  ========
+
+The fabric registers belong to group 0 and take ``scan_clk[0]`` in both test
+modes. In the func mode the four group trees are balanced to each other as one
+``core_clk`` tree.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. With ``scan_mode`` high, the internal reset of
+each domain is taken straight from its port through a mux after the
+synchronizer, so shifting never resets a domain. The reset of each domain
+alone is defined in Knapweed-DSR Interface, section 3.
+
+Configuration reaches the core through a request and acknowledge loop that
+runs continuously and leaves a pending set in the core. At each frame start
+the core copies the pending set into its active set, so a frame always runs on
+one consistent set. Status crosses back under the same kind of handshake at
+each frame end. The control bits cross through two-flop synchronizers
+(``sync_cell``), and the held data is timed with a bounded delay and no hold
+check.
+
+7  Memories and Read Path
+=========================
+
+The SRAM is 685.49 x 219.77 um with its pins on Metal2 along the bottom edge
+and blockage on Metal1 to Metal4 (the SRAM's datasheet, Physical Layout). Its
+BIST inputs are tied off, ``A_DLY`` and ``B_DLY`` are tied to 1 as the
+datasheet demands, the bit masks are tied to all ones, and every enable is held
+low while ``scan_mode`` is high.
+
+Read data leaves the macro 6.62 ns after the clock at the slow corner (the
+SRAM's datasheet, Timing Characteristics), which is the critical figure of the
+block. The budget of one read bit from the macro clock to its capture register
+is derived below for the slow corner.
+
+==============================================  =========
+Item                                            ns
+==============================================  =========
+clock period                                    8.695
+setup uncertainty                               −0.260
+clock to read data, 10 fF load                  −6.620
+5% late derate on that delay                    −0.331
+load of about 25 fF (one flop within 100 um)    −0.033
+setup of ``sg13g2_sdfrbp_1``                    −0.350
+clock derate past the common point              −0.100
+left for wire and clock skew                    1.001
+planned early arrival at the macro clock pins   +0.500
+left for wire                                   1.501
+==============================================  =========
+
+Each read bit is therefore registered within about 100 um of its pin, in the
+band that the macro's pins face. The input side of the macro has about 6 ns of
+slack, because its worst setup in the slow-corner Liberty is 0.85 ns (memory
+and write enables), so the macro clock pins take about 0.5 ns of useful skew.
+The same skew shortens the hold that the macro inputs need, which is about
+1.03 ns on the write data at the slow corner and 0.40 ns at the fast corner
+with sharp edges.
+
+8  Floorplan
+============
+
+8.1  Area and Outline
+---------------------
+
+The core area follows from the 56% utilization target, counted over standard
+cells and macros together. The cell counts are planned values, and the areas
+of the scan flop and the macro come from their Liberty files.
+
+==============================================  ===========  ==========
+Item                                            Count        mm²
+==============================================  ===========  ==========
+scan flops ``sg13g2_sdfrbp_1``, 68.95 um²       5,500        0.379
+other cells, about 10.5 um² on average          23,500       0.247
+standard cells                                  29,000       0.626
+SRAM macros, 150,650 um² each                   11           1.657
+cells and macros                                             2.283
+core at 56%                                                  4.077
+==============================================  ===========  ==========
+
+The core width is set by three macro columns of 685.49 um and two channels of
+190 um, 2,436.5 um in all. The height then follows from the area, 1,673 um,
+which gives an outline of 1.46 to 1, close to 3:2, with the long side
+east-west. The die adds about 20 um a side and is about 2,477 x 1,719 um.
+Macros cover 40.6% of the core, and the standard cells fill about 26% of the
+area left between them. The floorplan computes the height from the
+synthesized cell area, so these figures are estimates until the first
+placement. With the Q-only scan flop (``sg13g2_sdfrbpq_1``, 63.50 um²) the
+core would be about 22 um lower.
+
+8.2  Macro Rows
+---------------
+
+The outer macro columns stand at the west and east edges of the core. From
+north to south there are four macro rows and two logic bands, listed below.
+The bands are each about 397 um high.
+
+=======  =====================================  ===========  ============
+Row      Macros, west to east                   Orientation  Pins face
+=======  =====================================  ===========  ============
+N1       backward stages 1, 2, 3                R0           band A
+band A   median networks, reliability logic
+N2       forward stages 1, 2, 3                 MX           band A
+S2       backward stage 0, forward stage 0      R0           band B
+band B   ingress, sequencer, detector,
+         dilation, output, registers
+S1       current stages 0, 1, 2                 MX           band B
+=======  =====================================  ===========  ============
+
+N2 and S2 abut, and the east slot of S2 is left free next to the output stage.
+The data enter band B at the west edge and leave it at the east edge, where
+current stage 2 holds the line being sent. Every read bit enters the band
+that its macro faces (192 bits into band A, 160 into band B), so none crosses
+a macro.
+
+Metal5 runs east-west and TopMetal1 carries supply only, so no signal can
+cross a macro row from north to south. About 130 signals cross the middle rows
+through the west channel (the backward and forward cascades from stage 0 to
+stage 1 and the stage 1 words for the detector). About 45 cross through the
+east channel (the median result and the stall). Each channel has about 390
+tracks on each of Metal2 and Metal4.
+
+8.3  Pins
+---------
+
+The pins are placed on three edges, following the data flow. Their counts are
+listed in the next table.
+
+=====  =====  =======  =======================================================
+Edge   Pins   Layer    Signals
+=====  =====  =======  =======================================================
+west   111    Metal3   ``cur_*``, ``bwd_*``, ``fwd_*``, within band B
+east   37     Metal3   ``out_*``, within band B
+south  96     Metal2   AHB-Lite, ``fabric_clk`` and ``fabric_rst_n``, in the
+                       west channel opening between the S1 macros
+south  40     Metal2   scan, ``core_clk`` and ``core_rst_n``, in the east
+                       channel opening
+north  0               supply taps only
+=====  =====  =======  =======================================================
+
+8.4  Power Grid
+---------------
+
+The grid uses Metal1 rails (0.44 um), Metal5 straps running east-west and
+TopMetal1 straps running north-south. Over the logic the Metal5 straps are
+2.5 um wide with one pair every eight rows (30.24 um), which takes about 16%
+of the layer and leaves the rest for the read bits. Over the macros they are
+2 um wide at a 40 um pitch and reach the Metal4 ``VDD!``, ``VSS!`` and
+``VDDARRAY!`` pins, and the array supply is joined to ``VDD``. The TopMetal1
+straps are 16 um wide, with a pair every 1/24 of the die width (about 103 um)
+and one pair centred on each tap line. The chip feeds each rail through six
+TopMetal1 taps, three on the north edge and three on the south edge, at one
+sixth, one half and five sixths of the die width. Signals use Metal1 to Metal5
+only.
+
+8.5  Static IR Drop
+-------------------
+
+Static drop scales with current. A drop of 2% per rail at 1.25 times a load
+is therefore the same as 1.6% at that load, which is how sign-off checks it on
+the damaged-reel workload. At 1.20 V this is 19.2 mV per rail. The project's
+own script checks the random-fill shift load against the same figure.
+
+The damaged-reel power is estimated below at the typical corner. The macro
+figure rests on the typical power of the SRAM's datasheet, counted once per
+port and cycle, and is therefore an estimate.
+
+=========================================================  ======
+Item                                                       mW
+=========================================================  ======
+11 macros, two accesses per cycle at 47.61 uW/MHz each     120
+logic and clock tree                                       40
+total, about 133 mA per rail at 1.20 V                     160
+=========================================================  ======
+
+A resistor model of the grid above, with the load spread evenly and ideal
+taps, gives a largest drop of 7.4 mV, with the Metal1 rails sharing the
+east-west current with Metal5. With about 2 mV more in the via stacks and
+the rails near the cells, the estimate is 9.4 mV, or 0.8% at the workload
+against the limit of 1.6%. Shift drives no macro but is expected to draw about
+as much as the damaged reel, and the grid covers any load up to about twice
+the estimate.
+
+9  Test
+=======
+
+9.1  Scan Groups and Chains
+---------------------------
+
+Every register is a scan flop. The planned 5,500 flops form 16 chains in four
+groups of four, so a chain holds 343 or 344 flops, well within the allowed
+spread of 10 flops, and a load takes 344 shift cycles (6.88 us). The groups
+start along the data flow (group 0 the fabric side, ingress, sequencer and
+output, group 1 the line store and detector, groups 2 and 3 the median
+networks) and are balanced into quarters of the placed flops after the first
+global placement. Chains and the registers behind one clock gate stay inside
+one group, so few paths run between groups.
+
+9.2  Stagger and Capture Alignment
+----------------------------------
+
+In the shift mode the rising edges of ``scan_clk[0]`` to ``scan_clk[3]`` lie
+at 0, 5, 10 and 15 ns of each 20 ns period, so every two groups are at least
+5 ns apart at the ports, the wrap from group 3 to the next group 0 edge
+included. The edges must stay at least 2 ns apart at the registers for the
+tester's supply, so the insertion delays of the four group trees may differ by
+less than 3 ns at every corner.
+
+In the capture mode every group takes ``scan_clk[0]``, so the capture edges
+align to within the skew of the block's own trees, and the tester's skew
+between ports plays no part. Each group's mean arrival, the fabric registers
+included, must lie within 300 ps of the overall mean at every corner. The
+fabric registers have a short tree of their own and are balanced to group 0
+by delay on the test input of their clock mux after the tree.
+
+``scan_en`` changes only inside a dead period of at least one full 20 ns
+period with all scan clocks low, so no shift-to-capture launch is left untimed
+and no mux change makes an edge (Knapweed-DSR Integration Notes, section 6).
+
+9.3  Paths Between Groups
+-------------------------
+
+The D setup and hold arcs of the scan flop carry no scan-enable condition, so
+the shift mode would time the functional paths between groups against 5 ns of
+stagger. These paths carry no data in that mode, because ``scan_en`` selects
+the scan input, every clock gate is open and the macro enables are low. The
+shift constraints bound them with a ``set_max_delay`` and a false hold path,
+each with its reason. The chains, and each group's ``scan_in`` and
+``scan_out`` against that group's scan clock, stay timed. Outside the test
+modes ``scan_mode`` holds every ``scan_out`` low.
+
+10  Timing Budgets
+==================
+
+The limits that sign-off holds the block to are listed below.
+
+===========================  ================================================
+Item                         Limit
+===========================  ================================================
+core clock                   8.695 ns, uncertainty 260 ps setup, 50 ps hold
+fabric and scan clocks       20 ns, uncertainty 600 ps setup, 50 ps hold
+on-chip variation            5% early and late, slow (1.08 V, 125 C) and fast corners
+input streams                3.5 ns outside the block, west edge
+output stream                4.3 ns outside the block, east edge
+AHB-Lite                     11 ns outside the block, south edge
+scan                         8 ns outside the block, south edge
+static IR drop               1.6% per rail at the workload
+cells                        58,000
+===========================  ================================================
+
+The port budgets count from the mean clock arrival at the port registers. The
+cell ceiling is twice the planned 29,000, and the project's own count of
+placed instances holds the size.
+
+Hold buffers must stay under 8% of the standard-cell area. With 0.626 mm² of
+cells that is 50,100 um², or about 3,060 cells of ``sg13g2_dlygate4sd3_1``
+(16.33 um²). Most of the need comes from the macro inputs. With the planned
+0.5 ns early macro clock, each of the 352 write data bits still needs about
+0.3 ns at the slow corner and each of the 198 address bits about 0.12 ns,
+which is one delay cell each. The enables need none. Paths between groups in
+the shift mode have no hold check, and capture hold between groups depends only
+on the block's own skew. The planned total is about 1,000 delay cells, or
+2.6% of the cell area, which is an estimate until the routed design is
+measured.
+
+11  Verification and Sign-off
+=============================
+
+The self-checking testbench and its reference model are written from
+Knapweed-DSR Interface alone. Its sustained run (``test=workload``) is the damaged reel: 30% of pixels flagged,
+the 5x5 window, input at one beat per cycle and the sink always ready. It
+gives the throughput figure and the activity for power.
+
+The installed sign-off tool (``signoff``) checks the three modes (``func``,
+``shift``, ``capture``) at the slow and fast corners with extracted
+parasitics. It covers the testbench, coverage, mutants, equivalence,
+crossings, timing, IR drop at the workload, DRC and LVS. The project's own
+scripts cover the rest: the shift simulation through all 16 chains on the
+final netlist across both ``scan_en`` changes, the four-state check in the
+simulator that no control output is unknown after reset, and, on the routed
+design at every corner, the stagger, capture alignment, chain lengths,
+hold-buffer share, utilization, pin sides and the IR drop in shift.
+
+Nothing in this specification has been measured yet. Cell counts, areas,
+slacks, power and IR drop are planned values and estimates until the runs
+replace them.
