@@ -1,0 +1,54 @@
+# ==============================================================================
+# tools.mk : tool calls, synthesis and equivalence recipes
+# ==============================================================================
+
+FLOW_DESIGN  ?= knapweed_dsr
+FLOW_RESULTS ?= build/$(FLOW_DESIGN)
+MEDIAN_TAPS  ?= 18
+NUM_THREADS  ?= 4
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+PNR              = $(LAYPNR) -exit
+SIMULATE         = $(POPPY) sim
+SYNTHESIS        = $(GATESYN) tools/synth.tcl
+SYNTHESIS_INPUTS = tools/synth.tcl tools/tools.mk
+
+# Packages first, then the modules
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+export RTL_FILES
+
+KIT_LIBRARIES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# Any netlist of the flow, the synthesized one by default. Layout netlists
+# carry scan, so the job holds scan_en at 0 and both sides lose scan_out.
+EQUIVALENCE_NETLIST ?= $(FLOW_RESULTS)/1_synth.v
+EQUIVALENCE_DIR      = $(FLOW_RESULTS)/equivalence
+
+.PHONY: equivalence
+equivalence:
+	@test -s $(EQUIVALENCE_NETLIST) || { echo "equivalence: $(EQUIVALENCE_NETLIST) is missing"; exit 1; }
+	@test -s $(EQUIVALENCE_DIR)/stages/ladder.txt || { echo "equivalence: synthesis left no stages in $(EQUIVALENCE_DIR)/stages"; exit 1; }
+	rm -rf $(EQUIVALENCE_DIR)/reference $(EQUIVALENCE_DIR)/netlist $(EQUIVALENCE_DIR)/report.json
+	mkdir -p $(EQUIVALENCE_DIR)/reference $(EQUIVALENCE_DIR)/netlist
+	$(GATESYN) ref --top $(FLOW_DESIGN) $(addprefix --lib ,$(KIT_LIBRARIES)) -G MEDIAN_TAPS=$(MEDIAN_TAPS) \
+	    --remove-port scan_out --findings $(EQUIVALENCE_DIR)/reference/findings.txt \
+	    -o $(EQUIVALENCE_DIR)/reference/reference.v $(RTL_FILES)
+	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out\s*,\s*//; s/\boutput(\s*\[15:0\]\s*)scan_out;/wire$$1scan_out;/' \
+	    $(EQUIVALENCE_NETLIST) > $(EQUIVALENCE_DIR)/netlist/netlist.v
+	sed -e 's|@DESIGN@|$(FLOW_DESIGN)|' -e 's|@THREADS@|$(NUM_THREADS)|' \
+	    -e "s|@LIBERTY@|$(foreach lib,$(KIT_LIBRARIES),'$(lib)',)|" -e 's|,\]|]|' \
+	    tools/eqcheck_job.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQCHECK) --config job.yaml
