@@ -1,0 +1,133 @@
+# ==============================================================================
+# settings.tcl : layout settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+set flow(design)                knapweed_dsr
+set flow(sdc)                   constraints/func.sdc
+set flow(site)                  CoreSite
+set flow(corner)                slow_1p08V_125C
+set flow(threads)               4
+
+# Derates on cells and nets
+set flow(derate_early)          0.95
+set flow(derate_late)           1.05
+
+# Layers
+set flow(signal_layers)         Metal2-Metal5
+set flow(top_signal_layer)      Metal5
+set flow(top_supply_layer)      TopMetal1
+set flow(supply_layers)         {Metal1 Metal5 TopMetal1}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline
+set floorplan(utilization)      0.56
+set floorplan(core_margin)      {20.16 22.68}
+set floorplan(channel)          190.0
+set floorplan(min_band)         300.0
+set floorplan(halo)             12.0
+
+# Cell grid and tracks
+set floorplan(scan_flop)        sg13g2_sdfrbpq_1
+set floorplan(x_pitch)          0.48
+set floorplan(y_pitch)          0.42
+set floorplan(tracks)           {Metal1 Metal2 Metal3 Metal4 Metal5}
+set floorplan(top_tracks)       {TopMetal1 1.46 2.28}
+
+# Macros
+set floorplan(macro_master)     RM_IHPSG13_2P_512x32_c2_bm_bist
+set floorplan(macro_pattern)    {u_(current|backward|forward)_([0-9])\.}
+
+# Macro rows from north to south. Each row faces its pins into the band that
+# reads it: band A holds the median networks, band B the rest of the pipeline.
+#                               row  cascade   stage  column  orientation
+set floorplan(macro_plan) {
+                                N1   backward  1      0       R0
+                                N1   backward  2      1       R0
+                                N1   backward  3      2       R0
+                                N2   forward   1      0       MX
+                                N2   forward   2      1       MX
+                                N2   forward   3      2       MX
+                                S2   backward  0      0       R0
+                                S2   forward   0      1       R0
+                                S1   current   0      0       MX
+                                S1   current   1      1       MX
+                                S1   current   2      2       MX
+}
+
+# Pins by edge
+set floorplan(pins_west)        {cur_* bwd_* fwd_*}
+set floorplan(pins_east)        {out_*}
+set floorplan(pins_south_west)  {h* fabric_clk fabric_rst_n}
+set floorplan(pins_south_east)  {scan_* core_clk core_rst_n}
+set floorplan(pin_layer_side)   Metal3
+set floorplan(pin_layer_south)  Metal2
+set floorplan(pin_inset)        10.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# Rails
+set grid(rail_width)            0.44
+set grid(rail_stack_columns)    2
+
+# TopMetal1 straps
+set grid(top_width)             12.0
+set grid(top_spacing)           4.0
+set grid(top_pairs_per_tap)     16
+
+# Metal5 straps over the cells
+set grid(metal5_width)          2.5
+set grid(metal5_pitch_rows)     8
+set grid(metal5_pair_rows)      4
+
+# Metal5 straps over the macros
+set grid(macro_halo)            4.0
+set grid(macro_metal5_width)    4.0
+set grid(macro_metal5_pitch)    20.0
+
+# Supply taps
+set grid(tap_fractions)         [list [expr {1.0 / 6}] 0.5 [expr {5.0 / 6}]]
+set grid(tap_inset)             2.0
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+set place(density)              0.60
+set place(seed)                 1
+set place(overflow)             0.05
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+set detail(max_displacement)    {100 20}
+set detail(slew_margin)         20
+set detail(cap_margin)          20
+set detail(max_wire_length)     1500
+set detail(setup_margin)        0.1
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+set check(limits)               signoff/knapweed_dsr.limits.toml
+set check(utilization_band)     0.04
+set check(aspect_range)         {1.35 1.65}
+set check(channel_logic)        0.002
+set check(stack_patch)          2.0
+
+# Scan
+set check(scan_chains)          16
+set check(scan_groups)          4
+set check(chain_spread)         10
+set check(chain_through)        {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_and2_*}
+set check(clock_through)        {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*}
