@@ -1,0 +1,29 @@
+// ============================================================================
+// sync_cell.sv : two-flop synchronizer for one bit
+// ============================================================================
+
+module sync_cell (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  // Never tap the first stage, because it can be metastable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_1 <= 1'b0;
+      stage_2 <= 1'b0;
+    end
+    else begin
+      stage_1 <= d;
+      stage_2 <= stage_1;
+    end
+  end
+
+  assign q = stage_2;
+
+endmodule
