@@ -1,0 +1,85 @@
+# ==============================================================================
+# knapweed_dsr.toml : sign-off configuration of the block
+# ==============================================================================
+
+include = "signoff/knapweed_dsr.limits.toml"
+design  = "design.json"
+patience = 3
+
+# ------------------------------------------------------------------------------
+# Built files
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/knapweed_dsr/1_synth.v"
+def   = "build/knapweed_dsr/final.def"
+gds   = "build/knapweed_dsr/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted in the layout flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["shift", "capture"]
+reason = "in scan mode each domain takes its reset straight from the port through the bypass mux"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "core reset port, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["fabric_rst_n"]
+reason = "fabric reset port, released through its synchronizer; it also clears the AHB address phase at once, whose input is IDLE while the master is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_sync.config_request", "u_config_sync.config_acknowledge", "u_config_sync.status_request", "u_config_sync.status_acknowledge"]
+reason = "request and acknowledge of the configuration loop and the status transfer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sync.config_holding", "u_config_sync.status_holding"]
+reason = "holding registers stay stable while their request and acknowledge cross"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The chip feeds each rail at six TopMetal1 taps, three on the north edge and
+# three on the south edge, at one sixth, one half and five sixths of the width.
+[power]
+workload    = "test=workload"
+sources.VDD = [["TopMetal1", 404.8, 2.0], ["TopMetal1", 1230.4, 2.0], ["TopMetal1", 2056.0, 2.0],
+               ["TopMetal1", 404.8, 1559.14], ["TopMetal1", 1230.4, 1559.14], ["TopMetal1", 2056.0, 1559.14]]
+sources.VSS = [["TopMetal1", 420.8, 2.0], ["TopMetal1", 1246.4, 2.0], ["TopMetal1", 2072.0, 2.0],
+               ["TopMetal1", 420.8, 1559.14], ["TopMetal1", 1246.4, 1559.14], ["TopMetal1", 2072.0, 1559.14]]
