@@ -33,9 +33,9 @@ HOOKS        := $(sort $(wildcard tools/hooks/*.tcl))
 FLOW_COMMON  := flow/common.tcl flow/checks.tcl tools/tools.mk $(CONSTRAINTS) $(HOOKS)
 
 SYNTH_FILES      := $(RTL_FILES) $(CONSTRAINTS) $(SYNTHESIS_INPUTS)
-FLOORPLAN_FILES  := flow/floorplan.tcl $(wildcard flow/scan_replace.tcl) $(FLOW_COMMON)
+FLOORPLAN_FILES  := flow/floorplan.tcl flow/scan_replace.tcl $(FLOW_COMMON)
 POWER_GRID_FILES := flow/power_grid.tcl $(FLOW_COMMON)
-GPL_FILES        := flow/global_place.tcl $(wildcard flow/scan_stitch.tcl) $(FLOW_COMMON)
+GPL_FILES        := flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 PLACE_FILES      := flow/detail_place.tcl $(FLOW_COMMON)
 
 # ------------------------------------------------------------------------------
@@ -158,6 +158,21 @@ check-floorplan-bad: $(RESULTS)/$(CHECK_STAGE).odb $(BAD_CASE)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: ci
+.PHONY: ci ci-flow ci-function ci-equivalence ci-early
 
-ci: gpl check-floorplan check-floorplan-bad
+ci: ci-function ci-flow ci-equivalence ci-early
+
+# Bench, mutants and the lock, by the sign-off tool
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+
+# Flow through global placement and the floorplan targets
+ci-flow: gpl check-floorplan check-floorplan-bad
+
+# Last netlist of that flow against the RTL
+ci-equivalence: gpl
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(RESULTS)/4_global_place.v
+
+# Constraints in every mode and corner on the placed design
+ci-early: gpl
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/4_global_place.def --out build/signoff/ci-early

@@ -77,11 +77,10 @@ proc flow_hook {name} {
     uplevel #0 [list source $path]
 }
 
-proc flow_source_optional {name} {
+proc flow_source {name} {
     set path [file join $::flow(root) flow $name]
     if {![file exists $path]} {
-        puts "flow: flow/$name is absent, step skipped"
-        return
+        flow_fail "flow/$name is missing"
     }
     puts "flow: sourcing flow/$name"
     uplevel #0 [list source $path]
@@ -123,6 +122,7 @@ proc load_stage {stage} {
 proc save_stage {stage} {
     write_db [file join $::flow(results) $stage.odb]
     write_def [file join $::flow(results) $stage.def]
+    write_verilog [file join $::flow(results) $stage.v]
 }
 
 proc check_constraints {} {

@@ -207,7 +207,7 @@ place_pins -hor_layers $floorplan(pin_layer_side) -ver_layers $floorplan(pin_lay
 # Scan flops
 # ------------------------------------------------------------------------------
 
-flow_source_optional scan_replace.tcl
+flow_source scan_replace.tcl
 
 # ------------------------------------------------------------------------------
 # Checks and outputs

@@ -23,7 +23,7 @@ global_placement \
 # ------------------------------------------------------------------------------
 
 # Chains are stitched by location, so they need the first placement.
-flow_source_optional scan_stitch.tcl
+flow_source scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
 # Timing-driven placement
