@@ -125,6 +125,14 @@ $(REPORTS)/placed.png: $(RESULTS)/5_detail_place.odb flow/picture.tcl
 	    > $(LOGS)/picture.log 2>&1 || { tail -n 25 $(LOGS)/picture.log; exit 1; }
 	@test -s $@ || { echo "picture: no image at $@"; exit 1; }
 
+# Small copy for the README, reduced with ImageMagick
+README_PICTURE_STAGE ?= placed
+
+.PHONY: readme-picture
+readme-picture:
+	@test -s $(REPORTS)/$(README_PICTURE_STAGE).png || { echo "readme-picture: make the $(README_PICTURE_STAGE) picture first"; exit 1; }
+	convert $(REPORTS)/$(README_PICTURE_STAGE).png -resize 800x -colors 64 doc/images/layout.png
+
 # ------------------------------------------------------------------------------
 # Floorplan checks
 # ------------------------------------------------------------------------------
