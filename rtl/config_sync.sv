@@ -110,19 +110,12 @@ module config_sync (
   // Configuration load, core side
   // ==========================================================================
 
-  logic pending_clk;
-
-  clock_gate u_pending_gate (
-    .clk         (core_clk),
-    .enable      (config_arrived),
-    .test_enable (test_enable),
-    .gated_clk   (pending_clk)
-  );
-
-  always_ff @(posedge pending_clk or negedge core_rst_n) begin
+  // Plain enable, not a clock gate, so that a reset held low from power-up
+  // also clears the copy in simulation, where a shut gate gives no edge.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       core_config <= '0;
-    else
+    else if (config_arrived)
       core_config <= config_holding;
   end
 
@@ -179,7 +172,6 @@ module config_sync (
   logic [1:0] status_settle_count;
   logic       status_settled;
   logic       status_load;
-  logic       fabric_status_clk;
 
   sync_cell u_status_request_sync (
     .clk   (fabric_clk),
@@ -207,17 +199,11 @@ module config_sync (
       status_acknowledge <= fabric_status_request;
   end
 
-  clock_gate u_fabric_status_gate (
-    .clk         (fabric_clk),
-    .enable      (status_load),
-    .test_enable (test_enable),
-    .gated_clk   (fabric_status_clk)
-  );
-
-  always_ff @(posedge fabric_status_clk or negedge fabric_rst_n) begin
+  // Plain enable for the same reason as the core copy
+  always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n)
       fabric_status <= '0;
-    else
+    else if (status_load)
       fabric_status <= status_holding;
   end
 
