@@ -63,6 +63,7 @@
       "+test=dilation",
       "+test=reliability",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=narrow",
       "+test=wide",
       "+test=resets +seed=1",
