@@ -8,12 +8,11 @@ Knapweed-DSR Design Review
 
 The plan was reviewed before any design work by working concrete cases
 through it, recomputing its budgets and keeping only faults that could be
-shown with a failing case. Findings R1 to R13 come from the review of the
-plan, and C1 to C5 from a second review of the settled design, which also
-changed the fixes of R2, R5, R10 and R12 as noted. Every fix is part of
-Knapweed-DSR Specification and Knapweed-DSR Interface. Nothing has been run
-yet, so each finding is listed below with the bench run or flow check that
-will cover it.
+shown with a failing case. Findings R1 to R13 come from the first review of
+the plan, and C1 to C5 from a second one, which also changed the fixes of R2, R5, R10 and R12 as noted. Every fix is part of
+Knapweed-DSR Specification and Knapweed-DSR Interface. Each finding is listed
+below with the bench run or flow check that covers it, and the status says
+whether that run has passed or is still planned.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +32,8 @@ will cover it.
      - high
      - The stall is the registered held beat (``out_tvalid`` high and
        ``out_tready`` low), so a low ready alone never stalls.
-     - Bench runs with a sink that raises ready only after valid, and with a
-       sink that drops ready while nothing is offered.
-     - planned
+     - Bench run ``test=sinks``.
+     - passes in the sign-off bench at commit bf015b3
    * - R2
      - No marker ended a stripe, so its last three lines waited for the next
        stripe's first beat. At a frame end that is about 11.8 ms against a
@@ -44,18 +42,18 @@ will cover it.
      - The geometry is programmed and loaded at each frame start, and a
        three-line flush follows line H − 1 of every stripe. Markers are only
        checked. C4 added the width of the last stripe.
-     - Bench run with one stripe followed by an idle source, latency checked
-       on its last three lines.
-     - planned
+     - Bench run ``test=idle_end``, latency checked on every pixel of the
+       last three lines.
+     - passes in the sign-off bench at commit bf015b3
    * - R3
      - The stall also froze the skid buffers. With ``*_tready`` still high in
        the first stalled cycle, the beat transferred at that edge was lost and
        the line came out one beat short.
      - medium
      - The skid buffers keep accepting, and only the join's pop stalls.
-     - Bench run with one-cycle ``out_tready`` drops under continuous input,
-       every output beat compared.
-     - planned
+     - Bench run ``test=ready_drops``, every output beat compared and
+       counted.
+     - passes in the sign-off bench at commit bf015b3
    * - R4
      - Reading one column ahead of the write left no time for stage 1 words
        to cross the west channel, so the pixel left at 3w + 12. Taking the
@@ -65,9 +63,9 @@ will cover it.
      - Each macro has its own read lead. Each move takes its flag from the
        destination macro's own read, so a stage 1 word of line L holds the
        flags of L and L − 1, and a stage 2 word those of L − 1 and L − 2.
-     - Bench runs with the latency checked on every output pixel in both
-       window sizes, at w = 16 and w = 512.
-     - planned
+     - Bench runs ``test=narrow`` (w = 16) and ``test=wide`` (w = 512),
+       latency checked on every pixel in both window sizes.
+     - passes in the sign-off bench at commit bf015b3
    * - R5
      - Stagger muxes switched by ``scan_en`` between a clock and its inverse
        made an extra rising edge on groups 2 and 3 at one of the two changes,
@@ -129,9 +127,9 @@ will cover it.
      - A transfer taken while the synchronized reset is still active is held
        with ``hreadyout`` low and then completes. The address-phase register
        is reset by the raw reset port (C5).
-     - Bench runs with a write and a read in the first cycle after each reset
-       ends, and each reset alone in mid-traffic.
-     - planned
+     - Bench run ``test=resets``: a write and a read in the first cycle after
+       each reset ends, each reset alone in mid-traffic.
+     - passes in the sign-off bench at commit bf015b3
    * - R11
      - In the test modes the fabric registers hung off their own short tree,
        0.8 to 1.3 ns early against group 0's mean, which failed the port skew
@@ -149,9 +147,9 @@ will cover it.
      - medium
      - Each stream searches alone in the ingress, and the join restarts when
        all three heads carry ``tuser[1]`` (C1).
-     - Bench run with a framing error on one stream only, then clean output
-       from the next frame.
-     - planned
+     - Bench run ``test=errors``: a framing error on each stream alone, then
+       a clean frame.
+     - passes in the sign-off bench at commit bf015b3
    * - R13
      - The throughput figure counts only stripe bodies, while the flush lines
        cost 0.19% of a 2048x1556 frame and far more of a short test stripe.
@@ -159,9 +157,9 @@ will cover it.
      - None in the design. One pixel per cycle holds within a stripe, and the
        flush cost is reported as its own figure and derived for the full
        frame (3.240 million cycles, 28.2 ms of 40 ms).
-     - Bench figures ``pixels_per_cycle`` and ``frame_cycles`` from the
-       workload run.
-     - planned
+     - Figures ``pixels_per_cycle`` and ``frame_cycles`` of bench run
+       ``test=workload``.
+     - passes in the sign-off bench at commit bf015b3
    * - C1
      - After an error or a core reset each stream searched for its next
        ``tuser[0]`` alone, so the streams could restart one stripe apart and
@@ -169,9 +167,9 @@ will cover it.
      - high
      - The search waits for ``tuser[1]`` on all three heads, and a held head
        is dropped after 16 cycles without a match.
-     - Bench runs with a framing error on one stream and with a core reset in
-       mid-stripe, each followed by a clean frame.
-     - planned
+     - Bench runs ``test=errors`` (error on one stream, lost frame start,
+       hold time-out) and ``test=resets`` (core reset in mid-frame).
+     - passes in the sign-off bench at commit bf015b3
    * - C2
      - Capture hold between groups rested on the tester's skew between the
        four ``scan_clk`` pins, which the block cannot time.
@@ -195,9 +193,9 @@ will cover it.
      - medium
      - A LAST_WIDTH register sets the width of the last stripe. The reset
        values 416 and 414 give 4 x 410 + 408 = 2048.
-     - Bench run with a last stripe narrower than the others, output columns
-       and markers checked.
-     - planned
+     - Bench runs ``test=narrow`` and ``test=wide`` with a last stripe of
+       another width, and ``test=workload`` with 416 and 414 columns.
+     - passes in the sign-off bench at commit bf015b3
    * - C5
      - A write in its data phase when ``fabric_rst_n`` fell was carried out
        after the reset, because the address-phase register had no reset.
@@ -205,6 +203,6 @@ will cover it.
      - The address-phase register is reset by the raw ``fabric_rst_n``,
        ``hreadyout`` is high during reset, and the pending write is
        discarded.
-     - Bench run with a fabric reset during a write's data phase, then a read
-       of that register.
-     - planned
+     - Bench run ``test=resets``: fabric reset in a write's data phase, then
+       a read of that register.
+     - passes in the sign-off bench at commit bf015b3
