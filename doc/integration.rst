@@ -108,7 +108,7 @@ static in the func mode and have no budget there.
 6  Scan Protocol
 ================
 
-The block has 16 chains of 343 or 344 flops (planned), in four groups of four.
+The block has 16 chains of 249 or 250 flops (run 02), in four groups of four.
 Chains 4g to 4g + 3 belong to group g and are timed against ``scan_clk[g]``.
 A pattern is applied in the steps below. The 20 ns periods form one grid, and
 period n starts at t = 20n.

@@ -359,9 +359,10 @@ the estimate.
 9.1  Scan Groups and Chains
 ---------------------------
 
-Every register is a scan flop. The planned 5,500 flops form 16 chains in four
-groups of four, so a chain holds 343 or 344 flops, well within the allowed
-spread of 10 flops, and a load takes 344 shift cycles (6.88 us). The groups
+Every register is a scan flop. The 3,991 flops of the synthesized netlist
+(run 01) form 16 chains in four groups of four, so a chain holds 249 or 250
+flops, well within the allowed spread of 10 flops, and a load takes 250
+shift cycles (5.0 us). The groups
 start along the data flow (group 0 the fabric side, ingress, sequencer and
 output, group 1 the line store and detector, groups 2 and 3 the median
 networks) and are balanced into quarters of the placed flops after the first
