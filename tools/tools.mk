@@ -52,3 +52,20 @@ equivalence:
 	    -e "s|@LIBERTY@|$(foreach lib,$(KIT_LIBRARIES),'$(lib)',)|" -e 's|,\]|]|' \
 	    tools/eqcheck_job.yaml > $(EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQCHECK) --config job.yaml
+
+# ------------------------------------------------------------------------------
+# Scan and reset simulations
+# ------------------------------------------------------------------------------
+
+# $(call simulate_rtl,FILE_LIST,TOP,SEED,MODELS)
+# $(call simulate_netlist,FILE_LIST,TOP,SEED,MODELS,SDF,INCLUDE_DIR)
+#
+# The kit's macro model needs FUNCTIONAL for its untimed view. Netlist runs
+# keep the specify paths so that the SDF can give the flops a clock-to-output
+# delay, and drop the timing checks, whose zero limits would flag every edge.
+SIMULATION_OPTIONS = --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) --timescale 1ns/1ps -DFUNCTIONAL
+
+simulate_rtl     = $(SIMULATE) -f $(1) $(addprefix -v ,$(4)) --top $(2) --seed $(3) -nospecify \
+                   $(SIMULATION_OPTIONS)
+simulate_netlist = $(SIMULATE) -f $(1) $(addprefix -v ,$(4)) --top $(2) --seed $(3) -notimingchecks \
+                   -sdf $(2).dut=$(5) $(addprefix +incdir+,$(6)) $(SIMULATION_OPTIONS)
