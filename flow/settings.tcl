@@ -116,6 +116,94 @@ set detail(max_wire_length)     1500
 set detail(setup_margin)        0.1
 
 # ------------------------------------------------------------------------------
+# Timing scenes
+# ------------------------------------------------------------------------------
+
+# Modes and corners of every stage from the clock tree on
+#                               mode      constraints
+set timing(modes) {
+                                func      constraints/func.sdc
+                                shift     constraints/shift.sdc
+                                capture   constraints/capture.sdc
+}
+
+#                               corner    cells              macros
+set timing(corners) {
+                                slow      slow_1p08V_125C    slow_1p08V_125C
+                                fast      fast_1p32V_m40C    fast_1p32V_m55C
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Tree cells
+set cts(buffers)                {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(root_buffer)            sg13g2_buf_16
+set cts(repeaters)              {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate4sd*}
+
+# Liberty allows a fanout of 8 on every pin, clock pins included. Every group
+# spans the die's width, so tree buffers may stand 800 um apart: shorter
+# steps only add levels, and 400 um gave up to 3.2 ns of insertion delay at
+# slow against 2.4 ns here.
+set cts(cluster_size)           8
+set cts(buffer_distance)        800
+set cts(max_skew)               0.15
+
+# The macros' read data bind the core clock, while their inputs have several
+# nanoseconds to spare, so the macro clock pins are clocked this much ahead
+# of the register mean of their group.
+set cts(macro_lead)             1.0
+
+# Delay on the test inputs of the mode muxes, about 0.1 ns a cell at slow
+set cts(pad_cell)               sg13g2_buf_1
+set cts(pad_tolerance)          0.05
+set cts(pad_limit)              40
+
+# Repair
+set cts(setup_margin)           0.05
+set cts(hold_margin)            0.02
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to detailed routing.
+# Metal2 gives every cell its pin access and is the first to crowd.
+#                               layer     share
+set route(adjustments) {
+                                Metal2    0.65
+                                Metal3    0.50
+                                Metal4    0.15
+                                Metal5    0.15
+}
+
+# Antennas and extraction
+set route(diode)                sg13g2_antennanp
+set route(antenna_margin)       10
+set route(extraction_rules)     rcx_patterns.rules
+
+# Repair on global routes, and the miss in any scene beyond which detailed
+# routing does not start
+set route(setup_margin)         0.03
+set route(hold_margin)          0.03
+set route(detail_limit)         0.1
+
+# A miss on the extracted wires is repaired to this hold slack
+set route(routed_hold_margin)   0.0
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# Plain fill cells only, because the kit's decap cells break Metal1 spacing
+# (M1.b) in its deck.
+set finish(fill_cells)          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Microns per pixel of the final image, about 620 pixels across the die
+set finish(picture_resolution)  4
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
