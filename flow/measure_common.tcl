@@ -1,0 +1,320 @@
+# ==============================================================================
+# measure_common.tcl : loading and tables shared by the measurements
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ------------------------------------------------------------------------------
+# Database and outputs
+# ------------------------------------------------------------------------------
+
+set measure(stage)   final
+set measure(reports) $flow(reports)
+set measure(case)    ""
+if {[info exists ::env(MEASURE_STAGE)]} {
+    set measure(stage) $::env(MEASURE_STAGE)
+}
+if {[info exists ::env(MEASURE_REPORTS)]} {
+    set measure(reports) [file normalize $::env(MEASURE_REPORTS)]
+}
+if {[info exists ::env(MEASURE_CASE)]} {
+    set measure(case) [file normalize $::env(MEASURE_CASE)]
+}
+set measure(database) [file join $flow(results) $measure(stage).odb]
+if {[info exists ::env(MEASURE_DATABASE)]} {
+    set measure(database) [file normalize $::env(MEASURE_DATABASE)]
+    set measure(stage)    [file rootname [file tail $measure(database)]]
+}
+file mkdir $measure(reports)
+
+# ------------------------------------------------------------------------------
+# Corners and modes
+# ------------------------------------------------------------------------------
+
+# The kit's only fast SRAM model is characterized at -55 C, the nearest to the
+# cells' -40 C.
+#                      corner   cells            macros            volts
+set measure(corners) {
+                       slow     slow_1p08V_125C  slow_1p08V_125C   1.08
+                       typical  typ_1p20V_25C    typ_1p20V_25C     1.20
+                       fast     fast_1p32V_m40C  fast_1p32V_m55C   1.32
+}
+set measure(modes)  {func shift capture}
+set measure(groups) 4
+
+# ------------------------------------------------------------------------------
+# Procedures
+# ------------------------------------------------------------------------------
+
+proc measure_fail {message} {
+    puts "MEASURE ERROR: $message"
+    exit 1
+}
+
+proc measure_path {path} {
+    set build "[file dirname [file normalize [file join $::flow(root) build any]]]/"
+    set root  "$::flow(root)/"
+    if {[string first $build $path] == 0} {
+        return "build/[string range $path [string length $build] end]"
+    }
+    if {[string first $root $path] == 0} {
+        return [string range $path [string length $root] end]
+    }
+    return $path
+}
+
+# Names the database and its date, so every figure carries its source.
+proc measure_source {} {
+    set stamp [clock format [file mtime $::measure(database)] -format "%Y-%m-%d %H:%M"]
+    set text "[measure_path $::measure(database)] ($stamp)"
+    if {$::measure(case) ne ""} {
+        append text " spoiled by [measure_path $::measure(case)]"
+    }
+    return $text
+}
+
+proc measure_write {name lines} {
+    set path [file join $::measure(reports) $name]
+    set stream [open $path w]
+    foreach line $lines {
+        puts $stream $line
+        puts $line
+    }
+    close $stream
+    puts "measure: report [measure_path $path]"
+}
+
+# Libraries of the named corners, the database, the bad case if any, then the
+# constraints of each mode as one scene per corner.
+proc measure_load {modes corners} {
+    if {![file exists $::measure(database)]} {
+        measure_fail "no database [measure_path $::measure(database)]"
+    }
+    define_corners {*}$corners
+    foreach {corner cells macros volts} $::measure(corners) {
+        if {$corner ni $corners} {
+            continue
+        }
+        set libraries [list \
+            $::flow(platform)/lib/sg13g2_stdcell_$cells.lib \
+            $::flow(sram)/lib/$::floorplan(macro_master)_$macros.lib]
+        foreach library $libraries {
+            read_liberty -corner $corner $library
+        }
+        set ::measure(libraries,$corner) $libraries
+        set ::measure(volts,$corner) $volts
+    }
+    foreach lef $::flow(lefs) {
+        read_lef $lef
+    }
+    read_db $::measure(database)
+    set_thread_count $::flow(threads)
+
+    if {$::measure(case) ne ""} {
+        puts "measure: applying [measure_path $::measure(case)] to $::measure(stage)"
+        uplevel #0 [list source $::measure(case)]
+    }
+
+    foreach mode $modes {
+        read_sdc -mode $mode [file join $::flow(root) constraints $mode.sdc]
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $::measure(libraries,$corner)
+        }
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    source $::flow(rc_script)
+}
+
+# Routed nets are extracted, placed ones estimated. Returns what was done.
+proc measure_parasitics {} {
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            incr routed
+        }
+    }
+    if {$routed > 0} {
+        extract_parasitics -ext_model_file [file join $::flow(platform) rcx_patterns.rules] -for_timing
+        return "extracted from the routing ($routed routed nets), one RC model for every corner"
+    }
+    estimate_parasitics -placement
+    return "estimated from the placement, one RC model for every corner"
+}
+
+# Register clock pins, macros left out: their enables are held in test.
+proc measure_register_pins {} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
+            continue
+        }
+        lappend pins $pin
+    }
+    if {[llength $pins] == 0} {
+        measure_fail "the database has no register clock pins"
+    }
+    return $pins
+}
+
+# Without a tree the registers hang on the mode muxes and the clock gates,
+# and propagated arrivals mean nothing.
+proc measure_tree_share {pins} {
+    set buffered 0
+    foreach pin $pins {
+        set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+        set driver NULL
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set cell [get_cells [$driver getName]]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            incr buffered
+        }
+    }
+    return [expr {double($buffered) / [llength $pins]}]
+}
+
+# {pin {scene {clock edge early late}}} for the rising transition at each pin
+# in every scene of the mode. A pin without exactly one such arrival in a
+# scene is listed in measure(unparsed).
+proc measure_arrivals {mode pins} {
+    set ::measure(unparsed) {}
+    set found [dict create]
+    set pattern {^\((\S+) ([\^v])\) r (-?[0-9.]+):(-?[0-9.]+) }
+    foreach scene [lmap scene [get_scenes -modes $mode] {get_name $scene}] {
+        if {![string match ${mode}_* $scene]} {
+            continue
+        }
+        set corner [string range $scene [string length ${mode}_] end]
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+            set hits {}
+            foreach line [split $text "\n"] {
+                if {[regexp $pattern $line -> clock edge early late]} {
+                    lappend hits [list $clock $edge $early $late]
+                }
+            }
+            if {[llength $hits] != 1} {
+                lappend ::measure(unparsed) "$scene $name: [llength $hits] rising arrivals"
+                continue
+            }
+            dict set found $name $corner [lindex $hits 0]
+        }
+    }
+    return $found
+}
+
+# Source edge time of a clock, in the timer's units
+proc measure_edge {clock edge} {
+    set waveform [[get_clocks $clock] waveform]
+    set index [expr {$edge eq "^" ? 0 : 1}]
+    return [sta::time_sta_ui [lindex $waveform $index]]
+}
+
+# Group of each register by its shift clock, fabric registers by their
+# functional clock, and the registers on functional port paths. A register
+# that shifts on no single scan clock is listed in measure(ungrouped).
+proc measure_classes {pins} {
+    set classes [dict create]
+    set ::measure(ungrouped) {}
+    set_mode shift
+    foreach pin $pins {
+        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {[llength $clocks] != 1 || ![regexp {^scan_clk_([0-9])$} [lindex $clocks 0] -> group]} {
+            lappend ::measure(ungrouped) [get_full_name $pin]
+            continue
+        }
+        dict set classes [get_full_name $pin] group $group
+        dict set classes [get_full_name $pin] fabric 0
+        dict set classes [get_full_name $pin] port 0
+    }
+
+    set_mode func
+    foreach pin $pins {
+        if {![dict exists $classes [get_full_name $pin]]} {
+            continue
+        }
+        if {"fabric_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            dict set classes [get_full_name $pin] fabric 1
+        }
+    }
+
+    set ports {}
+    foreach port [get_ports *] {
+        if {![regexp {^(scan_|core_clk$|fabric_clk$|core_rst_n$|fabric_rst_n$)} [get_full_name $port]]} {
+            lappend ports $port
+        }
+    }
+    set port_cells [dict create]
+    foreach pin [get_fanout -from $ports -endpoints_only] {
+        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach pin [get_fanin -to $ports -startpoints_only] {
+        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach pin $pins {
+        if {[dict exists $classes [get_full_name $pin]] && [dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+            dict set classes [get_full_name $pin] port 1
+        }
+    }
+    return $classes
+}
+
+# Cells and pins of the clock network behind the given clock pins, back
+# through buffers, inverters, clock gates and muxes to the ports.
+proc measure_clock_network {iterms} {
+    set cells   [dict create]
+    set names   {}
+    set visited [dict create]
+    set pending $iterms
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending iterm]
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} {
+                continue
+            }
+            set driver [$other getInst]
+            set master [$driver getMaster]
+            set cell   [get_cells [$driver getName]]
+            if {[$master isBlock]} {
+                continue
+            }
+            dict set cells [$driver getName] 1
+            lappend names "[$driver getName]/[[$other getMTerm] getName]"
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                set inputs {A}
+            } elseif {[get_property $cell is_clock_gate]} {
+                set inputs {CLK}
+            } elseif {[$master findMTerm A0] ne "NULL" && [$master findMTerm S] ne "NULL"} {
+                set inputs {A0 A1}
+            } else {
+                set inputs {}
+            }
+            foreach input $inputs {
+                set next [$driver findITerm $input]
+                if {$next ne "NULL"} {
+                    lappend pending $next
+                }
+            }
+        }
+    }
+    return [list [dict keys $cells] [lsort -unique $names]]
+}
+
+proc measure_mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}

@@ -1,0 +1,489 @@
+# ==============================================================================
+# scan_chains.tcl : trace scan chains and write simulation tables
+# ==============================================================================
+
+if {[llength $argv] != 4} {
+    puts stderr "usage: tclsh tests/scan_chains.tcl NETLIST CHAINS_TSV CHAINS_REPORT OUTPUT_DIR"
+    exit 2
+}
+lassign $argv netlist_path tsv_path report_path output_dir
+
+set top_module      knapweed_dsr
+set chain_count     16
+set chains_in_group 4
+set output_pins     {X Y Q Q_N GCLK L_HI L_LO}
+
+set failures 0
+
+proc result {item passed detail} {
+    puts [format "%-4s %-9s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
+    if {!$passed} {
+        incr ::failures
+    }
+}
+
+proc fatal {message} {
+    puts "FAIL trace     $message"
+    puts "scan-chains: FAIL"
+    exit 1
+}
+
+proc plain {name} {
+    return [string trimleft $name "\\"]
+}
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+
+if {![file readable $netlist_path]} {
+    fatal "no netlist at $netlist_path"
+}
+set handle [open $netlist_path]
+set text [read $handle]
+close $handle
+
+if {![regexp -indices "\\mmodule\\s+$top_module\\M" $text module_start]} {
+    fatal "no module $top_module in $netlist_path"
+}
+set body_start [expr {[string first ";" $text [lindex $module_start 1]] + 1}]
+set body_end   [string first "endmodule" $text $body_start]
+if {$body_start == 0 || $body_end < 0} {
+    fatal "module $top_module has no body"
+}
+set body [string range $text $body_start [expr {$body_end - 1}]]
+
+# Each connection becomes a pin and net pair. An escaped name runs to the
+# next white space, so it keeps its backslash and loses the trailing blank.
+set pin_pattern {\.(\w+)\(([^()]*)\)[\s,]*}
+foreach statement [split $body ";"] {
+    set statement [string trim $statement]
+    if {$statement eq "" || [regexp {^(input|output|inout|wire|supply0|supply1)\M} $statement]} {
+        continue
+    }
+    if {[string match "assign*" $statement]} {
+        fatal "assign statements are not traced: [string range $statement 0 60]"
+    }
+    set open  [string first "(" $statement]
+    set close [string last ")" $statement]
+    set head  [string range $statement 0 [expr {$open - 1}]]
+    regsub -all $pin_pattern [string range $statement [expr {$open + 1}] [expr {$close - 1}]] { {\1} {\2} } connections
+    if {$open < 0 || [catch {llength $head} words] || $words != 2 || [string first "(" $connections] >= 0 ||
+        [catch {llength $connections} count] || $count % 2 != 0} {
+        fatal "unparsed statement: [string range $statement 0 60]"
+    }
+    lassign [string map {\\ \\\\} $head] master instance
+    set master_of($instance) $master
+    if {[string match RM_* $master]} {
+        lappend macros $instance
+        continue
+    }
+    foreach {pin net} $connections {
+        set net [string trim $net]
+        if {$net eq "" || [string index $net 0] eq "\{"} {
+            continue
+        }
+        set net_of($instance,$pin) $net
+        if {[lsearch -exact $output_pins $pin] >= 0} {
+            set driver_of($net) [list $instance $pin]
+        } else {
+            lappend loads_of($net) [list $instance $pin]
+        }
+    }
+}
+puts "scan-chains: [array size master_of] instances read from $netlist_path"
+
+proc is_scan_flop {instance} {
+    return [regexp {^sg13g2_sdf} $::master_of($instance)]
+}
+
+proc cell_kind {instance} {
+    set master $::master_of($instance)
+    switch -regexp -- $master {
+        {^sg13g2_(buf|dlygate)} { return buffer }
+        {^sg13g2_inv_}          { return inverter }
+        {^sg13g2_and2_}         { return and }
+        {^sg13g2_mux2_}         { return mux }
+        {^sg13g2_slgcp_}        { return clock_gate }
+        {^sg13g2_sdf}           { return flop }
+    }
+    return other
+}
+
+proc loads {net} {
+    if {[info exists ::loads_of($net)]} {
+        return $::loads_of($net)
+    }
+    return {}
+}
+
+# Port or net that drives a net through buffers and inverters
+proc source_of {net} {
+    set parity 0
+    while {[info exists ::driver_of($net)]} {
+        set instance [lindex $::driver_of($net) 0]
+        switch [cell_kind $instance] {
+            buffer   { set net $::net_of($instance,A) }
+            inverter { set net $::net_of($instance,A); set parity [expr {!$parity}] }
+            default  { break }
+        }
+    }
+    return [list $net $parity]
+}
+
+# ------------------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------------------
+
+# Follows a net through buffers and inverters to the scan inputs and chain
+# output gates that it reaches. Functional loads are passed over.
+proc chain_successors {net parity} {
+    set found {}
+    foreach load [loads $net] {
+        lassign $load instance pin
+        switch [cell_kind $instance] {
+            buffer {
+                lappend found {*}[chain_successors $::net_of($instance,X) $parity]
+            }
+            inverter {
+                lappend found {*}[chain_successors $::net_of($instance,Y) [expr {!$parity}]]
+            }
+            flop {
+                if {$pin eq "SCD"} {
+                    lappend found [list flop $instance $parity]
+                }
+            }
+            and {
+                set output [output_port $::net_of($instance,X)]
+                if {$output ne ""} {
+                    lassign $output port port_parity
+                    lappend found [list port $port [expr {$parity ^ $port_parity}] $instance $pin]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc output_port {net} {
+    set parity 0
+    while {![regexp {^scan_out\[\d+\]$} $net]} {
+        set next {}
+        foreach load [loads $net] {
+            lassign $load instance pin
+            switch [cell_kind $instance] {
+                buffer   { lappend next [list $::net_of($instance,X) 0] }
+                inverter { lappend next [list $::net_of($instance,Y) 1] }
+            }
+        }
+        if {[llength $next] != 1 || [llength [loads $net]] != 1} {
+            return ""
+        }
+        lassign [lindex $next 0] net inverted
+        set parity [expr {$parity ^ $inverted}]
+    }
+    return [list $net $parity]
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net    "scan_in\[$chain\]"
+    set parity 0
+    set flops  {}
+    set inverted_in {}
+    while 1 {
+        set next [chain_successors $net $parity]
+        if {[llength $next] != 1} {
+            set after [expr {[llength $flops] ? [plain [lindex $flops end]] : "scan_in\[$chain\]"}]
+            fatal "chain $chain has [llength $next] successors after $after"
+        }
+        lassign [lindex $next 0] kind name parity gate gate_pin
+        if {$kind eq "port"} {
+            if {$name ne "scan_out\[$chain\]"} {
+                fatal "chain $chain ends on $name"
+            }
+            set other [expr {$gate_pin eq "A" ? "B" : "A"}]
+            if {[source_of $::net_of($gate,$other)] ne [list scan_mode 0]} {
+                fatal "the output gate [plain $gate] of chain $chain is not enabled by scan_mode"
+            }
+            break
+        }
+        if {[info exists chain_of($name)]} {
+            fatal "[plain $name] is reached twice, from chains $chain_of($name) and $chain"
+        }
+        set chain_of($name) $chain
+        lappend flops $name
+        lappend inverted_in $parity
+        set net $::net_of($name,Q)
+    }
+    set traced($chain)      $flops
+    set parity_in($chain)   $inverted_in
+    set parity_tail($chain) $parity
+}
+
+set unchained {}
+foreach instance [array names master_of] {
+    if {[is_scan_flop $instance] && ![info exists chain_of($instance)]} {
+        lappend unchained [plain $instance]
+    }
+}
+set lengths [lmap chain [lsort -integer [array names traced]] {llength $traced($chain)}]
+result trace 1 "$chain_count chains from scan_in to scan_out, lengths $lengths"
+result coverage [expr {[llength $unchained] == 0}] \
+    "[array size chain_of] scan flops on chains, [llength $unchained] outside[expr {[llength $unchained] ? ", first [lindex [lsort $unchained] 0]" : ""}]"
+
+# ------------------------------------------------------------------------------
+# Clock groups
+# ------------------------------------------------------------------------------
+
+# Group of a mode clock mux: A0 takes core_clk or fabric_clk, and A1 takes
+# scan_clk[0] or a shift mux whose A1 is scan_clk[g].
+proc mux_group {mux} {
+    set functional [lindex [source_of $::net_of($mux,A0)] 0]
+    set test       [lindex [source_of $::net_of($mux,A1)] 0]
+    if {$functional eq "fabric_clk" && $test eq "scan_clk\[0\]"} {
+        return 0
+    }
+    if {$functional ne "core_clk"} {
+        return ""
+    }
+    if {$test eq "scan_clk\[0\]"} {
+        return 0
+    }
+    if {![info exists ::driver_of($test)]} {
+        return ""
+    }
+    set shift [lindex $::driver_of($test) 0]
+    if {[cell_kind $shift] ne "mux" || [lindex [source_of $::net_of($shift,A0)] 0] ne "scan_clk\[0\]"} {
+        return ""
+    }
+    if {![regexp {^scan_clk\[([1-3])\]$} [lindex [source_of $::net_of($shift,A1)] 0] -> group]} {
+        return ""
+    }
+    return $group
+}
+
+# Clock gates between the group mux and a flop, nearest first
+proc clock_path {flop} {
+    set net    $::net_of($flop,CLK)
+    set gates  {}
+    set parity 0
+    while {[info exists ::driver_of($net)]} {
+        set instance [lindex $::driver_of($net) 0]
+        switch [cell_kind $instance] {
+            buffer     { set net $::net_of($instance,A) }
+            inverter   { set net $::net_of($instance,A); set parity [expr {!$parity}] }
+            clock_gate { lappend gates $instance; set net $::net_of($instance,CLK) }
+            mux        { return [list [mux_group $instance] $gates $parity] }
+            default    { return [list "" $gates $parity] }
+        }
+    }
+    return [list "" $gates $parity]
+}
+
+set misplaced {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach flop $traced($chain) {
+        lassign [clock_path $flop] group gates inverted
+        set gates_of($flop) $gates
+        if {$group eq "" || $inverted || $group != $chain / $chains_in_group} {
+            lappend misplaced "[plain $flop] (chain $chain, group [expr {$group eq "" ? "none" : $group}][expr {$inverted ? ", falling edge" : ""}])"
+        }
+    }
+}
+result groups [expr {[llength $misplaced] == 0}] \
+    "[expr {[array size chain_of] - [llength $misplaced]}] flops on the rising edge of their chain's group clock[expr {[llength $misplaced] ? ", not [lindex $misplaced 0] and [expr {[llength $misplaced] - 1}] more" : ""}]"
+
+# ------------------------------------------------------------------------------
+# Comparison with the stitch files
+# ------------------------------------------------------------------------------
+
+set listed_ok [file readable $tsv_path]
+if {$listed_ok} {
+    set handle [open $tsv_path]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    if {[lindex $lines 0] ne "chain\tposition\tinstance"} {
+        set listed_ok 0
+    }
+    foreach line [lrange $lines 1 end] {
+        if {![regexp {^(\d+)\t(\d+)\t(\S+)$} $line -> chain position instance]} {
+            set listed_ok 0
+            break
+        }
+        if {$position != ([info exists listed($chain)] ? [llength $listed($chain)] : 0)} {
+            set listed_ok 0
+            break
+        }
+        lappend listed($chain) $instance
+    }
+}
+set order_faults {}
+if {$listed_ok} {
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set names [lmap flop $traced($chain) {plain $flop}]
+        set file_names [expr {[info exists listed($chain)] ? $listed($chain) : {}}]
+        for {set position 0} {$position < max([llength $names], [llength $file_names])} {incr position} {
+            if {[lindex $names $position] ne [lindex $file_names $position]} {
+                lappend order_faults "chain $chain position $position"
+                break
+            }
+        }
+    }
+    if {[llength [array names listed]] != $chain_count} {
+        lappend order_faults "[llength [array names listed]] chains listed"
+    }
+}
+
+set reported_ok [file readable $report_path]
+set length_faults {}
+if {$reported_ok} {
+    set handle [open $report_path]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    if {![regexp {^chain\s+group\s+length\s+first\s+last$} [string trim [lindex $lines 0]]]} {
+        set reported_ok 0
+    }
+    foreach line [lrange $lines 1 end] {
+        if {[string trim $line] eq ""} {
+            break
+        }
+        if {![regexp {^(\d+)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)$} [string trim $line] -> chain group length first last]} {
+            set reported_ok 0
+            break
+        }
+        set reported($chain) [list $group $length $first $last]
+    }
+}
+if {$reported_ok} {
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set names [lmap flop $traced($chain) {plain $flop}]
+        set expected [list [expr {$chain / $chains_in_group}] [llength $names] [lindex $names 0] [lindex $names end]]
+        if {![info exists reported($chain)]} {
+            lappend length_faults "chain $chain missing"
+        } elseif {$reported($chain) ne $expected} {
+            lappend length_faults "chain $chain reported [lindex $reported($chain) 1], traced [llength $names]"
+        }
+    }
+}
+
+if {!$reported_ok} {
+    result lengths 0 "no readable chain table in $report_path"
+} else {
+    result lengths [expr {[llength $length_faults] == 0}] \
+        "[expr {$chain_count - [llength $length_faults]}] of $chain_count chains agree with [file tail $report_path] in group, length, first and last flop[expr {[llength $length_faults] ? ", not [join $length_faults {; }]" : ""}]"
+}
+if {!$listed_ok} {
+    result order 0 "no readable chain order in $tsv_path"
+} else {
+    result order [expr {[llength $order_faults] == 0}] \
+        "[expr {$chain_count - [llength $order_faults]}] of $chain_count chains agree with [file tail $tsv_path] flop by flop[expr {[llength $order_faults] ? ", first difference at [join $order_faults {; }]" : ""}]"
+}
+
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+result spread [expr {$spread <= 10}] "traced lengths differ by $spread flops"
+
+# ------------------------------------------------------------------------------
+# Simulation tables
+# ------------------------------------------------------------------------------
+
+proc reference {instance pin} {
+    if {[string index $instance 0] eq "\\"} {
+        return "dut.$instance .$pin"
+    }
+    return "dut.$instance.$pin"
+}
+
+proc packed {width bits} {
+    set value 0
+    foreach bit [lreverse $bits] {
+        set value [expr {($value << 1) | $bit}]
+    }
+    return [format "%d'h%x" $width $value]
+}
+
+set longest [tcl::mathfunc::max {*}$lengths]
+file mkdir $output_dir
+set table [open [file join $output_dir scan_chains.svh] w]
+puts $table "// Written by tests/scan_chains.tcl from [file tail $netlist_path]"
+puts $table ""
+puts $table "localparam int CHAINS  = $chain_count;"
+puts $table "localparam int LONGEST = $longest;"
+puts $table ""
+puts $table "localparam int LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
+puts $table ""
+
+# Inversions from scan_in to each flop, and from each flop to scan_out
+set in_rows  {}
+set out_rows {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set inverted  $parity_in($chain)
+    set total     [expr {[lindex $inverted end] ^ $parity_tail($chain)}]
+    lappend in_rows  [packed $longest $inverted]
+    lappend out_rows [packed $longest [lmap bit $inverted {expr {$bit ^ $total}}]]
+}
+puts $table "localparam logic \[LONGEST-1:0\] INVERTED_IN \[CHAINS\] = '{\n  [join $in_rows ",\n  "]};"
+puts $table ""
+puts $table "localparam logic \[LONGEST-1:0\] INVERTED_OUT \[CHAINS\] = '{\n  [join $out_rows ",\n  "]};"
+puts $table ""
+
+puts $table "task automatic read_state(output logic \[LONGEST-1:0\] state \[CHAINS\]);"
+puts $table "  state = '{default: '0};"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set position 0
+    foreach flop $traced($chain) {
+        puts $table "  state\[$chain\]\[$position\] = [reference $flop Q];"
+        incr position
+    }
+}
+puts $table "endtask"
+puts $table ""
+
+# A flop behind clock gates takes D only where every gate is open
+puts $table "task automatic predict_capture(output logic \[LONGEST-1:0\] state \[CHAINS\]);"
+puts $table "  state = '{default: '0};"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set position 0
+    foreach flop $traced($chain) {
+        set open [lmap gate $gates_of($flop) {string cat "([reference $gate GATE] | [reference $gate SCE])"}]
+        if {[llength $open] == 0} {
+            puts $table "  state\[$chain\]\[$position\] = [reference $flop D];"
+        } else {
+            puts $table "  state\[$chain\]\[$position\] = [join $open " & "] ? [reference $flop D] : [reference $flop Q];"
+        }
+        incr position
+    }
+}
+puts $table "endtask"
+puts $table ""
+
+puts $table "function automatic string flop_name(int chain, int position);"
+puts $table "  case (chain * LONGEST + position)"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set position 0
+    foreach flop $traced($chain) {
+        puts $table "    [expr {$chain * $longest + $position}]: return \"[plain $flop]\";"
+        incr position
+    }
+}
+puts $table "    default: return \"none\";"
+puts $table "  endcase"
+puts $table "endfunction"
+puts $table ""
+
+# Macro read data is never clocked in test modes, so a known value is placed
+# in each read register of the kit model before the first capture.
+puts $table "task automatic preset_macros();"
+foreach macro [lsort $macros] {
+    foreach register {dr_a_r dr_b_r} {
+        puts $table "  [reference $macro i_SRAM_2P_behavioral_bm_bist].$register = \$urandom;"
+    }
+}
+puts $table "endtask"
+close $table
+
+puts "scan-chains: tables written to [file join $output_dir scan_chains.svh]"
+if {$failures > 0} {
+    puts "scan-chains: FAIL"
+    exit 1
+}
+puts "scan-chains: PASS"
