@@ -83,3 +83,17 @@ sources.VDD = [["TopMetal1", 404.8, 2.0], ["TopMetal1", 1230.4, 2.0], ["TopMetal
                ["TopMetal1", 404.8, 1559.14], ["TopMetal1", 1230.4, 1559.14], ["TopMetal1", 2056.0, 1559.14]]
 sources.VSS = [["TopMetal1", 420.8, 2.0], ["TopMetal1", 1246.4, 2.0], ["TopMetal1", 2072.0, 2.0],
                ["TopMetal1", 420.8, 1559.14], ["TopMetal1", 1246.4, 1559.14], ["TopMetal1", 2072.0, 1559.14]]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["hresp", "hrdata[31]", "out_tdata[31]"]
+reason = "every transfer is OKAY, no register has bit 31 set, and bit 31 of an output beat is zero by the beat format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cur_tdata[30]", "cur_tdata[31]", "haddr[0]", "haddr[1]", "hburst", "hprot", "hmastlock", "hsize", "htrans[0]", "hwdata[30]", "hwdata[31]"]
+reason = "the current frame's bits 31:30 are ignored; registers are word accesses, so byte address, size, burst, protection and lock are ignored, SEQ is taken as NONSEQ, and no register field uses bits 31:30"
