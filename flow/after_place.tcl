@@ -84,14 +84,17 @@ proc check_modes {} {
         close $stream
         set faults {}
         set section ""
+        set listed 0
+        set seen 0
         foreach line $lines {
-            if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} {
+            if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count section]} {
+                incr listed $count
                 continue
             }
-            set name [string trim $line]
-            if {$name eq ""} {
+            if {$section eq "" || ![regexp {^\s+(\S.*)$} $line -> name]} {
                 continue
             }
+            incr seen
             if {$section eq "unconstrained endpoints"} {
                 set port [get_ports -quiet $name]
                 if {$port ne "" && [get_property $port direction] eq "input"
@@ -100,6 +103,9 @@ proc check_modes {} {
                 }
             }
             lappend faults "$section: $name"
+        }
+        if {$seen < $listed} {
+            flow_fail "constraints: $report lists $seen of its $listed gaps in mode $mode"
         }
         if {[llength $faults] > 0} {
             foreach fault [lrange $faults 0 19] {
