@@ -439,10 +439,19 @@ ir:
 	@status=0; for load in ir-workload ir-shift; do $(MAKE) --no-print-directory $$load || status=1; done; \
 	    exit $$status
 
+# A dump is used only with the netlist that it was simulated on
+define same_netlist
+	@if [ -n "$(1)" ]; then \
+	    test -s $(1).netlist && [ "$$(cut -d' ' -f1 $(1).netlist)" = "$$(sha256sum < $(ACTIVITY_NETLIST) | cut -d' ' -f1)" ] \
+	    || { echo "$(2): $(1) is not of $(ACTIVITY_NETLIST), run make activity"; exit 1; }; fi
+endef
+
 ir-workload:
+	$(call same_netlist,$(WORKLOAD_ACTIVITY),ir-workload)
 	$(call measure_run,ir-workload,ir,MEASURE_LOAD=workload MEASURE_ACTIVITY=$(WORKLOAD_ACTIVITY))
 
 ir-shift:
+	$(call same_netlist,$(SHIFT_ACTIVITY),ir-shift)
 	$(call measure_run,ir-shift,ir,MEASURE_LOAD=shift MEASURE_ACTIVITY=$(SHIFT_ACTIVITY) MEASURE_ACTIVITY_SCOPE=ir_shift_tb/dut)
 
 activity: shift-activity workload-activity
@@ -461,6 +470,7 @@ shift-activity:
 	@grep '^ir-shift: ' $(MEASURE_LOGS)/shift-activity.log && test -s $(MEASURE_DIR)/shift_activity/ir_shift.vcd \
 	    && test -s $(MEASURE_DIR)/shift_activity/ir_shift.vcd.window || { echo "shift-activity: no dump from the run"; exit 1; }
 	@mv $(MEASURE_DIR)/shift_activity/ir_shift.vcd.window $(MEASURE_DIR)/ir_shift.vcd.window
+	@sha256sum $(ACTIVITY_NETLIST) > $(MEASURE_DIR)/ir_shift.vcd.netlist
 	@mv $(MEASURE_DIR)/shift_activity/ir_shift.vcd $(MEASURE_DIR)/ir_shift.vcd
 
 # The bench's workload on the netlist, dumped over two thousand cycles of its
@@ -480,6 +490,7 @@ workload-activity:
 	@grep -q '^BENCH PASS' $(MEASURE_LOGS)/workload-activity.log && test -s $(MEASURE_DIR)/workload_activity/workload.vcd \
 	    && test -s $(MEASURE_DIR)/workload_activity/workload.vcd.window || { echo "workload-activity: no passing run with a dump"; exit 1; }
 	@mv $(MEASURE_DIR)/workload_activity/workload.vcd.window $(MEASURE_DIR)/workload.vcd.window
+	@sha256sum $(ACTIVITY_NETLIST) > $(MEASURE_DIR)/workload.vcd.netlist
 	@mv $(MEASURE_DIR)/workload_activity/workload.vcd $(MEASURE_DIR)/workload.vcd
 
 check-stagger-bad: tests/cases/stagger_bad.tcl
