@@ -243,9 +243,9 @@ check-floorplan-bad: $(RESULTS)/$(CHECK_STAGE).odb $(BAD_CASE)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: ci ci-flow ci-function ci-equivalence ci-early
+.PHONY: ci ci-flow ci-function ci-equivalence ci-early ci-checks
 
-ci: ci-function ci-flow ci-equivalence ci-early
+ci: ci-function ci-flow ci-equivalence ci-early ci-checks
 
 # Bench, mutants and the lock, by the sign-off tool
 ci-function:
@@ -261,6 +261,11 @@ ci-equivalence: gpl
 # Constraints in every mode and corner on the placed design
 ci-early: gpl
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/4_global_place.def --out build/signoff/ci-early
+
+# Own checks that need no clock tree, on the placed netlist, with their bad inputs
+ci-checks: gpl
+	$(MAKE) check-chains check-chains-bad MEASURE_STAGE=4_global_place
+	$(MAKE) scan-sim scan-sim-bad reset-x reset-x-bad SIM_NETLIST=$(RESULTS)/4_global_place.v
 
 # ------------------------------------------------------------------------------
 # Scan and reset simulations
