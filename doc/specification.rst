@@ -279,7 +279,10 @@ band B   ingress, sequencer, detector,
 S1       current stages 0, 1, 2                 MX           band B
 =======  =====================================  ===========  ============
 
-N2 and S2 abut, and the east slot of S2 is left free next to the output stage.
+N2 stands one cell row (3.78 um) above S2, and the east slot of S2 is left
+free next to the output stage. The SRAM's layout reaches 0.225 um past its
+abstract, so abutted rows would break the Metal2 and N-well spacing rules
+between the macros.
 The data enter band B at the west edge and leave it at the east edge, where
 current stage 2 holds the line being sent. Every read bit enters the band
 that its macro faces (192 bits into band A, 160 into band B), so none crosses

@@ -111,7 +111,7 @@ foreach {row cascade stage_number column orientation} $floorplan(macro_plan) {
 verdict macro_orientation [expr {[llength $wrong_orientation] == 0}] \
     [expr {[llength $wrong_orientation] ? "not as planned: [join $wrong_orientation {, }]" : "R0 in N1 and S2, MX in N2 and S1, pins towards their bands"}]
 
-# Rows stand at the core's south and north edges, N2 abuts S2, and the two
+# Rows stand at the core's south and north edges, N2 one row gap above S2, and the two
 # bands between them are equal to a row of cells.
 proc row_span {boxes} {
     set low  [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
@@ -141,7 +141,8 @@ if {[dict size $row_boxes] == 4 && [dict size $column_boxes] == 3} {
     set band_b [expr {$low(S2) - $high(S1)}]
     if {$low(S1) != [$core yMin]}                     { lappend misplaced "S1 is off the south core edge" }
     if {[$core yMax] - $high(N1) >= $row_height}       { lappend misplaced "N1 is off the north core edge" }
-    if {$low(N2) != $high(S2)}                        { lappend misplaced "N2 does not abut S2" }
+    set row_gap [expr {round($floorplan(row_gap) * $dbu)}]
+    if {$low(N2) - $high(S2) != $row_gap}             { lappend misplaced "N2 is not one row gap above S2" }
     if {abs($band_a - $band_b) > $row_height}          { lappend misplaced "bands differ" }
     if {$left(0) - [$core xMin] >= $site}              { lappend misplaced "column 0 is off the west core edge" }
     if {[$core xMax] - $right(2) >= $site}             { lappend misplaced "column 2 is off the east core edge" }

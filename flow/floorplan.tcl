@@ -64,7 +64,7 @@ set core_width  [snap_up [expr {3 * $macro_width + 2 * $floorplan(channel)}] $x_
 set area_height [expr {($cell_area + $macro_area) / $floorplan(utilization) / $core_width}]
 set band        [expr {max($floorplan(min_band), ($area_height - 4 * $macro_height) / 2)}]
 set band        [snap_down $band $row_height]
-set core_height [snap_up [expr {4 * $macro_height + 2 * $band}] $row_height]
+set core_height [snap_up [expr {4 * $macro_height + 2 * $band + $floorplan(row_gap)}] $row_height]
 lassign $floorplan(core_margin) margin_x margin_y
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
@@ -101,7 +101,7 @@ set core_y $margin_y
 set row_y [dict create \
     S1 $core_y \
     S2 [expr {$core_y + $macro_height + $band}] \
-    N2 [expr {$core_y + 2 * $macro_height + $band}] \
+    N2 [expr {$core_y + 2 * $macro_height + $band + $floorplan(row_gap)}] \
     N1 [expr {$core_y + $core_height - $macro_height}]]
 set column_x [list \
     $core_x \

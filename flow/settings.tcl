@@ -33,6 +33,10 @@ set floorplan(channel)          190.0
 set floorplan(min_band)         300.0
 set floorplan(halo)             12.0
 
+# The SRAM's layout reaches 0.225 um past its abstract, so rows S2 and N2
+# stand one cell row apart: abutted, their Metal2 and N-wells break spacing.
+set floorplan(row_gap)          3.78
+
 # Cell grid and tracks
 set floorplan(scan_flop)        sg13g2_sdfrbpq_1
 set floorplan(x_pitch)          0.48

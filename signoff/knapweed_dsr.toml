@@ -80,9 +80,9 @@ reason = "holding registers stay stable while their request and acknowledge cros
 [power]
 workload    = "test=workload"
 sources.VDD = [["TopMetal1", 404.8, 2.0], ["TopMetal1", 1230.4, 2.0], ["TopMetal1", 2056.0, 2.0],
-               ["TopMetal1", 404.8, 1589.38], ["TopMetal1", 1230.4, 1589.38], ["TopMetal1", 2056.0, 1589.38]]
+               ["TopMetal1", 404.8, 1593.16], ["TopMetal1", 1230.4, 1593.16], ["TopMetal1", 2056.0, 1593.16]]
 sources.VSS = [["TopMetal1", 420.8, 2.0], ["TopMetal1", 1246.4, 2.0], ["TopMetal1", 2072.0, 2.0],
-               ["TopMetal1", 420.8, 1589.38], ["TopMetal1", 1246.4, 1589.38], ["TopMetal1", 2072.0, 1589.38]]
+               ["TopMetal1", 420.8, 1593.16], ["TopMetal1", 1246.4, 1593.16], ["TopMetal1", 2072.0, 1593.16]]
 
 # ------------------------------------------------------------------------------
 # Structure
