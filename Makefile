@@ -249,7 +249,7 @@ ci: ci-function ci-flow ci-equivalence ci-early ci-checks
 
 # Bench, mutants and the lock, by the sign-off tool
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
 
 # Flow through global placement and the floorplan targets
 ci-flow: gpl check-floorplan check-floorplan-bad
