@@ -184,9 +184,15 @@ SIGNOFF_JOBS ?= 6
 
 # The sign-off configuration reads the files of build/$(DESIGN), so a run in
 # another results folder would judge a stale layout.
+# The project's own checks follow on the same layout, whatever the verdict,
+# and the target fails if the sign-off run or any of them fails.
 signoff: final
 	@test "$(RESULTS)" = "build/$(DESIGN)" || { echo "signoff: signoff/$(DESIGN).toml reads build/$(DESIGN), not $(RESULTS)"; exit 1; }
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory activity || status=1; \
+	for check in measure scan-sim reset-x; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Pictures
