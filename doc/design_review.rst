@@ -78,7 +78,7 @@ whether that run has passed or is still planned.
      - Gate-level load, capture and unload of all 16 chains on the final
        netlist across both ``scan_en`` changes, and the stagger measured on
        the routed design at every corner.
-     - planned
+     - passes in run 04 (sign-off and own checks)
    * - R6
      - Group 3's last delayed shift edge came 10 ns less its delay before the
        capture edge, as little as 1.4 ns at the slow corner, and no mode
@@ -87,7 +87,7 @@ whether that run has passed or is still planned.
      - ``scan_en`` changes only in a dead period of at least one full period
        with every scan clock low.
      - The scan simulation of R5, run with that protocol.
-     - planned
+     - passes in run 04 (sign-off and own checks)
    * - R7
      - The scan flop's D setup and hold arcs carry no scan-enable condition,
        so the shift mode timed functional paths between groups. Their hold
@@ -99,7 +99,7 @@ whether that run has passed or is still planned.
        stay in their group, and groups follow the data flow.
      - Sign-off timing and exception checks in the shift mode, and the
        hold-buffer share measured on the routed design.
-     - planned
+     - passes in run 04 (sign-off and own checks)
    * - R8
      - With on-chip delays a group 3 ``scan_out`` was due at the port up to
        3.8 ns before its own clock edge at the slow corner, and ``scan_in``
@@ -108,7 +108,7 @@ whether that run has passed or is still planned.
      - The scan ports of each group are timed against that group's own
        ``scan_clk``.
      - Sign-off constraint check and slack in shift and capture.
-     - planned
+     - passes in run 04 (sign-off and own checks)
    * - R9
      - The locked ceiling of 58,000 cells lets a netlist of up to 87,000
        cells pass the size check, three times the planned 29,000.
@@ -118,7 +118,7 @@ whether that run has passed or is still planned.
        placed instances, ``MEDIAN_TAPS`` and the outline.
      - Own count of placed instances after each synthesis, kept with the
        runs.
-     - planned
+     - passes in run 04 (sign-off and own checks)
    * - R10
      - With a two-stage reset synchronizer in the fabric domain, a transfer
        in the first cycle after ``fabric_rst_n`` rose was lost while the
@@ -139,7 +139,7 @@ whether that run has passed or is still planned.
        balanced to group 0 by delay on the test input of their clock mux.
      - Sign-off clock check in shift and capture, and the capture alignment
        script with the fabric and port registers.
-     - planned
+     - passes in run 04 (sign-off and own checks)
    * - R12
      - A framing error on one stream left the streams one beat apart for
        good, because recovery waited behind the join for a ``tuser[0]`` that
@@ -178,7 +178,7 @@ whether that run has passed or is still planned.
        block's own tree skew.
      - Sign-off hold in capture, the capture alignment script, and the scan
        simulation of R5.
-     - planned
+     - passes in run 04 (sign-off and own checks)
    * - C3
      - The reset synchronizers sat in the chains, so shifting could reset a
        domain in the middle of a load.
@@ -186,7 +186,7 @@ whether that run has passed or is still planned.
      - With ``scan_mode`` high, each internal reset is taken from its reset
        port through a mux after the synchronizer.
      - The scan simulation of R5, and the four-state check after reset.
-     - planned
+     - passes in run 04 (sign-off and own checks)
    * - C4
      - Five stripes of one width cannot give a 2048-pixel line, because 2048
        output columns are not a multiple of five (416 columns give 2050).
