@@ -206,3 +206,11 @@ whether that run has passed or is still planned.
      - Bench run ``test=resets``: fabric reset in a write's data phase, then
        a read of that register.
      - passes in the sign-off bench at commit bf015b3
+
+One finding of the bench work is still open. After a framing error, if one
+input stream reaches the frame start 16 or more beats behind the others
+while the sources keep streaming, every held head times out at every frame
+and no output is sent again until a core reset. The interface document
+promises no realignment in that case, so no check fails, but the bound of
+the hold window against the skew a source may have must be settled in the
+specification. The errors run pauses the sources before its 16-cycle case.
