@@ -286,10 +286,22 @@ a status transfer.
 During the search each stream is handled alone. A head beat without
 ``tuser[1]`` is taken and dropped. A head with ``tuser[1]`` is held, and when
 all three heads carry ``tuser[1]`` the block restarts at stripe 0, line 0,
-column 0 with that triple, which is checked like any other. When a head has
-been held for 16 cycles without all three matching, every held head is dropped
-and the search goes on. Dropped beats are not counted as errors. The same
-search follows every core reset.
+column 0 with that triple, which is checked like any other. Dropped beats are
+not counted as errors. The same search follows every core reset.
+
+Held heads wait for as long as any stream that is still searching delivers
+beats, so a stream that reaches its frame start later than the others is
+waited for however long its lag is, provided its source keeps sending. When a
+head is held and no searching stream has had a beat at its head for 16
+consecutive cycles, every held head is dropped and the search goes on. This
+releases a source that advances its three streams only together, which
+cannot deliver the lagging stream's beats while the held streams are full.
+
+The lag is therefore bounded only by gaps. A searching stream may pause for
+up to 15 consecutive cycles without effect. After a pause of 16 cycles the
+held heads are dropped, and the block joins the next frame start that each
+stream then presents. The block aligns the streams by their markers alone, so
+in that case the joined frames may differ by one frame between streams.
 
 7  Registers
 ============

@@ -98,27 +98,33 @@ module stream_ingress (
   // ==========================================================================
 
   logic [2:0] frame_head;
+  logic [2:0] search_beat;
   logic [2:0] drop;
   logic [3:0] hold_count;
   logic       partial_hold;
+  logic       search_idle;
   logic       hold_expired;
 
   // Each stream drops beats alone until its head opens a frame
   for (genvar s = 0; s < 3; s++) begin : g_search
-    assign frame_head[s] = resync & head_valid[s] & head_tuser[s][1];
-    assign drop[s]       = resync & head_valid[s] & (~head_tuser[s][1] | hold_expired);
-    assign pop[s]        = join_pop | drop[s];
+    assign frame_head[s]  = resync & head_valid[s] & head_tuser[s][1];
+    assign search_beat[s] = resync & head_valid[s] & ~head_tuser[s][1];
+    assign drop[s]        = search_beat[s] | (frame_head[s] & hold_expired);
+    assign pop[s]         = join_pop | drop[s];
   end
 
-  // A frame head that waits 16 cycles for the other streams is dropped, so a
-  // source that stays one frame apart cannot hold the join forever.
+  // Held frame heads wait as long as a stream that is still searching keeps
+  // delivering beats, so a lagging stream is always caught up. After 16
+  // consecutive cycles with no such beat every held head is dropped, so a
+  // source that advances its three streams only together cannot deadlock.
   assign partial_hold = |frame_head & ~&frame_head;
-  assign hold_expired = partial_hold & (hold_count == 4'd15);
+  assign search_idle  = ~|search_beat;
+  assign hold_expired = partial_hold & search_idle & (hold_count == 4'd15);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       hold_count <= 4'd0;
-    else if (partial_hold)
+    else if (partial_hold & search_idle)
       hold_count <= hold_count + 4'd1;
     else
       hold_count <= 4'd0;
