@@ -178,7 +178,7 @@ $(REPORTS)/final.png: $(RESULTS)/final.def flow/final_picture.tcl
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff check-taps check-taps-bad
 
 SIGNOFF_JOBS ?= 6
 
@@ -191,8 +191,27 @@ signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory activity || status=1; \
-	for check in measure scan-sim reset-x; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in measure scan-sim reset-x check-taps; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# The supply taps of the sign-off configuration are typed in, and must sit on
+# the TopMetal1 straps of the final layout, read from its DEF as it stands.
+TAPS_DEF      ?= $(RESULTS)/final.def
+TAPS_BAD_CASE := tests/cases/taps_bad.toml
+
+check-taps:
+	@tclsh flow/check_taps.tcl signoff/$(DESIGN).toml $(TAPS_DEF)
+
+# The moved tap must fail both as a source off the layout's taps and as a
+# layout tap without a source
+check-taps-bad: $(TAPS_BAD_CASE)
+	@mkdir -p $(LOGS)
+	@if tclsh flow/check_taps.tcl $(TAPS_BAD_CASE) $(TAPS_DEF) > $(LOGS)/check_taps_bad.log 2>&1; then \
+	    cat $(LOGS)/check_taps_bad.log; echo "check-taps-bad: the check passed $(TAPS_BAD_CASE)"; exit 1; fi
+	@grep -E '^FAIL |^check-taps:' $(LOGS)/check_taps_bad.log
+	@grep -q '^FAIL VSS source ' $(LOGS)/check_taps_bad.log && grep -q '^FAIL VSS south ' $(LOGS)/check_taps_bad.log \
+	    || { echo "check-taps-bad: the moved VSS tap was not caught"; exit 1; }
+	@echo "check-taps-bad: failed as expected on the moved VSS tap"
 
 # ------------------------------------------------------------------------------
 # Pictures
