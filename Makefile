@@ -112,12 +112,13 @@ $(RESULTS)/5_detail_place.odb: $(HASHES)/detail_place
 	$(call run_stage,detail_place,5_detail_place)
 
 # ------------------------------------------------------------------------------
-# Clock tree, routing and finishing
+# Clock tree, routing, ECO and finishing
 # ------------------------------------------------------------------------------
 
 LATE_COMMON      := flow/after_place.tcl $(FLOW_COMMON)
 CLOCK_TREE_FILES := flow/clock_tree.tcl $(LATE_COMMON)
 ROUTE_FILES      := flow/route.tcl $(LATE_COMMON)
+ECO_FILES        := flow/eco.tcl $(LATE_COMMON)
 FINAL_FILES      := flow/finish.tcl $(LATE_COMMON)
 
 $(HASHES)/clock_tree: $(RESULTS)/5_detail_place.odb FORCE
@@ -126,13 +127,17 @@ $(HASHES)/clock_tree: $(RESULTS)/5_detail_place.odb FORCE
 $(HASHES)/route: $(RESULTS)/6_clock_tree.odb FORCE
 	$(call update_hash,$(ROUTE_FILES) $(RESULTS)/6_clock_tree.odb,Design Floorplan Timing Routing,)
 
-$(HASHES)/final: $(RESULTS)/7_route.odb FORCE
-	$(call update_hash,$(FINAL_FILES) $(RESULTS)/7_route.odb,Design Floorplan Timing Clock Routing Finishing,)
+$(HASHES)/eco: $(RESULTS)/7_route.odb FORCE
+	$(call update_hash,$(ECO_FILES) $(RESULTS)/7_route.odb,Design Floorplan Timing Routing ECO Finishing,)
 
-.PHONY: clock_tree route final
+$(HASHES)/final: $(RESULTS)/8_eco.odb FORCE
+	$(call update_hash,$(FINAL_FILES) $(RESULTS)/8_eco.odb,Design Floorplan Timing Clock Routing Finishing,)
+
+.PHONY: clock_tree route eco final
 
 clock_tree: $(RESULTS)/6_clock_tree.odb
 route: $(RESULTS)/7_route.odb
+eco: $(RESULTS)/8_eco.odb
 final: $(RESULTS)/final.gds $(REPORTS)/final.png
 
 $(RESULTS)/6_clock_tree.odb: $(HASHES)/clock_tree
@@ -141,8 +146,11 @@ $(RESULTS)/6_clock_tree.odb: $(HASHES)/clock_tree
 $(RESULTS)/7_route.odb: $(HASHES)/route
 	$(call run_stage,route,7_route)
 
+$(RESULTS)/8_eco.odb: $(HASHES)/eco
+	$(call run_stage,eco,8_eco)
+
 $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(HASHES)/final
-	$(call run_stage,finish,8_final)
+	$(call run_stage,finish,9_final)
 
 # ------------------------------------------------------------------------------
 # Final layout

@@ -408,3 +408,14 @@ proc router_violations {report} {
     close $stream
     return $count
 }
+
+# A faulty stage is kept for a look under another name, so that it runs again
+proc set_aside {stage message} {
+    foreach suffix {odb def v} {
+        set path [file join $::flow(results) $stage.$suffix]
+        if {[file exists $path]} {
+            file rename -force $path [file join $::flow(results) ${stage}_faulty.$suffix]
+        }
+    }
+    flow_fail $message
+}

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] after_place.tcl]
 
 set ::clock_tree_built 1
-load_scenes 7_route
+load_scenes 8_eco
 
 # ------------------------------------------------------------------------------
 # Fill
@@ -15,7 +15,7 @@ load_scenes 7_route
 filler_placement $finish(fill_cells)
 global_connect
 
-set placement_report [file join $flow(reports) 8_final_legal.rpt]
+set placement_report [file join $flow(reports) 9_final_legal.rpt]
 if {[catch {check_placement -verbose -report_file_name $placement_report} message]} {
     flow_fail "placement is not legal: $message"
 }
@@ -24,13 +24,13 @@ if {[catch {check_placement -verbose -report_file_name $placement_report} messag
 # Final checks
 # ------------------------------------------------------------------------------
 
-set drc_report [file join $flow(reports) 8_final_drc.rpt]
+set drc_report [file join $flow(reports) 9_final_drc.rpt]
 set violations [router_violations $drc_report]
 if {$violations > 0} {
     flow_fail "the routed design has $violations violations, listed in $drc_report"
 }
 
-set antenna_report [file join $flow(reports) 8_final_antennas.rpt]
+set antenna_report [file join $flow(reports) 9_final_antennas.rpt]
 set antennas [check_antennas -report_file $antenna_report]
 if {$antennas > 0} {
     flow_fail "$antennas nets break the antenna rules, listed in $antenna_report"
@@ -54,14 +54,14 @@ write_verilog -remove_cells $finish(fill_cells) [file join $flow(results) final.
 # ------------------------------------------------------------------------------
 
 extract_parasitics -for_timing -ext_model_file [file join $flow(platform) $route(extraction_rules)]
-report_stage 8_final
-append_scene_timing 8_final
-report_clock_groups 8_final
+report_stage 9_final
+append_scene_timing 9_final
+report_clock_groups 9_final
 
-# Hold cells of both repairs that still stand
+# Hold cells of every repair that still stand
 set block [ord::get_db_block]
 set hold_cells {}
-foreach list {6_clock_tree_hold_cells.txt 7_route_hold_cells.txt} {
+foreach list {6_clock_tree_hold_cells.txt 7_route_hold_cells.txt 8_eco_hold_cells.txt} {
     set stream [open [file join $flow(reports) $list]]
     foreach name [split [read $stream] "\n"] {
         if {$name ne "" && [$block findInst $name] ne "NULL"} {
@@ -73,7 +73,7 @@ foreach list {6_clock_tree_hold_cells.txt 7_route_hold_cells.txt} {
 set cell_area [dict get [core_utilization] cell_area]
 set hold_area [cell_area $hold_cells]
 
-set stream [open [file join $flow(reports) 8_final.rpt] a]
+set stream [open [file join $flow(reports) 9_final.rpt] a]
 puts $stream [format "%-22s %.3f" macro_input_hold_ns [macro_input_hold]]
 puts $stream [format "%-22s %d" hold_cells [llength $hold_cells]]
 puts $stream [format "%-22s %.0f" hold_cell_area_um2 $hold_area]

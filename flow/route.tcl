@@ -60,50 +60,21 @@ set antennas_global [check_antennas -report_file [file join $flow(reports) 7_rou
 # Detailed routing
 # ------------------------------------------------------------------------------
 
+set drc_report [file join $flow(reports) 7_route_drc.rpt]
+detailed_route \
+    -output_drc        $drc_report \
+    -top_routing_layer $flow(top_signal_layer) \
+    -verbose           1
+set violations [router_violations $drc_report]
+set antennas [check_antennas -report_file [file join $flow(reports) 7_route_antennas.rpt]]
+global_connect
+
 # The router's patches go with the database, so it is written before the
 # wires are extracted.
-proc route_and_save {} {
-    set drc_report [file join $::flow(reports) 7_route_drc.rpt]
-    detailed_route \
-        -output_drc        $drc_report \
-        -top_routing_layer $::flow(top_signal_layer) \
-        -verbose           1
-    set violations [router_violations $drc_report]
-    set antennas [check_antennas -report_file [file join $::flow(reports) 7_route_antennas.rpt]]
-    global_connect
-    save_stage 7_route
-    return [list $violations $antennas]
-}
+save_stage 7_route
 
-lassign [route_and_save] violations antennas
-
-set rules [file join $flow(platform) $route(extraction_rules)]
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file [file join $flow(platform) $route(extraction_rules)]
 print_slacks "after detailed routing"
-
-# ------------------------------------------------------------------------------
-# Repair on extracted wires
-# ------------------------------------------------------------------------------
-
-# A scene that misses on the extracted wires gets one more round of repair,
-# and the nets that it changes are routed again.
-set missed [missed_scenes 0.0 0.0]
-if {[llength $missed] > 0} {
-    puts "flow: repair on extracted wires for $missed"
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 0.0
-
-    set cells_before_hold [instance_names]
-    repair_timing -hold -hold_margin $route(routed_hold_margin)
-    lappend hold_cells {*}[new_instances $cells_before_hold]
-
-    detailed_placement
-    global_route -end_incremental
-    lassign [route_and_save] violations antennas
-
-    extract_parasitics -for_timing -ext_model_file $rules
-    print_slacks "after repair on extracted wires"
-}
 
 # ------------------------------------------------------------------------------
 # Checks and reports
@@ -129,21 +100,9 @@ puts $stream [format "%-22s %d" antennas $antennas]
 puts $stream [format "%-22s %d" router_violations $violations]
 close $stream
 
-# A faulty route is kept for a look under another name, so that the stage
-# runs again
-proc set_aside {message} {
-    foreach suffix {odb def v} {
-        set path [file join $::flow(results) 7_route.$suffix]
-        if {[file exists $path]} {
-            file rename -force $path [file join $::flow(results) 7_route_faulty.$suffix]
-        }
-    }
-    flow_fail $message
-}
-
 if {$violations > 0} {
-    set_aside "detailed routing left $violations violations, listed in [file join $flow(reports) 7_route_drc.rpt]"
+    set_aside 7_route "detailed routing left $violations violations, listed in [file join $flow(reports) 7_route_drc.rpt]"
 }
 if {$antennas > 0} {
-    set_aside "$antennas nets break the antenna rules, listed in [file join $flow(reports) 7_route_antennas.rpt]"
+    set_aside 7_route "$antennas nets break the antenna rules, listed in [file join $flow(reports) 7_route_antennas.rpt]"
 }

@@ -193,8 +193,21 @@ set route(setup_margin)         0.03
 set route(hold_margin)          0.03
 set route(detail_limit)         0.1
 
-# A miss on the extracted wires is repaired to this hold slack
-set route(routed_hold_margin)   0.0
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# A scene under these slacks on the extracted wires, or any slew, load,
+# fanout or antenna fault, starts a round of repair on the routed design
+set eco(setup_limit)            0.0
+set eco(hold_limit)             0.0
+
+# Repair targets
+set eco(setup_margin)           0.0
+set eco(hold_margin)            0.0
+
+# Rounds of antenna repair and rerouting before the stage gives up
+set eco(antenna_rounds)         3
 
 # ------------------------------------------------------------------------------
 # Finishing
