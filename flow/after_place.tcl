@@ -419,3 +419,30 @@ proc set_aside {stage message} {
     }
     flow_fail $message
 }
+
+# ------------------------------------------------------------------------------
+# Decap cells
+# ------------------------------------------------------------------------------
+
+# filler_placement stops on a gap that its cells cannot close (DPL-0002), so
+# single-site fill closes the gaps narrower than a decap cell and is taken
+# out again. Plain fill takes those gaps at finishing.
+proc place_decaps {} {
+    filler_placement -prefix DECAP_ [concat $::route(decap_cells) $::route(gap_filler)]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::route(gap_filler)} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    global_connect
+}
+
+proc decap_instances {} {
+    set decaps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::route(decap_cells)} {
+            lappend decaps [$inst getName]
+        }
+    }
+    return $decaps
+}

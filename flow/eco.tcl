@@ -114,6 +114,7 @@ if {[llength $faults] > 0} {
     set pins_before   [net_pins]
     set wiring_before [net_wiring]
 
+    # Decap cells and fill are spacers too, and go here to make room
     remove_fillers
     global_route -start_incremental
 
@@ -181,19 +182,22 @@ if {[llength $faults] > 0} {
     global_route -end_incremental
 
     # Routing
+    place_decaps
     set drc_report [file join $flow(reports) 8_eco_drc.rpt]
     detailed_route \
         -output_drc        $drc_report \
         -top_routing_layer $flow(top_signal_layer) \
         -verbose           1
 
-    # Rerouted long nets can break the antenna rules again
+    # Rerouted long nets can break the antenna rules again. Diodes need free
+    # sites, so the decap cells stand aside during each repair.
     set antenna_report [file join $flow(reports) 8_eco_antennas.rpt]
     set antennas [check_antennas -report_file $antenna_report]
     for {set round 1} {$antennas > 0 && $round <= $eco(antenna_rounds)} {incr round} {
         puts "flow: antenna round $round for $antennas nets"
+        remove_fillers
         repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
-        global_connect
+        place_decaps
         detailed_route \
             -output_drc        $drc_report \
             -top_routing_layer $flow(top_signal_layer) \
@@ -256,6 +260,7 @@ puts $stream [format "%-22s %d" cells_resized $cells_resized]
 puts $stream [format "%-22s %d" cells_removed $cells_removed]
 puts $stream [format "%-22s %d" nets_rerouted $rerouted]
 puts $stream [format "%-22s %s" router_violations $violations]
+puts $stream [format "%-22s %d" decap_cells [llength [decap_instances]]]
 puts $stream [format "%-22s %s" missed_after [expr {[llength $missed_after] ? [join $missed_after {, }] : "none"}]]
 close $stream
 

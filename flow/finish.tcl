@@ -12,6 +12,7 @@ load_scenes 8_eco
 # Fill
 # ------------------------------------------------------------------------------
 
+# Plain fill closes the gaps that the decap cells left
 filler_placement $finish(fill_cells)
 global_connect
 
@@ -47,7 +48,7 @@ check_modes
 # Written before extraction, which drops the router's patches
 write_db  [file join $flow(results) final.odb]
 write_def [file join $flow(results) final.def]
-write_verilog -remove_cells $finish(fill_cells) [file join $flow(results) final.v]
+write_verilog -remove_cells [concat $finish(fill_cells) $route(decap_cells)] [file join $flow(results) final.v]
 
 # ------------------------------------------------------------------------------
 # Timing and reports
@@ -72,6 +73,7 @@ foreach list {6_clock_tree_hold_cells.txt 7_route_hold_cells.txt 8_eco_hold_cell
 }
 set cell_area [dict get [core_utilization] cell_area]
 set hold_area [cell_area $hold_cells]
+set decap_cells [decap_instances]
 
 set stream [open [file join $flow(reports) 9_final.rpt] a]
 puts $stream [format "%-22s %.3f" macro_input_hold_ns [macro_input_hold]]
@@ -80,4 +82,6 @@ puts $stream [format "%-22s %.0f" hold_cell_area_um2 $hold_area]
 puts $stream [format "%-22s %.2f" hold_cell_share_pct [expr {100.0 * $hold_area / $cell_area}]]
 puts $stream [format "%-22s %d" router_violations $violations]
 puts $stream [format "%-22s %d" antennas $antennas]
+puts $stream [format "%-22s %d" decap_cells [llength $decap_cells]]
+puts $stream [format "%-22s %.0f" decap_area_um2 [cell_area $decap_cells]]
 close $stream

@@ -57,6 +57,14 @@ global_connect
 set antennas_global [check_antennas -report_file [file join $flow(reports) 7_route_antennas_global.rpt]]
 
 # ------------------------------------------------------------------------------
+# Decap cells
+# ------------------------------------------------------------------------------
+
+# Placed before detailed routing, so that the router sees their Metal1 and
+# keeps clear of it: added after routing they break Metal1 spacing (M1.b).
+place_decaps
+
+# ------------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------------
 
@@ -90,6 +98,8 @@ set hold_list [open [file join $flow(reports) 7_route_hold_cells.txt] w]
 puts $hold_list [join $hold_cells "\n"]
 close $hold_list
 
+set decap_cells [decap_instances]
+
 # Global routing stops on any overflow, so a stage that gets here has none
 set stream [open [file join $flow(reports) 7_route.rpt] a]
 puts $stream [format "%-22s %.3f" macro_input_hold_ns [macro_input_hold]]
@@ -98,6 +108,8 @@ puts $stream [format "%-22s %d" hold_cells_added [llength $hold_cells]]
 puts $stream [format "%-22s %d" antennas_global $antennas_global]
 puts $stream [format "%-22s %d" antennas $antennas]
 puts $stream [format "%-22s %d" router_violations $violations]
+puts $stream [format "%-22s %d" decap_cells [llength $decap_cells]]
+puts $stream [format "%-22s %.0f" decap_area_um2 [cell_area $decap_cells]]
 close $stream
 
 if {$violations > 0} {

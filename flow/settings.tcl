@@ -193,6 +193,10 @@ set route(setup_margin)         0.03
 set route(hold_margin)          0.03
 set route(detail_limit)         0.1
 
+# Decap cells take the free sites before detailed routing, largest first
+set route(decap_cells)          {sg13g2_decap_8 sg13g2_decap_4}
+set route(gap_filler)           sg13g2_fill_1
+
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
@@ -213,8 +217,7 @@ set eco(antenna_rounds)         3
 # Finishing
 # ------------------------------------------------------------------------------
 
-# Plain fill cells only, because the kit's decap cells break Metal1 spacing
-# (M1.b) in its deck.
+# Plain fill takes the gaps of one to three sites that the decap cells leave
 set finish(fill_cells)          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Microns per pixel of the final image, about 620 pixels across the die
