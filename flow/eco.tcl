@@ -18,7 +18,7 @@ proc limit_faults {} {
         fanout      [sta::max_fanout_violation_count]]
 }
 
-# Signal nets with a count of their wire's shapes and its length
+# Signal nets with the size and length of their wires, which tell a rerouted net
 proc net_wiring {} {
     set wiring [dict create]
     foreach net [[ord::get_db_block] getNets] {
