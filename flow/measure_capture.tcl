@@ -42,7 +42,7 @@ set_mode capture
 set arrivals [measure_arrivals capture $pins]
 
 set lines $header
-lappend lines "" [format "%-8s %-10s %-10s %-9s %-9s %-9s %-10s" corner population registers min_ns mean_ns max_ns offset_ns]
+lappend lines "" [format "%-8s %-8s %-10s %-10s %-9s %-9s %-9s %-10s" corner rc population registers min_ns mean_ns max_ns offset_ns]
 set worst ""
 set failed 0
 foreach corner {slow typical fast} {
@@ -68,19 +68,31 @@ foreach corner {slow typical fast} {
             }
         }
         if {[llength $middle] == 0} {
-            lappend lines [format "%-8s %-10s %-10d no registers" $corner $population 0]
+            lappend lines [format "%-8s %-8s %-10s %-10d no registers" $corner $measure(rc,$corner) $population 0]
             set failed 1
             continue
         }
         set offset [expr {[measure_mean $middle] - $overall}]
-        lappend lines [format "%-8s %-10s %-10d %-9.3f %-9.3f %-9.3f %+-10.3f" $corner $population [llength $middle] \
-            [tcl::mathfunc::min {*}$middle] [measure_mean $middle] [tcl::mathfunc::max {*}$middle] $offset]
+        lappend lines [format "%-8s %-8s %-10s %-10d %-9.3f %-9.3f %-9.3f %+-10.3f" $corner $measure(rc,$corner) $population \
+            [llength $middle] [tcl::mathfunc::min {*}$middle] [measure_mean $middle] [tcl::mathfunc::max {*}$middle] $offset]
+        if {![info exists farthest($population)] || abs($offset) > abs([lindex $farthest($population) 0])} {
+            set farthest($population) [list $offset $corner]
+        }
         if {$worst eq "" || abs($offset) > abs([lindex $worst 0])} {
             set worst [list $offset $corner $population]
         }
     }
-    lappend lines [format "%-8s %-10s %-10d %-9.3f %-9.3f %-9.3f" $corner all [llength $all] \
+    lappend lines [format "%-8s %-8s %-10s %-10d %-9.3f %-9.3f %-9.3f" $corner $measure(rc,$corner) all [llength $all] \
         [tcl::mathfunc::min {*}$all] $overall [tcl::mathfunc::max {*}$all]]
+}
+
+# Worst over the corners
+lappend lines "" [format "%-10s %-16s %-8s %-8s" population worst_offset_ns corner rc]
+foreach population $populations {
+    if {[info exists farthest($population)]} {
+        lassign $farthest($population) offset corner
+        lappend lines [format "%-10s %+-16.3f %-8s %-8s" $population $offset $corner $measure(rc,$corner)]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -88,8 +100,9 @@ foreach corner {slow typical fast} {
 # ------------------------------------------------------------------------------
 
 lassign $worst offset corner population
-lappend lines "" [format "worst       %+.3f ns from the overall mean, %s corner, %s, limit %.3f ns" $offset $corner \
-    [expr {[string is integer $population] ? "group $population" : "$population registers"}] $target(offset)]
+lappend lines "" [format "worst       %+.3f ns from the overall mean, %s corner with %s RC, %s, limit %.3f ns" $offset \
+    $corner $measure(rc,$corner) [expr {[string is integer $population] ? "group $population" : "$population registers"}] \
+    $target(offset)]
 if {[llength $measure(ungrouped)] > 0} {
     lappend lines "ungrouped   [llength $measure(ungrouped)] registers shift on no single scan clock, first: [lindex $measure(ungrouped) 0]"
     set failed 1

@@ -20,6 +20,10 @@ if {[info exists ::env(MEASURE_REPORTS)]} {
 if {[info exists ::env(MEASURE_CASE)]} {
     set measure(case) [file normalize $::env(MEASURE_CASE)]
 }
+set measure(work) [file join $flow(root) build measure]
+if {[info exists ::env(MEASURE_WORK)]} {
+    set measure(work) [file normalize $::env(MEASURE_WORK)]
+}
 set measure(database) [file join $flow(results) $measure(stage).odb]
 if {[info exists ::env(MEASURE_DATABASE)]} {
     set measure(database) [file normalize $::env(MEASURE_DATABASE)]
@@ -33,11 +37,21 @@ file mkdir $measure(reports)
 
 # The kit's only fast SRAM model is characterized at -55 C, the nearest to the
 # cells' -40 C.
-#                      corner   cells            macros            volts
+#                      corner   cells            macros            volts  rc
 set measure(corners) {
-                       slow     slow_1p08V_125C  slow_1p08V_125C   1.08
-                       typical  typ_1p20V_25C    typ_1p20V_25C     1.20
-                       fast     fast_1p32V_m40C  fast_1p32V_m55C   1.32
+                       slow     slow_1p08V_125C  slow_1p08V_125C   1.08   max
+                       typical  typ_1p20V_25C    typ_1p20V_25C     1.20   nominal
+                       fast     fast_1p32V_m40C  fast_1p32V_m55C   1.32   min
+}
+
+# The flow's extraction rules hold only the nominal model, while sign-off
+# timing puts max and min RC about 11% either side of it. The resistance and
+# capacitance of the rules are both scaled by these factors.
+#                      model    factor
+set measure(rc_models) {
+                       max      1.11
+                       nominal  1.00
+                       min      0.89
 }
 set measure(modes)  {func shift capture}
 set measure(groups) 4
@@ -91,10 +105,13 @@ proc measure_load {modes corners} {
         measure_fail "no database [measure_path $::measure(database)]"
     }
     define_corners {*}$corners
-    foreach {corner cells macros volts} $::measure(corners) {
+    set ::measure(scenes) {}
+    foreach {corner cells macros volts rc} $::measure(corners) {
         if {$corner ni $corners} {
             continue
         }
+        lappend ::measure(scenes) $corner $corner
+        set ::measure(rc,$corner) $rc
         set libraries [list \
             $::flow(platform)/lib/sg13g2_stdcell_$cells.lib \
             $::flow(sram)/lib/$::floorplan(macro_master)_$macros.lib]
@@ -119,6 +136,7 @@ proc measure_load {modes corners} {
         read_sdc -mode $mode [file join $::flow(root) constraints $mode.sdc]
         foreach corner $corners {
             define_scene ${mode}_$corner -mode $mode -liberty $::measure(libraries,$corner)
+            lappend ::measure(scenes) ${mode}_$corner $corner
         }
         set_mode $mode
         set_propagated_clock [all_clocks]
@@ -126,7 +144,9 @@ proc measure_load {modes corners} {
     source $::flow(rc_script)
 }
 
-# Routed nets are extracted, placed ones estimated. Returns what was done.
+# Routed nets are extracted and placed ones estimated, once for each RC model
+# in use, and every scene is annotated with the model of its corner. Returns
+# what was done.
 proc measure_parasitics {} {
     set routed 0
     foreach net [[ord::get_db_block] getNets] {
@@ -134,12 +154,105 @@ proc measure_parasitics {} {
             incr routed
         }
     }
-    if {$routed > 0} {
-        extract_parasitics -ext_model_file [file join $::flow(platform) rcx_patterns.rules] -for_timing
-        return "extracted from the routing ($routed routed nets), one RC model for every corner"
+
+    set models [dict create]
+    foreach {scene corner} $::measure(scenes) {
+        dict lappend models $::measure(rc,$corner) $scene
     }
-    estimate_parasitics -placement
-    return "estimated from the placement, one RC model for every corner"
+    set used {}
+    foreach {model factor} $::measure(rc_models) {
+        if {[dict exists $models $model]} {
+            lappend used $model
+        }
+    }
+
+    # Faults of the layout only warn, as in the flow's own extraction, so that
+    # a spoiled case with unrouted delay cells is still timed.
+    if {$routed > 0} {
+        set folder [file join $::measure(work) rc]
+        file mkdir $folder
+        foreach model $used {
+            extract_parasitics -ext_model_file [measure_rc_rules $model $folder] -allow_connection_faults
+            set spef [file join $folder $model.spef]
+            write_spef $spef
+            foreach scene [dict get $models $model] {
+                read_spef -corner $scene $spef
+            }
+        }
+        set text "extracted from the routing ($routed routed nets)"
+    } else {
+        foreach model $used {
+            foreach scene [dict get $models $model] {
+                measure_rc_estimates $model $scene
+            }
+        }
+        estimate_parasitics -placement
+        set text "estimated from the placement"
+    }
+
+    set corners {}
+    foreach {corner cells macros volts rc} $::measure(corners) {
+        if {[info exists ::measure(rc,$corner)] && [dict exists $models $rc]} {
+            lappend corners [format "%s %s RC (x%.2f)" $corner $rc [dict get $::measure(rc_models) $rc]]
+        }
+    }
+    return "$text, [join $corners {, }]"
+}
+
+# Rules file of an RC model: the flow's own at nominal, else a copy in the
+# folder with every resistance and capacitance scaled. A data row holds the
+# distance, two capacitances and the resistance.
+proc measure_rc_rules {model folder} {
+    set rules [file join $::flow(platform) $::route(extraction_rules)]
+    set factor [dict get $::measure(rc_models) $model]
+    if {$factor == 1.0} {
+        return $rules
+    }
+    set scaled [file join $folder $model.rules]
+    set input  [open $rules]
+    set output [open $scaled w]
+    set rows 0
+    while {[gets $input line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 4 && [llength [lsearch -all -not -regexp $fields {^-?[0-9.]+([eE][-+]?[0-9]+)?$}]] == 0} {
+            lassign $fields distance coupling fringe resistance
+            set line [format "%s %.6g %.6g %.6g" $distance \
+                [expr {$coupling * $factor}] [expr {$fringe * $factor}] [expr {$resistance * $factor}]]
+            incr rows
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {$rows == 0} {
+        measure_fail "no data rows in [measure_path $rules]"
+    }
+    return $scaled
+}
+
+# Wire values of the platform's script, scaled for the model in one scene.
+# Vias stay unscaled, as in extraction, which takes them from the LEF.
+proc measure_rc_estimates {model scene} {
+    set stream [open $::flow(rc_script)]
+    set commands [split [read $stream] "\n"]
+    close $stream
+    foreach command $commands {
+        if {![regexp {^\s*set_(layer|wire)_rc\s} $command]} {
+            continue
+        }
+        set factor [dict get $::measure(rc_models) $model]
+        if {"-via" in $command} {
+            set factor 1.0
+        }
+        foreach option {-resistance -capacitance} {
+            set index [lsearch -exact $command $option]
+            if {$index >= 0} {
+                set value [lindex $command [expr {$index + 1}]]
+                lset command [expr {$index + 1}] [expr {$value * $factor}]
+            }
+        }
+        eval $command -corner $scene
+    }
 }
 
 # Register clock pins, macros left out: their enables are held in test.

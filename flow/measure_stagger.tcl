@@ -32,7 +32,7 @@ set arrivals [measure_arrivals shift $pins]
 set period   [get_property [get_clocks scan_clk_0] period]
 
 set lines $header
-lappend lines "" [format "%-8s %-6s %-10s %-8s %-9s %-9s %-9s" corner group registers edge_ns min_ns mean_ns max_ns]
+lappend lines "" [format "%-8s %-8s %-6s %-10s %-8s %-9s %-9s %-9s" corner rc group registers edge_ns min_ns mean_ns max_ns]
 foreach corner {slow typical fast} {
     for {set group 0} {$group < $measure(groups)} {incr group} {
         set early  {}
@@ -52,7 +52,7 @@ foreach corner {slow typical fast} {
             exit 1
         }
         set window($corner,$group) [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
-        lappend lines [format "%-8s %-6d %-10d %-8.2f %-9.3f %-9.3f %-9.3f" $corner $group [llength $early] \
+        lappend lines [format "%-8s %-8s %-6d %-10d %-8.2f %-9.3f %-9.3f %-9.3f" $corner $measure(rc,$corner) $group [llength $early] \
             [measure_edge scan_clk_$group ^] [lindex $window($corner,$group) 0] [measure_mean $middle] \
             [lindex $window($corner,$group) 1]]
     }
@@ -65,7 +65,7 @@ foreach corner {slow typical fast} {
 # Next group's earliest edge less this group's latest, and group 3 against
 # group 0 one period on. Any overtaking shows as a negative gap.
 set worst ""
-lappend lines "" [format "%-8s %-6s %-6s %-14s" corner from to separation_ns]
+lappend lines "" [format "%-8s %-8s %-6s %-6s %-14s" corner rc from to separation_ns]
 foreach corner {slow typical fast} {
     for {set group 0} {$group < $measure(groups)} {incr group} {
         set next [expr {($group + 1) % $measure(groups)}]
@@ -74,11 +74,24 @@ foreach corner {slow typical fast} {
             set start [expr {$start + $period}]
         }
         set gap [expr {$start - [lindex $window($corner,$group) 1]}]
-        lappend lines [format "%-8s %-6d %-6s %-14.3f" $corner $group [expr {$next == 0 ? "0+" : $next}] $gap]
+        lappend lines [format "%-8s %-8s %-6d %-6s %-14.3f" $corner $measure(rc,$corner) $group \
+            [expr {$next == 0 ? "0+" : $next}] $gap]
+        if {![info exists narrowest($group)] || $gap < [lindex $narrowest($group) 0]} {
+            set narrowest($group) [list $gap $corner]
+        }
         if {$worst eq "" || $gap < [lindex $worst 0]} {
             set worst [list $gap $corner $group $next]
         }
     }
+}
+
+# Worst over the corners
+lappend lines "" [format "%-6s %-6s %-20s %-8s %-8s" from to worst_separation_ns corner rc]
+for {set group 0} {$group < $measure(groups)} {incr group} {
+    set next [expr {($group + 1) % $measure(groups)}]
+    lassign $narrowest($group) gap corner
+    lappend lines [format "%-6d %-6s %-20.3f %-8s %-8s" $group [expr {$next == 0 ? "0+" : $next}] $gap $corner \
+        $measure(rc,$corner)]
 }
 
 # ------------------------------------------------------------------------------
@@ -86,7 +99,8 @@ foreach corner {slow typical fast} {
 # ------------------------------------------------------------------------------
 
 lassign $worst gap corner from to
-lappend lines "" [format "minimum     %.3f ns, %s corner, group %d to group %d, limit %.2f ns" $gap $corner $from $to $target(separation)]
+lappend lines "" [format "minimum     %.3f ns, %s corner with %s RC, group %d to group %d, limit %.2f ns" $gap $corner \
+    $measure(rc,$corner) $from $to $target(separation)]
 set failed 0
 if {[llength $measure(ungrouped)] > 0} {
     lappend lines "ungrouped   [llength $measure(ungrouped)] registers shift on no single scan clock, first: [lindex $measure(ungrouped) 0]"
