@@ -207,7 +207,7 @@ set in_halo {}
 set in_channel 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} {
+    if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} {
         continue
     }
     set box [box_of [$inst getBBox]]
@@ -360,6 +360,21 @@ if {[lindex [split $flow(signal_layers) -] end] ne $flow(top_signal_layer)} {
     lappend layer_faults "signal layers $flow(signal_layers) end below or above $flow(top_signal_layer)"
 }
 
+# Layers of a routed wire, by its paths and vias
+set decoder [odb::dbWireDecoder]
+proc wire_layers {wire} {
+    set layers [dict create]
+    set layer_codes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
+    $::decoder begin $wire
+    while {[set code [$::decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$code in $layer_codes} {
+            dict set layers [[$::decoder getLayer] getName] 1
+        }
+    }
+    return [dict keys $layers]
+}
+
 # Pins and wires
 set top_signal [[$tech findLayer $flow(top_signal_layer)] getRoutingLevel]
 set top_supply [[$tech findLayer $flow(top_supply_layer)] getRoutingLevel]
@@ -395,7 +410,7 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach layer [lsort -unique [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}]] {
+        foreach layer [wire_layers $wire] {
             if {[[$tech findLayer $layer] getRoutingLevel] > $top_signal} {
                 lappend layer_faults "signal [$net getName] on $layer"
             }
