@@ -224,7 +224,7 @@ readme-picture:
 
 CHECK_STAGE    ?= 4_global_place
 BAD_CASE       := tests/cases/floorplan_bad.tcl
-BAD_CASE_FAILS := macro_orientation keepouts pin_sides routing_layers scan_chains
+BAD_CASE_FAILS := utilization macro_orientation keepouts pin_sides routing_layers scan_chains
 
 check-floorplan: $(RESULTS)/$(CHECK_STAGE).odb
 	@mkdir -p $(LOGS)

@@ -73,11 +73,47 @@ verdict outline [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
     [format "die %.2f x %.2f um, aspect %.2f east-west (%.2f to %.2f)" $die_width $die_height $aspect $aspect_low $aspect_high]
 
 # Utilization
-set figures [core_utilization]
-set utilization [dict get $figures utilization]
-verdict utilization [expr {abs($utilization - $floorplan(utilization)) <= $check(utilization_band)}] \
-    [format "%.1f%% of the core (%.0f%% within %.0f points), %d cells" [expr {100 * $utilization}] \
-        [expr {100 * $floorplan(utilization)}] [expr {100 * $check(utilization_band)}] [dict get $figures cells]]
+# Fill and decap cells are spacers in the gaps that placement left, and do
+# not count.
+set square     [expr {double($dbu) * $dbu}]
+set cells      0
+set cell_area  0.0
+set scan_flops 0
+set taps       0
+set macros     0
+set macro_area 0.0
+set spacers    0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $square}]
+    switch -glob -- [$master getType] {
+        BLOCK* {
+            incr macros
+            set macro_area [expr {$macro_area + $area}]
+        }
+        CORE_SPACER {
+            incr spacers
+        }
+        default {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+            if {[$master getType] eq "CORE_WELLTAP"} {
+                incr taps
+            }
+            if {[$master findMTerm SCD] ne "NULL"} {
+                incr scan_flops
+            }
+        }
+    }
+}
+set core_area   [expr {double([$core dx]) * [$core dy] / $square}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set text [format "%.1f%% of the core (%.0f%% within %.0f points)" [expr {100 * $utilization}] \
+    [expr {100 * $floorplan(utilization)}] [expr {100 * $check(utilization_band)}]]
+append text [format ", %d cells (%d scan flops, %d taps) of %.0f um2 and %d macros of %.0f um2 over %.0f um2" \
+    $cells $scan_flops $taps $cell_area $macros $macro_area $core_area]
+append text ", $spacers fill and decap cells not counted"
+verdict utilization [expr {abs($utilization - $floorplan(utilization)) <= $check(utilization_band)}] $text
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -250,8 +286,7 @@ foreach row {S1 S2 N2 N1} {
         incr channels_planned [expr {$west && $east}]
     }
 }
-set cell_count [dict get $figures cells]
-set channel_limit [expr {int($check(channel_logic) * $cell_count)}]
+set channel_limit [expr {int($check(channel_logic) * $cells)}]
 if {$legal} {
     set cells_text [format "%d cells in the %.0f um halos%s" [llength $in_halo] $floorplan(halo) \
         [expr {[llength $in_halo] ? " such as [lindex $in_halo 0]" : ""}]]

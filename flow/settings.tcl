@@ -212,7 +212,7 @@ set finish(picture_resolution)  4
 # ------------------------------------------------------------------------------
 
 set check(limits)               signoff/knapweed_dsr.limits.toml
-set check(utilization_band)     0.04
+set check(utilization_band)     0.02
 set check(aspect_range)         {1.35 1.65}
 set check(channel_logic)        0.002
 set check(stack_patch)          2.0

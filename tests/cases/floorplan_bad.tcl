@@ -34,3 +34,15 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# Logic grown by three points of the core, stacked at the first row's origin
+set core   [$block getCoreArea]
+set master [[ord::get_db] findMaster sg13g2_buf_16]
+set growth [expr {0.03 * [$core dx] * [$core dy]}]
+set count  [expr {int(ceil($growth / ([$master getWidth] * double([$master getHeight]))))}]
+set origin [[lindex [$block getRows] 0] getOrigin]
+for {set index 0} {$index < $count} {incr index} {
+    set inst [odb::dbInst_create $block $master utilization_case_$index]
+    $inst setLocation {*}$origin
+    $inst setPlacementStatus PLACED
+}
