@@ -235,9 +235,15 @@ with sharp edges.
 8.1  Area and Outline
 ---------------------
 
-The core area follows from the 56% utilization target, counted over standard
-cells and macros together. The cell counts are planned values, and the areas
-of the scan flop and the macro come from their Liberty files.
+The core area follows from the 56% utilization target. Utilization is the
+area of the standard cells, scan flops included, plus the area of the macros,
+divided by the core area. Tie cells, antenna diodes and buffers count as
+standard cells. Tap cells would count too, because they take row sites ahead
+of placement, but the SG13G2 library has none. Fill and decap cells are
+physical-only spacers in the gaps that placement leaves, and they are not
+counted. The placed design is held to 56% within 2 points (54% to 58%). The
+cell counts below are planned values, and the areas of the scan flop and the
+macro come from their Liberty files.
 
 ==============================================  ===========  ==========
 Item                                            Count        mm²
