@@ -104,6 +104,7 @@ proc measure_load {modes corners} {
     if {![file exists $::measure(database)]} {
         measure_fail "no database [measure_path $::measure(database)]"
     }
+    # Each corner is also a scene of its own, which gets parasitics as well
     define_corners {*}$corners
     set ::measure(scenes) {}
     foreach {corner cells macros volts rc} $::measure(corners) {
