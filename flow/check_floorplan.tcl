@@ -73,11 +73,47 @@ verdict outline [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
     [format "die %.2f x %.2f um, aspect %.2f east-west (%.2f to %.2f)" $die_width $die_height $aspect $aspect_low $aspect_high]
 
 # Utilization
-set figures [core_utilization]
-set utilization [dict get $figures utilization]
-verdict utilization [expr {abs($utilization - $floorplan(utilization)) <= $check(utilization_band)}] \
-    [format "%.1f%% of the core (%.0f%% within %.0f points), %d cells" [expr {100 * $utilization}] \
-        [expr {100 * $floorplan(utilization)}] [expr {100 * $check(utilization_band)}] [dict get $figures cells]]
+# Fill and decap cells are spacers in the gaps that placement left, and do
+# not count.
+set square     [expr {double($dbu) * $dbu}]
+set cells      0
+set cell_area  0.0
+set scan_flops 0
+set taps       0
+set macros     0
+set macro_area 0.0
+set spacers    0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $square}]
+    switch -glob -- [$master getType] {
+        BLOCK* {
+            incr macros
+            set macro_area [expr {$macro_area + $area}]
+        }
+        CORE_SPACER {
+            incr spacers
+        }
+        default {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+            if {[$master getType] eq "CORE_WELLTAP"} {
+                incr taps
+            }
+            if {[$master findMTerm SCD] ne "NULL"} {
+                incr scan_flops
+            }
+        }
+    }
+}
+set core_area   [expr {double([$core dx]) * [$core dy] / $square}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set text [format "%.1f%% of the core (%.0f%% within %.0f points)" [expr {100 * $utilization}] \
+    [expr {100 * $floorplan(utilization)}] [expr {100 * $check(utilization_band)}]]
+append text [format ", %d cells (%d scan flops, %d taps) of %.0f um2 and %d macros of %.0f um2 over %.0f um2" \
+    $cells $scan_flops $taps $cell_area $macros $macro_area $core_area]
+append text ", $spacers fill and decap cells not counted"
+verdict utilization [expr {abs($utilization - $floorplan(utilization)) <= $check(utilization_band)}] $text
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -207,7 +243,7 @@ set in_halo {}
 set in_channel 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} {
+    if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} {
         continue
     }
     set box [box_of [$inst getBBox]]
@@ -250,8 +286,7 @@ foreach row {S1 S2 N2 N1} {
         incr channels_planned [expr {$west && $east}]
     }
 }
-set cell_count [dict get $figures cells]
-set channel_limit [expr {int($check(channel_logic) * $cell_count)}]
+set channel_limit [expr {int($check(channel_logic) * $cells)}]
 if {$legal} {
     set cells_text [format "%d cells in the %.0f um halos%s" [llength $in_halo] $floorplan(halo) \
         [expr {[llength $in_halo] ? " such as [lindex $in_halo 0]" : ""}]]
@@ -360,6 +395,21 @@ if {[lindex [split $flow(signal_layers) -] end] ne $flow(top_signal_layer)} {
     lappend layer_faults "signal layers $flow(signal_layers) end below or above $flow(top_signal_layer)"
 }
 
+# Layers of a routed wire, by its paths and vias
+set decoder [odb::dbWireDecoder]
+proc wire_layers {wire} {
+    set layers [dict create]
+    set layer_codes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
+    $::decoder begin $wire
+    while {[set code [$::decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$code in $layer_codes} {
+            dict set layers [[$::decoder getLayer] getName] 1
+        }
+    }
+    return [dict keys $layers]
+}
+
 # Pins and wires
 set top_signal [[$tech findLayer $flow(top_signal_layer)] getRoutingLevel]
 set top_supply [[$tech findLayer $flow(top_supply_layer)] getRoutingLevel]
@@ -395,7 +445,7 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach layer [lsort -unique [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}]] {
+        foreach layer [wire_layers $wire] {
             if {[[$tech findLayer $layer] getRoutingLevel] > $top_signal} {
                 lappend layer_faults "signal [$net getName] on $layer"
             }
