@@ -69,3 +69,22 @@ simulate_rtl     = $(SIMULATE) -f $(1) $(addprefix -v ,$(4)) --top $(2) --seed $
                    $(SIMULATION_OPTIONS)
 simulate_netlist = $(SIMULATE) -f $(1) $(addprefix -v ,$(4)) --top $(2) --seed $(3) -notimingchecks \
                    -sdf $(2).dut=$(5) $(addprefix +incdir+,$(6)) $(SIMULATION_OPTIONS)
+
+# ------------------------------------------------------------------------------
+# Hand-off netlists
+# ------------------------------------------------------------------------------
+
+# $(call compare_netlists,GOLDEN,CANDIDATE,DIR)
+#
+# Register by register, with the supply pins of the powered netlist taken as
+# constants and its supply ports left out, so that the netlist with and the
+# one without supplies both compare against the flow's final netlist.
+define compare_netlists
+rm -rf $(3); mkdir -p $(3)/netlists; \
+cp $(1) $(3)/netlists/golden.v; cp $(2) $(3)/netlists/candidate.v; \
+sed -e 's|@DESIGN@|$(FLOW_DESIGN)|' -e 's|@THREADS@|$(NUM_THREADS)|' \
+    -e "s|@LIBERTY@|$(foreach lib,$(KIT_LIBRARIES),'$(lib)',)|" -e 's|,\]|]|' \
+    tools/eqcheck_netlists.yaml > $(3)/job.yaml; \
+cd $$(realpath $(3)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+grep -o 'Verdict: .*' eqcheck.log 2>/dev/null || tail -n 5 eqcheck.out; exit $$status
+endef
