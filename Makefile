@@ -521,3 +521,101 @@ check-clocks-bad: tests/cases/clocks_bad.tcl
 
 ir-bad: tests/cases/ir_bad.tcl
 	$(call measure_bad_run,ir-bad,ir,ir_bad,MEASURE_LOAD=workload)
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# GDS, netlists, abstract, timing models, parasitics, constraints and the IR
+# reports of the final database, each read back once by the tool that takes
+# it. Like the measurements, the target reads the database as it stands and
+# never rebuilds it: run make final first.
+
+.PHONY: handoff handoff-bad
+
+HANDOFF         := build/handoff
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_LOGS    := $(HANDOFF)/logs
+HANDOFF_THREADS ?= $(NUM_THREADS)
+HANDOFF_RESULTS := $(addprefix $(RESULTS)/,final.odb final.def final.v final.gds) $(REPORTS)/supply_taps.txt
+IR_REPORTS      ?= $(REPORTS)
+IR_VOLTAGES     ?= $(MEASURE_DIR)
+
+# Runs a layout script of the hand-off under a log name, with extra environment
+define handoff_run
+	@echo "handoff: $(1)"
+	@NUM_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) $(3) $(PNR) flow/$(2).tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+	    || { tail -n 25 $(HANDOFF_LOGS)/$(1).log; echo "handoff: $(1) failed, log in $(HANDOFF_LOGS)/$(1).log"; exit 1; }
+endef
+
+handoff:
+	@for file in $(HANDOFF_RESULTS) $(IR_REPORTS)/ir_workload.rpt $(IR_REPORTS)/ir_shift.rpt; do \
+	    test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; done
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS) $(HANDOFF)/ir
+	@date +%s > $(HANDOFF_WORK)/start
+
+	$(call handoff_run,views,views,)
+	$(call handoff_run,timing-model-slow,timing_model,VIEWS_CORNER=slow)
+	$(call handoff_run,timing-model-fast,timing_model,VIEWS_CORNER=fast)
+	@cp $(RESULTS)/final.gds $(HANDOFF)/$(DESIGN).gds
+
+	@# IR reports, and a drop map of each where the drop run left its voltages
+	@for load in workload shift; do \
+	    cp $(IR_REPORTS)/ir_$$load.rpt $(HANDOFF)/ir/; \
+	    if [ -s $(IR_VOLTAGES)/ir_$${load}_VDD.csv ] && [ -s $(IR_VOLTAGES)/ir_$${load}_VSS.csv ]; then \
+	        $(PYTHON_EXE) flow/ir_picture.py --load $$load --def $(RESULTS)/final.def --report $(IR_REPORTS)/ir_$$load.rpt \
+	            --voltages $(IR_VOLTAGES) --out $(HANDOFF)/ir/ir_$$load.png > $(HANDOFF_LOGS)/ir-picture-$$load.log 2>&1 \
+	            || { cat $(HANDOFF_LOGS)/ir-picture-$$load.log; exit 1; }; \
+	        echo "ir          ir_$$load.rpt, $$(grep -o 'VDD worst.*' $(HANDOFF_LOGS)/ir-picture-$$load.log), map ir_$$load.png"; \
+	    else \
+	        echo "ir          ir_$$load.rpt, no drop map: $(IR_VOLTAGES) holds no voltages of this load (make ir writes them)"; \
+	    fi; \
+	    grep -E '^(PASS|FAIL) ' $(IR_REPORTS)/ir_$$load.rpt | sed 's/^/ir          report verdict /'; \
+	done > $(HANDOFF_WORK)/readback_ir.txt
+
+	@echo "handoff: read-back"
+	@status=0; \
+	for view in abstract models constraints; do \
+	    NUM_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) READBACK_VIEW=$$view $(PNR) flow/readback.tcl \
+	        > $(HANDOFF_LOGS)/readback-$$view.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/readback-$$view.log; status=1; }; \
+	done; \
+	for corner in min max; do \
+	    NUM_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) READBACK_VIEW=parasitics READBACK_CORNER=$$corner \
+	        $(PNR) flow/readback.tcl > $(HANDOFF_LOGS)/readback-parasitics-$$corner.log 2>&1 \
+	        || { tail -n 5 $(HANDOFF_LOGS)/readback-parasitics-$$corner.log; status=1; }; \
+	done; \
+	$(PYTHON_EXE) flow/readback_gds.py --gds $(HANDOFF)/$(DESIGN).gds --def $(RESULTS)/final.def --top $(DESIGN) \
+	    --macro $(KIT_MACRO) --fill sg13g2_fill_ > $(HANDOFF_WORK)/readback_gds.txt 2>&1 || status=1; \
+	for netlist in $(DESIGN) $(DESIGN)_power; do \
+	    verdict=$$( ( $(call compare_netlists,$(RESULTS)/final.v,$(HANDOFF)/$$netlist.v,$(HANDOFF_WORK)/equivalence_$$netlist) ) ) \
+	        || status=1; \
+	    echo "netlist     $$netlist.v against $(RESULTS)/final.v: $$verdict"; \
+	done > $(HANDOFF_WORK)/readback_netlists.txt; \
+	cat $(HANDOFF_WORK)/readback_gds.txt $(HANDOFF_WORK)/readback_netlists.txt $(HANDOFF_WORK)/readback_abstract.txt \
+	    $(HANDOFF_WORK)/readback_models.txt $(HANDOFF_WORK)/readback_parasitics_min.txt \
+	    $(HANDOFF_WORK)/readback_parasitics_max.txt $(HANDOFF_WORK)/readback_constraints.txt \
+	    $(HANDOFF_WORK)/readback_ir.txt > $(HANDOFF)/readback.txt 2>/dev/null || status=1; \
+	grep -q '^fault' $(HANDOFF)/readback.txt && status=1; \
+	( echo "sizes"; cd $(HANDOFF) && find . -path ./work -prune -o -path ./logs -prune -o -type f ! -name readback.txt -printf '%s %p\n' \
+	    | sort -k2 | awk '{ printf "  %-32s %10.0f kB\n", substr($$2, 3), $$1 / 1e3 }' ) >> $(HANDOFF)/readback.txt; \
+	echo "handoff took $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s, from $(RESULTS)/final.odb" >> $(HANDOFF)/readback.txt; \
+	cat $(HANDOFF)/readback.txt; \
+	[ $$status -eq 0 ] || { echo "handoff: read-back failed, logs in $(HANDOFF_LOGS)"; exit 1; }
+
+# The spoiled abstract must fail its read-back on each item that it spoils
+HANDOFF_BAD       := build/handoff_bad
+HANDOFF_BAD_CASE  := tests/cases/abstract_bad.tcl
+HANDOFF_BAD_FAILS := 'abstract: size' 'pins, the layout has' 'shapes on TopMetal2' 'VDD tap at 1230'
+
+handoff-bad: $(HANDOFF_BAD_CASE)
+	@test -s $(HANDOFF)/$(DESIGN).lef || { echo "handoff-bad: no abstract in $(HANDOFF), run make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_BAD)
+	@mkdir -p $(HANDOFF_BAD)/work
+	@tclsh $(HANDOFF_BAD_CASE) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_BAD)/$(DESIGN).lef
+	@if HANDOFF_DIR=$(HANDOFF_BAD) READBACK_VIEW=abstract $(PNR) flow/readback.tcl > $(HANDOFF_BAD)/readback.log 2>&1; then \
+	    grep '^abstract' $(HANDOFF_BAD)/readback.log; echo "handoff-bad: the read-back passed $(HANDOFF_BAD_CASE)"; exit 1; fi
+	@grep '^fault' $(HANDOFF_BAD)/readback.log || { tail -n 25 $(HANDOFF_BAD)/readback.log; echo "handoff-bad: stopped without a fault"; exit 1; }
+	@for item in $(HANDOFF_BAD_FAILS); do \
+	    grep -q "^fault.*$$item" $(HANDOFF_BAD)/readback.log || { echo "handoff-bad: '$$item' was not caught"; exit 1; }; done
+	@echo "handoff-bad: failed as expected"
