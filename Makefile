@@ -288,6 +288,7 @@ KIT_MODELS      := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+KIT_LIBERTY     := $(KIT_VERILOG)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 SCAN_BAD_CASE   := tests/cases/scan_netlist_bad.tcl
 SCAN_BAD_FAILS  := order load flush capture unload
@@ -301,7 +302,7 @@ SIM_RESULTS     := '^(PASS|FAIL) |^(scan-chains|scan-sim|reset-x|clock-to-q): |:
 define scan_run
 mkdir -p $(2); rm -f $(2)/scan_chains.svh $(2)/clock_to_q.sdf; \
 if [ ! -s $(1) ]; then echo "scan-sim: no netlist at $(1)" | tee $(2)/scan_sim.log; exit 1; fi; \
-tclsh tests/scan_chains.tcl $(1) $(RESULTS)/scan_chains.tsv $(REPORTS)/scan_chains.rpt $(2) > $(2)/scan_sim.log 2>&1; \
+tclsh tests/scan_chains.tcl $(1) $(RESULTS)/scan_chains.tsv $(REPORTS)/scan_chains.rpt $(KIT_LIBERTY) $(2) > $(2)/scan_sim.log 2>&1; \
 tclsh tests/clock_to_q.tcl $(1) $(2)/clock_to_q.sdf >> $(2)/scan_sim.log 2>&1; \
 status=1; \
 if [ -s $(2)/scan_chains.svh ] && [ -s $(2)/clock_to_q.sdf ]; then \

@@ -2,11 +2,11 @@
 # scan_chains.tcl : trace scan chains and write simulation tables
 # ==============================================================================
 
-if {[llength $argv] != 4} {
-    puts stderr "usage: tclsh tests/scan_chains.tcl NETLIST CHAINS_TSV CHAINS_REPORT OUTPUT_DIR"
+if {[llength $argv] != 5} {
+    puts stderr "usage: tclsh tests/scan_chains.tcl NETLIST CHAINS_TSV CHAINS_REPORT LIBERTY OUTPUT_DIR"
     exit 2
 }
-lassign $argv netlist_path tsv_path report_path output_dir
+lassign $argv netlist_path tsv_path report_path liberty_path output_dir
 
 set top_module      knapweed_dsr
 set chain_count     16
@@ -58,6 +58,15 @@ set body [string range $text $body_start [expr {$body_end - 1}]]
 set pin_pattern {\.(\w+)\(([^()]*)\)[\s,]*}
 foreach statement [split $body ";"] {
     set statement [string trim $statement]
+    if {[regexp {^input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)$} $statement -> msb lsb port]} {
+        if {$msb eq ""} {
+            set input_port($port) 1
+        } else {
+            for {set bit $lsb} {$bit <= $msb} {incr bit} {
+                set input_port($port\[$bit\]) 1
+            }
+        }
+    }
     if {$statement eq "" || [regexp {^(input|output|inout|wire|supply0|supply1)\M} $statement]} {
         continue
     }
@@ -383,6 +392,347 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 result spread [expr {$spread <= 10}] "traced lengths differ by $spread flops"
 
 # ------------------------------------------------------------------------------
+# Clock gate enables
+# ------------------------------------------------------------------------------
+
+# Random loads seldom open the clock gates, whose enables decode a few state
+# and stall flops. A search over each enable cone finds the chain and input
+# values that open the gates, for the bench to set in its capture loads.
+
+if {![file readable $liberty_path]} {
+    fatal "no Liberty file at $liberty_path"
+}
+set handle [open $liberty_path]
+set cell ""
+set pin  ""
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
+        continue
+    }
+    if {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} {
+        continue
+    }
+    if {[regexp {^\s*function\s*:\s*"([^"]*)"} $line -> function] && ![regexp {^IQN?$|int_} $function]} {
+        set function_of($cell,$pin) $function
+    }
+}
+close $handle
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set position 0
+    foreach flop $traced($chain) {
+        set position_of($flop) [list $chain $position]
+        incr position
+    }
+}
+
+# Values of the inputs in the capture mode. Other inputs are set by the
+# bench, and scan_in and undriven nets count as unknown.
+set capture_inputs [dict create scan_en 0 scan_mode 1 core_rst_n 1 fabric_rst_n 1 core_clk 0 fabric_clk 0]
+foreach group {0 1 2 3} {
+    dict set capture_inputs "scan_clk\[$group\]" 0
+}
+
+proc control {name} {
+    if {![info exists ::control_of($name)]} {
+        set id [array size ::control_of]
+        set ::control_of($name) $id
+        set ::control_name($id) $name
+        set ::control($id) 0
+    }
+    return $::control_of($name)
+}
+
+# Writes the evaluation line of a net after those of its inputs and returns
+# the chain flops and input ports that the net depends on. A net that
+# depends on more than wide_cone of them counts as unknown, which keeps the
+# datapath cones out of the search.
+set wide_cone 128
+
+proc visit {net} {
+    if {[info exists ::index_of($net)]} {
+        return $::controls_under($net)
+    }
+    set id [array size ::index_of]
+    set ::index_of($net) $id
+    set controls {}
+    set inputs   {}
+    set unknown  "set n($id) \[expr {int(rand() * 2)}\]"
+    if {[regexp {^1'b([01])$} $net -> bit]} {
+        set line "set n($id) $bit"
+    } elseif {![info exists ::driver_of($net)]} {
+        if {[dict exists $::capture_inputs $net]} {
+            set line "set n($id) [dict get $::capture_inputs $net]"
+        } elseif {[info exists ::input_port($net)] && ![string match scan_in* $net]} {
+            set controls [control $net]
+            set line "set n($id) \$control($controls)"
+        } else {
+            set line $unknown
+        }
+    } else {
+        lassign $::driver_of($net) instance pin
+        set master $::master_of($instance)
+        if {[is_scan_flop $instance] && [info exists ::position_of($instance)]} {
+            set controls [control $instance]
+            if {$pin eq "Q_N"} {
+                set line "set n($id) \[expr {!\$control($controls)}\]"
+            } else {
+                set line "set n($id) \$control($controls)"
+            }
+        } elseif {[info exists ::function_of($master,$pin)]} {
+            set expression ""
+            foreach token [regexp -all -inline {\w+|[!*+^()]} $::function_of($master,$pin)] {
+                switch -regexp -- $token {
+                    {^\*$}    { append expression "&" }
+                    {^\+$}    { append expression "|" }
+                    {^[01]$}  { append expression $token }
+                    {^\w+$}   {
+                        if {![info exists ::net_of($instance,$token)]} {
+                            fatal "[plain $instance] has no connection on $token"
+                        }
+                        set input $::net_of($instance,$token)
+                        lappend controls {*}[visit $input]
+                        lappend inputs $input
+                        append expression "\$n($::index_of($input))"
+                    }
+                    default   { append expression $token }
+                }
+            }
+            set line "set n($id) \[expr {$expression}\]"
+            set controls [lsort -unique -integer $controls]
+            if {[llength $controls] > $::wide_cone} {
+                set line     $unknown
+                set controls {}
+                set inputs   {}
+            }
+        } else {
+            set line $unknown
+        }
+    }
+    set ::controls_under($net) $controls
+    set ::inputs_of($net)      $inputs
+    set ::line_of($net)        $line
+    return $controls
+}
+
+# Change of a flop in the capture, D against Q
+proc change_of {flop} {
+    set net "change $flop"
+    if {![info exists ::index_of($net)]} {
+        set data   $::net_of($flop,D)
+        set output $::net_of($flop,Q)
+        set controls [lsort -unique -integer [concat [visit $data] [visit $output]]]
+        set id [array size ::index_of]
+        set ::index_of($net)      $id
+        set ::controls_under($net) $controls
+        set ::inputs_of($net)      [list $data $output]
+        set ::line_of($net)        "set n($id) \[expr {\$n($::index_of($data)) ^ \$n($::index_of($output))}\]"
+    }
+    return $net
+}
+
+# Evaluation of the cones of the given nets, inputs first
+proc define_evaluation {nets} {
+    set lines {}
+    set done  [dict create]
+    set stack {}
+    foreach net $nets {
+        lappend stack [list $net 0]
+    }
+    while {[llength $stack] > 0} {
+        lassign [lindex $stack end] net expanded
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $done $net]} {
+            continue
+        }
+        if {$expanded} {
+            dict set done $net 1
+            lappend lines $::line_of($net)
+            continue
+        }
+        lappend stack [list $net 1]
+        foreach input $::inputs_of($net) {
+            if {![dict exists $done $input]} {
+                lappend stack [list $input 0]
+            }
+        }
+    }
+    proc evaluate {} "global n control\n[join $lines "\n"]"
+}
+
+proc open_targets {targets} {
+    evaluate
+    return [lmap target $targets {expr {$::n($::index_of($target)) ? $target : [continue]}}]
+}
+
+proc random_order {first second} {
+    return [expr {rand() < 0.5 ? -1 : 1}]
+}
+
+# Random values on the controls of the targets, then the held ones
+proc randomize {targets held} {
+    foreach target $targets {
+        foreach id $::controls_under($target) {
+            set ::control($id) [expr {int(rand() * 2)}]
+        }
+    }
+    foreach pair $held {
+        lassign $pair id value
+        set ::control($id) $value
+    }
+}
+
+# Local search from a random start: flip the control of an unmet target that
+# meets the most targets, or now and then a random one to leave a dead end
+proc search {targets steps} {
+    define_evaluation $targets
+    randomize $targets {}
+    set met [open_targets $targets]
+    for {set step 0} {$step < $steps && [llength $met] < [llength $targets]} {incr step} {
+        set unmet      [lmap target $targets {expr {$target in $met ? [continue] : $target}}]
+        set candidates $::controls_under([lindex $unmet [expr {int(rand() * [llength $unmet])}]])
+        if {[llength $candidates] > 12} {
+            set candidates [lrange [lsort -command random_order $candidates] 0 11]
+        }
+        set flip       [lindex $candidates [expr {int(rand() * [llength $candidates])}]]
+        if {rand() > 0.2} {
+            set best -1
+            foreach candidate $candidates {
+                set ::control($candidate) [expr {!$::control($candidate)}]
+                set score [llength [open_targets $targets]]
+                set ::control($candidate) [expr {!$::control($candidate)}]
+                if {$score > $best} {
+                    set best $score
+                    set flip $candidate
+                }
+            }
+        }
+        set ::control($flip) [expr {!$::control($flip)}]
+        set met [open_targets $targets]
+    }
+    return $met
+}
+
+# Frees each control that no sample shows to unmeet a met target, so that
+# the rest of the load stays random, and returns the held control values
+proc settle {met samples} {
+    set cone {}
+    foreach target $met {
+        lappend cone {*}$::controls_under($target)
+    }
+    set cone   [lsort -unique -integer $cone]
+    set chosen [array get ::control]
+    set free   {}
+    foreach candidate $cone {
+        set trial [linsert $free end $candidate]
+        set keeps 1
+        for {set sample 0} {$sample < $samples && $keeps} {incr sample} {
+            array set ::control $chosen
+            foreach id $trial {
+                set ::control($id) [expr {int(rand() * 2)}]
+            }
+            set keeps [expr {[llength [open_targets $met]] == [llength $met]}]
+        }
+        if {$keeps} {
+            lappend free $candidate
+        }
+    }
+    array set ::control $chosen
+    return [lmap id $cone {expr {$id in $free ? [continue] : [list $id $::control($id)]}}]
+}
+
+# Merges held values into a load set unless one of them conflicts
+proc merge {load_set held} {
+    set values [dict create {*}[concat {*}$load_set]]
+    foreach pair $held {
+        lassign $pair id value
+        if {[dict exists $values $id] && [dict get $values $id] != $value} {
+            return ""
+        }
+        dict set values $id $value
+    }
+    return [lsort -integer -index 0 [lmap {id value} $values {list $id $value}]]
+}
+
+expr {srand(1)}
+
+# Gate enables first, in as few load sets as the search finds
+foreach instance [lsort [array names master_of]] {
+    if {[cell_kind $instance] eq "clock_gate"} {
+        dict lappend gates_on $net_of($instance,GATE) $instance
+        visit $net_of($instance,GATE)
+    }
+}
+set remaining [lmap net [dict keys $gates_on] {expr {[llength $controls_under($net)] ? $net : [continue]}}]
+set fixed     [lmap net [dict keys $gates_on] {expr {[llength $controls_under($net)] ? [continue] : $net}}]
+set gate_sets {}
+while {[llength $remaining] > 0} {
+    set opened [search $remaining 2000]
+    if {[llength $opened] == 0} {
+        break
+    }
+    lappend gate_sets [settle $opened 32]
+    set remaining [lmap net $remaining {expr {$net in $opened ? [continue] : $net}}]
+}
+puts "scan-chains: [llength [concat {*}[dict values $gates_on]]] clock gates on [dict size $gates_on] enables,\
+opened by [llength $gate_sets] load sets"
+foreach net [concat $remaining $fixed] {
+    puts "scan-chains: enable [plain $net] of [join [lmap gate [dict get $gates_on $net] {plain $gate}] {, }] is not opened from the chains"
+}
+
+# Flops that hold their value under a load condition (register writes,
+# buffer entries, counters) seldom change on a random load. Each of them
+# gets a search for a change with its gates open, and the held values join
+# the first load set that they agree with.
+set load_limit 8
+set load_sets  {}
+for {set index 0} {$index < $load_limit && [llength $gate_sets] > 0} {incr index} {
+    lappend load_sets [lindex $gate_sets [expr {$index < [llength $gate_sets] ? $index : 0}]]
+}
+set holding  0
+set searched 0
+set placed   0
+foreach flop [lsort [array names position_of]] {
+    set change [change_of $flop]
+    if {[control $flop] ni $controls_under($net_of($flop,D))} {
+        continue
+    }
+    incr holding
+    set targets [list $change]
+    foreach gate $gates_of($flop) {
+        if {[llength $controls_under($net_of($gate,GATE))]} {
+            lappend targets $net_of($gate,GATE)
+        }
+    }
+
+    define_evaluation $targets
+    set hits 0
+    for {set sample 0} {$sample < 8} {incr sample} {
+        randomize $targets [lindex $gate_sets 0]
+        incr hits [expr {[llength [open_targets $targets]] == [llength $targets]}]
+    }
+    if {$hits >= 2} {
+        continue
+    }
+
+    incr searched
+    if {[llength [search $targets 100]] < [llength $targets]} {
+        continue
+    }
+    set held [settle $targets 6]
+    for {set index 0} {$index < [llength $load_sets]} {incr index} {
+        set merged [merge [lindex $load_sets $index] $held]
+        if {$merged ne ""} {
+            lset load_sets $index $merged
+            incr placed
+            break
+        }
+    }
+}
+puts "scan-chains: $holding holding flops, $searched seldom changed on a random load,\
+$placed of them given a change in [llength $load_sets] load sets"
+
+# ------------------------------------------------------------------------------
 # Simulation tables
 # ------------------------------------------------------------------------------
 
@@ -454,6 +804,35 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 }
 puts $table "endtask"
+puts $table ""
+
+# Values that open the clock gates, one load set per case
+puts $table "localparam int ENABLE_SETS = [llength $load_sets];"
+puts $table ""
+puts $table "task automatic open_clock_gates(int load_set, inout logic \[LONGEST-1:0\] state \[CHAINS\]);"
+puts $table "  case (load_set)"
+set index 0
+foreach load_set $load_sets {
+    puts $table "    $index: begin"
+    foreach pair $load_set {
+        lassign $pair id value
+        set name $control_name($id)
+        if {[info exists position_of($name)]} {
+            lassign $position_of($name) chain position
+            puts $table "      state\[$chain\]\[$position\] = 1'b$value;"
+        } else {
+            puts $table "      $name = 1'b$value;"
+        }
+    }
+    puts $table "    end"
+    incr index
+}
+puts $table "    default: ;"
+puts $table "  endcase"
+puts $table "endtask"
+puts $table ""
+
+puts $table "localparam string OUTPUT_FOLDER = \"$output_dir\";"
 puts $table ""
 
 puts $table "function automatic string flop_name(int chain, int position);"
