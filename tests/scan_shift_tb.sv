@@ -16,7 +16,8 @@ module scan_shift_tb;
   localparam realtime TIME_LIMIT   = 400_000.0;
   localparam int      GROUPS       = 4;
   localparam int      GROUP_CHAINS = 4;
-  localparam int      CAPTURES     = 6;
+  localparam int      RANDOM_LOADS = 1;
+  localparam int      FLOOR        = 90;
   localparam int      REPORT_LIMIT = 4;
 
   // ==========================================================================
@@ -64,6 +65,8 @@ module scan_shift_tb;
 
   `include "scan_chains.svh"
 
+  localparam int CAPTURES = RANDOM_LOADS + ENABLE_SETS;
+
   // ==========================================================================
   // Results
   // ==========================================================================
@@ -73,6 +76,7 @@ module scan_shift_tb;
   int              unknown    [string];
   int              reported   [string];
   bit [CHAINS-1:0] chains_hit [string];
+  string           detail     [string];
 
   function automatic void tally(string item, string step, logic [LONGEST-1:0] expected [CHAINS],
                                 logic [LONGEST-1:0] actual [CHAINS]);
@@ -282,16 +286,21 @@ module scan_shift_tb;
     read_state(state);
     tally("load", "random load", loaded, state);
 
-    // Capture, then its unload under the next random load
+    // Capture, then its unload under the next load. The loads after the
+    // first RANDOM_LOADS take the gate-opening load sets in turn, and the
+    // last unload shifts in zeros.
     for (int round = 1; round <= CAPTURES; round++) begin
       capture(captured);
-      count_changes($sformatf("capture %0d", round), loaded, captured, changed);
       read_state(state);
+      count_changes($sformatf("capture %0d", round), loaded, captured, state, changed);
       tally("capture", $sformatf("capture %0d", round), captured, state);
 
-      next_load = random_pattern();
+      next_load = round < CAPTURES ? random_pattern() : zeros;
+      drive_functional_inputs();
+      if (round >= RANDOM_LOADS && round < CAPTURES)
+        open_clock_gates(round - RANDOM_LOADS, next_load);
       wait_until(grid - PERIOD / 2);
-      prepare(next_load, random_pattern());
+      prepare(next_load, round < CAPTURES ? random_pattern() : zeros);
       shift(unloaded, passed, padding_out);
       tally("unload", $sformatf("capture %0d unload", round), captured, unloaded);
       tally("flush", "padding", padding_out, passed);
@@ -300,27 +309,23 @@ module scan_shift_tb;
       loaded = next_load;
     end
     check_reach(changed);
-
-    // Random unload
-    grid += PERIOD;
-    wait_until(grid - PERIOD / 2);
-    prepare(zeros, zeros);
-    shift(unloaded, passed, padding_out);
-    tally("flush", "random unload", loaded, unloaded);
+    check_observed(changed);
 
     report();
     $finish;
   end
 
-  // Only a flop whose value changes shows that the capture pulse reached it
-  function automatic void count_changes(string step, chain_state_t loaded_state, chain_state_t captured_state,
-                                        inout chain_state_t seen);
+  // Only a flop whose value changes shows that the capture pulse reached it,
+  // and it counts only where the unloaded value is the predicted one
+  function automatic void count_changes(string step, chain_state_t loaded_state, chain_state_t predicted_state,
+                                        chain_state_t captured_state, inout chain_state_t seen);
     int count = 0;
     int total = 0;
     for (int chain = 0; chain < CHAINS; chain++)
       for (int position = 0; position < LENGTH[chain]; position++) begin
         total++;
-        if (loaded_state[chain][position] !== captured_state[chain][position]) begin
+        if (loaded_state[chain][position] !== predicted_state[chain][position]
+            && captured_state[chain][position] === predicted_state[chain][position]) begin
           count++;
           seen[chain][position] = 1'b1;
         end
@@ -353,6 +358,28 @@ module scan_shift_tb;
     $display("flops that change in some capture: %0d, by group%s", total, counts);
   endfunction
 
+  // The never observed flops are listed in the run folder
+  function automatic void check_observed(chain_state_t seen);
+    int total    = 0;
+    int observed = 0;
+    int handle   = $fopen({OUTPUT_FOLDER, "/unobserved.txt"}, "w");
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 0; position < LENGTH[chain]; position++) begin
+        total++;
+        observed += seen[chain][position];
+        if (!seen[chain][position] && handle != 0)
+          $fdisplay(handle, "%0d\t%0d\t%s", chain, position, flop_name(chain, position));
+      end
+    if (handle != 0)
+      $fclose(handle);
+    checked["observe"]    = total;
+    mismatched["observe"] = 100 * observed < FLOOR * total ? total - observed : 0;
+    unknown["observe"]    = handle == 0;
+    chains_hit["observe"] = '0;
+    detail["observe"]     = $sformatf("%0d of %0d flops change in some capture as predicted (%0.1f%%), floor %0d%%",
+                                      observed, total, 100.0 * observed / total, FLOOR);
+  endfunction
+
   function automatic string pad(string text, int width);
     while (text.len() < width)
       text = {text, " "};
@@ -367,12 +394,15 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++)
         if (chains_hit[item][chain])
           chains = {chains, $sformatf(" %0d", chain)};
-      $display("%s %s %0d checked, %0d wrong, %0d expected unknown%s", passed_item ? "PASS" : "FAIL",
-               pad(item, 8), checked[item], mismatched[item], unknown[item],
-               chains == "" ? "" : {", chains", chains});
+      if (detail.exists(item))
+        $display("%s %s %s", passed_item ? "PASS" : "FAIL", pad(item, 8), detail[item]);
+      else
+        $display("%s %s %0d checked, %0d wrong, %0d expected unknown%s", passed_item ? "PASS" : "FAIL",
+                 pad(item, 8), checked[item], mismatched[item], unknown[item],
+                 chains == "" ? "" : {", chains", chains});
       failed += !passed_item;
     end
-    if (failed > 0 || checked.size() != 5) begin
+    if (failed > 0 || checked.size() != 6) begin
       $display("scan-sim: FAIL");
       $error("scan-sim: %0d of %0d checks failed", failed, checked.size());
     end
