@@ -291,7 +291,7 @@ KIT_MODELS      := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 KIT_LIBERTY     := $(KIT_VERILOG)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 SCAN_BAD_CASE   := tests/cases/scan_netlist_bad.tcl
-SCAN_BAD_FAILS  := order load flush capture unload
+SCAN_BAD_FAILS  := order load flush capture unload observe
 RESET_BAD_CASE  := tests/cases/reset_x_bad.patch
 RESET_BAD_FAILS := reset known
 SIM_RESULTS     := '^(PASS|FAIL) |^(scan-chains|scan-sim|reset-x|clock-to-q): |: chain [0-9]+ position |: [a-z_]+ is |flops change|change in some capture'
