@@ -228,6 +228,41 @@ proc check_macros {} {
     }
 }
 
+# Rules file of an RC model: the nominal file itself, else a copy in the
+# folder with the coupling and fringe capacitance of every capacitance table
+# scaled. The resistance tables (RESOVER) are copied unchanged.
+proc rc_model_rules {model folder} {
+    set rules [file join $::flow(platform) $::route(extraction_rules)]
+    set factor [dict get $::route(rc_models) $model]
+    if {$factor == 1.0} {
+        return $rules
+    }
+    set scaled [file join $folder rcx_$model.rules]
+    set input  [open $rules]
+    set output [open $scaled w]
+    set resistance_table 0
+    set rows 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^Metal\s+\d+\s+(\S+)} $line -> table]} {
+            set resistance_table [expr {$table eq "RESOVER"}]
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        if {!$resistance_table && [llength $fields] == 4
+            && [llength [lsearch -all -not -regexp $fields {^-?[0-9.]+([eE][-+]?[0-9]+)?$}]] == 0} {
+            lassign $fields distance coupling fringe resistance
+            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $resistance]
+            incr rows
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {$rows == 0} {
+        flow_fail "no capacitance rows in $rules"
+    }
+    return $scaled
+}
+
 proc core_utilization {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]

@@ -44,15 +44,6 @@ set measure(corners) {
                        fast     fast_1p32V_m40C  fast_1p32V_m55C   1.32   min
 }
 
-# The flow's extraction rules hold only the nominal model, while sign-off
-# timing puts max and min RC about 11% either side of it. The resistance and
-# capacitance of the rules are both scaled by these factors.
-#                      model    factor
-set measure(rc_models) {
-                       max      1.11
-                       nominal  1.00
-                       min      0.89
-}
 set measure(modes)  {func shift capture}
 set measure(groups) 4
 
@@ -161,7 +152,7 @@ proc measure_parasitics {} {
         dict lappend models $::measure(rc,$corner) $scene
     }
     set used {}
-    foreach {model factor} $::measure(rc_models) {
+    foreach {model factor} $::route(rc_models) {
         if {[dict exists $models $model]} {
             lappend used $model
         }
@@ -173,7 +164,7 @@ proc measure_parasitics {} {
         set folder [file join $::measure(work) rc]
         file mkdir $folder
         foreach model $used {
-            extract_parasitics -ext_model_file [measure_rc_rules $model $folder] -allow_connection_faults
+            extract_parasitics -ext_model_file [rc_model_rules $model $folder] -allow_connection_faults
             set spef [file join $folder $model.spef]
             write_spef $spef
             foreach scene [dict get $models $model] {
@@ -194,45 +185,14 @@ proc measure_parasitics {} {
     set corners {}
     foreach {corner cells macros volts rc} $::measure(corners) {
         if {[info exists ::measure(rc,$corner)] && [dict exists $models $rc]} {
-            lappend corners [format "%s %s RC (x%.2f)" $corner $rc [dict get $::measure(rc_models) $rc]]
+            lappend corners [format "%s %s RC (capacitance x%.2f)" $corner $rc [dict get $::route(rc_models) $rc]]
         }
     }
     return "$text, [join $corners {, }]"
 }
 
-# Rules file of an RC model: the flow's own at nominal, else a copy in the
-# folder with every resistance and capacitance scaled. A data row holds the
-# distance, two capacitances and the resistance.
-proc measure_rc_rules {model folder} {
-    set rules [file join $::flow(platform) $::route(extraction_rules)]
-    set factor [dict get $::measure(rc_models) $model]
-    if {$factor == 1.0} {
-        return $rules
-    }
-    set scaled [file join $folder $model.rules]
-    set input  [open $rules]
-    set output [open $scaled w]
-    set rows 0
-    while {[gets $input line] >= 0} {
-        set fields [regexp -all -inline {\S+} $line]
-        if {[llength $fields] == 4 && [llength [lsearch -all -not -regexp $fields {^-?[0-9.]+([eE][-+]?[0-9]+)?$}]] == 0} {
-            lassign $fields distance coupling fringe resistance
-            set line [format "%s %.6g %.6g %.6g" $distance \
-                [expr {$coupling * $factor}] [expr {$fringe * $factor}] [expr {$resistance * $factor}]]
-            incr rows
-        }
-        puts $output $line
-    }
-    close $input
-    close $output
-    if {$rows == 0} {
-        measure_fail "no data rows in [measure_path $rules]"
-    }
-    return $scaled
-}
-
-# Wire values of the platform's script, scaled for the model in one scene.
-# Vias stay unscaled, as in extraction, which takes them from the LEF.
+# Wire capacitance of the platform's script, scaled for the model in one
+# scene. Resistance and vias stay as they are, as in the scaled rules.
 proc measure_rc_estimates {model scene} {
     set stream [open $::flow(rc_script)]
     set commands [split [read $stream] "\n"]
@@ -241,16 +201,11 @@ proc measure_rc_estimates {model scene} {
         if {![regexp {^\s*set_(layer|wire)_rc\s} $command]} {
             continue
         }
-        set factor [dict get $::measure(rc_models) $model]
-        if {"-via" in $command} {
-            set factor 1.0
-        }
-        foreach option {-resistance -capacitance} {
-            set index [lsearch -exact $command $option]
-            if {$index >= 0} {
-                set value [lindex $command [expr {$index + 1}]]
-                lset command [expr {$index + 1}] [expr {$value * $factor}]
-            }
+        set factor [dict get $::route(rc_models) $model]
+        set index [lsearch -exact $command -capacitance]
+        if {$index >= 0 && "-via" ni $command} {
+            set value [lindex $command [expr {$index + 1}]]
+            lset command [expr {$index + 1}] [expr {$value * $factor}]
         }
         eval $command -corner $scene
     }

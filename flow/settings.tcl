@@ -187,6 +187,16 @@ set route(diode)                sg13g2_antennanp
 set route(antenna_margin)       10
 set route(extraction_rules)     rcx_patterns.rules
 
+# The rules hold the nominal model only. Sign-off timing takes max and min RC
+# as the nominal capacitance times 1.12 and 0.88, so the measurements and the
+# hand-off parasitics scale the same way and leave resistance as it is.
+#                               model     capacitance
+set route(rc_models) {
+                                max       1.12
+                                nominal   1.00
+                                min       0.88
+}
+
 # Repair on global routes, and the miss in any scene beyond which detailed
 # routing does not start
 set route(setup_margin)         0.03

@@ -70,46 +70,7 @@ foreach mode [mode_names] {
 # Parasitics at the RC corners
 # ------------------------------------------------------------------------------
 
-# The kit ships one nominal model, and this extractor cannot scale its
-# result, so each corner gets a copy of the rules with every capacitance and
-# resistance scaled. Rows are spacing, coupling, fringe and resistance, while
-# the resistance tables give two spacings ahead of it.
-proc write_scaled_rules {source target factor} {
-    set input [open $source]
-    set output [open $target w]
-    set resistance_only 0
-    set scaled 0
-    while {[gets $input line] >= 0} {
-        if {[regexp {^Metal\s+\d+\s+(\S+)} $line -> table]} {
-            set resistance_only [expr {$table eq "RESOVER"}]
-        }
-        if {[regexp {^\s*([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s*$} $line -> spacing coupling fringe resistance]} {
-            if {$resistance_only} {
-                set line "$spacing $coupling $fringe [expr {$resistance * $factor}]"
-            } else {
-                set line "$spacing [expr {$coupling * $factor}] [expr {$fringe * $factor}] [expr {$resistance * $factor}]"
-            }
-            incr scaled
-        }
-        puts $output $line
-    }
-    close $input
-    close $output
-    if {$scaled == 0} {
-        flow_fail "no table rows found in $source"
-    }
-    puts "views: [file tail $target] has $scaled rows scaled by $factor"
-}
-
-#                               corner    factor
-set views(rc_corners) {
-                                min       0.89
-                                max       1.11
-}
-
-foreach {corner factor} $views(rc_corners) {
-    set rules [file join $work rcx_$corner.rules]
-    write_scaled_rules [file join $flow(platform) $route(extraction_rules)] $rules $factor
-    extract_parasitics -ext_model_file $rules
+foreach corner {min max} {
+    extract_parasitics -ext_model_file [rc_model_rules $corner $work]
     write_spef [file join $handoff ${flow(design)}_$corner.spef]
 }
