@@ -69,8 +69,8 @@
       "+test=resets +seed=1",
       "+test=errors",
       "+test=sinks",
-      "+test=ready_drops +seed=1",
-      "+test=idle_end"
+      "+test=idle_end",
+      "+test=lag"
     ]
   },
   "spec": "doc/interface.rst",
