@@ -9,7 +9,9 @@ Knapweed-DSR Design Review
 The plan was reviewed before any design work by working concrete cases
 through it, recomputing its budgets and keeping only faults that could be
 shown with a failing case. Findings R1 to R13 come from the first review of
-the plan, and C1 to C5 from a second one, which also changed the fixes of R2, R5, R10 and R12 as noted. Every fix is part of
+the plan, and C1 to C5 from a second one, which also changed the fixes of
+R2, R5, R10 and R12 as noted. C6 was found by the bench after RTL freeze and
+changed the frame search of the ingress. Every fix is part of
 Knapweed-DSR Specification and Knapweed-DSR Interface. Each finding is listed
 below with the bench run or flow check that covers it, and the status says
 whether that run has passed or is still planned.
@@ -51,8 +53,8 @@ whether that run has passed or is still planned.
        the line came out one beat short.
      - medium
      - The skid buffers keep accepting, and only the join's pop stalls.
-     - Bench run ``test=ready_drops``, every output beat compared and
-       counted.
+     - Bench run ``test=sinks``, whose last part drops ``out_tready`` for
+       single cycles, every output beat compared and counted.
      - passes in the sign-off bench at commit bf015b3
    * - R4
      - Reading one column ahead of the write left no time for stage 1 words
@@ -206,11 +208,19 @@ whether that run has passed or is still planned.
      - Bench run ``test=resets``: fabric reset in a write's data phase, then
        a read of that register.
      - passes in the sign-off bench at commit bf015b3
-
-One finding of the bench work is still open. After a framing error, if one
-input stream reaches the frame start 16 or more beats behind the others
-while the sources keep streaming, every held head times out at every frame
-and no output is sent again until a core reset. The interface document
-promises no realignment in that case, so no check fails, but the bound of
-the hold window against the skew a source may have must be settled in the
-specification. The errors run pauses the sources before its 16-cycle case.
+   * - C6
+     - After a framing error, a stream that reached its frame start 16 or
+       more beats after the others, with every source streaming, made each
+       held head time out at every frame, so no output was sent again until
+       a core reset.
+     - high
+     - The hold window counts only cycles in which no searching stream has
+       a beat at its head, and restarts on each such beat. A lagging stream
+       is waited for at any lag, and 16 idle cycles still release a source
+       that advances its streams only together. The streams are aligned by
+       markers alone, so a lost frame start leaves them one frame apart
+       until the next error (Knapweed-DSR Interface, section 6).
+     - Bench run ``test=lag``: lags of 15, 16 and 49 beats under continuous
+       input, pauses of 15 and 16 cycles of the lagging stream, every pixel
+       compared. The run fails on the earlier hold window at a lag of 16.
+     - passes in the sign-off bench of run 05

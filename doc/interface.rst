@@ -297,11 +297,18 @@ consecutive cycles, every held head is dropped and the search goes on. This
 releases a source that advances its three streams only together, which
 cannot deliver the lagging stream's beats while the held streams are full.
 
-The lag is therefore bounded only by gaps. A searching stream may pause for
-up to 15 consecutive cycles without effect. After a pause of 16 cycles the
-held heads are dropped, and the block joins the next frame start that each
-stream then presents. The block aligns the streams by their markers alone, so
-in that case the joined frames may differ by one frame between streams.
+The lag is therefore bounded only by gaps. The source of a stream that is
+still searching may hold its ``tvalid`` low for up to 15 consecutive cycles
+without effect. After 16 such cycles the held heads are dropped, and the block
+joins the next frame start that each stream then presents.
+
+The block tells frames apart by their markers alone. A stream that lost a
+frame start, or whose held head was dropped, is therefore joined at a later
+frame than the others, and the streams stay one frame apart, with every
+marker correct, until the next framing error or core reset. FRAME_COUNT and
+the flag and replacement counts then describe the joined frames. A source
+must keep the three streams within one frame of each other for the output to
+be the frame that the current stream carries.
 
 7  Registers
 ============
