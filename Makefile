@@ -197,9 +197,10 @@ SIGNOFF_JOBS ?= 6
 signoff: final
 	@test "$(RESULTS)" = "build/$(DESIGN)" || { echo "signoff: signoff/$(DESIGN).toml reads build/$(DESIGN), not $(RESULTS)"; exit 1; }
 	@status=0; \
+	$(MAKE) --no-print-directory check-taps || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory activity || status=1; \
-	for check in measure scan-sim reset-x check-taps; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in measure scan-sim reset-x bench-flooded; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # The supply taps of the sign-off configuration are typed in, and must sit on
@@ -381,6 +382,44 @@ reset-x:
 	    netlist=$$?; \
 	else echo "reset-x: no netlist at $(SIM_NETLIST)"; netlist=1; fi; \
 	[ $$rtl -eq 0 ] && [ $$netlist -eq 0 ]
+
+# A frame of five 512-column stripes with every pixel flagged, so that the
+# top bits of the flag and replacement counts are checked. It runs for over
+# two million cycles, beyond the sign-off bench's time budget, so it stands
+# here as its own run.
+FLOODED_SECONDS  := 1200
+FLOODED_BAD_CASE := tests/cases/flooded_bad.patch
+
+# Runs +test=flooded on the RTL files listed in $(1), with log $(2)
+define flooded_run
+timeout $(FLOODED_SECONDS) $(call simulate_rtl,$(1),knapweed_dsr_tb,1,$(KIT_MODELS)) \
+    +test=flooded +period_ns=8.695 > $(2) 2>&1; status=$$?; \
+[ $$status -ne 124 ] || echo "bench-flooded: no result within $(FLOODED_SECONDS) s" >> $(2); \
+grep -E '^BENCH (PASS|FAIL)|flagged of|^summary|no result' $(2); \
+[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2) && ! grep -q '^BENCH FAIL' $(2)
+endef
+
+.PHONY: bench-flooded bench-flooded-bad
+
+bench-flooded:
+	@mkdir -p $(SIM_BUILD)
+	@printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $(SIM_BUILD)/flooded.f
+	@echo "bench-flooded: RTL, +test=flooded"
+	@$(call flooded_run,$(SIM_BUILD)/flooded.f,$(SIM_BUILD)/flooded.log)
+
+# The count with its top bit held at zero must fail
+bench-flooded-bad: $(FLOODED_BAD_CASE)
+	@rm -rf $(SIM_BUILD)/flooded_bad
+	@mkdir -p $(SIM_BUILD)/flooded_bad
+	@cp -r rtl $(SIM_BUILD)/flooded_bad/
+	@patch -s -p1 -d $(SIM_BUILD)/flooded_bad --no-backup-if-mismatch < $(FLOODED_BAD_CASE) \
+	    || { echo "bench-flooded-bad: $(FLOODED_BAD_CASE) no longer applies"; exit 1; }
+	@printf '%s\n' $(addprefix $(SIM_BUILD)/flooded_bad/,$(RTL_FILES)) $(BENCH_FILES) > $(SIM_BUILD)/flooded_bad/files.f
+	@if $(call flooded_run,$(SIM_BUILD)/flooded_bad/files.f,$(SIM_BUILD)/flooded_bad/flooded.log); then \
+	    echo "bench-flooded-bad: the run passed $(FLOODED_BAD_CASE)"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(SIM_BUILD)/flooded_bad/flooded.log \
+	    || { echo "bench-flooded-bad: stopped without a bench verdict"; exit 1; }
+	@echo "bench-flooded-bad: failed as expected"
 
 # The patched RTL must fail on the output valid, during and after reset
 reset-x-bad: $(RESET_BAD_CASE)
