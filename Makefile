@@ -192,8 +192,9 @@ SIGNOFF_JOBS ?= 6
 
 # The sign-off configuration reads the files of build/$(DESIGN), so a run in
 # another results folder would judge a stale layout.
-# The project's own checks follow on the same layout, whatever the verdict,
-# and the target fails if the sign-off run or any of them fails.
+# The supply taps are compared first, and the project's own checks follow on
+# the same layout whatever the verdict. The target fails if the sign-off run
+# or any of them fails.
 signoff: final
 	@test "$(RESULTS)" = "build/$(DESIGN)" || { echo "signoff: signoff/$(DESIGN).toml reads build/$(DESIGN), not $(RESULTS)"; exit 1; }
 	@status=0; \
