@@ -521,3 +521,38 @@ check-clocks-bad: tests/cases/clocks_bad.tcl
 
 ir-bad: tests/cases/ir_bad.tcl
 	$(call measure_bad_run,ir-bad,ir,ir_bad,MEASURE_LOAD=workload)
+
+# ==============================================================================
+# Kit DRC
+# ==============================================================================
+
+# The kit's KLayout deck on the merged GDS, with the SRAM layouts inside,
+# beside the sign-off tool's DRC. Pin shapes are streamed on datatype 2 and
+# on drawing datatype 0 alike, so the GDS goes to the deck unchanged.
+# The extra rules run on a single core, so they are left out to fit the
+# time-out. Density is left out because the layout carries no metal fill.
+
+.PHONY: kit-drc
+
+KIT_DRC_GDS     ?= $(RESULTS)/final.gds
+KIT_DRC_DIR     ?= build/kit_drc/final
+KIT_DRC_DECK    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+KIT_DRC_OPTIONS := --mp=$(NUM_THREADS) --density_thr=$(NUM_THREADS) --disable_extra_rules --no_density
+KIT_DRC_MINUTES ?= 120
+
+# Runs the deck on GDS $(1) in folder $(2) and writes $(2)/summary.txt. The
+# runner exits 1 on markers and on errors alike, so the summary judges the
+# run from the database and the logs of every table.
+define kit_drc_run
+rm -rf $(2); mkdir -p $(2); \
+test -s $(1) || { echo "kit-drc: no GDS at $(1)" | tee $(2)/summary.txt; exit 1; }; \
+echo "kit-drc: $(1)"; \
+start=$$(date +%s); \
+(cd $(KIT_DRC_DECK) && timeout $(KIT_DRC_MINUTES)m $(PYTHON_EXE) run_drc.py --path=$(abspath $(1)) \
+    --run_dir=$(abspath $(2)) $(KIT_DRC_OPTIONS)) > $(2)/kit_drc.log 2>&1; status=$$?; \
+$(PYTHON_EXE) flow/kit_drc_summary.py --run-dir $(2) --gds $(1) --status $$status \
+    --seconds $$(( $$(date +%s) - start )) --report $(2)/summary.txt
+endef
+
+kit-drc:
+	@$(call kit_drc_run,$(KIT_DRC_GDS),$(KIT_DRC_DIR))
