@@ -532,13 +532,15 @@ ir-bad: tests/cases/ir_bad.tcl
 # The extra rules run on a single core, so they are left out to fit the
 # time-out. Density is left out because the layout carries no metal fill.
 
-.PHONY: kit-drc
+.PHONY: kit-drc kit-drc-bad
 
 KIT_DRC_GDS     ?= $(RESULTS)/final.gds
 KIT_DRC_DIR     ?= build/kit_drc/final
 KIT_DRC_DECK    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 KIT_DRC_OPTIONS := --mp=$(NUM_THREADS) --density_thr=$(NUM_THREADS) --disable_extra_rules --no_density
 KIT_DRC_MINUTES ?= 120
+KIT_DRC_BAD_DIR := build/kit_drc/bad
+KIT_DRC_BAD_GDS := $(KIT_DRC_BAD_DIR)/kit_drc_bad.gds
 
 # Runs the deck on GDS $(1) in folder $(2) and writes $(2)/summary.txt. The
 # runner exits 1 on markers and on errors alike, so the summary judges the
@@ -556,3 +558,13 @@ endef
 
 kit-drc:
 	@$(call kit_drc_run,$(KIT_DRC_GDS),$(KIT_DRC_DIR))
+
+# Two Metal2 wires 0.14 um apart must fail, with M2.b counted
+kit-drc-bad: tests/cases/kit_drc_bad.py
+	@mkdir -p $(KIT_DRC_BAD_DIR)
+	@$(PYTHON_EXE) tests/cases/kit_drc_bad.py $(KIT_DRC_BAD_GDS)
+	@if $(call kit_drc_run,$(KIT_DRC_BAD_GDS),$(KIT_DRC_BAD_DIR)/run); then \
+	    echo "kit-drc-bad: the deck passed $(KIT_DRC_BAD_GDS)"; exit 1; fi
+	@grep -qE '^total M2\.b +[1-9]' $(KIT_DRC_BAD_DIR)/run/summary.txt \
+	    || { echo "kit-drc-bad: M2.b was not counted"; exit 1; }
+	@echo "kit-drc-bad: failed as expected on M2.b"
