@@ -687,3 +687,50 @@ handoff-bad: $(HANDOFF_BAD_CASE)
 	@for item in $(HANDOFF_BAD_FAILS); do \
 	    grep -q "^fault.*$$item" $(HANDOFF_BAD)/readback.log || { echo "handoff-bad: '$$item' was not caught"; exit 1; }; done
 	@echo "handoff-bad: failed as expected"
+
+# ==============================================================================
+# Kit DRC
+# ==============================================================================
+
+# The kit's KLayout deck on the merged GDS, with the SRAM layouts inside,
+# beside the sign-off tool's DRC. Pin shapes are streamed on datatype 2 and
+# on drawing datatype 0 alike, so the GDS goes to the deck unchanged.
+# The extra rules run on a single core, so they are left out to fit the
+# time-out. Density is left out because the layout carries no metal fill.
+
+.PHONY: kit-drc kit-drc-bad
+
+KIT_DRC_GDS     ?= $(RESULTS)/final.gds
+KIT_DRC_DIR     ?= build/kit_drc/final
+KIT_DRC_DECK    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+KIT_DRC_OPTIONS := --mp=$(NUM_THREADS) --density_thr=$(NUM_THREADS) --disable_extra_rules --no_density
+KIT_DRC_MINUTES ?= 120
+KIT_DRC_BAD_DIR := build/kit_drc/bad
+KIT_DRC_BAD_GDS := $(KIT_DRC_BAD_DIR)/kit_drc_bad.gds
+
+# Runs the deck on GDS $(1) in folder $(2) and writes $(2)/summary.txt. The
+# runner exits 1 on markers and on errors alike, so the summary judges the
+# run from the database and the logs of every table.
+define kit_drc_run
+rm -rf $(2); mkdir -p $(2); \
+test -s $(1) || { echo "kit-drc: no GDS at $(1)" | tee $(2)/summary.txt; exit 1; }; \
+echo "kit-drc: $(1)"; \
+start=$$(date +%s); \
+(cd $(KIT_DRC_DECK) && timeout $(KIT_DRC_MINUTES)m $(PYTHON_EXE) run_drc.py --path=$(abspath $(1)) \
+    --run_dir=$(abspath $(2)) $(KIT_DRC_OPTIONS)) > $(2)/kit_drc.log 2>&1; status=$$?; \
+$(PYTHON_EXE) flow/kit_drc_summary.py --run-dir $(2) --gds $(1) --status $$status \
+    --seconds $$(( $$(date +%s) - start )) --report $(2)/summary.txt
+endef
+
+kit-drc:
+	@$(call kit_drc_run,$(KIT_DRC_GDS),$(KIT_DRC_DIR))
+
+# Two Metal2 wires 0.14 um apart must fail, with M2.b counted
+kit-drc-bad: tests/cases/kit_drc_bad.py
+	@mkdir -p $(KIT_DRC_BAD_DIR)
+	@$(PYTHON_EXE) tests/cases/kit_drc_bad.py $(KIT_DRC_BAD_GDS)
+	@if $(call kit_drc_run,$(KIT_DRC_BAD_GDS),$(KIT_DRC_BAD_DIR)/run); then \
+	    echo "kit-drc-bad: the deck passed $(KIT_DRC_BAD_GDS)"; exit 1; fi
+	@grep -qE '^total M2\.b +[1-9]' $(KIT_DRC_BAD_DIR)/run/summary.txt \
+	    || { echo "kit-drc-bad: M2.b was not counted"; exit 1; }
+	@echo "kit-drc-bad: failed as expected on M2.b"
