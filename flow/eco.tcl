@@ -88,11 +88,14 @@ set antennas      $antennas_before
 # ------------------------------------------------------------------------------
 
 # The routed files are copied as they stand: a database written after
-# extraction has lost the router's patches.
+# extraction has lost the router's patches. A copy keeps the source's date,
+# which make would take for a stale stage, so it is dated now.
 if {[llength $faults] == 0} {
     puts "flow: no faults on the extracted wires, so the routed design passes unchanged"
     foreach suffix {odb def v} {
-        file copy -force [file join $flow(results) 7_route.$suffix] [file join $flow(results) 8_eco.$suffix]
+        set copy [file join $flow(results) 8_eco.$suffix]
+        file copy -force [file join $flow(results) 7_route.$suffix] $copy
+        file mtime $copy [clock seconds]
     }
 }
 
