@@ -241,7 +241,9 @@ divided by the core area. Tie cells, antenna diodes and buffers count as
 standard cells. Tap cells would count too, because they take row sites ahead
 of placement, but the SG13G2 library has none. Fill and decap cells are
 physical-only spacers in the gaps that placement leaves, and they are not
-counted. The placed design is held to 56% within 2 points (54% to 58%). The
+counted. The placed design is held to 56% within 2 points (54% to 58%). In
+run 05 the figure was 56.0% at the floorplan, 57.1% after detailed placement
+and 58.4% after routing, where the clock tree and the repairs add cells. The
 cell counts below are planned values, and the areas of the scan flop and the
 macro come from their Liberty files.
 
@@ -333,6 +335,14 @@ and one pair centred on each tap line. The chip feeds each rail through six
 TopMetal1 taps, three on the north edge and three on the south edge, at one
 sixth, one half and five sixths of the die width. Signals use Metal1 to Metal5
 only.
+
+Every row site that placement and repair leave free holds a decap cell
+(``sg13g2_decap_8``, then ``sg13g2_decap_4``), placed before detailed routing
+so that the router sees their Metal1. Plain fill takes only the gaps of one to
+three sites. The damaged reel switches most of the logic every cycle, and the
+decap cells give the rails their on-die charge. The kit's DRC deck, run on
+the merged layout with them, found no marker, the Metal1 spacing rule (M1.b)
+included (run 05).
 
 8.5  Static IR Drop
 -------------------
@@ -449,20 +459,30 @@ measured.
 =============================
 
 The self-checking testbench and its reference model are written from
-Knapweed-DSR Interface alone. Its sustained run (``test=workload``) is the damaged reel: 30% of pixels flagged,
-the 5x5 window, input at one beat per cycle and the sink always ready. It
-gives the throughput figure and the activity for power.
+Knapweed-DSR Interface alone. Its sustained run (``test=workload``) is the
+damaged reel: 30% of pixels flagged, the 5x5 window, input at one beat per
+cycle and the sink always ready. It gives the throughput figure and the
+activity for power.
 
 The installed sign-off tool (``signoff``) checks the three modes (``func``,
 ``shift``, ``capture``) at the slow and fast corners with extracted
 parasitics. It covers the testbench, coverage, mutants, equivalence,
 crossings, timing, IR drop at the workload, DRC and LVS. The project's own
-scripts cover the rest: the shift simulation through all 16 chains on the
-final netlist across both ``scan_en`` changes, the four-state check in the
-simulator that no control output is unknown after reset, and, on the routed
-design at every corner, the stagger, capture alignment, chain lengths,
-hold-buffer share, utilization, pin sides and the IR drop in shift.
+scripts cover the rest, each with a spoiled input on which it must fail:
 
-Nothing in this specification has been measured yet. Cell counts, areas,
-slacks, power and IR drop are planned values and estimates until the runs
-replace them.
+- the supply taps of the sign-off configuration against the final DEF,
+- the load, capture and unload of all 16 chains on the final netlist across
+  both ``scan_en`` changes, with the share of flops whose capture is
+  observed,
+- the four-state check in the simulator that no control output is unknown
+  after reset,
+- the flooded frame, which flags every pixel of five 512-column stripes and
+  checks the top bits of the counts,
+- on the routed design, the stagger and capture alignment at the slow corner
+  with max RC and the fast corner with min RC, the chain lengths, the
+  hold-buffer share, the clocks and the IR drop of both loads,
+- on the placed design, utilization, keep-outs, pin sides, macro
+  orientation, routing layers and chains.
+
+The planned values of this specification stand as derived. The measured
+figures are given in the README and in the run records.
