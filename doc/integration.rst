@@ -10,17 +10,35 @@ Knapweed-DSR Integration Notes
 ========
 
 ``knapweed_dsr`` is a flat hard block on IHP SG13G2 with 11 two-port SRAMs
-and about 29,000 standard-cell instances. The planned die is about
-2,477 x 1,719 um with the long side east-west, and the exact outline is given
-in the LEF. The block uses Metal1 to Metal5 for signals and Metal5 and
-TopMetal1 for its own grid. The chip may route across the block on TopMetal2
-only. Its ports and registers are defined in Knapweed-DSR Interface.
+(``RM_IHPSG13_2P_512x32_c2_bm_bist``) and 33,571 standard cells after routing.
+Its ports and registers are defined in Knapweed-DSR Interface. The figures in
+these notes come from run 05 (runs/05_release.rst), the release run, unless
+another run is named. The outline is given below.
+
+=========================  ==============================  ====================
+Item                       Value                           Note
+=========================  ==============================  ====================
+die                        2,476.80 x 1,595.16 um          3.951 mm², origin at
+                                                           the lower left
+core                       2,436.48 x 1,549.80 um          20.16 um in from west
+                                                           and east, 22.68 um
+                                                           from south and north
+utilization                58.4% routed, 57.1% placed      cells and macros over
+                                                           the core
+signal layers              Metal1 to Metal5
+block grid                 Metal5 and TopMetal1
+free for the chip          TopMetal2
+=========================  ==============================  ====================
+
+The chip may route across the block on TopMetal2 only. Every free row site
+holds a decap cell (``sg13g2_decap_8`` or ``sg13g2_decap_4``), and the gaps
+narrower than a decap hold plain fill.
 
 2  Clocks
 =========
 
-The block has two functional clocks and four test clocks, listed below. No
-clock is generated or divided inside the block.
+The block has two functional clocks and four test clocks. No clock is
+generated or divided inside the block.
 
 =============  ==========  ==================================================
 Clock          Period      Use
@@ -32,11 +50,36 @@ scan_clk[3:0]  20 ns       shift clock of group g on ``scan_clk[g]``, capture
                            clock of every group on ``scan_clk[0]``
 =============  ==========  ==================================================
 
-``core_clk`` and ``fabric_clk`` are assumed to come from a ``sg13g2_buf_8``
-driver and the scan clocks from a ``sg13g2_buf_4``. ``core_clk`` must run for
-the core to leave reset. ``fabric_clk`` must also run, with ``fabric_rst_n``
-high, before the core takes any stream, because the core starts only after
-its first configuration transfer.
+Each of the four scan groups and the fabric registers take their clock
+through a clock mux that the static ``scan_mode`` selects. Groups 1 to 3 have
+a second mux ahead of it, in which ``scan_en`` chooses the group's own scan
+clock for shift and ``scan_clk[0]`` for capture. The fabric registers' mux has
+delay on its test input, so that in the test modes they arrive with group 0. The chip drives ``core_clk`` and
+``fabric_clk`` from a ``sg13g2_buf_8`` and the scan clocks from a
+``sg13g2_buf_4``, which the budgets of section 5 assume.
+
+The insertion delay from each clock port to the register clock pins of the
+final tree is listed below, macros left out, with the derates of sign-off
+timing. Slow is 1.08 V and 125 C with max RC, typical 1.20 V and 25 C with
+nominal RC, and fast 1.32 V and -40 C with min RC.
+
+========  ============  ======  ===============  ===============  ===============
+Mode      Clock         Flops   Slow ns          Typical ns       Fast ns
+                                min/mean/max     min/mean/max     min/mean/max
+========  ============  ======  ===============  ===============  ===============
+func      core_clk      3,737   2.14/2.32/2.53   1.34/1.45/1.58   0.89/0.97/1.05
+func      fabric_clk    254     1.28/1.36/1.44   0.81/0.85/0.90   0.54/0.57/0.60
+shift     scan_clk[0]   1,000   2.43/2.63/2.86   1.50/1.63/1.77   1.00/1.08/1.17
+shift     scan_clk[1]   997     2.25/2.45/2.62   1.40/1.52/1.63   0.92/1.01/1.08
+shift     scan_clk[2]   997     2.29/2.45/2.64   1.42/1.52/1.63   0.95/1.01/1.08
+shift     scan_clk[3]   997     2.32/2.47/2.66   1.43/1.54/1.65   0.95/1.03/1.10
+capture   scan_clk[0]   3,991   2.40/2.60/2.86   1.48/1.61/1.77   0.97/1.06/1.17
+========  ============  ======  ===============  ===============  ===============
+
+The spread of a clock is its maximum less its minimum, at most 0.46 ns at the
+slow corner. The port budgets of section 5 already count from the mean
+arrival, so the chip needs only the insertion delay above to balance its own
+registers that talk to the block.
 
 3  Resets and Modes
 ===================
@@ -48,38 +91,72 @@ be used alone, and each should be held low for at least two cycles of its own
 clock. The outcome of each reset alone is defined in Knapweed-DSR Interface,
 section 3.
 
+At power-up both resets are held low while both clocks start. The order of
+release is free, but the core takes no stream until the fabric side has made
+its first configuration transfer, so ``fabric_clk`` must run with
+``fabric_rst_n`` high before the first frame. Registers should be written
+before the first frame start that is to use them.
+
 In functional operation ``scan_mode``, ``scan_en`` and the scan clocks must be
 held low, and ``scan_out`` is then 0. ``scan_mode`` changes only while every
-clock is stopped. In the test modes the internal resets follow the
-reset ports directly, so both reset ports must be held high while chains
-shift.
+clock is stopped. In the test modes the internal resets follow the reset
+ports directly, so both reset ports must be held high while chains shift.
 
 4  Pins and Power
 =================
 
-The pins stand on three edges, following the data flow, as listed below. Their
-exact positions are given in the LEF.
+4.1  Pins
+---------
 
-=====  =====  =======  =======================================================
-Edge   Pins   Layer    Signals
-=====  =====  =======  =======================================================
-west   111    Metal3   ``cur_*``, ``bwd_*``, ``fwd_*`` (the compensator abuts)
-east   37     Metal3   ``out_*`` (toward the frame-store writer)
-south  96     Metal2   AHB-Lite, ``fabric_clk``, ``fabric_rst_n``, west channel
-south  40     Metal2   scan, ``core_clk``, ``core_rst_n``, east channel
-north  0               none
-=====  =====  =======  =======================================================
+The pins stand on three edges, following the data flow, as counted from the
+final DEF below. Their exact positions are given in the LEF.
 
-The supplies are ``VDD`` and ``VSS``, and the SRAM array supply is joined to
-``VDD`` inside the block. Each rail is fed at six TopMetal1 taps, three on the
-north edge and three on the south edge, near one sixth, one half and five
-sixths of the die width (about 413, 1,238 and 2,064 um). The chip's TopMetal2
-must reach all six taps of each rail. The block's own static drop from its
-taps to its cells is held to 2% per rail at 1.25 times the heavier of its two
-loads, the damaged-reel workload and random-fill shift. The chip's drop up to
-the taps adds to it and must fit the chip's own share of the supply budget.
-The planned power on the workload is about 160 mW at the typical corner, which
-is an estimate that rests on the SRAM's typical datasheet figure.
+=====  =====  =========  ======================================================
+Edge   Pins   Layer      Signals
+=====  =====  =========  ======================================================
+west   111    Metal3     ``cur_*``, ``bwd_*``, ``fwd_*`` (the compensator abuts)
+east   37     Metal3     ``out_*`` (toward the frame-store writer)
+south  136    Metal2     AHB-Lite, scan, ``core_clk``, ``core_rst_n``,
+                         ``fabric_clk``, ``fabric_rst_n``
+north  0                 none
+=====  =====  =========  ======================================================
+
+4.2  Supply Taps
+----------------
+
+The supplies are ``VDD`` and ``VSS``. The SRAM array supply
+(``VDDARRAY!``) is joined to ``VDD`` inside the block. Each rail is fed at
+six taps, 10 um squares on the TopMetal1 straps, three at the south edge and
+three at the north edge. The chip's TopMetal2 must land on all six taps of
+each rail. Their centres are listed below.
+
+=====  ===========================  ===========
+Rail   x (um)                       y (um)
+=====  ===========================  ===========
+VDD    404.8, 1,230.4, 2,056.0      2.0 and 1,593.16
+VSS    420.8, 1,246.4, 2,072.0      2.0 and 1,593.16
+=====  ===========================  ===========
+
+4.3  Power and Static IR Drop
+-----------------------------
+
+The power of the two loads is given below at the typical corner, from the
+switching activity of a simulation of the final netlist. The SRAM power rests
+on the typical Liberty view of the kit's macro, so the macro share is an
+estimate.
+
+=================================  ========  =========  =====================
+Load                               Total mW  Macros mW  Worst drop at 1.25x
+=================================  ========  =========  =====================
+func, damaged-reel workload        144.0     100.0      0.90% (VDD, 10.8 mV)
+shift, random fill                 27.5      0.7        0.27% (VDD, 3.3 mV)
+=================================  ========  =========  =====================
+
+The drops are the block's own, from its taps to its cells, with ideal taps.
+The chip's drop up to the taps adds to them, so the chip's grid must hold its
+own drop to the supply budget less the block's share, which is at most
+0.90% of 2% per rail. Both IR reports and their drop maps are hand-off views
+(section 7).
 
 5  Port Timing Budgets
 ======================
@@ -108,10 +185,10 @@ static in the func mode and have no budget there.
 6  Scan Protocol
 ================
 
-The block has 16 chains of 249 or 250 flops (run 02), in four groups of four.
-Chains 4g to 4g + 3 belong to group g and are timed against ``scan_clk[g]``.
-A pattern is applied in the steps below. The 20 ns periods form one grid, and
-period n starts at t = 20n.
+The block has 16 chains of 249 or 250 flops, 3,991 flops in all, in four
+groups of four. Chains 4g to 4g + 3 belong to group g and are timed against
+``scan_clk[g]``. A pattern is applied in the steps below. The 20 ns periods
+form one grid, and period n starts at t = 20n.
 
 1. With every clock low, set ``scan_mode`` to 1, hold both reset ports high
    and set ``scan_en`` to 1. Then leave one period without a scan clock
@@ -131,24 +208,73 @@ period n starts at t = 20n.
 ``scan_en`` is a constant in the timing of both test modes, so the dead
 periods alone give it time to settle. They also let the group clock muxes
 switch with every clock low, and keep the last shift edge away from the
-capture edge.
+capture edge. The figures of the final tree are given below.
+
+====================================================  ==========  ==========
+Item                                                  Measured    Limit
+====================================================  ==========  ==========
+smallest separation of shift edges between groups     4.39 ns     2 ns
+largest capture offset from the mean of all groups    0.116 ns    0.3 ns
+chain lengths                                         249 to 250  within 10
+====================================================  ==========  ==========
+
+Both figures are the worst over the slow corner with max RC, the typical
+corner and the fast corner with min RC.
 
 7  Hand-off Views
 =================
 
-The following views are built from the routed database of the signed-off run.
+``make handoff`` writes the views below from the final database into
+``build/handoff``, after ``make signoff`` has built the layout and the IR
+reports. Each view is read back once by the tool that takes it, and the
+target fails if a view cannot be written or read.
 
-============  ================================================================
-View          Content
-============  ================================================================
-GDS           layout of the block with the SRAMs merged
-LEF           abstract with pins, supply taps and obstructions
-Liberty       timing model of the block at the signed-off corners
-netlist       final Verilog netlist with the scan chains
-SPEF          extracted parasitics at maximum and minimum RC
-SDC           constraints for each mode (``func``, ``shift``, ``capture``)
-IR reports    static drop for the damaged-reel workload and random-fill shift
-============  ================================================================
+==============================  ==================================  ==========================
+View                            Content                             Read back
+==============================  ==================================  ==========================
+``knapweed_dsr.gds``            layout with the SRAM layouts and    KLayout: top cell, cells,
+                                the decap and fill cells            outline
+``knapweed_dsr.v``              final netlist with the scan chains  equivalence with the
+                                                                    flow's final netlist
+``knapweed_dsr_power.v``        the same with ``VDD``, ``VSS`` and  equivalence, supply
+                                the macros' ``VDDARRAY!``           ports left out
+``knapweed_dsr.lef``            abstract with pins, TopMetal1       layout tool: size, pins,
+                                supply straps and taps, and         taps on their straps,
+                                obstructions on Metal1 to Metal5    nothing on TopMetal2
+``knapweed_dsr_slow.lib``,      timing model of the func mode at    timing analysis: clocks,
+``knapweed_dsr_fast.lib``       the slow and fast corners           arcs, pin capacitance
+``knapweed_dsr_min.spef``,      parasitics at min and max RC        timing analysis with the
+``knapweed_dsr_max.spef``                                           netlist, every loaded net
+``knapweed_dsr_func.sdc`` and   constraints of each mode as the     timing analysis
+shift and capture twins         timing tool writes them
+``ir/``                         IR reports and drop maps of both    drop map against its
+                                loads                               report's worst drop
+==============================  ==================================  ==========================
 
-Until a full run passes sign-off, the views come from the best routed
-database and are marked as not signed off.
+The views of the release are those of run 05. None of them is kept in the
+repository.
+
+8  Timing Model Limits
+======================
+
+The Liberty views model the func mode only, with ``core_clk`` and
+``fabric_clk``. They hold setup and hold arcs of the input ports,
+clock-to-output arcs of the output ports and the pin capacitances, at the
+slow corner with max RC and at the fast corner with min RC. Each corner is
+written in a session of its own, from the func constraints without their
+driving cells, so the chip's own drivers are counted once. The limits below
+apply.
+
+- The test modes are not modelled. Scan timing at the chip rests on the
+  budgets of section 5 and the protocol of section 6.
+- Exceptions given with ``-through`` or ``-to`` are left out of the model,
+  so a path that they relax appears at its full length. The model can only
+  be tighter than the block.
+- Each reset port has one setup arc to its own clock, from the bound of one
+  period that the constraints put on the spread of the reset into its
+  synchronizer. The release is synchronized inside the block, so the arc
+  holds only that spread and no hold arc is given.
+- The SRAM timing inside the model rests on the kit's slow and fast Liberty
+  views of the macro. Paths through the macros stay inside the block and do
+  not reach a port.
+- The typical corner has no model.
