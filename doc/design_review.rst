@@ -14,7 +14,7 @@ R2, R5, R10 and R12 as noted. C6 was found by the bench after RTL freeze and
 changed the frame search of the ingress. Every fix is part of
 Knapweed-DSR Specification and Knapweed-DSR Interface. Each finding is listed
 below with the bench run or flow check that covers it, and the status says
-whether that run has passed or is still planned.
+whether that run has passed.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ whether that run has passed or is still planned.
      - The stall is the registered held beat (``out_tvalid`` high and
        ``out_tready`` low), so a low ready alone never stalls.
      - Bench run ``test=sinks``.
-     - passes in the sign-off bench at commit bf015b3
+     - passes in the sign-off bench of run 05
    * - R2
      - No marker ended a stripe, so its last three lines waited for the next
        stripe's first beat. At a frame end that is about 11.8 ms against a
@@ -46,7 +46,7 @@ whether that run has passed or is still planned.
        checked. C4 added the width of the last stripe.
      - Bench run ``test=idle_end``, latency checked on every pixel of the
        last three lines.
-     - passes in the sign-off bench at commit bf015b3
+     - passes in the sign-off bench of run 05
    * - R3
      - The stall also froze the skid buffers. With ``*_tready`` still high in
        the first stalled cycle, the beat transferred at that edge was lost and
@@ -55,7 +55,7 @@ whether that run has passed or is still planned.
      - The skid buffers keep accepting, and only the join's pop stalls.
      - Bench run ``test=sinks``, whose last part drops ``out_tready`` for
        single cycles, every output beat compared and counted.
-     - passes in the sign-off bench at commit bf015b3
+     - passes in the sign-off bench of run 05
    * - R4
      - Reading one column ahead of the write left no time for stage 1 words
        to cross the west channel, so the pixel left at 3w + 12. Taking the
@@ -67,7 +67,7 @@ whether that run has passed or is still planned.
        flags of L and L − 1, and a stage 2 word those of L − 1 and L − 2.
      - Bench runs ``test=narrow`` (w = 16) and ``test=wide`` (w = 512),
        latency checked on every pixel in both window sizes.
-     - passes in the sign-off bench at commit bf015b3
+     - passes in the sign-off bench of run 05
    * - R5
      - Stagger muxes switched by ``scan_en`` between a clock and its inverse
        made an extra rising edge on groups 2 and 3 at one of the two changes,
@@ -80,7 +80,7 @@ whether that run has passed or is still planned.
      - Gate-level load, capture and unload of all 16 chains on the final
        netlist across both ``scan_en`` changes, and the stagger measured on
        the routed design at every corner.
-     - passes in run 04 (sign-off and own checks)
+     - passes in run 05 (sign-off and own checks)
    * - R6
      - Group 3's last delayed shift edge came 10 ns less its delay before the
        capture edge, as little as 1.4 ns at the slow corner, and no mode
@@ -89,7 +89,7 @@ whether that run has passed or is still planned.
      - ``scan_en`` changes only in a dead period of at least one full period
        with every scan clock low.
      - The scan simulation of R5, run with that protocol.
-     - passes in run 04 (sign-off and own checks)
+     - passes in run 05 (sign-off and own checks)
    * - R7
      - The scan flop's D setup and hold arcs carry no scan-enable condition,
        so the shift mode timed functional paths between groups. Their hold
@@ -101,7 +101,7 @@ whether that run has passed or is still planned.
        stay in their group, and groups follow the data flow.
      - Sign-off timing and exception checks in the shift mode, and the
        hold-buffer share measured on the routed design.
-     - passes in run 04 (sign-off and own checks)
+     - passes in run 05 (sign-off and own checks)
    * - R8
      - With on-chip delays a group 3 ``scan_out`` was due at the port up to
        3.8 ns before its own clock edge at the slow corner, and ``scan_in``
@@ -110,7 +110,7 @@ whether that run has passed or is still planned.
      - The scan ports of each group are timed against that group's own
        ``scan_clk``.
      - Sign-off constraint check and slack in shift and capture.
-     - passes in run 04 (sign-off and own checks)
+     - passes in run 05 (sign-off and own checks)
    * - R9
      - The locked ceiling of 58,000 cells lets a netlist of up to 87,000
        cells pass the size check, three times the planned 29,000.
@@ -120,7 +120,7 @@ whether that run has passed or is still planned.
        placed instances, ``MEDIAN_TAPS`` and the outline.
      - Own count of placed instances after each synthesis, kept with the
        runs.
-     - passes in run 04 (sign-off and own checks)
+     - passes in run 05 (sign-off and own checks)
    * - R10
      - With a two-stage reset synchronizer in the fabric domain, a transfer
        in the first cycle after ``fabric_rst_n`` rose was lost while the
@@ -131,7 +131,7 @@ whether that run has passed or is still planned.
        is reset by the raw reset port (C5).
      - Bench run ``test=resets``: a write and a read in the first cycle after
        each reset ends, each reset alone in mid-traffic.
-     - passes in the sign-off bench at commit bf015b3
+     - passes in the sign-off bench of run 05
    * - R11
      - In the test modes the fabric registers hung off their own short tree,
        0.8 to 1.3 ns early against group 0's mean, which failed the port skew
@@ -141,7 +141,7 @@ whether that run has passed or is still planned.
        balanced to group 0 by delay on the test input of their clock mux.
      - Sign-off clock check in shift and capture, and the capture alignment
        script with the fabric and port registers.
-     - passes in run 04 (sign-off and own checks)
+     - passes in run 05 (sign-off and own checks)
    * - R12
      - A framing error on one stream left the streams one beat apart for
        good, because recovery waited behind the join for a ``tuser[0]`` that
@@ -151,7 +151,7 @@ whether that run has passed or is still planned.
        all three heads carry ``tuser[1]`` (C1).
      - Bench run ``test=errors``: a framing error on each stream alone, then
        a clean frame.
-     - passes in the sign-off bench at commit bf015b3
+     - passes in the sign-off bench of run 05
    * - R13
      - The throughput figure counts only stripe bodies, while the flush lines
        cost 0.19% of a 2048x1556 frame and far more of a short test stripe.
@@ -161,7 +161,7 @@ whether that run has passed or is still planned.
        frame (3.240 million cycles, 28.2 ms of 40 ms).
      - Figures ``pixels_per_cycle`` and ``frame_cycles`` of bench run
        ``test=workload``.
-     - passes in the sign-off bench at commit bf015b3
+     - passes in the sign-off bench of run 05
    * - C1
      - After an error or a core reset each stream searched for its next
        ``tuser[0]`` alone, so the streams could restart one stripe apart and
@@ -171,7 +171,7 @@ whether that run has passed or is still planned.
        is dropped after 16 cycles without a match.
      - Bench runs ``test=errors`` (error on one stream, lost frame start,
        hold time-out) and ``test=resets`` (core reset in mid-frame).
-     - passes in the sign-off bench at commit bf015b3
+     - passes in the sign-off bench of run 05
    * - C2
      - Capture hold between groups rested on the tester's skew between the
        four ``scan_clk`` pins, which the block cannot time.
@@ -180,7 +180,7 @@ whether that run has passed or is still planned.
        block's own tree skew.
      - Sign-off hold in capture, the capture alignment script, and the scan
        simulation of R5.
-     - passes in run 04 (sign-off and own checks)
+     - passes in run 05 (sign-off and own checks)
    * - C3
      - The reset synchronizers sat in the chains, so shifting could reset a
        domain in the middle of a load.
@@ -188,7 +188,7 @@ whether that run has passed or is still planned.
      - With ``scan_mode`` high, each internal reset is taken from its reset
        port through a mux after the synchronizer.
      - The scan simulation of R5, and the four-state check after reset.
-     - passes in run 04 (sign-off and own checks)
+     - passes in run 05 (sign-off and own checks)
    * - C4
      - Five stripes of one width cannot give a 2048-pixel line, because 2048
        output columns are not a multiple of five (416 columns give 2050).
@@ -197,7 +197,7 @@ whether that run has passed or is still planned.
        values 416 and 414 give 4 x 410 + 408 = 2048.
      - Bench runs ``test=narrow`` and ``test=wide`` with a last stripe of
        another width, and ``test=workload`` with 416 and 414 columns.
-     - passes in the sign-off bench at commit bf015b3
+     - passes in the sign-off bench of run 05
    * - C5
      - A write in its data phase when ``fabric_rst_n`` fell was carried out
        after the reset, because the address-phase register had no reset.
@@ -207,7 +207,7 @@ whether that run has passed or is still planned.
        discarded.
      - Bench run ``test=resets``: fabric reset in a write's data phase, then
        a read of that register.
-     - passes in the sign-off bench at commit bf015b3
+     - passes in the sign-off bench of run 05
    * - C6
      - After a framing error, a stream that reached its frame start 16 or
        more beats after the others, with every source streaming, made each

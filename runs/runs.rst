@@ -12,7 +12,8 @@ worst setup slack at the slow corner (1.08 V, 125 C) with the 5% derates and
 stage repairs it, and from run 03 on the slack is the sign-off tool's, the
 worst over every mode and corner on extracted parasitics. Overflow is that
 of global routing and DRC counts the router's and the kit deck's markers.
-Area is standard-cell area without the macros.
+Area is standard-cell area without the macros, the fill and the decap
+cells.
 
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -21,9 +22,11 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 02     4bc1443   detailed place    +0.905    0         not run    n/a       n/a    497,247      `02 First placement`_
 03     142c98a   sign-off          +1.490    0         +0.103     0         0      543,616      `03 First full pass`_
 04     3a6d9c6   sign-off          +1.468    0         +0.111     0         0      552,592      `04 Macro row gap`_
+05     a9f68b6   sign-off          +1.295    0         +0.079     0         0      547,742      `05 Release 1.0`_
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 
 .. _01 First synthesis: 01_first_synthesis.rst
 .. _02 First placement: 02_first_placement.rst
 .. _03 First full pass: 03_first_full_pass.rst
 .. _04 Macro row gap: 04_macro_row_gap.rst
+.. _05 Release 1.0: 05_release.rst
