@@ -734,3 +734,48 @@ kit-drc-bad: tests/cases/kit_drc_bad.py
 	@grep -qE '^total M2\.b +[1-9]' $(KIT_DRC_BAD_DIR)/run/summary.txt \
 	    || { echo "kit-drc-bad: M2.b was not counted"; exit 1; }
 	@echo "kit-drc-bad: failed as expected on M2.b"
+
+# ==============================================================================
+# ECO 1: release 1.1
+# ==============================================================================
+
+# Release 1.0's sources stay as released. The patches in eco/ are applied to
+# a copy in the ECO's build folder, which then holds the patched sources, the
+# sign-off design file that names them, the netlist of the patched RTL and
+# the ECO layout. The ECO starts from release 1.0's final database.
+
+.PHONY: eco1-sources eco1-synth
+
+ECO1             := eco1
+ECO1_RESULTS     := build/$(ECO1)
+ECO1_SOURCES     := $(ECO1_RESULTS)/src
+ECO1_HASHES      := $(ECO1_RESULTS)/hashes
+ECO1_PATCHES     := $(sort $(wildcard eco/*.patch))
+ECO1_RTL_FILES   := $(addprefix $(ECO1_SOURCES)/,$(RTL_FILES))
+ECO1_BENCH_FILES := $(addprefix $(ECO1_SOURCES)/,$(BENCH_FILES))
+
+$(ECO1_HASHES)/sources: FORCE
+	@mkdir -p $(ECO1_HASHES)
+	@{ sha256sum $(ECO1_PATCHES) $(RTL_FILES) $(BENCH_FILES) design.json; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO1) sources: inputs changed"; fi
+
+eco1-sources: $(ECO1_RESULTS)/design.json
+
+$(ECO1_RESULTS)/design.json: $(ECO1_HASHES)/sources
+	@rm -rf $(ECO1_SOURCES)
+	@mkdir -p $(ECO1_SOURCES)
+	@cp -r rtl tb $(ECO1_SOURCES)/
+	@for patch in $(ECO1_PATCHES); do \
+	    patch -s -p1 -d $(ECO1_SOURCES) --no-backup-if-mismatch < $$patch \
+	        || { echo "$(ECO1): $$patch does not apply to the release sources"; exit 1; }; done
+	@sed -E 's#"((rtl|tb)/[a-z_]+\.sv)"#"$(ECO1_SOURCES)/\1"#' design.json > $@
+	@echo "$(ECO1): patched $(notdir $(ECO1_PATCHES)) into $(ECO1_SOURCES)"
+
+eco1-synth: $(ECO1_RESULTS)/1_synth.v
+
+$(ECO1_RESULTS)/1_synth.v: $(ECO1_RESULTS)/design.json $(SYNTHESIS_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO1_RESULTS)/logs
+	@echo "$(ECO1) synth: patched RTL"
+	@FLOW_RESULTS=$(ECO1_RESULTS) RTL_FILES="$(ECO1_RTL_FILES)" $(SYNTHESIS) > $(ECO1_RESULTS)/logs/1_synth.log 2>&1 \
+	    || { tail -n 25 $(ECO1_RESULTS)/logs/1_synth.log; echo "$(ECO1) synth: failed, log in $(ECO1_RESULTS)/logs/1_synth.log"; exit 1; }
+	@test -s $@ || { echo "$(ECO1) synth: no netlist at $@"; exit 1; }
