@@ -71,10 +71,13 @@ is given in Knapweed-DSR Integration Notes, section 6.
 ---------------
 
 ``core_rst_n`` low clears the pipeline, the skid buffers, the line and column
-counters, the stall and the core-side status counters, at once and without a
-clock. While it is low and for at least two ``core_clk`` cycles after it
-rises, every ``*_tready`` and ``out_tvalid`` is low. The register file and
-the status registers keep their values. After the release the core waits for
+counters, the stall and the core-side status, at once and without a clock.
+While it is low and for at least two ``core_clk`` cycles after it rises,
+every ``*_tready`` and ``out_tvalid`` is low. The register file keeps its
+values. The status registers keep theirs until the first status transfer
+after the reset (section 7.3). From then on ERROR_COUNT counts the framing
+errors since the reset, and FRAME_COUNT, FLAG_COUNT, REPLACED_COUNT and
+STATUS read 0 until the first frame after the reset completes. After the release the core waits for
 one configuration transfer from the fabric side and then searches for a frame
 start as described in section 6. The first frame after a core reset uses the
 3x3 window when the choice is automatic.
@@ -333,7 +336,7 @@ The registers are listed below. Reset values are those after a fabric reset.
 ======  ==============  ====  ===========  ====================================
 Offset  Name            Type  Reset        Fields
 ======  ==============  ====  ===========  ====================================
-0x000   ID              RO    0x4B44_0112  [31:16] 0x4B44, [15:8] version 0x01,
+0x000   ID              RO    0x4B44_0212  [31:16] 0x4B44, [15:8] version 0x02,
                                            [7:0] MEDIAN_TAPS
 0x004   CONTROL         RW    0x0          [1:0] WINDOW, 0 or 3 automatic,
                                            1 force 3x3, 2 force 5x5
@@ -359,7 +362,8 @@ Offset  Name            Type  Reset        Fields
                                            frame is 5x5
 ======  ==============  ====  ===========  ====================================
 
-The ID reads 0x4B44_010E with 14 taps and 0x4B44_010A with 10.
+The ID reads 0x4B44_020E with 14 taps and 0x4B44_020A with 10. Release 1.0
+reads version 0x01 (section 9).
 
 7.3  Configuration and Status Timing
 ------------------------------------
@@ -369,13 +373,36 @@ transferred at least 64 ``core_clk`` cycles after the end of the write's data
 phase. A frame uses the register file as it stood at one instant, so it never
 mixes old and new values of one write.
 
-The status registers (0x040 to 0x050) are loaded together at each frame end,
-which is the end of the last stripe's flush. They show the frame's values no
-later than 128 ``core_clk`` cycles after the transfer of the frame's last
-output beat, so ERROR_COUNT shows an error only after the next completed
-frame. A frame end is skipped only while the previous status transfer is
-still pending, which happens only while the fabric domain is in reset or its
-clock is stopped.
+The status registers (0x040 to 0x050) are loaded together by a status
+transfer, which copies the core-side status at one instant, the capture, to
+the fabric side. Each frame end (the end of the last stripe's flush) and each
+framing error requests a transfer. A request made while the previous transfer
+is still in flight waits until that transfer has completed, so frame ends and
+errors are delayed and never dropped. Requests that wait together are served
+by one capture, which carries the status as it stands at that capture.
+
+A capture never mixes two frames. FRAME_COUNT, FLAG_COUNT, REPLACED_COUNT and
+STATUS belong to the last frame completed before the capture, or read 0 when
+no frame has completed since the last core reset. ERROR_COUNT counts every
+framing error up to the capture.
+
+While ``fabric_clk`` runs and ``fabric_rst_n`` is high, the status registers
+show a frame's values no later than 128 ``core_clk`` cycles after the
+transfer of the frame's last output beat, and ERROR_COUNT shows a framing
+error no later than 128 ``core_clk`` cycles after the transfer of the input
+beat that ends the faulty triple. The bound is derived from the handshake.
+One round trip takes at most 8 ``fabric_clk`` and 8 ``core_clk`` cycles,
+about 26 ``core_clk`` cycles. A request that meets a transfer in flight waits
+at most one round trip, and its data then reaches the registers within 3
+``fabric_clk`` cycles, about 38 ``core_clk`` cycles in all. The rest of the
+bound covers the pipeline between the port and the event, with margin.
+
+While the fabric domain is in reset or its clock is stopped, a transfer in
+flight stays pending. Every frame end and error that follows is then served
+by the first capture after that transfer completes. A transfer that arrives
+in the first three ``fabric_clk`` cycles after ``fabric_rst_n`` rises is
+acknowledged without loading, so after a fabric reset the status registers
+read 0 until the next frame end or framing error.
 
 8  Concurrent Events
 ====================
@@ -424,12 +451,43 @@ accept either outcome.
        at least 64 core cycles after the fabric reset ends uses the reset
        values unless they were written again.
    * - A status transfer in flight when ``fabric_rst_n`` falls
-     - Whether it completes after the reset is free. Every frame end at least
-       64 core cycles after the fabric reset ends is transferred.
+     - Whether it completes after the reset is free. Every frame end and
+       framing error at least 64 core cycles after the fabric reset ends is
+       transferred.
+   * - A frame end or a framing error while a status transfer is in flight
+     - The new transfer waits until the one in flight completes and then
+       carries the status as it stands at its capture. Nothing is dropped.
+   * - A framing error in the cycle of a capture
+     - Whether that capture carries the new ERROR_COUNT is free. If it does
+       not, a further transfer follows with the new count.
+   * - Framing errors faster than a round trip of the handshake
+     - One transfer per round trip, each with the count at its capture. The
+       last error is shown within the bound of section 7.3.
    * - ``core_rst_n`` falls during a frame
-     - The register file and status registers are kept. At the next completed
-       frame FRAME_COUNT reads 1 and ERROR_COUNT holds the errors since the
-       reset.
+     - The register file is kept. The status registers keep their values
+       until the first transfer after the reset. From then on the frame fields
+       read 0 until the next completed frame, when FRAME_COUNT reads 1, and
+       ERROR_COUNT holds the errors since the reset.
    * - Both resets together
      - Each acts as alone. The core searches for a frame start only after the
        first configuration transfer that follows both releases.
+
+9  Changes from Release 1.0
+===========================
+
+Release 1.1 differs from release 1.0 in the status registers and the ID
+alone. Ports, pins, timing and every other function are unchanged. The
+changes are listed below.
+
+======================  ==================================  ==================================
+Item                    Release 1.0                         Release 1.1
+======================  ==================================  ==================================
+Status transfer         at each frame end only              at each frame end and framing error
+Frame end during a      skipped                             delayed until the transfer completes
+transfer in flight
+ERROR_COUNT bound       only after the next completed       128 ``core_clk`` cycles after the
+                        frame                               error
+Frame fields after a    last frame before the reset         0 until the first frame after the
+core reset                                                  reset completes
+ID                      0x4B44_0112                         0x4B44_0212
+======================  ==================================  ==================================
