@@ -11,7 +11,9 @@ through it, recomputing its budgets and keeping only faults that could be
 shown with a failing case. Findings R1 to R13 come from the first review of
 the plan, and C1 to C5 from a second one, which also changed the fixes of
 R2, R5, R10 and R12 as noted. C6 was found by the bench after RTL freeze and
-changed the frame search of the ingress. Every fix is part of
+changed the frame search of the ingress. E1 to E4 come from the review of the
+status change of release 1.1, which is built as a functional ECO of release
+1.0. Every fix is part of
 Knapweed-DSR Specification and Knapweed-DSR Interface. Each finding is listed
 below with the bench run or flow check that covers it, and the status says
 whether that run has passed.
@@ -224,3 +226,51 @@ whether that run has passed.
        input, pauses of 15 and 16 cycles of the lagging stream, every pixel
        compared. The run fails on the earlier hold window at a lag of 16.
      - passes in the sign-off bench of run 05
+   * - E1
+     - The last frame's flag and replacement counts and the window-used bit
+       had no reset, because release 1.0 sent them only after a frame end
+       had loaded them. A source that breaks its first frame makes an
+       error-only transfer that shows them unknown in RTL and as all ones at
+       gate level beside FRAME_COUNT 0. After a core reset alone they show a
+       frame from before the reset.
+     - high
+     - The core reset clears them, and the frame fields read 0 until the
+       first frame after a core reset completes.
+     - Bench: a framing error in the first frame after power-up and after a
+       core reset alone, every status field read and compared with the
+       model. Four-state reset check on the ECO netlist.
+     - open
+   * - E2
+     - Copying only the fan-in cones of registers misses the status clock
+       gate's enable and the ID read data bits, which are constants in a
+       combinational mux. An error-only capture then gives the holding
+       register no edge, the ID stays 0x4B44_0112 and equivalence fails.
+       The gates that the ECO replaces are removed cells of the frozen
+       placement.
+     - medium
+     - Cones of every changed endpoint are copied, clock-gate enables and
+       output ports included, and every removed or resized cell is a listed
+       exception of the frozen check with its reason.
+     - Sign-off equivalence of the ECO netlist against the patched RTL's
+       netlist, and the frozen check with its exceptions.
+     - open
+   * - E3
+     - The bench already has the twelve runs that the sign-off bench allows,
+       so new runs for the change would fail the design and bench checks.
+     - medium
+     - The new cases are phases of the existing runs, and all runs stay
+       within the bench's time budget.
+     - Sign-off bench on the patched RTL, and gate simulation of the ECO
+       netlist.
+     - open
+   * - E4
+     - The window-used bit loads at the frame end and the other frame fields
+       two cycles later. A capture delayed by a transfer in flight that
+       lands between the two loads sends frame N's window-used bit with
+       frame N-1's other fields.
+     - low
+     - No capture is taken in the cycles between the two loads.
+     - Bench: the fabric clock stopped across a frame end with a transfer in
+       flight, released so that the handshake idles in those cycles, status
+       compared with the model.
+     - open
