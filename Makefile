@@ -278,13 +278,20 @@ check-floorplan-bad: $(RESULTS)/$(CHECK_STAGE).odb $(BAD_CASE)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: ci ci-flow ci-function ci-equivalence ci-early ci-checks
+.PHONY: ci ci-flow ci-function ci-eco1-function ci-equivalence ci-early ci-checks
 
-ci: ci-function ci-flow ci-equivalence ci-early ci-checks
+# The branches are independent and .ci/run starts them side by side. The
+# scan and reset simulations of the placed netlist and their bad cases run in
+# make signoff, on the final netlists of both releases.
+ci: ci-function ci-eco1-function ci-flow ci-equivalence ci-early ci-checks
 
 # Bench, mutants and the lock, by the sign-off tool
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
+
+# The patched bench on the patched RTL of release 1.1
+ci-eco1-function: eco1-sources
+	signoff run signoff/$(DESIGN)_$(ECO1).toml --only lock,design,bench -j 4 --out build/signoff/ci-eco1-function
 
 # Flow through global placement and the floorplan targets
 ci-flow: gpl check-floorplan check-floorplan-bad
@@ -297,10 +304,9 @@ ci-equivalence: gpl
 ci-early: gpl
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/4_global_place.def --out build/signoff/ci-early
 
-# Own checks that need no clock tree, on the placed netlist, with their bad inputs
+# Chain check on the placed netlist, with its bad input
 ci-checks: gpl
 	$(MAKE) check-chains check-chains-bad MEASURE_STAGE=4_global_place
-	$(MAKE) scan-sim scan-sim-bad reset-x reset-x-bad SIM_NETLIST=$(RESULTS)/4_global_place.v
 
 # ------------------------------------------------------------------------------
 # Scan and reset simulations
