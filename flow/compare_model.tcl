@@ -1,0 +1,458 @@
+# ==============================================================================
+# compare_model.tcl : block Liberty model against netlist timing
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] after_place.tcl]
+source [file join [file dirname [info script]] liberty_tables.tcl]
+
+if {![info exists ::env(MODEL_CORNER)] || $::env(MODEL_CORNER) ni [corner_names]} {
+    flow_fail "MODEL_CORNER must be one of [corner_names]"
+}
+set corner $::env(MODEL_CORNER)
+set rc_corner [dict get {slow max fast min} $corner]
+set design $flow(design)
+
+set handoff [file join $flow(root) build handoff]
+if {[info exists ::env(HANDOFF_DIR)]} {
+    set handoff [file normalize $::env(HANDOFF_DIR)]
+}
+set model_path [file join $handoff ${design}_$corner.lib]
+if {[info exists ::env(MODEL_LIBERTY)]} {
+    set model_path [file normalize $::env(MODEL_LIBERTY)]
+}
+set report_path [file join $handoff work model_check_$corner.txt]
+if {[info exists ::env(MODEL_REPORT)]} {
+    set report_path [file normalize $::env(MODEL_REPORT)]
+}
+set work [file dirname $report_path]
+file mkdir $work
+
+# A model value may differ from the netlist's by 10 ps. Both come from the
+# same layout, parasitics and constraints, so little beyond rounding and
+# interpolation should part them. 10 ps is a fifth of the block's 50 ps hold
+# uncertainty and far below any port budget.
+set bar_ps 10.0
+
+set rows {}
+set faults 0
+
+proc add_row {pin clock arc edge model timed netlist {note ""}} {
+    global bar_ps corner faults
+    if {$model eq "" || $netlist eq ""} {
+        set difference ""
+        set verdict FAIL
+    } else {
+        set difference [expr {($netlist - $timed) * 1000.0}]
+        set verdict [expr {abs($difference) > $bar_ps ? "FAIL" : "PASS"}]
+    }
+    if {$verdict eq "FAIL"} {
+        incr faults
+    }
+    lappend ::rows [list $corner $pin $clock $arc $edge $model $timed $netlist $difference $verdict $note]
+}
+
+# Writes the notes, the table and its last line, and ends the session
+set notes {}
+proc finish {last} {
+    global report_path rows notes
+    set stream [open $report_path w]
+    foreach note $notes {
+        puts $stream $note
+    }
+    puts $stream [format "%-6s %-16s %-11s %-11s %-5s %10s %10s %10s %9s  %s" \
+        corner pin clock arc edge model_ns timed_ns netlist_ns diff_ps verdict]
+    foreach row $rows {
+        lassign $row corner pin clock arc edge model timed netlist difference verdict note
+        set numbers {}
+        foreach value [list $model $timed $netlist] {
+            lappend numbers [expr {$value eq "" ? "-" : [format %.5f $value]}]
+        }
+        puts $stream [string trimright [format "%-6s %-16s %-11s %-11s %-5s %10s %10s %10s %9s  %-4s %s" \
+            $corner $pin $clock $arc $edge {*}$numbers \
+            [expr {$difference eq "" ? "-" : [format %.1f $difference]}] $verdict $note]]
+    }
+    puts $stream $last
+    close $stream
+    puts $last
+    exit [expr {$::faults > 0}]
+}
+
+# ------------------------------------------------------------------------------
+# Model
+# ------------------------------------------------------------------------------
+
+if {![file exists $model_path] || [file size $model_path] == 0} {
+    incr faults
+    finish "largest $corner: no comparison, no model at $model_path, FAIL"
+}
+if {[catch {read_liberty_tables $model_path} model]} {
+    incr faults
+    finish "largest $corner: no comparison, [file tail $model_path] unread ($model), FAIL"
+}
+puts "model-check: [file tail $model_path], [llength [dict get $model arcs]] timing groups"
+
+# ------------------------------------------------------------------------------
+# Netlist and parasitics
+# ------------------------------------------------------------------------------
+
+set libraries [corner_libraries $corner]
+foreach lib $libraries {
+    read_liberty $lib
+}
+set_thread_count $flow(threads)
+read_verilog [file join $flow(results) final.v]
+link_design $design
+
+set spef [file join $handoff ${design}_$rc_corner.spef]
+if {![file exists $spef]} {
+    flow_fail "no parasitics at $spef"
+}
+read_spef $spef
+
+# ------------------------------------------------------------------------------
+# Port conditions of the constraints
+# ------------------------------------------------------------------------------
+
+# The functional constraints as written, with their driving cells, give the
+# slews and loads at the ports. Their mode is left once these are read.
+set ::clock_tree_built 1
+set_mode drivers
+if {[catch {read_checked_constraints [file join $flow(root) [dict get $timing(modes) func]]} message]} {
+    flow_fail $message
+}
+set_propagated_clock [all_clocks]
+
+set port_slew [dict create]
+set port_load [dict create]
+set port_clock [dict create]
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    set domains [lmap clock [get_property $port clock_domains] {get_name $clock}]
+    set is_clock [expr {[llength [get_property $port clocks]] > 0}]
+    if {$direction eq "input"} {
+        dict set port_slew $name [list [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+        if {!$is_clock && [llength $domains] == 1 && [get_property $port arrival_max_rise] ne "-INF"} {
+            dict set port_clock $name [lindex $domains 0]
+        }
+    } elseif {$direction eq "output"} {
+        dict set port_load $name [get_property [get_nets -of_objects $port] capacitance]
+        set slack [get_property $port slack_max]
+        if {[llength $domains] == 1 && [string is double -strict $slack] && abs($slack) < 1e6} {
+            dict set port_clock $name [lindex $domains 0]
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Constraints of the model
+# ------------------------------------------------------------------------------
+
+# The model was written from the functional constraints without their driving
+# cells, which name the slow library, and the same copies are made here.
+set stream [open [file join $flow(root) constraints ports.sdc]]
+set port_text [read $stream]
+close $stream
+set dropped [regsub -all -line {^\s*set_driving_cell\s.*$} $port_text {} port_text]
+set port_copy [file join $work model_check_ports_$corner.sdc]
+set stream [open $port_copy w]
+puts -nonewline $stream $port_text
+close $stream
+
+set stream [open [file join $flow(root) [dict get $timing(modes) func]]]
+set mode_text [read $stream]
+close $stream
+if {[regsub -all -line {^source\s+constraints/ports\.sdc\s*$} $mode_text "source $port_copy" mode_text] != 1} {
+    flow_fail "the functional constraints do not source constraints/ports.sdc once"
+}
+set mode_copy [file join $work model_check_func_$corner.sdc]
+set stream [open $mode_copy w]
+puts -nonewline $stream $mode_text
+close $stream
+puts "model-check: [file tail $mode_copy] without $dropped driving cells"
+
+# The model's clock-to-output arcs carry no derate, which the chip's timing
+# adds to them as to any cell, while its setup and hold arcs already carry
+# the block's derates. The delays are compared after the cell derates of the
+# constraints.
+set derate [dict create]
+foreach side {early late} {
+    set found [regexp -all -inline -line "^\\s*set_timing_derate\\s+-$side\\s+(\\S+)\\s+-cell_delay\\s*$" $mode_text]
+    if {[llength $found] != 2} {
+        flow_fail "the functional constraints give no single $side cell derate"
+    }
+    dict set derate $side [lindex $found 1]
+}
+
+set_mode model
+define_scene model_$corner -mode model -liberty $libraries
+if {[catch {read_checked_constraints $mode_copy} message]} {
+    flow_fail $message
+}
+set_propagated_clock [all_clocks]
+
+# The model leaves clock uncertainty to the chip's constraints. Port budgets
+# count from the clock edge at the port, so that no clock path of a budget
+# takes part and each check reads as the model's constraint.
+set_clock_uncertainty 0 [all_clocks]
+dict for {name clock} $port_clock {
+    set port [get_ports $name]
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay 0 -clock $clock $port
+    } else {
+        set_output_delay 0 -clock $clock $port
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Table points
+# ------------------------------------------------------------------------------
+
+# Each clock, input and output is timed at the table point nearest to its
+# condition under the written constraints. The writer picks the load points
+# of each table apart, so a rise or fall table that lacks the point of its
+# port is read linearly between its neighbours, as the chip's timing reads it.
+proc axis_index {table variable} {
+    set layout [dict get $::model templates [dict get $table template]]
+    foreach axis {1 2} {
+        if {[dict exists $layout variable_$axis] && [dict get $layout variable_$axis] eq $variable} {
+            return [dict get $layout index_$axis]
+        }
+    }
+    return {}
+}
+
+set clock_slew [dict create]
+set data_slew [dict create]
+set load_point [dict create]
+set arcs_by_pin [dict create]
+set not_compared [dict create]
+foreach arc [dict get $model arcs] {
+    set pin [dict get $arc pin]
+    set type [dict get $arc type]
+    set clock [dict get $arc related]
+    if {$type ni {setup_rising hold_rising rising_edge}} {
+        dict incr not_compared $type
+        continue
+    }
+    if {![dict exists $port_slew $clock] || !([dict exists $port_slew $pin] || [dict exists $port_load $pin])} {
+        add_row $pin $clock [string map {_rising "" rising_edge delay} $type] - "" "" "" "no such port in the netlist"
+        continue
+    }
+    dict lappend arcs_by_pin $pin $arc
+    foreach table [dict values [dict get $arc tables]] {
+        foreach variable {related_pin_transition input_net_transition} {
+            set index [axis_index $table $variable]
+            if {[llength $index] > 0 && ![dict exists $clock_slew $clock]} {
+                dict set clock_slew $clock [nearest_point $index [lindex [dict get $port_slew $clock] 0]]
+            }
+        }
+    }
+    if {$type in {setup_rising hold_rising} && ![dict exists $data_slew $pin]} {
+        set points {}
+        foreach kind {rise_constraint fall_constraint} slew [dict get $port_slew $pin] {
+            if {![dict exists $arc tables $kind]} {
+                set kind [lindex [dict keys [dict get $arc tables]] 0]
+            }
+            set index [axis_index [dict get $arc tables $kind] constrained_pin_transition]
+            lappend points [nearest_point $index $slew]
+        }
+        dict set data_slew $pin $points
+    }
+    if {$type eq "rising_edge" && ![dict exists $load_point $pin]} {
+        set points [concat [axis_index [dict get $arc tables cell_rise] total_output_net_capacitance] \
+                           [axis_index [dict get $arc tables cell_fall] total_output_net_capacitance]]
+        dict set load_point $pin [nearest_point $points [dict get $port_load $pin]]
+    }
+}
+
+dict for {clock slew} $clock_slew {
+    set_input_transition $slew [get_ports $clock]
+}
+dict for {pin points} $data_slew {
+    set_input_transition -rise [lindex $points 0] [get_ports $pin]
+    set_input_transition -fall [lindex $points 1] [get_ports $pin]
+}
+
+# The model's load index counts the port's own wire, so the external load is
+# the point less the capacitance that the net has without one.
+dict for {pin point} $load_point {
+    set port [get_ports $pin]
+    set net [get_nets -of_objects $port]
+    set_load 0 $port
+    set own [get_property $net capacitance]
+    if {$point < $own - 1e-6} {
+        flow_fail "$pin: load point $point pF lies under the port's own $own pF"
+    }
+    set_load [expr {max(0.0, $point - $own)}] $port
+    if {abs([get_property $net capacitance] - $point) > 1e-6} {
+        flow_fail "$pin: net capacitance [get_property $net capacitance] pF, not the point $point pF"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Arcs
+# ------------------------------------------------------------------------------
+
+# Worst path end of each clock from or to a port, skipping ends that no
+# clock checks
+proc worst_ends {direction pin edge side} {
+    set port [get_ports $pin]
+    set ends [find_timing_paths -${edge}_$direction $port -path_delay $side \
+        -group_path_count 100 -endpoint_path_count 1]
+    set worst [dict create]
+    foreach end $ends {
+        set clock [get_property $end [expr {$direction eq "from" ? "endpoint_clock" : "startpoint_clock"}]]
+        if {$clock eq "" || $clock eq "NULL"} {
+            continue
+        }
+        set name [get_name $clock]
+        if {![dict exists $worst $name] || [get_property $end slack] < [get_property [dict get $worst $name] slack]} {
+            dict set worst $name $end
+        }
+    }
+    return $worst
+}
+
+set measured [dict create]
+dict for {pin arcs} $arcs_by_pin {
+    foreach arc $arcs {
+        set type [dict get $arc type]
+        set clock [dict get $arc related]
+        set slew_conditions [list related_pin_transition [dict get $clock_slew $clock] \
+                                  input_net_transition [dict get $clock_slew $clock]]
+
+        # Input setup and hold
+        if {$type in {setup_rising hold_rising}} {
+            set side [expr {$type eq "setup_rising" ? "max" : "min"}]
+            set arc_name [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+            foreach {kind edge index} {rise_constraint rise 0 fall_constraint fall 1} {
+                if {![dict exists $arc tables $kind]} {
+                    continue
+                }
+                set conditions [concat $slew_conditions \
+                    [list constrained_pin_transition [lindex [dict get $data_slew $pin] $index]]]
+                set value [table_value $model [dict get $arc tables $kind] $conditions]
+                set ends [worst_ends from $pin $edge $side]
+                dict set measured "$pin $clock $arc_name $edge" 1
+                if {![dict exists $ends $clock]} {
+                    add_row $pin $clock $arc_name $edge $value $value "" "no path in the netlist"
+                    continue
+                }
+                set end [dict get $ends $clock]
+                set slack [get_property $end slack]
+                set period [get_property [get_property $end endpoint_clock] period]
+                set netlist [expr {$side eq "max" ? $period - $slack : -$slack}]
+                add_row $pin $clock $arc_name $edge $value $value $netlist
+            }
+            continue
+        }
+
+        # Clock to output, the early group marked by the writer
+        set side [expr {[dict get $arc early] ? "min" : "max"}]
+        set group [expr {[dict get $arc early] ? "early" : "late"}]
+        set scale [dict get $derate $group]
+        set conditions [concat $slew_conditions [list total_output_net_capacitance [dict get $load_point $pin]]]
+        set ends_rise [worst_ends to $pin rise $side]
+        set ends_fall [worst_ends to $pin fall $side]
+        foreach {kind edge} {cell_rise rise cell_fall fall rise_transition rise fall_transition fall} {
+            set arc_name [expr {[string match cell_* $kind] ? "delay_$group" : "slew_$group"}]
+            dict set measured "$pin $clock $arc_name $edge" 1
+            if {![dict exists $arc tables $kind]} {
+                add_row $pin $clock $arc_name $edge "" "" "" "no $kind table in the model"
+                continue
+            }
+            set value [table_value $model [dict get $arc tables $kind] $conditions]
+            set ends [expr {$edge eq "rise" ? $ends_rise : $ends_fall}]
+            if {![dict exists $ends $clock]} {
+                add_row $pin $clock $arc_name $edge $value $value "" "no path in the netlist"
+                continue
+            }
+            if {[string match cell_* $kind]} {
+                add_row $pin $clock $arc_name $edge $value [expr {$value * $scale}] \
+                    [get_property [dict get $ends $clock] arrival]
+            } else {
+                add_row $pin $clock $arc_name $edge $value $value \
+                    [get_property [get_ports $pin] slew_${side}_$edge]
+            }
+        }
+    }
+}
+
+# Every clocked path at a port must stand in the model
+foreach port [get_ports *] {
+    set pin [get_full_name $port]
+    set direction [get_property $port direction]
+    if {[dict exists $clock_slew $pin]} {
+        continue
+    }
+    foreach edge {rise fall} {
+        foreach side {max min} {
+            if {$direction eq "input"} {
+                set arc_name [expr {$side eq "max" ? "setup" : "hold"}]
+                set ends [worst_ends from $pin $edge $side]
+            } else {
+                set arc_name [expr {$side eq "max" ? "delay_late" : "delay_early"}]
+                set ends [worst_ends to $pin $edge $side]
+            }
+            dict for {clock end} $ends {
+                if {$direction eq "input" && [get_property [get_property $end endpoint] direction] eq "output"} {
+                    set arc_name combinational
+                }
+                if {![dict exists $measured "$pin $clock $arc_name $edge"]} {
+                    if {$direction eq "output"} {
+                        set netlist [get_property $end arrival]
+                    } elseif {$side eq "max"} {
+                        set netlist [expr {[get_property [get_property $end endpoint_clock] period] - [get_property $end slack]}]
+                    } else {
+                        set netlist [expr {-[get_property $end slack]}]
+                    }
+                    add_row $pin $clock $arc_name $edge "" "" $netlist "no arc in the model"
+                    dict set measured "$pin $clock $arc_name $edge" 1
+                }
+            }
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+proc point_counts {points unit} {
+    set counts [dict create]
+    foreach point $points {
+        dict incr counts [format "%.4f %s" $point $unit]
+    }
+    return [join [lmap {point count} $counts {format "%s (%d)" $point $count}] ", "]
+}
+
+set clock_points [lmap {clock slew} $clock_slew {format "%s %.4f ns" $clock $slew}]
+set not_compared_counts [lmap {type count} $not_compared {format "%d %s" $count $type}]
+lappend notes \
+    "$corner: model [file tail $model_path] against [file tail $flow(results)]/final.v with [file tail $spef]" \
+    "$corner: clock slews [join $clock_points {, }]" \
+    "$corner: input slews [point_counts [concat {*}[dict values $data_slew]] ns], rise and fall counted apart" \
+    "$corner: output loads [point_counts [dict values $load_point] pF]" \
+    "$corner: delays timed with the cell derates [dict get $derate early] (early) and [dict get $derate late] (late), clock uncertainty left out" \
+    "$corner: not compared: [join $not_compared_counts {, }], none of them a path from or to a data port"
+foreach note $notes {
+    puts "model-check: $note"
+}
+
+set worst ""
+foreach row $rows {
+    set difference [lindex $row 8]
+    if {$difference ne "" && ($worst eq "" || abs($difference) > abs([lindex $worst 8]))} {
+        set worst $row
+    }
+}
+set verdict [expr {$faults > 0 ? "FAIL" : "PASS"}]
+if {$worst eq ""} {
+    set faults [expr {max($faults, 1)}]
+    finish "largest $corner: no arc compared, FAIL"
+}
+lassign $worst - pin clock arc edge - - - difference
+finish [format "largest %s: %.1f ps at %s %s %s %s, %d of %d values missing or over %.0f ps, %s" \
+    $corner $difference $pin $clock $arc $edge $faults [llength $rows] $bar_ps $verdict]
