@@ -779,3 +779,58 @@ $(ECO1_RESULTS)/1_synth.v: $(ECO1_RESULTS)/design.json $(SYNTHESIS_INPUTS) $(CON
 	@FLOW_RESULTS=$(ECO1_RESULTS) RTL_FILES="$(ECO1_RTL_FILES)" $(SYNTHESIS) > $(ECO1_RESULTS)/logs/1_synth.log 2>&1 \
 	    || { tail -n 25 $(ECO1_RESULTS)/logs/1_synth.log; echo "$(ECO1) synth: failed, log in $(ECO1_RESULTS)/logs/1_synth.log"; exit 1; }
 	@test -s $@ || { echo "$(ECO1) synth: no netlist at $@"; exit 1; }
+
+# ==============================================================================
+# Timing model check
+# ==============================================================================
+
+# Each corner's Liberty model of the hand-off against the final netlist, timed
+# with the hand-off parasitics of that corner and the same constraints, one
+# corner per session. The per-arc table goes to $(HANDOFF)/model_check.txt,
+# with the largest difference of each corner in its last lines. Like the
+# hand-off, it reads the views as they stand.
+
+.PHONY: model-check model-check-bad
+
+MODEL_CORNERS       := slow fast
+MODEL_CHECK         := $(HANDOFF)/model_check.txt
+MODEL_BAD           := $(HANDOFF_WORK)/model_bad
+MODEL_BAD_CASE      := tests/cases/model_bad.tcl
+MODEL_BAD_FAILS     := 'hwdata\[5\] +fabric_clk +setup +rise .* FAIL' 'cur_tvalid +core_clk +hold +rise .* FAIL no arc in the model'
+
+# Compares corner $(1) into table $(2), with extra environment $(3). A
+# session that ends without its table leaves a line that says so.
+define model_run
+rm -f $(2); \
+MODEL_CORNER=$(1) MODEL_REPORT=$(2) NUM_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) $(3) $(PNR) flow/compare_model.tcl \
+    > $(basename $(2)).log 2>&1; \
+test -s $(2) || { tail -n 5 $(basename $(2)).log; echo "largest $(1): no result, log in $(basename $(2)).log, FAIL" > $(2); }
+endef
+
+model-check:
+	@test -d $(HANDOFF) || { echo "model-check: no views in $(HANDOFF), run make handoff"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "model-check: $(addprefix $(DESIGN)_,$(addsuffix .lib,$(MODEL_CORNERS))) against $(RESULTS)/final.v"
+	@for corner in $(MODEL_CORNERS); do \
+	    $(call model_run,$$corner,$(HANDOFF_WORK)/model_check_$$corner.txt,); done
+	@tables="$(foreach corner,$(MODEL_CORNERS),$(HANDOFF_WORK)/model_check_$(corner).txt)"; \
+	{ grep -h -E '^[a-z]+: ' $$tables; grep -h -m 1 '^corner ' $$tables | head -n 1; \
+	  grep -h -v -E '^[a-z]+: |^corner |^largest ' $$tables; grep -h '^largest ' $$tables; } > $(MODEL_CHECK)
+	@{ grep -E ' FAIL' $(MODEL_CHECK) || true; } | { grep -v '^largest ' || true; } | head -n 20
+	@tail -n $(words $(MODEL_CORNERS)) $(MODEL_CHECK)
+	@test $$(grep -c -E '^largest .*, PASS$$' $(MODEL_CHECK)) -eq $(words $(MODEL_CORNERS)) \
+	    || { echo "model-check: failed, table in $(MODEL_CHECK)"; exit 1; }
+
+# The spoiled slow model must fail on its shifted and on its missing arc
+model-check-bad: $(MODEL_BAD_CASE)
+	@test -s $(HANDOFF)/$(DESIGN)_slow.lib || { echo "model-check-bad: no slow model in $(HANDOFF), run make handoff"; exit 1; }
+	@rm -rf $(MODEL_BAD)
+	@mkdir -p $(MODEL_BAD)
+	@tclsh $(MODEL_BAD_CASE) $(HANDOFF)/$(DESIGN)_slow.lib $(MODEL_BAD)/$(DESIGN)_slow.lib
+	@$(call model_run,slow,$(MODEL_BAD)/model_check_slow.txt,MODEL_LIBERTY=$(MODEL_BAD)/$(DESIGN)_slow.lib)
+	@if grep -q '^largest .*, PASS$$' $(MODEL_BAD)/model_check_slow.txt; then \
+	    echo "model-check-bad: the check passed $(MODEL_BAD_CASE)"; exit 1; fi
+	@for item in $(MODEL_BAD_FAILS); do \
+	    grep -E "^slow +$$item" $(MODEL_BAD)/model_check_slow.txt \
+	        || { echo "model-check-bad: '$$item' was not caught"; exit 1; }; done
+	@echo "model-check-bad: failed as expected"
