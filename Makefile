@@ -596,12 +596,14 @@ ir-bad: tests/cases/ir_bad.tcl
 
 # GDS, netlists, abstract, timing models, parasitics, constraints and the IR
 # reports of the final database, each read back once by the tool that takes
-# it. Like the measurements, the target reads the database as it stands and
-# never rebuilds it: run make final first.
+# it, and the timing models compared with the netlist. Like the
+# measurements, the target reads the database as it stands and never
+# rebuilds it: run make final first. Another results folder (RESULTS=) gets
+# its views in its own handoff folder unless HANDOFF is given.
 
 .PHONY: handoff handoff-bad
 
-HANDOFF         := build/handoff
+HANDOFF         := $(if $(filter build/$(DESIGN),$(RESULTS)),build/handoff,$(RESULTS)/handoff)
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_LOGS    := $(HANDOFF)/logs
 HANDOFF_THREADS ?= $(NUM_THREADS)
@@ -670,6 +672,7 @@ handoff:
 	echo "handoff took $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s, from $(RESULTS)/final.odb" >> $(HANDOFF)/readback.txt; \
 	cat $(HANDOFF)/readback.txt; \
 	[ $$status -eq 0 ] || { echo "handoff: read-back failed, logs in $(HANDOFF_LOGS)"; exit 1; }
+	@$(MAKE) --no-print-directory model-check
 
 # The spoiled abstract must fail its read-back on each item that it spoils
 HANDOFF_BAD       := build/handoff_bad
