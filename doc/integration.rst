@@ -227,7 +227,9 @@ corner and the fast corner with min RC.
 ``make handoff`` writes the views below from the final database into
 ``build/handoff``, after ``make signoff`` has built the layout and the IR
 reports. Each view is read back once by the tool that takes it, and the
-target fails if a view cannot be written or read.
+target fails if a view cannot be written or read, or if a timing model
+differs from the netlist (section 8.1). ``RESULTS=`` names another results
+folder, whose views then go to its own ``handoff`` folder.
 
 ==============================  ==================================  ==========================
 View                            Content                             Read back
@@ -270,11 +272,48 @@ apply.
 - Exceptions given with ``-through`` or ``-to`` are left out of the model,
   so a path that they relax appears at its full length. The model can only
   be tighter than the block.
-- Each reset port has one setup arc to its own clock, from the bound of one
-  period that the constraints put on the spread of the reset into its
-  synchronizer. The release is synchronized inside the block, so the arc
-  holds only that spread and no hold arc is given.
+- Each reset port has one setup arc to its own clock, the recovery check of
+  its synchronizer against the propagated clock. The constraints bound the
+  reset's spread to one period without clock latency, and that bound is not
+  carried into the arc (section 8.1). The release is synchronized inside the
+  block, so no hold arc is given.
 - The SRAM timing inside the model rests on the kit's slow and fast Liberty
   views of the macro. Paths through the macros stay inside the block and do
   not reach a port.
 - The typical corner has no model.
+- The clock-to-output arcs carry no on-chip variation, and the chip's timing
+  must derate them as it derates its own cells. The setup and hold arcs
+  already carry the block's 5%.
+
+8.1  Model Check
+----------------
+
+``make model-check``, the last step of ``make handoff``, times every arc of
+both models on the final netlist, with the hand-off parasitics of the
+model's corner and the functional constraints without driving cells, one
+corner per session. Clocks, inputs and outputs are set to the table point
+nearest to their slew or load under the written constraints. Clock
+uncertainty is left out on both sides, and the model's delays are derated
+as the chip will derate them. A value may differ from the netlist by 10 ps,
+and a missing arc or model fails the check. The table of every arc goes to
+``model_check.txt`` in the hand-off folder.
+
+The result on the views of run 05 is given below. The differences within
+the bar come from the late clock-to-output group, which the writer puts
+about 3 ps above the netlist at slow, and from rise tables that lack their
+port's load point and are read between two points.
+
+======  ======  =========================  ===============================
+Corner  Values  Largest within the bar     Over the bar
+======  ======  =========================  ===============================
+slow    1,166   3.5 ps (``hrdata[12]``)    ``core_rst_n`` 2,212 ps,
+                                           ``fabric_rst_n`` 1,284 ps
+fast    1,166   1.5 ps (``hrdata[12]``)    ``core_rst_n`` 914 ps,
+                                           ``fabric_rst_n`` 537 ps
+======  ======  =========================  ===============================
+
+The two reset arcs fail because the model counts the clock latency at the
+synchronizer (2.21 ns at slow), which the constraints' bound leaves out.
+The model thus lets the release arrive that much later than the block's own
+bound allows. The check fails on these arcs until the model or the bound
+changes.
