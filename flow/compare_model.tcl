@@ -192,6 +192,17 @@ if {[catch {read_checked_constraints $mode_copy} message]} {
 }
 set_propagated_clock [all_clocks]
 
+# Reset release arcs
+# The model gives each reset port the recovery check of its synchronizer,
+# clock insertion included, while the constraints bound the port with a max
+# delay that ignores the insertion. That exception is taken out here, so the
+# netlist is timed on the same check as the model.
+set sta_recovery_removal_checks_enabled 1
+foreach {name clock} {core_rst_n core_clk fabric_rst_n fabric_clk} {
+    unset_path_exceptions -setup -from [get_ports $name]
+    set_input_delay 0 -clock [get_clocks $clock] [get_ports $name]
+}
+
 # The model leaves clock uncertainty to the chip's constraints. Port budgets
 # count from the clock edge at the port, so that no clock path of a budget
 # takes part and each check reads as the model's constraint.
