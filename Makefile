@@ -779,3 +779,35 @@ $(ECO1_RESULTS)/1_synth.v: $(ECO1_RESULTS)/design.json $(SYNTHESIS_INPUTS) $(CON
 	@FLOW_RESULTS=$(ECO1_RESULTS) RTL_FILES="$(ECO1_RTL_FILES)" $(SYNTHESIS) > $(ECO1_RESULTS)/logs/1_synth.log 2>&1 \
 	    || { tail -n 25 $(ECO1_RESULTS)/logs/1_synth.log; echo "$(ECO1) synth: failed, log in $(ECO1_RESULTS)/logs/1_synth.log"; exit 1; }
 	@test -s $@ || { echo "$(ECO1) synth: no netlist at $@"; exit 1; }
+
+# ==============================================================================
+# Worst paths of a sign-off run
+# ==============================================================================
+
+# Worst setup path at the slow corner and worst hold path at the fast corner
+# of every mode, read from the timing reports of a sign-off output folder.
+
+.PHONY: worst-paths worst-paths-bad
+
+SIGNOFF_OUT           ?= build/signoff/$(DESIGN)
+WORST_PATHS_BAD       := build/worst_paths_bad
+WORST_PATHS_BAD_CASE  := tests/cases/worst_paths_bad.py
+WORST_PATHS_BAD_FAILS := 'mode capture has no timing folder' 'hold.rpt is missing' 'setup.rpt:[0-9]*: cannot parse'
+
+worst-paths:
+	@$(PYTHON_EXE) flow/worst_paths.py --signoff-out $(SIGNOFF_OUT) --config signoff/$(DESIGN).toml
+
+# The copy without mode capture, without one hold report and with a row cut
+# short must fail on each of the three
+worst-paths-bad: $(WORST_PATHS_BAD_CASE)
+	@rm -rf $(WORST_PATHS_BAD)
+	@mkdir -p $(WORST_PATHS_BAD)
+	@$(PYTHON_EXE) $(WORST_PATHS_BAD_CASE) $(SIGNOFF_OUT) $(WORST_PATHS_BAD)/out
+	@if $(PYTHON_EXE) flow/worst_paths.py --signoff-out $(WORST_PATHS_BAD)/out --config signoff/$(DESIGN).toml \
+	    > $(WORST_PATHS_BAD)/worst_paths.log 2>&1; then \
+	    cat $(WORST_PATHS_BAD)/worst_paths.log; echo "worst-paths-bad: the script passed $(WORST_PATHS_BAD_CASE)"; exit 1; fi
+	@grep '^worst-paths: ' $(WORST_PATHS_BAD)/worst_paths.log
+	@for item in $(WORST_PATHS_BAD_FAILS); do \
+	    grep -q "^worst-paths: FAIL .*$$item" $(WORST_PATHS_BAD)/worst_paths.log \
+	        || { echo "worst-paths-bad: '$$item' was not caught"; exit 1; }; done
+	@echo "worst-paths-bad: failed as expected"
