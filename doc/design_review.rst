@@ -13,7 +13,8 @@ the plan, and C1 to C5 from a second one, which also changed the fixes of
 R2, R5, R10 and R12 as noted. C6 was found by the bench after RTL freeze and
 changed the frame search of the ingress. E1 to E4 come from the review of the
 status change of release 1.1, which is built as a functional ECO of release
-1.0. Every fix is part of
+1.0, and E5 to E10 from a second review of that change against the changed
+documents and the RTL patch. Every fix is part of
 Knapweed-DSR Specification and Knapweed-DSR Interface. Each finding is listed
 below with the bench run or flow check that covers it, and the status says
 whether that run has passed.
@@ -274,3 +275,73 @@ whether that run has passed.
        flight, released so that the handshake idles in those cycles, status
        compared with the model.
      - open
+   * - E5
+     - The error bound of 128 cycles ignored output stalls. A faulty triple
+       whose last beat enters the skid buffers during a sink hold of 200
+       cycles is taken only after the hold, so ERROR_COUNT changed more than
+       200 cycles after the beat.
+     - medium
+     - The bound does not count the cycles in which the block is stalled
+       (Knapweed-DSR Interface, section 7.3).
+     - Bench: a faulty triple during a long sink hold, bound checked on
+       unstalled cycles.
+     - open
+   * - E6
+     - A core reset 25 ns after an error capture dropped the request after
+       the fabric synchronizer had taken it, so the fabric still loaded the
+       count from before the reset. The documents said the registers keep
+       their values until the first transfer after the reset.
+     - medium
+     - A transfer in flight when ``core_rst_n`` falls may still load the
+       status captured before the reset, and the order is free (sections 3.2
+       and 8).
+     - Bench: a core reset while a transfer is in flight, either outcome
+       accepted, then an error that must read 1.
+     - open
+   * - E7
+     - An error captured during a fabric reset was acknowledged without
+       loading after the release, so ERROR_COUNT stayed 0 until the next
+       event, while the same error with a transfer in flight at the reset
+       was shown.
+     - low
+     - A frame end or error captured during a fabric reset or in the three
+       cycles after it may show only with the next event, and the order is
+       free (sections 7.3 and 8).
+     - Bench: an error during a fabric reset, either outcome accepted, then
+       one more error compared with the model.
+     - open
+   * - E8
+     - With ``fabric_clk`` stopped and a status request at its synchronizer,
+       a core reset let the configuration handshake complete by toggle parity
+       without a fabric clock. An error then captured new status, and the
+       stale request loaded the holding register a few ns after that capture
+       when the clock restarted, against the constraints' bound of two
+       fabric cycles.
+     - low
+     - ``fabric_clk`` must run while ``core_rst_n`` is low and for at least
+       four of its cycles after the release (section 3.2). No RTL change,
+       because release 1.0 has the same exposure after one frame.
+     - Not tested: the bench keeps ``fabric_clk`` running across every core
+       reset, as the interface requires.
+     - accepted
+   * - E9
+     - The register names of the 45 flops that gain a reset change with the
+       reset kind in the netlist names, and the removed ``status_send`` scan
+       flop still drives the next flop's scan input. An ECO that pairs names
+       literally would remove and add 45 placed flops, and one that removes
+       only gates without loads would keep ``status_send``.
+     - medium
+     - The ECO pairs registers on the RTL name without the reset-kind
+       suffix, changes only ``RESET_B`` on the 45 flops, and restitches the
+       chain around the removed and the new flop.
+     - Sign-off equivalence and frozen check of the ECO, chain lengths and
+       the scan shift simulation on the ECO netlist.
+     - open
+   * - E10
+     - The specification still said that status crosses at each frame end
+       under the same kind of handshake as the configuration, which uses a
+       toggle, while status returns to zero.
+     - low
+     - Knapweed-DSR Specification, section 6 reworded.
+     - Document change.
+     - done

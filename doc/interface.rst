@@ -75,9 +75,14 @@ counters, the stall and the core-side status, at once and without a clock.
 While it is low and for at least two ``core_clk`` cycles after it rises,
 every ``*_tready`` and ``out_tvalid`` is low. The register file keeps its
 values. The status registers keep theirs until the first status transfer
-after the reset (section 7.3). From then on ERROR_COUNT counts the framing
-errors since the reset, and FRAME_COUNT, FLAG_COUNT, REPLACED_COUNT and
-STATUS read 0 until the first frame after the reset completes. After the release the core waits for
+captured after the reset (section 7.3), apart from a transfer already in
+flight when the reset falls, which may still load the status captured before
+it. From the first transfer captured after the reset, ERROR_COUNT counts the
+framing errors since the reset, and FRAME_COUNT, FLAG_COUNT, REPLACED_COUNT
+and STATUS read 0 until the first frame after the reset completes.
+``fabric_clk`` must run while ``core_rst_n`` is low and for at least four of
+its cycles after the release, so that the handshakes restart from a known
+state. After the release the core waits for
 one configuration transfer from the fabric side and then searches for a frame
 start as described in section 6. The first frame after a core reset uses the
 3x3 window when the choice is automatic.
@@ -378,8 +383,9 @@ transfer, which copies the core-side status at one instant, the capture, to
 the fabric side. Each frame end (the end of the last stripe's flush) and each
 framing error requests a transfer. A request made while the previous transfer
 is still in flight waits until that transfer has completed, so frame ends and
-errors are delayed and never dropped. Requests that wait together are served
-by one capture, which carries the status as it stands at that capture.
+errors are delayed and not dropped while the fabric domain is out of reset.
+Requests that wait together are served by one capture, which carries the
+status as it stands at that capture.
 
 A capture never mixes two frames. FRAME_COUNT, FLAG_COUNT, REPLACED_COUNT and
 STATUS belong to the last frame completed before the capture, or read 0 when
@@ -388,9 +394,11 @@ framing error up to the capture.
 
 While ``fabric_clk`` runs and ``fabric_rst_n`` is high, the status registers
 show a frame's values no later than 128 ``core_clk`` cycles after the
-transfer of the frame's last output beat, and ERROR_COUNT shows a framing
-error no later than 128 ``core_clk`` cycles after the transfer of the input
-beat that ends the faulty triple. The bound is derived from the handshake.
+transfer of the frame's last output beat. ERROR_COUNT shows a framing error
+no later than 128 ``core_clk`` cycles after the transfer of the input beat
+that ends the faulty triple, not counting the cycles in which the block is
+stalled (section 4.6), because a stalled block takes no triple. The bound is
+derived from the handshake.
 One round trip takes at most 8 ``fabric_clk`` and 8 ``core_clk`` cycles,
 about 26 ``core_clk`` cycles. A request that meets a transfer in flight waits
 at most one round trip, and its data then reaches the registers within 3
@@ -402,7 +410,9 @@ flight stays pending. Every frame end and error that follows is then served
 by the first capture after that transfer completes. A transfer that arrives
 in the first three ``fabric_clk`` cycles after ``fabric_rst_n`` rises is
 acknowledged without loading, so after a fabric reset the status registers
-read 0 until the next frame end or framing error.
+read 0 until the next frame end or framing error. A frame end or error whose
+capture falls while ``fabric_rst_n`` is low, or in those three cycles, may
+therefore show only with the next frame end or error.
 
 8  Concurrent Events
 ====================
@@ -460,6 +470,13 @@ accept either outcome.
    * - A framing error in the cycle of a capture
      - Whether that capture carries the new ERROR_COUNT is free. If it does
        not, a further transfer follows with the new count.
+   * - A frame end or framing error captured while ``fabric_rst_n`` is low or
+       in the first three ``fabric_clk`` cycles after it rises
+     - Whether the status registers show it at once or only with the next
+       frame end or framing error is free.
+   * - A status transfer in flight when ``core_rst_n`` falls
+     - Whether it still loads is free. If it does, it carries the status
+       captured before the reset.
    * - Framing errors faster than a round trip of the handshake
      - One transfer per round trip, each with the count at its capture. The
        last error is shown within the bound of section 7.3.

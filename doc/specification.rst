@@ -187,8 +187,10 @@ alone is defined in Knapweed-DSR Interface, section 3.
 Configuration reaches the core through a request and acknowledge loop that
 runs continuously and leaves a pending set in the core. At each frame start
 the core copies the pending set into its active set, so a frame always runs on
-one consistent set. Status crosses back under the same kind of handshake at
-each frame end. The control bits cross through two-flop synchronizers
+one consistent set. Status crosses back at each frame end and each framing
+error, one transfer at a time, under a request and acknowledge handshake
+that returns to zero. A request that meets a transfer in flight waits for
+it. The control bits cross through two-flop synchronizers
 (``sync_cell``), and the held data is timed with a bounded delay and no hold
 check.
 
