@@ -206,11 +206,12 @@ signoff: final
 
 # The supply taps of the sign-off configuration are typed in, and must sit on
 # the TopMetal1 straps of the final layout, read from its DEF as it stands.
-TAPS_DEF      ?= $(RESULTS)/final.def
-TAPS_BAD_CASE := tests/cases/taps_bad.toml
+TAPS_CONFIGURATION ?= signoff/$(DESIGN).toml
+TAPS_DEF           ?= $(RESULTS)/final.def
+TAPS_BAD_CASE      := tests/cases/taps_bad.toml
 
 check-taps:
-	@tclsh flow/check_taps.tcl signoff/$(DESIGN).toml $(TAPS_DEF)
+	@tclsh flow/check_taps.tcl $(TAPS_CONFIGURATION) $(TAPS_DEF)
 
 # The moved tap must fail both as a source off the layout's taps and as a
 # layout tap without a source
@@ -779,3 +780,90 @@ $(ECO1_RESULTS)/1_synth.v: $(ECO1_RESULTS)/design.json $(SYNTHESIS_INPUTS) $(CON
 	@FLOW_RESULTS=$(ECO1_RESULTS) RTL_FILES="$(ECO1_RTL_FILES)" $(SYNTHESIS) > $(ECO1_RESULTS)/logs/1_synth.log 2>&1 \
 	    || { tail -n 25 $(ECO1_RESULTS)/logs/1_synth.log; echo "$(ECO1) synth: failed, log in $(ECO1_RESULTS)/logs/1_synth.log"; exit 1; }
 	@test -s $@ || { echo "$(ECO1) synth: no netlist at $@"; exit 1; }
+
+# ==============================================================================
+# ECO 1: own checks on the ECO layout
+# ==============================================================================
+
+# The release targets run again on the ECO's results folder and patched
+# sources, with work and output folders of their own beside it, so that
+# release 1.0's figures stay. The measurement reports go to the reports
+# folder of the checked layout, as release 1.0's do. ECO1_CHECKED may name
+# any folder that holds the same final files.
+
+.PHONY: eco1-checks eco1-checks-bad eco1-kit-drc eco1-floorplan eco1-floorplan-bad
+
+ECO1_CHECKED       ?= $(ECO1_RESULTS)
+ECO1_CHECKS        ?= $(ECO1_CHECKED)_checks
+ECO1_CONFIGURATION ?= signoff/$(DESIGN)_$(ECO1).toml
+ECO1_CHECK_LIST    := check-taps activity measure scan-sim reset-x bench-flooded
+ECO1_BAD_LIST      := check-taps-bad measure-bad scan-sim-bad
+
+# Hold cells are counted from release 1.0's placement, which the ECO keeps,
+# so the repairs of both levels count and the ECO's own cells are new.
+ECO1_OVERRIDES = RESULTS=$(ECO1_CHECKED) LOGS=$(ECO1_CHECKS)/logs \
+                 RTL_FILES="$(ECO1_RTL_FILES)" BENCH_FILES="$(ECO1_BENCH_FILES)" \
+                 TAPS_CONFIGURATION=$(ECO1_CONFIGURATION) \
+                 MEASURE_DIR=$(ECO1_CHECKS)/measure MEASURE_BEFORE=$(abspath $(RESULTS))/$(MEASURE_BEFORE) \
+                 SIM_BUILD=$(ECO1_CHECKS)/scan_sim
+
+eco1-checks: $(ECO1_RESULTS)/design.json
+	@status=0; \
+	for check in $(ECO1_CHECK_LIST); do $(MAKE) --no-print-directory $$check $(ECO1_OVERRIDES) || status=1; done; \
+	$(MAKE) --no-print-directory eco1-floorplan || status=1; \
+	exit $$status
+
+# The cases spoil the layout or its netlist, so they run on the ECO layout.
+# The spoiled RTL, bench and GDS cases do not read a layout and stay with
+# release 1.0.
+eco1-checks-bad: $(ECO1_RESULTS)/design.json
+	@status=0; \
+	for check in $(ECO1_BAD_LIST); do $(MAKE) --no-print-directory $$check $(ECO1_OVERRIDES) || status=1; done; \
+	$(MAKE) --no-print-directory eco1-floorplan-bad || status=1; \
+	exit $$status
+
+eco1-kit-drc:
+	@$(MAKE) --no-print-directory kit-drc KIT_DRC_GDS=$(ECO1_CHECKED)/final.gds KIT_DRC_DIR=$(ECO1_CHECKS)/kit_drc
+
+# The floorplan check holds the placed design to the utilization band, and
+# the ECO has no placed stage of its own. Release 1.0's placed and final
+# databases are checked beside the ECO's final one, each through a folder of
+# links so that no results folder gets a report, and the ECO's change of cell
+# area is carried onto the placed figure.
+ECO1_PLACED    ?= 5_detail_place
+ECO1_FLOORPLAN  = $(ECO1_CHECKS)/floorplan
+
+# Runs the floorplan check on database $(1) in folder $(2), with extra environment $(3)
+define floorplan_run
+rm -rf $(2); mkdir -p $(2); \
+test -s $(1) || { echo "eco1-floorplan: no database at $(1)"; exit 1; }; \
+ln -s $(abspath $(1)) $(2)/$(notdir $(1)); \
+FLOW_RESULTS=$(2) FLOW_CHECK_STAGE=$(basename $(notdir $(1))) $(3) $(PNR) flow/check_floorplan.tcl \
+    > $(2)/check_floorplan.log 2>&1; \
+test -s $(2)/reports/check_floorplan.rpt || { tail -n 25 $(2)/check_floorplan.log; echo "eco1-floorplan: no report from $(1)"; exit 1; }
+endef
+
+eco1-floorplan:
+	@echo "eco1-floorplan: $(ECO1_CHECKED)/final.odb against $(RESULTS)/$(ECO1_PLACED).odb"
+	@$(call floorplan_run,$(RESULTS)/$(ECO1_PLACED).odb,$(ECO1_FLOORPLAN)/release_placed,)
+	@$(call floorplan_run,$(RESULTS)/final.odb,$(ECO1_FLOORPLAN)/release_final,)
+	@$(call floorplan_run,$(ECO1_CHECKED)/final.odb,$(ECO1_FLOORPLAN)/eco,)
+	@tclsh flow/eco_floorplan.tcl $(ECO1_FLOORPLAN)/release_placed/reports/check_floorplan.rpt \
+	    $(ECO1_FLOORPLAN)/release_final/reports/check_floorplan.rpt $(ECO1_FLOORPLAN)/eco/reports/check_floorplan.rpt \
+	    | tee $(ECO1_FLOORPLAN)/eco_floorplan.rpt
+
+# The floorplan case spoils the ECO layout, and must fail on each item
+eco1-floorplan-bad: $(BAD_CASE)
+	@echo "eco1-floorplan-bad: $(ECO1_CHECKED)/final.odb with $(BAD_CASE)"
+	@$(call floorplan_run,$(RESULTS)/$(ECO1_PLACED).odb,$(ECO1_FLOORPLAN)/release_placed,)
+	@$(call floorplan_run,$(RESULTS)/final.odb,$(ECO1_FLOORPLAN)/release_final,)
+	@$(call floorplan_run,$(ECO1_CHECKED)/final.odb,$(ECO1_FLOORPLAN)/bad,FLOW_CHECK_CASE=$(abspath $(BAD_CASE)))
+	@if tclsh flow/eco_floorplan.tcl $(ECO1_FLOORPLAN)/release_placed/reports/check_floorplan.rpt \
+	    $(ECO1_FLOORPLAN)/release_final/reports/check_floorplan.rpt $(ECO1_FLOORPLAN)/bad/reports/check_floorplan.rpt \
+	    > $(ECO1_FLOORPLAN)/eco_floorplan_bad.rpt; then \
+	    cat $(ECO1_FLOORPLAN)/eco_floorplan_bad.rpt; echo "eco1-floorplan-bad: the check passed $(BAD_CASE)"; exit 1; fi
+	@grep -E '^FAIL |^check:' $(ECO1_FLOORPLAN)/eco_floorplan_bad.rpt
+	@for item in $(BAD_CASE_FAILS); do \
+	    grep -q "^FAIL $$item " $(ECO1_FLOORPLAN)/eco_floorplan_bad.rpt \
+	        || { echo "eco1-floorplan-bad: $$item was not caught"; exit 1; }; done
+	@echo "eco1-floorplan-bad: failed as expected on $(BAD_CASE_FAILS)"
