@@ -186,20 +186,26 @@ $(REPORTS)/final.png: $(RESULTS)/final.def flow/final_picture.tcl
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff check-taps check-taps-bad
+.PHONY: release-signoff release-checks check-taps check-taps-bad
 
 SIGNOFF_JOBS ?= 6
 
 # The sign-off configuration reads the files of build/$(DESIGN), so a run in
-# another results folder would judge a stale layout.
-# The supply taps are compared first, and the project's own checks follow on
-# the same layout whatever the verdict. The target fails if the sign-off run
-# or any of them fails.
-signoff: final
-	@test "$(RESULTS)" = "build/$(DESIGN)" || { echo "signoff: signoff/$(DESIGN).toml reads build/$(DESIGN), not $(RESULTS)"; exit 1; }
+# another results folder would judge a stale layout. The supply taps are
+# compared first, and the target fails if either fails. Like the own checks,
+# it reads the layout as it stands: make signoff builds it first. The line
+# holds no make call, so that make -n never starts the sign-off run.
+release-signoff:
+	@test "$(RESULTS)" = "build/$(DESIGN)" || { echo "release-signoff: signoff/$(DESIGN).toml reads build/$(DESIGN), not $(RESULTS)"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory check-taps || status=1; \
+	tclsh flow/check_taps.tcl $(TAPS_CONFIGURATION) $(TAPS_DEF) || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
+# The project's own checks on the same layout, each whatever the verdict of
+# the others
+release-checks:
+	@status=0; \
 	$(MAKE) --no-print-directory activity || status=1; \
 	for check in measure scan-sim reset-x bench-flooded; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
@@ -867,3 +873,89 @@ eco1-floorplan-bad: $(BAD_CASE)
 	    grep -q "^FAIL $$item " $(ECO1_FLOORPLAN)/eco_floorplan_bad.rpt \
 	        || { echo "eco1-floorplan-bad: $$item was not caught"; exit 1; }; done
 	@echo "eco1-floorplan-bad: failed as expected on $(BAD_CASE_FAILS)"
+
+# ==============================================================================
+# Sign-off of both levels
+# ==============================================================================
+
+# Release 1.0 is built to GDS first. Four lanes then run side by side, each
+# a sequence of steps that goes on after a failed step, and the target fails
+# if any step fails. The ECO's steps wait for make eco1.
+#
+#   lane      steps
+#   release   release-signoff (taps, sign-off with -j SIGNOFF_JOBS)
+#   eco1      eco1, then eco1-signoff (-j ECO1_SIGNOFF_JOBS)
+#   checks    release-checks, then eco1-checks
+#   drc       kit-drc, then eco1-kit-drc
+#
+# A sign-off run took about 75 minutes, bound at its end by the routing and
+# DRC checks, and about 30 GB at -j 10, with its peak in the first 45 minutes
+# while the simulations, LVS and DRC tables run together. At about 3 GB a
+# job, both runs at -j 6 (36 GB), the own checks (3.5 GB) and the kit DRC
+# (4.5 GB) fit in 47 GB. The ECO's run starts only once ECO1_SIGNOFF_FREE_GB
+# are available, or once release 1.0's run has ended, so that a machine
+# short of memory delays it rather than failing it.
+
+.PHONY: signoff eco1-signoff signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc
+
+ECO1_SIGNOFF_JOBS    ?= 6
+ECO1_SIGNOFF_FREE_GB ?= 20
+ECO1_SIGNOFF_OUT     := build/signoff/$(DESIGN)-$(ECO1)
+SIGNOFF_STEPS        := build/signoff_steps
+SIGNOFF_LANES        := signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc
+SIGNOFF_STEP_NAMES   := release-signoff eco1 eco1-signoff release-checks eco1-checks kit-drc eco1-kit-drc
+
+# The configuration names the run $(DESIGN)-$(ECO1), and its folder is
+# given so that it stays apart from release 1.0's whatever the name.
+eco1-signoff:
+	@test -s $(ECO1_CONFIGURATION) || { echo "eco1-signoff: no configuration $(ECO1_CONFIGURATION)"; exit 1; }
+	signoff run $(ECO1_CONFIGURATION) -j $(ECO1_SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT)
+
+# Runs target $(2) as step $(1) with its own log, and records the verdict
+# and the minutes taken
+define signoff_step
+echo "$$(date +%H:%M) $(1): started"; \
+start=$$(date +%s); \
+if $(MAKE) --no-print-directory -j 1 $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
+echo "$$verdict $$minutes min" > $(SIGNOFF_STEPS)/$(1).done; \
+echo "$$(date +%H:%M) $(1): $$verdict after $$minutes min"
+endef
+
+# Runs step $(2) on target $(3) once step $(1) has passed, and records it
+# as not run if that failed
+define signoff_after
+until [ -e $(SIGNOFF_STEPS)/$(1).done ]; do sleep 30; done; \
+if grep -q '^PASS' $(SIGNOFF_STEPS)/$(1).done; then $(call signoff_step,$(2),$(3)); \
+else echo "FAIL not run, $(1) failed" > $(SIGNOFF_STEPS)/$(2).done; echo "$$(date +%H:%M) $(2): not run, $(1) failed"; fi
+endef
+
+signoff: final
+	@test "$(RESULTS)" = "build/$(DESIGN)" || { echo "signoff: release 1.0 is signed off in build/$(DESIGN), not $(RESULTS)"; exit 1; }
+	@rm -rf $(SIGNOFF_STEPS)
+	@mkdir -p $(SIGNOFF_STEPS)
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) $(SIGNOFF_LANES)
+	@echo "signoff: steps, logs in $(SIGNOFF_STEPS)"
+	@for step in $(SIGNOFF_STEP_NAMES); do \
+	    printf '  %-16s %s\n' $$step "$$(cat $(SIGNOFF_STEPS)/$$step.done 2>/dev/null || echo 'FAIL no record')"; done
+	@for step in $(SIGNOFF_STEP_NAMES); do \
+	    if ! grep -qs '^PASS' $(SIGNOFF_STEPS)/$$step.done && [ -s $(SIGNOFF_STEPS)/$$step.log ]; then \
+	        echo "$$step:"; grep -E 'FAIL|ERROR|failed|[Ee]rror' $(SIGNOFF_STEPS)/$$step.log | head -n 12 | sed 's/^/  /'; fi; done
+	@for step in $(SIGNOFF_STEP_NAMES); do grep -qs '^PASS' $(SIGNOFF_STEPS)/$$step.done || exit 1; done
+
+signoff-lane-release:
+	@$(call signoff_step,release-signoff,release-signoff)
+
+signoff-lane-eco1:
+	@$(call signoff_step,eco1,eco1); \
+	until [ -e $(SIGNOFF_STEPS)/release-signoff.done ] \
+	    || [ $$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo) -ge $(ECO1_SIGNOFF_FREE_GB) ]; do sleep 60; done; \
+	$(call signoff_after,eco1,eco1-signoff,eco1-signoff)
+
+signoff-lane-checks:
+	@$(call signoff_step,release-checks,release-checks); \
+	$(call signoff_after,eco1,eco1-checks,eco1-checks)
+
+signoff-lane-drc:
+	@$(call signoff_step,kit-drc,kit-drc); \
+	$(call signoff_after,eco1,eco1-kit-drc,eco1-kit-drc)
