@@ -779,3 +779,45 @@ $(ECO1_RESULTS)/1_synth.v: $(ECO1_RESULTS)/design.json $(SYNTHESIS_INPUTS) $(CON
 	@FLOW_RESULTS=$(ECO1_RESULTS) RTL_FILES="$(ECO1_RTL_FILES)" $(SYNTHESIS) > $(ECO1_RESULTS)/logs/1_synth.log 2>&1 \
 	    || { tail -n 25 $(ECO1_RESULTS)/logs/1_synth.log; echo "$(ECO1) synth: failed, log in $(ECO1_RESULTS)/logs/1_synth.log"; exit 1; }
 	@test -s $@ || { echo "$(ECO1) synth: no netlist at $@"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# ECO 1 bench on release 1.0
+# ------------------------------------------------------------------------------
+
+# Every run of the patched bench on release 1.0's RTL. The phases of the
+# change must fail there (the ID, error-only transfers, frame fields cleared
+# by the core reset and frame ends delayed behind a transfer) and every other
+# phase must pass, so the target fails if any run ends without a verdict, a
+# listed phase passes or another phase fails.
+.PHONY: eco1-bench-release
+
+ECO1_RELEASE         := $(ECO1_RESULTS)/bench_release
+ECO1_RELEASE_FAILS   := id core_reset_in_transfer fabric_reset_in_transfer stopped_fabric_clock \
+                        broken_first_frame capture_cycle_errors rapid_errors
+ECO1_RELEASE_SECONDS := 300
+
+eco1-bench-release: $(ECO1_RESULTS)/design.json
+	@rm -rf $(ECO1_RELEASE)
+	@mkdir -p $(ECO1_RELEASE)
+	@printf '%s\n' $(RTL_FILES) $(ECO1_BENCH_FILES) > $(ECO1_RELEASE)/files.f
+	@$(PYTHON_EXE) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(ECO1_RESULTS)/design.json > $(ECO1_RELEASE)/runs.txt
+	@echo "eco1-bench-release: patched bench on release 1.0's RTL, $$(wc -l < $(ECO1_RELEASE)/runs.txt) runs"
+	@status=0; \
+	while read -r plusargs; do \
+	    run=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); log=$(ECO1_RELEASE)/$$run.log; \
+	    timeout $(ECO1_RELEASE_SECONDS) $(call simulate_rtl,$(ECO1_RELEASE)/files.f,knapweed_dsr_tb,1,$(KIT_MODELS)) \
+	        $$plusargs +period_ns=8.695 < /dev/null > $$log 2>&1; code=$$?; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+	    if ! { [ "$$verdict" = "BENCH PASS" ] && [ $$code -eq 0 ]; } && ! { [ "$$verdict" = "BENCH FAIL" ] && [ $$code -eq 1 ]; }; then \
+	        tail -n 5 $$log; echo "eco1-bench-release: $$run ended without a verdict (exit $$code), log in $$log"; status=1; fi; \
+	    failing=$$(sed -n 's/^phase \([a-z_]*\): FAIL.*/\1/p' $$log | xargs); \
+	    echo "eco1-bench-release: $$run: $${verdict:-no verdict}$${failing:+, failing phases $$failing}"; \
+	done < $(ECO1_RELEASE)/runs.txt; \
+	failed=$$(cat $(ECO1_RELEASE)/*.log | sed -n 's/^phase \([a-z_]*\): FAIL.*/\1/p' | sort -u); \
+	for name in $(ECO1_RELEASE_FAILS); do \
+	    echo "$$failed" | grep -qx $$name || { echo "eco1-bench-release: phase $$name passed on release 1.0"; status=1; }; done; \
+	for name in $$failed; do \
+	    echo " $(ECO1_RELEASE_FAILS) " | grep -q " $$name " || { echo "eco1-bench-release: phase $$name failed on release 1.0"; status=1; }; done; \
+	[ $$status -eq 0 ] || exit 1; \
+	echo "eco1-bench-release: failed as expected on $(ECO1_RELEASE_FAILS), every other phase passed"
