@@ -77,7 +77,8 @@ every ``*_tready`` and ``out_tvalid`` is low. The register file keeps its
 values. The status registers keep theirs until the first status transfer
 captured after the reset (section 7.3), apart from a transfer already in
 flight when the reset falls, which may still load the status captured before
-it. From the first transfer captured after the reset, ERROR_COUNT counts the
+it. A frame end or framing error that has not been captured when the reset
+falls is dropped with the core-side status. From the first transfer captured after the reset, ERROR_COUNT counts the
 framing errors since the reset, and FRAME_COUNT, FLAG_COUNT, REPLACED_COUNT
 and STATUS read 0 until the first frame after the reset completes.
 ``fabric_clk`` must run while ``core_rst_n`` is low and for at least four of
@@ -476,7 +477,8 @@ accept either outcome.
        frame end or framing error is free.
    * - A status transfer in flight when ``core_rst_n`` falls
      - Whether it still loads is free. If it does, it carries the status
-       captured before the reset.
+       captured before the reset. A frame end or error not yet captured is
+       dropped.
    * - Framing errors faster than a round trip of the handshake
      - One transfer per round trip, each with the count at its capture. The
        last error is shown within the bound of section 7.3.
