@@ -1070,7 +1070,7 @@ signoff-lane-drc:
 
 ECO1_RELEASE         := $(ECO1_RESULTS)/bench_release
 ECO1_RELEASE_FAILS   := id core_reset_in_transfer fabric_reset_in_transfer stopped_fabric_clock \
-                        core_reset_waiting_frame_end \
+                        core_reset_waiting_frame_end fabric_reset_error \
                         broken_first_frame capture_cycle_errors rapid_errors stalled_error_bound
 ECO1_RELEASE_SECONDS := 300
 
