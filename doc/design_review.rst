@@ -237,9 +237,10 @@ whether that run has passed.
      - high
      - The core reset clears them, and the frame fields read 0 until the
        first frame after a core reset completes.
-     - Bench: a framing error in the first frame after power-up and after a
-       core reset alone, every status field read and compared with the
-       model. Four-state reset check on the ECO netlist.
+     - Bench phases ``broken_first_frame`` (``test=errors``) and
+       ``core_reset_in_transfer`` (``test=resets``), every status field read
+       and compared with the model, and the four-state reset check on the
+       ECO netlist.
      - open
    * - E2
      - Copying only the fan-in cones of registers misses the status clock
@@ -271,9 +272,11 @@ whether that run has passed.
        frame N-1's other fields.
      - low
      - No capture is taken in the cycles between the two loads.
-     - Bench: the fabric clock stopped across a frame end with a transfer in
-       flight, released so that the handshake idles in those cycles, status
-       compared with the model.
+     - Bench phase ``stopped_fabric_clock`` (``test=resets``): the fabric
+       clock stopped across a frame end with a transfer in flight and
+       restarted one core cycle later on each of 60 tries, so that the
+       handshake idles in every cycle around the two loads, status compared
+       with the model.
      - open
    * - E5
      - The error bound of 128 cycles ignored output stalls. A faulty triple
@@ -283,7 +286,8 @@ whether that run has passed.
      - medium
      - The bound does not count the cycles in which the block is stalled
        (Knapweed-DSR Interface, section 7.3).
-     - Bench: a faulty triple during a long sink hold, bound checked on
+     - Bench phase ``stalled_error_bound`` (``test=errors``): a faulty triple
+       enters during a 250-cycle sink hold, and the bound is checked on
        unstalled cycles.
      - open
    * - E6
@@ -295,7 +299,9 @@ whether that run has passed.
      - A transfer in flight when ``core_rst_n`` falls may still load the
        status captured before the reset, and the order is free (sections 3.2
        and 8).
-     - Bench: a core reset while a transfer is in flight, either outcome
+     - Bench phases ``core_reset_in_transfer`` and
+       ``core_reset_waiting_frame_end`` (``test=resets``): a core reset while
+       a transfer is in flight or a frame end waits, either allowed outcome
        accepted, then an error that must read 1.
      - open
    * - E7
@@ -307,8 +313,9 @@ whether that run has passed.
      - A frame end or error captured during a fabric reset or in the three
        cycles after it may show only with the next event, and the order is
        free (sections 7.3 and 8).
-     - Bench: an error during a fabric reset, either outcome accepted, then
-       one more error compared with the model.
+     - Bench phases ``fabric_reset_in_transfer`` and ``fabric_reset_error``
+       (``test=resets``): an error during a fabric reset, either outcome
+       accepted, then one more error compared with the model.
      - open
    * - E8
      - With ``fabric_clk`` stopped and a status request at its synchronizer,
