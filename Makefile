@@ -914,6 +914,7 @@ eco1-checks: $(ECO1_RESULTS)/design.json
 	@status=0; \
 	for check in $(ECO1_CHECK_LIST); do $(MAKE) --no-print-directory $$check $(ECO1_OVERRIDES) || status=1; done; \
 	$(MAKE) --no-print-directory eco1-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco1-bench-release || status=1; \
 	exit $$status
 
 # The cases spoil the layout or its netlist, so they run on the ECO layout.
