@@ -779,3 +779,61 @@ $(ECO1_RESULTS)/1_synth.v: $(ECO1_RESULTS)/design.json $(SYNTHESIS_INPUTS) $(CON
 	@FLOW_RESULTS=$(ECO1_RESULTS) RTL_FILES="$(ECO1_RTL_FILES)" $(SYNTHESIS) > $(ECO1_RESULTS)/logs/1_synth.log 2>&1 \
 	    || { tail -n 25 $(ECO1_RESULTS)/logs/1_synth.log; echo "$(ECO1) synth: failed, log in $(ECO1_RESULTS)/logs/1_synth.log"; exit 1; }
 	@test -s $@ || { echo "$(ECO1) synth: no netlist at $@"; exit 1; }
+
+# ==============================================================================
+# ECO 1: layout
+# ==============================================================================
+
+# The ECO layout reads release 1.0's final database, netlist and chain table
+# as they stand and never rebuilds them, so that a change of the release
+# sources cannot start a release run from here. The endpoints whose function
+# the patch changed are found by comparing the two synthesized netlists, and
+# their fan-in cones in the patched netlist become the patch of the layout.
+
+include tools/eco.mk
+
+.PHONY: eco1 eco1-endpoints
+
+ECO1_THREADS      ?= $(NUM_THREADS)
+ECO1_START        := $(RESULTS)/final.odb
+ECO1_CHAINS       := $(RESULTS)/scan_chains.tsv
+ECO1_ENDPOINTS    := $(ECO1_RESULTS)/changed_endpoints.tsv
+ECO1_PATCH        := $(ECO1_RESULTS)/eco1_patch.tsv
+ECO1_LAYOUT_FILES := flow/eco1.tcl flow/eco_cones.py $(LATE_COMMON)
+ECO1_SECTIONS     := Design Floorplan Timing Routing ECO Finishing Checks Functional
+ECO1_LOGS         := $(ECO1_RESULTS)/logs
+
+eco1-endpoints: $(ECO1_ENDPOINTS)
+eco1: $(ECO1_RESULTS)/final.gds
+
+$(ECO1_HASHES)/endpoints: $(ECO1_RESULTS)/1_synth.v FORCE
+	@mkdir -p $(ECO1_HASHES)
+	@test -s $(RESULTS)/1_synth.v || { echo "$(ECO1) endpoints: no released netlist at $(RESULTS)/1_synth.v"; exit 1; }
+	$(call update_hash,$(RESULTS)/1_synth.v $(ECO1_RESULTS)/1_synth.v $(ECO_POINTS_INPUTS),,)
+
+$(ECO1_ENDPOINTS): $(ECO1_HASHES)/endpoints
+	@mkdir -p $(ECO1_LOGS)
+	@echo "$(ECO1) endpoints: released and patched netlists compared"
+	@$(call changed_endpoints,$(RESULTS)/1_synth.v,$(ECO1_RESULTS)/1_synth.v,$(ECO1_RESULTS)/changes,$@)
+
+$(ECO1_HASHES)/layout: $(ECO1_ENDPOINTS) FORCE
+	@for file in $(ECO1_START) $(ECO1_CHAINS); do \
+	    test -s $$file || { echo "$(ECO1) layout: no released $$file"; exit 1; }; done
+	$(call update_hash,$(ECO1_LAYOUT_FILES) $(ECO1_ENDPOINTS) $(ECO1_RESULTS)/1_synth.v $(ECO1_START) $(ECO1_CHAINS),$(ECO1_SECTIONS),)
+
+$(ECO1_RESULTS)/final.odb $(ECO1_RESULTS)/final.def $(ECO1_RESULTS)/final.v &: $(ECO1_HASHES)/layout
+	@mkdir -p $(ECO1_LOGS)
+	@$(PYTHON_EXE) flow/eco_cones.py --netlist $(ECO1_RESULTS)/1_synth.v --endpoints $(ECO1_ENDPOINTS) \
+	    --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(KIT_SRAM)/lef/$(KIT_MACRO).lef --out $(ECO1_PATCH)
+	@echo "$(ECO1) layout: running flow/eco1.tcl on $(ECO1_START)"
+	@FLOW_RESULTS=$(ECO1_RESULTS) NUM_THREADS=$(ECO1_THREADS) ECO_START=$(ECO1_START) ECO_PATCH=$(ECO1_PATCH) \
+	    ECO_CHAINS=$(ECO1_CHAINS) $(PNR) flow/eco1.tcl > $(ECO1_LOGS)/eco1.log 2>&1 \
+	    || { tail -n 25 $(ECO1_LOGS)/eco1.log; echo "$(ECO1) layout: failed, log in $(ECO1_LOGS)/eco1.log"; exit 1; }
+	@sed -n '/^cells_added/,/^repair/p' $(ECO1_RESULTS)/reports/eco1.rpt
+
+$(ECO1_RESULTS)/final.gds: $(ECO1_RESULTS)/final.def flow/merge_gds.py
+	@mkdir -p $(ECO1_LOGS)
+	@echo "$(ECO1) gds: running flow/merge_gds.py"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $< $(GDS_VIEWS) --out $@ > $(ECO1_LOGS)/merge_gds.log 2>&1 \
+	    || { tail -n 25 $(ECO1_LOGS)/merge_gds.log; echo "$(ECO1) gds: failed, log in $(ECO1_LOGS)/merge_gds.log"; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO1_LOGS)/merge_gds.log

@@ -249,3 +249,24 @@ set check(scan_groups)          4
 set check(chain_spread)         10
 set check(chain_through)        {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_and2_*}
 set check(clock_through)        {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*}
+
+# ------------------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------------------
+
+# New cells take the sites of decap cells, within this many rows of the
+# place that their connections give them
+set change(prefix)              eco1
+set change(site_donors)         {sg13g2_decap_8 sg13g2_decap_4}
+set change(search_rows)         20
+
+# A new load joins the nearest net of its source's buffer tree that has room
+# under Liberty's fanout limit. Clock, reset and scan-enable pins join only
+# nets that already drive such pins, so that they hang on the trees' leaves.
+set change(tree_cells)          {sg13g2_buf_* sg13g2_inv_*}
+set change(max_fanout)          8
+set change(leaf_pins)           {CLK RESET_B SCE}
+
+# Loads farther than this from any leaf with room get a buffer of their own
+set change(leaf_reach)          60.0
+set change(leaf_buffer)         sg13g2_buf_2
