@@ -828,7 +828,8 @@ $(ECO1_RESULTS)/final.odb $(ECO1_RESULTS)/final.def $(ECO1_RESULTS)/final.v &: $
 	@echo "$(ECO1) layout: running flow/eco1.tcl on $(ECO1_START)"
 	@FLOW_RESULTS=$(ECO1_RESULTS) NUM_THREADS=$(ECO1_THREADS) ECO_START=$(ECO1_START) ECO_PATCH=$(ECO1_PATCH) \
 	    ECO_CHAINS=$(ECO1_CHAINS) $(PNR) flow/eco1.tcl > $(ECO1_LOGS)/eco1.log 2>&1 \
-	    || { tail -n 25 $(ECO1_LOGS)/eco1.log; echo "$(ECO1) layout: failed, log in $(ECO1_LOGS)/eco1.log"; exit 1; }
+	    || { tail -n 25 $(ECO1_LOGS)/eco1.log; echo "$(ECO1) layout: failed, log in $(ECO1_LOGS)/eco1.log"; \
+	         rm -f $(ECO1_RESULTS)/final.odb $(ECO1_RESULTS)/final.def $(ECO1_RESULTS)/final.v; exit 1; }
 	@sed -n '/^cells_added/,/^repair/p' $(ECO1_RESULTS)/reports/eco1.rpt
 
 $(ECO1_RESULTS)/final.gds: $(ECO1_RESULTS)/final.def flow/merge_gds.py

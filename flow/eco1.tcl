@@ -493,7 +493,7 @@ proc connect_pin {iterm net} {
 # A pin already on the source's tree, at the same parity, keeps its net. A new
 # net of the patch is taken as it is, and a leaf pin out of reach waits for a
 # buffer of its own. A data pin whose tree has no room joins the nearest net
-# all the same, and the fanout fault that it leaves starts a repair.
+# all the same, and that net hands loads to a new buffer further down.
 set unchanged_endpoints {}
 set far_loads {}
 set crowded_nets {}
@@ -541,7 +541,7 @@ foreach inst [$block getInsts] {
 }
 
 set removed_registers {}
-set clock_leaves {}
+set clock_sinks {}
 foreach endpoint $endpoints {
     lassign $endpoint kind name
     if {$kind ne "removed"} {
@@ -557,7 +557,7 @@ foreach endpoint $endpoints {
             connect_pin $iterm $scan_input
         }
     }
-    lappend clock_leaves [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    lappend clock_sinks [list [$inst getName] removed [[[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] getName]]
     foreach chain [array names chain_order] {
         set position [lsearch -exact $chain_order($chain) [plain_name [$inst getName]]]
         if {$position == [llength $chain_order($chain)] - 1} {
@@ -645,7 +645,7 @@ foreach inst $added_registers {
     connect_pin [$gate findITerm A] [[$inst findITerm Q] getNet]
     attach [$inst findITerm SCE] port:scan_en
     lappend chain_order($chain) [plain_name [$inst getName]]
-    lappend clock_leaves [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    lappend clock_sinks [list [$inst getName] added [[[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] getName]]
     puts "flow: [$inst getName] ends chain $chain of group $group, [format %.0f [expr {$distance / double($dbu)}]] um from its former end"
 }
 
@@ -672,29 +672,36 @@ proc add_buffer {iterms} {
     return $buffer
 }
 
-# Leaf pins out of reach, in groups of up to the fanout limit around the
-# first of them, each behind a new buffer on the nearest leaf with room
-while {[llength $far_loads] > 0} {
-    lassign [lindex $far_loads 0] first reference
-    lassign [centre [$first getInst]] first_x first_y
-    set ranked {}
+# Leaf pins out of reach share new buffers in groups of even size, cut
+# along the longer side of the area that they span. Each buffer hangs on the
+# nearest leaf with room.
+set far_references [lsort -unique [lmap load $far_loads {lindex $load 1}]]
+foreach reference $far_references {
+    set loads {}
     foreach load $far_loads {
-        lassign [centre [[lindex $load 0] getInst]] x y
         if {[lindex $load 1] eq $reference} {
-            lappend ranked [list [expr {abs($x - $first_x) + abs($y - $first_y)}] $load]
+            lassign [centre [[lindex $load 0] getInst]] x y
+            lappend loads [list $x $y [lindex $load 0]]
         }
     }
-    set group [lrange [lsort -real -index 0 $ranked] 0 [expr {$change(max_fanout) - 1}]]
-    set pin [[[lindex $group 0 1 0] getMTerm] getName]
-    set buffer [add_buffer [lmap member $group {lindex $member 1 0}]]
-    lassign [centre $buffer] x y
-    lassign [nearest_tree_net [root_net $reference] $pin $x $y] net distance
-    if {$net eq ""} {
-        flow_fail "no leaf of $reference has room for a buffer"
-    }
-    [$buffer findITerm A] connect $net
-    foreach member $group {
-        set far_loads [lsearch -all -inline -not -exact $far_loads [lindex $member 1]]
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {([llength $loads] + $change(max_fanout) - 1) / $change(max_fanout)}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set first [expr {$group * [llength $loads] / $groups}]
+        set last  [expr {($group + 1) * [llength $loads] / $groups - 1}]
+        set members [lmap load [lrange $loads $first $last] {lindex $load 2}]
+        set pin [[[lindex $members 0] getMTerm] getName]
+        set buffer [add_buffer $members]
+        lassign [centre $buffer] x y
+        lassign [nearest_tree_net [root_net $reference] $pin $x $y] net distance
+        if {$net eq ""} {
+            flow_fail "no leaf of $reference has room for a buffer"
+        }
+        [$buffer findITerm A] connect $net
     }
 }
 
@@ -1037,9 +1044,10 @@ puts $stream "cells resized"
 foreach item $cells_resized {
     puts $stream [format "  %-44s %s -> %s" {*}$item]
 }
-puts $stream "clock leaves changed"
-foreach inst [lsort -unique $clock_leaves] {
-    puts $stream "  [$inst getName]"
+puts $stream "clock sinks changed"
+foreach item $clock_sinks {
+    lassign $item name event leaf
+    puts $stream [format "  %-44s %-8s on %s" [plain_name $name] $event $leaf]
 }
 puts $stream "decap cells taken"
 foreach name $taken_decaps {
