@@ -788,7 +788,8 @@ $(ECO1_RESULTS)/1_synth.v: $(ECO1_RESULTS)/design.json $(SYNTHESIS_INPUTS) $(CON
 # as they stand and never rebuilds them, so that a change of the release
 # sources cannot start a release run from here. The endpoints whose function
 # the patch changed are found by comparing the two synthesized netlists, and
-# their fan-in cones in the patched netlist become the patch of the layout.
+# their fan-in cones in the patched netlist become the patch of the layout,
+# less the gates whose logic the released layout already holds.
 
 include tools/eco.mk
 
@@ -796,6 +797,7 @@ include tools/eco.mk
 
 ECO1_THREADS      ?= $(NUM_THREADS)
 ECO1_START        := $(RESULTS)/final.odb
+ECO1_START_NET    := $(RESULTS)/final.v
 ECO1_CHAINS       := $(RESULTS)/scan_chains.tsv
 ECO1_ENDPOINTS    := $(ECO1_RESULTS)/changed_endpoints.tsv
 ECO1_PATCH        := $(ECO1_RESULTS)/eco1_patch.tsv
@@ -817,14 +819,15 @@ $(ECO1_ENDPOINTS): $(ECO1_HASHES)/endpoints
 	@$(call changed_endpoints,$(RESULTS)/1_synth.v,$(ECO1_RESULTS)/1_synth.v,$(ECO1_RESULTS)/changes,$@)
 
 $(ECO1_HASHES)/layout: $(ECO1_ENDPOINTS) FORCE
-	@for file in $(ECO1_START) $(ECO1_CHAINS); do \
+	@for file in $(ECO1_START) $(ECO1_START_NET) $(ECO1_CHAINS); do \
 	    test -s $$file || { echo "$(ECO1) layout: no released $$file"; exit 1; }; done
-	$(call update_hash,$(ECO1_LAYOUT_FILES) $(ECO1_ENDPOINTS) $(ECO1_RESULTS)/1_synth.v $(ECO1_START) $(ECO1_CHAINS),$(ECO1_SECTIONS),)
+	$(call update_hash,$(ECO1_LAYOUT_FILES) $(ECO1_ENDPOINTS) $(ECO1_RESULTS)/1_synth.v $(ECO1_START) $(ECO1_START_NET) $(ECO1_CHAINS),$(ECO1_SECTIONS),)
 
 $(ECO1_RESULTS)/final.odb $(ECO1_RESULTS)/final.def $(ECO1_RESULTS)/final.v &: $(ECO1_HASHES)/layout
 	@mkdir -p $(ECO1_LOGS)
 	@$(PYTHON_EXE) flow/eco_cones.py --netlist $(ECO1_RESULTS)/1_synth.v --endpoints $(ECO1_ENDPOINTS) \
-	    --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(KIT_SRAM)/lef/$(KIT_MACRO).lef --out $(ECO1_PATCH)
+	    --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(KIT_SRAM)/lef/$(KIT_MACRO).lef \
+	    --layout $(ECO1_START_NET) --out $(ECO1_PATCH)
 	@echo "$(ECO1) layout: running flow/eco1.tcl on $(ECO1_START)"
 	@FLOW_RESULTS=$(ECO1_RESULTS) NUM_THREADS=$(ECO1_THREADS) ECO_START=$(ECO1_START) ECO_PATCH=$(ECO1_PATCH) \
 	    ECO_CHAINS=$(ECO1_CHAINS) $(PNR) flow/eco1.tcl > $(ECO1_LOGS)/eco1.log 2>&1 \

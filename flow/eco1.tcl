@@ -127,7 +127,9 @@ step_done "read and timed the released layout"
 # ------------------------------------------------------------------------------
 
 # The patch lists the changed endpoints with the source of each, and the
-# gates copied from the patched netlist with their pins.
+# gates copied from the patched netlist with their pins. A source is a new net
+# of the patch, a register, wrapper cell or port, or a net of the layout whose
+# logic the patched netlist repeats.
 set endpoints {}
 set new_cells {}
 set stream [open $::env(ECO_PATCH)]
@@ -184,6 +186,17 @@ foreach cell $new_cells {
     }
 }
 
+# A net of the layout by its name in the layout's netlist
+proc layout_net {name} {
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set net [$::block findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    flow_fail "no net $name in the layout"
+}
+
 # Places of the new cells: each takes the mean position of the cells and
 # ports it connects to, with the new cells among them found by repetition.
 proc source_anchor {reference} {
@@ -199,6 +212,13 @@ proc source_anchor {reference} {
             return [list fixed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
         }
         net {return [list net $name]}
+        existing {
+            set driver [[layout_net $name] getFirstOutput]
+            if {$driver eq "NULL"} {
+                flow_fail "layout net $name has no driving cell"
+            }
+            return [list fixed [centre [$driver getInst]]]
+        }
     }
     flow_fail "unknown source $reference"
 }
@@ -446,6 +466,7 @@ proc root_net {reference} {
     lassign [split $reference :] kind name pin
     switch -- $kind {
         net      {return [patch_net $name]}
+        existing {return [layout_net $name]}
         register {return [[$::register($name) findITerm $pin] getNet]}
         cell     {return [[[$::block findInst $name] findITerm $pin] getNet]}
         port     {return [[$::block findBTerm $name] getNet]}
@@ -913,9 +934,16 @@ if {[catch {check_placement -verbose -report_file_name $placement_report} messag
 # Results
 # ------------------------------------------------------------------------------
 
+# Nets rerouted: new ones, those whose wires changed and those removed
+set wiring_after [net_wiring]
 set rerouted {}
-dict for {name signature} [net_wiring] {
+dict for {name signature} $wiring_after {
     if {![dict exists $wiring_before $name] || [dict get $wiring_before $name] ne $signature} {
+        lappend rerouted $name
+    }
+}
+dict for {name signature} $wiring_before {
+    if {![dict exists $wiring_after $name]} {
         lappend rerouted $name
     }
 }

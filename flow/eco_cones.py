@@ -49,11 +49,96 @@ def read_netlist(path):
     return ports, cells
 
 
+# Structural signatures: a gate by its cell family and the signatures of its
+# inputs, with the inputs that the cell treats alike (all inputs of a plain
+# gate, A1 and A2 of an and-or gate) in sorted order; a register by its RTL name and pin; ports and placed wrapper cells by
+# name. Buffers and delay cells pass their input's signature on. Equal
+# signatures mean equal logic, so a gate of the patched netlist whose
+# signature a net of the layout has is taken from the layout, not copied.
+SYMMETRIC = {"and2", "and3", "and4", "nand2", "nand3", "nand4", "nor2", "nor3", "nor4",
+             "or2", "or3", "or4", "xor2", "xnor2"}
+
+
+class Signatures:
+    def __init__(self, design, cells, is_output, is_register, table):
+        self.design = design
+        self.cells = cells
+        self.table = table
+        self.memo = {}
+        self.drivers = {}
+        self.is_register = is_register
+        for name, (master, pins) in cells.items():
+            for pin, net in pins.items():
+                if is_output(master, pin):
+                    self.drivers[net] = (name, pin)
+        self.is_output = is_output
+
+    def of(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            pending = self.inputs_pending(current)
+            if pending:
+                stack.extend(pending)
+                continue
+            self.memo[current] = self.compute(current)
+            stack.pop()
+        return self.memo[net]
+
+    def inputs_pending(self, net):
+        if net not in self.drivers:
+            return []
+        name, pin = self.drivers[net]
+        master, pins = self.cells[name]
+        if self.is_leaf(name, master, pins):
+            return []
+        return [input_net for input_pin, input_net in pins.items()
+                if not self.is_output(master, input_pin) and input_net not in self.memo]
+
+    def is_leaf(self, name, master, pins):
+        return self.is_register(master, pins) or master.startswith("RM_") or name.endswith(".u_cell")
+
+    def compute(self, net):
+        if net not in self.drivers:
+            return self.intern(("port", net))
+        name, pin = self.drivers[net]
+        master, pins = self.cells[name]
+        if self.is_register(master, pins):
+            return self.intern(("register", rtl_name(name), pin))
+        if self.is_leaf(name, master, pins):
+            return self.intern(("cell", name, pin))
+        family = re.sub(r"_\d+$", "", master).replace("sg13g2_", "")
+        if re.match(r"(buf|dlygate)", family):
+            return self.memo[pins["A"]]
+        if family.startswith("tie") or family.startswith("sdf") or family.startswith("slgcp"):
+            return self.intern(("own", self.design, net))
+        groups = {}
+        for input_pin, input_net in pins.items():
+            if not self.is_output(master, input_pin):
+                if family in SYMMETRIC:
+                    group = "all"
+                elif re.match(r"[ao]\d+", family):
+                    group = re.sub(r"\d+$", "", input_pin)
+                else:
+                    group = input_pin
+                groups.setdefault(group, []).append(self.memo[input_net])
+        return self.intern((family, tuple(sorted((group, tuple(sorted(values))) for group, values in groups.items()))))
+
+    def intern(self, key):
+        return self.table.setdefault(key, len(self.table))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--endpoints", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--layout", help="netlist of the layout, whose logic is reused where it matches")
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
@@ -79,6 +164,21 @@ def main():
         if is_register(master, pins):
             registers[rtl_name(name)] = name
 
+    # Nets of the layout by signature, the driving gate's before a buffer's
+    reuse = {}
+    table = {}
+    patched = Signatures("patched", cells, is_output, is_register, table)
+    if options.layout:
+        layout_ports, layout_cells = read_netlist(options.layout)
+        layout = Signatures("layout", layout_cells, is_output, is_register, table)
+        def buffered(name):
+            return re.match(r"sg13g2_(buf|dlygate)", layout_cells[name][0]) is not None
+
+        for net, (name, pin) in sorted(layout.drivers.items()):
+            signature = layout.of(net)
+            if signature not in reuse or (buffered(reuse[signature][1]) and not buffered(name)):
+                reuse[signature] = (net, name)
+
     # Endpoints from the comparison
     endpoints = []
     with open(options.endpoints) as stream:
@@ -95,6 +195,7 @@ def main():
     # buffers for its own loads.
     copied = {}
     order = []
+    reused = set()
 
     def source(net):
         if net in ports and ports[net] == "input":
@@ -109,6 +210,9 @@ def main():
             return f"cell:{name}:{pin}"
         if re.match(r"sg13g2_buf_\d+$", master):
             return source(pins["A"])
+        if patched.of(net) in reuse:
+            reused.add(name)
+            return f"existing:{reuse[patched.of(net)][0]}"
         if name not in copied:
             copied[name] = f"{options.prefix}_net_{len(copied)}"
             for input_pin, input_net in sorted(pins.items()):
@@ -163,7 +267,8 @@ def main():
         stream.write("record\tfirst\tsecond\tthird\tfourth\n")
         for line in lines:
             stream.write("\t".join(line) + "\n")
-    print(f"eco_cones: {len(endpoints)} endpoints, {len(order)} gates copied from {options.netlist}")
+    print(f"eco_cones: {len(endpoints)} endpoints, {len(order)} gates copied from {options.netlist}, "
+          f"{len(reused)} found in the layout")
 
 
 if __name__ == "__main__":

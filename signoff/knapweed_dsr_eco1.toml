@@ -116,9 +116,9 @@ except = [
     # Gates of the old ID read data and status transfer cones, left without
     # loads once their endpoints took the patched cones
     "_20841_", "_20842_", "_20843_", "_20844_", "_20846_", "_20847_", "_20848_",
-    "_20850_", "_20851_", "_20852_", "_20853_", "_21738_", "_21739_", "_40141_",
-    "_40142_", "rebuffer6014", "rebuffer6015", "rebuffer6032", "rebuffer6033",
-    "hold14386", "hold14967",
+    "_20850_", "_20851_", "_20852_", "_20853_", "_21738_", "_21739_", "_40142_",
+    "rebuffer6014", "rebuffer6015", "rebuffer6032", "rebuffer6033", "hold14386",
+    "hold14967",
 
     # The status send flop, which the pending flop replaces
     "u_density.status_send$_DFF_PN0_",
@@ -133,12 +133,13 @@ reason = "functional ECO of release 1.1: changed cones replaced, the status send
 # Goals
 # ------------------------------------------------------------------------------
 
-# Planned from the patch before the layout was built. The fan-in cones of the
-# changed endpoints in the patched netlist hold 61 gates, 7 of them buffers
-# that the copy leaves out, so 54 gates are copied. The pending flop adds 1.
-# Moving 45 reset pins from the tie tree to the core reset needs at most 6
-# buffers at a fanout of 8, and up to 10 cells are allowed for timing repair:
-# 54 + 1 + 6 + 10 = 71.
+# Planned from the patch before the first layout was built. The fan-in cones
+# of the changed endpoints in the patched netlist hold 61 gates, 7 of them
+# buffers that the copy leaves out, so 54 gates are copied. The pending flop
+# adds 1. Moving 45 reset pins from the tie tree to the core reset needs at
+# most 6 buffers at a fanout of 8, and up to 10 cells are allowed for timing
+# repair: 54 + 1 + 6 + 10 = 71. Gates whose logic the released layout already
+# holds are since taken from it, which only lowers the three counts.
 [[goal]]
 figure = "cells_added"
 max    = 71
