@@ -799,6 +799,68 @@ $(ECO1_RESULTS)/1_synth.v: $(ECO1_RESULTS)/design.json $(SYNTHESIS_INPUTS) $(CON
 	@test -s $@ || { echo "$(ECO1) synth: no netlist at $@"; exit 1; }
 
 # ==============================================================================
+# ECO 1: layout
+# ==============================================================================
+
+# The ECO layout reads release 1.0's final database, netlist and chain table
+# as they stand and never rebuilds them, so that a change of the release
+# sources cannot start a release run from here. The endpoints whose function
+# the patch changed are found by comparing the two synthesized netlists, and
+# their fan-in cones in the patched netlist become the patch of the layout,
+# less the gates whose logic the released layout already holds.
+
+include tools/eco.mk
+
+.PHONY: eco1 eco1-endpoints
+
+ECO1_THREADS      ?= $(NUM_THREADS)
+ECO1_START        := $(RESULTS)/final.odb
+ECO1_START_NET    := $(RESULTS)/final.v
+ECO1_CHAINS       := $(RESULTS)/scan_chains.tsv
+ECO1_ENDPOINTS    := $(ECO1_RESULTS)/changed_endpoints.tsv
+ECO1_PATCH        := $(ECO1_RESULTS)/eco1_patch.tsv
+ECO1_LAYOUT_FILES := flow/eco1.tcl flow/eco_cones.py $(LATE_COMMON)
+ECO1_SECTIONS     := Design Floorplan Timing Routing ECO Finishing Checks Functional
+ECO1_LOGS         := $(ECO1_RESULTS)/logs
+
+eco1-endpoints: $(ECO1_ENDPOINTS)
+eco1: $(ECO1_RESULTS)/final.gds
+
+$(ECO1_HASHES)/endpoints: $(ECO1_RESULTS)/1_synth.v FORCE
+	@mkdir -p $(ECO1_HASHES)
+	@test -s $(RESULTS)/1_synth.v || { echo "$(ECO1) endpoints: no released netlist at $(RESULTS)/1_synth.v"; exit 1; }
+	$(call update_hash,$(RESULTS)/1_synth.v $(ECO1_RESULTS)/1_synth.v $(ECO_POINTS_INPUTS),,)
+
+$(ECO1_ENDPOINTS): $(ECO1_HASHES)/endpoints
+	@mkdir -p $(ECO1_LOGS)
+	@echo "$(ECO1) endpoints: released and patched netlists compared"
+	@$(call changed_endpoints,$(RESULTS)/1_synth.v,$(ECO1_RESULTS)/1_synth.v,$(ECO1_RESULTS)/changes,$@)
+
+$(ECO1_HASHES)/layout: $(ECO1_ENDPOINTS) FORCE
+	@for file in $(ECO1_START) $(ECO1_START_NET) $(ECO1_CHAINS); do \
+	    test -s $$file || { echo "$(ECO1) layout: no released $$file"; exit 1; }; done
+	$(call update_hash,$(ECO1_LAYOUT_FILES) $(ECO1_ENDPOINTS) $(ECO1_RESULTS)/1_synth.v $(ECO1_START) $(ECO1_START_NET) $(ECO1_CHAINS),$(ECO1_SECTIONS),)
+
+$(ECO1_RESULTS)/final.odb $(ECO1_RESULTS)/final.def $(ECO1_RESULTS)/final.v &: $(ECO1_HASHES)/layout
+	@mkdir -p $(ECO1_LOGS)
+	@$(PYTHON_EXE) flow/eco_cones.py --netlist $(ECO1_RESULTS)/1_synth.v --endpoints $(ECO1_ENDPOINTS) \
+	    --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(KIT_SRAM)/lef/$(KIT_MACRO).lef \
+	    --layout $(ECO1_START_NET) --out $(ECO1_PATCH)
+	@echo "$(ECO1) layout: running flow/eco1.tcl on $(ECO1_START)"
+	@FLOW_RESULTS=$(ECO1_RESULTS) NUM_THREADS=$(ECO1_THREADS) ECO_START=$(ECO1_START) ECO_PATCH=$(ECO1_PATCH) \
+	    ECO_CHAINS=$(ECO1_CHAINS) $(PNR) flow/eco1.tcl > $(ECO1_LOGS)/eco1.log 2>&1 \
+	    || { tail -n 25 $(ECO1_LOGS)/eco1.log; echo "$(ECO1) layout: failed, log in $(ECO1_LOGS)/eco1.log"; \
+	         rm -f $(ECO1_RESULTS)/final.odb $(ECO1_RESULTS)/final.def $(ECO1_RESULTS)/final.v; exit 1; }
+	@sed -n '/^cells_added/,/^repair/p' $(ECO1_RESULTS)/reports/eco1.rpt
+
+$(ECO1_RESULTS)/final.gds: $(ECO1_RESULTS)/final.def flow/merge_gds.py
+	@mkdir -p $(ECO1_LOGS)
+	@echo "$(ECO1) gds: running flow/merge_gds.py"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $< $(GDS_VIEWS) --out $@ > $(ECO1_LOGS)/merge_gds.log 2>&1 \
+	    || { tail -n 25 $(ECO1_LOGS)/merge_gds.log; echo "$(ECO1) gds: failed, log in $(ECO1_LOGS)/merge_gds.log"; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO1_LOGS)/merge_gds.log
+
+# ==============================================================================
 # Timing model check
 # ==============================================================================
 
@@ -976,7 +1038,7 @@ eco1-floorplan-bad: $(BAD_CASE)
 # Sign-off of both levels
 # ==============================================================================
 
-# Release 1.0 is built to GDS first. Four lanes then run side by side, each
+# Release 1.0 is built to GDS first. Five lanes then run side by side, each
 # a sequence of steps that goes on after a failed step, and the target fails
 # if any step fails. The ECO's steps wait for make eco1.
 #
@@ -984,23 +1046,25 @@ eco1-floorplan-bad: $(BAD_CASE)
 #   release   release-signoff (taps, sign-off with -j SIGNOFF_JOBS)
 #   eco1      eco1, then eco1-signoff (-j ECO1_SIGNOFF_JOBS)
 #   checks    release-checks, then eco1-checks
-#   drc       kit-drc, then eco1-kit-drc
+#   drc       kit-drc
+#   eco1-drc  eco1-kit-drc, once eco1 has passed
 #
 # A sign-off run took about 75 minutes, bound at its end by the routing and
 # DRC checks, and about 30 GB at -j 10, with its peak in the first 45 minutes
 # while the simulations, LVS and DRC tables run together. At about 3 GB a
-# job, both runs at -j 6 (36 GB), the own checks (3.5 GB) and the kit DRC
-# (4.5 GB) fit in 47 GB. The ECO's run starts only once ECO1_SIGNOFF_FREE_GB
-# are available, or once release 1.0's run has ended, so that a machine
-# short of memory delays it rather than failing it.
+# job, both runs at -j 6 (36 GB), the own checks (3.5 GB) and the two kit
+# DRC runs (4.5 GB each) come to about 49 GB. The ECO's run therefore
+# starts only once ECO1_SIGNOFF_FREE_GB are available, or once release 1.0's
+# run has ended, so that a machine short of memory delays it rather than
+# failing it.
 
-.PHONY: signoff eco1-signoff signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc
+.PHONY: signoff eco1-signoff signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc signoff-lane-eco1-drc
 
 ECO1_SIGNOFF_JOBS    ?= 6
 ECO1_SIGNOFF_FREE_GB ?= 20
 ECO1_SIGNOFF_OUT     := build/signoff/$(DESIGN)-$(ECO1)
 SIGNOFF_STEPS        := build/signoff_steps
-SIGNOFF_LANES        := signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc
+SIGNOFF_LANES        := signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc signoff-lane-eco1-drc
 SIGNOFF_STEP_NAMES   := release-signoff eco1 eco1-signoff release-checks eco1-checks kit-drc eco1-kit-drc
 
 # The configuration names the run $(DESIGN)-$(ECO1), and its folder is
@@ -1055,8 +1119,10 @@ signoff-lane-checks:
 	$(call signoff_after,eco1,eco1-checks,eco1-checks)
 
 signoff-lane-drc:
-	@$(call signoff_step,kit-drc,kit-drc); \
-	$(call signoff_after,eco1,eco1-kit-drc,eco1-kit-drc)
+	@$(call signoff_step,kit-drc,kit-drc)
+
+signoff-lane-eco1-drc:
+	@$(call signoff_after,eco1,eco1-kit-drc,eco1-kit-drc)
 
 # ------------------------------------------------------------------------------
 # ECO 1 bench on release 1.0
