@@ -852,6 +852,8 @@ $(ECO1_RESULTS)/final.odb $(ECO1_RESULTS)/final.def $(ECO1_RESULTS)/final.v &: $
 	    || { tail -n 25 $(ECO1_LOGS)/eco1.log; echo "$(ECO1) layout: failed, log in $(ECO1_LOGS)/eco1.log"; \
 	         rm -f $(ECO1_RESULTS)/final.odb $(ECO1_RESULTS)/final.def $(ECO1_RESULTS)/final.v; exit 1; }
 	@sed -n '/^cells_added/,/^repair/p' $(ECO1_RESULTS)/reports/eco1.rpt
+	@# The ECO keeps the power grid and its taps, which the IR and hand-off steps read
+	@cp $(REPORTS)/supply_taps.txt $(ECO1_RESULTS)/reports/supply_taps.txt
 
 $(ECO1_RESULTS)/final.gds: $(ECO1_RESULTS)/final.def flow/merge_gds.py
 	@mkdir -p $(ECO1_LOGS)
