@@ -1168,3 +1168,14 @@ eco1-bench-release: $(ECO1_RESULTS)/design.json
 	    echo " $(ECO1_RELEASE_FAILS) " | grep -q " $$name " || { echo "eco1-bench-release: phase $$name failed on release 1.0"; status=1; }; done; \
 	[ $$status -eq 0 ] || exit 1; \
 	echo "eco1-bench-release: failed as expected on $(ECO1_RELEASE_FAILS), every other phase passed"
+
+# ------------------------------------------------------------------------------
+# ECO 1 hand-off
+# ------------------------------------------------------------------------------
+
+# The views of release 1.1, from the ECO layout and the IR runs of its own
+# checks, into build/eco1/handoff
+.PHONY: eco1-handoff
+
+eco1-handoff:
+	@$(MAKE) --no-print-directory handoff RESULTS=$(ECO1_RESULTS) IR_VOLTAGES=$(ECO1_CHECKS)/measure

@@ -95,7 +95,10 @@ At power-up both resets are held low while both clocks start. The order of
 release is free, but the core takes no stream until the fabric side has made
 its first configuration transfer, so ``fabric_clk`` must run with
 ``fabric_rst_n`` high before the first frame. Registers should be written
-before the first frame start that is to use them.
+before the first frame start that is to use them. From release 1.1 on,
+``fabric_clk`` must also run while ``core_rst_n`` is low and for at least
+four of its cycles after the release, so that both handshakes restart from
+a known state (Knapweed-DSR Interface, section 3.2).
 
 In functional operation ``scan_mode``, ``scan_en`` and the scan clocks must be
 held low, and ``scan_out`` is then 0. ``scan_mode`` changes only while every
@@ -314,3 +317,30 @@ slow    1,166   3.5 ps (``hrdata[12]``)    none
 fast    1,166   1.5 ps (``hrdata[12]``)    none
 ======  ======  =========================  ============
 
+9  Release 1.1
+==============
+
+Release 1.1 is a functional ECO of release 1.0's routed layout. It changes
+what the status registers show and the ID, and nothing else that the chip
+sees. The changes for the chip are listed below, and Knapweed-DSR Interface,
+section 9, gives them for the register map.
+
+=========================  ==================================================
+Item                       Release 1.1 against release 1.0
+=========================  ==================================================
+outline, pins, pin order   unchanged, held by the frozen check of sign-off
+macros, grid, supply taps  unchanged
+placement and clock tree   unchanged apart from the listed ECO cells and the
+                           new flop's place on a group 0 clock leaf
+ID                         0x4B44_0212 (version 0x02)
+status registers           loaded at each frame end and each framing error,
+                           frame fields 0 after a core reset until the first
+                           frame completes
+core reset                 ``fabric_clk`` must run across it (section 3)
+timing views               written again from the ECO layout
+=========================  ==================================================
+
+The hand-off views of release 1.1 are written by ``make eco1-handoff`` into
+``build/eco1/handoff`` and read back as in section 7, the model check
+included. The sign-off configuration of release 1.1 is
+``signoff/knapweed_dsr_eco1.toml``.
