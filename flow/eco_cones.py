@@ -51,10 +51,11 @@ def read_netlist(path):
 
 # Structural signatures: a gate by its cell family and the signatures of its
 # inputs, with the inputs that the cell treats alike (all inputs of a plain
-# gate, A1 and A2 of an and-or gate) in sorted order; a register by its RTL name and pin; ports and placed wrapper cells by
-# name. Buffers and delay cells pass their input's signature on. Equal
-# signatures mean equal logic, so a gate of the patched netlist whose
-# signature a net of the layout has is taken from the layout, not copied.
+# gate, A1 and A2 of an and-or gate) in sorted order, a register by its RTL
+# name and pin, ports and placed wrapper cells by name. Buffers and delay
+# cells pass their input's signature on. Equal signatures mean equal logic,
+# so a gate of the patched netlist whose signature a net of the layout has
+# is taken from the layout, not copied.
 SYMMETRIC = {"and2", "and3", "and4", "nand2", "nand3", "nand4", "nor2", "nor3", "nor4",
              "or2", "or3", "or4", "xor2", "xnor2"}
 
@@ -115,7 +116,7 @@ class Signatures:
         family = re.sub(r"_\d+$", "", master).replace("sg13g2_", "")
         if re.match(r"(buf|dlygate)", family):
             return self.memo[pins["A"]]
-        if family.startswith("tie") or family.startswith("sdf") or family.startswith("slgcp"):
+        if family.startswith("tie") or family.startswith("slgcp"):
             return self.intern(("own", self.design, net))
         groups = {}
         for input_pin, input_net in pins.items():
@@ -169,8 +170,9 @@ def main():
     table = {}
     patched = Signatures("patched", cells, is_output, is_register, table)
     if options.layout:
-        layout_ports, layout_cells = read_netlist(options.layout)
+        _, layout_cells = read_netlist(options.layout)
         layout = Signatures("layout", layout_cells, is_output, is_register, table)
+
         def buffered(name):
             return re.match(r"sg13g2_(buf|dlygate)", layout_cells[name][0]) is not None
 
