@@ -55,7 +55,7 @@ Row   Change                                            ``fwd_tvalid``  Diff.   
 ====  ================================================  ==============  ========  ==============  ========
 0     ECO stage as run (router, own extraction)         +0.7034                   +0.7189
 1     factor 1.15 on late data removed                  +1.1855         +0.4821   +1.0907         +0.3718
-2     crosstalk allowance removed, margins off              +1.6855         +0.5000   +1.3008         +0.2101
+2     crosstalk allowance removed, margins off          +1.6855         +0.5000   +1.3008         +0.2101
 3     sign-off's extraction, nominal capacitance        +1.6782         -0.0073   +1.2790         -0.0218
 4     capacitance times 1.12 (sign-off's slow SPEF)     +1.5985         -0.0797   +1.2349         -0.0441
 5     sign-off's reference register for the budgets     +1.6588         +0.0603   +1.2951         +0.0602
