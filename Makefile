@@ -1047,7 +1047,7 @@ eco1-floorplan-bad: $(BAD_CASE)
 #   lane      steps
 #   release   release-signoff (taps, sign-off with -j SIGNOFF_JOBS)
 #   eco1      eco1, then eco1-signoff (-j ECO1_SIGNOFF_JOBS)
-#   checks    release-checks, then eco1-checks
+#   checks    release-checks, then eco1-checks and eco1-checks-bad
 #   drc       kit-drc
 #   eco1-drc  eco1-kit-drc, once eco1 has passed
 #
@@ -1067,7 +1067,7 @@ ECO1_SIGNOFF_FREE_GB ?= 20
 ECO1_SIGNOFF_OUT     := build/signoff/$(DESIGN)-$(ECO1)
 SIGNOFF_STEPS        := build/signoff_steps
 SIGNOFF_LANES        := signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc signoff-lane-eco1-drc
-SIGNOFF_STEP_NAMES   := release-signoff eco1 eco1-signoff release-checks eco1-checks kit-drc eco1-kit-drc
+SIGNOFF_STEP_NAMES   := release-signoff eco1 eco1-signoff release-checks eco1-checks eco1-checks-bad kit-drc eco1-kit-drc
 
 # The configuration names the run $(DESIGN)-$(ECO1), and its folder is
 # given so that it stays apart from release 1.0's whatever the name.
@@ -1118,7 +1118,8 @@ signoff-lane-eco1:
 
 signoff-lane-checks:
 	@$(call signoff_step,release-checks,release-checks); \
-	$(call signoff_after,eco1,eco1-checks,eco1-checks)
+	$(call signoff_after,eco1,eco1-checks,eco1-checks); \
+	$(call signoff_after,eco1,eco1-checks-bad,eco1-checks-bad)
 
 signoff-lane-drc:
 	@$(call signoff_step,kit-drc,kit-drc)
