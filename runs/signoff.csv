@@ -14,3 +14,18 @@ knapweed_dsr,setup_slack_ns,1.29523
 knapweed_dsr,synth_cells,23814
 knapweed_dsr,timed_endpoints,26181
 knapweed_dsr,wire_length_um,2.16711e+06
+knapweed_dsr-eco1,bench_frame_cycles,22420
+knapweed_dsr-eco1,bench_pixels_per_cycle,1
+knapweed_dsr-eco1,cell_area_um2,548056
+knapweed_dsr-eco1,core_area_um2,3.77606e+06
+knapweed_dsr-eco1,die_area_um2,3.95089e+06
+knapweed_dsr-eco1,excepted_endpoints,4856
+knapweed_dsr-eco1,exceptions,21
+knapweed_dsr-eco1,hold_slack_ns,0.078011
+knapweed_dsr-eco1,max_delays_ns,28.695
+knapweed_dsr-eco1,period_ns,8.695
+knapweed_dsr-eco1,power_mw,145.754
+knapweed_dsr-eco1,setup_slack_ns,1.29524
+knapweed_dsr-eco1,synth_cells,23829
+knapweed_dsr-eco1,timed_endpoints,26316
+knapweed_dsr-eco1,wire_length_um,2.19975e+06
