@@ -241,7 +241,7 @@ whether that run has passed.
        ``core_reset_in_transfer`` (``test=resets``), every status field read
        and compared with the model, and the four-state reset check on the
        ECO netlist.
-     - open
+     - passes in run 07
    * - E2
      - Copying only the fan-in cones of registers misses the status clock
        gate's enable and the ID read data bits, which are constants in a
@@ -255,7 +255,7 @@ whether that run has passed.
        exception of the frozen check with its reason.
      - Sign-off equivalence of the ECO netlist against the patched RTL's
        netlist, and the frozen check with its exceptions.
-     - open
+     - passes in run 07
    * - E3
      - The bench already has the twelve runs that the sign-off bench allows,
        so new runs for the change would fail the design and bench checks.
@@ -264,7 +264,7 @@ whether that run has passed.
        within the bench's time budget.
      - Sign-off bench on the patched RTL, and gate simulation of the ECO
        netlist.
-     - open
+     - passes in run 07
    * - E4
      - The window-used bit loads at the frame end and the other frame fields
        two cycles later. A capture delayed by a transfer in flight that
@@ -277,7 +277,7 @@ whether that run has passed.
        restarted one core cycle later on each of 60 tries, so that the
        handshake idles in every cycle around the two loads, status compared
        with the model.
-     - open
+     - passes in run 07
    * - E5
      - The error bound of 128 cycles ignored output stalls. A faulty triple
        whose last beat enters the skid buffers during a sink hold of 200
@@ -289,7 +289,7 @@ whether that run has passed.
      - Bench phase ``stalled_error_bound`` (``test=errors``): a faulty triple
        enters during a 250-cycle sink hold, and the bound is checked on
        unstalled cycles.
-     - open
+     - passes in run 07
    * - E6
      - A core reset 25 ns after an error capture dropped the request after
        the fabric synchronizer had taken it, so the fabric still loaded the
@@ -303,7 +303,7 @@ whether that run has passed.
        ``core_reset_waiting_frame_end`` (``test=resets``): a core reset while
        a transfer is in flight or a frame end waits, either allowed outcome
        accepted, then an error that must read 1.
-     - open
+     - passes in run 07
    * - E7
      - An error captured during a fabric reset was acknowledged without
        loading after the release, so ERROR_COUNT stayed 0 until the next
@@ -316,7 +316,7 @@ whether that run has passed.
      - Bench phases ``fabric_reset_in_transfer`` and ``fabric_reset_error``
        (``test=resets``): an error during a fabric reset, either outcome
        accepted, then one more error compared with the model.
-     - open
+     - passes in run 07
    * - E8
      - With ``fabric_clk`` stopped and a status request at its synchronizer,
        a core reset let the configuration handshake complete by toggle parity
@@ -343,7 +343,7 @@ whether that run has passed.
        chain around the removed and the new flop.
      - Sign-off equivalence and frozen check of the ECO, chain lengths and
        the scan shift simulation on the ECO netlist.
-     - open
+     - passes in run 07
    * - E10
      - The specification still said that status crosses at each frame end
        under the same kind of handshake as the configuration, which uses a

@@ -342,5 +342,11 @@ timing views               written again from the ECO layout
 
 The hand-off views of release 1.1 are written by ``make eco1-handoff`` into
 ``build/eco1/handoff`` and read back as in section 7, the model check
-included. The sign-off configuration of release 1.1 is
+included. In run 07 (runs/07_release_1_1.rst) they were read back in 56 s,
+both netlists proved equivalent to the ECO's final netlist, the abstract kept
+release 1.0's 286 pins, outline and taps, and the model check found every
+one of 1,166 values per corner within 10 ps of the netlist, the largest
+4.8 ps at slow and 1.5 ps at fast, both on ``hrdata[9]``. Release 1.1 has
+33,593 standard cells after routing, 22 more than release 1.0, and its
+sign-off power on the workload is 145.8 mW. The sign-off configuration of release 1.1 is
 ``signoff/knapweed_dsr_eco1.toml``.

@@ -13,7 +13,9 @@ stage repairs it, and from run 03 on the slack is the sign-off tool's, the
 worst over every mode and corner on extracted parasitics. Overflow is that
 of global routing and DRC counts the router's and the kit deck's markers.
 Area is standard-cell area without the macros, the fill and the decap
-cells.
+cells. Run 06 timed run 05's layout again to explain a difference and built
+nothing. Run 07 gives release 1.1, the ECO layout, and rebuilt release 1.0
+unchanged beside it.
 
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -23,6 +25,8 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 03     142c98a   sign-off          +1.490    0         +0.103     0         0      543,616      `03 First full pass`_
 04     3a6d9c6   sign-off          +1.468    0         +0.111     0         0      552,592      `04 Macro row gap`_
 05     a9f68b6   sign-off          +1.295    0         +0.079     0         0      547,742      `05 Release 1.0`_
+06     a9f68b6   timing only       +1.295    0         n/a        n/a       n/a    547,742      `06 Port paths`_
+07     609bea2   sign-off, ECO     +1.295    0         +0.079     0         0      547,918      `07 Release 1.1`_
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 
 .. _01 First synthesis: 01_first_synthesis.rst
@@ -30,3 +34,5 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 .. _03 First full pass: 03_first_full_pass.rst
 .. _04 Macro row gap: 04_macro_row_gap.rst
 .. _05 Release 1.0: 05_release.rst
+.. _06 Port paths: 06_port_paths.rst
+.. _07 Release 1.1: 07_release_1_1.rst
