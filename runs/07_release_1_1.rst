@@ -322,5 +322,11 @@ the netlist's timing, every value within the bar of 10 ps.
   releases.
 - Power and IR rest on the SRAM's typical Liberty view and on activity
   from simulations without cell delays, so they are estimates.
+- A stage target called with ``RESULTS=build/eco1`` meets the ECO's own
+  rules for the same files, and make then compares the patched netlist with
+  itself and deletes the list of changed endpoints. Only the targets named
+  for the ECO (``eco1``, ``eco1-checks``, ``eco1-handoff``) are meant for
+  that folder. The README's picture was drawn with the picture script
+  called directly for that reason.
 
 
