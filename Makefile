@@ -82,6 +82,28 @@ $(HASHES)/detail_place: $(RESULTS)/4_global_place.odb FORCE
 	$(call update_hash,$(PLACE_FILES) $(RESULTS)/4_global_place.odb,Design Detailed,)
 
 # ------------------------------------------------------------------------------
+# Results folder guard
+# ------------------------------------------------------------------------------
+
+# An ECO writes files of the stages' names into its own results folder, and
+# its rules take the place of the stage rules for them. A stage target run
+# with RESULTS set to that folder would then compare the patched netlist with
+# itself and delete the ECO's list of changed endpoints. Each ECO section
+# therefore calls refuse_results with its folder and its own targets that
+# read release 1.0 through RESULTS, and make stops before any rule runs. The
+# own checks read a folder as it stands and stay allowed.
+STAGE_GOALS     := synth floorplan power_grid gpl place clock_tree route eco final picture \
+                   check-floorplan check-floorplan-bad signoff ci ci-flow ci-equivalence ci-early ci-checks
+REQUESTED_GOALS := $(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))
+
+folder_of = $(abspath $(or $(realpath $(1)),$(1)))
+
+# $(call refuse_results,FOLDER,TARGETS)
+refuse_results = $(if $(filter $(call folder_of,$(1)),$(call folder_of,$(RESULTS))), \
+    $(foreach goal,$(filter $(STAGE_GOALS) $(2) $(RESULTS)/%,$(REQUESTED_GOALS)), \
+        $(error make $(goal) refused: RESULTS=$(RESULTS) names the results folder of an ECO, which only the ECO's own targets build)))
+
+# ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 
@@ -772,6 +794,10 @@ ECO1_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO1_RTL_FILES   := $(addprefix $(ECO1_SOURCES)/,$(RTL_FILES))
 ECO1_BENCH_FILES := $(addprefix $(ECO1_SOURCES)/,$(BENCH_FILES))
 
+# Stage targets and the ECO's own targets that read release 1.0 through
+# RESULTS stop at once when it names the ECO's folder
+$(call refuse_results,$(ECO1_RESULTS),eco1 eco1-endpoints eco1-checks eco1-checks-bad eco1-floorplan eco1-floorplan-bad)
+
 $(ECO1_HASHES)/sources: FORCE
 	@mkdir -p $(ECO1_HASHES)
 	@{ sha256sum $(ECO1_PATCHES) $(RTL_FILES) $(BENCH_FILES) design.json; } | sha256sum > $@.new
@@ -828,6 +854,8 @@ eco1: $(ECO1_RESULTS)/final.gds
 
 $(ECO1_HASHES)/endpoints: $(ECO1_RESULTS)/1_synth.v FORCE
 	@mkdir -p $(ECO1_HASHES)
+	@test "$(call folder_of,$(RESULTS))" != "$(call folder_of,$(ECO1_RESULTS))" \
+	    || { echo "$(ECO1) endpoints: RESULTS names the ECO's own folder, not release 1.0's"; exit 1; }
 	@test -s $(RESULTS)/1_synth.v || { echo "$(ECO1) endpoints: no released netlist at $(RESULTS)/1_synth.v"; exit 1; }
 	$(call update_hash,$(RESULTS)/1_synth.v $(ECO1_RESULTS)/1_synth.v $(ECO_POINTS_INPUTS),,)
 
