@@ -844,6 +844,7 @@ ECO1_START        := $(RESULTS)/final.odb
 ECO1_START_NET    := $(RESULTS)/final.v
 ECO1_CHAINS       := $(RESULTS)/scan_chains.tsv
 ECO1_ENDPOINTS    := $(ECO1_RESULTS)/changed_endpoints.tsv
+ECO1_EXPECTED     := eco/changed_endpoints.txt
 ECO1_PATCH        := $(ECO1_RESULTS)/eco1_patch.tsv
 ECO1_LAYOUT_FILES := flow/eco1.tcl flow/eco_cones.py $(LATE_COMMON)
 ECO1_SECTIONS     := Design Floorplan Timing Routing ECO Finishing Checks Functional
@@ -852,17 +853,35 @@ ECO1_LOGS         := $(ECO1_RESULTS)/logs
 eco1-endpoints: $(ECO1_ENDPOINTS)
 eco1: $(ECO1_RESULTS)/final.gds
 
+# Compares netlists $(1) and $(2) in folder $(3) and holds the list to the
+# committed one. A list that gains or misses a point against it names each
+# such point and fails, and only a list equal to it is written to $(4).
+define eco1_endpoints_run
+rm -f $(4); \
+$(call changed_endpoints,$(1),$(2),$(3),$(3)/changed_endpoints.tsv) || exit 1; \
+awk -F'\t' 'FILENAME == ARGV[1] { if (!/^(#|$$)/) expected[$$0] = 1; next } \
+    { listed[$$0] = 1; if (!($$0 in expected)) print "$(ECO1) endpoints: gained " $$1 " " $$2 } \
+    END { for (row in expected) if (!(row in listed)) { split(row, field, "\t"); print "$(ECO1) endpoints: missing " field[1] " " field[2] } }' \
+    $(ECO1_EXPECTED) $(3)/changed_endpoints.tsv | sort > $(3)/difference.txt \
+    || { echo "$(ECO1) endpoints: no comparison with $(ECO1_EXPECTED)"; exit 1; }; \
+if [ -s $(3)/difference.txt ]; then \
+    cat $(3)/difference.txt; \
+    echo "$(ECO1) endpoints: the list differs from $(ECO1_EXPECTED) as above, so none is written"; exit 1; fi; \
+echo "$(ECO1) endpoints: equal to $(ECO1_EXPECTED)"; \
+cp $(3)/changed_endpoints.tsv $(4)
+endef
+
 $(ECO1_HASHES)/endpoints: $(ECO1_RESULTS)/1_synth.v FORCE
 	@mkdir -p $(ECO1_HASHES)
 	@test "$(call folder_of,$(RESULTS))" != "$(call folder_of,$(ECO1_RESULTS))" \
 	    || { echo "$(ECO1) endpoints: RESULTS names the ECO's own folder, not release 1.0's"; exit 1; }
 	@test -s $(RESULTS)/1_synth.v || { echo "$(ECO1) endpoints: no released netlist at $(RESULTS)/1_synth.v"; exit 1; }
-	$(call update_hash,$(RESULTS)/1_synth.v $(ECO1_RESULTS)/1_synth.v $(ECO_POINTS_INPUTS),,)
+	$(call update_hash,$(RESULTS)/1_synth.v $(ECO1_RESULTS)/1_synth.v $(ECO1_EXPECTED) $(ECO_POINTS_INPUTS),,)
 
 $(ECO1_ENDPOINTS): $(ECO1_HASHES)/endpoints
 	@mkdir -p $(ECO1_LOGS)
 	@echo "$(ECO1) endpoints: released and patched netlists compared"
-	@$(call changed_endpoints,$(RESULTS)/1_synth.v,$(ECO1_RESULTS)/1_synth.v,$(ECO1_RESULTS)/changes,$@)
+	@$(call eco1_endpoints_run,$(RESULTS)/1_synth.v,$(ECO1_RESULTS)/1_synth.v,$(ECO1_RESULTS)/changes,$@)
 
 $(ECO1_HASHES)/layout: $(ECO1_ENDPOINTS) FORCE
 	@for file in $(ECO1_START) $(ECO1_START_NET) $(ECO1_CHAINS); do \
