@@ -796,7 +796,7 @@ ECO1_BENCH_FILES := $(addprefix $(ECO1_SOURCES)/,$(BENCH_FILES))
 
 # Stage targets and the ECO's own targets that read release 1.0 through
 # RESULTS stop at once when it names the ECO's folder
-$(call refuse_results,$(ECO1_RESULTS),eco1 eco1-endpoints eco1-checks eco1-checks-bad eco1-floorplan eco1-floorplan-bad)
+$(call refuse_results,$(ECO1_RESULTS),eco1 eco1-endpoints eco1-endpoints-bad eco1-checks eco1-checks-bad eco1-floorplan eco1-floorplan-bad)
 
 $(ECO1_HASHES)/sources: FORCE
 	@mkdir -p $(ECO1_HASHES)
@@ -837,7 +837,7 @@ $(ECO1_RESULTS)/1_synth.v: $(ECO1_RESULTS)/design.json $(SYNTHESIS_INPUTS) $(CON
 
 include tools/eco.mk
 
-.PHONY: eco1 eco1-endpoints
+.PHONY: eco1 eco1-endpoints eco1-endpoints-bad
 
 ECO1_THREADS      ?= $(NUM_THREADS)
 ECO1_START        := $(RESULTS)/final.odb
@@ -882,6 +882,34 @@ $(ECO1_ENDPOINTS): $(ECO1_HASHES)/endpoints
 	@mkdir -p $(ECO1_LOGS)
 	@echo "$(ECO1) endpoints: released and patched netlists compared"
 	@$(call eco1_endpoints_run,$(RESULTS)/1_synth.v,$(ECO1_RESULTS)/1_synth.v,$(ECO1_RESULTS)/changes,$@)
+
+# A copy of the patched netlist with a register input inverted outside the
+# patch and a reset of the patch taken off must fail on exactly these two
+# points, in a folder of its own, and write no list.
+ECO1_ENDPOINTS_BAD       := $(ECO1_RESULTS)_endpoints_bad
+ECO1_ENDPOINTS_BAD_CASE  := tests/cases/endpoints_bad.py
+ECO1_ENDPOINTS_BAD_FAILS := 'gained data u_output.head[5]' 'missing clear u_density.last_flag_count[0]'
+
+eco1-endpoints-bad: $(ECO1_ENDPOINTS_BAD_CASE)
+	@for netlist in $(RESULTS)/1_synth.v $(ECO1_RESULTS)/1_synth.v; do \
+	    test -s $$netlist || { echo "eco1-endpoints-bad: no netlist at $$netlist"; exit 1; }; done
+	@rm -rf $(ECO1_ENDPOINTS_BAD)
+	@mkdir -p $(ECO1_ENDPOINTS_BAD)
+	@$(PYTHON_EXE) $(ECO1_ENDPOINTS_BAD_CASE) $(ECO1_RESULTS)/1_synth.v $(ECO1_ENDPOINTS_BAD)/1_synth.v
+	@echo "eco1-endpoints-bad: released netlist against $(ECO1_ENDPOINTS_BAD)/1_synth.v"
+	@if ( $(call eco1_endpoints_run,$(RESULTS)/1_synth.v,$(ECO1_ENDPOINTS_BAD)/1_synth.v,$(ECO1_ENDPOINTS_BAD)/changes,$(ECO1_ENDPOINTS_BAD)/changed_endpoints.tsv) ) \
+	    > $(ECO1_ENDPOINTS_BAD)/endpoints.log 2>&1; then \
+	    cat $(ECO1_ENDPOINTS_BAD)/endpoints.log; echo "eco1-endpoints-bad: the step passed $(ECO1_ENDPOINTS_BAD_CASE)"; exit 1; fi
+	@cat $(ECO1_ENDPOINTS_BAD)/endpoints.log
+	@test -s $(ECO1_ENDPOINTS_BAD)/changes/difference.txt || { echo "eco1-endpoints-bad: stopped before the comparison"; exit 1; }
+	@caught=0; \
+	for item in $(ECO1_ENDPOINTS_BAD_FAILS); do \
+	    grep -qxF "$(ECO1) endpoints: $$item" $(ECO1_ENDPOINTS_BAD)/changes/difference.txt \
+	        || { echo "eco1-endpoints-bad: '$$item' was not caught"; exit 1; }; caught=$$((caught + 1)); done; \
+	[ $$(wc -l < $(ECO1_ENDPOINTS_BAD)/changes/difference.txt) -eq $$caught ] \
+	    || { echo "eco1-endpoints-bad: more points differ than the case changed"; exit 1; }
+	@test ! -e $(ECO1_ENDPOINTS_BAD)/changed_endpoints.tsv || { echo "eco1-endpoints-bad: a list was written"; exit 1; }
+	@echo "eco1-endpoints-bad: failed as expected on the gained and the missing point"
 
 $(ECO1_HASHES)/layout: $(ECO1_ENDPOINTS) FORCE
 	@for file in $(ECO1_START) $(ECO1_START_NET) $(ECO1_CHAINS); do \
@@ -1030,11 +1058,13 @@ eco1-checks: $(ECO1_RESULTS)/design.json
 
 # The cases spoil the layout or its netlist, so they run on the ECO layout.
 # The spoiled RTL, bench and GDS cases do not read a layout and stay with
-# release 1.0.
+# release 1.0. The changed-endpoint case spoils the patched synthesized
+# netlist.
 eco1-checks-bad: $(ECO1_RESULTS)/design.json
 	@status=0; \
 	for check in $(ECO1_BAD_LIST); do $(MAKE) --no-print-directory $$check $(ECO1_OVERRIDES) || status=1; done; \
 	$(MAKE) --no-print-directory eco1-floorplan-bad || status=1; \
+	$(MAKE) --no-print-directory eco1-endpoints-bad || status=1; \
 	exit $$status
 
 eco1-kit-drc:
