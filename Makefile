@@ -1180,3 +1180,56 @@ eco1-bench-release: $(ECO1_RESULTS)/design.json
 
 eco1-handoff:
 	@$(MAKE) --no-print-directory handoff RESULTS=$(ECO1_RESULTS) IR_VOLTAGES=$(ECO1_CHECKS)/measure
+
+# ==============================================================================
+# Slack by path group
+# ==============================================================================
+
+# Worst setup slack at the slow corner and hold slack at the fast corner of
+# each path group in the functional mode, with setup projected to the core
+# period GROUP_PERIOD. path-groups reads a sign-off output folder, and
+# path-groups-flow times RESULTS/final.odb as the ECO stage does, margins
+# included, into GROUP_FLOW. Both group with flow/path_groups.py.
+
+.PHONY: path-groups path-groups-flow path-groups-bad
+
+GROUP_PERIOD     ?= 7.407
+GROUP_DIR        := build/path_groups
+GROUP_FLOW       ?= $(GROUP_DIR)/flow
+GROUP_BAD        := $(GROUP_DIR)/bad
+GROUP_BAD_CASE   := tests/cases/path_groups_bad.py
+GROUP_BAD_FAILS  := 'sta.tsv:[0-9]*: cannot parse' 'sta.tsv stops before its end row' 'hold.rpt is missing' \
+                    'group macro read has no setup endpoint'
+
+path-groups:
+	@$(PYTHON_EXE) flow/path_groups.py --signoff-out $(SIGNOFF_OUT) --period $(GROUP_PERIOD)
+
+# The session writes its table, constraints and check reports into
+# GROUP_FLOW, never into the results folder.
+path-groups-flow:
+	@test -s $(RESULTS)/final.odb || { echo "path-groups-flow: no database $(RESULTS)/final.odb"; exit 1; }
+	@case "$(abspath $(GROUP_FLOW))/" in "$(abspath $(RESULTS))/"*) \
+	    echo "path-groups-flow: GROUP_FLOW lies in $(RESULTS)"; exit 1;; esac
+	@rm -rf $(GROUP_FLOW)
+	@mkdir -p $(GROUP_FLOW)
+	@echo "path-groups-flow: flow/path_groups.tcl on $(RESULTS)/final.odb"
+	@GROUP_DATABASE=$(abspath $(RESULTS))/final.odb GROUP_OUT=$(GROUP_FLOW) FLOW_RESULTS=$(GROUP_FLOW) \
+	    $(PNR) flow/path_groups.tcl > $(GROUP_FLOW)/path_groups.log 2>&1 \
+	    || { tail -n 25 $(GROUP_FLOW)/path_groups.log; echo "path-groups-flow: failed, log in $(GROUP_FLOW)/path_groups.log"; exit 1; }
+	@$(PYTHON_EXE) flow/path_groups.py --flow-out $(GROUP_FLOW) --period $(GROUP_PERIOD)
+
+# The copy without the fast hold report, with the fast table cut before its
+# end, a setup row cut short and no macro read path must fail on each of the
+# four
+path-groups-bad: $(GROUP_BAD_CASE)
+	@rm -rf $(GROUP_BAD)
+	@mkdir -p $(GROUP_BAD)
+	@$(PYTHON_EXE) $(GROUP_BAD_CASE) $(SIGNOFF_OUT) $(GROUP_BAD)/out
+	@if $(PYTHON_EXE) flow/path_groups.py --signoff-out $(GROUP_BAD)/out --period $(GROUP_PERIOD) \
+	    > $(GROUP_BAD)/path_groups.log 2>&1; then \
+	    cat $(GROUP_BAD)/path_groups.log; echo "path-groups-bad: the script passed $(GROUP_BAD_CASE)"; exit 1; fi
+	@grep '^path-groups: ' $(GROUP_BAD)/path_groups.log
+	@for item in $(GROUP_BAD_FAILS); do \
+	    grep -q "^path-groups: FAIL .*$$item" $(GROUP_BAD)/path_groups.log \
+	        || { echo "path-groups-bad: '$$item' was not caught"; exit 1; }; done
+	@echo "path-groups-bad: failed as expected"
