@@ -17,6 +17,8 @@ frames, widens the marked area, and replaces each marked pixel with a median
 of the compensated neighbourhood. One pixel is accepted in every cycle of the
 115 MHz core clock, and the result leaves on one AXI4-Stream output. A 32-bit
 AHB-Lite port on the 50 MHz fabric clock holds the configuration and status.
+Release 1.2 is a speed grade of the same design with a 135 MHz core clock
+(section 12).
 
 The block is implemented flat as one level, ``knapweed_dsr``, on IHP SG13G2.
 It contains 11 two-port SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist``) and about
@@ -488,3 +490,204 @@ scripts cover the rest, each with a spoiled input on which it must fail:
 
 The planned values of this specification stand as derived. The measured
 figures are given in the README and in the run records.
+
+12  Speed Grade of 135 MHz
+==========================
+
+Release 1.2 is release 1.1's function with ``core_clk`` at 135 MHz
+(7.407 ns) at the slow corner, 1.08 V and 125 C, with the 5% on-chip
+variation. Its RTL is release 1.0's with the patches of release 1.1. No
+change of RTL is planned. A change would need a path report that shows it,
+would go in as a further patch on release 1.1's sources and would be judged
+by the unchanged bench. The block replaces release 1.1 in the chip without
+other changes, because the outline (2,476.8 x 1,595.2 um), the pins and
+their order, the supply taps and the abstract's blockages are those of
+release 1.1. Releases 1.0 and 1.1 stay the 115 MHz grade, buildable and
+signed off.
+
+12.1  Clock and Frame Time
+--------------------------
+
+Every target other than the core clock stays as in sections 4 to 11,
+because the fabric, the tester and the neighbouring blocks set it. The
+fabric and scan clocks stay at 50 MHz, the scan clocks with their 5 ns
+stagger, and the uncertainties stay at 260, 600 and 50 ps. The port
+budgets stay at 3.5, 4.3, 11 and 8 ns outside the block. Latency stays
+within 3w + 11 cycles at one pixel per cycle. The 16 chains stay in four
+groups within 10 flops of each other with aligned capture, the static IR
+drop within 2% per rail at 1.25 times the heavier load, the hold buffers
+under 8% of the cell area and the placed utilization within 2 points of
+56%.
+
+The figures that follow from the core period are compared below for both
+grades.
+
+==============================================  ============  ============
+Item                                            115 MHz       135 MHz
+==============================================  ============  ============
+core period                                     8.695 ns      7.407 ns
+left inside the block on the input streams      4.935 ns      3.647 ns
+left inside the block on the output stream      4.135 ns      2.847 ns
+left for the run from ``out_tready`` to the     about 3.8 ns  about 2.5 ns
+farthest stall flop (section 4)
+2048x1556 frame, at most 3,239,682 cycles       28.17 ms      24.00 ms
+share of the 40 ms frame time at 25 fps         70.4%         60.0%
+share of the 33.3 ms frame time at 30 fps       84.5%         72.0%
+==============================================  ============  ============
+
+Power and static IR drop grow with the clock. Scaled from release 1.1's
+0.90% at 1.25 times the workload (run 07), the drop of the grade is about
+1.06% against 2%, which is an estimate. The grade's own IR check takes the
+workload's activity at 7.407 ns.
+
+12.2  Slack by Path Group
+-------------------------
+
+The grade is planned from release 1.1's layout of run 07. The worst setup
+slack of each path group in the func mode at the slow corner is listed
+below, from sign-off's timing of that layout at 8.695 ns. Every path listed
+is captured on ``core_clk``, so the same layout at 7.407 ns has 1.288 ns
+less on each. That projection was worked out from the reports and not timed
+again. The last column projects the flow's own timing in the same way, with
+the router's margins (late data delays times 1.15 and a crosstalk
+allowance) that every stage keeps. Slack is in ns.
+
+================================  =================================================  ========  =========  =============================
+Group                             Worst path in release 1.1                          8.695 ns  7.407 ns   7.407 ns, flow's margins
+================================  =================================================  ========  =========  =============================
+``out_tready`` to the output      ``out_tready`` to ``u_output.head[16]``            +1.295    +0.007     −0.569
+stage
+stream inputs                     ``fwd_tvalid`` to                                  +1.660    +0.372     −0.585
+                                  ``u_ingress.u_forward.entry[29]``
+``out_tready`` to the stall       ``out_tready`` to ``g_colour[0].u_median.stall``   +1.836    +0.548     FIG(margins stall)
+flops
+macro read data                   ``A_DOUT[17]`` of ``u_backward_3`` to              +1.963    +0.675     FIG(margins read data)
+                                  ``u_line_store.stage_3_read[17]``
+core registers                    ``u_sequencer.column[0]`` to                       +2.348    +1.060     FIG(margins core registers)
+                                  ``u_line_store.stage_0_read_address[2]``
+macro inputs                      ``u_ingress.u_forward.read_pointer`` to            +2.525    +1.237     FIG(margins macro inputs)
+                                  ``A_MEN`` of ``u_backward_3``
+output stream ports               ``u_output.out_tvalid`` to ``out_tvalid``          +2.720    +1.432     FIG(margins output ports)
+core reset recovery               ``u_core_reset.u_release.stage_2`` to              +3.261    +1.973     FIG(margins recovery)
+                                  ``u_density.last_replaced_count[9]``
+clock-gate enables                ``u_ingress.u_forward.read_pointer`` to the        +3.719    +2.431     FIG(margins gate enables)
+                                  rank gate of ``g_colour[0].u_median``
+================================  =================================================  ========  =========  =============================
+
+The two port figures under the margins are those of the ECO stage of
+run 05 (+0.719 and +0.703 ns at 8.695 ns), whose port paths release 1.1's
+ECO left as they were. The other figures under the margins come from
+FIG(run of the flow's group figures). The ``fabric_clk`` paths keep their
+slack (+4.674 ns on ``hrdata[9]``). These figures describe release 1.1's
+layout. Release 1.2 is synthesized, placed and routed for 7.407 ns, and its
+own figures are given with its run.
+
+12.3  Macro Clock Lead
+----------------------
+
+With ideal clocks the read path of the first placement had +0.905 ns at
+8.695 ns (run 02), so −0.383 ns at 7.407 ns, or about −0.48 ns with the
+0.1 ns clock derate past the common point (section 7). Release 1.0 clocks
+every macro 1.0 ns ahead of the register mean of its group (the clock tree
+setting ``cts(macro_lead)``), and its clock tree stage fails only below half
+of that lead. The grade sets the same setting to FIG(lead) ns, the read-path
+figure plus a margin, and its stage fails when a macro is clocked less than
+the full lead ahead. No second early clock is added.
+
+The lead is taken from the macro inputs (address, enables and write data)
+ns for ns. Their enable setup is up to 0.97 ns at the slow corner (the
+macro's Liberty view), and they had +1.237 ns projected at a lead of 1.0 ns
+(section 12.2). Setup and hold of the macro inputs are timed at the grade's
+lead at the slow and fast corners, and the flow reports the lead that each
+macro reaches at every corner.
+
+12.4  Port Cells
+----------------
+
+Release 1.0's hold repair put delay cells (``sg13g2_dlygate4sd3_1``, 0.66 to
+1.16 ns at the slow corner under the router's margins) on the stream ports,
+because of the router's crosstalk allowance (run 06). At 7.407 ns those
+cells pull against setup, and ``fwd_tvalid`` and ``out_tready`` come to
+about −0.58 ns under the margins (section 12.2).
+
+In the grade each stream input (``cur_*``, ``bwd_*``, ``fwd_*`` and
+``out_tready``) takes as its port buffer the smallest cell that meets the
+router's hold at the fast corner from the port's own hold window. The cells
+are tried in the order ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``,
+``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``, and hold repair then
+keeps the chosen cell. With ``sg13g2_buf_1`` on every west input, the
+router's fast-corner timing of release 1.0 missed hold by up to 0.060 ns on
+82 inputs, where sign-off kept +0.067 ns (run 06), so some inputs keep a
+delay cell. In release 1.2, FIG(ports with delay cells) stream inputs have
+one.
+
+The router's margins stay in every stage, and the routing stage still stops
+before detailed routing when a scene misses by more than 0.1 ns under them.
+The grade therefore closes under the margins within that limit. Sign-off
+times setup and hold again on every stream port of the new layout in all
+three modes (Knapweed-DSR Design Review, row S3).
+
+12.5  Floorplan
+---------------
+
+The floorplan stage derives the core height from the synthesized cell area
+at 56%, rounded to whole rows in each band (section 8.1). For the grade it
+instead reads the die, the core and so the rows, the macro places and every
+pin place from a table written from release 1.1's final layout. The table
+(``flow/outline_135.tsv``) is committed with the script that writes it
+(``flow/outline_table.tcl``). A larger netlist therefore cannot move the
+die edge, the macro rows, the pin windows or the north taps. With the
+calculation, a netlist under 2% larger than release 1.1's would add a row
+to each band. The die would then be 2,476.80 x 1,602.72 um, the north taps
+at y = 1,593.16 um would move, and the die area of 4,007,067 um² would
+break the goal of 3,990,000 um² (Knapweed-DSR Design Review, row S1).
+
+The cell area is budgeted against the fixed core as derived below.
+
+==============================================  ======================
+Item                                            Value
+==============================================  ======================
+core, 2,436.48 x 1,549.80 um                    3,776,057 um²
+release 1.1, placed utilization                 57.12%
+upper limit, 56% plus 2 points                  58.00%
+cell area left above release 1.1                about 33,000 um²
+==============================================  ======================
+
+The room is about 6.6% of release 1.1's placed cell area, for the repair of
+the shorter period and any growth of the netlist.
+
+12.6  Building Each Grade
+-------------------------
+
+Every release is built from one checkout, as listed below. The layout
+scripts are release 1.0's, with the grade as a parameter, and their values
+for release 1.0 leave its database as it was.
+
+=======  ==========  ============================  ==========================  ===============================================
+Release  Core clock  Command                       Build folder                Built from
+=======  ==========  ============================  ==========================  ===============================================
+1.0      115 MHz     ``make final``                ``build/knapweed_dsr``      release 1.0's sources, as released
+                     (``GRADE=115``, the default)
+1.1      115 MHz     ``make eco1``                 ``build/eco1``              ECO on release 1.0's final layout with the
+                                                                               patches in ``eco/``
+1.2      135 MHz     ``make GRADE=135 final``      ``build/knapweed_dsr_135``  full synthesis of release 1.1's patched sources
+=======  ==========  ============================  ==========================  ===============================================
+
+The core period is one setting per grade, ``CORE_PERIOD_NS``, which is
+8.695 by default in the func constraints and 7.407 for the grade. The
+grade's sign-off configuration, ``signoff/knapweed_dsr_135.toml``, gives it
+as a mode variable and includes the locked limits of the grade
+(``signoff/knapweed_dsr_135.limits.toml``). Its frozen table holds ports,
+pins, pin order and outline to release 1.1's final layout. The shift and
+capture constraints are the same in both grades. The grade's sign-off, own
+checks and hand-off views are made by FIG(grade sign-off target),
+FIG(grade checks target) and FIG(grade hand-off target).
+
+``make signoff`` signs off releases 1.0, 1.1 and 1.2, each with its own
+configuration and own checks, and fails if any of them fails. It also
+compares release 1.0's and 1.1's rebuilt netlists (``1_synth.v`` and
+``final.v``) and DEF (``final.def``) with checksums committed in ``runs/``
+from run 07, so a change to a shared script that moves an older release
+shows at once. The GDS files are left out of that comparison, because the
+GDS writer puts the time into each file. Sign-off and the kit's DRC judge
+them (Knapweed-DSR Design Review, row S4).
