@@ -350,3 +350,80 @@ one of 1,166 values per corner within 10 ps of the netlist, the largest
 33,593 standard cells after routing, 22 more than release 1.0, and its
 sign-off power on the workload is 145.8 mW. The sign-off configuration of release 1.1 is
 ``signoff/knapweed_dsr_eco1.toml``.
+
+10  Release 1.2
+===============
+
+Release 1.2 is the 135 MHz speed grade. It has release 1.1's function,
+register map and ID with ``core_clk`` at 7.407 ns, and it is a new layout
+from synthesis, not an ECO. It takes the place of release 1.1 in the chip
+without a change of floorplan: the outline, the pins and their order, the
+supply taps and the abstract's blockages are release 1.1's, and sign-off's
+frozen check holds them to release 1.1's final layout. Releases 1.0 and
+1.1 stay the 115 MHz grade. The grade is given in Knapweed-DSR
+Specification, section 12.
+
+The items that the chip sees are compared below. Release 1.1's figures are
+those of run 07, apart from the insertion delay, which is run 05's because
+the ECO left the clock trees as they were. Release 1.2's figures are those
+of its release run.
+
+=============================  ========================  ==========================
+Item                           Release 1.1 (115 MHz)     Release 1.2 (135 MHz)
+=============================  ========================  ==========================
+``core_clk`` period            8.695 ns                  7.407 ns
+``fabric_clk``, ``scan_clk``   20 ns                     20 ns
+outline, pins, pin order       2,476.80 x 1,595.16 um,   the same, held by the
+                               286 pins                  frozen check
+supply taps, LEF blockages     section 4                 the same
+port budgets outside           3.5, 4.3, 11 and 8 ns     the same
+left inside, input streams     4.935 ns                  3.647 ns
+left inside, output stream     4.135 ns                  2.847 ns
+``core_clk`` insertion delay,  2.32 ns                   FIG(core_clk insertion
+slow mean                                                delay, slow mean)
+scan chains                    16, 249 to 250 flops      16, FIG(chain lengths)
+                                                         flops, stitched anew
+power, workload (sign-off)     145.8 mW                  FIG(workload power at
+                                                         135 MHz)
+IR drop at 1.25 x, workload    0.90% (VDD)               FIG(IR drop workload)
+IR drop at 1.25 x, shift       0.27% (VDD)               FIG(IR drop shift)
+timing models                  func at 8.695 ns          func at 7.407 ns
+ID                             0x4B44_0212               0x4B44_0212
+=============================  ========================  ==========================
+
+The ID is the same in both grades, so software cannot tell them apart from
+the block. Where software must know the grade, the chip has to provide it.
+
+The hand-off views of release 1.2 are written from
+``build/knapweed_dsr_135`` by FIG(grade hand-off target) into its
+``handoff`` folder and read back as in section 7, the model check included.
+The timing models hold the func mode at 7.407 ns, with the limits of
+section 8. The sign-off configuration of release 1.2 is
+``signoff/knapweed_dsr_135.toml``.
+
+10.1  Changing Grades
+---------------------
+
+A chip built with release 1.1 changes to release 1.2 in the steps below,
+and back in the same way.
+
+1. Replace every hand-off view of the block (GDS, both netlists, both
+   Liberty models, both SPEF files, the constraints and the IR reports)
+   with those of release 1.2. The abstract has release 1.1's size, pins,
+   taps and blockages, so the chip's floorplan, pin routing and TopMetal2
+   taps stay.
+2. Drive ``core_clk`` at 135 MHz. The compensator and the frame-store
+   writer run on the same clock, so their paths to the block must meet
+   the same outside budgets of 3.5 and 4.3 ns at 7.407 ns.
+3. Time the chip again with release 1.2's models, and balance the chip's
+   registers that talk to the block to its new insertion delay.
+4. Run the chip's static IR drop again with release 1.2's power, and hold
+   the chip's own drop to 2% per rail less the block's share.
+5. Generate the block's test patterns again from release 1.2's netlist,
+   because its chains are stitched on its own placement. The scan protocol
+   of section 6 is unchanged.
+6. Run the chip's DRC and LVS with release 1.2's GDS and netlist.
+
+The rules of section 3 apply to both grades, ``fabric_clk`` running across
+a core reset included. The bounds of Knapweed-DSR Interface that are given
+in ``core_clk`` cycles stay, so they are shorter in time at 135 MHz.
