@@ -14,10 +14,11 @@ R2, R5, R10 and R12 as noted. C6 was found by the bench after RTL freeze and
 changed the frame search of the ingress. E1 to E4 come from the review of the
 status change of release 1.1, which is built as a functional ECO of release
 1.0, and E5 to E10 from a second review of that change against the changed
-documents and the RTL patch. Every fix is part of
-Knapweed-DSR Specification and Knapweed-DSR Interface. Each finding is listed
-below with the bench run or flow check that covers it, and the status says
-whether that run has passed.
+documents and the RTL patch. Findings from S1 on come from the review of
+the 135 MHz speed grade, release 1.2, which is a new layout of release
+1.1's function. Every fix is part of Knapweed-DSR Specification and
+Knapweed-DSR Interface. Each finding is listed below with the bench run or
+flow check that covers it, and the status says whether that run has passed.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +353,73 @@ whether that run has passed.
      - Knapweed-DSR Specification, section 6 reworded.
      - Document change.
      - done
+   * - S1
+     - The floorplan stage derives the core height from the synthesized
+       cell area at 56%, rounded to whole rows in each band. A netlist of
+       the grade under 2% larger than release 1.1's adds a row to each
+       band. The die becomes 2,476.80 x 1,602.72 um, rows N1 and N2, the
+       west and east pin windows and the north taps (y = 1,593.16 um) move,
+       the frozen check of outline and pins fails, and the die area of
+       4,007,067 um² breaks the goal of 3,990,000 um².
+     - high
+     - The grade reads the die, the core and so the rows, the macro places
+       and every pin place from a table written from release 1.1's final
+       layout and committed with its script. Release 1.0's setting keeps
+       the calculation from cell area. The cell area is budgeted against
+       the fixed core, with placed utilization within 2 points of 56%
+       (Knapweed-DSR Specification, section 12.5).
+     - Sign-off frozen check of ports, pins, pin order and outline against
+       release 1.1's final layout, the die-area goal, the own utilization
+       check on the grade's placed design, and release 1.0's netlists and
+       DEF compared with their checksums.
+     - FIG(status S1)
+   * - S2
+     - A second early clock for the macros was planned, but release 1.0
+       already clocks every macro 1.0 ns ahead of its group's registers,
+       and its clock tree stage fails only below 0.5 ns. The read path,
+       +0.905 ns at 115 MHz with ideal clocks, is −0.383 ns at 135 MHz
+       before the lead and about −0.48 ns with the 0.1 ns clock derate. A
+       tree that reaches half the lead passes the stage and leaves the 352
+       read paths near zero, and a second setting would spend the macros'
+       input side twice.
+     - high
+     - The existing lead setting is the grade's parameter, set from the
+       read-path figure plus a margin, and the stage fails below the full
+       lead. The macro inputs (enable setup up to 0.97 ns at the slow
+       corner) and their hold are timed at that lead at both corners
+       (Knapweed-DSR Specification, section 12.3).
+     - Flow report of the lead of each macro at every corner, sign-off
+       setup on the read paths and the macro inputs, and hold at the fast
+       corner.
+     - FIG(status S2)
+   * - S3
+     - Paths that fail only under the flow's margins cannot be listed and
+       left, because the routing stage stops before detailed routing when a
+       scene misses by more than 0.1 ns. ``fwd_tvalid`` and ``out_tready``
+       come to −0.585 and −0.569 ns under the margins at 135 MHz, and 0.66
+       to 1.16 ns of their delay is the delay cells that hold repair put on
+       the ports for the crosstalk allowance, so setup and hold repair pull
+       against each other.
+     - medium
+     - The grade closes under the margins within the stage's limit. Each
+       stream input's port buffer is the smallest cell that meets the
+       router's hold at the fast corner from the port's own hold window,
+       and hold repair keeps it (Knapweed-DSR Specification, section
+       12.4).
+     - Flow timing at global routing and after routing under the margins,
+       and sign-off setup and hold on every stream port in all three
+       modes.
+     - FIG(status S3)
+   * - S4
+     - Taking releases 1.0 and 1.1 out of ``make signoff`` and proving them
+       by identical files fails, because the GDS writer puts the time into
+       the file, so no two GDS files compare equal, and the release run
+       would lose the sign-off of the older releases.
+     - medium
+     - ``make signoff`` keeps the sign-off and own checks of all three
+       releases. The netlists and DEF of releases 1.0 and 1.1 are compared
+       with checksums committed from run 07, and sign-off and the kit's DRC
+       judge the GDS.
+     - The release run of release 1.2: SIGNOFF PASS for releases 1.0, 1.1
+       and 1.2, and the checksum comparison.
+     - FIG(status S4)
