@@ -40,7 +40,7 @@ scan_in, scan_en                              in   16, 1            scan        
 scan_out                                      out  16               scan        chain outputs, 0 in func
 scan_mode                                     in   1                static      test mode select
 scan_clk                                      in   4                clock       one test clock per group
-core_clk, fabric_clk                          in   1, 1             clock       115 MHz and 50 MHz
+core_clk, fabric_clk                          in   1, 1             clock       115 or 135 MHz, and 50 MHz
 core_rst_n, fabric_rst_n                      in   1, 1             async       active-low resets
 ============================================  ===  ===============  ==========  ============================
 
@@ -50,10 +50,10 @@ core_rst_n, fabric_rst_n                      in   1, 1             async       
 3.1  Clocks and Modes
 ---------------------
 
-``core_clk`` runs at 115 MHz (8.695 ns) and ``fabric_clk`` at 50 MHz, with no
-phase relation between them. ``scan_clk[3:0]`` are used only in the test
-modes. The modes are selected as follows, and ``scan_mode`` must not change
-while any clock runs.
+``core_clk`` runs at 115 MHz (8.695 ns), or at 135 MHz (7.407 ns) in release
+1.2, and ``fabric_clk`` at 50 MHz, with no phase relation between them.
+``scan_clk[3:0]`` are used only in the test modes. The modes are selected as
+follows, and ``scan_mode`` must not change while any clock runs.
 
 =======  =========  =======  ==================================================
 Mode     scan_mode  scan_en  Behaviour
@@ -401,9 +401,10 @@ that ends the faulty triple, not counting the cycles in which the block is
 stalled (section 4.6), because a stalled block takes no triple. The bound is
 derived from the handshake.
 One round trip takes at most 8 ``fabric_clk`` and 8 ``core_clk`` cycles,
-about 26 ``core_clk`` cycles. A request that meets a transfer in flight waits
-at most one round trip, and its data then reaches the registers within 3
-``fabric_clk`` cycles, about 38 ``core_clk`` cycles in all. The rest of the
+about 26 ``core_clk`` cycles at 115 MHz and 30 at 135 MHz. A request that
+meets a transfer in flight waits at most one round trip, and its data then
+reaches the registers within 3 ``fabric_clk`` cycles, about 38 ``core_clk``
+cycles in all at 115 MHz and 43 at 135 MHz. The rest of the
 bound covers the pipeline between the port and the event, with margin.
 
 While the fabric domain is in reset or its clock is stopped, a transfer in
@@ -495,8 +496,9 @@ accept either outcome.
 ===========================
 
 Release 1.1 differs from release 1.0 in the status registers and the ID
-alone. Ports, pins, timing and every other function are unchanged. The
-changes are listed below.
+alone. Ports, pins, timing and every other function are unchanged. Release
+1.2 has release 1.1's function, registers and ID, with ``core_clk`` at
+135 MHz. The changes of release 1.1 are listed below.
 
 ======================  ==================================  ==================================
 Item                    Release 1.0                         Release 1.1
