@@ -604,11 +604,12 @@ macro reaches at every corner.
 12.4  Port Cells
 ----------------
 
-Release 1.0's hold repair put delay cells (``sg13g2_dlygate4sd3_1``, 0.66 to
-1.16 ns at the slow corner under the router's margins) on the stream ports,
-because of the router's crosstalk allowance (run 06). At 7.407 ns those
-cells pull against setup, and ``fwd_tvalid`` and ``out_tready`` come to
-about −0.58 ns under the margins (section 12.2).
+Release 1.0's hold repair put delay cells (``sg13g2_dlygate4sd3_1``) on the
+stream ports because of the router's crosstalk allowance (run 06). At the
+slow corner they take from 0.66 ns at sign-off up to 1.16 ns under the
+router's margins. At 7.407 ns those cells pull against setup, and
+``fwd_tvalid`` and ``out_tready`` come to −0.585 and −0.569 ns under the
+margins (section 12.2).
 
 In the grade each stream input (``cur_*``, ``bwd_*``, ``fwd_*`` and
 ``out_tready``) takes as its port buffer the smallest cell that meets the
