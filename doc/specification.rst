@@ -685,10 +685,10 @@ checks and hand-off views are made by FIG(grade sign-off target),
 FIG(grade checks target) and FIG(grade hand-off target).
 
 ``make signoff`` signs off releases 1.0, 1.1 and 1.2, each with its own
-configuration and own checks, and fails if any of them fails. It also
-compares release 1.0's and 1.1's rebuilt netlists (``1_synth.v`` and
-``final.v``) and DEF (``final.def``) with checksums committed in ``runs/``
-from run 07, so a change to a shared script that moves an older release
-shows at once. The GDS files are left out of that comparison, because the
-GDS writer puts the time into each file. Sign-off and the kit's DRC judge
-them (Knapweed-DSR Design Review, row S4).
+configuration and checks, and fails if any of them fails. It also compares
+release 1.0's and 1.1's rebuilt netlists (``1_synth.v`` and ``final.v``)
+and DEF (``final.def``) with checksums committed in ``runs/`` from run 07,
+so a change to a script of both grades that moves an older release shows
+at once. The GDS files are left out of that comparison, because the GDS
+writer puts the time into each file. Sign-off and the kit's DRC judge them
+(Knapweed-DSR Design Review, row S4).
