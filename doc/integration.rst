@@ -368,28 +368,27 @@ those of run 07, apart from the insertion delay, which is run 05's because
 the ECO left the clock trees as they were. Release 1.2's figures are those
 of its release run.
 
-=============================  ========================  ==========================
+=============================  ========================  ====================================
 Item                           Release 1.1 (115 MHz)     Release 1.2 (135 MHz)
-=============================  ========================  ==========================
+=============================  ========================  ====================================
 ``core_clk`` period            8.695 ns                  7.407 ns
 ``fabric_clk``, ``scan_clk``   20 ns                     20 ns
-outline, pins, pin order       2,476.80 x 1,595.16 um,   the same, held by the
-                               286 pins                  frozen check
+outline, pins, pin order       2,476.80 x 1,595.16 um,   the same, held by the frozen check
+                               286 pins
 supply taps, LEF blockages     section 4                 the same
 port budgets outside           3.5, 4.3, 11 and 8 ns     the same
 left inside, input streams     4.935 ns                  3.647 ns
 left inside, output stream     4.135 ns                  2.847 ns
-``core_clk`` insertion delay,  2.32 ns                   FIG(core_clk insertion
-slow mean                                                delay, slow mean)
-scan chains                    16, 249 to 250 flops      16, FIG(chain lengths)
-                                                         flops, stitched anew
-power, workload (sign-off)     145.8 mW                  FIG(workload power at
-                                                         135 MHz)
+``core_clk`` insertion delay,  2.32 ns                   FIG(core_clk insertion slow mean)
+slow mean
+scan chains                    16, 249 to 250 flops      16, FIG(chain lengths) flops,
+                                                         stitched anew
+power, workload (sign-off)     145.8 mW                  FIG(workload power at 135 MHz)
 IR drop at 1.25 x, workload    0.90% (VDD)               FIG(IR drop workload)
 IR drop at 1.25 x, shift       0.27% (VDD)               FIG(IR drop shift)
 timing models                  func at 8.695 ns          func at 7.407 ns
 ID                             0x4B44_0212               0x4B44_0212
-=============================  ========================  ==========================
+=============================  ========================  ====================================
 
 The ID is the same in both grades, so software cannot tell them apart from
 the block. Where software must know the grade, the chip has to provide it.
