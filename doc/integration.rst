@@ -375,7 +375,7 @@ Item                           Release 1.1 (115 MHz)     Release 1.2 (135 MHz)
 ``fabric_clk``, ``scan_clk``   20 ns                     20 ns
 outline, pins, pin order       2,476.80 x 1,595.16 um,   the same, held by the frozen check
                                286 pins
-supply taps, LEF blockages     section 4                 the same
+supply taps, LEF blockages     sections 4.2 and 7        the same
 port budgets outside           3.5, 4.3, 11 and 8 ns     the same
 left inside, input streams     4.935 ns                  3.647 ns
 left inside, output stream     4.135 ns                  2.847 ns
