@@ -6,7 +6,13 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name core_clk   -period 8.695 [get_ports core_clk]
+# The core period is that of the speed grade, 115 MHz unless CORE_PERIOD_NS names another
+set core_period 8.695
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+}
+
+create_clock -name core_clk   -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 20.0  [get_ports fabric_clk]
 
 set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
@@ -67,7 +73,7 @@ set_output_delay {*}$fabric_reference -min 0.0  $fabric_outputs
 # ------------------------------------------------------------------------------
 
 # Configuration words cross under a request and acknowledge handshake and are held for two core cycles or more, so bound them to one core period
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
@@ -81,7 +87,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # ------------------------------------------------------------------------------
 
 # The core reset asserts asynchronously and is released through its synchronizer, so bound its spread to one core period
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # No clock launches the core reset
 set_false_path -hold -from [get_ports core_rst_n]
 
