@@ -28,6 +28,40 @@ proc snap_down {value pitch} {
     return [expr {floor($value / $pitch + 1e-9) * $pitch}]
 }
 
+# Die and core corners, macros by name and pins by name from a table of
+# flow/outline_table.tcl. Orientations become those of place_macro.
+proc read_outline_table {path} {
+    if {![file exists $path]} {
+        flow_fail "no outline table at $path"
+    }
+    set orientations {N R0 FS MX S R180 FN MY}
+    set outline [dict create macros {} pins {}]
+    set stream [open $path r]
+    while {[gets $stream line] >= 0} {
+        if {[string match "#*" $line] || [string match "kind *" $line]} {
+            continue
+        }
+        if {[llength $line] != 7} {
+            flow_fail "unparsed line in $path: $line"
+        }
+        lassign $line kind name layer a b c d
+        switch -- $kind {
+            die  { dict set outline die  [list $a $b [expr {$c - $a}] [expr {$d - $b}]] }
+            core { dict set outline core [list $a $b $c $d] }
+            macro { dict set outline macros $name [list $a $b [dict get $orientations $layer]] }
+            pin  { dict set outline pins $name [list $layer $a $b $c $d] }
+            default { flow_fail "unknown kind $kind in $path" }
+        }
+    }
+    close $stream
+    foreach key {die core} {
+        if {![dict exists $outline $key]} {
+            flow_fail "$path has no $key line"
+        }
+    }
+    return $outline
+}
+
 proc area_um2 {master} {
     return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
@@ -69,9 +103,25 @@ lassign $floorplan(core_margin) margin_x margin_y
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
+# A grade with an outline table takes die, core, macro places and pin places
+# from it instead, and the cell area is budgeted against that core.
+set outline {}
+if {$floorplan(outline_table) ne ""} {
+    set outline [read_outline_table [file join $flow(root) $floorplan(outline_table)]]
+    lassign [dict get $outline die] die_x0 die_y0 die_width die_height
+    lassign [dict get $outline core] margin_x margin_y core_x1 core_y1
+    set core_width  [expr {$core_x1 - $margin_x}]
+    set core_height [expr {$core_y1 - $margin_y}]
+    set budget [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+    puts [format "floorplan: outline from %s, cells and macros fill %.1f%% of the core before the tree and repair" \
+        $floorplan(outline_table) [expr {100 * $budget}]]
+    if {$budget > $floorplan(utilization) + $check(utilization_band)} {
+        flow_fail [format "cells and macros already fill %.1f%% of the fixed core" [expr {100 * $budget}]]
+    }
+}
+
 # Die and core
-puts [format "floorplan: cells %.0f um2 (scan %.0f), macros %.0f um2, band %.2f um" \
-    $cell_area $scan_growth $macro_area $band]
+puts [format "floorplan: cells %.0f um2 (scan %.0f), macros %.0f um2" $cell_area $scan_growth $macro_area]
 puts [format "floorplan: core %.2f x %.2f, die %.2f x %.2f" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $flow(site) \
@@ -108,11 +158,35 @@ set column_x [list \
     [expr {$core_x + [snap_up [expr {$macro_width + $floorplan(channel)}] $x_pitch]}] \
     [expr {$core_x + [snap_down [expr {$core_width - $macro_width}] $x_pitch]}]]
 
+set found [planned_macros]
+
+# With an outline table, each row and column stands where the table puts its
+# macros, which must agree with the plan's rows, columns and orientations.
+if {$outline ne ""} {
+    set row_y [dict create]
+    foreach {row cascade stage column orientation} $floorplan(macro_plan) {
+        set name [[dict get $found "$cascade $stage"] getName]
+        if {![dict exists $outline macros $name]} {
+            flow_fail "$floorplan(outline_table) has no place for $name"
+        }
+        lassign [dict get $outline macros $name] x y table_orientation
+        if {$table_orientation ne $orientation} {
+            flow_fail "$name faces $table_orientation in the table, not $orientation"
+        }
+        if {([dict exists $row_y $row] && abs([dict get $row_y $row] - $y) > 0.001)} {
+            flow_fail "$name leaves row $row in the table"
+        }
+        dict set row_y $row $y
+        lset column_x $column $x
+    }
+}
+set band [expr {[dict get $row_y S2] - [dict get $row_y S1] - $macro_height}]
+puts [format "floorplan: rows S1 %.2f S2 %.2f N2 %.2f N1 %.2f, band %.2f um" \
+    [dict get $row_y S1] [dict get $row_y S2] [dict get $row_y N2] [dict get $row_y N1] $band]
+
 # ------------------------------------------------------------------------------
 # Macro placement
 # ------------------------------------------------------------------------------
-
-set found [planned_macros]
 
 foreach {row cascade stage column orientation} $floorplan(macro_plan) {
     set name [[dict get $found "$cascade $stage"] getName]
@@ -201,7 +275,24 @@ foreach port [get_ports *] {
     }
 }
 
-place_pins -hor_layers $floorplan(pin_layer_side) -ver_layers $floorplan(pin_layer_south)
+if {$outline eq ""} {
+    place_pins -hor_layers $floorplan(pin_layer_side) -ver_layers $floorplan(pin_layer_south)
+} else {
+    # Each pin on its place in the table, which must hold every port and no other
+    set table_pins [dict get $outline pins]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {![dict exists $table_pins $name]} {
+            flow_fail "$floorplan(outline_table) has no place for port $name"
+        }
+        lassign [dict get $table_pins $name] layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    }
+    if {[dict size $table_pins] != [llength [get_ports *]]} {
+        flow_fail "$floorplan(outline_table) places [dict size $table_pins] pins for [llength [get_ports *]] ports"
+    }
+    puts "floorplan: [dict size $table_pins] pins placed from $floorplan(outline_table)"
+}
 
 # ------------------------------------------------------------------------------
 # Scan flops

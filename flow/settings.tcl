@@ -12,6 +12,16 @@ set flow(site)                  CoreSite
 set flow(corner)                slow_1p08V_125C
 set flow(threads)               4
 
+# Speed grade: 115 for releases 1.0 and 1.1, 135 for release 1.2. The core
+# period itself is the constraints' CORE_PERIOD_NS.
+set flow(grade)                 115
+if {[info exists ::env(FLOW_GRADE)]} {
+    set flow(grade) $::env(FLOW_GRADE)
+}
+if {$flow(grade) ni {115 135}} {
+    error "settings: no speed grade $flow(grade)"
+}
+
 # Derates on cells and nets
 set flow(derate_early)          0.95
 set flow(derate_late)           1.05
@@ -36,6 +46,16 @@ set floorplan(halo)             12.0
 # The SRAM's layout reaches 0.225 um past its abstract, so rows S2 and N2
 # stand one cell row apart: abutted, their Metal2 and N-wells break spacing.
 set floorplan(row_gap)          3.78
+
+# The 135 MHz grade keeps release 1.1's die, core, macro places and pin
+# places, read from a table written from that layout. Derived from its larger
+# netlist, the core would gain rows and move the pins and the north taps.
+#                               grade     table
+set floorplan(outline_tables) {
+                                115       {}
+                                135       flow/outline_135.tsv
+}
+set floorplan(outline_table)    [dict get $floorplan(outline_tables) $flow(grade)]
 
 # Cell grid and tracks
 set floorplan(scan_flop)        sg13g2_sdfrbpq_1
@@ -156,8 +176,28 @@ set cts(max_skew)               0.15
 
 # The macros' read data bind the core clock, while their inputs have several
 # nanoseconds to spare, so the macro clock pins are clocked this much ahead
-# of the register mean of their group.
-set cts(macro_lead)             1.0
+# of the register mean of their group. The stage fails where a macro stands
+# less than the least lead ahead, which at 135 MHz is what the read paths
+# need under the router's margins.
+#                               grade     lead      least lead
+set cts(macro_leads) {
+                                115       {1.0      0.5}
+                                135       {1.5      1.4}
+}
+lassign [dict get $cts(macro_leads) $flow(grade)] cts(macro_lead) cts(macro_lead_least)
+
+# Each stream input of the 135 MHz grade takes the first of these cells that
+# meets hold at the fast corner, where hold repair under the crosstalk
+# allowance would put a 0.7 to 1.2 ns delay cell that the setup paths of the
+# shorter period cannot carry. The 115 MHz grade leaves the ports to hold
+# repair.
+#                               grade     cells
+set cts(port_cell_lists) {
+                                115       {}
+                                135       {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+}
+set cts(port_cells)             [dict get $cts(port_cell_lists) $flow(grade)]
+set cts(port_patterns)          {cur_* bwd_* fwd_* out_*}
 
 # Delay on the test inputs of the mode muxes, about 0.1 ns a cell at slow
 set cts(pad_cell)               sg13g2_buf_1
