@@ -396,6 +396,73 @@ proc report_clock_groups {stage} {
     puts "flow: report $path"
 }
 
+# Each macro behind a mode mux with its lead on the mean arrival of the
+# group's registers, in a scene
+proc macro_leads {mux scene} {
+    lassign [clock_sinks [output_net $mux]] registers macros
+    set register_mean [lindex [arrival_figures $registers $scene] 2]
+    set leads {}
+    foreach inst [lsort -unique [lmap pin $macros {file dirname $pin}]] {
+        set pins [lsearch -all -inline -glob $macros $inst/*]
+        lappend leads $inst [expr {$register_mean - [lindex [arrival_figures $pins $scene] 2]}]
+    }
+    return $leads
+}
+
+proc report_macro_leads {stage} {
+    set path [file join $::flow(reports) ${stage}_macro_leads.rpt]
+    set stream [open $path w]
+    puts $stream [format "%-14s %-9s %-44s %8s" scene group macro lead_ns]
+    foreach scene [scene_names] {
+        foreach {name mux} [clock_muxes] {
+            foreach {macro lead} [macro_leads $mux $scene] {
+                puts $stream [format "%-14s %-9s %-44s %8.3f" $scene $name $macro $lead]
+            }
+        }
+    }
+    close $stream
+    puts "flow: report $path"
+}
+
+# The buffer that buffer_ports put between a stream port and its logic: the
+# one load of an input port's net, or the driver of an output port's net
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set candidates {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {([$bterm getIoType] eq "INPUT") != [$iterm isOutputSignal]} {
+            lappend candidates $inst
+        }
+    }
+    if {[llength $candidates] != 1} {
+        return ""
+    }
+    set inst [lindex $candidates 0]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+        return ""
+    }
+    return $inst
+}
+
+# Worst slack of the paths through an instance's output, max or min, over
+# every scene
+proc instance_slack {inst kind} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_$kind]
+        }
+    }
+    return ""
+}
+
 # ------------------------------------------------------------------------------
 # Routing checks
 # ------------------------------------------------------------------------------

@@ -61,8 +61,8 @@ proc group_mean {mux scene} {
     return [lindex [arrival_figures $registers $scene] 2]
 }
 
-# The scan groups must meet as one core_clk tree, and the macros must stand
-# at least half the lead ahead of their registers.
+# The scan groups must meet as one core_clk tree, and every macro must stand
+# at least the least lead ahead of its group's registers.
 set scene [lindex [scene_names] 0]
 set means {}
 foreach {name mux} $muxes {
@@ -76,8 +76,10 @@ foreach {name mux} $muxes {
     }
     set lead [expr {[lindex $means end] - [lindex [arrival_figures $macros $scene] 2]}]
     puts "flow: macros of $name clocked [format %.3f $lead] ns ahead of its registers"
-    if {$lead < $cts(macro_lead) / 2} {
-        flow_fail "the macros of $name are clocked only [format %.3f $lead] ns ahead of its registers"
+    foreach {macro macro_lead} [macro_leads $mux $scene] {
+        if {$macro_lead < $cts(macro_lead_least)} {
+            flow_fail "macro $macro is clocked only [format %.3f $macro_lead] ns ahead of the registers of $name"
+        }
     }
 }
 set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
@@ -166,6 +168,45 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin)
 
+# ------------------------------------------------------------------------------
+# Stream port cells
+# ------------------------------------------------------------------------------
+
+# Each stream port buffer takes the first listed cell that meets hold in every
+# scene, and hold repair then leaves it as it is. Hold repair would otherwise
+# resize it to the delay cell that the crosstalk allowance asks for, which
+# costs the port's setup path up to 1.2 ns.
+if {[llength $cts(port_cells)] > 0} {
+    set stream [open [file join $flow(reports) 6_clock_tree_port_cells.rpt] w]
+    puts $stream [format "%-22s %-18s %-22s %9s %9s" port buffer cell hold_ns setup_ns]
+    foreach pattern $cts(port_patterns) {
+        foreach port [get_ports $pattern] {
+            set bterm [$block findBTerm [get_full_name $port]]
+            set buffer [port_buffer $bterm]
+            if {$buffer eq ""} {
+                continue
+            }
+            set chosen ""
+            foreach cell $cts(port_cells) {
+                replace_cell [$buffer getName] $cell
+                set hold [instance_slack $buffer min]
+                if {$hold >= $cts(hold_margin)} {
+                    set chosen $cell
+                    break
+                }
+            }
+            $buffer setDoNotTouch 1
+            puts $stream [format "%-22s %-18s %-22s %9.3f %9.3f" [get_full_name $port] [$buffer getName] \
+                [[$buffer getMaster] getName] $hold [instance_slack $buffer max]]
+            if {$chosen eq ""} {
+                puts "flow: no port cell meets hold at [get_full_name $port], hold repair follows the last"
+            }
+        }
+    }
+    close $stream
+    estimate_parasitics -placement
+}
+
 set cells_before_hold [instance_names]
 repair_timing -hold -hold_margin $cts(hold_margin)
 set hold_cells [new_instances $cells_before_hold]
@@ -233,6 +274,7 @@ save_stage 6_clock_tree
 report_stage 6_clock_tree
 append_scene_timing 6_clock_tree
 report_clock_groups 6_clock_tree
+report_macro_leads 6_clock_tree
 
 set tree_cells [new_instances $cells_before_tree]
 set hold_list [open [file join $flow(reports) 6_clock_tree_hold_cells.txt] w]
