@@ -10,13 +10,33 @@ DESIGN               := knapweed_dsr
 MEDIAN_TAPS          ?= 18
 override NUM_THREADS := 4
 
+# Speed grade. The 115 MHz grade is releases 1.0 and 1.1. The 135 MHz grade,
+# release 1.2, is a full layout of release 1.1's patched sources in its own
+# results folder, with its core period given to the constraints.
+GRADE ?= 115
+
+RELEASE_RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+PATCHED_SOURCES   := build/eco1/src
+
+ifeq ($(GRADE),115)
 RESULTS := build/$(DESIGN)
+else ifeq ($(GRADE),135)
+RESULTS               := build/$(DESIGN)_135
+RTL_FILES             := $(addprefix $(PATCHED_SOURCES)/,$(RELEASE_RTL_FILES))
+GRADE_SOURCES         := build/eco1/design.json
+GRADE_OUTLINE         := flow/outline_135.tsv
+export CORE_PERIOD_NS := 7.407
+else
+$(error GRADE=$(GRADE) is no speed grade, only 115 and 135)
+endif
+
 REPORTS := $(RESULTS)/reports
 LOGS    := $(RESULTS)/logs
 HASHES  := $(RESULTS)/hashes
 
 export FLOW_DESIGN  := $(DESIGN)
 export FLOW_RESULTS := $(RESULTS)
+export FLOW_GRADE   := $(GRADE)
 export MEDIAN_TAPS
 export NUM_THREADS
 
@@ -66,11 +86,11 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(HASHES)/synth: FORCE
-	$(call update_hash,$(SYNTH_FILES),,MEDIAN_TAPS=$(MEDIAN_TAPS))
+$(HASHES)/synth: $(GRADE_SOURCES) FORCE
+	$(call update_hash,$(SYNTH_FILES),,MEDIAN_TAPS=$(MEDIAN_TAPS) CORE_PERIOD_NS=$(CORE_PERIOD_NS))
 
 $(HASHES)/floorplan: $(RESULTS)/1_synth.v FORCE
-	$(call update_hash,$(FLOORPLAN_FILES) $(RESULTS)/1_synth.v,Design Floorplan,)
+	$(call update_hash,$(FLOORPLAN_FILES) $(RESULTS)/1_synth.v $(GRADE_OUTLINE),Design Floorplan Checks,)
 
 $(HASHES)/power_grid: $(RESULTS)/2_floorplan.odb FORCE
 	$(call update_hash,$(POWER_GRID_FILES) $(RESULTS)/2_floorplan.odb,Design Power,)
@@ -791,7 +811,7 @@ ECO1_RESULTS     := build/$(ECO1)
 ECO1_SOURCES     := $(ECO1_RESULTS)/src
 ECO1_HASHES      := $(ECO1_RESULTS)/hashes
 ECO1_PATCHES     := $(sort $(wildcard eco/*.patch))
-ECO1_RTL_FILES   := $(addprefix $(ECO1_SOURCES)/,$(RTL_FILES))
+ECO1_RTL_FILES   := $(addprefix $(ECO1_SOURCES)/,$(RELEASE_RTL_FILES))
 ECO1_BENCH_FILES := $(addprefix $(ECO1_SOURCES)/,$(BENCH_FILES))
 
 # Stage targets and the ECO's own targets that read release 1.0 through
@@ -800,7 +820,7 @@ $(call refuse_results,$(ECO1_RESULTS),eco1 eco1-endpoints eco1-endpoints-bad eco
 
 $(ECO1_HASHES)/sources: FORCE
 	@mkdir -p $(ECO1_HASHES)
-	@{ sha256sum $(ECO1_PATCHES) $(RTL_FILES) $(BENCH_FILES) design.json; } | sha256sum > $@.new
+	@{ sha256sum $(ECO1_PATCHES) $(RELEASE_RTL_FILES) $(BENCH_FILES) design.json; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO1) sources: inputs changed"; fi
 
 eco1-sources: $(ECO1_RESULTS)/design.json
@@ -1310,3 +1330,45 @@ path-groups-bad: $(GROUP_BAD_CASE)
 	    grep -q "^path-groups: FAIL .*$$item" $(GROUP_BAD)/path_groups.log \
 	        || { echo "path-groups-bad: '$$item' was not caught"; exit 1; }; done
 	@echo "path-groups-bad: failed as expected"
+
+# ==============================================================================
+# Speed grade of 135 MHz: release 1.2
+# ==============================================================================
+
+# make GRADE=135 final builds release 1.2 in build/$(DESIGN)_135 with the
+# stage rules above. Its sign-off design file is release 1.1's with the
+# grade's core period, at which the bench then runs.
+
+.PHONY: grade-design outline-table release-checksums
+
+GRADE_RESULTS := build/$(DESIGN)_135
+GRADE_DESIGN  := $(GRADE_RESULTS)/design.json
+
+grade-design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(ECO1_RESULTS)/design.json
+	@mkdir -p $(GRADE_RESULTS)
+	@$(PYTHON_EXE) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    [clock.update(period_ns=7.407, target_ns=7.407) for clock in design["clocks"] if clock["port"] == "core_clk"]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+	@echo "grade 135: $@ from $< with core_clk at 7.407 ns"
+
+# The grade's outline table is written from release 1.1's final DEF and
+# committed. This target writes it again from the DEF as built and fails
+# where it differs.
+OUTLINE_CHECK := build/outline_check
+
+outline-table:
+	@mkdir -p $(OUTLINE_CHECK)
+	@tclsh flow/outline_table.tcl $(ECO1_RESULTS)/final.def $(OUTLINE_CHECK)/outline_135.tsv
+	@diff flow/outline_135.tsv $(OUTLINE_CHECK)/outline_135.tsv \
+	    && echo "outline-table: flow/outline_135.tsv equals the table of $(ECO1_RESULTS)/final.def" \
+	    || { echo "outline-table: flow/outline_135.tsv differs from $(ECO1_RESULTS)/final.def"; exit 1; }
+
+# Netlists and DEF of releases 1.0 and 1.1 as rebuilt, against the checksums
+# of their last release run. The GDS is left out, since its writer stamps
+# the time into the file.
+RELEASE_CHECKSUMS := runs/release_checksums.sha256
+
+release-checksums:
+	@grep -v '^#' $(RELEASE_CHECKSUMS) | sha256sum --check --strict -
