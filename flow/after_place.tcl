@@ -452,6 +452,27 @@ proc port_buffer {bterm} {
     return $inst
 }
 
+# Worst hold slack through a pin in the scenes of the fast corner, or an
+# empty string where no path passes it
+proc fast_hold_slack {pin} {
+    set fast [lindex [corner_names] end]
+    set worst ""
+    foreach scene [scene_names] {
+        if {![string match *_$fast $scene]} {
+            continue
+        }
+        with_output_to_variable text {report_checks -path_delay min -through [get_pins $pin] -scenes $scene -format end}
+        foreach line [split $text "\n"] {
+            if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+        }
+    }
+    return $worst
+}
+
 # Worst slack of the paths through an instance's output, max or min, over
 # every scene
 proc instance_slack {inst kind} {

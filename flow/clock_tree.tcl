@@ -172,13 +172,15 @@ repair_timing -setup -setup_margin $cts(setup_margin)
 # Stream port cells
 # ------------------------------------------------------------------------------
 
-# Each stream port buffer takes the first listed cell that meets hold in every
-# scene, and hold repair then leaves it as it is. Hold repair would otherwise
-# resize it to the delay cell that the crosstalk allowance asks for, which
-# costs the port's setup path up to 1.2 ns.
+# Each stream port buffer takes the first listed cell that meets hold at the
+# fast corner, and hold repair then leaves it as it is. Hold repair would
+# otherwise resize it to the delay cell that the crosstalk allowance asks for,
+# which costs the port's setup path up to 1.2 ns. Where that cell would break
+# setup through the port, the port keeps the largest cell that setup allows,
+# and hold repair adds what a load still needs on that load's own branch.
 if {[llength $cts(port_cells)] > 0} {
     set stream [open [file join $flow(reports) 6_clock_tree_port_cells.rpt] w]
-    puts $stream [format "%-22s %-18s %-22s %9s %9s" port buffer cell hold_ns setup_ns]
+    puts $stream [format "%-22s %-18s %-22s %12s %12s %9s  %s" port buffer cell fast_hold_ns all_hold_ns setup_ns bound]
     foreach pattern $cts(port_patterns) {
         foreach port [get_ports $pattern] {
             set bterm [$block findBTerm [get_full_name $port]]
@@ -186,21 +188,28 @@ if {[llength $cts(port_cells)] > 0} {
             if {$buffer eq ""} {
                 continue
             }
-            set chosen ""
+            set output [$buffer getName]/X
+            set chosen [lindex $cts(port_cells) 0]
+            set bound "hold"
             foreach cell $cts(port_cells) {
                 replace_cell [$buffer getName] $cell
-                set hold [instance_slack $buffer min]
-                if {$hold >= $cts(hold_margin)} {
-                    set chosen $cell
+                if {$cell ne $chosen && [instance_slack $buffer max] < $cts(setup_margin)} {
+                    set bound "setup"
                     break
                 }
+                set chosen $cell
+                set hold [fast_hold_slack $output]
+                if {$hold eq "" || $hold >= $cts(hold_margin)} {
+                    set bound "hold"
+                    break
+                }
+                set bound "list end"
             }
+            replace_cell [$buffer getName] $chosen
+            set hold [fast_hold_slack $output]
             $buffer setDoNotTouch 1
-            puts $stream [format "%-22s %-18s %-22s %9.3f %9.3f" [get_full_name $port] [$buffer getName] \
-                [[$buffer getMaster] getName] $hold [instance_slack $buffer max]]
-            if {$chosen eq ""} {
-                puts "flow: no port cell meets hold at [get_full_name $port], hold repair follows the last"
-            }
+            puts $stream [format "%-22s %-18s %-22s %12s %12.3f %9.3f  %s" [get_full_name $port] [$buffer getName] \
+                $chosen $hold [instance_slack $buffer min] [instance_slack $buffer max] $bound]
         }
     }
     close $stream
