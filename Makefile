@@ -123,6 +123,14 @@ refuse_results = $(if $(filter $(call folder_of,$(1)),$(call folder_of,$(RESULTS
     $(foreach goal,$(filter $(STAGE_GOALS) $(2) $(RESULTS)/%,$(REQUESTED_GOALS)), \
         $(error make $(goal) refused: RESULTS=$(RESULTS) names the results folder of an ECO, which only the ECO's own targets build)))
 
+# The grade's folder holds a layout at 7.407 ns, which any target would read
+# at release 1.0's period unless GRADE=135 gives the constraints theirs.
+ifneq ($(GRADE),135)
+ifeq ($(call folder_of,$(RESULTS)),$(call folder_of,build/$(DESIGN)_135))
+$(error RESULTS=$(RESULTS) is the 135 MHz grade's results folder: give GRADE=135 in place of RESULTS)
+endif
+endif
+
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
