@@ -256,9 +256,15 @@ set route(gap_filler)           sg13g2_fill_1
 set eco(setup_limit)            0.0
 set eco(hold_limit)             0.0
 
-# Repair targets
-set eco(setup_margin)           0.0
-set eco(hold_margin)            0.0
+# Repair targets. At 135 MHz the routing of the repaired nets took back
+# about 0.05 ns from the median rank paths under the router's margins, so
+# that grade aims 0.1 ns high.
+#                               grade     setup     hold
+set eco(margins) {
+                                115       {0.0      0.0}
+                                135       {0.1      0.0}
+}
+lassign [dict get $eco(margins) $flow(grade)] eco(setup_margin) eco(hold_margin)
 
 # Rounds of antenna repair and rerouting before the stage gives up
 set eco(antenna_rounds)         3
