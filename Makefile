@@ -451,7 +451,7 @@ FLOODED_BAD_CASE := tests/cases/flooded_bad.patch
 # Runs +test=flooded on the RTL files listed in $(1), with log $(2)
 define flooded_run
 timeout $(FLOODED_SECONDS) $(call simulate_rtl,$(1),knapweed_dsr_tb,1,$(KIT_MODELS)) \
-    +test=flooded +period_ns=8.695 > $(2) 2>&1; status=$$?; \
+    +test=flooded +period_ns=$(BENCH_PERIOD_NS) > $(2) 2>&1; status=$$?; \
 [ $$status -ne 124 ] || echo "bench-flooded: no result within $(FLOODED_SECONDS) s" >> $(2); \
 grep -E '^BENCH (PASS|FAIL)|flagged of|^summary|no result' $(2); \
 [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2) && ! grep -q '^BENCH FAIL' $(2)
@@ -520,6 +520,8 @@ WORKLOAD_ACTIVITY ?= $(wildcard $(MEASURE_DIR)/workload.vcd)
 SHIFT_ACTIVITY    ?= $(wildcard $(MEASURE_DIR)/ir_shift.vcd)
 ACTIVITY_NETLIST  ?= $(RESULTS)/$(MEASURE_STAGE).v
 BENCH_FILES       := tb/knapweed_model.sv tb/knapweed_scene.sv tb/knapweed_dsr_tb.sv
+# Core period of the bench runs, that of the speed grade
+BENCH_PERIOD_NS   ?= $(or $(CORE_PERIOD_NS),8.695)
 
 MEASURE_CHECKS := check-stagger check-capture check-chains check-hold-share check-clocks ir
 MEASURE_BAD    := $(addsuffix -bad,$(MEASURE_CHECKS))
@@ -619,7 +621,7 @@ workload-activity:
 	@printf '%s\n' $(ACTIVITY_NETLIST) $(BENCH_FILES) tests/workload_dump.sv > $(MEASURE_DIR)/workload_activity/files.f
 	@echo "workload-activity: $(ACTIVITY_NETLIST)"
 	@timeout 3600 $(call simulate_netlist,$(MEASURE_DIR)/workload_activity/files.f,knapweed_dsr_tb,1,$(KIT_MODELS),$(MEASURE_DIR)/workload_activity/clock_to_q.sdf,) \
-	    +test=workload +period_ns=8.695 +vcd=$(abspath $(MEASURE_DIR))/workload_activity/workload.vcd \
+	    +test=workload +period_ns=$(BENCH_PERIOD_NS) +vcd=$(abspath $(MEASURE_DIR))/workload_activity/workload.vcd \
 	    >> $(MEASURE_LOGS)/workload-activity.log 2>&1 \
 	    || { tail -n 25 $(MEASURE_LOGS)/workload-activity.log; echo "workload-activity: the simulation failed"; exit 1; }
 	@grep -E '^workload-dump: |^BENCH (PASS|FAIL)' $(MEASURE_LOGS)/workload-activity.log
@@ -1252,7 +1254,7 @@ eco1-bench-release: $(ECO1_RESULTS)/design.json
 	while read -r plusargs; do \
 	    run=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); log=$(ECO1_RELEASE)/$$run.log; \
 	    timeout $(ECO1_RELEASE_SECONDS) $(call simulate_rtl,$(ECO1_RELEASE)/files.f,knapweed_dsr_tb,1,$(KIT_MODELS)) \
-	        $$plusargs +period_ns=8.695 < /dev/null > $$log 2>&1; code=$$?; \
+	        $$plusargs +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; code=$$?; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
 	    if ! { [ "$$verdict" = "BENCH PASS" ] && [ $$code -eq 0 ]; } && ! { [ "$$verdict" = "BENCH FAIL" ] && [ $$code -eq 1 ]; }; then \
 	        tail -n 5 $$log; echo "eco1-bench-release: $$run ended without a verdict (exit $$code), log in $$log"; status=1; fi; \
