@@ -1103,11 +1103,11 @@ ECO1_FLOORPLAN  = $(ECO1_CHECKS)/floorplan
 # Runs the floorplan check on database $(1) in folder $(2), with extra environment $(3)
 define floorplan_run
 rm -rf $(2); mkdir -p $(2); \
-test -s $(1) || { echo "eco1-floorplan: no database at $(1)"; exit 1; }; \
+test -s $(1) || { echo "$@: no database at $(1)"; exit 1; }; \
 ln -s $(abspath $(1)) $(2)/$(notdir $(1)); \
 FLOW_RESULTS=$(2) FLOW_CHECK_STAGE=$(basename $(notdir $(1))) $(3) $(PNR) flow/check_floorplan.tcl \
     > $(2)/check_floorplan.log 2>&1; \
-test -s $(2)/reports/check_floorplan.rpt || { tail -n 25 $(2)/check_floorplan.log; echo "eco1-floorplan: no report from $(1)"; exit 1; }
+test -s $(2)/reports/check_floorplan.rpt || { tail -n 25 $(2)/check_floorplan.log; echo "$@: no report from $(1)"; exit 1; }
 endef
 
 eco1-floorplan:
@@ -1374,3 +1374,90 @@ RELEASE_CHECKSUMS := runs/release_checksums.sha256
 
 release-checksums:
 	@grep -v '^#' $(RELEASE_CHECKSUMS) | sha256sum --check --strict -
+
+# ==============================================================================
+# Release 1.2: own checks on the grade's layout
+# ==============================================================================
+
+# The release targets run again under GRADE=135, which names the grade's
+# results folder, the patched RTL and the core period, with work folders of
+# their own beside it, so that the figures of releases 1.0 and 1.1 stay. The
+# measurement reports go to the grade's reports folder. Like release 1.1's
+# checks, they read the layout as it stands and never rebuild it.
+
+.PHONY: grade-checks grade-checks-bad grade-kit-drc grade-floorplan grade-floorplan-bad
+
+GRADE_CONFIGURATION := signoff/$(DESIGN)_135.toml
+GRADE_CHECKS        := $(GRADE_RESULTS)_checks
+GRADE_CHECK_LIST    := check-taps activity measure scan-sim reset-x bench-flooded
+GRADE_BAD_LIST      := check-taps-bad measure-bad scan-sim-bad
+
+GRADE_OVERRIDES = GRADE=135 LOGS=$(GRADE_CHECKS)/logs BENCH_FILES="$(ECO1_BENCH_FILES)" \
+                  TAPS_CONFIGURATION=$(GRADE_CONFIGURATION) \
+                  MEASURE_DIR=$(GRADE_CHECKS)/measure SIM_BUILD=$(GRADE_CHECKS)/scan_sim
+
+grade-checks: $(ECO1_RESULTS)/design.json
+	@status=0; \
+	for check in $(GRADE_CHECK_LIST); do $(MAKE) --no-print-directory $$check $(GRADE_OVERRIDES) || status=1; done; \
+	$(MAKE) --no-print-directory grade-floorplan || status=1; \
+	exit $$status
+
+# The cases that spoil a layout or a netlist. The spoiled RTL, bench and GDS
+# cases read no layout and stay with release 1.0.
+grade-checks-bad: $(ECO1_RESULTS)/design.json
+	@status=0; \
+	for check in $(GRADE_BAD_LIST); do $(MAKE) --no-print-directory $$check $(GRADE_OVERRIDES) || status=1; done; \
+	$(MAKE) --no-print-directory grade-floorplan-bad || status=1; \
+	exit $$status
+
+grade-kit-drc:
+	@$(MAKE) --no-print-directory kit-drc KIT_DRC_GDS=$(GRADE_RESULTS)/final.gds KIT_DRC_DIR=$(GRADE_CHECKS)/kit_drc
+
+# The placed database is held to every item. Clock tree, hold and timing
+# repair add cell area after placement (release 1.0's final layout stood at
+# 58.4%), so the final database is held to every item but utilization, which
+# its report gives as info.
+GRADE_FLOORPLAN       := $(GRADE_CHECKS)/floorplan
+GRADE_PLACED          := $(GRADE_RESULTS)/5_detail_place.odb
+GRADE_PLACED_ITEMS    := outline utilization macro_legal macro_orientation macro_rows keepouts pin_sides \
+                         routing_layers scan_chains
+GRADE_FINAL_ITEMS     := $(filter-out utilization,$(GRADE_PLACED_ITEMS))
+
+# Judges the reports of the placed and final checks in folders $(1) and $(2)
+# into $(3), and fails on any item that is missing or fails
+define grade_floorplan_judge
+{ sed 's/^/placed  /' $(1)/reports/check_floorplan.rpt; \
+  sed -E 's/^(PASS|FAIL) utilization /info utilization /; s/^/final   /' $(2)/reports/check_floorplan.rpt; \
+  status=0; \
+  for item in $(GRADE_PLACED_ITEMS); do \
+      grep -q "^PASS $$item " $(1)/reports/check_floorplan.rpt || { echo "FAIL placed $$item"; status=1; }; done; \
+  for item in $(GRADE_FINAL_ITEMS); do \
+      grep -q "^PASS $$item " $(2)/reports/check_floorplan.rpt || { echo "FAIL final $$item"; status=1; }; done; \
+  [ $$status -eq 0 ] && echo "check: PASS" || echo "check: FAIL"; } > $(3); \
+grep -q '^check: PASS' $(3)
+endef
+
+grade-floorplan:
+	@echo "grade-floorplan: $(GRADE_PLACED) and $(GRADE_RESULTS)/final.odb"
+	@$(call floorplan_run,$(GRADE_PLACED),$(GRADE_FLOORPLAN)/placed,FLOW_GRADE=135)
+	@$(call floorplan_run,$(GRADE_RESULTS)/final.odb,$(GRADE_FLOORPLAN)/final,FLOW_GRADE=135)
+	@$(call grade_floorplan_judge,$(GRADE_FLOORPLAN)/placed,$(GRADE_FLOORPLAN)/final,$(GRADE_FLOORPLAN)/grade_floorplan.rpt); \
+	    status=$$?; cat $(GRADE_FLOORPLAN)/grade_floorplan.rpt; exit $$status
+
+# The floorplan case spoils both databases, and each item that it spoils must
+# fail on both, utilization on the placed one
+grade-floorplan-bad: $(BAD_CASE)
+	@echo "grade-floorplan-bad: $(GRADE_PLACED) and $(GRADE_RESULTS)/final.odb with $(BAD_CASE)"
+	@$(call floorplan_run,$(GRADE_PLACED),$(GRADE_FLOORPLAN)/bad_placed,FLOW_GRADE=135 FLOW_CHECK_CASE=$(abspath $(BAD_CASE)))
+	@$(call floorplan_run,$(GRADE_RESULTS)/final.odb,$(GRADE_FLOORPLAN)/bad_final,FLOW_GRADE=135 FLOW_CHECK_CASE=$(abspath $(BAD_CASE)))
+	@if $(call grade_floorplan_judge,$(GRADE_FLOORPLAN)/bad_placed,$(GRADE_FLOORPLAN)/bad_final,$(GRADE_FLOORPLAN)/grade_floorplan_bad.rpt); then \
+	    cat $(GRADE_FLOORPLAN)/grade_floorplan_bad.rpt; echo "grade-floorplan-bad: the check passed $(BAD_CASE)"; exit 1; fi
+	@grep -E '^FAIL |^check:' $(GRADE_FLOORPLAN)/grade_floorplan_bad.rpt
+	@for item in $(BAD_CASE_FAILS); do \
+	    grep -q "^FAIL placed $$item$$" $(GRADE_FLOORPLAN)/grade_floorplan_bad.rpt \
+	        || { echo "grade-floorplan-bad: $$item was not caught on the placed database"; exit 1; }; done
+	@for item in $(filter-out utilization,$(BAD_CASE_FAILS)); do \
+	    grep -q "^FAIL final $$item$$" $(GRADE_FLOORPLAN)/grade_floorplan_bad.rpt \
+	        || { echo "grade-floorplan-bad: $$item was not caught on the final database"; exit 1; }; done
+	@echo "grade-floorplan-bad: failed as expected on $(BAD_CASE_FAILS)"
+
