@@ -1461,3 +1461,39 @@ grade-floorplan-bad: $(BAD_CASE)
 	        || { echo "grade-floorplan-bad: $$item was not caught on the final database"; exit 1; }; done
 	@echo "grade-floorplan-bad: failed as expected on $(BAD_CASE_FAILS)"
 
+# ------------------------------------------------------------------------------
+# Release 1.2 hand-off
+# ------------------------------------------------------------------------------
+
+# The views of release 1.2, timed at the grade's core period, from its final
+# layout and the IR runs of its own checks, into build/knapweed_dsr_135/handoff.
+# The bad cases of the read-back and of the model check then run on these
+# views, in folders of their own.
+.PHONY: grade-handoff grade-handoff-bad
+
+grade-handoff:
+	@$(MAKE) --no-print-directory handoff GRADE=135 IR_VOLTAGES=$(GRADE_CHECKS)/measure
+
+grade-handoff-bad:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-bad GRADE=135 HANDOFF_BAD=$(GRADE_CHECKS)/handoff_bad || status=1; \
+	$(MAKE) --no-print-directory model-check-bad GRADE=135 || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Release 1.2 sign-off
+# ------------------------------------------------------------------------------
+
+# The configuration names the run $(DESIGN)-135, and its folder is given so
+# that it stays apart from the other releases' whatever the name. Its
+# frozen table reads release 1.1's final DEF, which make eco1 writes.
+.PHONY: grade-signoff
+
+GRADE_SIGNOFF_JOBS ?= 6
+GRADE_SIGNOFF_OUT  := build/signoff/$(DESIGN)-135
+
+grade-signoff:
+	@for file in $(GRADE_CONFIGURATION) $(GRADE_DESIGN) $(ECO1_RESULTS)/final.def; do \
+	    test -s $$file || { echo "grade-signoff: $$file is missing"; exit 1; }; done
+	signoff run $(GRADE_CONFIGURATION) -j $(GRADE_SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT)
+
