@@ -1136,37 +1136,57 @@ eco1-floorplan-bad: $(BAD_CASE)
 	@echo "eco1-floorplan-bad: failed as expected on $(BAD_CASE_FAILS)"
 
 # ==============================================================================
-# Sign-off of both levels
+# Sign-off of three releases
 # ==============================================================================
 
-# Release 1.0 is built to GDS first. Five lanes then run side by side, each
-# a sequence of steps that goes on after a failed step, and the target fails
-# if any step fails. The ECO's steps wait for make eco1.
+# The patched sources and the grade's design file are written first. Six
+# lanes then run side by side, each a sequence of steps that goes on after a
+# failed step, and the target fails if any step fails. A step that reads
+# another step's results waits for it and is recorded as not run if that
+# failed. Release 1.0's flow (final) and the grade's flow (grade-final, make
+# GRADE=135 final) start at once, since the grade reads only the patched
+# sources.
 #
 #   lane      steps
-#   release   release-signoff (taps, sign-off with -j SIGNOFF_JOBS)
-#   eco1      eco1, then eco1-signoff (-j ECO1_SIGNOFF_JOBS)
-#   checks    release-checks, then eco1-checks and eco1-checks-bad
-#   drc       kit-drc
+#   release   final, then release-signoff (taps, sign-off with -j SIGNOFF_JOBS)
+#   eco1      eco1, release-checksums and outline-table, then eco1-signoff (-j ECO1_SIGNOFF_JOBS)
+#   checks    release-checks, eco1-checks, eco1-checks-bad, grade-checks, grade-checks-bad
+#   drc       kit-drc, then grade-kit-drc
 #   eco1-drc  eco1-kit-drc, once eco1 has passed
+#   grade     grade-final, then grade-signoff (-j GRADE_SIGNOFF_JOBS) once eco1 has passed
 #
-# A sign-off run took about 75 minutes, bound at its end by the routing and
-# DRC checks, and about 30 GB at -j 10, with its peak in the first 45 minutes
-# while the simulations, LVS and DRC tables run together. At about 3 GB a
-# job, both runs at -j 6 (36 GB), the own checks (3.5 GB) and the two kit
-# DRC runs (4.5 GB each) come to about 49 GB. The ECO's run therefore
+# A sign-off run took about 110 minutes in run 07 and about 20 GB at -j 6,
+# with its peak in the first 45 minutes while the simulations, LVS and DRC
+# tables run together. Both runs at -j 6, the own checks (3.5 GB) and the two
+# kit DRC runs (4.5 GB each) come to about 49 GB. The ECO's run therefore
 # starts only once ECO1_SIGNOFF_FREE_GB are available, or once release 1.0's
 # run has ended, so that a machine short of memory delays it rather than
-# failing it.
+# failing it. A third run beside the first two at their peak would pass the
+# machine's 47 GB, so the grade's run waits until GRADE_SIGNOFF_FREE_GB (its
+# own peak and a kit DRC run) have stayed available for GRADE_SIGNOFF_CALM
+# minutes in a row, or until release 1.0's or release 1.1's run has ended.
+#
+# With run 07's times (release 1.0's flow 10 minutes, own checks 42 and 30,
+# kit DRC 54) and a grade flow of 15 to 20 minutes, the first two runs end at
+# about minute 125, the checks lane at about minute 135 and the DRC lanes by
+# minute 120. The grade's run should start near minute 60, once the first two
+# are past their peak, so the target takes about 2 h 50 min, and up to about
+# 3 h 50 min where the grade's run has to wait for release 1.0's to end.
 
-.PHONY: signoff eco1-signoff signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc signoff-lane-eco1-drc
+.PHONY: signoff eco1-signoff signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc \
+        signoff-lane-eco1-drc signoff-lane-grade
 
-ECO1_SIGNOFF_JOBS    ?= 6
-ECO1_SIGNOFF_FREE_GB ?= 20
-ECO1_SIGNOFF_OUT     := build/signoff/$(DESIGN)-$(ECO1)
-SIGNOFF_STEPS        := build/signoff_steps
-SIGNOFF_LANES        := signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc signoff-lane-eco1-drc
-SIGNOFF_STEP_NAMES   := release-signoff eco1 eco1-signoff release-checks eco1-checks eco1-checks-bad kit-drc eco1-kit-drc
+ECO1_SIGNOFF_JOBS     ?= 6
+ECO1_SIGNOFF_FREE_GB  ?= 20
+ECO1_SIGNOFF_OUT      := build/signoff/$(DESIGN)-$(ECO1)
+GRADE_SIGNOFF_FREE_GB ?= 25
+GRADE_SIGNOFF_CALM    ?= 5
+SIGNOFF_STEPS         := build/signoff_steps
+SIGNOFF_LANES         := signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc \
+                         signoff-lane-eco1-drc signoff-lane-grade
+SIGNOFF_STEP_NAMES    := final release-signoff eco1 release-checksums outline-table eco1-signoff \
+                         release-checks eco1-checks eco1-checks-bad kit-drc eco1-kit-drc \
+                         grade-final grade-signoff grade-checks grade-checks-bad grade-kit-drc
 
 # The configuration names the run $(DESIGN)-$(ECO1), and its folder is
 # given so that it stays apart from release 1.0's whatever the name.
@@ -1185,46 +1205,65 @@ echo "$$verdict $$minutes min" > $(SIGNOFF_STEPS)/$(1).done; \
 echo "$$(date +%H:%M) $(1): $$verdict after $$minutes min"
 endef
 
-# Runs step $(2) on target $(3) once step $(1) has passed, and records it
-# as not run if that failed
+# Runs step $(2) on target $(3) once every step of $(1) has passed, and
+# records it as not run if one failed
 define signoff_after
-until [ -e $(SIGNOFF_STEPS)/$(1).done ]; do sleep 30; done; \
-if grep -q '^PASS' $(SIGNOFF_STEPS)/$(1).done; then $(call signoff_step,$(2),$(3)); \
-else echo "FAIL not run, $(1) failed" > $(SIGNOFF_STEPS)/$(2).done; echo "$$(date +%H:%M) $(2): not run, $(1) failed"; fi
+for before in $(1); do until [ -e $(SIGNOFF_STEPS)/$$before.done ]; do sleep 30; done; done; \
+failed=$$(for before in $(1); do grep -q '^PASS' $(SIGNOFF_STEPS)/$$before.done || echo $$before; done | xargs); \
+if [ -z "$$failed" ]; then $(call signoff_step,$(2),$(3)); \
+else echo "FAIL not run, $$failed failed" > $(SIGNOFF_STEPS)/$(2).done; echo "$$(date +%H:%M) $(2): not run, $$failed failed"; fi
 endef
 
-signoff: final
+# Memory available, in whole GB
+available_gb = $$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo)
+
+signoff:
 	@test "$(RESULTS)" = "build/$(DESIGN)" || { echo "signoff: release 1.0 is signed off in build/$(DESIGN), not $(RESULTS)"; exit 1; }
+	@$(MAKE) --no-print-directory grade-design
 	@rm -rf $(SIGNOFF_STEPS)
 	@mkdir -p $(SIGNOFF_STEPS)
 	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) $(SIGNOFF_LANES)
 	@echo "signoff: steps, logs in $(SIGNOFF_STEPS)"
 	@for step in $(SIGNOFF_STEP_NAMES); do \
-	    printf '  %-16s %s\n' $$step "$$(cat $(SIGNOFF_STEPS)/$$step.done 2>/dev/null || echo 'FAIL no record')"; done
+	    printf '  %-18s %s\n' $$step "$$(cat $(SIGNOFF_STEPS)/$$step.done 2>/dev/null || echo 'FAIL no record')"; done
 	@for step in $(SIGNOFF_STEP_NAMES); do \
 	    if ! grep -qs '^PASS' $(SIGNOFF_STEPS)/$$step.done && [ -s $(SIGNOFF_STEPS)/$$step.log ]; then \
 	        echo "$$step:"; grep -E 'FAIL|ERROR|failed|[Ee]rror' $(SIGNOFF_STEPS)/$$step.log | head -n 12 | sed 's/^/  /'; fi; done
 	@for step in $(SIGNOFF_STEP_NAMES); do grep -qs '^PASS' $(SIGNOFF_STEPS)/$$step.done || exit 1; done
 
 signoff-lane-release:
-	@$(call signoff_step,release-signoff,release-signoff)
+	@$(call signoff_step,final,final); \
+	$(call signoff_after,final,release-signoff,release-signoff)
 
 signoff-lane-eco1:
-	@$(call signoff_step,eco1,eco1); \
-	until [ -e $(SIGNOFF_STEPS)/release-signoff.done ] \
-	    || [ $$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo) -ge $(ECO1_SIGNOFF_FREE_GB) ]; do sleep 60; done; \
+	@$(call signoff_after,final,eco1,eco1); \
+	$(call signoff_after,eco1,release-checksums,release-checksums); \
+	$(call signoff_after,eco1,outline-table,outline-table); \
+	until [ -e $(SIGNOFF_STEPS)/release-signoff.done ] || [ $(available_gb) -ge $(ECO1_SIGNOFF_FREE_GB) ]; do sleep 60; done; \
 	$(call signoff_after,eco1,eco1-signoff,eco1-signoff)
 
 signoff-lane-checks:
-	@$(call signoff_step,release-checks,release-checks); \
+	@$(call signoff_after,final,release-checks,release-checks); \
 	$(call signoff_after,eco1,eco1-checks,eco1-checks); \
-	$(call signoff_after,eco1,eco1-checks-bad,eco1-checks-bad)
+	$(call signoff_after,eco1,eco1-checks-bad,eco1-checks-bad); \
+	$(call signoff_after,grade-final,grade-checks,grade-checks); \
+	$(call signoff_after,grade-final,grade-checks-bad,grade-checks-bad)
 
 signoff-lane-drc:
-	@$(call signoff_step,kit-drc,kit-drc)
+	@$(call signoff_after,final,kit-drc,kit-drc); \
+	$(call signoff_after,grade-final,grade-kit-drc,grade-kit-drc)
 
 signoff-lane-eco1-drc:
 	@$(call signoff_after,eco1,eco1-kit-drc,eco1-kit-drc)
+
+signoff-lane-grade:
+	@$(call signoff_step,grade-final,GRADE=135 final); \
+	calm=0; \
+	grep -q '^PASS' $(SIGNOFF_STEPS)/grade-final.done || calm=$(GRADE_SIGNOFF_CALM); \
+	until [ -e $(SIGNOFF_STEPS)/release-signoff.done ] || [ -e $(SIGNOFF_STEPS)/eco1-signoff.done ] \
+	    || [ $$calm -ge $(GRADE_SIGNOFF_CALM) ]; do \
+	    sleep 60; if [ $(available_gb) -ge $(GRADE_SIGNOFF_FREE_GB) ]; then calm=$$((calm + 1)); else calm=0; fi; done; \
+	$(call signoff_after,grade-final eco1,grade-signoff,grade-signoff)
 
 # ------------------------------------------------------------------------------
 # ECO 1 bench on release 1.0
