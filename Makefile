@@ -334,7 +334,7 @@ check-floorplan-bad: $(RESULTS)/$(CHECK_STAGE).odb $(BAD_CASE)
 # The branches are independent and .ci/run starts them side by side. The
 # scan and reset simulations of the placed netlist and their bad cases run in
 # make signoff, on the final netlists of both releases.
-ci: ci-function ci-eco1-function ci-flow ci-equivalence ci-early ci-checks
+ci: ci-function ci-eco1-function ci-flow ci-equivalence ci-early ci-checks ci-grade
 
 # Bench, mutants and the lock, by the sign-off tool
 ci-function:
@@ -1536,3 +1536,18 @@ grade-signoff:
 	    test -s $$file || { echo "grade-signoff: $$file is missing"; exit 1; }; done
 	signoff run $(GRADE_CONFIGURATION) -j $(GRADE_SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT)
 
+# ------------------------------------------------------------------------------
+# Release 1.2 continuous integration
+# ------------------------------------------------------------------------------
+
+# The grade's flow through global placement, the floorplan targets on it and
+# its constraints in every mode and corner, beside release 1.0's branches.
+# It reads only the patched sources, not release 1.1's layout.
+.PHONY: ci-grade
+
+ci-grade: $(GRADE_DESIGN)
+	$(MAKE) GRADE=135 gpl
+	@status=0; \
+	$(MAKE) GRADE=135 check-floorplan || status=1; \
+	signoff run $(GRADE_CONFIGURATION) --early $(GRADE_RESULTS)/4_global_place.def --out build/signoff/ci-early-135 || status=1; \
+	exit $$status
