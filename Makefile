@@ -1542,7 +1542,9 @@ grade-signoff:
 
 # The grade's flow through global placement, the floorplan targets on it and
 # its constraints in every mode and corner, beside release 1.0's branches.
-# It reads only the patched sources, not release 1.1's layout.
+# It reads only the patched sources, not release 1.1's layout. It took about
+# a minute from a clean checkout at 4 threads, so CI stays bound by the two
+# bench branches, about 13 minutes.
 .PHONY: ci-grade
 
 ci-grade: $(GRADE_DESIGN)
