@@ -342,7 +342,7 @@ check-floorplan-bad: $(RESULTS)/$(CHECK_STAGE).odb $(BAD_CASE)
 # The branches are independent and .ci/run starts them side by side. The
 # scan and reset simulations of the placed netlist and their bad cases run in
 # make signoff, on the final netlists of both releases.
-ci: ci-function ci-eco1-function ci-flow ci-equivalence ci-early ci-checks
+ci: ci-function ci-eco1-function ci-flow ci-equivalence ci-early ci-checks ci-grade
 
 # Bench, mutants and the lock, by the sign-off tool
 ci-function:
@@ -459,7 +459,7 @@ FLOODED_BAD_CASE := tests/cases/flooded_bad.patch
 # Runs +test=flooded on the RTL files listed in $(1), with log $(2)
 define flooded_run
 timeout $(FLOODED_SECONDS) $(call simulate_rtl,$(1),knapweed_dsr_tb,1,$(KIT_MODELS)) \
-    +test=flooded +period_ns=8.695 > $(2) 2>&1; status=$$?; \
+    +test=flooded +period_ns=$(BENCH_PERIOD_NS) > $(2) 2>&1; status=$$?; \
 [ $$status -ne 124 ] || echo "bench-flooded: no result within $(FLOODED_SECONDS) s" >> $(2); \
 grep -E '^BENCH (PASS|FAIL)|flagged of|^summary|no result' $(2); \
 [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2) && ! grep -q '^BENCH FAIL' $(2)
@@ -528,6 +528,8 @@ WORKLOAD_ACTIVITY ?= $(wildcard $(MEASURE_DIR)/workload.vcd)
 SHIFT_ACTIVITY    ?= $(wildcard $(MEASURE_DIR)/ir_shift.vcd)
 ACTIVITY_NETLIST  ?= $(RESULTS)/$(MEASURE_STAGE).v
 BENCH_FILES       := tb/knapweed_model.sv tb/knapweed_scene.sv tb/knapweed_dsr_tb.sv
+# Core period of the bench runs, that of the speed grade
+BENCH_PERIOD_NS   ?= $(or $(CORE_PERIOD_NS),8.695)
 
 MEASURE_CHECKS := check-stagger check-capture check-chains check-hold-share check-clocks ir
 MEASURE_BAD    := $(addsuffix -bad,$(MEASURE_CHECKS))
@@ -627,7 +629,7 @@ workload-activity:
 	@printf '%s\n' $(ACTIVITY_NETLIST) $(BENCH_FILES) tests/workload_dump.sv > $(MEASURE_DIR)/workload_activity/files.f
 	@echo "workload-activity: $(ACTIVITY_NETLIST)"
 	@timeout 3600 $(call simulate_netlist,$(MEASURE_DIR)/workload_activity/files.f,knapweed_dsr_tb,1,$(KIT_MODELS),$(MEASURE_DIR)/workload_activity/clock_to_q.sdf,) \
-	    +test=workload +period_ns=8.695 +vcd=$(abspath $(MEASURE_DIR))/workload_activity/workload.vcd \
+	    +test=workload +period_ns=$(BENCH_PERIOD_NS) +vcd=$(abspath $(MEASURE_DIR))/workload_activity/workload.vcd \
 	    >> $(MEASURE_LOGS)/workload-activity.log 2>&1 \
 	    || { tail -n 25 $(MEASURE_LOGS)/workload-activity.log; echo "workload-activity: the simulation failed"; exit 1; }
 	@grep -E '^workload-dump: |^BENCH (PASS|FAIL)' $(MEASURE_LOGS)/workload-activity.log
@@ -1109,11 +1111,11 @@ ECO1_FLOORPLAN  = $(ECO1_CHECKS)/floorplan
 # Runs the floorplan check on database $(1) in folder $(2), with extra environment $(3)
 define floorplan_run
 rm -rf $(2); mkdir -p $(2); \
-test -s $(1) || { echo "eco1-floorplan: no database at $(1)"; exit 1; }; \
+test -s $(1) || { echo "$@: no database at $(1)"; exit 1; }; \
 ln -s $(abspath $(1)) $(2)/$(notdir $(1)); \
 FLOW_RESULTS=$(2) FLOW_CHECK_STAGE=$(basename $(notdir $(1))) $(3) $(PNR) flow/check_floorplan.tcl \
     > $(2)/check_floorplan.log 2>&1; \
-test -s $(2)/reports/check_floorplan.rpt || { tail -n 25 $(2)/check_floorplan.log; echo "eco1-floorplan: no report from $(1)"; exit 1; }
+test -s $(2)/reports/check_floorplan.rpt || { tail -n 25 $(2)/check_floorplan.log; echo "$@: no report from $(1)"; exit 1; }
 endef
 
 eco1-floorplan:
@@ -1142,37 +1144,57 @@ eco1-floorplan-bad: $(BAD_CASE)
 	@echo "eco1-floorplan-bad: failed as expected on $(BAD_CASE_FAILS)"
 
 # ==============================================================================
-# Sign-off of both levels
+# Sign-off of three releases
 # ==============================================================================
 
-# Release 1.0 is built to GDS first. Five lanes then run side by side, each
-# a sequence of steps that goes on after a failed step, and the target fails
-# if any step fails. The ECO's steps wait for make eco1.
+# The patched sources and the grade's design file are written first. Six
+# lanes then run side by side, each a sequence of steps that goes on after a
+# failed step, and the target fails if any step fails. A step that reads
+# another step's results waits for it and is recorded as not run if that
+# failed. Release 1.0's flow (final) and the grade's flow (grade-final, make
+# GRADE=135 final) start at once, since the grade reads only the patched
+# sources.
 #
 #   lane      steps
-#   release   release-signoff (taps, sign-off with -j SIGNOFF_JOBS)
-#   eco1      eco1, then eco1-signoff (-j ECO1_SIGNOFF_JOBS)
-#   checks    release-checks, then eco1-checks and eco1-checks-bad
-#   drc       kit-drc
+#   release   final, then release-signoff (taps, sign-off with -j SIGNOFF_JOBS)
+#   eco1      eco1, release-checksums and outline-table, then eco1-signoff (-j ECO1_SIGNOFF_JOBS)
+#   checks    release-checks, eco1-checks, eco1-checks-bad, grade-checks, grade-checks-bad
+#   drc       kit-drc, then grade-kit-drc
 #   eco1-drc  eco1-kit-drc, once eco1 has passed
+#   grade     grade-final, then grade-signoff (-j GRADE_SIGNOFF_JOBS) once eco1 has passed
 #
-# A sign-off run took about 75 minutes, bound at its end by the routing and
-# DRC checks, and about 30 GB at -j 10, with its peak in the first 45 minutes
-# while the simulations, LVS and DRC tables run together. At about 3 GB a
-# job, both runs at -j 6 (36 GB), the own checks (3.5 GB) and the two kit
-# DRC runs (4.5 GB each) come to about 49 GB. The ECO's run therefore
+# A sign-off run took about 110 minutes in run 07 and about 20 GB at -j 6,
+# with its peak in the first 45 minutes while the simulations, LVS and DRC
+# tables run together. Both runs at -j 6, the own checks (3.5 GB) and the two
+# kit DRC runs (4.5 GB each) come to about 49 GB. The ECO's run therefore
 # starts only once ECO1_SIGNOFF_FREE_GB are available, or once release 1.0's
 # run has ended, so that a machine short of memory delays it rather than
-# failing it.
+# failing it. A third run beside the first two at their peak would pass the
+# machine's 47 GB, so the grade's run waits until GRADE_SIGNOFF_FREE_GB (its
+# own peak and a kit DRC run) have stayed available for GRADE_SIGNOFF_CALM
+# minutes in a row, or until release 1.0's or release 1.1's run has ended.
+#
+# With run 07's times (release 1.0's flow 10 minutes, own checks 42 and 30,
+# kit DRC 54) and a grade flow of 15 to 20 minutes, the first two runs end at
+# about minute 125, the checks lane at about minute 135 and the DRC lanes by
+# minute 120. The grade's run should start near minute 60, once the first two
+# are past their peak, so the target takes about 2 h 50 min, and up to about
+# 3 h 50 min where the grade's run has to wait for release 1.0's to end.
 
-.PHONY: signoff eco1-signoff signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc signoff-lane-eco1-drc
+.PHONY: signoff eco1-signoff signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc \
+        signoff-lane-eco1-drc signoff-lane-grade
 
-ECO1_SIGNOFF_JOBS    ?= 6
-ECO1_SIGNOFF_FREE_GB ?= 20
-ECO1_SIGNOFF_OUT     := build/signoff/$(DESIGN)-$(ECO1)
-SIGNOFF_STEPS        := build/signoff_steps
-SIGNOFF_LANES        := signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc signoff-lane-eco1-drc
-SIGNOFF_STEP_NAMES   := release-signoff eco1 eco1-signoff release-checks eco1-checks eco1-checks-bad kit-drc eco1-kit-drc
+ECO1_SIGNOFF_JOBS     ?= 6
+ECO1_SIGNOFF_FREE_GB  ?= 20
+ECO1_SIGNOFF_OUT      := build/signoff/$(DESIGN)-$(ECO1)
+GRADE_SIGNOFF_FREE_GB ?= 25
+GRADE_SIGNOFF_CALM    ?= 5
+SIGNOFF_STEPS         := build/signoff_steps
+SIGNOFF_LANES         := signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc \
+                         signoff-lane-eco1-drc signoff-lane-grade
+SIGNOFF_STEP_NAMES    := final release-signoff eco1 release-checksums outline-table eco1-signoff \
+                         release-checks eco1-checks eco1-checks-bad kit-drc eco1-kit-drc \
+                         grade-final grade-signoff grade-checks grade-checks-bad grade-kit-drc
 
 # The configuration names the run $(DESIGN)-$(ECO1), and its folder is
 # given so that it stays apart from release 1.0's whatever the name.
@@ -1191,46 +1213,65 @@ echo "$$verdict $$minutes min" > $(SIGNOFF_STEPS)/$(1).done; \
 echo "$$(date +%H:%M) $(1): $$verdict after $$minutes min"
 endef
 
-# Runs step $(2) on target $(3) once step $(1) has passed, and records it
-# as not run if that failed
+# Runs step $(2) on target $(3) once every step of $(1) has passed, and
+# records it as not run if one failed
 define signoff_after
-until [ -e $(SIGNOFF_STEPS)/$(1).done ]; do sleep 30; done; \
-if grep -q '^PASS' $(SIGNOFF_STEPS)/$(1).done; then $(call signoff_step,$(2),$(3)); \
-else echo "FAIL not run, $(1) failed" > $(SIGNOFF_STEPS)/$(2).done; echo "$$(date +%H:%M) $(2): not run, $(1) failed"; fi
+for before in $(1); do until [ -e $(SIGNOFF_STEPS)/$$before.done ]; do sleep 30; done; done; \
+failed=$$(for before in $(1); do grep -q '^PASS' $(SIGNOFF_STEPS)/$$before.done || echo $$before; done | xargs); \
+if [ -z "$$failed" ]; then $(call signoff_step,$(2),$(3)); \
+else echo "FAIL not run, $$failed failed" > $(SIGNOFF_STEPS)/$(2).done; echo "$$(date +%H:%M) $(2): not run, $$failed failed"; fi
 endef
 
-signoff: final
+# Memory available, in whole GB
+available_gb = $$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo)
+
+signoff:
 	@test "$(RESULTS)" = "build/$(DESIGN)" || { echo "signoff: release 1.0 is signed off in build/$(DESIGN), not $(RESULTS)"; exit 1; }
+	@$(MAKE) --no-print-directory grade-design
 	@rm -rf $(SIGNOFF_STEPS)
 	@mkdir -p $(SIGNOFF_STEPS)
 	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) $(SIGNOFF_LANES)
 	@echo "signoff: steps, logs in $(SIGNOFF_STEPS)"
 	@for step in $(SIGNOFF_STEP_NAMES); do \
-	    printf '  %-16s %s\n' $$step "$$(cat $(SIGNOFF_STEPS)/$$step.done 2>/dev/null || echo 'FAIL no record')"; done
+	    printf '  %-18s %s\n' $$step "$$(cat $(SIGNOFF_STEPS)/$$step.done 2>/dev/null || echo 'FAIL no record')"; done
 	@for step in $(SIGNOFF_STEP_NAMES); do \
 	    if ! grep -qs '^PASS' $(SIGNOFF_STEPS)/$$step.done && [ -s $(SIGNOFF_STEPS)/$$step.log ]; then \
 	        echo "$$step:"; grep -E 'FAIL|ERROR|failed|[Ee]rror' $(SIGNOFF_STEPS)/$$step.log | head -n 12 | sed 's/^/  /'; fi; done
 	@for step in $(SIGNOFF_STEP_NAMES); do grep -qs '^PASS' $(SIGNOFF_STEPS)/$$step.done || exit 1; done
 
 signoff-lane-release:
-	@$(call signoff_step,release-signoff,release-signoff)
+	@$(call signoff_step,final,final); \
+	$(call signoff_after,final,release-signoff,release-signoff)
 
 signoff-lane-eco1:
-	@$(call signoff_step,eco1,eco1); \
-	until [ -e $(SIGNOFF_STEPS)/release-signoff.done ] \
-	    || [ $$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo) -ge $(ECO1_SIGNOFF_FREE_GB) ]; do sleep 60; done; \
+	@$(call signoff_after,final,eco1,eco1); \
+	$(call signoff_after,eco1,release-checksums,release-checksums); \
+	$(call signoff_after,eco1,outline-table,outline-table); \
+	until [ -e $(SIGNOFF_STEPS)/release-signoff.done ] || [ $(available_gb) -ge $(ECO1_SIGNOFF_FREE_GB) ]; do sleep 60; done; \
 	$(call signoff_after,eco1,eco1-signoff,eco1-signoff)
 
 signoff-lane-checks:
-	@$(call signoff_step,release-checks,release-checks); \
+	@$(call signoff_after,final,release-checks,release-checks); \
 	$(call signoff_after,eco1,eco1-checks,eco1-checks); \
-	$(call signoff_after,eco1,eco1-checks-bad,eco1-checks-bad)
+	$(call signoff_after,eco1,eco1-checks-bad,eco1-checks-bad); \
+	$(call signoff_after,grade-final,grade-checks,grade-checks); \
+	$(call signoff_after,grade-final,grade-checks-bad,grade-checks-bad)
 
 signoff-lane-drc:
-	@$(call signoff_step,kit-drc,kit-drc)
+	@$(call signoff_after,final,kit-drc,kit-drc); \
+	$(call signoff_after,grade-final,grade-kit-drc,grade-kit-drc)
 
 signoff-lane-eco1-drc:
 	@$(call signoff_after,eco1,eco1-kit-drc,eco1-kit-drc)
+
+signoff-lane-grade:
+	@$(call signoff_step,grade-final,GRADE=135 final); \
+	calm=0; \
+	grep -q '^PASS' $(SIGNOFF_STEPS)/grade-final.done || calm=$(GRADE_SIGNOFF_CALM); \
+	until [ -e $(SIGNOFF_STEPS)/release-signoff.done ] || [ -e $(SIGNOFF_STEPS)/eco1-signoff.done ] \
+	    || [ $$calm -ge $(GRADE_SIGNOFF_CALM) ]; do \
+	    sleep 60; if [ $(available_gb) -ge $(GRADE_SIGNOFF_FREE_GB) ]; then calm=$$((calm + 1)); else calm=0; fi; done; \
+	$(call signoff_after,grade-final eco1,grade-signoff,grade-signoff)
 
 # ------------------------------------------------------------------------------
 # ECO 1 bench on release 1.0
@@ -1260,7 +1301,7 @@ eco1-bench-release: $(ECO1_RESULTS)/design.json
 	while read -r plusargs; do \
 	    run=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); log=$(ECO1_RELEASE)/$$run.log; \
 	    timeout $(ECO1_RELEASE_SECONDS) $(call simulate_rtl,$(ECO1_RELEASE)/files.f,knapweed_dsr_tb,1,$(KIT_MODELS)) \
-	        $$plusargs +period_ns=8.695 < /dev/null > $$log 2>&1; code=$$?; \
+	        $$plusargs +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; code=$$?; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
 	    if ! { [ "$$verdict" = "BENCH PASS" ] && [ $$code -eq 0 ]; } && ! { [ "$$verdict" = "BENCH FAIL" ] && [ $$code -eq 1 ]; }; then \
 	        tail -n 5 $$log; echo "eco1-bench-release: $$run ended without a verdict (exit $$code), log in $$log"; status=1; fi; \
@@ -1380,3 +1421,143 @@ RELEASE_CHECKSUMS := runs/release_checksums.sha256
 
 release-checksums:
 	@grep -v '^#' $(RELEASE_CHECKSUMS) | sha256sum --check --strict -
+
+# ==============================================================================
+# Release 1.2: own checks on the grade's layout
+# ==============================================================================
+
+# The release targets run again under GRADE=135, which names the grade's
+# results folder, the patched RTL and the core period, with work folders of
+# their own beside it, so that the figures of releases 1.0 and 1.1 stay. The
+# measurement reports go to the grade's reports folder. Like release 1.1's
+# checks, they read the layout as it stands and never rebuild it.
+
+.PHONY: grade-checks grade-checks-bad grade-kit-drc grade-floorplan grade-floorplan-bad
+
+GRADE_CONFIGURATION := signoff/$(DESIGN)_135.toml
+GRADE_CHECKS        := $(GRADE_RESULTS)_checks
+GRADE_CHECK_LIST    := check-taps activity measure scan-sim reset-x bench-flooded
+GRADE_BAD_LIST      := check-taps-bad measure-bad scan-sim-bad
+
+GRADE_OVERRIDES = GRADE=135 LOGS=$(GRADE_CHECKS)/logs BENCH_FILES="$(ECO1_BENCH_FILES)" \
+                  TAPS_CONFIGURATION=$(GRADE_CONFIGURATION) \
+                  MEASURE_DIR=$(GRADE_CHECKS)/measure SIM_BUILD=$(GRADE_CHECKS)/scan_sim
+
+grade-checks: $(ECO1_RESULTS)/design.json
+	@status=0; \
+	for check in $(GRADE_CHECK_LIST); do $(MAKE) --no-print-directory $$check $(GRADE_OVERRIDES) || status=1; done; \
+	$(MAKE) --no-print-directory grade-floorplan || status=1; \
+	exit $$status
+
+# The cases that spoil a layout or a netlist. The spoiled RTL, bench and GDS
+# cases read no layout and stay with release 1.0.
+grade-checks-bad: $(ECO1_RESULTS)/design.json
+	@status=0; \
+	for check in $(GRADE_BAD_LIST); do $(MAKE) --no-print-directory $$check $(GRADE_OVERRIDES) || status=1; done; \
+	$(MAKE) --no-print-directory grade-floorplan-bad || status=1; \
+	exit $$status
+
+grade-kit-drc:
+	@$(MAKE) --no-print-directory kit-drc KIT_DRC_GDS=$(GRADE_RESULTS)/final.gds KIT_DRC_DIR=$(GRADE_CHECKS)/kit_drc
+
+# The placed database is held to every item. Clock tree, hold and timing
+# repair add cell area after placement (release 1.0's final layout stood at
+# 58.4%), so the final database is held to every item but utilization, which
+# its report gives as info.
+GRADE_FLOORPLAN       := $(GRADE_CHECKS)/floorplan
+GRADE_PLACED          := $(GRADE_RESULTS)/5_detail_place.odb
+GRADE_PLACED_ITEMS    := outline utilization macro_legal macro_orientation macro_rows keepouts pin_sides \
+                         routing_layers scan_chains
+GRADE_FINAL_ITEMS     := $(filter-out utilization,$(GRADE_PLACED_ITEMS))
+
+# Judges the reports of the placed and final checks in folders $(1) and $(2)
+# into $(3), and fails on any item that is missing or fails
+define grade_floorplan_judge
+{ sed 's/^/placed  /' $(1)/reports/check_floorplan.rpt; \
+  sed -E 's/^(PASS|FAIL) utilization /info utilization /; s/^/final   /' $(2)/reports/check_floorplan.rpt; \
+  status=0; \
+  for item in $(GRADE_PLACED_ITEMS); do \
+      grep -q "^PASS $$item " $(1)/reports/check_floorplan.rpt || { echo "FAIL placed $$item"; status=1; }; done; \
+  for item in $(GRADE_FINAL_ITEMS); do \
+      grep -q "^PASS $$item " $(2)/reports/check_floorplan.rpt || { echo "FAIL final $$item"; status=1; }; done; \
+  [ $$status -eq 0 ] && echo "check: PASS" || echo "check: FAIL"; } > $(3); \
+grep -q '^check: PASS' $(3)
+endef
+
+grade-floorplan:
+	@echo "grade-floorplan: $(GRADE_PLACED) and $(GRADE_RESULTS)/final.odb"
+	@$(call floorplan_run,$(GRADE_PLACED),$(GRADE_FLOORPLAN)/placed,FLOW_GRADE=135)
+	@$(call floorplan_run,$(GRADE_RESULTS)/final.odb,$(GRADE_FLOORPLAN)/final,FLOW_GRADE=135)
+	@$(call grade_floorplan_judge,$(GRADE_FLOORPLAN)/placed,$(GRADE_FLOORPLAN)/final,$(GRADE_FLOORPLAN)/grade_floorplan.rpt); \
+	    status=$$?; cat $(GRADE_FLOORPLAN)/grade_floorplan.rpt; exit $$status
+
+# The floorplan case spoils both databases, and each item that it spoils must
+# fail on both, utilization on the placed one
+grade-floorplan-bad: $(BAD_CASE)
+	@echo "grade-floorplan-bad: $(GRADE_PLACED) and $(GRADE_RESULTS)/final.odb with $(BAD_CASE)"
+	@$(call floorplan_run,$(GRADE_PLACED),$(GRADE_FLOORPLAN)/bad_placed,FLOW_GRADE=135 FLOW_CHECK_CASE=$(abspath $(BAD_CASE)))
+	@$(call floorplan_run,$(GRADE_RESULTS)/final.odb,$(GRADE_FLOORPLAN)/bad_final,FLOW_GRADE=135 FLOW_CHECK_CASE=$(abspath $(BAD_CASE)))
+	@if $(call grade_floorplan_judge,$(GRADE_FLOORPLAN)/bad_placed,$(GRADE_FLOORPLAN)/bad_final,$(GRADE_FLOORPLAN)/grade_floorplan_bad.rpt); then \
+	    cat $(GRADE_FLOORPLAN)/grade_floorplan_bad.rpt; echo "grade-floorplan-bad: the check passed $(BAD_CASE)"; exit 1; fi
+	@grep -E '^FAIL |^check:' $(GRADE_FLOORPLAN)/grade_floorplan_bad.rpt
+	@for item in $(BAD_CASE_FAILS); do \
+	    grep -q "^FAIL placed $$item$$" $(GRADE_FLOORPLAN)/grade_floorplan_bad.rpt \
+	        || { echo "grade-floorplan-bad: $$item was not caught on the placed database"; exit 1; }; done
+	@for item in $(filter-out utilization,$(BAD_CASE_FAILS)); do \
+	    grep -q "^FAIL final $$item$$" $(GRADE_FLOORPLAN)/grade_floorplan_bad.rpt \
+	        || { echo "grade-floorplan-bad: $$item was not caught on the final database"; exit 1; }; done
+	@echo "grade-floorplan-bad: failed as expected on $(BAD_CASE_FAILS)"
+
+# ------------------------------------------------------------------------------
+# Release 1.2 hand-off
+# ------------------------------------------------------------------------------
+
+# The views of release 1.2, timed at the grade's core period, from its final
+# layout and the IR runs of its own checks, into build/knapweed_dsr_135/handoff.
+# The bad cases of the read-back and of the model check then run on these
+# views, in folders of their own.
+.PHONY: grade-handoff grade-handoff-bad
+
+grade-handoff:
+	@$(MAKE) --no-print-directory handoff GRADE=135 IR_VOLTAGES=$(GRADE_CHECKS)/measure
+
+grade-handoff-bad:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-bad GRADE=135 HANDOFF_BAD=$(GRADE_CHECKS)/handoff_bad || status=1; \
+	$(MAKE) --no-print-directory model-check-bad GRADE=135 || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Release 1.2 sign-off
+# ------------------------------------------------------------------------------
+
+# The configuration names the run $(DESIGN)-135, and its folder is given so
+# that it stays apart from the other releases' whatever the name. Its
+# frozen table reads release 1.1's final DEF, which make eco1 writes.
+.PHONY: grade-signoff
+
+GRADE_SIGNOFF_JOBS ?= 6
+GRADE_SIGNOFF_OUT  := build/signoff/$(DESIGN)-135
+
+grade-signoff:
+	@for file in $(GRADE_CONFIGURATION) $(GRADE_DESIGN) $(ECO1_RESULTS)/final.def; do \
+	    test -s $$file || { echo "grade-signoff: $$file is missing"; exit 1; }; done
+	signoff run $(GRADE_CONFIGURATION) -j $(GRADE_SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT)
+
+# ------------------------------------------------------------------------------
+# Release 1.2 continuous integration
+# ------------------------------------------------------------------------------
+
+# The grade's flow through global placement, the floorplan targets on it and
+# its constraints in every mode and corner, beside release 1.0's branches.
+# It reads only the patched sources, not release 1.1's layout. It took about
+# a minute from a clean checkout at 4 threads, so CI stays bound by the two
+# bench branches, about 13 minutes.
+.PHONY: ci-grade
+
+ci-grade: $(GRADE_DESIGN)
+	$(MAKE) GRADE=135 gpl
+	@status=0; \
+	$(MAKE) GRADE=135 check-floorplan || status=1; \
+	signoff run $(GRADE_CONFIGURATION) --early $(GRADE_RESULTS)/4_global_place.def --out build/signoff/ci-early-135 || status=1; \
+	exit $$status
