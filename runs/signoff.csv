@@ -14,6 +14,21 @@ knapweed_dsr,setup_slack_ns,1.29523
 knapweed_dsr,synth_cells,23814
 knapweed_dsr,timed_endpoints,26181
 knapweed_dsr,wire_length_um,2.16711e+06
+knapweed_dsr-135,bench_frame_cycles,22420
+knapweed_dsr-135,bench_pixels_per_cycle,1
+knapweed_dsr-135,cell_area_um2,556772
+knapweed_dsr-135,core_area_um2,3.77606e+06
+knapweed_dsr-135,die_area_um2,3.95089e+06
+knapweed_dsr-135,excepted_endpoints,4762
+knapweed_dsr-135,exceptions,21
+knapweed_dsr-135,hold_slack_ns,0.113504
+knapweed_dsr-135,max_delays_ns,27.407
+knapweed_dsr-135,period_ns,7.407
+knapweed_dsr-135,power_mw,171.204
+knapweed_dsr-135,setup_slack_ns,0.688789
+knapweed_dsr-135,synth_cells,23719
+knapweed_dsr-135,timed_endpoints,26316
+knapweed_dsr-135,wire_length_um,2.1739e+06
 knapweed_dsr-eco1,bench_frame_cycles,22420
 knapweed_dsr-eco1,bench_pixels_per_cycle,1
 knapweed_dsr-eco1,cell_area_um2,548056
