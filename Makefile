@@ -1173,6 +1173,8 @@ eco1-floorplan-bad: $(BAD_CASE)
 # machine's 47 GB, so the grade's run waits until GRADE_SIGNOFF_FREE_GB (its
 # own peak and a kit DRC run) have stayed available for GRADE_SIGNOFF_CALM
 # minutes in a row, or until release 1.0's or release 1.1's run has ended.
+# With all three at -j 6, the first try of run 08 had only about 5 GB left
+# while they overlapped, so the grade's run takes -j 5.
 #
 # With run 07's times (release 1.0's flow 10 minutes, own checks 42 and 30,
 # kit DRC 54) and a grade flow of 15 to 20 minutes, the first two runs end at
@@ -1536,7 +1538,7 @@ grade-handoff-bad:
 # frozen table reads release 1.1's final DEF, which make eco1 writes.
 .PHONY: grade-signoff
 
-GRADE_SIGNOFF_JOBS ?= 6
+GRADE_SIGNOFF_JOBS ?= 5
 GRADE_SIGNOFF_OUT  := build/signoff/$(DESIGN)-135
 
 grade-signoff:
