@@ -15,7 +15,8 @@ of global routing and DRC counts the router's and the kit deck's markers.
 Area is standard-cell area without the macros, the fill and the decap
 cells. Run 06 timed run 05's layout again to explain a difference and built
 nothing. Run 07 gives release 1.1, the ECO layout, and rebuilt release 1.0
-unchanged beside it.
+unchanged beside it. Run 08 gives release 1.2, the 135 MHz grade, with its
+timing at 7.407 ns, and rebuilt releases 1.0 and 1.1 unchanged beside it.
 
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -27,6 +28,7 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 05     a9f68b6   sign-off          +1.295    0         +0.079     0         0      547,742      `05 Release 1.0`_
 06     a9f68b6   timing only       +1.295    0         n/a        n/a       n/a    547,742      `06 Port paths`_
 07     609bea2   sign-off, ECO     +1.295    0         +0.079     0         0      547,918      `07 Release 1.1`_
+08     8a653c5   sign-off, 135     +0.689    0         +0.114     0         0      556,772      `08 Release 1.2`_
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 
 .. _01 First synthesis: 01_first_synthesis.rst
@@ -36,3 +38,4 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 .. _05 Release 1.0: 05_release.rst
 .. _06 Port paths: 06_port_paths.rst
 .. _07 Release 1.1: 07_release_1_1.rst
+.. _08 Release 1.2: 08_release_1_2.rst
