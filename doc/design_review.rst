@@ -14,10 +14,11 @@ R2, R5, R10 and R12 as noted. C6 was found by the bench after RTL freeze and
 changed the frame search of the ingress. E1 to E4 come from the review of the
 status change of release 1.1, which is built as a functional ECO of release
 1.0, and E5 to E10 from a second review of that change against the changed
-documents and the RTL patch. Findings from S1 on come from the review of
-the 135 MHz speed grade, release 1.2, which is a new layout of release
-1.1's function. Every fix is part of Knapweed-DSR Specification and
-Knapweed-DSR Interface. Each finding is listed below with the bench run or
+documents and the RTL patch. S1 to S4 come from the review of the
+135 MHz speed grade, release 1.2, which is a new layout of release 1.1's
+function, and S5 to S11 from a second review of the grade against the
+changed documents, settings and scripts and its first layout. Every fix is
+part of Knapweed-DSR Specification and Knapweed-DSR Interface. Each finding is listed below with the bench run or
 flow check that covers it, and the status says whether that run has passed.
 
 .. list-table::
@@ -359,8 +360,8 @@ flow check that covers it, and the status says whether that run has passed.
        the grade under 2% larger than release 1.1's adds a row to each
        band. The die becomes 2,476.80 x 1,602.72 um, rows N1 and N2, the
        west and east pin windows and the north taps (y = 1,593.16 um) move,
-       the frozen check of outline and pins fails, and the die area of
-       4,007,067 um² breaks the goal of 3,990,000 um².
+       and the frozen check of outline and pins fails. Three such steps
+       break the die-area goal (4,007,067 against 3,990,000 um²).
      - high
      - The grade reads the die, the core and so the rows, the macro places
        and every pin place from a table written from release 1.1's final
@@ -372,7 +373,10 @@ flow check that covers it, and the status says whether that run has passed.
        release 1.1's final layout, the die-area goal, the own utilization
        check on the grade's placed design, and release 1.0's netlists and
        DEF compared with their checksums.
-     - FIG(status S1)
+     - passes in run 08: the frozen check found no change of ports, pins,
+       pin order or outline, the die is 3,950,892 um², the placed
+       utilization 57.2%, and releases 1.0's and 1.1's netlists and DEF
+       equal their checksums
    * - S2
      - A second early clock for the macros was planned, but release 1.0
        already clocks every macro 1.0 ns ahead of its group's registers,
@@ -391,7 +395,9 @@ flow check that covers it, and the status says whether that run has passed.
      - Flow report of the lead of each macro at every corner, sign-off
        setup on the read paths and the macro inputs, and hold at the fast
        corner.
-     - FIG(status S2)
+     - passes in run 08: leads of 1.461 to 1.505 ns at the slow corner
+       and 0.591 to 0.667 ns at the fast corner; sign-off +1.198 ns on the
+       read paths, +1.750 ns setup and +0.313 ns hold on the macro inputs
    * - S3
      - Paths that fail only under the flow's margins cannot be listed and
        left, because the routing stage stops before detailed routing when a
@@ -409,7 +415,11 @@ flow check that covers it, and the status says whether that run has passed.
      - Flow timing at global routing and after routing under the margins,
        and sign-off setup and hold on every stream port in all three
        modes.
-     - FIG(status S3)
+     - passes in run 08: the routing stage met its 0.1 ns limit at
+       global routing, the flow's final stream-port slack is +0.101 ns
+       setup and +0.084 ns hold under the margins, and sign-off passed
+       every mode, with +0.689 ns setup and +0.242 ns hold on the stream
+       ports in the func mode
    * - S4
      - Taking releases 1.0 and 1.1 out of ``make signoff`` and proving them
        by identical files fails, because the GDS writer puts the time into
@@ -422,4 +432,108 @@ flow check that covers it, and the status says whether that run has passed.
        judge the GDS.
      - The release run of release 1.2: SIGNOFF PASS for releases 1.0, 1.1
        and 1.2, and the checksum comparison.
-     - FIG(status S4)
+     - done in run 08: SIGNOFF PASS for releases 1.0, 1.1 and 1.2 in one
+       ``make signoff``, with the checksums equal
+   * - S5
+     - Release 1.2 had no sign-off, own-check or hand-off target, and
+       ``make signoff`` held only releases 1.0 and 1.1. Run with
+       ``RESULTS=build/knapweed_dsr_135`` but without ``GRADE=135``, the
+       hand-off would have written the functional SDC, the timing models
+       and the workload's activity at 8.695 ns, because ``CORE_PERIOD_NS``
+       is then not set, and the IR drop would read about 15% low.
+     - high
+     - Sign-off, own checks, bad cases, the kit's DRC and the hand-off of
+       the grade run under ``GRADE=135`` with work folders of their own,
+       and ``make signoff`` has a lane for the grade. Make refuses the
+       grade's results folder without ``GRADE=135``. The read-back of the
+       written SDC does not check the period.
+     - The release run of release 1.2, and ``make -n handoff
+       RESULTS=build/knapweed_dsr_135``, which stops.
+     - done: run 08 ran the grade's lanes, and ``make -n handoff
+       RESULTS=build/knapweed_dsr_135`` stops with the message to give
+       ``GRADE=135``; the period of the written SDC is still not checked
+       by the read-back
+   * - S6
+     - Each port cell was chosen from the worst hold of every path through
+       the port buffer. ``out_tready`` drives a stall flop one gate away
+       and the pop logic of the output buffer, so its trunk took
+       ``sg13g2_dlygate4sd3_1`` (0.92 ns), which with a 0.30 ns hold cell
+       left ``out_tready`` to ``u_output.head[23]`` at −0.48 ns in the first
+       clock tree run. The patterns also take the output ports, which the
+       specification did not name.
+     - medium
+     - The choice stops at the largest cell that keeps setup through the
+       port above the stage's margin, and hold repair adds what the short
+       branches still need. Outputs are named in Knapweed-DSR
+       Specification, section 12.4.
+     - The clock tree stage's port cell report, and sign-off setup and
+       hold on every stream port in all three modes.
+     - passes in run 08: 15 ports took ``sg13g2_buf_1`` (three bound by
+       setup), 25 ``sg13g2_dlygate4sd1_1``, 2 ``sg13g2_dlygate4sd2_1`` and
+       103 ``sg13g2_dlygate4sd3_1``; sign-off as in S3
+   * - S7
+     - The lead is made by delaying the registers' branches, by 0.57 ns at
+       the slow corner in the functional mode and by about 0.8 ns in the
+       test modes, and it shrinks to about 0.6 ns at the fast corner. Port
+       paths count from the mean register arrival without reconvergence
+       credit, so they lose about 0.06 ns more than the plain projection.
+       The integration notes gave only the slow functional insertion delay.
+     - medium
+     - Knapweed-DSR Specification, sections 12.2 and 12.3 state both. The
+       integration notes give the grade's insertion delays from the own
+       clock measurement of its routed layout.
+     - Own clock measurement on release 1.2's final layout.
+     - done: the integration notes give run 08's insertion delays of
+       every clock at three corners (``core_clk`` mean 2.91 ns slow,
+       1.21 ns fast)
+   * - S8
+     - The plan said that the stage fails below the full lead of 1.5 ns,
+       while the setting fails below 1.4 ns, which nine of the 11 macros
+       would have missed by up to 0.04 ns. Each macro is compared with the
+       registers of its own scan group, while the read data of stages 1 to
+       3 land in another group, up to 0.15 ns away. Under the margins the
+       read side needs at least 1.407 ns of lead and release 1.1's input
+       side allowed at most 1.328 ns, and the check has no ceiling.
+     - low
+     - Knapweed-DSR Specification, section 12.3 gives the setting of
+       1.5 ns and the least lead of 1.4 ns. No ceiling is added, because
+       the input side is timed by every repair of the flow and by sign-off,
+       and the new synthesis at 7.407 ns shortens it.
+     - The clock tree stage's lead report of every macro, and sign-off
+       setup and hold on the macro inputs.
+     - open as stated: the leads of run 08 are all above 1.4 ns and the
+       macro inputs pass sign-off, but the stage has no ceiling
+   * - S9
+     - The utilization band is checked on the placed design, while the
+       tree and repair add more: 58.2% after the tree and 58.6% after
+       routing in the first run (release 1.0: 58.4% routed). Hold repair
+       pays its margin twice under the crosstalk allowance, which added
+       about 1,100 hold cells at global routing.
+     - low
+     - The band applies to the placed design in both grades, as in release
+       1.0, and the routed figure is reported beside it. The hold margins
+       stay, because sign-off's hold slack rests on them.
+     - The own floorplan check on the grade's placed and final databases.
+     - open as stated: 57.2% placed and 58.6% routed in run 08, the
+       band checked on the placed design only
+   * - S10
+     - Row S1 gave 4,007,067 um² for one row more in each band. One row per
+       band gives 3,969,617 um², inside the goal, so the die-area goal does
+       not catch it.
+     - low
+     - Row S1 and Knapweed-DSR Specification, section 12.5 corrected. The
+       frozen check of outline and pins is the guard.
+     - Sign-off frozen check of release 1.2.
+     - done: the frozen check passed in run 08
+   * - S11
+     - The documents said that the abstract's blockages are release 1.1's,
+       while the abstract's obstructions follow the new routing on Metal1
+       to Metal5, and the frozen check keeps only ports, pins, pin order
+       and outline.
+     - low
+     - The documents say that the outline, pins and supply taps of the
+       abstract are release 1.1's and its obstructions are those of the new
+       layout. The chip routes only TopMetal2 over the block.
+     - Hand-off read-back of release 1.2's abstract.
+     - done: the read-back in run 08 found 286 pins, release 1.1's
+       outline and 12 supply taps on their straps

@@ -357,9 +357,11 @@ sign-off power on the workload is 145.8 mW. The sign-off configuration of releas
 Release 1.2 is the 135 MHz speed grade. It has release 1.1's function,
 register map and ID with ``core_clk`` at 7.407 ns, and it is a new layout
 from synthesis, not an ECO. It takes the place of release 1.1 in the chip
-without a change of floorplan: the outline, the pins and their order, the
-supply taps and the abstract's blockages are release 1.1's, and sign-off's
-frozen check holds them to release 1.1's final layout. Releases 1.0 and
+without a change of floorplan: the outline, the pins and their order and
+the supply taps are release 1.1's, and sign-off's frozen check holds the
+outline and pins to release 1.1's final layout. The abstract's
+obstructions on Metal1 to Metal5 follow the new routing, and TopMetal2
+stays free for the chip, as in section 1. Releases 1.0 and
 1.1 stay the 115 MHz grade. The grade is given in Knapweed-DSR
 Specification, section 12.
 
@@ -375,26 +377,46 @@ Item                           Release 1.1 (115 MHz)     Release 1.2 (135 MHz)
 ``fabric_clk``, ``scan_clk``   20 ns                     20 ns
 outline, pins, pin order       2,476.80 x 1,595.16 um,   the same, held by the frozen check
                                286 pins
-supply taps, LEF blockages     sections 4.2 and 7        the same
+supply taps                    section 4.2               the same
+LEF obstructions               Metal1 to Metal5          Metal1 to Metal5, new routing
 port budgets outside           3.5, 4.3, 11 and 8 ns     the same
 left inside, input streams     4.935 ns                  3.647 ns
 left inside, output stream     4.135 ns                  2.847 ns
-``core_clk`` insertion delay,  2.32 ns                   FIG(core_clk insertion slow mean)
+``core_clk`` insertion delay,  2.32 ns                   2.91 ns (table below)
 slow mean
-scan chains                    16, 249 to 250 flops      16, FIG(chain lengths) flops,
+scan chains                    16, 249 to 250 flops      16, 249 to 250 flops,
                                                          stitched anew
-power, workload (sign-off)     145.8 mW                  FIG(workload power at 135 MHz)
-IR drop at 1.25 x, workload    0.90% (VDD)               FIG(IR drop workload)
-IR drop at 1.25 x, shift       0.27% (VDD)               FIG(IR drop shift)
+power, workload (sign-off)     145.8 mW                  171.2 mW
+IR drop at 1.25 x, workload    0.90% (VDD)               1.01% (VDD), 1.02% (VSS)
+IR drop at 1.25 x, shift       0.27% (VDD)               0.26% (VDD)
 timing models                  func at 8.695 ns          func at 7.407 ns
 ID                             0x4B44_0212               0x4B44_0212
 =============================  ========================  ====================================
+
+The insertion delays of release 1.2 from the own clock measurement of its
+routed layout, with the same derates and corners as the table of section
+4, are these. The registers' branches are longer than in release 1.1
+because the tree makes the macros' lead of about 1.5 ns on them, and at
+the fast corner the lead shrinks to about 0.6 ns.
+
+========  ============  ======  ===============  ===============  ===============
+Mode      Clock         Flops   Slow ns          Typical ns       Fast ns
+                                min/mean/max     min/mean/max     min/mean/max
+========  ============  ======  ===============  ===============  ===============
+func      core_clk      3,737   2.67/2.91/3.13   1.65/1.82/1.95   1.10/1.21/1.30
+func      fabric_clk    254     1.22/1.29/1.37   0.76/0.81/0.86   0.51/0.54/0.58
+shift     scan_clk[0]   1,000   3.23/3.44/3.65   2.00/2.13/2.26   1.33/1.42/1.50
+shift     scan_clk[1]   998     2.85/3.06/3.26   1.76/1.90/2.02   1.15/1.25/1.34
+shift     scan_clk[2]   997     3.07/3.30/3.53   1.91/2.05/2.18   1.27/1.36/1.44
+shift     scan_clk[3]   996     3.22/3.42/3.64   1.99/2.11/2.25   1.31/1.40/1.49
+capture   scan_clk[0]   3,991   3.02/3.42/3.80   1.85/2.12/2.35   1.21/1.40/1.54
+========  ============  ======  ===============  ===============  ===============
 
 The ID is the same in both grades, so software cannot tell them apart from
 the block. Where software must know the grade, the chip has to provide it.
 
 The hand-off views of release 1.2 are written from
-``build/knapweed_dsr_135`` by FIG(grade hand-off target) into its
+``build/knapweed_dsr_135`` by ``make grade-handoff`` into its
 ``handoff`` folder and read back as in section 7, the model check included.
 The timing models hold the func mode at 7.407 ns, with the limits of
 section 8. The sign-off configuration of release 1.2 is
@@ -408,9 +430,8 @@ and back in the same way.
 
 1. Replace every hand-off view of the block (GDS, both netlists, both
    Liberty models, both SPEF files, the constraints and the IR reports)
-   with those of release 1.2. The abstract has release 1.1's size, pins,
-   taps and blockages, so the chip's floorplan, pin routing and TopMetal2
-   taps stay.
+   with those of release 1.2. The abstract has release 1.1's size, pins
+   and taps, so the chip's floorplan, pin routing and TopMetal2 taps stay.
 2. Drive ``core_clk`` at 135 MHz. The compensator and the frame-store
    writer run on the same clock, so their paths to the block must meet
    the same outside budgets of 3.5 and 4.3 ns at 7.407 ns.

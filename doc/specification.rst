@@ -501,9 +501,8 @@ change of RTL is planned. A change would need a path report that shows it,
 would go in as a further patch on release 1.1's sources and would be judged
 by the unchanged bench. The block replaces release 1.1 in the chip without
 other changes, because the outline (2,476.8 x 1,595.2 um), the pins and
-their order, the supply taps and the abstract's blockages are those of
-release 1.1. Releases 1.0 and 1.1 stay the 115 MHz grade, buildable and
-signed off.
+their order and the supply taps are those of release 1.1. Releases 1.0
+and 1.1 stay the 115 MHz grade, buildable and signed off.
 
 12.1  Clock and Frame Time
 --------------------------
@@ -543,44 +542,49 @@ workload's activity at 7.407 ns.
 12.2  Slack by Path Group
 -------------------------
 
-The grade is planned from release 1.1's layout of run 07. The worst setup
-slack of each path group in the func mode at the slow corner is listed
-below, from sign-off's timing of that layout at 8.695 ns. Every path listed
-is captured on ``core_clk``, so the same layout at 7.407 ns has 1.288 ns
-less on each. That projection was worked out from the reports and not timed
-again. The last column projects the flow's own timing in the same way, with
-the router's margins (late data delays times 1.15 and a crosstalk
-allowance) that every stage keeps. Slack is in ns.
+The grade is planned from release 1.1's layout of run 07. Its endpoints are
+sorted into the path groups below by ``make path-groups`` on sign-off's
+timing reports and by ``make path-groups-flow`` on the final database,
+timed the way the flow's ECO stage times it, with the router's margins (late
+data delays times 1.15 and a crosstalk allowance) that every stage keeps.
+The table gives the worst setup slack of each group in the func mode at the
+slow corner, at 8.695 ns and projected to 7.407 ns. A path captured on
+``core_clk``, or bounded by a maximum delay of one core period, loses
+1.288 ns, and ``fabric_clk`` paths keep their slack. The projection was
+worked out from the reports of the same layout and was not timed again.
+Slack is in ns.
 
-================================  =================================================  ========  =========  =============================
-Group                             Worst path in release 1.1                          8.695 ns  7.407 ns   7.407 ns, flow's margins
-================================  =================================================  ========  =========  =============================
-``out_tready`` to the output      ``out_tready`` to ``u_output.head[16]``            +1.295    +0.007     −0.569
-stage
-stream inputs                     ``fwd_tvalid`` to                                  +1.660    +0.372     −0.585
-                                  ``u_ingress.u_forward.entry[29]``
-``out_tready`` to the stall       ``out_tready`` to ``g_colour[0].u_median.stall``   +1.836    +0.548     FIG(margins stall)
-flops
-macro read data                   ``A_DOUT[17]`` of ``u_backward_3`` to              +1.963    +0.675     FIG(margins read data)
-                                  ``u_line_store.stage_3_read[17]``
-core registers                    ``u_sequencer.column[0]`` to                       +2.348    +1.060     FIG(margins core registers)
-                                  ``u_line_store.stage_0_read_address[2]``
-macro inputs                      ``u_ingress.u_forward.read_pointer`` to            +2.525    +1.237     FIG(margins macro inputs)
-                                  ``A_MEN`` of ``u_backward_3``
-output stream ports               ``u_output.out_tvalid`` to ``out_tvalid``          +2.720    +1.432     FIG(margins output ports)
-core reset recovery               ``u_core_reset.u_release.stage_2`` to              +3.261    +1.973     FIG(margins recovery)
-                                  ``u_density.last_replaced_count[9]``
-clock-gate enables                ``u_ingress.u_forward.read_pointer`` to the        +3.719    +2.431     FIG(margins gate enables)
-                                  rank gate of ``g_colour[0].u_median``
-================================  =================================================  ========  =========  =============================
+====================  =========  =========  ==============  ==============
+Group                 Sign-off   Sign-off   Flow, margins   Flow, margins
+                      8.695 ns   7.407 ns   8.695 ns        7.407 ns
+====================  =========  =========  ==============  ==============
+macro read            +1.963     +0.675     +0.881          −0.407
+macro inputs          +2.525     +1.237     +1.616          +0.328
+stall and enables     +3.719     +2.431     +2.871          +1.583
+stream ports          +1.295     +0.007     +0.704          −0.584
+AHB                   +4.674     +4.674     +2.374          +2.374
+crossings and resets  +7.009     +5.721     +6.500          +5.212
+internal              +2.348     +1.060     +0.864          −0.424
+====================  =========  =========  ==============  ==============
 
-The two port figures under the margins are those of the ECO stage of
-run 05 (+0.719 and +0.703 ns at 8.695 ns), whose port paths release 1.1's
-ECO left as they were. The other figures under the margins come from
-FIG(run of the flow's group figures). The ``fabric_clk`` paths keep their
-slack (+4.674 ns on ``hrdata[9]``). These figures describe release 1.1's
-layout. Release 1.2 is synthesized, placed and routed for 7.407 ns, and its
-own figures are given with its run.
+The groups are tried in the order crossings and resets, AHB, stream ports,
+macro read, stall and enables, macro inputs and internal, and the first
+that fits takes a path. The stream ports' worst paths are ``out_tready`` to
+``u_output.head[16]`` at sign-off and ``fwd_tvalid`` to
+``u_ingress.u_forward.entry[29]`` under the margins. The internal group's
+worst path under the margins runs through a median network's rank
+comparators (``g_colour[1].u_median.window[92]`` to
+``u_filter.cross_rank_q[37]``), which the margins slow by about 1.6 ns.
+
+Three groups miss under the margins at 7.407 ns, and the routing stage does
+not start detailed routing on a miss of more than 0.1 ns, so the grade must
+close them under the margins. The macro read paths are closed by the clock
+lead (section 12.3), the stream ports by their port cells (section 12.4),
+and the internal paths by synthesis and repair at the shorter period. The
+projection leaves out the on-chip variation on the longer register tree
+that a larger lead needs. Port paths count from the mean register arrival
+and get no reconvergence credit, so each 0.1 ns of added insertion delay
+costs them about 0.01 ns of setup and hold.
 
 12.3  Macro Clock Lead
 ----------------------
@@ -590,16 +594,26 @@ With ideal clocks the read path of the first placement had +0.905 ns at
 0.1 ns clock derate past the common point (section 7). Release 1.0 clocks
 every macro 1.0 ns ahead of the register mean of its group (the clock tree
 setting ``cts(macro_lead)``), and its clock tree stage fails only below half
-of that lead. The grade sets the same setting to FIG(lead) ns, the read-path
-figure plus a margin, and its stage fails when a macro is clocked less than
-the full lead ahead. No second early clock is added.
+of that lead. Under the margins release 1.1's read paths need 0.407 ns more,
+so the grade needs a lead of 1.4 ns at the slow corner. It sets the same
+setting to 1.5 ns, which leaves 0.1 ns for the tree builder's error, and its
+stage fails when any macro stands less than 1.4 ns ahead of the registers
+of its group. No second early clock is added.
 
-The lead is taken from the macro inputs (address, enables and write data)
-ns for ns. Their enable setup is up to 0.97 ns at the slow corner (the
-macro's Liberty view), and they had +1.237 ns projected at a lead of 1.0 ns
-(section 12.2). Setup and hold of the macro inputs are timed at the grade's
-lead at the slow and fast corners, and the flow reports the lead that each
-macro reaches at every corner.
+The tree builder makes the lead by delaying the registers' branches while
+the macros stay near the tree's least insertion delay, so the lead scales
+with the tree's delay. At the fast corner it is about 0.6 ns, against read
+data that leave the macro 2.35 ns after its clock, so the read paths keep
+their hold. The lead is taken from the macro inputs (address, enables and
+write data) ns for ns. Their enable setup is up to 0.97 ns at the slow
+corner (the macro's Liberty view). Under the margins release 1.1's inputs
+had +0.328 ns projected at a lead of 1.0 ns, so the extra 0.5 ns must come
+from the new synthesis and repair. Setup and hold of the macro inputs are
+timed at the grade's lead at the slow and fast corners by sign-off, and the
+flow reports the lead that each macro reaches in every mode and corner
+(``6_clock_tree_macro_leads.rpt``). Each macro is compared with the
+registers of its scan group, which stand within 0.15 ns of the other
+groups' (``cts(max_skew)``).
 
 12.4  Port Cells
 ----------------
@@ -611,22 +625,25 @@ router's margins. At 7.407 ns those cells pull against setup, and
 ``fwd_tvalid`` and ``out_tready`` come to −0.585 and −0.569 ns under the
 margins (section 12.2).
 
-In the grade each stream input (``cur_*``, ``bwd_*``, ``fwd_*`` and
-``out_tready``) takes as its port buffer the smallest cell that meets the
-router's hold at the fast corner from the port's own hold window. The cells
-are tried in the order ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``,
-``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``, and hold repair then
-keeps the chosen cell. With ``sg13g2_buf_1`` on every west input, the
-router's fast-corner timing of release 1.0 missed hold by up to 0.060 ns on
-82 inputs, where sign-off kept +0.067 ns (run 06), so some inputs keep a
-delay cell. In release 1.2, FIG(ports with delay cells) stream inputs have
-one.
+In the grade each stream port buffer (``cur_*``, ``bwd_*``, ``fwd_*`` and
+``out_*``, inputs and outputs) is chosen in the clock tree stage, after setup
+repair and before hold repair. The cells are tried in the order
+``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
+``sg13g2_dlygate4sd3_1``, and the port takes the first that meets the
+router's hold at the fast corner by 0.02 ns, on every path through it. A
+larger cell is not taken where it would leave setup through the port below
+the stage's 0.05 ns margin. Such a port keeps the largest cell that setup
+allows, and hold repair then adds what each load still needs on that load's
+own branch. A port that fans out both to a stall flop and to the pop logic
+of the output buffer (``out_tready``) thus keeps a small cell on the trunk.
+Hold repair leaves the chosen cell as it is. The choice of every port, with
+its hold and setup slack, is reported by the stage
+(``6_clock_tree_port_cells.rpt``).
 
 The router's margins stay in every stage, and the routing stage still stops
 before detailed routing when a scene misses by more than 0.1 ns under them.
-The grade therefore closes under the margins within that limit. Sign-off
-times setup and hold again on every stream port of the new layout in all
-three modes (Knapweed-DSR Design Review, row S3).
+Sign-off times setup and hold again on every stream port of the new layout
+in all three modes (Knapweed-DSR Design Review, row S3).
 
 12.5  Floorplan
 ---------------
@@ -639,9 +656,11 @@ pin place from a table written from release 1.1's final layout. The table
 (``flow/outline_table.tcl``). A larger netlist therefore cannot move the
 die edge, the macro rows, the pin windows or the north taps. With the
 calculation, a netlist under 2% larger than release 1.1's would add a row
-to each band. The die would then be 2,476.80 x 1,602.72 um, the north taps
-at y = 1,593.16 um would move, and the die area of 4,007,067 um² would
-break the goal of 3,990,000 um² (Knapweed-DSR Design Review, row S1).
+to each band. The die would then be 2,476.80 x 1,602.72 um and the north
+taps at y = 1,593.16 um would move. Its area of 3,969,617 um² would still
+meet the goal of 3,990,000 um², which only three such steps would break, so
+the sign-off check of the frozen outline and pins is what guards the
+outline (Knapweed-DSR Design Review, row S1).
 
 The cell area is budgeted against the fixed core as derived below.
 
@@ -655,7 +674,11 @@ cell area left above release 1.1                about 33,000 um²
 ==============================================  ======================
 
 The room is about 6.6% of release 1.1's placed cell area, for the repair of
-the shorter period and any growth of the netlist.
+the shorter period and any growth of the netlist. The band applies to the
+placed design, as in release 1.0, whose clock tree and repairs then took it
+from 57.1% to 58.4% after routing. The floorplan stage of the grade also
+fails when the synthesized cells and macros, with the area of scan, already
+fill more than 58% of the fixed core.
 
 12.6  Building Each Grade
 -------------------------
@@ -681,8 +704,8 @@ as a mode variable and includes the locked limits of the grade
 (``signoff/knapweed_dsr_135.limits.toml``). Its frozen table holds ports,
 pins, pin order and outline to release 1.1's final layout. The shift and
 capture constraints are the same in both grades. The grade's sign-off, own
-checks and hand-off views are made by FIG(grade sign-off target),
-FIG(grade checks target) and FIG(grade hand-off target).
+checks and hand-off views are made by ``make grade-signoff``,
+``make grade-checks`` (with ``grade-checks-bad``) and ``make grade-handoff``.
 
 ``make signoff`` signs off releases 1.0, 1.1 and 1.2, each with its own
 configuration and checks, and fails if any of them fails. It also compares
