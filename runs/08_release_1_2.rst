@@ -162,6 +162,14 @@ DEF, netlist and synthesized netlist had the same SHA-256 sums as the
 layout E of section 2 (82b7f2a57fe3…, a97c9fd1ec69… and 8e6c9c3acd04…),
 whose figures the record of sign-off figures holds.
 
+The target was run once more, in a clean clone of commit a44bcef, which
+adds this record, the documents and the README to 8a653c5. It started at
+16:43 and ended after 1 h 36 min 13 s with every step passed and the same
+three verdicts. The grade's sign-off, at 86 minutes, set the end. All
+figures of the three sign-off runs equalled those of the first, the
+checksums of releases 1.0 and 1.1 matched again, and the grade's final DEF,
+netlist and synthesized netlist had the same SHA-256 sums as above.
+
 4  Sign-off
 ===========
 
@@ -374,8 +382,9 @@ each corner's model with the netlist's timing:
 - CI, ``.ci/run`` in a fresh clone of 8a653c5 with an empty ``HOME``,
   passed in 7 min 18 s on the same machine, beside the grade's hand-off
   and path-group sessions.
-- The release run is at commit 8a653c5. The commits after it change only
-  the README, the documents and this record, which no build step reads.
+- The release run is at commit 8a653c5 and was repeated at a44bcef. The
+  commits after 8a653c5 change only the README, the documents and this
+  record, which no build step reads.
 - The grade's IR check at 1.25 times the load used the workload simulated
   at 7.407 ns on the final netlist. Its power and drop are estimates of the
   static drop with the analysis's source points, not a dynamic analysis.
