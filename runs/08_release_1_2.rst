@@ -381,7 +381,7 @@ each corner's model with the netlist's timing:
 
 - CI, ``.ci/run`` in a fresh clone of 8a653c5 with an empty ``HOME``,
   passed in 7 min 18 s on the same machine, beside the grade's hand-off
-  and path-group sessions.
+  and path-group sessions, and again at 3d2918b, alone, in 7 min 32 s.
 - The release run is at commit 8a653c5 and was repeated at a44bcef. The
   commits after 8a653c5 change only the README, the documents and this
   record, which no build step reads.
