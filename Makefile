@@ -30,6 +30,23 @@ else
 $(error GRADE=$(GRADE) is no speed grade, only 115 and 135)
 endif
 
+# Release 1.3 is release 1.2's netlist laid out again with islands of spare
+# cells, in its own results folder.
+SPARES ?= 0
+
+ifeq ($(SPARES),1)
+ifneq ($(GRADE),135)
+$(error SPARES=1 is release 1.3 of the 135 MHz grade: give GRADE=135 with it)
+endif
+SPARES_SYNTH       := build/$(DESIGN)_135/1_synth.v
+RESULTS            := build/$(DESIGN)_spares
+export FLOW_SPARES := 1
+else ifeq ($(SPARES),0)
+export FLOW_SPARES := 0
+else
+$(error SPARES=$(SPARES) is neither 0 nor 1)
+endif
+
 REPORTS := $(RESULTS)/reports
 LOGS    := $(RESULTS)/logs
 HASHES  := $(RESULTS)/hashes
@@ -50,13 +67,13 @@ OPENROAD ?= openroad
 
 CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
 HOOKS        := $(sort $(wildcard tools/hooks/*.tcl))
-FLOW_COMMON  := flow/common.tcl flow/checks.tcl tools/tools.mk $(CONSTRAINTS) $(HOOKS)
+FLOW_COMMON  := flow/common.tcl flow/checks.tcl flow/spare_list.tcl tools/tools.mk $(CONSTRAINTS) $(HOOKS)
 
 SYNTH_FILES      := $(RTL_FILES) $(CONSTRAINTS) $(SYNTHESIS_INPUTS)
 FLOORPLAN_FILES  := flow/floorplan.tcl flow/scan_replace.tcl $(FLOW_COMMON)
 POWER_GRID_FILES := flow/power_grid.tcl $(FLOW_COMMON)
 GPL_FILES        := flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
-PLACE_FILES      := flow/detail_place.tcl $(FLOW_COMMON)
+PLACE_FILES      := flow/detail_place.tcl flow/spares.tcl $(FLOW_COMMON)
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -99,7 +116,7 @@ $(HASHES)/global_place: $(RESULTS)/3_power_grid.odb FORCE
 	$(call update_hash,$(GPL_FILES) $(RESULTS)/3_power_grid.odb,Design Global,)
 
 $(HASHES)/detail_place: $(RESULTS)/4_global_place.odb FORCE
-	$(call update_hash,$(PLACE_FILES) $(RESULTS)/4_global_place.odb,Design Detailed,)
+	$(call update_hash,$(PLACE_FILES) $(RESULTS)/4_global_place.odb,Design Spares Detailed,)
 
 # ------------------------------------------------------------------------------
 # Results folder guard
@@ -143,11 +160,19 @@ power_grid: $(RESULTS)/3_power_grid.odb
 gpl: $(RESULTS)/4_global_place.odb
 place: $(RESULTS)/5_detail_place.odb
 
+ifeq ($(SPARES),1)
+# The netlist of release 1.2, built in its own folder and copied when it differs
+$(RESULTS)/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory GRADE=135 SPARES=0 synth
+	@mkdir -p $(@D)
+	@cmp -s $(SPARES_SYNTH) $@ || { cp $(SPARES_SYNTH) $@; echo "synth: $(SPARES_SYNTH) copied"; }
+else
 $(RESULTS)/1_synth.v: $(HASHES)/synth
 	@mkdir -p $(LOGS)
 	@echo "synth: MEDIAN_TAPS=$(MEDIAN_TAPS)"
 	@$(SYNTHESIS) > $(LOGS)/1_synth.log 2>&1 || { tail -n 25 $(LOGS)/1_synth.log; echo "synth: failed, log in $(LOGS)/1_synth.log"; exit 1; }
 	@test -s $@ || { echo "synth: no netlist at $@"; exit 1; }
+endif
 
 $(RESULTS)/2_floorplan.odb: $(HASHES)/floorplan
 	$(call run_stage,floorplan,2_floorplan)
@@ -757,6 +782,44 @@ handoff-bad: $(HANDOFF_BAD_CASE)
 	@for item in $(HANDOFF_BAD_FAILS); do \
 	    grep -q "^fault.*$$item" $(HANDOFF_BAD)/readback.log || { echo "handoff-bad: '$$item' was not caught"; exit 1; }; done
 	@echo "handoff-bad: failed as expected"
+
+# ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# The spare list against a database, the islands, their coverage of the logic
+# and the tree nets where a spare flop can be clocked. The check reads the
+# database as it stands.
+.PHONY: check-spares check-spares-bad
+
+SPARES_STAGE      ?= final
+SPARES_BAD        := $(RESULTS)_checks/spares_bad
+SPARES_BAD_CASES  := spares_bad:list coverage_bad:coverage
+
+check-spares:
+	@mkdir -p $(LOGS)
+	@test -s $(RESULTS)/$(SPARES_STAGE).odb || { echo "check-spares: no database $(RESULTS)/$(SPARES_STAGE).odb"; exit 1; }
+	@echo "check-spares: $(RESULTS)/$(SPARES_STAGE).odb"
+	@SPARES_STAGE=$(SPARES_STAGE) $(PNR) flow/check_spares.tcl > $(LOGS)/check_spares_$(SPARES_STAGE).log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|fault) |^check:' $(LOGS)/check_spares_$(SPARES_STAGE).log \
+	    || { tail -n 25 $(LOGS)/check_spares_$(SPARES_STAGE).log; echo "check-spares: no verdict"; exit 1; }; \
+	    exit $$status
+
+# A removed and a moved spare must fail the list, a dropped island the coverage
+check-spares-bad: $(foreach case,$(SPARES_BAD_CASES),tests/cases/$(firstword $(subst :, ,$(case))).tcl)
+	@mkdir -p $(SPARES_BAD)
+	@for entry in $(SPARES_BAD_CASES); do \
+	    case=$${entry%%:*}; item=$${entry##*:}; log=$(SPARES_BAD)/$$case.log; \
+	    if SPARES_STAGE=$(SPARES_STAGE) SPARES_CASE=tests/cases/$$case.tcl SPARES_REPORT=$(SPARES_BAD)/$$case.rpt \
+	        $(PNR) flow/check_spares.tcl > $$log 2>&1; then \
+	        grep -E '^(PASS|FAIL) ' $$log; echo "check-spares-bad: the check passed tests/cases/$$case.tcl"; exit 1; fi; \
+	    grep -E "^FAIL $$item " $$log || { tail -n 25 $$log; echo "check-spares-bad: $$case did not fail $$item"; exit 1; }; \
+	done
+	@grep -h '^fault' $(SPARES_BAD)/spares_bad.log
+	@grep -q 'spare_unit_registers_xor2_0 is missing' $(SPARES_BAD)/spares_bad.log \
+	    && grep -q 'spare_grid_a_0_05_nand2_0 is .*, listed as' $(SPARES_BAD)/spares_bad.log \
+	    || { echo "check-spares-bad: the removed or the moved spare was not caught"; exit 1; }
+	@echo "check-spares-bad: failed as expected on $(SPARES_BAD_CASES)"
 
 # ==============================================================================
 # Kit DRC

@@ -86,6 +86,8 @@ proc check_modes {} {
         set section ""
         set listed 0
         set seen 0
+        set spare_clocks [spare_clock_pins]
+        set found_spares {}
         foreach line $lines {
             if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count section]} {
                 incr listed $count
@@ -95,6 +97,10 @@ proc check_modes {} {
                 continue
             }
             incr seen
+            if {[string match "unclocked register/latch pin*" $section] && $name in $spare_clocks} {
+                lappend found_spares $name
+                continue
+            }
             if {$section eq "unconstrained endpoints"} {
                 set port [get_ports -quiet $name]
                 if {$port ne "" && [get_property $port direction] eq "input"
@@ -107,13 +113,16 @@ proc check_modes {} {
         if {$seen < $listed} {
             flow_fail "constraints: $report lists $seen of its $listed gaps in mode $mode"
         }
+        if {[lsort $found_spares] ne [lsort $spare_clocks]} {
+            lappend faults "unclocked spare flops: [llength $found_spares] found, [llength $spare_clocks] listed"
+        }
         if {[llength $faults] > 0} {
             foreach fault [lrange $faults 0 19] {
                 puts "constraints: $mode: $fault"
             }
             flow_fail "constraints: [llength $faults] gaps in the timing checks of mode $mode, listed in $report"
         }
-        puts "flow: mode $mode constrained, inputs that load nothing aside"
+        puts "flow: mode $mode constrained, inputs that load nothing and [llength $spare_clocks] listed spare flops aside"
     }
 }
 

@@ -58,21 +58,53 @@ proc read_checked_constraints {sdc_file} {
     }
 }
 
+# Clock pins of the listed spare flops, once the islands exist
+proc spare_clock_pins {} {
+    set pins {}
+    if {$::spares(enabled) && [info exists ::flow(loaded)] && $::flow(loaded) ni {2_floorplan 3_power_grid}} {
+        lassign [read_spare_list [file join $::flow(results) spares.tsv]] cells
+        dict for {name entry} $cells {
+            if {[string match $::spares(free_masters) [lindex $entry 1]]} {
+                lappend pins $name/CLK
+            }
+        }
+    }
+    return $pins
+}
+
 # Unconstrained endpoints, unclocked registers, unbroken loops and generated
 # clocks without a master each stop the flow. The full list goes to the report.
+# From detailed placement on, the clock pins of the listed spare flops, tied
+# low, are the only unclocked pins allowed, and every one must be found.
 proc check_constrained {report} {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
     set stream [open $report]
     set text [read $stream]
     close $stream
+
+    set spare_clocks [spare_clock_pins]
+
     set faults 0
+    set found_spares {}
+    set section {}
     foreach line [split $text "\n"] {
-        if {[regexp {^Warning: There (?:is|are) (\d+) } $line -> count]} {
+        if {[regexp {^Warning: There (?:is|are) (\d+) (.*)$} $line -> count section]} {
             puts "constraints: $line"
             incr faults $count
+        } elseif {[regexp {^\s+(\S+)\s*$} $line -> item] && [string match "unclocked register/latch pin*" $section]
+                  && $item in $spare_clocks} {
+            lappend found_spares $item
+            incr faults -1
         }
+    }
+    if {[lsort $found_spares] ne [lsort $spare_clocks]} {
+        puts "constraints: found [llength $found_spares] unclocked spare flops, [llength $spare_clocks] listed"
+        incr faults
     }
     if {$faults > 0} {
         error "constraints: $faults gaps in the timing checks, listed in $report"
+    }
+    if {[llength $spare_clocks] > 0} {
+        puts "constraints: the [llength $spare_clocks] listed spare flops are the only unclocked registers"
     }
 }

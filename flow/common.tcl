@@ -56,6 +56,7 @@ set flow(libs) [list \
 set flow(rc_script) $flow(platform)/setRC.tcl
 
 source [file join $flow(root) flow checks.tcl]
+source [file join $flow(root) flow spare_list.tcl]
 
 # ------------------------------------------------------------------------------
 # Procedures
@@ -113,13 +114,24 @@ proc set_layers {} {
 }
 
 proc load_stage {stage} {
+    set ::flow(loaded) $stage
     load_libraries
     read_db [file join $::flow(results) $stage.odb]
     read_constraints
     set_layers
 }
 
+# From detailed placement on, every stage keeps the spares as listed
+proc check_spare_stage {} {
+    if {$::spares(enabled) && [catch {check_spares [file join $::flow(results) spares.tsv]} message]} {
+        flow_fail $message
+    }
+}
+
 proc save_stage {stage} {
+    if {$stage ni {2_floorplan 3_power_grid 4_global_place}} {
+        check_spare_stage
+    }
     write_db [file join $::flow(results) $stage.odb]
     write_def [file join $::flow(results) $stage.def]
     write_verilog [file join $::flow(results) $stage.v]

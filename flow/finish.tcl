@@ -40,6 +40,7 @@ if {$antennas > 0} {
 check_supplies
 check_macros
 check_modes
+check_spare_stage
 
 # ------------------------------------------------------------------------------
 # Hand-off files

@@ -130,6 +130,55 @@ set place(seed)                 1
 set place(overflow)             0.05
 
 # ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# Release 1.3 takes islands of spare cells for metal-only changes. They are
+# placed after global placement and scan replacement, so the flops stay plain.
+set spares(enabled)             0
+if {[info exists ::env(FLOW_SPARES)]} {
+    set spares(enabled) $::env(FLOW_SPARES)
+}
+if {$spares(enabled) && $flow(grade) != 135} {
+    error "settings: spares are planned for the 135 MHz grade only"
+}
+
+# Cells of an island by row, each with its role
+set spares(island_rows) {
+    {dfrbpq_0 sg13g2_dfrbpq_1  mux2_0 sg13g2_mux2_1  xor2_0 sg13g2_xor2_1  high sg13g2_tiehi  low_0 sg13g2_tielo}
+    {nand2_0 sg13g2_nand2_1  nand2_1 sg13g2_nand2_1  nor2_0 sg13g2_nor2_1  nor2_1 sg13g2_nor2_1
+     inv2_0 sg13g2_inv_2  inv2_1 sg13g2_inv_2  a21oi_0 sg13g2_a21oi_1  o21ai_0 sg13g2_o21ai_1
+     buf2_0 sg13g2_buf_2  diode_0 sg13g2_antennanp  diode_1 sg13g2_antennanp  low_1 sg13g2_tielo  low_2 sg13g2_tielo}
+}
+
+# Tie loads, at most Liberty's fanout limit of 8 each. The flop's clock is
+# tied low with the rest, and its reset high.
+set spares(ties) {
+    low_0   {dfrbpq_0/CLK dfrbpq_0/D mux2_0/A0 mux2_0/A1 mux2_0/S xor2_0/A xor2_0/B buf2_0/A}
+    low_1   {nand2_0/A nand2_0/B nand2_1/A nand2_1/B nor2_0/A nor2_0/B nor2_1/A nor2_1/B}
+    low_2   {inv2_0/A inv2_1/A a21oi_0/A1 a21oi_0/A2 a21oi_0/B1 o21ai_0/A1 o21ai_0/A2 o21ai_0/B1}
+    high    {dfrbpq_0/RESET_B}
+}
+
+# A don't-touch flop stops the tree builder, so flops are only fixed
+set spares(free_masters)        sg13g2_dfrbpq_*
+
+# Grid pitch over the bands and the east slot of row S2, and the search for a
+# free place around each target
+set spares(pitch)               200.0
+set spares(search)              60.0
+set spares(gap)                 5.0
+set spares(mouth_inset)         2.0
+
+# Units with an island of their own
+#                               island        cells
+set spares(units) {
+                                registers     u_registers.
+                                config_sync   u_config_sync.
+                                output        u_output.
+}
+
+# ------------------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------------------
 
@@ -316,3 +365,21 @@ set change(leaf_pins)           {CLK RESET_B SCE}
 # Loads farther than this from any leaf with room get a buffer of their own
 set change(leaf_reach)          60.0
 set change(leaf_buffer)         sg13g2_buf_2
+
+# ------------------------------------------------------------------------------
+# Spare checks
+# ------------------------------------------------------------------------------
+
+# No logic cell may stand farther than this from an island, so that no ECO
+# wire is much longer than twice this
+set spares(reach)               150.0
+
+# Roots of the ungated trees on which a spare flop may be clocked later
+#                               tree          mux
+set spares(clock_muxes) {
+                                group_0       u_clocks.u_group_0.u_cell
+                                group_1       u_clocks.g_group\[1\].u_mode.u_cell
+                                group_2       u_clocks.g_group\[2\].u_mode.u_cell
+                                group_3       u_clocks.g_group\[3\].u_mode.u_cell
+                                fabric        u_clocks.u_fabric.u_cell
+}
