@@ -1157,11 +1157,12 @@ eco1-floorplan-bad: $(BAD_CASE)
 #
 #   lane      steps
 #   release   final, then release-signoff (taps, sign-off with -j SIGNOFF_JOBS)
-#   eco1      eco1, release-checksums and outline-table, then eco1-signoff (-j ECO1_SIGNOFF_JOBS)
+#   eco1      eco1 and outline-table, then eco1-signoff (-j ECO1_SIGNOFF_JOBS)
 #   checks    release-checks, eco1-checks, eco1-checks-bad, grade-checks, grade-checks-bad
 #   drc       kit-drc, then grade-kit-drc
 #   eco1-drc  eco1-kit-drc, once eco1 has passed
-#   grade     grade-final, then grade-signoff (-j GRADE_SIGNOFF_JOBS) once eco1 has passed
+#   grade     grade-final, release-checksums once eco1 has passed, then grade-signoff
+#             (-j GRADE_SIGNOFF_JOBS)
 #
 # A sign-off run took about 110 minutes in run 07 and about 20 GB at -j 6,
 # with its peak in the first 45 minutes while the simulations, LVS and DRC
@@ -1247,7 +1248,6 @@ signoff-lane-release:
 
 signoff-lane-eco1:
 	@$(call signoff_after,final,eco1,eco1); \
-	$(call signoff_after,eco1,release-checksums,release-checksums); \
 	$(call signoff_after,eco1,outline-table,outline-table); \
 	until [ -e $(SIGNOFF_STEPS)/release-signoff.done ] || [ $(available_gb) -ge $(ECO1_SIGNOFF_FREE_GB) ]; do sleep 60; done; \
 	$(call signoff_after,eco1,eco1-signoff,eco1-signoff)
@@ -1268,6 +1268,7 @@ signoff-lane-eco1-drc:
 
 signoff-lane-grade:
 	@$(call signoff_step,grade-final,GRADE=135 final); \
+	$(call signoff_after,grade-final eco1,release-checksums,release-checksums); \
 	calm=0; \
 	grep -q '^PASS' $(SIGNOFF_STEPS)/grade-final.done || calm=$(GRADE_SIGNOFF_CALM); \
 	until [ -e $(SIGNOFF_STEPS)/release-signoff.done ] || [ -e $(SIGNOFF_STEPS)/eco1-signoff.done ] \
@@ -1416,9 +1417,9 @@ outline-table:
 	    && echo "outline-table: flow/outline_135.tsv equals the table of $(ECO1_RESULTS)/final.def" \
 	    || { echo "outline-table: flow/outline_135.tsv differs from $(ECO1_RESULTS)/final.def"; exit 1; }
 
-# Netlists and DEF of releases 1.0 and 1.1 as rebuilt, against the checksums
-# of their last release run. The GDS is left out, since its writer stamps
-# the time into the file.
+# Netlists and DEF of releases 1.0, 1.1 and 1.2 as rebuilt, against the
+# checksums of their release runs. The GDS is left out, since its writer
+# stamps the time into the file.
 RELEASE_CHECKSUMS := runs/release_checksums.sha256
 
 release-checksums:
