@@ -1161,8 +1161,8 @@ eco1-floorplan-bad: $(BAD_CASE)
 #   checks    release-checks, eco1-checks, eco1-checks-bad, grade-checks, grade-checks-bad
 #   drc       kit-drc, then grade-kit-drc
 #   eco1-drc  eco1-kit-drc, once eco1 has passed
-#   grade     grade-final, release-checksums once eco1 has passed, then grade-signoff
-#             (-j GRADE_SIGNOFF_JOBS)
+#   grade     grade-final, release-checksums (with its bad case) once eco1 has passed,
+#             then grade-signoff (-j GRADE_SIGNOFF_JOBS)
 #
 # A sign-off run took about 110 minutes in run 07 and about 20 GB at -j 6,
 # with its peak in the first 45 minutes while the simulations, LVS and DRC
@@ -1268,7 +1268,7 @@ signoff-lane-eco1-drc:
 
 signoff-lane-grade:
 	@$(call signoff_step,grade-final,GRADE=135 final); \
-	$(call signoff_after,grade-final eco1,release-checksums,release-checksums); \
+	$(call signoff_after,grade-final eco1,release-checksums,release-checksums release-checksums-bad); \
 	calm=0; \
 	grep -q '^PASS' $(SIGNOFF_STEPS)/grade-final.done || calm=$(GRADE_SIGNOFF_CALM); \
 	until [ -e $(SIGNOFF_STEPS)/release-signoff.done ] || [ -e $(SIGNOFF_STEPS)/eco1-signoff.done ] \
@@ -1391,7 +1391,7 @@ path-groups-bad: $(GROUP_BAD_CASE)
 # stage rules above. Its sign-off design file is release 1.1's with the
 # grade's core period, at which the bench then runs.
 
-.PHONY: grade-design outline-table release-checksums
+.PHONY: grade-design outline-table release-checksums release-checksums-bad
 
 GRADE_RESULTS := build/$(DESIGN)_135
 GRADE_DESIGN  := $(GRADE_RESULTS)/design.json
@@ -1417,13 +1417,36 @@ outline-table:
 	    && echo "outline-table: flow/outline_135.tsv equals the table of $(ECO1_RESULTS)/final.def" \
 	    || { echo "outline-table: flow/outline_135.tsv differs from $(ECO1_RESULTS)/final.def"; exit 1; }
 
-# Netlists and DEF of releases 1.0, 1.1 and 1.2 as rebuilt, against the
-# checksums of their release runs. The GDS is left out, since its writer
-# stamps the time into the file.
+# Netlists, DEF and GDS of releases 1.0, 1.1 and 1.2 as rebuilt, against
+# the checksums of their release runs. The GDS writer stamps the time into
+# every library and cell record, so the GDS sums are taken with those stamps
+# set to zero.
 RELEASE_CHECKSUMS := runs/release_checksums.sha256
+RELEASE_GDS_SUMS  := runs/release_gds_zeroed.sha256
+GDS_SUMS_BAD      := build/gds_sums_bad
 
 release-checksums:
-	@grep -v '^#' $(RELEASE_CHECKSUMS) | sha256sum --check --strict -
+	@status=0; \
+	grep -v '^#' $(RELEASE_CHECKSUMS) | sha256sum --check --strict - || status=1; \
+	$(PYTHON_EXE) flow/gds_sums.py --check $(RELEASE_GDS_SUMS) || status=1; \
+	exit $$status
+
+# The GDS of the build with new time stamps must match its own zeroed sum,
+# and with one vertex moved by one database unit must not
+release-checksums-bad: tests/cases/gds_sums_bad.py
+	@rm -rf $(GDS_SUMS_BAD)
+	@mkdir -p $(GDS_SUMS_BAD)
+	@$(PYTHON_EXE) flow/gds_sums.py $(RESULTS)/final.gds | tee $(GDS_SUMS_BAD)/final.sha256
+	@$(PYTHON_EXE) tests/cases/gds_sums_bad.py $(RESULTS)/final.gds $(GDS_SUMS_BAD)/restamped.gds $(GDS_SUMS_BAD)/moved.gds
+	@for copy in restamped moved; do \
+	    sed "s|  .*|  $(GDS_SUMS_BAD)/$$copy.gds|" $(GDS_SUMS_BAD)/final.sha256 > $(GDS_SUMS_BAD)/$$copy.sha256; done
+	@$(PYTHON_EXE) flow/gds_sums.py --check $(GDS_SUMS_BAD)/restamped.sha256 \
+	    || { echo "release-checksums-bad: new time stamps alone failed the comparison"; exit 1; }
+	@if $(PYTHON_EXE) flow/gds_sums.py --check $(GDS_SUMS_BAD)/moved.sha256 | tee $(GDS_SUMS_BAD)/moved.log; then \
+	    echo "release-checksums-bad: a moved vertex passed the comparison"; exit 1; fi
+	@grep -qx '$(GDS_SUMS_BAD)/moved.gds: FAILED' $(GDS_SUMS_BAD)/moved.log \
+	    || { echo "release-checksums-bad: the moved copy failed without a sum to compare"; exit 1; }
+	@echo "release-checksums-bad: failed as expected on the moved vertex, passed new time stamps"
 
 # ==============================================================================
 # Release 1.2: own checks on the grade's layout
