@@ -709,9 +709,12 @@ checks and hand-off views are made by ``make grade-signoff``,
 
 ``make signoff`` signs off releases 1.0, 1.1 and 1.2, each with its own
 configuration and checks, and fails if any of them fails. It also compares
-release 1.0's and 1.1's rebuilt netlists (``1_synth.v`` and ``final.v``)
-and DEF (``final.def``) with checksums committed in ``runs/`` from run 07,
-so a change to a script of both grades that moves an older release shows
-at once. The GDS files are left out of that comparison, because the GDS
-writer puts the time into each file. Sign-off and the kit's DRC judge them
-(Knapweed-DSR Design Review, row S4).
+the rebuilt netlists (``1_synth.v`` and ``final.v``) and DEF
+(``final.def``) of all three releases with checksums committed in
+``runs/``, so a change to a script of both grades that moves a release
+shows at once. The sums of releases 1.0 and 1.1 come from run 07, and those
+of release 1.2 from a rebuild at its release commit, equal to run 08's.
+The GDS writer puts the time into each library and cell record, so each
+release's GDS is compared with a sum taken with those time stamps set to
+zero, committed from run 08. Sign-off and the kit's DRC judge the GDS as
+well (Knapweed-DSR Design Review, row S4).
