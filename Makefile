@@ -367,7 +367,7 @@ check-floorplan-bad: $(RESULTS)/$(CHECK_STAGE).odb $(BAD_CASE)
 # The branches are independent and .ci/run starts them side by side. The
 # scan and reset simulations of the placed netlist and their bad cases run in
 # make signoff, on the final netlists of both releases.
-ci: ci-function ci-eco1-function ci-flow ci-equivalence ci-early ci-checks ci-grade
+ci: ci-function ci-eco1-function ci-flow ci-equivalence ci-early ci-checks ci-grade ci-spares
 
 # Bench, mutants and the lock, by the sign-off tool
 ci-function:
@@ -1176,6 +1176,7 @@ define floorplan_run
 rm -rf $(2); mkdir -p $(2); \
 test -s $(1) || { echo "$@: no database at $(1)"; exit 1; }; \
 ln -s $(abspath $(1)) $(2)/$(notdir $(1)); \
+if [ -e $(dir $(1))spares.tsv ]; then ln -s $(abspath $(dir $(1))spares.tsv) $(2)/spares.tsv; fi; \
 FLOW_RESULTS=$(2) FLOW_CHECK_STAGE=$(basename $(notdir $(1))) $(3) $(PNR) flow/check_floorplan.tcl \
     > $(2)/check_floorplan.log 2>&1; \
 test -s $(2)/reports/check_floorplan.rpt || { tail -n 25 $(2)/check_floorplan.log; echo "$@: no report from $(1)"; exit 1; }
@@ -1207,25 +1208,28 @@ eco1-floorplan-bad: $(BAD_CASE)
 	@echo "eco1-floorplan-bad: failed as expected on $(BAD_CASE_FAILS)"
 
 # ==============================================================================
-# Sign-off of three releases
+# Sign-off of four releases
 # ==============================================================================
 
-# The patched sources and the grade's design file are written first. Six
+# The patched sources and the grade's design file are written first. Seven
 # lanes then run side by side, each a sequence of steps that goes on after a
 # failed step, and the target fails if any step fails. A step that reads
 # another step's results waits for it and is recorded as not run if that
 # failed. Release 1.0's flow (final) and the grade's flow (grade-final, make
 # GRADE=135 final) start at once, since the grade reads only the patched
-# sources.
+# sources. Release 1.3's flow copies the grade's netlist and follows it.
 #
 #   lane      steps
 #   release   final, then release-signoff (taps, sign-off with -j SIGNOFF_JOBS)
 #   eco1      eco1 and outline-table, then eco1-signoff (-j ECO1_SIGNOFF_JOBS)
-#   checks    release-checks, eco1-checks, eco1-checks-bad, grade-checks, grade-checks-bad
+#   checks    release-checks, eco1-checks, eco1-checks-bad, grade-checks, grade-checks-bad,
+#             spares-checks, spares-checks-bad
 #   drc       kit-drc, then grade-kit-drc
-#   eco1-drc  eco1-kit-drc, once eco1 has passed
+#   eco1-drc  eco1-kit-drc once eco1 has passed, then spares-kit-drc
 #   grade     grade-final, release-checksums (with its bad case) once eco1 has passed,
 #             then grade-signoff (-j GRADE_SIGNOFF_JOBS)
+#   spares    spares-final (make GRADE=135 SPARES=1 final) once grade-final has passed,
+#             then spares-signoff (-j SPARES_SIGNOFF_JOBS)
 #
 # A sign-off run took about 110 minutes in run 07 and about 20 GB at -j 6,
 # with its peak in the first 45 minutes while the simulations, LVS and DRC
@@ -1238,14 +1242,12 @@ eco1-floorplan-bad: $(BAD_CASE)
 # own peak and a kit DRC run) have stayed available for GRADE_SIGNOFF_CALM
 # minutes in a row, or until release 1.0's or release 1.1's run has ended.
 # With all three at -j 6, the first try of run 08 had only about 5 GB left
-# while they overlapped, so the grade's run takes -j 5.
+# while they overlapped, so the grade's run takes -j 5, and release 1.3's run
+# waits for two of the three to end, or for one and calm memory.
 #
-# With run 07's times (release 1.0's flow 10 minutes, own checks 42 and 30,
-# kit DRC 54) and a grade flow of 15 to 20 minutes, the first two runs end at
-# about minute 125, the checks lane at about minute 135 and the DRC lanes by
-# minute 120. The grade's run should start near minute 60, once the first two
-# are past their peak, so the target takes about 2 h 50 min, and up to about
-# 3 h 50 min where the grade's run has to wait for release 1.0's to end.
+# In run 08 the three runs took 57, 72 and 86 minutes and the whole target
+# 1 h 28 min. Release 1.3's run then starts near minute 60 and should end
+# near minute 150, so the target takes about 2 h 30 min.
 
 .PHONY: signoff eco1-signoff signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc \
         signoff-lane-eco1-drc signoff-lane-grade
@@ -1257,10 +1259,11 @@ GRADE_SIGNOFF_FREE_GB ?= 25
 GRADE_SIGNOFF_CALM    ?= 5
 SIGNOFF_STEPS         := build/signoff_steps
 SIGNOFF_LANES         := signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc \
-                         signoff-lane-eco1-drc signoff-lane-grade
+                         signoff-lane-eco1-drc signoff-lane-grade signoff-lane-spares
 SIGNOFF_STEP_NAMES    := final release-signoff eco1 release-checksums outline-table eco1-signoff \
                          release-checks eco1-checks eco1-checks-bad kit-drc eco1-kit-drc \
-                         grade-final grade-signoff grade-checks grade-checks-bad grade-kit-drc
+                         grade-final grade-signoff grade-checks grade-checks-bad grade-kit-drc \
+                         spares-final spares-signoff spares-checks spares-checks-bad spares-kit-drc
 
 # The configuration names the run $(DESIGN)-$(ECO1), and its folder is
 # given so that it stays apart from release 1.0's whatever the name.
@@ -1320,14 +1323,17 @@ signoff-lane-checks:
 	$(call signoff_after,eco1,eco1-checks,eco1-checks); \
 	$(call signoff_after,eco1,eco1-checks-bad,eco1-checks-bad); \
 	$(call signoff_after,grade-final,grade-checks,grade-checks); \
-	$(call signoff_after,grade-final,grade-checks-bad,grade-checks-bad)
+	$(call signoff_after,grade-final,grade-checks-bad,grade-checks-bad); \
+	$(call signoff_after,spares-final,spares-checks,spares-checks); \
+	$(call signoff_after,spares-final,spares-checks-bad,spares-checks-bad)
 
 signoff-lane-drc:
 	@$(call signoff_after,final,kit-drc,kit-drc); \
 	$(call signoff_after,grade-final,grade-kit-drc,grade-kit-drc)
 
 signoff-lane-eco1-drc:
-	@$(call signoff_after,eco1,eco1-kit-drc,eco1-kit-drc)
+	@$(call signoff_after,eco1,eco1-kit-drc,eco1-kit-drc); \
+	$(call signoff_after,spares-final,spares-kit-drc,spares-kit-drc)
 
 signoff-lane-grade:
 	@$(call signoff_step,grade-final,GRADE=135 final); \
@@ -1338,6 +1344,21 @@ signoff-lane-grade:
 	    || [ $$calm -ge $(GRADE_SIGNOFF_CALM) ]; do \
 	    sleep 60; if [ $(available_gb) -ge $(GRADE_SIGNOFF_FREE_GB) ]; then calm=$$((calm + 1)); else calm=0; fi; done; \
 	$(call signoff_after,grade-final eco1,grade-signoff,grade-signoff)
+
+# Release 1.3 copies the grade's netlist, so its flow waits for the grade's.
+# A fourth run at its peak beside the other three would pass the machine's
+# memory, so its sign-off waits until two of them have ended, or one has and
+# SPARES_SIGNOFF_FREE_GB have stayed available for SPARES_SIGNOFF_CALM
+# minutes in a row.
+signoff-lane-spares:
+	@$(call signoff_after,grade-final,spares-final,GRADE=135 SPARES=1 final); \
+	calm=0; \
+	until ended=$$(ls $(SIGNOFF_STEPS)/release-signoff.done $(SIGNOFF_STEPS)/eco1-signoff.done \
+	        $(SIGNOFF_STEPS)/grade-signoff.done 2>/dev/null | wc -l); \
+	    [ $$ended -ge 2 ] || { [ $$ended -ge 1 ] && [ $$calm -ge $(SPARES_SIGNOFF_CALM) ]; } \
+	    || ! grep -q '^PASS' $(SIGNOFF_STEPS)/spares-final.done; do \
+	    sleep 60; if [ $(available_gb) -ge $(SPARES_SIGNOFF_FREE_GB) ]; then calm=$$((calm + 1)); else calm=0; fi; done; \
+	$(call signoff_after,spares-final grade-final,spares-signoff,spares-signoff)
 
 # ------------------------------------------------------------------------------
 # ECO 1 bench on release 1.0
@@ -1649,4 +1670,85 @@ ci-grade: $(GRADE_DESIGN)
 	@status=0; \
 	$(MAKE) GRADE=135 check-floorplan || status=1; \
 	signoff run $(GRADE_CONFIGURATION) --early $(GRADE_RESULTS)/4_global_place.def --out build/signoff/ci-early-135 || status=1; \
+	exit $$status
+
+# ==============================================================================
+# Release 1.3: the grade with spare cells
+# ==============================================================================
+
+# make GRADE=135 SPARES=1 final builds release 1.3 in build/$(DESIGN)_spares
+# from release 1.2's netlist. Its own checks run as release 1.2's do, with the
+# spare checks beside them, in work folders of their own. The bench on the
+# RTL is release 1.2's and is not run again.
+
+.PHONY: spares-checks spares-checks-bad spares-kit-drc spares-floorplan spares-floorplan-bad \
+        spares-handoff spares-handoff-bad spares-signoff ci-spares
+
+SPARES_RESULTS       := build/$(DESIGN)_spares
+SPARES_CONFIGURATION := signoff/$(DESIGN)_spares.toml
+SPARES_CHECKS        := $(SPARES_RESULTS)_checks
+SPARES_CHECK_LIST    := check-taps activity measure scan-sim reset-x check-spares
+SPARES_BAD_LIST      := check-taps-bad measure-bad scan-sim-bad check-spares-bad
+
+SPARES_OVERRIDES = GRADE=135 SPARES=1 LOGS=$(SPARES_CHECKS)/logs BENCH_FILES="$(ECO1_BENCH_FILES)" \
+                   TAPS_CONFIGURATION=$(SPARES_CONFIGURATION) \
+                   MEASURE_DIR=$(SPARES_CHECKS)/measure SIM_BUILD=$(SPARES_CHECKS)/scan_sim
+
+# The floorplan targets of release 1.2 read the folders that these name
+SPARES_FLOORPLAN_OVERRIDES = GRADE=135 SPARES=1 GRADE_RESULTS=$(SPARES_RESULTS) GRADE_CHECKS=$(SPARES_CHECKS)
+
+spares-checks: $(ECO1_RESULTS)/design.json
+	@status=0; \
+	for check in $(SPARES_CHECK_LIST); do $(MAKE) --no-print-directory $$check $(SPARES_OVERRIDES) || status=1; done; \
+	$(MAKE) --no-print-directory check-spares SPARES_STAGE=5_detail_place $(SPARES_OVERRIDES) || status=1; \
+	$(MAKE) --no-print-directory spares-floorplan || status=1; \
+	exit $$status
+
+spares-checks-bad: $(ECO1_RESULTS)/design.json
+	@status=0; \
+	for check in $(SPARES_BAD_LIST); do $(MAKE) --no-print-directory $$check $(SPARES_OVERRIDES) || status=1; done; \
+	$(MAKE) --no-print-directory spares-floorplan-bad || status=1; \
+	exit $$status
+
+spares-kit-drc:
+	@$(MAKE) --no-print-directory kit-drc KIT_DRC_GDS=$(SPARES_RESULTS)/final.gds KIT_DRC_DIR=$(SPARES_CHECKS)/kit_drc
+
+spares-floorplan:
+	@$(MAKE) --no-print-directory grade-floorplan $(SPARES_FLOORPLAN_OVERRIDES)
+
+spares-floorplan-bad:
+	@$(MAKE) --no-print-directory grade-floorplan-bad $(SPARES_FLOORPLAN_OVERRIDES)
+
+# Views of release 1.3, the spare list among them
+spares-handoff:
+	@$(MAKE) --no-print-directory handoff GRADE=135 SPARES=1 IR_VOLTAGES=$(SPARES_CHECKS)/measure
+	@cp $(SPARES_RESULTS)/spares.tsv $(SPARES_RESULTS)/handoff/$(DESIGN)_spares.tsv
+	@echo "handoff: spare list $(SPARES_RESULTS)/handoff/$(DESIGN)_spares.tsv"
+
+spares-handoff-bad:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-bad GRADE=135 SPARES=1 HANDOFF_BAD=$(SPARES_CHECKS)/handoff_bad || status=1; \
+	$(MAKE) --no-print-directory model-check-bad GRADE=135 SPARES=1 || status=1; \
+	exit $$status
+
+# The frozen table reads release 1.2's final DEF
+SPARES_SIGNOFF_JOBS    ?= 5
+SPARES_SIGNOFF_OUT     := build/signoff/$(DESIGN)-spares
+SPARES_SIGNOFF_FREE_GB ?= 25
+SPARES_SIGNOFF_CALM    ?= 5
+
+spares-signoff:
+	@for file in $(SPARES_CONFIGURATION) $(GRADE_DESIGN) $(GRADE_RESULTS)/final.def; do \
+	    test -s $$file || { echo "spares-signoff: $$file is missing"; exit 1; }; done
+	signoff run $(SPARES_CONFIGURATION) -j $(SPARES_SIGNOFF_JOBS) --out $(SPARES_SIGNOFF_OUT)
+
+# Release 1.3's flow through detailed placement, where the islands are made,
+# the spare check with its bad cases and the constraints on the placed design.
+# It follows the grade's branch, whose synthesis it copies.
+ci-spares: ci-grade
+	$(MAKE) GRADE=135 SPARES=1 place
+	@status=0; \
+	$(MAKE) GRADE=135 SPARES=1 check-spares check-spares-bad SPARES_STAGE=5_detail_place || status=1; \
+	$(MAKE) GRADE=135 SPARES=1 check-floorplan CHECK_STAGE=5_detail_place || status=1; \
+	signoff run $(SPARES_CONFIGURATION) --early $(SPARES_RESULTS)/5_detail_place.def --out build/signoff/ci-early-spares || status=1; \
 	exit $$status

@@ -43,6 +43,7 @@ proc read_mode {mode} {
 }
 
 proc load_scenes {stage {modes {}}} {
+    set ::flow(loaded) $stage
     if {[llength $modes] == 0} {
         set modes [mode_names]
     }

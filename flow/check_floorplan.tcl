@@ -583,10 +583,25 @@ foreach inst [$block getInsts] {
         incr scan_flops
     }
 }
+# Listed spare flops stay out of the chains, and each must be found
+set spare_flops {}
+set found_spares {}
+if {$spares(enabled) && $stage ni {2_floorplan 3_power_grid 4_global_place}} {
+    lassign [read_spare_list [file join $flow(results) spares.tsv]] spare_cells
+    dict for {name entry} $spare_cells {
+        if {[string match $spares(free_masters) [lindex $entry 1]]} {
+            lappend spare_flops $name
+        }
+    }
+}
 foreach cell [all_registers -edge_triggered -cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {![[$inst getMaster] isBlock] && ![is_scan_flop $inst]} {
-        lappend plain_flops [$inst getName]
+        if {[$inst getName] in $spare_flops} {
+            lappend found_spares [$inst getName]
+        } else {
+            lappend plain_flops [$inst getName]
+        }
     }
 }
 
@@ -655,12 +670,15 @@ if {[dict size $chained] != $scan_flops} {
 if {[llength $plain_flops] > 0} {
     lappend chain_faults "[llength $plain_flops] flops without scan, such as [lindex $plain_flops 0]"
 }
+if {[lsort $found_spares] ne [lsort $spare_flops]} {
+    lappend chain_faults "[llength $found_spares] plain spare flops found, [llength $spare_flops] listed"
+}
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 if {$spread > $check(chain_spread)} {
     lappend chain_faults "lengths spread over $spread flops"
 }
 verdict scan_chains [expr {[llength $chain_faults] == 0}] \
-    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] : "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops in $check(scan_groups) groups with their own clocks"}]
+    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] : "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops in $check(scan_groups) groups with their own clocks[expr {[llength $spare_flops] ? ", [llength $spare_flops] listed spare flops apart" : ""}]"}]
 
 # ------------------------------------------------------------------------------
 # Result

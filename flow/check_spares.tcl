@@ -266,17 +266,42 @@ foreach {tree mux} $spares(clock_muxes) {
     lappend trees $tree $taps
 }
 
-set header [format "%-14s %10s %10s" island x y]
+# Cells and tie loads of each island as they stand
+set island_cells [dict create]
+set island_ties [dict create]
+dict for {island names} $islands {
+    set count 0
+    set loads {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        incr count
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend loads [expr {[$iterm getNet] eq "NULL" ? 0 : [llength [[$iterm getNet] getITerms]] - 1}]
+                }
+            }
+        }
+    }
+    dict set island_cells $island $count
+    dict set island_ties $island [join [lsort -integer -decreasing $loads] /]
+}
+
+set header [format "%-14s %10s %10s %5s %-9s" island x y cells "tie loads"]
 foreach {tree taps} $trees {
     append header [format "  %-40s" "$tree tap (loads, um away)"]
 }
-lappend lines "" "Islands, the origin of the first cell, and the nearest tree net of each clock with room for a load:" $header
+lappend lines "" "Islands, the origin of the first cell, cells, tie loads, and the nearest tree net of each clock with room for a load:" $header
 set missing_taps 0
 foreach island [lsort [dict keys $island_boxes]] {
     lassign [dict get $island_boxes $island] x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2.0}]
     set y [expr {($y0 + $y1) / 2.0}]
-    set line [format "%-14s %10.3f %10.3f" $island [expr {$x0 / $dbu}] [expr {$y0 / $dbu}]]
+    set line [format "%-14s %10.3f %10.3f %5d %-9s" $island [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] \
+        [dict get $island_cells $island] [dict get $island_ties $island]]
     foreach {tree taps} $trees {
         set best {}
         foreach tap $taps {
