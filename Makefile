@@ -695,6 +695,10 @@ handoff:
 	$(call handoff_run,views,views,)
 	$(call handoff_run,timing-model-slow,timing_model,VIEWS_CORNER=slow)
 	$(call handoff_run,timing-model-fast,timing_model,VIEWS_CORNER=fast)
+	$(call handoff_run,timing-model-shift-slow,timing_model,VIEWS_MODE=shift VIEWS_CORNER=slow)
+	$(call handoff_run,timing-model-shift-fast,timing_model,VIEWS_MODE=shift VIEWS_CORNER=fast)
+	$(call handoff_run,timing-model-capture-slow,timing_model,VIEWS_MODE=capture VIEWS_CORNER=slow)
+	$(call handoff_run,timing-model-capture-fast,timing_model,VIEWS_MODE=capture VIEWS_CORNER=fast)
 	@cp $(RESULTS)/final.gds $(HANDOFF)/$(DESIGN).gds
 
 	@# IR reports, and a drop map of each where the drop run left its voltages
@@ -757,6 +761,29 @@ handoff-bad: $(HANDOFF_BAD_CASE)
 	@for item in $(HANDOFF_BAD_FAILS); do \
 	    grep -q "^fault.*$$item" $(HANDOFF_BAD)/readback.log || { echo "handoff-bad: '$$item' was not caught"; exit 1; }; done
 	@echo "handoff-bad: failed as expected"
+
+# The written constraints with a core period of neither grade and a scan
+# clock that lost its stagger must fail their read-back on both clocks
+HANDOFF_SDC_BAD       := $(HANDOFF_WORK)/constraints_bad
+HANDOFF_SDC_BAD_CASE  := tests/cases/constraints_bad.tcl
+HANDOFF_SDC_BAD_FAILS := 'core_clk period 8.0000 ns' 'scan_clk_2 waveform'
+
+.PHONY: handoff-constraints-bad
+
+handoff-constraints-bad: $(HANDOFF_SDC_BAD_CASE)
+	@test -s $(HANDOFF)/$(DESIGN)_func.sdc || { echo "handoff-constraints-bad: no constraints in $(HANDOFF), run make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_SDC_BAD)
+	@mkdir -p $(HANDOFF_SDC_BAD)/work
+	@tclsh $(HANDOFF_SDC_BAD_CASE) $(DESIGN) $(HANDOFF) $(HANDOFF_SDC_BAD)
+	@if HANDOFF_DIR=$(HANDOFF_SDC_BAD) READBACK_VIEW=constraints $(PNR) flow/readback.tcl > $(HANDOFF_SDC_BAD)/readback.log 2>&1; then \
+	    grep '^constraints' $(HANDOFF_SDC_BAD)/readback.log; \
+	    echo "handoff-constraints-bad: the read-back passed $(HANDOFF_SDC_BAD_CASE)"; exit 1; fi
+	@grep '^fault' $(HANDOFF_SDC_BAD)/readback.log \
+	    || { tail -n 25 $(HANDOFF_SDC_BAD)/readback.log; echo "handoff-constraints-bad: stopped without a fault"; exit 1; }
+	@for item in $(HANDOFF_SDC_BAD_FAILS); do \
+	    grep -q "^fault.*$$item" $(HANDOFF_SDC_BAD)/readback.log \
+	        || { echo "handoff-constraints-bad: '$$item' was not caught"; exit 1; }; done
+	@echo "handoff-constraints-bad: failed as expected"
 
 # ==============================================================================
 # Kit DRC
@@ -971,41 +998,43 @@ $(ECO1_RESULTS)/final.gds: $(ECO1_RESULTS)/final.def flow/merge_gds.py
 # Timing model check
 # ==============================================================================
 
-# Each corner's Liberty model of the hand-off against the final netlist, timed
-# with the hand-off parasitics of that corner and the same constraints, one
-# corner per session. The per-arc table goes to $(HANDOFF)/model_check.txt,
-# with the largest difference of each corner in its last lines. Like the
-# hand-off, it reads the views as they stand.
+# Each mode's and corner's Liberty model of the hand-off against the final
+# netlist, timed with the hand-off parasitics of that corner and the same
+# constraints, one mode and corner per session. The per-arc table goes to
+# $(HANDOFF)/model_check.txt, with the largest difference of each model in
+# its last lines. Like the hand-off, it reads the views as they stand.
 
 .PHONY: model-check model-check-bad
 
+MODEL_MODES         := func shift capture
 MODEL_CORNERS       := slow fast
+MODEL_RUNS          := $(foreach mode,$(MODEL_MODES),$(addprefix $(mode)_,$(MODEL_CORNERS)))
 MODEL_CHECK         := $(HANDOFF)/model_check.txt
 MODEL_BAD           := $(HANDOFF_WORK)/model_bad
 MODEL_BAD_CASE      := tests/cases/model_bad.tcl
 MODEL_BAD_FAILS     := 'hwdata\[5\] +fabric_clk +setup +rise .* FAIL' 'cur_tvalid +core_clk +hold +rise .* FAIL no arc in the model'
 
-# Compares corner $(1) into table $(2), with extra environment $(3). A
-# session that ends without its table leaves a line that says so.
+# Compares mode $(1) at corner $(2) into table $(3), with extra environment
+# $(4). A session that ends without its table leaves a line that says so.
 define model_run
-rm -f $(2); \
-MODEL_CORNER=$(1) MODEL_REPORT=$(2) NUM_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) $(3) $(PNR) flow/compare_model.tcl \
-    > $(basename $(2)).log 2>&1; \
-test -s $(2) || { tail -n 5 $(basename $(2)).log; echo "largest $(1): no result, log in $(basename $(2)).log, FAIL" > $(2); }
+rm -f $(3); \
+MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_REPORT=$(3) NUM_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) $(4) \
+    $(PNR) flow/compare_model.tcl > $(basename $(3)).log 2>&1; \
+test -s $(3) || { tail -n 5 $(basename $(3)).log; echo "largest $(1) $(2): no result, log in $(basename $(3)).log, FAIL" > $(3); }
 endef
 
 model-check:
 	@test -d $(HANDOFF) || { echo "model-check: no views in $(HANDOFF), run make handoff"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)
-	@echo "model-check: $(addprefix $(DESIGN)_,$(addsuffix .lib,$(MODEL_CORNERS))) against $(RESULTS)/final.v"
-	@for corner in $(MODEL_CORNERS); do \
-	    $(call model_run,$$corner,$(HANDOFF_WORK)/model_check_$$corner.txt,); done
-	@tables="$(foreach corner,$(MODEL_CORNERS),$(HANDOFF_WORK)/model_check_$(corner).txt)"; \
-	{ grep -h -E '^[a-z]+: ' $$tables; grep -h -m 1 '^corner ' $$tables | head -n 1; \
-	  grep -h -v -E '^[a-z]+: |^corner |^largest ' $$tables; grep -h '^largest ' $$tables; } > $(MODEL_CHECK)
+	@echo "model-check: $(words $(MODEL_RUNS)) models against $(RESULTS)/final.v"
+	@for mode in $(MODEL_MODES); do for corner in $(MODEL_CORNERS); do \
+	    $(call model_run,$$mode,$$corner,$(HANDOFF_WORK)/model_check_$${mode}_$$corner.txt,); done; done
+	@tables="$(foreach run,$(MODEL_RUNS),$(HANDOFF_WORK)/model_check_$(run).txt)"; \
+	{ grep -h -E '^[a-z]+ [a-z]+: ' $$tables; grep -h -m 1 '^mode ' $$tables | head -n 1; \
+	  grep -h -v -E '^[a-z]+ [a-z]+: |^mode |^largest ' $$tables; grep -h '^largest ' $$tables; } > $(MODEL_CHECK)
 	@{ grep -E ' FAIL' $(MODEL_CHECK) || true; } | { grep -v '^largest ' || true; } | head -n 20
-	@tail -n $(words $(MODEL_CORNERS)) $(MODEL_CHECK)
-	@test $$(grep -c -E '^largest .*, PASS$$' $(MODEL_CHECK)) -eq $(words $(MODEL_CORNERS)) \
+	@tail -n $(words $(MODEL_RUNS)) $(MODEL_CHECK)
+	@test $$(grep -c -E '^largest .*, PASS$$' $(MODEL_CHECK)) -eq $(words $(MODEL_RUNS)) \
 	    || { echo "model-check: failed, table in $(MODEL_CHECK)"; exit 1; }
 
 # The spoiled slow model must fail on its shifted and on its missing arc
@@ -1014,11 +1043,11 @@ model-check-bad: $(MODEL_BAD_CASE)
 	@rm -rf $(MODEL_BAD)
 	@mkdir -p $(MODEL_BAD)
 	@tclsh $(MODEL_BAD_CASE) $(HANDOFF)/$(DESIGN)_slow.lib $(MODEL_BAD)/$(DESIGN)_slow.lib
-	@$(call model_run,slow,$(MODEL_BAD)/model_check_slow.txt,MODEL_LIBERTY=$(MODEL_BAD)/$(DESIGN)_slow.lib)
+	@$(call model_run,func,slow,$(MODEL_BAD)/model_check_slow.txt,MODEL_LIBERTY=$(MODEL_BAD)/$(DESIGN)_slow.lib)
 	@if grep -q '^largest .*, PASS$$' $(MODEL_BAD)/model_check_slow.txt; then \
 	    echo "model-check-bad: the check passed $(MODEL_BAD_CASE)"; exit 1; fi
 	@for item in $(MODEL_BAD_FAILS); do \
-	    grep -E "^slow +$$item" $(MODEL_BAD)/model_check_slow.txt \
+	    grep -E "^func +slow +$$item" $(MODEL_BAD)/model_check_slow.txt \
 	        || { echo "model-check-bad: '$$item' was not caught"; exit 1; }; done
 	@echo "model-check-bad: failed as expected"
 
@@ -1526,6 +1555,7 @@ grade-handoff:
 grade-handoff-bad:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-bad GRADE=135 HANDOFF_BAD=$(GRADE_CHECKS)/handoff_bad || status=1; \
+	$(MAKE) --no-print-directory handoff-constraints-bad GRADE=135 || status=1; \
 	$(MAKE) --no-print-directory model-check-bad GRADE=135 || status=1; \
 	exit $$status
 

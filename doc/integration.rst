@@ -230,9 +230,10 @@ corner and the fast corner with min RC.
 ``make handoff`` writes the views below from the final database into
 ``build/handoff``, after ``make signoff`` has built the layout and the IR
 reports. Each view is read back once by the tool that takes it, and the
-target fails if a view cannot be written or read, or if a timing model
-differs from the netlist (section 8.1). ``RESULTS=`` names another results
-folder, whose views then go to its own ``handoff`` folder.
+target fails if a view cannot be written or read, if a written clock
+differs from the table below, or if a timing model differs from the
+netlist (section 8.1). ``RESULTS=`` names another results folder, whose
+views then go to its own ``handoff`` folder.
 
 ==============================  ==================================  ==========================
 View                            Content                             Read back
@@ -248,30 +249,46 @@ View                            Content                             Read back
                                 obstructions on Metal1 to Metal5    nothing on TopMetal2
 ``knapweed_dsr_slow.lib``,      timing model of the func mode at    timing analysis: clocks,
 ``knapweed_dsr_fast.lib``       the slow and fast corners           arcs, pin capacitance
+``knapweed_dsr_shift_*.lib``,   timing models of the shift and      the same
+``knapweed_dsr_capture_*.lib``  capture modes at both corners
 ``knapweed_dsr_min.spef``,      parasitics at min and max RC        timing analysis with the
 ``knapweed_dsr_max.spef``                                           netlist, every loaded net
-``knapweed_dsr_func.sdc`` and   constraints of each mode as the     timing analysis
-shift and capture twins         timing tool writes them
+``knapweed_dsr_func.sdc`` and   constraints of each mode as the     timing analysis: period,
+shift and capture twins         timing tool writes them             waveform and port of
+                                                                    every clock
 ``ir/``                         IR reports and drop maps of both    drop map against its
                                 loads                               report's worst drop
 ==============================  ==================================  ==========================
 
-The views of the release are those of run 05. None of them is kept in the
-repository.
+The read-back expects the clocks below in each written constraint file and
+nothing else. The period of ``core_clk`` is that of the speed grade.
+
+=========  ==============  ===============  ============  ================
+Mode       Clock           Port             Period        Rise, fall
+=========  ==============  ===============  ============  ================
+func       ``core_clk``    ``core_clk``     8.695 ns or   0, half the
+                                            7.407 ns      period
+func       ``fabric_clk``  ``fabric_clk``   20 ns         0, 10 ns
+shift      ``scan_clk_g``  ``scan_clk[g]``  20 ns         5g, 5g + 10 ns
+capture    ``scan_clk_0``  ``scan_clk[0]``  20 ns         0, 10 ns
+=========  ==============  ===============  ============  ================
+
+The timing models name each clock by its port. The views of release 1.0
+are those of run 05. None of them is kept in the repository.
 
 8  Timing Model Limits
 ======================
 
-The Liberty views model the func mode only, with ``core_clk`` and
-``fabric_clk``. They hold setup and hold arcs of the input ports,
+The Liberty views model each of the three modes, the func mode with
+``core_clk`` and ``fabric_clk``, shift with ``scan_clk[3:0]`` and capture
+with ``scan_clk[0]``. They hold setup and hold arcs of the input ports,
 clock-to-output arcs of the output ports and the pin capacitances, at the
-slow corner with max RC and at the fast corner with min RC. Each corner is
-written in a session of its own, from the func constraints without their
-driving cells, so the chip's own drivers are counted once. The limits below
-apply.
+slow corner with max RC and at the fast corner with min RC. Each mode and
+corner is written in a session of its own, from that mode's constraints
+without their driving cells, so the chip's own drivers are counted once. A
+mode's model holds only with the chip's constraints of the same mode, and
+the limits below apply.
 
-- The test modes are not modelled. Scan timing at the chip rests on the
-  budgets of section 5 and the protocol of section 6.
 - Exceptions given with ``-through`` or ``-to`` are left out of the model,
   so a path that they relax appears at its full length. The model can only
   be tighter than the block.
@@ -282,6 +299,15 @@ apply.
   bound is not carried into the arc, so the chip should keep its own bound
   on the reset release. The release is synchronized inside the block, so no
   hold arc is given.
+- In the test modes the resets reach every register straight from their
+  ports. ``core_rst_n`` then has a setup arc to each scan clock, the
+  recovery check of that clock's registers, and ``fabric_rst_n`` has one to
+  ``scan_clk[0]`` and a combinational arc to ``hreadyout``, through the
+  reset of the flop that drives it.
+- In shift a stream port whose logic reaches registers of another scan
+  group has an arc to that group's clock as well (``out_tready`` to
+  ``scan_clk[3]``). The constraints bound such paths between groups to one
+  shift period, which the model does not carry.
 - The SRAM timing inside the model rests on the kit's slow and fast Liberty
   views of the macro. Paths through the macros stay inside the block and do
   not reach a port.
@@ -294,18 +320,21 @@ apply.
 ----------------
 
 ``make model-check``, the last step of ``make handoff``, times every arc of
-both models on the final netlist, with the hand-off parasitics of the
-model's corner and the functional constraints without driving cells, one
-corner per session. Clocks, inputs and outputs are set to the table point
-nearest to their slew or load under the written constraints. Clock
+the six models on the final netlist, with the hand-off parasitics of the
+model's corner and the model's mode constraints without driving cells, one
+mode and corner per session. Clocks, inputs and outputs are set to the table
+point nearest to their slew or load under the written constraints. Clock
 uncertainty is left out on both sides, and the model's delays are derated
-as the chip will derate them. The reset ports are timed on the recovery
-check of their synchronizers, as the model gives them, so their max-delay
-bound is taken out in that session. A value may differ from the netlist by
-10 ps, and a missing arc or model fails the check. The table of every arc
-goes to ``model_check.txt`` in the hand-off folder.
+as the chip will derate them. Each input arc is timed from an input delay on
+its own clock, on paths that end at registers of that clock, and each
+clock-to-output arc counts from its clock's rising edge, which a shift
+clock has 5 to 15 ns into the period. The reset ports are timed on the
+recovery checks that the model gives them, so their max-delay bound is
+taken out in that session. A value may differ from the netlist by 10 ps,
+and a missing arc or model fails the check. The table of every arc goes to
+``model_check.txt`` in the hand-off folder.
 
-The result on the views of run 05 is given below. The differences come from
+The result on the func models of run 05 is given below. The differences come from
 the late clock-to-output group, which the writer puts about 3 ps above the
 netlist at slow, and from rise tables that lack their port's load point and
 are read between two points. The reset arcs agree within 0.2 ps.

@@ -486,7 +486,11 @@ scripts cover the rest, each with a spoiled input on which it must fail:
   with max RC and the fast corner with min RC, the chain lengths, the
   hold-buffer share, the clocks and the IR drop of both loads,
 - on the placed design, utilization, keep-outs, pin sides, macro
-  orientation, routing layers and chains.
+  orientation, routing layers and chains,
+- on the hand-off views, the period, waveform and port of every clock in
+  each written constraint file, and the timing models of the func, shift
+  and capture modes against the final netlist's timing in the same mode,
+  within 10 ps.
 
 The planned values of this specification stand as derived. The measured
 figures are given in the README and in the run records.

@@ -25,6 +25,15 @@ proc corner_names {} {
     return [lmap {name cells macros} $::timing(corners) {set name}]
 }
 
+# Liberty model of the hand-off. The func models keep the names of the
+# releases that had no other.
+proc model_name {mode corner} {
+    if {$mode eq "func"} {
+        return $::flow(design)_$corner
+    }
+    return $::flow(design)_${mode}_$corner
+}
+
 # A mode's scenes stand before its constraints are read, because port
 # budgets take the registers' mean arrival in those scenes. A query that
 # matches nothing in any mode stops the flow.

@@ -11,17 +11,24 @@ if {![info exists ::env(MODEL_CORNER)] || $::env(MODEL_CORNER) ni [corner_names]
 }
 set corner $::env(MODEL_CORNER)
 set rc_corner [dict get {slow max fast min} $corner]
+set mode func
+if {[info exists ::env(MODEL_MODE)]} {
+    set mode $::env(MODEL_MODE)
+}
+if {$mode ni [mode_names]} {
+    flow_fail "MODEL_MODE must be one of [mode_names]"
+}
 set design $flow(design)
 
 set handoff [file join $flow(root) build handoff]
 if {[info exists ::env(HANDOFF_DIR)]} {
     set handoff [file normalize $::env(HANDOFF_DIR)]
 }
-set model_path [file join $handoff ${design}_$corner.lib]
+set model_path [file join $handoff [model_name $mode $corner].lib]
 if {[info exists ::env(MODEL_LIBERTY)]} {
     set model_path [file normalize $::env(MODEL_LIBERTY)]
 }
-set report_path [file join $handoff work model_check_$corner.txt]
+set report_path [file join $handoff work model_check_${mode}_$corner.txt]
 if {[info exists ::env(MODEL_REPORT)]} {
     set report_path [file normalize $::env(MODEL_REPORT)]
 }
@@ -38,7 +45,7 @@ set rows {}
 set faults 0
 
 proc add_row {pin clock arc edge model timed netlist {note ""}} {
-    global bar_ps corner faults
+    global bar_ps corner mode faults
     if {$model eq "" || $netlist eq ""} {
         set difference ""
         set verdict FAIL
@@ -49,7 +56,7 @@ proc add_row {pin clock arc edge model timed netlist {note ""}} {
     if {$verdict eq "FAIL"} {
         incr faults
     }
-    lappend ::rows [list $corner $pin $clock $arc $edge $model $timed $netlist $difference $verdict $note]
+    lappend ::rows [list $mode $corner $pin $clock $arc $edge $model $timed $netlist $difference $verdict $note]
 }
 
 # Writes the notes, the table and its last line, and ends the session
@@ -60,16 +67,16 @@ proc finish {last} {
     foreach note $notes {
         puts $stream $note
     }
-    puts $stream [format "%-6s %-16s %-11s %-11s %-5s %10s %10s %10s %9s  %s" \
-        corner pin clock arc edge model_ns timed_ns netlist_ns diff_ps verdict]
+    puts $stream [format "%-7s %-6s %-16s %-11s %-13s %-5s %10s %10s %10s %9s  %s" \
+        mode corner pin clock arc edge model_ns timed_ns netlist_ns diff_ps verdict]
     foreach row $rows {
-        lassign $row corner pin clock arc edge model timed netlist difference verdict note
+        lassign $row mode corner pin clock arc edge model timed netlist difference verdict note
         set numbers {}
         foreach value [list $model $timed $netlist] {
             lappend numbers [expr {$value eq "" ? "-" : [format %.5f $value]}]
         }
-        puts $stream [string trimright [format "%-6s %-16s %-11s %-11s %-5s %10s %10s %10s %9s  %-4s %s" \
-            $corner $pin $clock $arc $edge {*}$numbers \
+        puts $stream [string trimright [format "%-7s %-6s %-16s %-11s %-13s %-5s %10s %10s %10s %9s  %-4s %s" \
+            $mode $corner $pin $clock $arc $edge {*}$numbers \
             [expr {$difference eq "" ? "-" : [format %.1f $difference]}] $verdict $note]]
     }
     puts $stream $last
@@ -84,11 +91,11 @@ proc finish {last} {
 
 if {![file exists $model_path] || [file size $model_path] == 0} {
     incr faults
-    finish "largest $corner: no comparison, no model at $model_path, FAIL"
+    finish "largest $mode $corner: no comparison, no model at $model_path, FAIL"
 }
 if {[catch {read_liberty_tables $model_path} model]} {
     incr faults
-    finish "largest $corner: no comparison, [file tail $model_path] unread ($model), FAIL"
+    finish "largest $mode $corner: no comparison, [file tail $model_path] unread ($model), FAIL"
 }
 puts "model-check: [file tail $model_path], [llength [dict get $model arcs]] timing groups"
 
@@ -114,11 +121,11 @@ read_spef $spef
 # Port conditions of the constraints
 # ------------------------------------------------------------------------------
 
-# The functional constraints as written, with their driving cells, give the
+# The mode's constraints as written, with their driving cells, give the
 # slews and loads at the ports. Their mode is left once these are read.
 set ::clock_tree_built 1
 set_mode drivers
-if {[catch {read_checked_constraints [file join $flow(root) [dict get $timing(modes) func]]} message]} {
+if {[catch {read_checked_constraints [file join $flow(root) [dict get $timing(modes) $mode]]} message]} {
     flow_fail $message
 }
 set_propagated_clock [all_clocks]
@@ -149,24 +156,24 @@ foreach port [get_ports *] {
 # Constraints of the model
 # ------------------------------------------------------------------------------
 
-# The model was written from the functional constraints without their driving
+# The model was written from the mode's constraints without their driving
 # cells, which name the slow library, and the same copies are made here.
 set stream [open [file join $flow(root) constraints ports.sdc]]
 set port_text [read $stream]
 close $stream
 set dropped [regsub -all -line {^\s*set_driving_cell\s.*$} $port_text {} port_text]
-set port_copy [file join $work model_check_ports_$corner.sdc]
+set port_copy [file join $work model_check_ports_${mode}_$corner.sdc]
 set stream [open $port_copy w]
 puts -nonewline $stream $port_text
 close $stream
 
-set stream [open [file join $flow(root) [dict get $timing(modes) func]]]
+set stream [open [file join $flow(root) [dict get $timing(modes) $mode]]]
 set mode_text [read $stream]
 close $stream
 if {[regsub -all -line {^source\s+constraints/ports\.sdc\s*$} $mode_text "source $port_copy" mode_text] != 1} {
-    flow_fail "the functional constraints do not source constraints/ports.sdc once"
+    flow_fail "the $mode constraints do not source constraints/ports.sdc once"
 }
-set mode_copy [file join $work model_check_func_$corner.sdc]
+set mode_copy [file join $work model_check_${mode}_$corner.sdc]
 set stream [open $mode_copy w]
 puts -nonewline $stream $mode_text
 close $stream
@@ -180,7 +187,7 @@ set derate [dict create]
 foreach side {early late} {
     set found [regexp -all -inline -line "^\\s*set_timing_derate\\s+-$side\\s+(\\S+)\\s+-cell_delay\\s*$" $mode_text]
     if {[llength $found] != 2} {
-        flow_fail "the functional constraints give no single $side cell derate"
+        flow_fail "the $mode constraints give no single $side cell derate"
     }
     dict set derate $side [lindex $found 1]
 }
@@ -193,14 +200,23 @@ if {[catch {read_checked_constraints $mode_copy} message]} {
 set_propagated_clock [all_clocks]
 
 # Reset release arcs
-# The model gives each reset port the recovery check of its synchronizer,
-# clock insertion included, while the constraints bound the port with a max
-# delay that ignores the insertion. That exception is taken out here, so the
-# netlist is timed on the same check as the model.
+# The model gives each reset port the recovery check of the registers that
+# it reaches, clock insertion included: its synchronizer in the func mode,
+# every register of a group in the test modes. The constraints bound the
+# port with a max delay that ignores the insertion. That exception is taken
+# out here, and each arc is timed from an input delay on its own clock, so
+# the netlist is timed on the same check as the model.
 set sta_recovery_removal_checks_enabled 1
-foreach {name clock} {core_rst_n core_clk fabric_rst_n fabric_clk} {
+foreach name {core_rst_n fabric_rst_n} {
     unset_path_exceptions -setup -from [get_ports $name]
-    set_input_delay 0 -clock [get_clocks $clock] [get_ports $name]
+}
+
+# Clocks by the port that carries them, since the model names the port
+set clock_of_port [dict create]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set clock_of_port [get_full_name $source] [get_name $clock]
+    }
 }
 
 # The model leaves clock uncertainty to the chip's constraints. Port budgets
@@ -236,6 +252,7 @@ proc axis_index {table variable} {
 
 set clock_slew [dict create]
 set data_slew [dict create]
+set through_slew [dict create]
 set load_point [dict create]
 set arcs_by_pin [dict create]
 set not_compared [dict create]
@@ -243,16 +260,27 @@ foreach arc [dict get $model arcs] {
     set pin [dict get $arc pin]
     set type [dict get $arc type]
     set clock [dict get $arc related]
-    if {$type ni {setup_rising hold_rising rising_edge}} {
+    if {$type ni {setup_rising hold_rising rising_edge combinational}} {
         dict incr not_compared $type
         continue
     }
-    if {![dict exists $port_slew $clock] || !([dict exists $port_slew $pin] || [dict exists $port_load $pin])} {
+    set is_clock [dict exists $clock_of_port $clock]
+    if {![dict exists $port_slew $clock] || !([dict exists $port_slew $pin] || [dict exists $port_load $pin])
+        || ($type ne "combinational" && !$is_clock)} {
         add_row $pin $clock [string map {_rising "" rising_edge delay} $type] - "" "" "" "no such port in the netlist"
         continue
     }
     dict lappend arcs_by_pin $pin $arc
-    foreach table [dict values [dict get $arc tables]] {
+
+    # A combinational arc starts at a data input, which it reads at a point
+    # of its own table.
+    if {$type eq "combinational"} {
+        if {![dict exists $through_slew $clock]} {
+            set index [axis_index [dict get $arc tables cell_rise] input_net_transition]
+            dict set through_slew $clock [nearest_point $index [lindex [dict get $port_slew $clock] 0]]
+        }
+    }
+    foreach table [expr {$is_clock ? [dict values [dict get $arc tables]] : {}}] {
         foreach variable {related_pin_transition input_net_transition} {
             set index [axis_index $table $variable]
             if {[llength $index] > 0 && ![dict exists $clock_slew $clock]} {
@@ -271,7 +299,7 @@ foreach arc [dict get $model arcs] {
         }
         dict set data_slew $pin $points
     }
-    if {$type eq "rising_edge" && ![dict exists $load_point $pin]} {
+    if {$type in {rising_edge combinational} && ![dict exists $load_point $pin]} {
         set points [concat [axis_index [dict get $arc tables cell_rise] total_output_net_capacitance] \
                            [axis_index [dict get $arc tables cell_fall] total_output_net_capacitance]]
         dict set load_point $pin [nearest_point $points [dict get $port_load $pin]]
@@ -306,16 +334,46 @@ dict for {pin point} $load_point {
 # Arcs
 # ------------------------------------------------------------------------------
 
-# Worst path end of each clock from or to a port, skipping ends that no
-# clock checks
-proc worst_ends {direction pin edge side} {
+# An input timed against another clock than that of its budget, such as a
+# reset or a port that reaches several scan groups, takes an input delay on
+# that clock alone while its arc is timed, so that each arc reads the paths
+# that start and end on its own clock.
+set delay_clock $port_clock
+proc time_from {pin clock} {
+    global delay_clock
+    if {[dict exists $delay_clock $pin] && [dict get $delay_clock $pin] eq $clock} {
+        return
+    }
     set port [get_ports $pin]
-    set ends [find_timing_paths -${edge}_$direction $port -path_delay $side \
+    if {[get_property $port direction] eq "input"} {
+        unset_input_delay $port
+        set_input_delay 0 -clock [get_clocks $clock] $port
+    } else {
+        unset_output_delay $port
+        set_output_delay 0 -clock [get_clocks $clock] $port
+    }
+    dict set delay_clock $pin $clock
+}
+
+# Worst path end of each clock from or to a port, skipping ends that no
+# clock checks. Given a clock, only its own paths are searched, and those
+# from an input end at registers, because the recovery checks of a reset
+# share one path group with its paths to the outputs.
+proc worst_ends {direction pin edge side {only ""}} {
+    set port [get_ports $pin]
+    set clock_option {}
+    if {$only ne ""} {
+        set clock_option [list [expr {$direction eq "from" ? "-to" : "-from"}] [get_clocks $only]]
+    }
+    set ends [find_timing_paths -${edge}_$direction $port {*}$clock_option -path_delay $side \
         -group_path_count 100 -endpoint_path_count 1]
     set worst [dict create]
     foreach end $ends {
         set clock [get_property $end [expr {$direction eq "from" ? "endpoint_clock" : "startpoint_clock"}]]
         if {$clock eq "" || $clock eq "NULL"} {
+            continue
+        }
+        if {$only ne "" && $direction eq "from" && [get_property [get_property $end endpoint] direction] eq "output"} {
             continue
         }
         set name [get_name $clock]
@@ -326,13 +384,70 @@ proc worst_ends {direction pin edge side} {
     return $worst
 }
 
+# Output arrivals count from the clock's rising edge, which a shift clock
+# has 5 to 15 ns into the period
+proc clock_edge {clock} {
+    return [expr {[lindex [[get_clocks $clock] waveform] 0] * 1e9}]
+}
+
 set measured [dict create]
 dict for {pin arcs} $arcs_by_pin {
     foreach arc $arcs {
         set type [dict get $arc type]
-        set clock [dict get $arc related]
-        set slew_conditions [list related_pin_transition [dict get $clock_slew $clock] \
-                                  input_net_transition [dict get $clock_slew $clock]]
+        set related [dict get $arc related]
+
+        # Combinational, such as a reset's clear path to an output in the
+        # test modes, timed from the input's own table point
+        if {$type eq "combinational"} {
+            set side [expr {[dict get $arc early] ? "min" : "max"}]
+            set group [expr {[dict get $arc early] ? "early" : "late"}]
+            set scale [dict get $derate $group]
+            set point [dict get $through_slew $related]
+            set input [get_ports $related]
+            set_input_transition $point $input
+
+            # The resets' hold exception also hides their early paths to an
+            # output, so it is lifted while these are timed.
+            if {$side eq "min"} {
+                unset_path_exceptions -hold -from $input
+            }
+            set conditions [list input_net_transition $point total_output_net_capacitance [dict get $load_point $pin]]
+            foreach {kind edge} {cell_rise rise cell_fall fall rise_transition rise fall_transition fall} {
+                set arc_name [expr {[string match cell_* $kind] ? "through_$group" : "slew_through_$group"}]
+                if {![dict exists $arc tables $kind]} {
+                    add_row $pin $related $arc_name $edge "" "" "" "no $kind table in the model"
+                    continue
+                }
+                set value [table_value $model [dict get $arc tables $kind] $conditions]
+                set path [find_timing_paths -from $input -${edge}_to [get_ports $pin] -path_delay $side]
+                if {[llength $path] == 0} {
+                    add_row $pin $related $arc_name $edge $value $value "" "no path in the netlist"
+                    continue
+                }
+                set end_clock [get_property $path endpoint_clock]
+                if {$end_clock ne "" && $end_clock ne "NULL"} {
+                    dict set measured "$related [get_name $end_clock] combinational $edge" 1
+                }
+                if {[string match cell_* $kind]} {
+                    add_row $pin $related $arc_name $edge $value [expr {$value * $scale}] [get_property $path arrival]
+                } else {
+                    add_row $pin $related $arc_name $edge $value $value [get_property [get_ports $pin] slew_${side}_$edge]
+                }
+            }
+            if {$side eq "min"} {
+                set_false_path -hold -from $input
+            }
+            if {[dict exists $data_slew $related]} {
+                set_input_transition -rise [lindex [dict get $data_slew $related] 0] $input
+                set_input_transition -fall [lindex [dict get $data_slew $related] 1] $input
+            }
+            continue
+        }
+
+        set clock [dict get $clock_of_port $related]
+        time_from $pin $clock
+        set slew_conditions [list related_pin_transition [dict get $clock_slew $related] \
+                                  input_net_transition [dict get $clock_slew $related]]
 
         # Input setup and hold
         if {$type in {setup_rising hold_rising}} {
@@ -345,7 +460,7 @@ dict for {pin arcs} $arcs_by_pin {
                 set conditions [concat $slew_conditions \
                     [list constrained_pin_transition [lindex [dict get $data_slew $pin] $index]]]
                 set value [table_value $model [dict get $arc tables $kind] $conditions]
-                set ends [worst_ends from $pin $edge $side]
+                set ends [worst_ends from $pin $edge $side $clock]
                 dict set measured "$pin $clock $arc_name $edge" 1
                 if {![dict exists $ends $clock]} {
                     add_row $pin $clock $arc_name $edge $value $value "" "no path in the netlist"
@@ -365,8 +480,8 @@ dict for {pin arcs} $arcs_by_pin {
         set group [expr {[dict get $arc early] ? "early" : "late"}]
         set scale [dict get $derate $group]
         set conditions [concat $slew_conditions [list total_output_net_capacitance [dict get $load_point $pin]]]
-        set ends_rise [worst_ends to $pin rise $side]
-        set ends_fall [worst_ends to $pin fall $side]
+        set ends_rise [worst_ends to $pin rise $side $clock]
+        set ends_fall [worst_ends to $pin fall $side $clock]
         foreach {kind edge} {cell_rise rise cell_fall fall rise_transition rise fall_transition fall} {
             set arc_name [expr {[string match cell_* $kind] ? "delay_$group" : "slew_$group"}]
             dict set measured "$pin $clock $arc_name $edge" 1
@@ -382,7 +497,7 @@ dict for {pin arcs} $arcs_by_pin {
             }
             if {[string match cell_* $kind]} {
                 add_row $pin $clock $arc_name $edge $value [expr {$value * $scale}] \
-                    [get_property [dict get $ends $clock] arrival]
+                    [expr {[get_property [dict get $ends $clock] arrival] - [clock_edge $clock]}]
             } else {
                 add_row $pin $clock $arc_name $edge $value $value \
                     [get_property [get_ports $pin] slew_${side}_$edge]
@@ -413,7 +528,7 @@ foreach port [get_ports *] {
                 }
                 if {![dict exists $measured "$pin $clock $arc_name $edge"]} {
                     if {$direction eq "output"} {
-                        set netlist [get_property $end arrival]
+                        set netlist [expr {[get_property $end arrival] - [clock_edge $clock]}]
                     } elseif {$side eq "max"} {
                         set netlist [expr {[get_property [get_property $end endpoint_clock] period] - [get_property $end slack]}]
                     } else {
@@ -441,29 +556,33 @@ proc point_counts {points unit} {
 
 set clock_points [lmap {clock slew} $clock_slew {format "%s %.4f ns" $clock $slew}]
 set not_compared_counts [lmap {type count} $not_compared {format "%d %s" $count $type}]
+set label "$mode $corner"
 lappend notes \
-    "$corner: model [file tail $model_path] against [file tail $flow(results)]/final.v with [file tail $spef]" \
-    "$corner: clock slews [join $clock_points {, }]" \
-    "$corner: input slews [point_counts [concat {*}[dict values $data_slew]] ns], rise and fall counted apart" \
-    "$corner: output loads [point_counts [dict values $load_point] pF]" \
-    "$corner: delays timed with the cell derates [dict get $derate early] (early) and [dict get $derate late] (late), clock uncertainty left out" \
-    "$corner: not compared: [join $not_compared_counts {, }], none of them a path from or to a data port"
+    "$label: model [file tail $model_path] against [file tail $flow(results)]/final.v with [file tail $spef]" \
+    "$label: clock slews [join $clock_points {, }]" \
+    "$label: input slews [point_counts [concat {*}[dict values $data_slew]] ns], rise and fall counted apart" \
+    "$label: output loads [point_counts [dict values $load_point] pF]" \
+    "$label: delays timed with the cell derates [dict get $derate early] (early) and [dict get $derate late] (late), clock uncertainty left out" \
+    "$label: not compared: [join $not_compared_counts {, }], none of them a path from or to a data port"
+if {[dict size $through_slew] > 0} {
+    lappend notes "$label: combinational arcs timed at input slews [join [lmap {pin slew} $through_slew {format "%s %.4f ns" $pin $slew}] {, }]"
+}
 foreach note $notes {
     puts "model-check: $note"
 }
 
 set worst ""
 foreach row $rows {
-    set difference [lindex $row 8]
-    if {$difference ne "" && ($worst eq "" || abs($difference) > abs([lindex $worst 8]))} {
+    set difference [lindex $row 9]
+    if {$difference ne "" && ($worst eq "" || abs($difference) > abs([lindex $worst 9]))} {
         set worst $row
     }
 }
 set verdict [expr {$faults > 0 ? "FAIL" : "PASS"}]
 if {$worst eq ""} {
     set faults [expr {max($faults, 1)}]
-    finish "largest $corner: no arc compared, FAIL"
+    finish "largest $label: no arc compared, FAIL"
 }
-lassign $worst - pin clock arc edge - - - difference
+lassign $worst - - pin clock arc edge - - - difference
 finish [format "largest %s: %.1f ps at %s %s %s %s, %d of %d values missing or over %.0f ps, %s" \
-    $corner $difference $pin $clock $arc $edge $faults [llength $rows] $bar_ps $verdict]
+    $label $difference $pin $clock $arc $edge $faults [llength $rows] $bar_ps $verdict]

@@ -154,6 +154,46 @@ if {$view eq "abstract"} {
 }
 
 # ------------------------------------------------------------------------------
+# Clocks of each mode
+# ------------------------------------------------------------------------------
+
+# Written constraints and models must carry these clocks, each on its port
+# with its period and waveform. A core period of "grade" is that of the speed
+# grade, and a fall of "half" lies half a period after the rise.
+#                               grade     core_ns
+set readback(core_periods) {
+                                115       8.695
+                                135       7.407
+}
+
+#                               mode      clock        port          period_ns  rise_ns  fall_ns
+set readback(clocks) {
+                                func      core_clk     core_clk      grade      0.0      half
+                                func      fabric_clk   fabric_clk    20.0       0.0      10.0
+                                shift     scan_clk_0   scan_clk[0]   20.0       0.0      10.0
+                                shift     scan_clk_1   scan_clk[1]   20.0       5.0      15.0
+                                shift     scan_clk_2   scan_clk[2]   20.0       10.0     20.0
+                                shift     scan_clk_3   scan_clk[3]   20.0       15.0     25.0
+                                capture   scan_clk_0   scan_clk[0]   20.0       0.0      10.0
+}
+
+set core_period [dict get $readback(core_periods) $flow(grade)]
+set expected_clocks [dict create]
+foreach {mode name port period rise fall} $readback(clocks) {
+    if {$period eq "grade"} {
+        set period $core_period
+    }
+    if {$fall eq "half"} {
+        set fall [expr {$rise + $period / 2.0}]
+    }
+    dict set expected_clocks $mode $name [list $port $period $rise $fall]
+}
+
+proc mode_clock_ports {mode} {
+    return [lsort [lmap {name clock} [dict get $::expected_clocks $mode] {lindex $clock 0}]]
+}
+
+# ------------------------------------------------------------------------------
 # Timing models
 # ------------------------------------------------------------------------------
 
@@ -164,43 +204,46 @@ set readback(model_corners) {
 }
 
 if {$view eq "models"} {
-    foreach {corner volts celsius} $readback(model_corners) {
-        set path [view_file ${design}_$corner.lib]
-        read_liberty $path
-        set cell [get_lib_cells -quiet ${design}_$corner/$design]
-        if {$cell eq ""} {
-            flow_fail "[file tail $path] holds no cell $design"
-        }
-        set pins [get_lib_pins -quiet ${design}_$corner/$design/*]
-
-        # Arcs and operating point by the file's own keywords
-        set stream [open $path]
-        set text [read $stream]
-        close $stream
-        set arcs [dict create]
-        foreach {match type} [regexp -all -inline {timing_type\s*:\s*(\w+)} $text] {
-            dict incr arcs $type
-        }
-        set clocks [lsort [lmap {match name} [regexp -all -inline {pin\(\"?(\w+)\"?\)\s*\{\s*direction\s*:\s*input;\s*clock\s*:\s*true} $text] {set name}]]
-        set capacitances [llength [regexp -all -inline {\n\s*capacitance\s*:} $text]]
-        regexp {nom_voltage\s*:\s*([-0-9.]+)} $text -> nominal_volts
-        regexp {nom_temperature\s*:\s*([-0-9.]+)} $text -> nominal_celsius
-
-        foreach type {setup_rising hold_rising rising_edge} {
-            if {![dict exists $arcs $type]} {
-                lappend faults "$corner model has no $type arcs"
+    foreach mode [mode_names] {
+        foreach {corner volts celsius} $readback(model_corners) {
+            set model [model_name $mode $corner]
+            set path [view_file $model.lib]
+            read_liberty $path
+            set cell [get_lib_cells -quiet $model/$design]
+            if {$cell eq ""} {
+                flow_fail "[file tail $path] holds no cell $design"
             }
+            set pins [get_lib_pins -quiet $model/$design/*]
+
+            # Arcs and operating point by the file's own keywords
+            set stream [open $path]
+            set text [read $stream]
+            close $stream
+            set arcs [dict create]
+            foreach {match type} [regexp -all -inline {timing_type\s*:\s*(\w+)} $text] {
+                dict incr arcs $type
+            }
+            set clocks [lsort [lmap {match name} [regexp -all -inline {pin\(\"?([\w\[\]]+)\"?\)\s*\{\s*direction\s*:\s*input;\s*clock\s*:\s*true} $text] {set name}]]
+            set capacitances [llength [regexp -all -inline {\n\s*capacitance\s*:} $text]]
+            regexp {nom_voltage\s*:\s*([-0-9.]+)} $text -> nominal_volts
+            regexp {nom_temperature\s*:\s*([-0-9.]+)} $text -> nominal_celsius
+
+            foreach type {setup_rising hold_rising rising_edge} {
+                if {![dict exists $arcs $type]} {
+                    lappend faults "$mode $corner model has no $type arcs"
+                }
+            }
+            if {$clocks ne [mode_clock_ports $mode]} {
+                lappend faults "$mode $corner model clocks are {$clocks}, not {[mode_clock_ports $mode]}"
+            }
+            if {abs($nominal_volts - $volts) > 0.001 || abs($nominal_celsius - $celsius) > 0.1} {
+                lappend faults "$mode $corner model is at $nominal_volts V and $nominal_celsius C"
+            }
+            lappend summary \
+                [format "model       %s, cell %s, %d pins, clocks %s, %d pin capacitances, %s V %s C" \
+                    [file tail $path] $design [llength $pins] [join $clocks ", "] $capacitances $nominal_volts $nominal_celsius] \
+                "model       [file tail $path] arcs: [join [lmap {type count} $arcs {format "%s %d" $type $count}] {, }]"
         }
-        if {$clocks ne {core_clk fabric_clk}} {
-            lappend faults "$corner model clocks are {$clocks}, not core_clk and fabric_clk"
-        }
-        if {abs($nominal_volts - $volts) > 0.001 || abs($nominal_celsius - $celsius) > 0.1} {
-            lappend faults "$corner model is at $nominal_volts V and $nominal_celsius C"
-        }
-        lappend summary \
-            [format "model       %s, cell %s, %d pins, clocks %s, %d pin capacitances, %s V %s C" \
-                [file tail $path] $design [llength $pins] [join $clocks ", "] $capacitances $nominal_volts $nominal_celsius] \
-            "model       [file tail $path] arcs: [join [lmap {type count} $arcs {format "%s %d" $type $count}] {, }]"
     }
 }
 
@@ -288,7 +331,35 @@ if {$view eq "constraints"} {
             continue
         }
         set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-        lappend summary [format "constraints %s, clocks %s" [file tail $path] [join $clocks ", "]]
+        set expected [dict get $expected_clocks $mode]
+        if {$clocks ne [lsort [dict keys $expected]]} {
+            lappend faults "[file tail $path] defines clocks {$clocks}, not {[lsort [dict keys $expected]]}"
+        }
+
+        # Period and waveform of each clock, read back in nanoseconds
+        set figures {}
+        foreach clock [all_clocks] {
+            set name [get_name $clock]
+            if {![dict exists $expected $name]} {
+                continue
+            }
+            lassign [dict get $expected $name] port period rise fall
+            set ports [lmap source [get_property $clock sources] {get_full_name $source}]
+            set read_period [get_property $clock period]
+            lassign [lmap edge [$clock waveform] {expr {$edge * 1e9}}] read_rise read_fall
+            if {$ports ne [list $port]} {
+                lappend faults "[file tail $path]: $name is defined on {$ports}, not $port"
+            }
+            if {abs($read_period - $period) > 0.0005} {
+                lappend faults [format "%s: %s period %.4f ns, not %.4f ns" [file tail $path] $name $read_period $period]
+            }
+            if {abs($read_rise - $rise) > 0.0005 || abs($read_fall - $fall) > 0.0005} {
+                lappend faults [format "%s: %s waveform {%.4f %.4f} ns, not {%.4f %.4f} ns" \
+                    [file tail $path] $name $read_rise $read_fall $rise $fall]
+            }
+            lappend figures [format "%s %.4f ns {%.4f %.4f}" $name $read_period $read_rise $read_fall]
+        }
+        lappend summary [format "constraints %s, clocks %s" [file tail $path] [join [lsort $figures] ", "]]
     }
 }
 

@@ -1,17 +1,26 @@
 # ==============================================================================
-# timing_model.tcl : Liberty model of the block at one corner
+# timing_model.tcl : Liberty model of the block in one mode and corner
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] after_place.tcl]
 
 # One corner a session, because with several loaded every model takes the
-# slow corner's clock-to-output delays.
+# slow corner's clock-to-output delays. One mode a session too, since the
+# modes share ports and clock pins.
 if {![info exists ::env(VIEWS_CORNER)] || $::env(VIEWS_CORNER) ni [corner_names]} {
     flow_fail "VIEWS_CORNER must be one of [corner_names]"
 }
 set corner $::env(VIEWS_CORNER)
 set rc_corner [dict get {slow max fast min} $corner]
+set mode func
+if {[info exists ::env(VIEWS_MODE)]} {
+    set mode $::env(VIEWS_MODE)
+}
+if {$mode ni [mode_names]} {
+    flow_fail "VIEWS_MODE must be one of [mode_names]"
+}
+set model [model_name $mode $corner]
 
 set handoff [file join $flow(root) build handoff]
 if {[info exists ::env(HANDOFF_DIR)]} {
@@ -45,10 +54,10 @@ read_spef $spef
 # ------------------------------------------------------------------------------
 
 # The driving cells name the slow library and would be counted into every
-# arc of the model, so the functional constraints are read from copies
-# without them.
-set port_copy [file join $work ports_$corner.sdc]
-set mode_copy [file join $work func_$corner.sdc]
+# arc of the model, so the mode's constraints are read from copies without
+# them.
+set port_copy [file join $work ports_${mode}_$corner.sdc]
+set mode_copy [file join $work ${mode}_$corner.sdc]
 
 set stream [open [file join $flow(root) constraints ports.sdc]]
 set port_lines [split [read $stream] "\n"]
@@ -64,14 +73,14 @@ foreach line $port_lines {
 }
 close $stream
 
-set stream [open [file join $flow(root) [dict get $timing(modes) func]]]
+set stream [open [file join $flow(root) [dict get $timing(modes) $mode]]]
 set mode_text [read $stream]
 close $stream
 if {[regsub -all -line {^source\s+constraints/ports\.sdc\s*$} $mode_text "source $port_copy" mode_text] != 1} {
-    flow_fail "the functional constraints do not source constraints/ports.sdc once"
+    flow_fail "the $mode constraints do not source constraints/ports.sdc once"
 }
 if {[regexp -line {^\s*set_driving_cell\s} $mode_text]} {
-    flow_fail "the functional constraints set driving cells of their own"
+    flow_fail "the $mode constraints set driving cells of their own"
 }
 set stream [open $mode_copy w]
 puts -nonewline $stream $mode_text
@@ -88,6 +97,5 @@ set_propagated_clock [all_clocks]
 # Model
 # ------------------------------------------------------------------------------
 
-report_checks -path_delay min_max -format end > [file join $work timing_model_$corner.rpt]
-write_timing_model -library_name $flow(design)_$corner -cell_name $flow(design) \
-    [file join $handoff $flow(design)_$corner.lib]
+report_checks -path_delay min_max -format end > [file join $work timing_model_${mode}_$corner.rpt]
+write_timing_model -library_name $model -cell_name $flow(design) [file join $handoff $model.lib]
