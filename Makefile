@@ -253,12 +253,12 @@ release-signoff:
 	exit $$status
 
 # The project's own checks on the same layout, each whatever the verdict of
-# the others. The bad inputs of the scan and reset simulations run here too,
-# because CI leaves them out.
+# the others. The bad inputs of the scan and reset simulations and of the
+# macro lead ceiling run here too, because CI leaves them out.
 release-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory activity || status=1; \
-	for check in measure scan-sim scan-sim-bad reset-x reset-x-bad bench-flooded; do \
+	for check in measure scan-sim scan-sim-bad reset-x reset-x-bad bench-flooded check-macro-leads-bad; do \
 	    $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
@@ -656,6 +656,35 @@ check-clocks-bad: tests/cases/clocks_bad.tcl
 
 ir-bad: tests/cases/ir_bad.tcl
 	$(call measure_bad_run,ir-bad,ir,ir_bad,MEASURE_LOAD=workload)
+
+# ------------------------------------------------------------------------------
+# Macro clock lead
+# ------------------------------------------------------------------------------
+
+# The clock tree stage's bounds on the macro lead, checked again on its
+# database as it stands. The bad case sets a ceiling under the leads of
+# both grades, 0.42 ns and more at fast, and must fail on it.
+.PHONY: check-macro-leads check-macro-leads-bad
+
+LEADS_DATABASE     := $(RESULTS)/6_clock_tree.odb
+LEADS_BAD_CEILING  := 0.3
+
+check-macro-leads:
+	@test -s $(LEADS_DATABASE) || { echo "check-macro-leads: no database at $(LEADS_DATABASE)"; exit 1; }
+	@mkdir -p $(MEASURE_LOGS)
+	@$(PNR) flow/check_macro_leads.tcl > $(MEASURE_LOGS)/check-macro-leads.log 2>&1; status=$$?; \
+	    grep -E '^flow: (macro|func mode)|^FLOW ERROR' $(MEASURE_LOGS)/check-macro-leads.log; exit $$status
+
+check-macro-leads-bad:
+	@test -s $(LEADS_DATABASE) || { echo "check-macro-leads-bad: no database at $(LEADS_DATABASE)"; exit 1; }
+	@mkdir -p $(MEASURE_LOGS)
+	@if MACRO_LEAD_CEILING=$(LEADS_BAD_CEILING) $(PNR) flow/check_macro_leads.tcl \
+	    > $(MEASURE_LOGS)/check-macro-leads-bad.log 2>&1; then \
+	    grep -E '^flow: mac' $(MEASURE_LOGS)/check-macro-leads-bad.log; \
+	    echo "check-macro-leads-bad: the check passed a ceiling of $(LEADS_BAD_CEILING) ns"; exit 1; fi
+	@grep -E '^FLOW ERROR: macro .* over the ceiling of $(LEADS_BAD_CEILING) ns' $(MEASURE_LOGS)/check-macro-leads-bad.log \
+	    || { tail -n 25 $(MEASURE_LOGS)/check-macro-leads-bad.log; echo "check-macro-leads-bad: stopped without the ceiling's fault"; exit 1; }
+	@echo "check-macro-leads-bad: failed as expected"
 
 # ==============================================================================
 # Hand-off views
@@ -1468,7 +1497,7 @@ release-checksums:
 GRADE_CONFIGURATION := signoff/$(DESIGN)_135.toml
 GRADE_CHECKS        := $(GRADE_RESULTS)_checks
 GRADE_CHECK_LIST    := check-taps activity measure scan-sim reset-x bench-flooded
-GRADE_BAD_LIST      := check-taps-bad measure-bad scan-sim-bad
+GRADE_BAD_LIST      := check-taps-bad measure-bad scan-sim-bad check-macro-leads-bad
 
 GRADE_OVERRIDES = GRADE=135 LOGS=$(GRADE_CHECKS)/logs BENCH_FILES="$(ECO1_BENCH_FILES)" \
                   TAPS_CONFIGURATION=$(GRADE_CONFIGURATION) \

@@ -487,6 +487,8 @@ scripts cover the rest, each with a spoiled input on which it must fail:
   hold-buffer share, the clocks and the IR drop of both loads,
 - on the placed design, utilization, keep-outs, pin sides, macro
   orientation, routing layers and chains,
+- on the clock tree, the macro lead against its floor and ceiling
+  (section 12.3),
 - on the hand-off views, the period, waveform and port of every clock in
   each written constraint file, and the timing models of the func, shift
   and capture modes against the final netlist's timing in the same mode,
@@ -608,9 +610,25 @@ The tree builder makes the lead by delaying the registers' branches while
 the macros stay near the tree's least insertion delay, so the lead scales
 with the tree's delay. At the fast corner it is about 0.6 ns, against read
 data that leave the macro 2.35 ns after its clock, so the read paths keep
-their hold. The lead is taken from the macro inputs (address, enables and
-write data) ns for ns. Their enable setup is up to 0.97 ns at the slow
-corner (the macro's Liberty view). Under the margins release 1.1's inputs
+their hold. A larger lead adds to the hold slack of the macro inputs and
+takes from that of the read data into the registers, so the read data's
+hold at the fast corner bounds the lead. The stage therefore also fails
+when a macro stands more than a ceiling ahead at the fast corner, the lead
+at which the worst read hold of any scene would reach zero, less 0.1 ns. The
+ceilings are given below, from the clock tree stage of run 08's layouts of
+both grades, which rebuild byte for byte.
+
+=====  ===============  ===============  ==============  ========
+Grade  Least fast lead  Worst read hold  Zero-hold lead  Ceiling
+=====  ===============  ===============  ==============  ========
+115    0.413 ns         1.630 ns         2.04 ns         1.9 ns
+135    0.591 ns         1.400 ns         1.99 ns         1.85 ns
+=====  ===============  ===============  ==============  ========
+
+The stage report gives the worst read hold (``macro_read_hold_ns``) beside
+that of the macro inputs. The lead is taken from the setup of the macro
+inputs (address, enables and write data) ns for ns. Their enable setup is
+up to 0.97 ns at the slow corner (the macro's Liberty view). Under the margins release 1.1's inputs
 had +0.328 ns projected at a lead of 1.0 ns, so the extra 0.5 ns must come
 from the new synthesis and repair. Setup and hold of the macro inputs are
 timed at the grade's lead at the slow and fast corners by sign-off, and the

@@ -201,6 +201,23 @@ proc macro_input_hold {} {
     return $worst
 }
 
+# Worst hold slack of the macros' read data over every scene. A larger macro
+# lead takes from it.
+proc macro_read_hold {} {
+    set pins [get_pins -of_objects [get_cells -filter "ref_name == $::floorplan(macro_master)" *] \
+        -filter "direction == output"]
+    set worst ""
+    foreach scene [scene_names] {
+        with_output_to_variable text {
+            report_checks -path_delay min -from $pins -scenes $scene -format end -group_path_count 1
+        }
+        if {[regexp {([-0-9.]+) \((?:MET|VIOLATED)\)} $text -> slack]} {
+            set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
 # Cells added by a step are told by the instances it found
 proc instance_names {} {
     return [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
@@ -416,6 +433,38 @@ proc macro_leads {mux scene} {
         lappend leads $inst [expr {$register_mean - [lindex [arrival_figures $pins $scene] 2]}]
     }
     return $leads
+}
+
+# Every macro must stand at least the least lead ahead of its group's
+# registers at the slow corner, where its read paths need the lead, and at
+# most the ceiling ahead at the fast corner, where the read data's hold
+# pays for it.
+proc check_macro_leads {least ceiling} {
+    set mode [lindex [mode_names] 0]
+    set slow [lindex [corner_names] 0]
+    set fast [lindex [corner_names] end]
+    foreach {name mux} [clock_muxes] {
+        if {$name eq "fabric"} {
+            continue
+        }
+        foreach corner [list $slow $fast] {
+            set leads [macro_leads $mux ${mode}_$corner]
+            if {[llength $leads] == 0} {
+                continue
+            }
+            set values [dict values $leads]
+            puts [format "flow: macros of %s clocked %.3f to %.3f ns ahead of its registers at %s" \
+                $name [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $corner]
+            foreach {macro lead} $leads {
+                if {$corner eq $slow && $lead < $least} {
+                    flow_fail "macro $macro is clocked only [format %.3f $lead] ns ahead of the registers of $name at $slow"
+                }
+                if {$corner eq $fast && $lead > $ceiling} {
+                    flow_fail "macro $macro is clocked [format %.3f $lead] ns ahead of the registers of $name at $fast, over the ceiling of $ceiling ns"
+                }
+            }
+        }
+    }
 }
 
 proc report_macro_leads {stage} {

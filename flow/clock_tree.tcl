@@ -62,7 +62,7 @@ proc group_mean {mux scene} {
 }
 
 # The scan groups must meet as one core_clk tree, and every macro must stand
-# at least the least lead ahead of its group's registers.
+# between the least lead and the ceiling ahead of its group's registers.
 set scene [lindex [scene_names] 0]
 set means {}
 foreach {name mux} $muxes {
@@ -70,18 +70,8 @@ foreach {name mux} $muxes {
         continue
     }
     lappend means [group_mean $mux $scene]
-    lassign [clock_sinks [output_net $mux]] registers macros
-    if {[llength $macros] == 0} {
-        continue
-    }
-    set lead [expr {[lindex $means end] - [lindex [arrival_figures $macros $scene] 2]}]
-    puts "flow: macros of $name clocked [format %.3f $lead] ns ahead of its registers"
-    foreach {macro macro_lead} [macro_leads $mux $scene] {
-        if {$macro_lead < $cts(macro_lead_least)} {
-            flow_fail "macro $macro is clocked only [format %.3f $macro_lead] ns ahead of the registers of $name"
-        }
-    }
 }
+check_macro_leads $cts(macro_lead_least) $cts(macro_lead_ceiling)
 set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
 puts "flow: scan groups meet within [format %.3f $spread] ns"
 if {$spread > $cts(max_skew)} {
@@ -292,6 +282,7 @@ close $hold_list
 
 set stream [open [file join $flow(reports) 6_clock_tree.rpt] a]
 puts $stream [format "%-22s %.3f" macro_input_hold_ns [macro_input_hold]]
+puts $stream [format "%-22s %.3f" macro_read_hold_ns [macro_read_hold]]
 puts $stream [format "%-22s %d" new_cells [llength $tree_cells]]
 puts $stream [format "%-22s %d sinks, %d buffers, %d deep" scan_enable_tree {*}[lrange $scan_enable 0 1] [lindex $scan_enable 3]]
 puts $stream [format "%-22s %d" hold_cells [llength $hold_cells]]

@@ -177,14 +177,19 @@ set cts(max_skew)               0.15
 # The macros' read data bind the core clock, while their inputs have several
 # nanoseconds to spare, so the macro clock pins are clocked this much ahead
 # of the register mean of their group. The stage fails where a macro stands
-# less than the least lead ahead, which at 135 MHz is what the read paths
-# need under the router's margins.
-#                               grade     lead      least lead
+# less than the least lead ahead at slow, which at 135 MHz is what the read
+# paths need under the router's margins, or more than the ceiling ahead at
+# fast. A larger lead adds to the hold slack of the macros' own inputs and
+# takes from that of their read data into the registers, so the ceiling is
+# the fast lead at which that read hold would reach zero, less 0.1 ns. The
+# trees of releases 1.0 and 1.2 stood at least 0.41 and 0.59 ns ahead at
+# fast with 1.63 and 1.40 ns of read hold in the worst mode.
+#                               grade     lead      least lead  fast ceiling
 set cts(macro_leads) {
-                                115       {1.0      0.5}
-                                135       {1.5      1.4}
+                                115       {1.0      0.5         1.9}
+                                135       {1.5      1.4         1.85}
 }
-lassign [dict get $cts(macro_leads) $flow(grade)] cts(macro_lead) cts(macro_lead_least)
+lassign [dict get $cts(macro_leads) $flow(grade)] cts(macro_lead) cts(macro_lead_least) cts(macro_lead_ceiling)
 
 # Each stream input of the 135 MHz grade takes the first of these cells that
 # meets hold at the fast corner, where hold repair under the crosstalk
