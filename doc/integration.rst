@@ -315,6 +315,12 @@ the limits below apply.
 - The clock-to-output arcs carry no on-chip variation, and the chip's timing
   must derate them as it derates its own cells. The setup and hold arcs
   already carry the block's 5%.
+- On run 08's layout of release 1.2, rebuilt byte for byte, the shift and
+  capture models of the slow corner put the late clock-to-output delay of
+  14 ``hrdata`` bits 10.5 to 11.6 ps above the netlist, which is
+  pessimistic for the chip's setup, and the model check fails on those 20
+  values of each mode. Its func models and fast corner, and every model of
+  release 1.0, stay within the bar.
 
 8.1  Model Check
 ----------------
