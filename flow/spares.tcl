@@ -116,14 +116,18 @@ dict for {region box} $regions {
     }
 }
 
-# A mouth island stands just inside the band, at the middle of the channel
+# A mouth island stands just inside the band or slot that the channel opens
+# into, at the middle of the channel
 set mouth_inset [expr {$island_height / 2 + [to_dbu $spares(mouth_inset)]}]
 set mouth 0
 foreach channel [lsort -index 1 -integer [lsort -index 0 -integer $channels]] {
     lassign $channel x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
-    foreach region {a b} {
-        lassign [dict get $regions $region] - low - high
+    foreach region {a b slot} {
+        lassign [dict get $regions $region] west low east high
+        if {$x < $west || $x > $east} {
+            continue
+        }
         if {abs($y0 - $high) <= 2 * $halo} {
             lappend targets "mouth_${region}_$mouth" $x [expr {$high - $mouth_inset}]
             incr mouth
