@@ -145,19 +145,21 @@ if {$spares(enabled) && $flow(grade) != 135} {
 
 # Cells of an island by row, each with its role
 set spares(island_rows) {
-    {dfrbpq_0 sg13g2_dfrbpq_1  mux2_0 sg13g2_mux2_1  xor2_0 sg13g2_xor2_1  high sg13g2_tiehi  low_0 sg13g2_tielo}
+    {dfrbpq_0 sg13g2_dfrbpq_1  mux2_0 sg13g2_mux2_1  xor2_0 sg13g2_xor2_1  tiehi_0 sg13g2_tiehi  tielo_0 sg13g2_tielo}
     {nand2_0 sg13g2_nand2_1  nand2_1 sg13g2_nand2_1  nor2_0 sg13g2_nor2_1  nor2_1 sg13g2_nor2_1
      inv2_0 sg13g2_inv_2  inv2_1 sg13g2_inv_2  a21oi_0 sg13g2_a21oi_1  o21ai_0 sg13g2_o21ai_1
-     buf2_0 sg13g2_buf_2  diode_0 sg13g2_antennanp  diode_1 sg13g2_antennanp  low_1 sg13g2_tielo  low_2 sg13g2_tielo}
+     buf2_0 sg13g2_buf_2  diode_0 sg13g2_antennanp  diode_1 sg13g2_antennanp  tielo_1 sg13g2_tielo  tielo_2 sg13g2_tielo}
 }
 
-# Tie loads, at most Liberty's fanout limit of 8 each. The flop's clock is
-# tied low with the rest, and its reset high.
+# Tie nets and their loads, at most Liberty's fanout limit of 8 each. The
+# flop's clock is tied low with the rest, and its reset high. A net may not
+# share its name with a cell, which the netlist readers refuse.
+#                               tie       net     loads
 set spares(ties) {
-    low_0   {dfrbpq_0/CLK dfrbpq_0/D mux2_0/A0 mux2_0/A1 mux2_0/S xor2_0/A xor2_0/B buf2_0/A}
-    low_1   {nand2_0/A nand2_0/B nand2_1/A nand2_1/B nor2_0/A nor2_0/B nor2_1/A nor2_1/B}
-    low_2   {inv2_0/A inv2_1/A a21oi_0/A1 a21oi_0/A2 a21oi_0/B1 o21ai_0/A1 o21ai_0/A2 o21ai_0/B1}
-    high    {dfrbpq_0/RESET_B}
+                                tielo_0   low_0   {dfrbpq_0/CLK dfrbpq_0/D mux2_0/A0 mux2_0/A1 mux2_0/S xor2_0/A xor2_0/B buf2_0/A}
+                                tielo_1   low_1   {nand2_0/A nand2_0/B nand2_1/A nand2_1/B nor2_0/A nor2_0/B nor2_1/A nor2_1/B}
+                                tielo_2   low_2   {inv2_0/A inv2_1/A a21oi_0/A1 a21oi_0/A2 a21oi_0/B1 o21ai_0/A1 o21ai_0/A2 o21ai_0/B1}
+                                tiehi_0   high    {dfrbpq_0/RESET_B}
 }
 
 # A don't-touch flop stops the tree builder, so flops are only fixed

@@ -271,11 +271,11 @@ foreach {island x0 y0} $islands {
         }
     }
 
-    foreach {tie inputs} $spares(ties) {
+    foreach {tie net_name inputs} $spares(ties) {
         set inst [dict get $instances $tie]
         set output [lindex [lmap iterm [$inst getITerms] {
             expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        set net [spare_net "spare_${island}_${tie}"]
+        set net [spare_net "spare_${island}_${net_name}"]
         $output connect $net
         foreach input $inputs {
             lassign [split $input /] role pin
