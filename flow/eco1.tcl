@@ -774,14 +774,30 @@ step_done "connected [llength $changed_endpoints] endpoints"
 # Gates without loads
 # ------------------------------------------------------------------------------
 
-# Registers and macros stay. Every other cell whose outputs drive nothing
-# goes, in rounds, since each removal can leave its drivers without loads.
+# The spare cells that the start's folder lists stay for metal-only
+# changes. A folder without a spare list has none.
+set spare_names [dict create]
+set spare_list [file join [file dirname [file normalize $::env(ECO_START)]] spares.tsv]
+if {[file exists $spare_list]} {
+    if {[catch {read_spare_list $spare_list} listed]} {
+        flow_fail $listed
+    }
+    set spare_names [lindex $listed 0]
+    puts "flow: [dict size $spare_names] spare cells of $spare_list stay"
+}
+
+# Registers, macros and spares stay. Every other cell whose outputs drive
+# nothing goes, in rounds, since each removal can leave its drivers without
+# loads.
 set swept {}
 set sweeping 1
 while {$sweeping} {
     set sweeping 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+            continue
+        }
+        if {[dict exists $spare_names [$inst getName]]} {
             continue
         }
         set outputs 0
