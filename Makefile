@@ -1811,3 +1811,64 @@ ci-spares: ci-grade
 	$(MAKE) GRADE=135 SPARES=1 check-floorplan CHECK_STAGE=5_detail_place || status=1; \
 	signoff run $(SPARES_CONFIGURATION) --early $(SPARES_RESULTS)/5_detail_place.def --out build/signoff/ci-early-spares || status=1; \
 	exit $$status
+
+# ==============================================================================
+# Metal-only ECO on the spare cells of release 1.3
+# ==============================================================================
+
+# make GRADE=135 SPARES=1 eco-metal ECO_METAL_CHANGES=LIST ECO_METAL_OUT=FOLDER
+# rewires the listed spare pins of the release's final layout and reroutes the
+# touched nets into FOLDER. It places, fills and repairs nothing, and fails on
+# any cell that differs from its start. The release's folder is read as it
+# stands and never written.
+.PHONY: eco-metal eco-metal-bad
+
+ECO_METAL_START   ?= $(RESULTS)/final.odb
+ECO_METAL_SPARES  ?= $(dir $(ECO_METAL_START))spares.tsv
+ECO_METAL_CHANGES ?=
+ECO_METAL_OUT     ?=
+
+# Runs the stage with change list $(1) into folder $(2), with bad case $(3)
+define eco_metal_run
+test -s $(ECO_METAL_START) || { echo "eco-metal: no start database at $(ECO_METAL_START)"; exit 1; }; \
+test -s $(ECO_METAL_SPARES) || { echo "eco-metal: no spare list at $(ECO_METAL_SPARES)"; exit 1; }; \
+test -s "$(1)" || { echo "eco-metal: no change list at '$(1)'"; exit 1; }; \
+test -n "$(2)" || { echo "eco-metal: give ECO_METAL_OUT, a folder of its own"; exit 1; }; \
+[ "$(call folder_of,$(2))" != "$(call folder_of,$(dir $(ECO_METAL_START)))" ] \
+    || { echo "eco-metal: $(2) holds the start database, which is never written"; exit 1; }; \
+mkdir -p $(2)/logs; rm -f $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.gds $(2)/spares.tsv; \
+echo "eco-metal: running flow/eco_metal.tcl on $(ECO_METAL_START) with $(1)"; \
+FLOW_RESULTS=$(2) ECO_METAL_START=$(ECO_METAL_START) ECO_METAL_SPARES=$(ECO_METAL_SPARES) \
+    ECO_METAL_CHANGES=$(1) ECO_METAL_CASE=$(3) $(PNR) flow/eco_metal.tcl > $(2)/logs/eco_metal.log 2>&1 \
+    || { tail -n 25 $(2)/logs/eco_metal.log; echo "eco-metal: failed, log in $(2)/logs/eco_metal.log"; \
+         rm -f $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/spares.tsv; exit 1; }
+endef
+
+eco-metal:
+	@$(call eco_metal_run,$(ECO_METAL_CHANGES),$(ECO_METAL_OUT),)
+	@sed -n '/^pin_changes/,/^unrouted/p' $(ECO_METAL_OUT)/reports/eco_metal.rpt
+	@echo "eco-metal gds: running flow/merge_gds.py"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(ECO_METAL_OUT)/final.def $(GDS_VIEWS) --out $(ECO_METAL_OUT)/final.gds \
+	    > $(ECO_METAL_OUT)/logs/merge_gds.log 2>&1 \
+	    || { tail -n 25 $(ECO_METAL_OUT)/logs/merge_gds.log; echo "eco-metal gds: failed"; rm -f $(ECO_METAL_OUT)/final.gds; exit 1; }
+	@tail -n 1 $(ECO_METAL_OUT)/logs/merge_gds.log
+
+# The trial's change list with a spare moved and a buffer added must fail on
+# both, before routing, and write no layout
+ECO_METAL_TRIAL    ?= tests/cases/eco_metal_trial.txt
+ECO_METAL_BAD      ?= build/eco_metal_bad
+ECO_METAL_BAD_CASE := tests/cases/eco_metal_bad.tcl
+
+eco-metal-bad: $(ECO_METAL_BAD_CASE)
+	@if ( $(call eco_metal_run,$(ECO_METAL_TRIAL),$(ECO_METAL_BAD),$(abspath $(ECO_METAL_BAD_CASE))) ); then \
+	    echo "eco-metal-bad: the stage passed $(ECO_METAL_BAD_CASE)"; exit 1; fi
+	@grep -E '^eco-metal: |^FLOW ERROR' $(ECO_METAL_BAD)/logs/eco_metal.log
+	@grep -q '^FLOW ERROR: the change moved, added, removed or retyped cells' $(ECO_METAL_BAD)/logs/eco_metal.log \
+	    || { echo "eco-metal-bad: the stage did not stop on the cell comparison"; exit 1; }
+	@grep -q '^eco-metal: moved spare_' $(ECO_METAL_BAD)/logs/eco_metal.log \
+	    || { echo "eco-metal-bad: the moved spare was not caught"; exit 1; }
+	@grep -q '^eco-metal: added eco_metal_bad_buffer ' $(ECO_METAL_BAD)/logs/eco_metal.log \
+	    || { echo "eco-metal-bad: the added buffer was not caught"; exit 1; }
+	@test ! -e $(ECO_METAL_BAD)/final.odb || { echo "eco-metal-bad: a layout was written"; exit 1; }
+	@echo "eco-metal-bad: failed as expected on the moved spare and the added buffer"
+

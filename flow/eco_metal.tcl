@@ -1,0 +1,565 @@
+# ==============================================================================
+# eco_metal.tcl : metal-only change on spare cells of a routed layout
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] after_place.tcl]
+
+foreach variable {ECO_METAL_START ECO_METAL_SPARES ECO_METAL_CHANGES} {
+    if {![info exists ::env($variable)] || ![file isfile $::env($variable)]} {
+        flow_fail "$variable does not name a file"
+    }
+}
+set start_file [file normalize $::env(ECO_METAL_START)]
+
+# The released folder is never written: its files are the frozen start
+if {[file normalize [file dirname $start_file]] eq [file normalize $flow(results)]} {
+    flow_fail "the results folder $flow(results) holds the start database, so the change would overwrite the release"
+}
+
+set started [clock milliseconds]
+set step_times {}
+proc step_done {name} {
+    set seconds [expr {([clock milliseconds] - $::started) / 1000.0}]
+    lappend ::step_times $name $seconds
+    puts [format "flow: %s done at %.1f s" $name $seconds]
+}
+
+set ::clock_tree_built 1
+load_scenes [file rootname $start_file] func
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+step_done "read the start database"
+
+# ------------------------------------------------------------------------------
+# Procedures
+# ------------------------------------------------------------------------------
+
+# Every instance with its cell, place and orientation
+proc instance_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+# Differences of two instance tables, one line each
+proc place_changes {before after} {
+    set changes {}
+    dict for {name values} $before {
+        if {![dict exists $after $name]} {
+            lappend changes "removed $name ([lindex $values 0])"
+            continue
+        }
+        lassign $values master x y orient
+        lassign [dict get $after $name] new_master new_x new_y new_orient
+        if {$master ne $new_master} {
+            lappend changes "retyped $name from $master to $new_master"
+        }
+        if {$x != $new_x || $y != $new_y} {
+            lappend changes [format "moved %s from (%.3f, %.3f) to (%.3f, %.3f)" $name \
+                [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] \
+                [expr {$new_x / double($::dbu)}] [expr {$new_y / double($::dbu)}]]
+        }
+        if {$orient ne $new_orient} {
+            lappend changes "turned $name from $orient to $new_orient"
+        }
+    }
+    dict for {name values} $after {
+        if {![dict exists $before $name]} {
+            lappend changes "added $name ([lindex $values 0])"
+        }
+    }
+    return $changes
+}
+
+proc is_signal_pin {mterm} {
+    return [expr {[$mterm getSigType] in {SIGNAL CLOCK RESET SCAN TIEOFF}}]
+}
+
+# Signal and clock nets with their pins, as sorted lists of INSTANCE/PIN and ports
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names [lmap iterm [$net getITerms] {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Size and length of each net's wire, which tell a rerouted net
+proc net_wiring {} {
+    set wiring [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            dict set wiring [$net getName] {0 0}
+        } else {
+            dict set wiring [$net getName] [list [$wire length] [$wire getLength]]
+        }
+    }
+    return $wiring
+}
+
+proc pin_term {reference} {
+    if {![regexp {^(.+)/([^/]+)$} $reference -> name pin]} {
+        flow_fail "changes: '$reference' is no INSTANCE/PIN"
+    }
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        flow_fail "changes: no instance $name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![is_signal_pin [$iterm getMTerm]]} {
+        flow_fail "changes: $name ([[$inst getMaster] getName]) has no signal pin $pin"
+    }
+    return $iterm
+}
+
+proc term_net_name {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net eq "NULL" ? "-" : [$net getName]}]
+}
+
+# ------------------------------------------------------------------------------
+# Spare list
+# ------------------------------------------------------------------------------
+
+if {[catch {check_spares $::env(ECO_METAL_SPARES)} message]} {
+    flow_fail "the start database differs from its spare list: $message"
+}
+lassign [read_spare_list $::env(ECO_METAL_SPARES)] spare_cells unloaded_before
+
+# Island origins, which the rewritten list keeps
+set islands {}
+set stream [open $::env(ECO_METAL_SPARES)]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^island\s+(\S+)\s+-\s+-\s+([0-9.]+)\s+([0-9.]+)\s} $line -> island x y]} {
+        lappend islands $island [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    }
+}
+close $stream
+
+proc listed_pin {name pin} {
+    foreach item [lindex [dict get $::spare_cells $name] 5] {
+        if {[regexp {^([^=]+)=(.+)$} $item -> listed_pin net] && $listed_pin eq $pin} {
+            return $net
+        }
+    }
+    flow_fail "the spare list gives no pin $pin of $name"
+}
+
+# ------------------------------------------------------------------------------
+# Change list
+# ------------------------------------------------------------------------------
+
+# One change a line, with # starting a comment:
+#   net NAME                  a new net
+#   connect INSTANCE/PIN NET  a spare's pin: an input leaves its tie, an output must be open
+#   move INSTANCE/PIN NET     an input pin of the design goes to another net
+set new_nets {}
+set edits {}
+set used_pins [dict create]
+set stream [open $::env(ECO_METAL_CHANGES)]
+set line_number 0
+while {[gets $stream line] >= 0} {
+    incr line_number
+    regsub {#.*$} $line {} line
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 0} {
+        continue
+    }
+    set where "changes line $line_number"
+    lassign $words verb first second
+    switch -- $verb {
+        net {
+            if {[llength $words] != 2} {
+                flow_fail "$where: net takes one name"
+            }
+            if {[$block findNet $first] ne "NULL" || $first in $new_nets} {
+                flow_fail "$where: net $first exists already"
+            }
+            lappend new_nets $first
+        }
+        connect -
+        move {
+            if {[llength $words] != 3} {
+                flow_fail "$where: $verb takes INSTANCE/PIN and a net"
+            }
+            if {[dict exists $used_pins $first]} {
+                flow_fail "$where: $first is changed twice"
+            }
+            dict set used_pins $first 1
+            set iterm [pin_term $first]
+            set name [[$iterm getInst] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[$block findNet $second] eq "NULL" && $second ni $new_nets} {
+                flow_fail "$where: no net $second, and none is declared before this line"
+            }
+            if {$verb eq "connect"} {
+                if {![dict exists $spare_cells $name]} {
+                    flow_fail "$where: $name is no listed spare, so its pins are not free"
+                }
+                set master [lindex [dict get $spare_cells $name] 1]
+                if {[string match *tie* $master]} {
+                    flow_fail "$where: $name is a tie cell, which stays with its island"
+                }
+                set listed [listed_pin $name $pin]
+                if {[$iterm isOutputSignal] && $listed ne "-"} {
+                    flow_fail "$where: output $first is listed on $listed, not open"
+                }
+            } else {
+                if {[dict exists $spare_cells $name]} {
+                    flow_fail "$where: $name is a spare, so its pins are connected, not moved"
+                }
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                    flow_fail "$where: only a connected input pin can move, and $first is not one"
+                }
+            }
+            lappend edits [list $verb $iterm $first $second]
+        }
+        default {
+            flow_fail "$where: unknown change '$verb'"
+        }
+    }
+}
+close $stream
+if {[llength $edits] == 0} {
+    flow_fail "changes: $::env(ECO_METAL_CHANGES) changes no pin"
+}
+
+# ------------------------------------------------------------------------------
+# Start
+# ------------------------------------------------------------------------------
+
+set places_before [instance_places]
+set pins_before   [net_pins]
+set wiring_before [net_wiring]
+
+# The pins that every net must hold after the edits
+set pins_expected $pins_before
+foreach name $new_nets {
+    dict set pins_expected $name {}
+}
+foreach edit $edits {
+    lassign $edit verb iterm reference target
+    set old [term_net_name $iterm]
+    if {$old ne "-"} {
+        set members [dict get $pins_expected $old]
+        dict set pins_expected $old [lsearch -all -inline -not -exact $members $reference]
+    }
+    dict set pins_expected $target [lsort [concat [dict get $pins_expected $target] [list $reference]]]
+}
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+
+foreach name $new_nets {
+    odb::dbNet_create $block $name
+}
+
+# The spares and their tie nets are don't-touch, which the database holds
+# against every pin change, so each edited cell and net is freed for its edit
+# and keeps its mark afterwards.
+set used_spares {}
+foreach edit $edits {
+    lassign $edit verb iterm reference target
+    set objects [list [$iterm getInst] [$block findNet $target]]
+    if {[$iterm getNet] ne "NULL"} {
+        lappend objects [$iterm getNet]
+    }
+    set marks [lmap object $objects {$object isDoNotTouch}]
+    foreach object $objects {
+        $object setDoNotTouch 0
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect [$block findNet $target]
+    foreach object $objects mark $marks {
+        $object setDoNotTouch $mark
+    }
+    if {$verb eq "connect"} {
+        lappend used_spares [[$iterm getInst] getName]
+    }
+}
+set used_spares [lsort -unique $used_spares]
+
+# A bad case spoils the database here, so that the checks below must catch it
+if {[info exists ::env(ECO_METAL_CASE)] && $::env(ECO_METAL_CASE) ne ""} {
+    puts "flow: bad case $::env(ECO_METAL_CASE)"
+    source $::env(ECO_METAL_CASE)
+}
+
+# ------------------------------------------------------------------------------
+# Checks of the edits
+# ------------------------------------------------------------------------------
+
+proc fail_on {faults message} {
+    if {[llength $faults] == 0} {
+        return
+    }
+    foreach fault [lrange $faults 0 49] {
+        puts "eco-metal: $fault"
+    }
+    flow_fail "$message: [llength $faults] differences"
+}
+
+# Cells, places and orientations stay as they started
+set place_faults [place_changes $places_before [instance_places]]
+fail_on $place_faults "the change moved, added, removed or retyped cells"
+
+# Every spare keeps its cell, place and orientation, and those outside the
+# change keep their pins too, in the list rewritten from the database
+set spare_list [file join $flow(results) spares.tsv]
+write_spare_list $spare_list $islands
+lassign [read_spare_list $spare_list] spares_after unloaded_after
+set spare_changes {}
+dict for {name entry} $spare_cells {
+    if {![dict exists $spares_after $name]} {
+        lappend spare_changes "spare $name is missing"
+    } elseif {$name in $used_spares} {
+        if {[lrange [dict get $spares_after $name] 0 4] ne [lrange $entry 0 4]} {
+            lappend spare_changes "spare $name is [lrange [dict get $spares_after $name] 0 4], listed as [lrange $entry 0 4]"
+        }
+    } elseif {[dict get $spares_after $name] ne $entry} {
+        lappend spare_changes "spare $name is [dict get $spares_after $name], listed as $entry"
+    }
+}
+dict for {name entry} $spares_after {
+    if {![dict exists $spare_cells $name]} {
+        lappend spare_changes "spare $name is new"
+    }
+}
+fail_on $spare_changes "spares differ from the start's list"
+set unloaded_new [lmap name $unloaded_after {expr {$name in $unloaded_before ? [continue] : $name}}]
+
+# Every net holds exactly the pins that the list gives it
+set pins_after [net_pins]
+set touched {}
+set net_faults {}
+dict for {name pins} $pins_expected {
+    if {![dict exists $pins_after $name]} {
+        lappend net_faults "net $name is missing"
+    } elseif {[dict get $pins_after $name] ne $pins} {
+        lappend net_faults "net $name holds [dict get $pins_after $name], expected $pins"
+    }
+}
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_expected $name]} {
+        lappend net_faults "net $name is new and not declared"
+    } elseif {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        lappend touched $name
+    }
+}
+fail_on $net_faults "the nets differ from the change list"
+
+# One driver on each touched net that has loads, and none left floating
+set drive_faults {}
+foreach name $touched {
+    set net [$block findNet $name]
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            incr drivers
+        } else {
+            incr loads
+        }
+    }
+    if {$drivers > 1} {
+        lappend drive_faults "net $name has $drivers drivers"
+    } elseif {$drivers == 0 && $loads > 0} {
+        lappend drive_faults "net $name has $loads loads and no driver"
+    } elseif {$name in $new_nets && ($drivers == 0 || $loads == 0)} {
+        lappend drive_faults "new net $name has $drivers drivers and $loads loads"
+    }
+}
+fail_on $drive_faults "the change leaves badly driven nets"
+step_done "[llength $edits] pin changes on [llength $touched] nets"
+
+# ------------------------------------------------------------------------------
+# Routing of the touched nets
+# ------------------------------------------------------------------------------
+
+foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+foreach {layer share} $route(adjustments) {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -end_incremental
+step_done "global routing"
+
+set drc_report [file join $flow(reports) eco_metal_drc.rpt]
+detailed_route \
+    -output_drc        $drc_report \
+    -top_routing_layer $flow(top_signal_layer) \
+    -verbose           1
+step_done "detailed routing"
+
+# The router must not have moved a cell either
+fail_on [place_changes $places_before [instance_places]] "routing moved, added or removed cells"
+
+set violations [router_violations $drc_report]
+set antenna_report [file join $flow(reports) eco_metal_antennas.rpt]
+set antennas [check_antennas -report_file $antenna_report]
+step_done "router and antenna checks"
+
+# ------------------------------------------------------------------------------
+# Rerouted nets
+# ------------------------------------------------------------------------------
+
+set wiring_after [net_wiring]
+set rerouted_touched {}
+set rerouted_other {}
+set length_before 0
+set length_after 0
+dict for {name signature} $wiring_after {
+    set before [expr {[dict exists $wiring_before $name] ? [dict get $wiring_before $name] : {0 0}}]
+    set length_after [expr {$length_after + [lindex $signature 1]}]
+    set length_before [expr {$length_before + [lindex $before 1]}]
+    if {$before ne $signature} {
+        if {$name in $touched} {
+            lappend rerouted_touched $name
+        } else {
+            lappend rerouted_other $name
+        }
+    }
+}
+set touched_length 0
+foreach name $touched {
+    set touched_length [expr {$touched_length + [lindex [dict get $wiring_after $name] 1]}]
+}
+set unrouted {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted $name
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches
+write_db  [file join $flow(results) final.odb]
+write_def [file join $flow(results) final.def]
+write_verilog -remove_cells [concat $finish(fill_cells) $route(decap_cells)] [file join $flow(results) final.v]
+
+step_done "written"
+
+# ------------------------------------------------------------------------------
+# Timing of the changed paths
+# ------------------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file [file join $flow(platform) $route(extraction_rules)]
+set path_report [file join $flow(reports) eco_metal_paths.rpt]
+file delete $path_report
+set path_slacks {}
+foreach name $used_spares {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins $name/[[$iterm getMTerm] getName]]
+        foreach scene [scene_names] {
+            foreach side {max min} {
+                with_output_to_variable text {
+                    report_checks -through $pin -path_delay $side -scenes $scene -digits 3 \
+                        -format full_clock_expanded -fields {fanout capacitance slew}
+                }
+                set slack none
+                regexp {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack
+                lappend path_slacks [list $name/[[$iterm getMTerm] getName] $scene $side $slack]
+                set output [open $path_report a]
+                puts $output $text
+                close $output
+            }
+        }
+    }
+}
+step_done "timing of the changed paths"
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set path [file join $flow(reports) eco_metal.rpt]
+set stream [open $path w]
+puts $stream [format "%-24s %s" start $start_file]
+puts $stream [format "%-24s %s" spares [file normalize $::env(ECO_METAL_SPARES)]]
+puts $stream [format "%-24s %s" changes [file normalize $::env(ECO_METAL_CHANGES)]]
+puts $stream ""
+puts $stream [format "%-24s %d" pin_changes [llength $edits]]
+puts $stream [format "%-24s %d" spares_used [llength $used_spares]]
+puts $stream [format "%-24s %d" nets_created [llength $new_nets]]
+puts $stream [format "%-24s %d" nets_touched [llength $touched]]
+puts $stream [format "%-24s %d" nets_rerouted [expr {[llength $rerouted_touched] + [llength $rerouted_other]}]]
+puts $stream [format "%-24s %d" nets_rerouted_other [llength $rerouted_other]]
+puts $stream [format "%-24s %.1f" touched_length_um [expr {$touched_length / double($dbu)}]]
+puts $stream [format "%-24s %.1f" wire_added_um [expr {($length_after - $length_before) / double($dbu)}]]
+puts $stream [format "%-24s %d" router_violations $violations]
+puts $stream [format "%-24s %d" antennas $antennas]
+puts $stream [format "%-24s %d" unrouted [llength $unrouted]]
+puts $stream [format "%-24s %s" cells_left_unloaded [expr {[llength $unloaded_new] ? $unloaded_new : "none"}]]
+puts $stream ""
+puts $stream [format "%-40s %-14s %-4s %s" pin scene side slack_ns]
+foreach item $path_slacks {
+    puts $stream [format "%-40s %-14s %-4s %s" {*}$item]
+}
+puts $stream ""
+puts $stream "spares used"
+foreach name $used_spares {
+    lassign [dict get $spare_cells $name] island master
+    puts $stream [format "  %-40s %-16s %s" $name $master [lindex [dict get $spares_after $name] 5]]
+}
+puts $stream "nets touched"
+foreach name [lsort $touched] {
+    puts $stream [format "  %-40s %s" $name [dict get $pins_after $name]]
+}
+puts $stream "other nets rerouted"
+foreach name [lsort $rerouted_other] {
+    puts $stream "  $name"
+}
+puts $stream ""
+puts $stream "step times, seconds from the start"
+foreach {name seconds} $step_times {
+    puts $stream [format "  %-48s %6.1f" $name $seconds]
+}
+close $stream
+puts "flow: report $path"
+
+if {$violations > 0} {
+    flow_fail "the change left $violations router violations, listed in $drc_report"
+}
+if {$antennas > 0} {
+    flow_fail "$antennas nets break the antenna rules after the change, listed in $antenna_report; list a spare diode on them"
+}
+if {[llength $unrouted] > 0} {
+    flow_fail "touched nets without wires: [join $unrouted {, }]"
+}
