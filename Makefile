@@ -1821,7 +1821,7 @@ ci-spares: ci-grade
 # touched nets into FOLDER. It places, fills and repairs nothing, and fails on
 # any cell that differs from its start. The release's folder is read as it
 # stands and never written.
-.PHONY: eco-metal eco-metal-bad
+.PHONY: eco-metal eco-metal-bad eco-metal-trial eco-metal-id eco-metal-frozen
 
 ECO_METAL_START   ?= $(RESULTS)/final.odb
 ECO_METAL_SPARES  ?= $(dir $(ECO_METAL_START))spares.tsv
@@ -1872,3 +1872,60 @@ eco-metal-bad: $(ECO_METAL_BAD_CASE)
 	@test ! -e $(ECO_METAL_BAD)/final.odb || { echo "eco-metal-bad: a layout was written"; exit 1; }
 	@echo "eco-metal-bad: failed as expected on the moved spare and the added buffer"
 
+# ------------------------------------------------------------------------------
+# Trial change: the 135 MHz grade's own ID
+# ------------------------------------------------------------------------------
+
+# The trial list sets the version byte of ID from 0x02 to 0x13 on a copy of
+# the release's layout in build/eco_metal_trial. The AHB reads of both final
+# netlists must give each its own ID and the same read-back elsewhere, and
+# sign-off's frozen check holds the base layers, ports, pins, pin order and
+# outline to the release's final DEF.
+ECO_METAL_TRIAL_OUT ?= build/eco_metal_trial
+ECO_METAL_RELEASE   ?= $(dir $(ECO_METAL_START))
+ECO_METAL_RELEASE_ID = 4b440212
+ECO_METAL_TRIAL_ID   = 4b441312
+ECO_METAL_SIM        = $(ECO_METAL_TRIAL_OUT)/ahb_id
+ECO_METAL_FROZEN     = signoff/knapweed_dsr_spares_eco_trial.toml
+
+eco-metal-trial:
+	@$(MAKE) --no-print-directory eco-metal ECO_METAL_CHANGES=$(ECO_METAL_TRIAL) ECO_METAL_OUT=$(ECO_METAL_TRIAL_OUT)
+	@status=0; \
+	$(MAKE) --no-print-directory eco-metal-id || status=1; \
+	$(MAKE) --no-print-directory eco-metal-frozen || status=1; \
+	exit $$status
+
+# Runs tests/ahb_id_tb.sv on netlist $(1) expecting ID $(2), log $(3)
+define ahb_id_run
+mkdir -p $(dir $(3)); \
+tclsh tests/clock_to_q.tcl $(1) $(3).sdf > $(3) 2>&1 || { cat $(3); exit 1; }; \
+printf '%s\n' $(1) tests/ahb_id_tb.sv > $(3).f; \
+timeout $(SIM_SECONDS) $(call simulate_netlist,$(3).f,ahb_id_tb,$(SIM_SEED),$(KIT_MODELS),$(3).sdf,) +id=$(2) >> $(3) 2>&1; \
+status=$$?; [ $$status -ne 124 ] || echo "ahb-id: no result within $(SIM_SECONDS) s" >> $(3); \
+grep -E '^(PASS|FAIL) |^ahb-id: ' $(3); \
+[ $$status -eq 0 ] && grep -q '^ahb-id: PASS' $(3)
+endef
+
+# Each netlist must read its own ID and fail on the other's, which shows
+# that ID is the read that differs
+eco-metal-id:
+	@status=0; \
+	for netlist in release:$(ECO_METAL_RELEASE)final.v:$(ECO_METAL_RELEASE_ID):$(ECO_METAL_TRIAL_ID) \
+	               trial:$(ECO_METAL_TRIAL_OUT)/final.v:$(ECO_METAL_TRIAL_ID):$(ECO_METAL_RELEASE_ID); do \
+	    IFS=: read name file own other <<< "$$netlist"; \
+	    echo "eco-metal-id: $$file expecting $$own"; \
+	    ( $(call ahb_id_run,$$file,$$own,$(ECO_METAL_SIM)/$${name}_own.log) ) || status=1; \
+	    echo "eco-metal-id: $$file expecting $$other, which must fail on ID alone"; \
+	    if ( $(call ahb_id_run,$$file,$$other,$(ECO_METAL_SIM)/$${name}_other.log) ) > /dev/null; then \
+	        echo "eco-metal-id: $$file read $$other"; status=1; \
+	    elif [ "$$(grep -c '^FAIL ID' $(ECO_METAL_SIM)/$${name}_other.log)" -ne 2 ] \
+	         || [ "$$(grep -c '^FAIL ' $(ECO_METAL_SIM)/$${name}_other.log)" -ne 2 ]; then \
+	        grep -E '^(PASS|FAIL) |^ahb-id: ' $(ECO_METAL_SIM)/$${name}_other.log; \
+	        echo "eco-metal-id: $$file failed on more than ID"; status=1; \
+	    else echo "eco-metal-id: failed as expected on ID alone"; fi; \
+	done; \
+	exit $$status
+
+eco-metal-frozen:
+	signoff run $(ECO_METAL_FROZEN) --only frozen -D release=$(patsubst %/,%,$(ECO_METAL_RELEASE)) \
+	    -D trial=$(ECO_METAL_TRIAL_OUT) --out build/signoff/eco-metal-trial
