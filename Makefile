@@ -50,7 +50,7 @@ OPENROAD ?= openroad
 
 CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
 HOOKS        := $(sort $(wildcard tools/hooks/*.tcl))
-FLOW_COMMON  := flow/common.tcl flow/checks.tcl tools/tools.mk $(CONSTRAINTS) $(HOOKS)
+FLOW_COMMON  := flow/common.tcl flow/checks.tcl flow/read_spares.tcl tools/tools.mk $(CONSTRAINTS) $(HOOKS)
 
 SYNTH_FILES      := $(RTL_FILES) $(CONSTRAINTS) $(SYNTHESIS_INPUTS)
 FLOORPLAN_FILES  := flow/floorplan.tcl flow/scan_replace.tcl $(FLOW_COMMON)
@@ -1113,6 +1113,7 @@ define floorplan_run
 rm -rf $(2); mkdir -p $(2); \
 test -s $(1) || { echo "$@: no database at $(1)"; exit 1; }; \
 ln -s $(abspath $(1)) $(2)/$(notdir $(1)); \
+if [ -e $(dir $(1))spares.tsv ]; then ln -s $(abspath $(dir $(1))spares.tsv) $(2)/spares.tsv; fi; \
 FLOW_RESULTS=$(2) FLOW_CHECK_STAGE=$(basename $(notdir $(1))) $(3) $(PNR) flow/check_floorplan.tcl \
     > $(2)/check_floorplan.log 2>&1; \
 test -s $(2)/reports/check_floorplan.rpt || { tail -n 25 $(2)/check_floorplan.log; echo "$@: no report from $(1)"; exit 1; }

@@ -76,8 +76,11 @@ proc check_modes {} {
     foreach mode [mode_names] {
         set_mode $mode
         set report [file join $::flow(reports) check_setup_$mode.rpt]
-        if {![catch {check_constrained $report} message]} {
+        if {![catch {check_constrained $report} message options]} {
             continue
+        }
+        if {[dict get $options -errorcode] eq {CONSTRAINTS SPARES}} {
+            flow_fail $message
         }
         set stream [open $report]
         set lines [split [read $stream] "\n"]
@@ -95,6 +98,9 @@ proc check_modes {} {
                 continue
             }
             incr seen
+            if {[dict exists $::checks_spares [gap_instance $name]]} {
+                continue
+            }
             if {$section eq "unconstrained endpoints"} {
                 set port [get_ports -quiet $name]
                 if {$port ne "" && [get_property $port direction] eq "input"

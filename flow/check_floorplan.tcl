@@ -575,23 +575,34 @@ proc clock_root {inst} {
     return unknown
 }
 
-# Flops
+# Flops. The listed spare flops are the only ones allowed without scan.
 set scan_flops 0
 set plain_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} {
         incr scan_flops
     }
 }
+if {[catch {spare_list_flops [check_spare_list 1]} listed_spares]} {
+    set chain_faults [list $listed_spares]
+    set listed_spares {}
+}
 foreach cell [all_registers -edge_triggered -cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {![[$inst getMaster] isBlock] && ![is_scan_flop $inst]} {
-        lappend plain_flops [$inst getName]
+        if {[$inst getName] in $listed_spares} {
+            lappend spare_flops [$inst getName]
+        } else {
+            lappend plain_flops [$inst getName]
+        }
     }
 }
 
 # Chains from scan_in to scan_out
-set chain_faults {}
+if {![info exists chain_faults]} {
+    set chain_faults {}
+}
 set lengths {}
 set chained [dict create]
 for {set chain 0} {$chain < $check(scan_chains)} {incr chain} {
@@ -654,6 +665,9 @@ if {[dict size $chained] != $scan_flops} {
 }
 if {[llength $plain_flops] > 0} {
     lappend chain_faults "[llength $plain_flops] flops without scan, such as [lindex $plain_flops 0]"
+}
+if {[llength $spare_flops] != [llength $listed_spares]} {
+    lappend chain_faults "[llength $spare_flops] of [llength $listed_spares] listed spare flops found without scan"
 }
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 if {$spread > $check(chain_spread)} {

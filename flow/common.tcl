@@ -126,7 +126,7 @@ proc save_stage {stage} {
 }
 
 proc check_constraints {} {
-    if {[catch {check_constrained [file join $::flow(reports) check_setup.rpt]} message]} {
+    if {[catch {check_constrained [file join $::flow(reports) check_setup.rpt] 1} message]} {
         flow_fail $message
     }
 }
