@@ -385,18 +385,19 @@ KIT_MODELS      := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 KIT_LIBERTY     := $(KIT_VERILOG)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 SCAN_BAD_CASE   := tests/cases/scan_netlist_bad.tcl
-SCAN_BAD_FAILS  := order load flush capture unload observe
+SPARES_BAD_CASE := tests/cases/spares_bad.tcl
+SCAN_BAD_FAILS  := order load flush capture unload observe spares
 RESET_BAD_CASE  := tests/cases/reset_x_bad.patch
 RESET_BAD_FAILS := reset known
 SIM_RESULTS     := '^(PASS|FAIL) |^(scan-chains|scan-sim|reset-x|clock-to-q): |: chain [0-9]+ position |: [a-z_]+ is |flops change|change in some capture'
 
-# Traces the chains of netlist $(1) in folder $(2) and simulates them where
-# the tables were written. The run passes only on both PASS lines and a clean
-# exit of the simulator, so a crash or a time-out fails.
+# Traces the chains of netlist $(1) in folder $(2), with spare list $(3), and
+# simulates them where the tables were written. The run passes only on both
+# PASS lines and a clean exit of the simulator, so a crash or a time-out fails.
 define scan_run
 mkdir -p $(2); rm -f $(2)/scan_chains.svh $(2)/clock_to_q.sdf; \
 if [ ! -s $(1) ]; then echo "scan-sim: no netlist at $(1)" | tee $(2)/scan_sim.log; exit 1; fi; \
-tclsh tests/scan_chains.tcl $(1) $(RESULTS)/scan_chains.tsv $(REPORTS)/scan_chains.rpt $(KIT_LIBERTY) $(2) > $(2)/scan_sim.log 2>&1; \
+tclsh tests/scan_chains.tcl $(1) $(RESULTS)/scan_chains.tsv $(REPORTS)/scan_chains.rpt $(KIT_LIBERTY) $(2) $(3) > $(2)/scan_sim.log 2>&1; \
 tclsh tests/clock_to_q.tcl $(1) $(2)/clock_to_q.sdf >> $(2)/scan_sim.log 2>&1; \
 status=1; \
 if [ -s $(2)/scan_chains.svh ] && [ -s $(2)/clock_to_q.sdf ]; then \
@@ -423,13 +424,15 @@ endef
 
 scan-sim:
 	@echo "scan-sim: $(SIM_NETLIST)"
-	@$(call scan_run,$(SIM_NETLIST),$(SIM_BUILD)/netlist)
+	@$(call scan_run,$(SIM_NETLIST),$(SIM_BUILD)/netlist,$(RESULTS)/spares.tsv)
 
-# The spoiled netlist must fail, and fail on each item that it spoils
-scan-sim-bad: $(SCAN_BAD_CASE)
+# The spoiled netlist must fail, and fail on each item that it spoils. The
+# spoiled spare list names a flop that the netlist lacks.
+scan-sim-bad: $(SCAN_BAD_CASE) $(SPARES_BAD_CASE)
 	@mkdir -p $(SIM_BUILD)/bad
 	@tclsh $(SCAN_BAD_CASE) $(SIM_NETLIST) $(RESULTS)/scan_chains.tsv $(SIM_BUILD)/bad/netlist.v
-	@if $(call scan_run,$(SIM_BUILD)/bad/netlist.v,$(SIM_BUILD)/bad); then \
+	@tclsh $(SPARES_BAD_CASE) $(RESULTS)/spares.tsv $(SIM_BUILD)/bad/spares.tsv
+	@if $(call scan_run,$(SIM_BUILD)/bad/netlist.v,$(SIM_BUILD)/bad,$(SIM_BUILD)/bad/spares.tsv); then \
 	    echo "scan-sim-bad: the check passed the spoiled netlist"; exit 1; fi
 	@for item in $(SCAN_BAD_FAILS); do \
 	    grep -q "^FAIL $$item " $(SIM_BUILD)/bad/scan_sim.log \
@@ -514,6 +517,7 @@ reset-x-bad: $(RESET_BAD_CASE)
 
 .PHONY: measure measure-bad check-stagger check-capture check-chains check-hold-share check-clocks ir ir-workload ir-shift \
         check-stagger-bad check-capture-bad check-chains-bad check-hold-share-bad check-clocks-bad ir-bad \
+        check-spares-bad check-clock-tied-bad check-constrained check-constrained-bad \
         activity shift-activity workload-activity
 
 MEASURE_STAGE     ?= final
@@ -531,8 +535,8 @@ BENCH_FILES       := tb/knapweed_model.sv tb/knapweed_scene.sv tb/knapweed_dsr_t
 # Core period of the bench runs, that of the speed grade
 BENCH_PERIOD_NS   ?= $(or $(CORE_PERIOD_NS),8.695)
 
-MEASURE_CHECKS := check-stagger check-capture check-chains check-hold-share check-clocks ir
-MEASURE_BAD    := $(addsuffix -bad,$(MEASURE_CHECKS))
+MEASURE_CHECKS := check-stagger check-capture check-chains check-hold-share check-clocks check-constrained ir
+MEASURE_BAD    := $(addsuffix -bad,$(MEASURE_CHECKS)) check-spares-bad check-clock-tied-bad
 
 # Runs flow/measure_SCRIPT.tcl under the log name, with extra environment
 define measure_run
@@ -556,6 +560,14 @@ define measure_bad_run
 	@grep -E '^FAIL ' $(MEASURE_LOGS)/$(1).log \
 	    || { tail -n 25 $(MEASURE_LOGS)/$(1).log; echo "$(1): stopped without a verdict"; exit 1; }
 	@echo "$(1): failed as expected"
+endef
+
+# The same, where the case must also fail the spare census with a fault that
+# matches pattern $(4)
+define measure_spares_bad_run
+$(call measure_bad_run,$(1),$(2),$(3),$(5))
+	@grep -qE '^spare fault .*$(4)' $(MEASURE_LOGS)/$(1).log \
+	    || { echo "$(1): no spare fault '$(4)' in $(MEASURE_LOGS)/$(1).log"; exit 1; }
 endef
 
 measure:
@@ -656,6 +668,68 @@ check-clocks-bad: tests/cases/clocks_bad.tcl
 
 ir-bad: tests/cases/ir_bad.tcl
 	$(call measure_bad_run,ir-bad,ir,ir_bad,MEASURE_LOAD=workload)
+
+# The stages' constraint check of every mode, run again on the database in a
+# folder of its own that links the database and the spare list, so that its
+# reports stay out of the results folder. The bad case spoils the list.
+CONSTRAINED_DIR := $(MEASURE_DIR)/constrained
+
+# $(call constrained_run,FOLDER,LOG,ENVIRONMENT)
+define constrained_run
+FLOW_RESULTS=$(1) CHECK_STAGE=$(MEASURE_STAGE) $(3) $(PNR) flow/check_constrained.tcl > $(2) 2>&1
+endef
+
+check-constrained:
+	@rm -rf $(CONSTRAINED_DIR)/good && mkdir -p $(CONSTRAINED_DIR)/good $(MEASURE_LOGS)
+	@ln -s $(abspath $(MEASURE_DATABASE)) $(CONSTRAINED_DIR)/good/$(MEASURE_STAGE).odb
+	@if [ -e $(RESULTS)/spares.tsv ]; then ln -s $(abspath $(RESULTS)/spares.tsv) $(CONSTRAINED_DIR)/good/spares.tsv; fi
+	@echo "check-constrained: flow/check_constrained.tcl on $(MEASURE_DATABASE)"
+	@$(call constrained_run,$(CONSTRAINED_DIR)/good,$(MEASURE_LOGS)/check-constrained.log); status=$$?; \
+	    grep -E '^constraints: |^check-constrained: |^FLOW ERROR' $(MEASURE_LOGS)/check-constrained.log; exit $$status
+
+check-constrained-bad: $(SPARES_BAD_CASE)
+	@rm -rf $(CONSTRAINED_DIR)/bad && mkdir -p $(CONSTRAINED_DIR)/bad $(MEASURE_LOGS)
+	@ln -s $(abspath $(MEASURE_DATABASE)) $(CONSTRAINED_DIR)/bad/$(MEASURE_STAGE).odb
+	@tclsh $(SPARES_BAD_CASE) $(RESULTS)/spares.tsv $(CONSTRAINED_DIR)/bad/spares.tsv
+	@echo "check-constrained-bad: flow/check_constrained.tcl on $(MEASURE_DATABASE) with a spoiled spare list"
+	@if $(call constrained_run,$(CONSTRAINED_DIR)/bad,$(MEASURE_LOGS)/check-constrained-bad.log); then \
+	    echo "check-constrained-bad: the check passed the spoiled list"; exit 1; fi
+	@grep -E '^FLOW ERROR' $(MEASURE_LOGS)/check-constrained-bad.log
+	@grep -q '^FLOW ERROR: constraints: spare cells differ from the list, 1 listed spare flops missing or clocked (spare_case_missing_dfrbpq_0)' \
+	    $(MEASURE_LOGS)/check-constrained-bad.log || { echo "check-constrained-bad: the invented spare was not caught"; exit 1; }
+	@if [ -s $(RESULTS)/spares.tsv ]; then grep -q '^FLOW ERROR: .*, [1-9][0-9]* gaps on unlisted spare cells' \
+	    $(MEASURE_LOGS)/check-constrained-bad.log || { echo "check-constrained-bad: the flop left off the list was not caught"; exit 1; }; fi
+	@rm -f $(CONSTRAINED_DIR)/bad/spares.tsv
+	@if [ -e $(RESULTS)/spares.tsv ]; then ln -s $(abspath $(RESULTS)/spares.tsv) $(CONSTRAINED_DIR)/bad/spares.tsv; fi
+	@echo "check-constrained-bad: flow/check_constrained.tcl on $(MEASURE_DATABASE) with tests/cases/clock_tied_bad.tcl"
+	@if $(call constrained_run,$(CONSTRAINED_DIR)/bad,$(MEASURE_LOGS)/check-constrained-tied-bad.log,CHECK_CASE=tests/cases/clock_tied_bad.tcl); then \
+	    echo "check-constrained-bad: the check passed the tied flop"; exit 1; fi
+	@grep -E '^FLOW ERROR' $(MEASURE_LOGS)/check-constrained-tied-bad.log
+	@grep -q '^constraints: func: unclocked register/latch pins: ' $(MEASURE_LOGS)/check-constrained-tied-bad.log \
+	    || { echo "check-constrained-bad: the tied flop was not caught"; exit 1; }
+	@echo "check-constrained-bad: failed as expected"
+
+# A listed spare that the layout lacks fails every census, and so does a
+# spare flop left off the list
+SPARES_BAD_FAULT := listed spare spare_case_missing_dfrbpq_0 is missing
+
+check-spares-bad: tests/cases/spares_bad.tcl
+	$(call measure_spares_bad_run,check-spares-bad-clocks,clocks,spares_bad,$(SPARES_BAD_FAULT),)
+	$(call measure_spares_bad_run,check-spares-bad-stagger,stagger,spares_bad,$(SPARES_BAD_FAULT),)
+	$(call measure_spares_bad_run,check-spares-bad-capture,capture,spares_bad,$(SPARES_BAD_FAULT),)
+	$(call measure_spares_bad_run,check-spares-bad-chains,chains,spares_bad,$(SPARES_BAD_FAULT),)
+	$(call measure_spares_bad_run,check-spares-bad-hold-share,hold_share,spares_bad,$(SPARES_BAD_FAULT),MEASURE_BEFORE=$(MEASURE_BEFORE))
+	@if [ -s $(RESULTS)/spares.tsv ]; then \
+	    grep -qE '^spare fault .* is no listed spare' $(MEASURE_LOGS)/check-spares-bad-clocks.log \
+	    || { echo "check-spares-bad: the flop left off the list was not caught"; exit 1; }; fi
+	@echo "check-spares-bad: every census failed on the spoiled list"
+
+# A functional flop with its clock tied low, as a spare flop's is
+check-clock-tied-bad: tests/cases/clock_tied_bad.tcl
+	$(call measure_spares_bad_run,check-clock-tied-bad-clocks,clocks,clock_tied_bad,has its clock tied and is no listed spare,)
+	$(call measure_spares_bad_run,check-clock-tied-bad-stagger,stagger,clock_tied_bad,has its clock tied and is no listed spare,)
+	$(call measure_spares_bad_run,check-clock-tied-bad-capture,capture,clock_tied_bad,has its clock tied and is no listed spare,)
+	@echo "check-clock-tied-bad: clocks, stagger and capture failed on the tied flop"
 
 # ==============================================================================
 # Hand-off views

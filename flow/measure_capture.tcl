@@ -16,7 +16,8 @@ set header [list \
     "capture     capture mode, mean of early and late arrival at each register, with the derates" \
     "database    [measure_source]" \
     "parasitics  $parasitics" \
-    [format "tree        %.1f %% of %d register clock pins hang on a tree buffer" [expr {100 * $tree}] [llength $pins]]]
+    [format "tree        %.1f %% of %d register clock pins hang on a tree buffer" [expr {100 * $tree}] [llength $pins]] \
+    {*}[measure_spare_lines]]
 
 if {$tree < 0.5} {
     measure_write capture.rpt [concat $header [list "FAIL capture: the database has no clock tree"]]
@@ -109,6 +110,10 @@ if {[llength $measure(ungrouped)] > 0} {
 }
 if {[llength $measure(unparsed)] > 0} {
     lappend lines "unparsed    [llength $measure(unparsed)] pins, first: [lindex $measure(unparsed) 0]"
+    set failed 1
+}
+if {[llength $measure(spare_faults)] > 0} {
+    lappend lines "spares      [llength $measure(spare_faults)] cells differ from the list"
     set failed 1
 }
 if {abs($offset) > $target(offset)} {

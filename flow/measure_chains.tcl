@@ -13,9 +13,11 @@ set target(spread)           10
 measure_load {shift} {typical}
 set block [ord::get_db_block]
 
+set spare_flops [measure_spares]
 set header [list \
     "chains      scan_in to scan_out through the netlist, shift clock of every flop" \
-    "database    [measure_source]"]
+    "database    [measure_source]" \
+    {*}[measure_spare_lines]]
 
 # ------------------------------------------------------------------------------
 # Netlist walk
@@ -207,6 +209,29 @@ if {$unchained > 5} {
     lappend faults "[expr {$unchained - 5}] more flops are on no chain"
 }
 
+# Registers outside the scan flops must be the listed spare flops, which no
+# chain may reach
+set plain_registers 0
+foreach pin [measure_all_register_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[is_scan_flop $inst]} {
+        continue
+    }
+    if {[dict exists $spare_flops [plain_name $inst]]} {
+        incr plain_registers
+    } else {
+        lappend faults "[plain_name $inst] is no scan flop and no listed spare"
+    }
+}
+foreach name [dict keys $spare_flops] {
+    if {[dict exists $visited $name]} {
+        lappend faults "listed spare flop $name is on chain [dict get $visited $name]"
+    }
+}
+if {[llength $measure(spare_faults)] > 0} {
+    lappend faults "[llength $measure(spare_faults)] spare cells differ from the list"
+}
+
 # ------------------------------------------------------------------------------
 # Record of the stitch
 # ------------------------------------------------------------------------------
@@ -236,6 +261,7 @@ if {[file exists $record]} {
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 lappend lines "" \
     [format "flops       %d on chains, %d on none" [dict size $visited] $unchained] \
+    [format "spare flops %d listed, outside the chains and not counted above" $plain_registers] \
     [format "spread      %d flops (%d to %d), limit %d" $spread [tcl::mathfunc::min {*}$lengths] \
         [tcl::mathfunc::max {*}$lengths] $target(spread)] \
     "record      $record_note"

@@ -14,6 +14,9 @@ set faults     {}
 if {[llength $measure(ungrouped)] > 0} {
     lappend faults "[llength $measure(ungrouped)] registers shift on no single scan clock, first: [lindex $measure(ungrouped) 0]"
 }
+if {[llength $measure(spare_faults)] > 0} {
+    lappend faults "[llength $measure(spare_faults)] spare cells differ from the list"
+}
 
 set lines [list \
     "clocks      insertion delay from each clock's source edge to the registers (macros left out), with the derates" \
@@ -21,6 +24,7 @@ set lines [list \
     "database    [measure_source]" \
     "parasitics  $parasitics" \
     [format "tree        %.1f %% of %d register clock pins hang on a tree buffer" [expr {100 * $tree}] [llength $pins]] \
+    {*}[measure_spare_lines] \
     "" \
     [format "%-24s %.1f %%" utilization [expr {100 * [dict get $figures utilization]}]] \
     [format "%-24s %d" standard_cells [dict get $figures cells]] \

@@ -25,6 +25,7 @@ if {[info exists ::env(MEASURE_WORK)]} {
     set measure(work) [file normalize $::env(MEASURE_WORK)]
 }
 set measure(database) [file join $flow(results) $measure(stage).odb]
+set measure(spares)   [file join $flow(results) spares.tsv]
 if {[info exists ::env(MEASURE_DATABASE)]} {
     set measure(database) [file normalize $::env(MEASURE_DATABASE)]
     set measure(stage)    [file rootname [file tail $measure(database)]]
@@ -211,12 +212,14 @@ proc measure_rc_estimates {model scene} {
     }
 }
 
-# Register clock pins, macros left out: their enables are held in test.
+# Register clock pins, macros left out: their enables are held in test. The
+# listed spare flops are left out too, once measure_spares has held the
+# database to the list.
 proc measure_register_pins {} {
+    set spare_flops [measure_spares]
     set pins {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
+    foreach pin [measure_all_register_pins] {
+        if {[dict exists $spare_flops [get_full_name [get_cells -of_objects $pin]]]} {
             continue
         }
         lappend pins $pin
@@ -225,6 +228,174 @@ proc measure_register_pins {} {
         measure_fail "the database has no register clock pins"
     }
     return $pins
+}
+
+proc measure_all_register_pins {} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
+            continue
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Where a clock pin's net comes from, back through buffers, inverters, clock
+# gates and muxes: port, tied (tie cells only), open (no driver) or logic.
+proc measure_clock_source {net} {
+    if {$net eq "NULL"} {
+        return open
+    }
+    set name [$net getName]
+    if {[info exists ::measure(source,$name)]} {
+        return $::measure(source,$name)
+    }
+    set ::measure(source,$name) open
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [set ::measure(source,$name) port]
+        }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} {
+        return open
+    }
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    if {[$master isBlock]} {
+        return [set ::measure(source,$name) logic]
+    }
+    if {[llength $inputs] == 0} {
+        return [set ::measure(source,$name) tied]
+    }
+    set cell [get_cells [$inst getName]]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        set through {A}
+    } elseif {[get_property $cell is_clock_gate]} {
+        set through {CLK}
+    } elseif {[$master findMTerm A0] ne "NULL" && [$master findMTerm S] ne "NULL"} {
+        set through {A0 A1}
+    } else {
+        return [set ::measure(source,$name) logic]
+    }
+    set sources {}
+    foreach pin $through {
+        set iterm [$inst findITerm $pin]
+        lappend sources [measure_clock_source [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]]
+    }
+    foreach kind {port logic open tied} {
+        if {$kind in $sources} {
+            return [set ::measure(source,$name) $kind]
+        }
+    }
+    return open
+}
+
+# Holds the database to the island step's list: every listed cell stands
+# with its cell type, every listed flop is a register whose clock is tied,
+# every spare_ cell is listed, and every register whose clock is tied, open
+# or driven by no port is a listed spare flop. Returns the listed spare
+# flops as a dict, and keeps the report lines and faults in measure().
+proc measure_spares {} {
+    if {[info exists ::measure(spare_flops)]} {
+        return $::measure(spare_flops)
+    }
+    set path $::measure(spares)
+    if {[catch {spare_list_read $path} cells]} {
+        measure_fail "spare list: $cells"
+    }
+    set listed_flops [dict create]
+    foreach name [spare_list_flops $cells] {
+        dict set listed_flops $name 1
+    }
+    set block  [ord::get_db_block]
+    set faults {}
+
+    # Listed cells
+    set area 0.0
+    set dbu  [$block getDbUnitsPerMicron]
+    dict for {name cell} $cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend faults "listed spare $name is missing"
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {$master ne [dict get $cell master]} {
+            lappend faults "listed spare $name is $master, listed as [dict get $cell master]"
+        }
+        set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+    }
+
+    # Spare names outside the list
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match spare_* $name] && ![dict exists $cells $name]} {
+            lappend faults "$name is no listed spare"
+        }
+    }
+
+    # Registers by the source of their clock
+    set found [dict create]
+    foreach pin [measure_all_register_pins] {
+        set name  [get_full_name [get_cells -of_objects $pin]]
+        set iterm [$block findITerm [get_full_name $pin]]
+        set kind  [measure_clock_source [$iterm getNet]]
+        if {$kind eq "port" || $kind eq "logic"} {
+            if {[dict exists $listed_flops $name]} {
+                lappend faults "listed spare flop $name has a clock from a $kind"
+            }
+            continue
+        }
+        dict set found $name $kind
+        if {![dict exists $listed_flops $name]} {
+            lappend faults "$name has its clock $kind and is no listed spare"
+        }
+    }
+    foreach name [dict keys $listed_flops] {
+        if {[$block findInst $name] ne "NULL" && ![dict exists $found $name]} {
+            lappend faults "listed spare flop $name is no register with a tied clock"
+        }
+    }
+
+    set source [expr {[file exists $path] ? [measure_path $path] : "no [measure_path $path], so none expected"}]
+    set ::measure(spare_note) [format "%d listed in %s (%d flops, %.0f um2), %d registers with a tied or open clock found" \
+        [dict size $cells] $source [dict size $listed_flops] $area [dict size $found]]
+    set ::measure(spare_faults) $faults
+    set ::measure(spare_cells)  $cells
+    set ::measure(spare_flops)  $listed_flops
+    return $listed_flops
+}
+
+# Report lines of the spare census, faults last
+proc measure_spare_lines {} {
+    set lines [list "spares      $::measure(spare_note)"]
+    set shown 0
+    foreach fault $::measure(spare_faults) {
+        if {[incr shown] > 10} {
+            lappend lines "spare fault [expr {[llength $::measure(spare_faults)] - 10}] more"
+            break
+        }
+        lappend lines "spare fault $fault"
+    }
+    return $lines
 }
 
 # Without a tree the registers hang on the mode muxes and the clock gates,

@@ -53,6 +53,7 @@ if {[dict size $before] == 0} {
 measure_load {} {typical}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+measure_spares
 
 # Delay cells that the tree or the test clock alignment put on a clock path
 # are no hold cells.
@@ -99,6 +100,12 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
     set name [plain [$inst getName]]
+
+    # Spare cells count in the cell area and in no hold rule
+    if {[dict exists $measure(spare_cells) $name]} {
+        tally spare $area
+        continue
+    }
 
     set is_named  [regexp $hold_name $name]
     set is_delay  [expr {[regexp $delay_cell [$master getName]] && ![dict exists $on_clock $name]
@@ -148,12 +155,14 @@ set lines [list \
     "rules       named hold<number> by the repair, a delay cell off the clock network that is new or was" \
     "            another cell in the reference, or listed by a stage as added by its hold repair" \
     "lists       [expr {[llength $list_files] ? [join $list_files {, }] : {none found}}]" \
+    {*}[measure_spare_lines] \
     "" \
     [format "%-34s %-8s %-12s %s" cells count area_um2 share_pct] \
     [rule_row "named by hold repair" named] \
     [rule_row "delay cells since the reference" delay] \
     [rule_row "listed by the stages" listed] \
     [rule_row "hold cells, any rule" hold] \
+    [rule_row "listed spare cells, in no rule" spare] \
     [format "%-34s %-8s %-12.1f %.2f" "standard cells" "" $cell_area 100.0] \
     "" \
     "new since the reference, by leading word of the name (all repairs and the tree)" \
@@ -163,6 +172,10 @@ foreach family [lsort [dict keys $families]] {
 }
 lappend lines "" [format "share       %.2f %% of cell area, limit %.1f %%" [expr {100 * $share}] [expr {100 * $target(share)}]]
 set failed [expr {$share >= $target(share)}]
+if {[llength $measure(spare_faults)] > 0} {
+    lappend lines "spares      [llength $measure(spare_faults)] cells differ from the list"
+    set failed 1
+}
 lappend lines [expr {$failed ? "FAIL hold_share" : "PASS hold_share"}]
 measure_write hold_share.rpt $lines
 exit $failed

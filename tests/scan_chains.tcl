@@ -2,11 +2,13 @@
 # scan_chains.tcl : trace scan chains and write simulation tables
 # ==============================================================================
 
-if {[llength $argv] != 5} {
-    puts stderr "usage: tclsh tests/scan_chains.tcl NETLIST CHAINS_TSV CHAINS_REPORT LIBERTY OUTPUT_DIR"
+if {[llength $argv] ni {5 6}} {
+    puts stderr "usage: tclsh tests/scan_chains.tcl NETLIST CHAINS_TSV CHAINS_REPORT LIBERTY OUTPUT_DIR \[SPARES_TSV\]"
     exit 2
 }
-lassign $argv netlist_path tsv_path report_path liberty_path output_dir
+lassign $argv netlist_path tsv_path report_path liberty_path output_dir spares_path
+
+source [file join [file dirname [info script]] .. flow read_spares.tcl]
 
 set top_module      knapweed_dsr
 set chain_count     16
@@ -239,6 +241,49 @@ set lengths [lmap chain [lsort -integer [array names traced]] {llength $traced($
 result trace 1 "$chain_count chains from scan_in to scan_out, lengths $lengths"
 result coverage [expr {[llength $unchained] == 0}] \
     "[array size chain_of] scan flops on chains, [llength $unchained] outside[expr {[llength $unchained] ? ", first [lindex [lsort $unchained] 0]" : ""}]"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The spare flops of the island step's list stand outside the chains with
+# their clock tied, and they are the only flops that are no scan flops.
+if {[catch {spare_list_read $spares_path} spare_cells]} {
+    fatal "spare list: $spare_cells"
+}
+set spare_flops [spare_list_flops $spare_cells]
+set spare_faults {}
+foreach name [dict keys $spare_cells] {
+    if {![info exists master_of($name)]} {
+        lappend spare_faults "$name missing"
+    } elseif {$master_of($name) ne [dict get $spare_cells $name master]} {
+        lappend spare_faults "$name is $master_of($name)"
+    }
+}
+foreach instance [array names master_of] {
+    set name [plain $instance]
+    if {[string match spare_* $name] && ![dict exists $spare_cells $name]} {
+        lappend spare_faults "$name unlisted"
+    }
+    if {[regexp {^sg13g2_df} $master_of($instance)] && $name ni $spare_flops} {
+        lappend spare_faults "$name is no scan flop"
+    }
+}
+foreach name $spare_flops {
+    if {![info exists master_of($name)]} {
+        continue
+    }
+    set clock [expr {[info exists net_of($name,CLK)] ? $net_of($name,CLK) : ""}]
+    if {$clock eq "" || ![info exists driver_of($clock)]
+        || ![regexp {^sg13g2_tie} $master_of([lindex $driver_of($clock) 0])]} {
+        lappend spare_faults "$name has no tied clock"
+    }
+    if {[info exists chain_of($name)]} {
+        lappend spare_faults "$name is on chain $chain_of($name)"
+    }
+}
+result spares [expr {[llength $spare_faults] == 0}] \
+    "[dict size $spare_cells] listed spare cells, [llength $spare_flops] spare flops with a tied clock outside the chains[expr {[llength $spare_faults] ? ", not [lindex $spare_faults 0] and [expr {[llength $spare_faults] - 1}] more" : ""}]"
 
 # ------------------------------------------------------------------------------
 # Clock groups
@@ -760,6 +805,8 @@ puts $table "localparam int CHAINS  = $chain_count;"
 puts $table "localparam int LONGEST = $longest;"
 puts $table ""
 puts $table "localparam int LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
+puts $table ""
+puts $table "localparam int SPARE_FLOPS = [llength $spare_flops];"
 puts $table ""
 
 # Inversions from scan_in to each flop, and from each flop to scan_out

@@ -376,8 +376,8 @@ module scan_shift_tb;
     mismatched["observe"] = 100 * observed < FLOOR * total ? total - observed : 0;
     unknown["observe"]    = handle == 0;
     chains_hit["observe"] = '0;
-    detail["observe"]     = $sformatf("%0d of %0d flops change in some capture as predicted (%0.1f%%), floor %0d%%",
-                                      observed, total, 100.0 * observed / total, FLOOR);
+    detail["observe"]     = $sformatf("%0d of %0d chain flops change in some capture as predicted (%0.1f%%), floor %0d%%, %0d spare flops outside the chains not counted",
+                                      observed, total, 100.0 * observed / total, FLOOR, SPARE_FLOPS);
   endfunction
 
   function automatic string pad(string text, int width);
