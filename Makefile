@@ -705,7 +705,7 @@ check-constrained-bad: $(SPARES_BAD_CASE)
 	@if $(call constrained_run,$(CONSTRAINED_DIR)/bad,$(MEASURE_LOGS)/check-constrained-tied-bad.log,CHECK_CASE=tests/cases/clock_tied_bad.tcl); then \
 	    echo "check-constrained-bad: the check passed the tied flop"; exit 1; fi
 	@grep -E '^FLOW ERROR' $(MEASURE_LOGS)/check-constrained-tied-bad.log
-	@grep -q '^constraints: func: unclocked register/latch pins: ' $(MEASURE_LOGS)/check-constrained-tied-bad.log \
+	@grep -qE '^constraints: func: unclocked register/latch pins?: ' $(MEASURE_LOGS)/check-constrained-tied-bad.log \
 	    || { echo "check-constrained-bad: the tied flop was not caught"; exit 1; }
 	@echo "check-constrained-bad: failed as expected"
 

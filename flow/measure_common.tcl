@@ -375,9 +375,13 @@ proc measure_spares {} {
         }
     }
 
-    set source [expr {[file exists $path] ? [measure_path $path] : "no [measure_path $path], so none expected"}]
-    set ::measure(spare_note) [format "%d listed in %s (%d flops, %.0f um2), %d registers with a tied or open clock found" \
-        [dict size $cells] $source [dict size $listed_flops] $area [dict size $found]]
+    if {[file exists $path]} {
+        set ::measure(spare_note) [format "%d listed in %s (%d flops, %.0f um2), %d registers with a tied or open clock found" \
+            [dict size $cells] [measure_path $path] [dict size $listed_flops] $area [dict size $found]]
+    } else {
+        set ::measure(spare_note) [format "none listed, %s is absent, %d registers with a tied or open clock found" \
+            [measure_path $path] [dict size $found]]
+    }
     set ::measure(spare_faults) $faults
     set ::measure(spare_cells)  $cells
     set ::measure(spare_flops)  $listed_flops

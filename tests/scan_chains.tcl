@@ -269,6 +269,7 @@ foreach instance [array names master_of] {
         lappend spare_faults "$name is no scan flop"
     }
 }
+set spare_flops_found 0
 foreach name $spare_flops {
     if {![info exists master_of($name)]} {
         continue
@@ -277,13 +278,14 @@ foreach name $spare_flops {
     if {$clock eq "" || ![info exists driver_of($clock)]
         || ![regexp {^sg13g2_tie} $master_of([lindex $driver_of($clock) 0])]} {
         lappend spare_faults "$name has no tied clock"
-    }
-    if {[info exists chain_of($name)]} {
+    } elseif {[info exists chain_of($name)]} {
         lappend spare_faults "$name is on chain $chain_of($name)"
+    } else {
+        incr spare_flops_found
     }
 }
 result spares [expr {[llength $spare_faults] == 0}] \
-    "[dict size $spare_cells] listed spare cells, [llength $spare_flops] spare flops with a tied clock outside the chains[expr {[llength $spare_faults] ? ", not [lindex $spare_faults 0] and [expr {[llength $spare_faults] - 1}] more" : ""}]"
+    "[dict size $spare_cells] listed spare cells, $spare_flops_found of [llength $spare_flops] listed spare flops found off the chains with their clock tied[expr {[llength $spare_faults] ? ", not [lindex $spare_faults 0] and [expr {[llength $spare_faults] - 1}] more" : ""}]"
 
 # ------------------------------------------------------------------------------
 # Clock groups
@@ -806,7 +808,7 @@ puts $table "localparam int LONGEST = $longest;"
 puts $table ""
 puts $table "localparam int LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
 puts $table ""
-puts $table "localparam int SPARE_FLOPS = [llength $spare_flops];"
+puts $table "localparam int SPARE_FLOPS = $spare_flops_found;"
 puts $table ""
 
 # Inversions from scan_in to each flop, and from each flop to scan_out
