@@ -52,7 +52,6 @@ proc read_mode {mode} {
 }
 
 proc load_scenes {stage {modes {}}} {
-    set ::flow(loaded) $stage
     if {[llength $modes] == 0} {
         set modes [mode_names]
     }
@@ -86,8 +85,11 @@ proc check_modes {} {
     foreach mode [mode_names] {
         set_mode $mode
         set report [file join $::flow(reports) check_setup_$mode.rpt]
-        if {![catch {check_constrained $report} message]} {
+        if {![catch {check_constrained $report} message options]} {
             continue
+        }
+        if {[dict get $options -errorcode] eq {CONSTRAINTS SPARES}} {
+            flow_fail $message
         }
         set stream [open $report]
         set lines [split [read $stream] "\n"]
@@ -96,8 +98,6 @@ proc check_modes {} {
         set section ""
         set listed 0
         set seen 0
-        set spare_clocks [spare_clock_pins]
-        set found_spares {}
         foreach line $lines {
             if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count section]} {
                 incr listed $count
@@ -107,8 +107,7 @@ proc check_modes {} {
                 continue
             }
             incr seen
-            if {[string match "unclocked register/latch pin*" $section] && $name in $spare_clocks} {
-                lappend found_spares $name
+            if {[dict exists $::checks_spares [gap_instance $name]]} {
                 continue
             }
             if {$section eq "unconstrained endpoints"} {
@@ -123,16 +122,13 @@ proc check_modes {} {
         if {$seen < $listed} {
             flow_fail "constraints: $report lists $seen of its $listed gaps in mode $mode"
         }
-        if {[lsort $found_spares] ne [lsort $spare_clocks]} {
-            lappend faults "unclocked spare flops: [llength $found_spares] found, [llength $spare_clocks] listed"
-        }
         if {[llength $faults] > 0} {
             foreach fault [lrange $faults 0 19] {
                 puts "constraints: $mode: $fault"
             }
             flow_fail "constraints: [llength $faults] gaps in the timing checks of mode $mode, listed in $report"
         }
-        puts "flow: mode $mode constrained, inputs that load nothing and [llength $spare_clocks] listed spare flops aside"
+        puts "flow: mode $mode constrained, inputs that load nothing aside"
     }
 }
 

@@ -575,30 +575,24 @@ proc clock_root {inst} {
     return unknown
 }
 
-# Flops
+# Flops. The listed spare flops are the only ones allowed without scan.
 set scan_flops 0
 set plain_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} {
         incr scan_flops
     }
 }
-# Listed spare flops stay out of the chains, and each must be found
-set spare_flops {}
-set found_spares {}
-if {$spares(enabled) && $stage ni {2_floorplan 3_power_grid 4_global_place}} {
-    lassign [read_spare_list [file join $flow(results) spares.tsv]] spare_cells
-    dict for {name entry} $spare_cells {
-        if {[string match $spares(free_masters) [lindex $entry 1]]} {
-            lappend spare_flops $name
-        }
-    }
+if {[catch {spare_list_flops [check_spare_list 1]} listed_spares]} {
+    set chain_faults [list $listed_spares]
+    set listed_spares {}
 }
 foreach cell [all_registers -edge_triggered -cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {![[$inst getMaster] isBlock] && ![is_scan_flop $inst]} {
-        if {[$inst getName] in $spare_flops} {
-            lappend found_spares [$inst getName]
+        if {[$inst getName] in $listed_spares} {
+            lappend spare_flops [$inst getName]
         } else {
             lappend plain_flops [$inst getName]
         }
@@ -606,7 +600,9 @@ foreach cell [all_registers -edge_triggered -cells] {
 }
 
 # Chains from scan_in to scan_out
-set chain_faults {}
+if {![info exists chain_faults]} {
+    set chain_faults {}
+}
 set lengths {}
 set chained [dict create]
 for {set chain 0} {$chain < $check(scan_chains)} {incr chain} {
@@ -670,15 +666,15 @@ if {[dict size $chained] != $scan_flops} {
 if {[llength $plain_flops] > 0} {
     lappend chain_faults "[llength $plain_flops] flops without scan, such as [lindex $plain_flops 0]"
 }
-if {[lsort $found_spares] ne [lsort $spare_flops]} {
-    lappend chain_faults "[llength $found_spares] plain spare flops found, [llength $spare_flops] listed"
+if {[llength $spare_flops] != [llength $listed_spares]} {
+    lappend chain_faults "[llength $spare_flops] of [llength $listed_spares] listed spare flops found without scan"
 }
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 if {$spread > $check(chain_spread)} {
     lappend chain_faults "lengths spread over $spread flops"
 }
 verdict scan_chains [expr {[llength $chain_faults] == 0}] \
-    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] : "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops in $check(scan_groups) groups with their own clocks[expr {[llength $spare_flops] ? ", [llength $spare_flops] listed spare flops apart" : ""}]"}]
+    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] : "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops in $check(scan_groups) groups with their own clocks"}]
 
 # ------------------------------------------------------------------------------
 # Result

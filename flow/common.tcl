@@ -114,7 +114,6 @@ proc set_layers {} {
 }
 
 proc load_stage {stage} {
-    set ::flow(loaded) $stage
     load_libraries
     read_db [file join $::flow(results) $stage.odb]
     read_constraints
@@ -138,7 +137,7 @@ proc save_stage {stage} {
 }
 
 proc check_constraints {} {
-    if {[catch {check_constrained [file join $::flow(reports) check_setup.rpt]} message]} {
+    if {[catch {check_constrained [file join $::flow(reports) check_setup.rpt] 1} message]} {
         flow_fail $message
     }
 }
