@@ -1104,7 +1104,8 @@ MODEL_RUNS          := $(foreach mode,$(MODEL_MODES),$(addprefix $(mode)_,$(MODE
 MODEL_CHECK         := $(HANDOFF)/model_check.txt
 MODEL_BAD           := $(HANDOFF_WORK)/model_bad
 MODEL_BAD_CASE      := tests/cases/model_bad.tcl
-MODEL_BAD_FAILS     := 'hwdata\[5\] +fabric_clk +setup +rise .* FAIL' 'cur_tvalid +core_clk +hold +rise .* FAIL no arc in the model'
+MODEL_BAD_FAILS     := 'hwdata\[5\] +fabric_clk +setup +rise .* FAIL' 'cur_tvalid +core_clk +hold +rise .* FAIL no arc in the model' \
+                       'hrdata\[3\] +fabric_clk +delay_late +fall .* FAIL'
 
 # Compares mode $(1) at corner $(2) into table $(3), with extra environment
 # $(4). A session that ends without its table leaves a line that says so.
@@ -1129,7 +1130,7 @@ model-check:
 	@test $$(grep -c -E '^largest .*, PASS$$' $(MODEL_CHECK)) -eq $(words $(MODEL_RUNS)) \
 	    || { echo "model-check: failed, table in $(MODEL_CHECK)"; exit 1; }
 
-# The spoiled slow model must fail on its shifted and on its missing arc
+# The spoiled slow model must fail on its shifted arcs and on its missing arc
 model-check-bad: $(MODEL_BAD_CASE)
 	@test -s $(HANDOFF)/$(DESIGN)_slow.lib || { echo "model-check-bad: no slow model in $(HANDOFF), run make handoff"; exit 1; }
 	@rm -rf $(MODEL_BAD)

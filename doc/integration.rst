@@ -315,12 +315,16 @@ the limits below apply.
 - The clock-to-output arcs carry no on-chip variation, and the chip's timing
   must derate them as it derates its own cells. The setup and hold arcs
   already carry the block's 5%.
-- On run 08's layout of release 1.2, rebuilt byte for byte, the shift and
-  capture models of the slow corner put the late clock-to-output delay of
-  14 ``hrdata`` bits 10.5 to 11.6 ps above the netlist, which is
-  pessimistic for the chip's setup, and the model check fails on those 20
-  values of each mode. Its func models and fast corner, and every model of
-  release 1.0, stay within the bar.
+- The clock-to-output tables keep only some of the library's index points
+  of clock slew and load. The writer raises each late table by the largest
+  amount by which a linear reading between its kept points falls short of
+  the block's delay at the points that it dropped, so the chip never reads a
+  late delay below the block's. At the table's own points a late delay
+  therefore stands above the block by that margin, at most 4.6 ps in the
+  func mode and 11.7 ps in the test modes at the slow corner of release 1.2,
+  whose test clocks pass the delay lines ahead of the mode muxes. Early
+  tables carry no margin, so a reading between their points can fall below
+  the block's delay, which is on the safe side for the chip's hold.
 
 8.1  Model Check
 ----------------
@@ -329,28 +333,47 @@ the limits below apply.
 the six models on the final netlist, with the hand-off parasitics of the
 model's corner and the model's mode constraints without driving cells, one
 mode and corner per session. Clocks, inputs and outputs are set to the table
-point nearest to their slew or load under the written constraints. Clock
-uncertainty is left out on both sides, and the model's delays are derated
-as the chip will derate them. Each input arc is timed from an input delay on
-its own clock, on paths that end at registers of that clock, and each
-clock-to-output arc counts from its clock's rising edge, which a shift
-clock has 5 to 15 ns into the period. The reset ports are timed on the
-recovery checks that the model gives them, so their max-delay bound is
-taken out in that session. A value may differ from the netlist by 10 ps,
-and a missing arc or model fails the check. The table of every arc goes to
-``model_check.txt`` in the hand-off folder.
+point nearest to their slew or load under the written constraints. Each
+clock-to-output delay table is read instead at its own point nearest to the
+port's clock slew and load, where the netlist is timed as well, and a late
+table is compared less its margin (section 8). The check works that margin
+out from the netlist's own delays at the library points, which are the clock
+slews of the clock pin's tree delay table and the loads that the model's
+clock-to-output tables keep. A single reading of a late table would
+otherwise differ from the netlist by up to the whole margin, which exceeds
+the bar in the test modes of release 1.2. Clock uncertainty is left out on
+both sides, and the model's delays are derated as the chip will derate
+them. Each input arc is timed from an input delay on its own clock, on paths
+that end at registers of that clock, and each clock-to-output arc counts
+from its clock's rising edge, which a shift clock has 5 to 15 ns into the
+period. The reset ports are timed on the recovery checks that the model
+gives them, so their max-delay bound is taken out in that session. A value
+may differ from the netlist by 10 ps, and a missing arc or model fails the
+check. The table of every arc goes to ``model_check.txt`` in the hand-off
+folder, with the margin taken off each late value.
 
-The result on the func models of run 05 is given below. The differences come from
-the late clock-to-output group, which the writer puts about 3 ps above the
-netlist at slow, and from rise tables that lack their port's load point and
-are read between two points. The reset arcs agree within 0.2 ps.
+The results on the layouts of run 05 (release 1.0) and run 08 (release 1.2),
+rebuilt byte for byte, are given below. Every clock-to-output value agrees
+within 0.2 ps. The largest differences are on setup arcs and, in the test
+modes of release 1.0, on the late combinational arc from ``fabric_rst_n`` to
+``hreadyout``, which is read as before. No value exceeds the bar.
 
-======  ======  =========================  ============
-Corner  Values  Largest difference         Over the bar
-======  ======  =========================  ============
-slow    1,166   3.5 ps (``hrdata[12]``)    none
-fast    1,166   1.5 ps (``hrdata[12]``)    none
-======  ======  =========================  ============
+=======  =======  ======  ======  ======================================  ===========
+Release  Mode     Corner  Values  Largest difference                      Late margin
+=======  =======  ======  ======  ======================================  ===========
+1.0      func     slow    1,166   0.8 ps (``hsel`` setup)                 3.8 ps
+1.0      func     fast    1,166   1.4 ps (``hsel`` setup)                 1.5 ps
+1.0      shift    slow    1,373   3.4 ps (``hreadyout`` combinational)    9.4 ps
+1.0      shift    fast    1,373   1.4 ps (``hsel`` setup)                 2.7 ps
+1.0      capture  slow    1,366   3.4 ps (``hreadyout`` combinational)    9.4 ps
+1.0      capture  fast    1,366   1.4 ps (``hsel`` setup)                 2.7 ps
+1.2      func     slow    1,166   2.4 ps (``hwdata[1]`` setup)            4.6 ps
+1.2      func     fast    1,166   1.9 ps (``hwdata[1]`` setup)            1.9 ps
+1.2      shift    slow    1,373   2.4 ps (``hwdata[1]`` setup)            11.7 ps
+1.2      shift    fast    1,373   1.9 ps (``hwdata[1]`` setup)            3.5 ps
+1.2      capture  slow    1,366   2.4 ps (``hwdata[1]`` setup)            11.7 ps
+1.2      capture  fast    1,366   1.9 ps (``hwdata[1]`` setup)            3.5 ps
+=======  =======  ======  ======  ======================================  ===========
 
 9  Release 1.1
 ==============

@@ -190,6 +190,13 @@ foreach side {early late} {
         flow_fail "the $mode constraints give no single $side cell derate"
     }
     dict set derate $side [lindex $found 1]
+
+    # The late tables' margin is taken on derated delays, so wires must have
+    # the cells' derate.
+    set wires [regexp -all -inline -line "^\\s*set_timing_derate\\s+-$side\\s+(\\S+)\\s+-net_delay\\s*$" $mode_text]
+    if {[llength $wires] != 2 || [lindex $wires 1] != [lindex $found 1]} {
+        flow_fail "the $mode constraints give no single $side wire derate equal to the cell derate"
+    }
 }
 
 set_mode model
@@ -306,9 +313,6 @@ foreach arc [dict get $model arcs] {
     }
 }
 
-dict for {clock slew} $clock_slew {
-    set_input_transition $slew [get_ports $clock]
-}
 dict for {pin points} $data_slew {
     set_input_transition -rise [lindex $points 0] [get_ports $pin]
     set_input_transition -fall [lindex $points 1] [get_ports $pin]
@@ -316,19 +320,33 @@ dict for {pin points} $data_slew {
 
 # The model's load index counts the port's own wire, so the external load is
 # the point less the capacitance that the net has without one.
-dict for {pin point} $load_point {
+proc own_capacitance {pin} {
     set port [get_ports $pin]
-    set net [get_nets -of_objects $port]
     set_load 0 $port
-    set own [get_property $net capacitance]
+    return [get_property [get_nets -of_objects $port] capacitance]
+}
+
+proc set_load_point {pin point} {
+    set own [own_capacitance $pin]
     if {$point < $own - 1e-6} {
         flow_fail "$pin: load point $point pF lies under the port's own $own pF"
     }
-    set_load [expr {max(0.0, $point - $own)}] $port
-    if {abs([get_property $net capacitance] - $point) > 1e-6} {
+    set net [get_nets -of_objects [get_ports $pin]]
+    set_load [expr {max(0.0, $point - $own)}] [get_ports $pin]
+    if {abs([get_property $net capacitance] - $point) > 1e-5} {
         flow_fail "$pin: net capacitance [get_property $net capacitance] pF, not the point $point pF"
     }
 }
+
+proc set_port_points {} {
+    dict for {clock slew} $::clock_slew {
+        set_input_transition $slew [get_ports $clock]
+    }
+    dict for {pin point} $::load_point {
+        set_load_point $pin $point
+    }
+}
+set_port_points
 
 # ------------------------------------------------------------------------------
 # Arcs
@@ -390,7 +408,196 @@ proc clock_edge {clock} {
     return [expr {[lindex [[get_clocks $clock] waveform] 0] * 1e9}]
 }
 
+# ------------------------------------------------------------------------------
+# Clock-to-output tables
+# ------------------------------------------------------------------------------
+
+# The writer keeps only some of the library's index points in a clock-to-
+# output table, and it raises each late table by the largest amount by which a
+# linear reading between the kept points falls short of the block's delay at
+# the dropped ones, so that the chip never reads a late delay under the
+# block's. At its own points a late table then stands that margin above the
+# block, up to 12 ps at slow behind the test clocks' delay lines, more than
+# the bar. Early tables carry no margin. Each clock-to-output table is
+# therefore read at its own point nearest to the port's conditions, and a late
+# value less the margin that the netlist's own delays give that table. The
+# library points are the clock slews of the clock pin's tree delay table,
+# which the writer keeps whole, and the loads that any clock-to-output table
+# keeps.
+set tree_slews [dict create]
+foreach arc [dict get $model arcs] {
+    if {[dict get $arc type] eq "max_clock_tree_path" && [dict exists $arc tables cell_rise]} {
+        dict set tree_slews [dict get $arc pin] [axis_index [dict get $arc tables cell_rise] input_net_transition]
+    }
+}
+
+# Every load of a clock-to-output table but the first, the port's own wire,
+# is a library point. An output's loads are its own wire and those above it.
+set first_loads [dict create]
+set other_loads [dict create]
+dict for {pin arcs} $arcs_by_pin {
+    foreach arc $arcs {
+        if {[dict get $arc type] ne "rising_edge"} {
+            continue
+        }
+        dict for {kind table} [dict get $arc tables] {
+            set loads [axis_index $table total_output_net_capacitance]
+            if {[llength $loads] > 0} {
+                dict set first_loads $pin [lindex $loads 0] 1
+                foreach load [lrange $loads 1 end] {
+                    dict set other_loads $load 1
+                }
+            }
+        }
+    }
+}
+set shared_loads [lsort -real [dict keys [dict remove $other_loads {*}[concat {*}[dict values $first_loads]]]]]
+
+set library_loads [dict create]
+dict for {pin arcs} $arcs_by_pin {
+    foreach arc $arcs {
+        set related [dict get $arc related]
+        if {[dict get $arc type] ne "rising_edge" || ![dict exists $tree_slews $related]} {
+            continue
+        }
+        if {[dict size [dict get $first_loads $pin]] != 1} {
+            flow_fail "$pin: the clock-to-output tables start at [join [dict keys [dict get $first_loads $pin]] {, }] pF"
+        }
+        set own [dict keys [dict get $first_loads $pin]]
+        dict set library_loads $related $pin $own 1
+        foreach load $shared_loads {
+            if {$load > $own} {
+                dict set library_loads $related $pin $load 1
+            }
+        }
+    }
+}
+
+# Delays at every library point of a clock, one clock slew at a time. An
+# output whose net loads nothing but the port takes its load together with
+# the others, since that moves no other arrival.
+proc time_library_point {related clock slew pins point} {
+    global library_loads library_delays
+    set loaded {}
+    foreach pin $pins {
+        set loads [lsort -real [dict keys [dict get $library_loads $related $pin]]]
+        if {$point < [llength $loads]} {
+            set_load_point $pin [lindex $loads $point]
+            lappend loaded $pin [lindex $loads $point]
+        }
+    }
+    foreach {pin load} $loaded {
+        foreach edge {rise fall} {
+            foreach side {min max} {
+                set path [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $pin] -path_delay $side]
+                if {[llength $path] > 0} {
+                    dict set library_delays "$related $pin $edge $side $slew $load" \
+                        [expr {[get_property $path arrival] - [clock_edge $clock]}]
+                }
+            }
+        }
+    }
+}
+
+set library_delays [dict create]
+dict for {related pins} $library_loads {
+    set clock [dict get $clock_of_port $related]
+    set together {}
+    set alone {}
+    foreach pin [dict keys $pins] {
+        time_from $pin $clock
+        set net [get_nets -of_objects [get_ports $pin]]
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+            && [llength [get_ports -of_objects $net]] == 1} {
+            lappend together $pin
+        } else {
+            lappend alone $pin
+        }
+    }
+    set most [tcl::mathfunc::max {*}[lmap {pin loads} $pins {dict size $loads}]]
+    foreach slew [dict get $tree_slews $related] {
+        set_input_transition $slew [get_ports $related]
+        for {set point 0} {$point < $most} {incr point} {
+            time_library_point $related $clock $slew $together $point
+        }
+        foreach pin $alone {
+            for {set point 0} {$point < $most} {incr point} {
+                time_library_point $related $clock $slew [list $pin] $point
+            }
+            own_capacitance $pin
+        }
+    }
+}
+set_port_points
+
+# Library point of a table point, the same number as the writer prints it
+proc library_point {points value} {
+    foreach point $points {
+        if {abs($point - $value) <= 1e-6 * max(1.0, abs($value))} {
+            return $point
+        }
+    }
+    return ""
+}
+
+# Value of a clock-to-output table at its own point nearest to the port's
+# conditions, the netlist's delay there and, for a late table, the margin.
+# Returns an empty list with a note when a point or a delay is missing.
+proc table_point {arc kind edge side} {
+    global model port_slew port_load tree_slews library_loads library_delays
+    set pin [dict get $arc pin]
+    set related [dict get $arc related]
+    set table [dict get $arc tables $kind]
+    set slews [axis_index $table input_net_transition]
+    set loads [axis_index $table total_output_net_capacitance]
+    if {[llength $slews] == 0 || [llength $loads] == 0} {
+        return [list {} "$kind is not a table of clock slew and load"]
+    }
+    set library_slews [dict get $tree_slews $related]
+    set library_load_points [lsort -real [dict keys [dict get $library_loads $related $pin]]]
+
+    # Netlist delays at the table's own points, read from the library points
+    set values {}
+    foreach slew $slews {
+        set row {}
+        set library_slew [library_point $library_slews $slew]
+        foreach load $loads {
+            set key "$related $pin $edge $side $library_slew [library_point $library_load_points $load]"
+            if {$library_slew eq "" || ![dict exists $library_delays $key]} {
+                return [list {} "no netlist delay at the table point $slew ns, $load pF"]
+            }
+            lappend row [dict get $library_delays $key]
+        }
+        lappend values $row
+    }
+    set netlist_table [dict create template [dict get $table template] values $values]
+
+    # Largest shortfall of a linear reading between them at the library
+    # points. The delays carry the mode's derates, which are the same on cells
+    # and wires, so the margin is a derated one.
+    set margin 0.0
+    if {$side eq "max"} {
+        foreach slew $library_slews {
+            foreach load $library_load_points {
+                set key "$related $pin $edge $side $slew $load"
+                if {$slew < [lindex $slews 0] || $slew > [lindex $slews end]
+                    || $load < [lindex $loads 0] || $load > [lindex $loads end] || ![dict exists $library_delays $key]} {
+                    continue
+                }
+                set reading [table_value $model $netlist_table [list input_net_transition $slew total_output_net_capacitance $load]]
+                set margin [expr {max($margin, [dict get $library_delays $key] - $reading)}]
+            }
+        }
+    }
+
+    set slew [nearest_point $slews [lindex [dict get $port_slew $related] 0]]
+    set load [nearest_point $loads [dict get $port_load $pin]]
+    set conditions [list input_net_transition $slew total_output_net_capacitance $load]
+    return [list [list [table_value $model $table $conditions] [table_value $model $netlist_table $conditions] $margin] ""]
+}
+
 set measured [dict create]
+set margins [dict create]
 dict for {pin arcs} $arcs_by_pin {
     foreach arc $arcs {
         set type [dict get $arc type]
@@ -496,8 +703,18 @@ dict for {pin arcs} $arcs_by_pin {
                 continue
             }
             if {[string match cell_* $kind]} {
-                add_row $pin $clock $arc_name $edge $value [expr {$value * $scale}] \
-                    [expr {[get_property [dict get $ends $clock] arrival] - [clock_edge $clock]}]
+                lassign [table_point $arc $kind $edge $side] point note
+                if {[llength $point] == 0} {
+                    add_row $pin $clock $arc_name $edge "" "" "" $note
+                    continue
+                }
+                lassign $point value netlist margin
+                set note ""
+                if {$side eq "max"} {
+                    set note [format "less %.1f ps margin" [expr {$margin / $scale * 1000.0}]]
+                    dict set margins "$pin $clock $edge" [expr {$margin / $scale}]
+                }
+                add_row $pin $clock $arc_name $edge $value [expr {$value * $scale - $margin}] $netlist $note
             } else {
                 add_row $pin $clock $arc_name $edge $value $value \
                     [get_property [get_ports $pin] slew_${side}_$edge]
@@ -564,6 +781,11 @@ lappend notes \
     "$label: output loads [point_counts [dict values $load_point] pF]" \
     "$label: delays timed with the cell derates [dict get $derate early] (early) and [dict get $derate late] (late), clock uncertainty left out" \
     "$label: not compared: [join $not_compared_counts {, }], none of them a path from or to a data port"
+if {[dict size $margins] > 0} {
+    lassign [lsort -real -stride 2 -index 1 -decreasing $margins] widest margin
+    lappend notes [format "%s: clock-to-output delays read at each table's own point nearest to the conditions, late ones less the writer's interpolation margin, at most %.1f ps (%s)" \
+        $label [expr {$margin * 1000.0}] $widest]
+}
 if {[dict size $through_slew] > 0} {
     lappend notes "$label: combinational arcs timed at input slews [join [lmap {pin slew} $through_slew {format "%s %.4f ns" $pin $slew}] {, }]"
 }
