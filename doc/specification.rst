@@ -18,7 +18,8 @@ of the compensated neighbourhood. One pixel is accepted in every cycle of the
 115 MHz core clock, and the result leaves on one AXI4-Stream output. A 32-bit
 AHB-Lite port on the 50 MHz fabric clock holds the configuration and status.
 Release 1.2 is a speed grade of the same design with a 135 MHz core clock
-(section 12).
+(section 12), and release 1.3 is that grade laid out again with spare cells
+for changes in the metal layers alone (section 13).
 
 The block is implemented flat as one level, ``knapweed_dsr``, on IHP SG13G2.
 It contains 11 two-port SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist``) and about
@@ -740,3 +741,198 @@ The GDS writer puts the time into each library and cell record, so each
 release's GDS is compared with a sum taken with those time stamps set to
 zero, committed from run 08. Sign-off and the kit's DRC judge the GDS as
 well (Knapweed-DSR Design Review, row S4).
+
+13  ECO-ready Base (Release 1.3)
+================================
+
+Release 1.2 has no spare cells, so a fault found after its masks are made
+can only be fixed with new base layers. Release 1.3 is release 1.2 laid out
+again with islands of spare cells, so that a later fix of a few gates can be
+made in the metal layers alone. Its netlist, clocks, limits, outline, pins
+and supply taps are those of release 1.2, and it drops into the same place
+in the chip. Nothing new is seen at the pins. The islands are part of the
+GDS, the abstract and the netlists, and the list of spare cells is handed
+over with the views.
+
+13.1  Spare Islands
+-------------------
+
+An island holds 18 kit cells in two abutted rows of 25.44 um, 7.56 um high
+and 192.3 um² in all. Its cells are listed below from west to east, with row
+1 to the south.
+
+=====  ===================================================================
+Row    Cells
+=====  ===================================================================
+1      ``sg13g2_dfrbpq_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_tiehi``, ``sg13g2_tielo``
+2      2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``, 2 ``sg13g2_inv_2``,
+       ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_2``,
+       2 ``sg13g2_antennanp``, 2 ``sg13g2_tielo``
+=====  ===================================================================
+
+Every spare input is tied, and the outputs and diode pins are left open.
+Each island has three low ties and one high tie, so that none drives more
+than the Liberty fanout limit of 8. The net ``low_0`` takes the flop's
+``CLK`` and ``D``, the mux's ``A0``, ``A1`` and ``S``, the XOR2's ``A`` and
+``B`` and the buffer's ``A``, ``low_1`` the NAND2 and NOR2 inputs and
+``low_2`` the inverters and the AOI and OAI inputs, 8 each. The net ``high``
+takes the flop's ``RESET_B``.
+
+The spare flop is a plain ``sg13g2_dfrbpq_1`` with its clock tied low. It
+belongs to no scan chain, so the 16 chains keep 249 or 250 flops. The 63
+islands take 12,117 um², or 0.32 points of the fixed core of 3,776,057 um².
+Release 1.2 placed 57.2% (run 08), so release 1.3 is planned at about 57.5%,
+inside the limit of 58%.
+
+13.2  Island Places
+-------------------
+
+The islands stand in the two logic bands and in the free east slot of row
+S2, at the targets listed below.
+
+=======================  =====  ==============================================
+Islands                  Count  Target
+=======================  =====  ==============================================
+grid in bands A and B    48     12 columns at 203.04 um, two rows a band
+grid in the east slot    4      one row, in the columns that fit the slot
+channel mouths           8      middle of each channel blockage end, just
+                                inside the band or slot that it opens into
+units                    3      centre of the globally placed cells of
+                                ``u_registers``, ``u_config_sync`` and
+                                ``u_output``
+=======================  =====  ==============================================
+
+The grid pitch of 200 um (``spares(pitch)``) is rounded to whole steps of
+the core width and of each band's height. The slot takes a grid row and a
+mouth island rather than a single island, because it holds about 3,200 logic
+cells in release 1.2's placement, and one island would leave some of them
+about 290 um away. No island stands in a channel blockage, whose cells the
+floorplan check counts against its keep-out limit (Knapweed-DSR Design
+Review, row T3).
+
+The islands are created in the detailed placement stage, right after it
+loads the globally placed database, so the floorplan's scan replacement and
+the chain stitching have already run. Each island takes the legal place
+nearest to its target within 60 um, on existing rows and at least 5 um from
+the others, and the stage fails where none is found. The islands are fixed
+(FIRM) before electrical repair, so that placement and repair work around
+them. Every spare cell except the flop is marked don't-touch, and so are the
+tie nets. The flop is only fixed, because a don't-touch flop stops the clock
+tree builder (Knapweed-DSR Design Review, row T1).
+
+13.3  Spare List and Stage Check
+--------------------------------
+
+The island step writes the spare list, ``spares.tsv``, into the results
+folder. Spare cells are named ``spare_<island>_<cell>_<n>`` (``tielo_0`` for
+a tie) and tie nets ``spare_<island>_low_<n>`` and ``spare_<island>_high``,
+because the netlist readers refuse a cell and a net of one name. Lines
+starting with ``#`` are comments, and columns are separated by spaces, the
+last one holding the rest of the line. An ``island`` line gives the island
+and the origin of its first cell in um. A ``cell`` line gives the island,
+instance, master, DEF origin in um to three decimals, orientation and every
+signal pin as ``PIN=NET`` sorted by pin, with ``-`` for an open pin. An
+``unloaded`` line names a design cell whose outputs drive nothing when the
+list is written.
+
+From detailed placement on, each stage checks its database against the list
+before saving it, and so does the finishing stage. It fails on a listed
+spare that is missing, moved, turned, retyped, no longer fixed or connected
+otherwise, on a ``spare_*`` cell that is not listed, and on a new cell whose
+outputs drive nothing, which would pass for a spare.
+
+The flow's constraint checks allow unclocked register pins, from detailed
+placement on, only at the clock pins of the listed spare flops and fail
+unless they find all of them, so a functional flop that loses its clock
+still stops the flow. The floorplan check, the own clock, stagger, capture,
+chain and hold-share measurements and the scan simulation set the listed
+spare flops apart in the same way (Knapweed-DSR Design Review, row T2).
+Without a list, as in releases 1.0 to 1.2, none is set apart. Spares count
+in the cell area and utilization, not in the hold-buffer share.
+
+13.4  Coverage and Clock Taps
+-----------------------------
+
+``make GRADE=135 SPARES=1 check-spares`` checks the final database of
+release 1.3, or the stage that ``SPARES_STAGE`` names. It fails when the
+database differs from the list, when an island's cells differ from those of
+section 13.1 or a tie drives more than 8 inputs, and when a logic cell's
+centre lies more than 150 um from the nearest island (``spares(reach)``).
+That reach keeps an ECO wire under about 300 um, a few tens of picoseconds
+on Metal3 to Metal5. Cells inside the channel blockages, or in the cell row
+between rows S2 and N2 that joins them, are reported apart, because no
+island may stand there. From the clock tree on, the check also names for
+each island a tap on each of the four scan group clocks and ``fabric_clk``,
+and fails where one is missing. A tap is the nearest net of the tree after
+its clock mux that drives fewer than 8 loads, and a later change clocks a
+spare flop from it. ``make GRADE=135 SPARES=1 check-spares-bad`` must fail on
+a removed and a moved spare and on a dropped grid island.
+
+13.5  Metal-only ECO Stage
+--------------------------
+
+A change on this base is made by ``make GRADE=135 SPARES=1 eco-metal`` from a
+change list (``ECO_METAL_CHANGES``) into a folder of its own
+(``ECO_METAL_OUT``). The stage reads release 1.3's final database and spare
+list and never writes the release's folder. A line of the change list is one
+of the three below, and ``#`` starts a comment.
+
+==============================  ==============================================
+Line                            Change
+==============================  ==============================================
+``net NAME``                    a new net
+``connect INSTANCE/PIN NET``    a pin of a listed spare other than a tie. An
+                                input leaves its tie, an output must be open.
+``move INSTANCE/PIN NET``       a connected input pin of the design goes to
+                                another net
+==============================  ==============================================
+
+The stage makes the edits, removes the wires of the touched nets only and
+routes them again. It runs no placement, fill, decap, diode insertion or
+repair. It fails if a cell is added, removed, moved, retyped or turned, if a
+spare outside the change differs from the list, or if a net's pins differ
+from those that the list gives it. It then writes the final database, DEF,
+netlist and GDS with the spare list as it stands, and reports the nets
+routed again, the wire length and the timing of the changed paths at each
+corner of the functional mode. Release 1.1's sweep of gates without loads
+leaves the listed spares in place (Knapweed-DSR Design Review, row T5).
+
+The trial, ``make GRADE=135 SPARES=1 eco-metal-trial``, tries the first
+change planned on this base, an ID of the grade's own, because both grades
+read 0x4B44_0212. Bit 30 of ``hrdata`` is set only by ``ID``, so the decode
+of address 0 exists as a net. On a copy of the layout the version field goes
+to 0x13, with an XOR2 for bit 8 and a NOR2 and an inverter for bit 12 from
+the register file's island. An AHB read on both final netlists must give
+each its own ``ID`` and fail on the other's at ``ID`` alone, and sign-off's
+frozen check holds the base layers, ports, pins, pin order and outline to
+release 1.3's final DEF. The trial's list names the nets of one layout.
+``make GRADE=135 SPARES=1 eco-metal-bad`` runs it with a spare moved and a
+buffer added and must stop before routing. Release 1.3 itself carries no
+change, and the trial's figures will be given in its run record.
+
+13.6  Building Release 1.3
+--------------------------
+
+Release 1.3 is built by ``make GRADE=135 SPARES=1 final`` into
+``build/knapweed_dsr_spares``, from a copy of release 1.2's netlist, with
+release 1.0's layout scripts and the grade's settings. The default
+``SPARES=0`` leaves releases 1.0 to 1.2 byte for byte as in their last
+release run.
+
+Sign-off uses ``signoff/knapweed_dsr_spares.toml`` (``knapweed_dsr-spares``)
+with the locked limits of the grade. Its frozen table starts from release
+1.2's final DEF and keeps ports, pins, pin order and outline, while the
+cells, spares included, form a new layout. The targets ``spares-checks``,
+``spares-checks-bad``, ``spares-kit-drc``, ``spares-handoff`` and
+``spares-signoff`` serve release 1.3 as the grade's serve release 1.2, and
+the hand-off adds the spare list as ``knapweed_dsr_spares.tsv``. CI builds
+release 1.3 through detailed placement with the spare check and its bad
+cases, the floorplan check and the early sign-off.
+
+``make signoff`` builds release 1.3 after release 1.2 and runs its checks
+and kit DRC beside those of the older releases. Its sign-off waits until two
+of the other three have ended, or one has and memory has stayed free, and
+the whole run is expected to take 2.5 to 3 hours (Knapweed-DSR Design
+Review, row T4). The figures of release 1.3 are given in the README and its
+release record.
