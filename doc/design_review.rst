@@ -537,3 +537,111 @@ flow check that covers it, and the status says whether that run has passed.
      - Hand-off read-back of release 1.2's abstract.
      - done: the read-back in run 08 found 286 pins, release 1.1's
        outline and 12 supply taps on their straps
+
+T1 to T5 come from the review of release 1.3, which lays out release 1.2
+again with islands of spare cells and adds a metal-only ECO stage
+(Knapweed-DSR Specification, section 13). They are listed below in the same
+way. No release run has judged them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - T1
+     - With every island cell marked don't-touch, the flops included, the
+       clock tree builder stops at the first spare flop. Islands placed
+       before the floorplan's scan replacement would become scan flops,
+       which the chain stitcher rejects as clocked outside the group clocks.
+     - high
+     - The islands are created in the detailed placement stage, after scan
+       replacement and chain stitching, and fixed. The spare cells other than
+       the flop, and the tie nets, are marked don't-touch. Each stage from
+       detailed placement on, and the finishing stage, checks the database
+       against the spare list (Knapweed-DSR Specification, sections 13.2
+       and 13.3).
+     - The spares layout through the clock tree and routing with the stage
+       check, ``make check-spares`` on its final database, and
+       ``make check-spares-bad``, in which a removed and a moved spare must
+       fail the list.
+     - open until the release run
+   * - T2
+     - A spare flop with its clock tied has no scan clock and no clock
+       arrival. The own clock, stagger and capture measurements take every
+       edge-triggered clock pin, so they would report it as ungrouped or
+       unparsed and fail, and the flow's constraint check could stop at
+       global placement on the same pins.
+     - high
+     - The island step writes the spare list. The flow's constraint check
+       allows unclocked register pins only at the listed spare flops' clock
+       pins and fails unless it finds all of them. The own measurements,
+       the chain and hold-share checks and the scan simulation leave out
+       exactly the listed spare flops and fail where the spare cells found
+       differ from the list (Knapweed-DSR Specification, section 13.3).
+     - The flow's constraint check at each stage of the spares layout, the
+       own stagger, capture and clock checks on it with their bad cases,
+       and a bad case with a functional flop's clock tied, which must fail.
+     - open until the release run
+   * - T3
+     - A grid island in each of the seven 190 x 220 um channel blockages
+       would add its cells to the floorplan check's keep-out count, 126
+       cells for seven islands of 18, against a limit of about 59 placed
+       and 69 final.
+     - medium
+     - No island stands in a channel blockage. Islands stand at the seven
+       channel mouths inside the bands, at the eighth where the channel
+       between the N2 macros opens into the east slot of row S2, and in a
+       row of four in that slot, which holds about 3,200 logic cells in
+       release 1.2's placement, too many for the single island first
+       planned. Cells inside the blockages are reported apart from the
+       coverage (Knapweed-DSR Specification, sections 13.2 and 13.4).
+     - The floorplan check on the placed and final databases of the spares
+       layout, and the coverage item of ``make check-spares``, with the
+       dropped island of ``make check-spares-bad``, which must fail it.
+     - open until the release run
+   * - T4
+     - Signing off only the newest release of each grade and proving
+       releases 1.0 and 1.2 by checksums brings back the fault of S4. Only
+       release 1.0's and 1.1's netlists and DEF have full sums, release 1.2
+       has 12-digit prefixes in run 08, the constraints and configurations
+       have none, and the GDS, LVS and kit DRC of the older releases would
+       go unjudged.
+     - medium
+     - ``make signoff`` keeps the sign-off, own checks and kit DRC of every
+       release, each sign-off waiting for memory. Release 1.2's netlists
+       and DEF get full sums from a rebuild at its release commit, checked
+       against the prefixes of run 08, and the older releases' GDS are
+       compared with their time stamps set to zero (Knapweed-DSR
+       Specification, section 13.6).
+     - The release run of release 1.3: SIGNOFF PASS for releases 1.0 to
+       1.3, the checksum comparison including release 1.2, and the run's
+       wall time.
+     - open until the release run, with release 1.3's lane, the checksums
+       of release 1.2 and the zeroed GDS sums of releases 1.0 to 1.2 in
+       ``make signoff``
+   * - T5
+     - Release 1.1's ECO machinery would destroy the base. Its sweep
+       removes every non-register cell whose outputs drive nothing, in
+       rounds, which takes 819 of the 1,134 spare cells (the gates and the
+       buffer of each island, then its two ties left without loads). It
+       also places new logic in decap sites, and its repair branch removes
+       fill and decap and adds diodes, so a frozen check with the base
+       layers kept fails at the first metal-only change.
+     - medium
+     - A metal-only ECO stage (``make eco-metal``) only rewires the spare
+       and design pins of a change list and routes the touched nets again.
+       It runs no placement, fill, decap, diode or repair step and fails on
+       any cell added, removed, moved, retyped or turned. Release 1.1's
+       sweep skips the listed spares (Knapweed-DSR Specification, section
+       13.5).
+     - ``make eco-metal-trial``, which changes the version field of ``ID``
+       with three spare gates on a copy of release 1.3's layout, reads
+       ``ID`` on both netlists and runs sign-off's frozen check with the
+       base layers kept, and ``make eco-metal-bad``, in which a moved
+       spare and an added buffer must fail.
+     - open until the trial's record and the release run
