@@ -1820,7 +1820,7 @@ ci-grade: $(GRADE_DESIGN)
 # RTL is release 1.2's and is not run again.
 
 .PHONY: spares-checks spares-checks-bad spares-kit-drc spares-floorplan spares-floorplan-bad \
-        spares-handoff spares-handoff-bad spares-signoff ci-spares
+        spares-picture spares-handoff spares-handoff-bad spares-signoff ci-spares
 
 SPARES_RESULTS       := build/$(DESIGN)_spares
 SPARES_CONFIGURATION := signoff/$(DESIGN)_spares.toml
@@ -1857,11 +1857,21 @@ spares-floorplan:
 spares-floorplan-bad:
 	@$(MAKE) --no-print-directory grade-floorplan-bad $(SPARES_FLOORPLAN_OVERRIDES)
 
-# Views of release 1.3, the spare list among them
+# Map of the islands over the floorplan, from the final DEF and the list
+SPARES_PICTURE := $(SPARES_RESULTS)/reports/spares.png
+
+spares-picture:
+	@$(PYTHON_EXE) flow/spares_picture.py --def $(SPARES_RESULTS)/final.def --spares $(SPARES_RESULTS)/spares.tsv \
+	    --macro $(KIT_MACRO) --lef $(KIT_SRAM)/lef/$(KIT_MACRO).lef --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	    --out $(SPARES_PICTURE)
+
+# Views of release 1.3, the spare list and its map among them
 spares-handoff:
 	@$(MAKE) --no-print-directory handoff GRADE=135 SPARES=1 IR_VOLTAGES=$(SPARES_CHECKS)/measure
+	@$(MAKE) --no-print-directory spares-picture
 	@cp $(SPARES_RESULTS)/spares.tsv $(SPARES_RESULTS)/handoff/$(DESIGN)_spares.tsv
-	@echo "handoff: spare list $(SPARES_RESULTS)/handoff/$(DESIGN)_spares.tsv"
+	@cp $(SPARES_PICTURE) $(SPARES_RESULTS)/handoff/$(DESIGN)_spares.png
+	@echo "handoff: spare list $(SPARES_RESULTS)/handoff/$(DESIGN)_spares.tsv and map $(DESIGN)_spares.png"
 
 spares-handoff-bad:
 	@status=0; \
