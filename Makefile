@@ -928,7 +928,7 @@ handoff-constraints-bad: $(HANDOFF_SDC_BAD_CASE)
 
 SPARES_STAGE      ?= final
 SPARES_BAD        := $(RESULTS)_checks/spares_bad
-SPARES_BAD_CASES  := spares_bad:list coverage_bad:coverage
+SPARES_BAD_CASES  := spares_bad:list coverage_bad:coverage islands_bad:islands taps_bad:taps
 
 check-spares:
 	@mkdir -p $(LOGS)
@@ -939,7 +939,8 @@ check-spares:
 	    || { tail -n 25 $(LOGS)/check_spares_$(SPARES_STAGE).log; echo "check-spares: no verdict"; exit 1; }; \
 	    exit $$status
 
-# A removed and a moved spare must fail the list, a dropped island the coverage
+# A removed and a moved spare must fail the list, a dropped island the
+# coverage, an overloaded tie the islands and a missing tree the taps
 check-spares-bad: $(foreach case,$(SPARES_BAD_CASES),tests/cases/$(firstword $(subst :, ,$(case))).tcl)
 	@mkdir -p $(SPARES_BAD)
 	@for entry in $(SPARES_BAD_CASES); do \
@@ -1366,7 +1367,8 @@ eco1-floorplan-bad: $(BAD_CASE)
 #   grade     grade-final, release-checksums (with its bad case) once eco1 has passed,
 #             then grade-signoff (-j GRADE_SIGNOFF_JOBS)
 #   spares    spares-final (make GRADE=135 SPARES=1 final) once grade-final has passed,
-#             then spares-signoff (-j SPARES_SIGNOFF_JOBS)
+#             eco-metal-trial (the trial with the stage's bad cases), then
+#             spares-signoff (-j SPARES_SIGNOFF_JOBS)
 #
 # A sign-off run took about 110 minutes in run 07 and about 20 GB at -j 6,
 # with its peak in the first 45 minutes while the simulations, LVS and DRC
@@ -1400,7 +1402,7 @@ SIGNOFF_LANES         := signoff-lane-release signoff-lane-eco1 signoff-lane-che
 SIGNOFF_STEP_NAMES    := final release-signoff eco1 release-checksums outline-table eco1-signoff \
                          release-checks eco1-checks eco1-checks-bad kit-drc eco1-kit-drc \
                          grade-final grade-signoff grade-checks grade-checks-bad grade-kit-drc \
-                         spares-final spares-signoff spares-checks spares-checks-bad spares-kit-drc
+                         spares-final eco-metal-trial spares-signoff spares-checks spares-checks-bad spares-kit-drc
 
 # The configuration names the run $(DESIGN)-$(ECO1), and its folder is
 # given so that it stays apart from release 1.0's whatever the name.
@@ -1489,6 +1491,7 @@ signoff-lane-grade:
 # minutes in a row.
 signoff-lane-spares:
 	@$(call signoff_after,grade-final,spares-final,GRADE=135 SPARES=1 final); \
+	$(call signoff_after,spares-final,eco-metal-trial,GRADE=135 SPARES=1 eco-metal-trial eco-metal-bad eco-metal-reuse-bad); \
 	calm=0; \
 	until ended=$$(ls $(SIGNOFF_STEPS)/release-signoff.done $(SIGNOFF_STEPS)/eco1-signoff.done \
 	        $(SIGNOFF_STEPS)/grade-signoff.done 2>/dev/null | wc -l); \
@@ -1910,7 +1913,7 @@ ci-spares: ci-grade
 # touched nets into FOLDER. It places, fills and repairs nothing, and fails on
 # any cell that differs from its start. The release's folder is read as it
 # stands and never written.
-.PHONY: eco-metal eco-metal-bad eco-metal-trial eco-metal-id eco-metal-frozen
+.PHONY: eco-metal eco-metal-bad eco-metal-reuse-bad eco-metal-trial eco-metal-id eco-metal-frozen
 
 ECO_METAL_START   ?= $(RESULTS)/final.odb
 ECO_METAL_SPARES  ?= $(dir $(ECO_METAL_START))spares.tsv
@@ -1960,6 +1963,20 @@ eco-metal-bad: $(ECO_METAL_BAD_CASE)
 	    || { echo "eco-metal-bad: the added buffer was not caught"; exit 1; }
 	@test ! -e $(ECO_METAL_BAD)/final.odb || { echo "eco-metal-bad: a layout was written"; exit 1; }
 	@echo "eco-metal-bad: failed as expected on the moved spare and the added buffer"
+
+# A change on the trial's own layout that takes an input of a spare that
+# the trial put to use must fail
+ECO_METAL_REUSE_BAD ?= build/eco_metal_reuse_bad
+
+eco-metal-reuse-bad: tests/cases/eco_metal_reuse_bad.txt
+	@test -s $(ECO_METAL_TRIAL_OUT)/final.odb || { echo "eco-metal-reuse-bad: no trial layout, run make eco-metal-trial"; exit 1; }
+	@if ( $(MAKE) --no-print-directory eco-metal ECO_METAL_START=$(ECO_METAL_TRIAL_OUT)/final.odb \
+	    ECO_METAL_CHANGES=tests/cases/eco_metal_reuse_bad.txt ECO_METAL_OUT=$(ECO_METAL_REUSE_BAD) ) > $(ECO_METAL_REUSE_BAD).log 2>&1; then \
+	    echo "eco-metal-reuse-bad: the stage rewired spares in use"; exit 1; fi
+	@grep -E '^FLOW ERROR' $(ECO_METAL_REUSE_BAD)/logs/eco_metal.log
+	@grep -q 'so an earlier change uses it' $(ECO_METAL_REUSE_BAD)/logs/eco_metal.log \
+	    || { echo "eco-metal-reuse-bad: the spare in use was not caught"; exit 1; }
+	@echo "eco-metal-reuse-bad: failed as expected on a spare in use"
 
 # ------------------------------------------------------------------------------
 # Trial change: the 135 MHz grade's own ID

@@ -126,6 +126,14 @@ proc box_distance {x y box} {
     return [expr {hypot($dx, $dy)}]
 }
 
+# Along the axes, as an ECO wire runs
+proc box_wire {x y box} {
+    lassign $box x0 y0 x1 y1
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    return [expr {$dx + $dy}]
+}
+
 # Distance from each logic cell's centre to the nearest island, and to the
 # nearest free spare of each master where some island has used its own
 set logic_masters {sg13g2_fill_* sg13g2_decap_*}
@@ -148,6 +156,8 @@ foreach blockage [$block getBlockages] {
 set logic_cells 0
 set channel_cells 0
 set channel_worst 0.0
+set channel_wire 0.0
+set worst_wire 0.0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} {
@@ -166,10 +176,15 @@ foreach inst [$block getInsts] {
     set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2.0}]
     set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2.0}]
     set nearest {}
+    set wire {}
     dict for {island box} $island_boxes {
         set distance [box_distance $x $y $box]
         if {$nearest eq {} || $distance < $nearest} {
             set nearest $distance
+        }
+        set distance [box_wire $x $y $box]
+        if {$wire eq {} || $distance < $wire} {
+            set wire $distance
         }
     }
     set in_channel 0
@@ -181,9 +196,11 @@ foreach inst [$block getInsts] {
     if {$in_channel} {
         incr channel_cells
         set channel_worst [expr {max($channel_worst, $nearest)}]
+        set channel_wire [expr {max($channel_wire, $wire)}]
         continue
     }
     incr logic_cells
+    set worst_wire [expr {max($worst_wire, $wire)}]
     if {$nearest > $worst_distance} {
         set worst_distance $nearest
         set worst_cell [$inst getName]
@@ -210,6 +227,8 @@ foreach master [lsort [dict keys $free]] {
 }
 verdict coverage [expr {$logic_cells > 0 && $worst_um <= $spares(reach)}] \
     [format "%d logic cells, largest distance to an island %.1f um (limit %.0f), at %s" $logic_cells $worst_um $spares(reach) $worst_cell]
+lappend lines [format "info      wire      along the axes, the largest distance is %.1f um outside the channels and %.1f um in them" \
+    [expr {$worst_wire / $dbu}] [expr {$channel_wire / $dbu}]]
 lappend lines [format "info      channels %d cells in the channel blockages, which hold no island, up to %.1f um from one" \
     $channel_cells [expr {$channel_worst / $dbu}]]
 
@@ -217,8 +236,9 @@ lappend lines [format "info      channels %d cells in the channel blockages, whi
 # Clock taps
 # ------------------------------------------------------------------------------
 
-# Nets of each ungated tree, from its mux down through tree buffers, that
-# drive fewer loads than the fanout limit, so a spare flop can join them
+# Leaf nets of each ungated tree, from its mux down through tree buffers,
+# that drive register clock pins and fewer loads than the fanout limit, so a
+# spare flop can join one at about its registers' insertion delay
 proc tree_nets {root} {
     set nets {}
     set queue [list $root]
@@ -259,6 +279,15 @@ foreach {tree mux} $spares(clock_muxes) {
         if {$loads >= $change(max_fanout)} {
             continue
         }
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_*gcp* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 1
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
         set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
         lassign [[$driver getInst] getLocation] x y
         lappend taps [list [$net getName] $x $y $loads]
@@ -290,39 +319,52 @@ dict for {island names} $islands {
     dict set island_ties $island [join [lsort -integer -decreasing $loads] /]
 }
 
+# Distances are taken along the axes, as the wire runs. In func mode every
+# group carries core_clk, so a spare flop may join the nearest group's leaf.
 set header [format "%-14s %10s %10s %5s %-9s" island x y cells "tie loads"]
 foreach {tree taps} $trees {
-    append header [format "  %-40s" "$tree tap (loads, um away)"]
+    append header [format "  %-40s" "$tree leaf (loads, um)"]
 }
-lappend lines "" "Islands, the origin of the first cell, cells, tie loads, and the nearest tree net of each clock with room for a load:" $header
-set missing_taps 0
+lappend lines "" "Islands, the origin of the first cell, cells, tie loads, and the nearest leaf net of each clock tree with room for a load:" $header
+set far_islands {}
+set worst_core 0.0
 foreach island [lsort [dict keys $island_boxes]] {
     lassign [dict get $island_boxes $island] x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2.0}]
     set y [expr {($y0 + $y1) / 2.0}]
     set line [format "%-14s %10.3f %10.3f %5d %-9s" $island [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] \
         [dict get $island_cells $island] [dict get $island_ties $island]]
+    set core_best {}
     foreach {tree taps} $trees {
         set best {}
         foreach tap $taps {
             lassign $tap net tap_x tap_y loads
-            set distance [expr {hypot($tap_x - $x, $tap_y - $y) / $dbu}]
+            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
             if {$best eq {} || $distance < [lindex $best 1]} {
                 set best [list $net $distance $loads]
             }
         }
         if {$best eq {}} {
-            incr missing_taps
             append line [format "  %-40s" "none"]
         } else {
             append line [format "  %-40s" [format "%s (%d, %.0f)" [lindex $best 0] [lindex $best 2] [lindex $best 1]]]
+            if {[string match group_* $tree] && ($core_best eq {} || [lindex $best 1] < $core_best)} {
+                set core_best [lindex $best 1]
+            }
         }
+    }
+    if {$core_best eq {}} {
+        lappend far_islands $island
+    }
+    if {$core_best ne {}} {
+        set worst_core [expr {max($worst_core, $core_best)}]
     }
     lappend lines $line
 }
 if {$stage in {final 8_eco 7_route 6_clock_tree}} {
-    verdict taps [expr {$missing_taps == 0 && [llength $trees] == [llength $spares(clock_muxes)]}] \
-        "[expr {[llength $trees] / 2}] trees, every island has a tap on each: [expr {$missing_taps == 0 ? "yes" : "no, $missing_taps missing"}]"
+    verdict taps [expr {[llength $far_islands] == 0 && [llength $trees] == [llength $spares(clock_muxes)]}] \
+        [format "%d trees, a core_clk leaf with room for every island, the farthest %.1f um away%s" [expr {[llength $trees] / 2}] \
+            $worst_core [expr {[llength $far_islands] ? ", none for [lrange $far_islands 0 4]" : ""}]]
 }
 
 # ------------------------------------------------------------------------------

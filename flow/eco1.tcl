@@ -775,7 +775,7 @@ step_done "connected [llength $changed_endpoints] endpoints"
 # ------------------------------------------------------------------------------
 
 # The spare cells that the start's folder lists stay for metal-only
-# changes. A folder without a spare list has none.
+# changes. A start with spare cells and no list beside it stops the ECO.
 set spare_names [dict create]
 set spare_list [file join [file dirname [file normalize $::env(ECO_START)]] spares.tsv]
 if {[file exists $spare_list]} {
@@ -784,6 +784,12 @@ if {[file exists $spare_list]} {
     }
     set spare_names [lindex $listed 0]
     puts "flow: [dict size $spare_names] spare cells of $spare_list stay"
+} else {
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            flow_fail "[$inst getName] stands in the start database, and $spare_list is missing"
+        }
+    }
 }
 
 # Registers, macros and spares stay. Every other cell whose outputs drive

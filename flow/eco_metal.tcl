@@ -218,6 +218,13 @@ while {[gets $stream line] >= 0} {
                 if {[$iterm isOutputSignal] && $listed ne "-"} {
                     flow_fail "$where: output $first is listed on $listed, not open"
                 }
+
+                # A spare that an earlier change put to use is design logic
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [listed_pin $name [[$output getMTerm] getName]] ne "-"} {
+                        flow_fail "$where: $name drives [listed_pin $name [[$output getMTerm] getName]], so an earlier change uses it"
+                    }
+                }
             } else {
                 if {[dict exists $spare_cells $name]} {
                     flow_fail "$where: $name is a spare, so its pins are connected, not moved"
