@@ -645,3 +645,117 @@ way. No release run has judged them yet.
        base layers kept, and ``make eco-metal-bad``, in which a moved
        spare and an added buffer must fail.
      - open until the trial's record and the release run
+
+U1 to U12 come from a second review of the island step and the metal-only
+stage, made on the first routed layout of release 1.3 and its trial change.
+Each finding is listed below with what was changed or why it stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - U1
+     - The clock taps of the spare report took any tree net with room,
+       roots included, so a spare flop on a tap could be clocked about
+       1.4 ns ahead of the registers at the fast corner.
+     - high
+     - Taps are taken from leaf nets that drive register clock pins only,
+       and their distances are given along the axes. Most leaves are full,
+       so in band A the nearest core_clk leaf with room is up to about
+       1 mm away. No island step change was made for it.
+     - ``make check-spares``, item taps, and its bad case of a missing tree.
+     - partly fixed; the tap distance is listed open
+   * - U2
+     - The coverage figure is a straight-line distance, while an ECO wire
+       runs along the axes, and cells in the channel blockages are only
+       reported. Along the axes the largest distance is about 181 um
+       outside the channels and about 301 um in them.
+     - medium
+     - The report gives both figures. The plan's limit of about 150 um is
+       held on the straight-line distance, so the longest ECO wire is
+       about twice the axis figure.
+     - ``make check-spares``, item coverage and its info lines.
+     - listed open
+   * - U3
+     - The metal-only stage times only the paths through the spare
+       outputs in the func mode and fails on no slack, and the trial is
+       judged by the frozen check alone.
+     - medium
+     - None in this release, which carries no change. A real change needs
+       a full sign-off of its layout with an RTL patch for equivalence.
+     - The trial's record.
+     - listed open
+   * - U4
+     - A spare that an earlier change put to use stays in the rewritten
+       list, so a second change could rewire its inputs.
+     - medium
+     - The stage refuses a change on a spare whose outputs the list shows
+       in use.
+     - ``make eco-metal-reuse-bad``.
+     - fixed
+   * - U5
+     - A spare flop used by a change has its reset tied high and no scan,
+       so it lies outside the chains.
+     - medium
+     - None. Section 13 states that a flop change loses that register's
+       scan and needs a reset wire.
+     - Specification, section 13.
+     - listed open
+   * - U6
+     - Release 1.1's sweep kept spares only when a list stood beside the
+       start, and swept them silently otherwise.
+     - medium
+     - The ECO stops on a start with spare cells and no list.
+     - Release 1.1's rebuild against its checksums; the stop itself was
+       not run on a layout with spares.
+     - fixed, not run
+   * - U7
+     - The trial and its bad case ran in no lane.
+     - medium
+     - ``eco-metal-trial``, ``eco-metal-bad`` and ``eco-metal-reuse-bad``
+       run in release 1.3's lane of ``make signoff``.
+     - The release run.
+     - fixed
+   * - U8
+     - The hand-off gave the chip no account of the spares or of what a
+       metal-only change re-spins.
+     - medium
+     - Section 11 of the integration notes, and the spare list and its map
+       in the hand-off. A changed block's own views are not written by the
+       stage.
+     - ``make spares-handoff``.
+     - partly fixed
+   * - U9
+     - Nets of other cells that the router changes in a metal-only change
+       are only counted.
+     - low
+     - None; the trial changed none.
+     - The trial's record.
+     - listed open
+   * - U10
+     - The stage check compares only the spares' own pins, so a design pin
+       moved onto a spare tie net passes it.
+     - low
+     - The islands item counts each tie's loads against the fanout limit.
+       A design pin on a tie with room is not caught.
+     - ``make check-spares-bad``, overloaded tie.
+     - listed open
+   * - U11
+     - The islands and taps items had never been seen to fail.
+     - low
+     - Bad cases of an overloaded tie and of a tree whose mux is missing.
+     - ``make check-spares-bad``.
+     - fixed
+   * - U12
+     - The islands hold no delay cell and no strong buffer, so a hold fix
+       or a fix on a critical path has little to use.
+     - low
+     - None. Section 13 states what the islands are for.
+     - Specification, section 13.
+     - listed open
