@@ -780,7 +780,12 @@ than the Liberty fanout limit of 8. The net ``low_0`` takes the flop's
 takes the flop's ``RESET_B``.
 
 The spare flop is a plain ``sg13g2_dfrbpq_1`` with its clock tied low. It
-belongs to no scan chain, so the 16 chains keep 249 or 250 flops. The 63
+belongs to no scan chain, so the 16 chains keep 249 or 250 flops. A change
+that puts it to use gets a register outside the chains, and its reset must
+be wired from a reset net as well as its clock. The islands serve logic
+fixes of a few gates (a decode, a qualifier, an inverted or swapped control
+bit, a held register bit). They hold no delay cell and no strong buffer,
+so a hold fix or a fix on a critical path is not what they are for. The 63
 islands take 12,117 um², or 0.32 points of the fixed core of 3,776,057 um².
 Release 1.2 placed 57.2% (run 08), so release 1.3 is planned at about 57.5%,
 inside the limit of 58%.
@@ -858,16 +863,22 @@ in the cell area and utilization, not in the hold-buffer share.
 release 1.3, or the stage that ``SPARES_STAGE`` names. It fails when the
 database differs from the list, when an island's cells differ from those of
 section 13.1 or a tie drives more than 8 inputs, and when a logic cell's
-centre lies more than 150 um from the nearest island (``spares(reach)``).
-That reach keeps an ECO wire under about 300 um, a few tens of picoseconds
-on Metal3 to Metal5. Cells inside the channel blockages, or in the cell row
-between rows S2 and N2 that joins them, are reported apart, because no
+centre lies more than 150 um in a straight line from the nearest island
+(``spares(reach)``). An ECO wire runs along the axes, so the report also
+gives the largest distance measured that way, and the longest ECO wire is
+about twice that figure. Cells inside the channel blockages, or in the cell
+row between rows S2 and N2 that joins them, are reported apart, because no
 island may stand there. From the clock tree on, the check also names for
-each island a tap on each of the four scan group clocks and ``fabric_clk``,
-and fails where one is missing. A tap is the nearest net of the tree after
-its clock mux that drives fewer than 8 loads, and a later change clocks a
-spare flop from it. ``make GRADE=135 SPARES=1 check-spares-bad`` must fail on
-a removed and a moved spare and on a dropped grid island.
+each island the nearest leaf net of each of the four scan group trees and
+of the ``fabric_clk`` tree that drives register clock pins and fewer than 8
+loads, with its distance along the axes, and fails where a tree has none.
+A later change clocks a spare flop from such a leaf, at about the
+insertion delay of the registers on it. In func mode every group carries
+``core_clk``, so the nearest leaf of any group serves. Most leaves are
+full, so the nearest one with room can be far from an island in band A
+(Knapweed-DSR Design Review, row U1). ``make GRADE=135 SPARES=1
+check-spares-bad`` must fail on a removed and a moved spare, a dropped grid
+island, a tie with a ninth load and a tree whose mux is missing.
 
 13.5  Metal-only ECO Stage
 --------------------------
@@ -883,7 +894,9 @@ Line                            Change
 ==============================  ==============================================
 ``net NAME``                    a new net
 ``connect INSTANCE/PIN NET``    a pin of a listed spare other than a tie. An
-                                input leaves its tie, an output must be open.
+                                input leaves its tie, an output must be open,
+                                and a spare whose outputs an earlier change
+                                uses is refused.
 ``move INSTANCE/PIN NET``       a connected input pin of the design goes to
                                 another net
 ==============================  ==============================================
@@ -908,8 +921,11 @@ each its own ``ID`` and fail on the other's at ``ID`` alone, and sign-off's
 frozen check holds the base layers, ports, pins, pin order and outline to
 release 1.3's final DEF. The trial's list names the nets of one layout.
 ``make GRADE=135 SPARES=1 eco-metal-bad`` runs it with a spare moved and a
-buffer added and must stop before routing. Release 1.3 itself carries no
-change, and the trial's figures will be given in its run record.
+buffer added and must stop before routing, and ``eco-metal-reuse-bad`` must
+refuse a change on the trial's layout that takes a spare it used. The stage
+judges no timing, so a real change needs a full sign-off of its layout
+(Knapweed-DSR Design Review, row U3). Release 1.3 itself carries no change,
+and the trial's figures are given in its run record.
 
 13.6  Building Release 1.3
 --------------------------
@@ -926,12 +942,14 @@ with the locked limits of the grade. Its frozen table starts from release
 cells, spares included, form a new layout. The targets ``spares-checks``,
 ``spares-checks-bad``, ``spares-kit-drc``, ``spares-handoff`` and
 ``spares-signoff`` serve release 1.3 as the grade's serve release 1.2, and
-the hand-off adds the spare list as ``knapweed_dsr_spares.tsv``. CI builds
+the hand-off adds the spare list as ``knapweed_dsr_spares.tsv`` and its map
+as ``knapweed_dsr_spares.png``. CI builds
 release 1.3 through detailed placement with the spare check and its bad
 cases, the floorplan check and the early sign-off.
 
-``make signoff`` builds release 1.3 after release 1.2 and runs its checks
-and kit DRC beside those of the older releases. Its sign-off waits until two
+``make signoff`` builds release 1.3 after release 1.2, runs the metal-only
+trial with its bad cases, and runs its checks and kit DRC beside those of
+the older releases. Its sign-off waits until two
 of the other three have ended, or one has and memory has stayed free, and
 the whole run is expected to take 2.5 to 3 hours (Knapweed-DSR Design
 Review, row T4). The figures of release 1.3 are given in the README and its
