@@ -505,3 +505,87 @@ and back in the same way.
 The rules of section 3 apply to both grades, ``fabric_clk`` running across
 a core reset included. The bounds of Knapweed-DSR Interface that are given
 in ``core_clk`` cycles stay, so they are shorter in time at 135 MHz.
+
+11  Release 1.3
+===============
+
+Release 1.3 is release 1.2's netlist laid out again with 63 islands of
+spare cells in its base layers, so that a later fix of a few gates can be
+made in metal alone. Its function, register map, ID and clocks are release
+1.2's, and so are its outline, pins, pin order and supply taps, which
+sign-off's frozen check holds to release 1.2's final layout. It takes the
+place of release 1.2 in the chip without a change of floorplan. The abstract's
+obstructions on Metal1 to Metal5 follow the new routing. The islands are
+given in Knapweed-DSR Specification, section 13.
+
+The items that the chip sees are compared below. Release 1.2's figures are
+those of run 08, release 1.3's those of run 09.
+
+=============================  ========================  ====================================
+Item                           Release 1.2               Release 1.3
+=============================  ========================  ====================================
+``core_clk`` period            7.407 ns                  7.407 ns
+outline, pins, pin order,      release 1.1's             the same, held by the frozen check
+supply taps
+LEF obstructions               Metal1 to Metal5          Metal1 to Metal5, new routing
+standard cells, routed         33,959                    35,797, 1,134 of them spares
+``core_clk`` insertion delay,  2.91 ns                   3.32 ns (table below)
+slow mean
+scan chains                    16, 249 to 250 flops      16, 249 to 250 flops, stitched anew;
+                                                         the 63 spare flops are in no chain
+power, workload (sign-off)     171.2 mW                  @@POWER@@
+IR drop at 1.25 x, workload    1.01% (VDD), 1.02% (VSS)  1.04% (VDD), 1.02% (VSS)
+IR drop at 1.25 x, shift       0.26% (VDD)               0.29% (VDD)
+timing models                  func                      func, shift and capture, each at
+                                                         the slow and fast corner
+spare list                     none                      ``knapweed_dsr_spares.tsv`` and its
+                                                         map ``knapweed_dsr_spares.png``
+ID                             0x4B44_0212               0x4B44_0212
+=============================  ========================  ====================================
+
+The insertion delays of release 1.3 from the own clock measurement of its
+routed layout, with the derates and corners of section 4, are these. The
+tree is about 0.4 ns deeper than release 1.2's at the slow corner, so the
+chip's registers that talk to the block must be balanced again.
+
+========  ============  ======  ===============  ===============  ===============
+Mode      Clock         Flops   Slow ns          Typical ns       Fast ns
+                                min/mean/max     min/mean/max     min/mean/max
+========  ============  ======  ===============  ===============  ===============
+func      core_clk      3,737   3.07/3.32/3.61   1.92/2.07/2.25   1.29/1.39/1.50
+func      fabric_clk    254     1.14/1.21/1.29   0.72/0.76/0.81   0.48/0.51/0.55
+shift     scan_clk[0]   1,000   3.79/4.03/4.30   2.34/2.49/2.64   1.55/1.65/1.75
+shift     scan_clk[1]   998     3.26/3.46/3.70   2.03/2.15/2.31   1.34/1.43/1.54
+shift     scan_clk[2]   997     3.57/3.81/4.12   2.21/2.37/2.55   1.47/1.58/1.69
+shift     scan_clk[3]   996     3.46/3.69/3.90   2.15/2.29/2.42   1.43/1.53/1.62
+capture   scan_clk[0]   3,991   3.42/3.86/4.30   2.12/2.39/2.64   1.39/1.58/1.75
+========  ============  ======  ===============  ===============  ===============
+
+The hand-off views of release 1.3 are written from
+``build/knapweed_dsr_spares`` by ``make spares-handoff`` into its
+``handoff`` folder and read back as in section 7, the model check included,
+with the spare list and its map beside them. The sign-off configuration of
+release 1.3 is ``signoff/knapweed_dsr_spares.toml``.
+
+11.1  Changing to Release 1.3
+-----------------------------
+
+A chip built with release 1.2 changes to release 1.3 in the steps of
+section 10.1, with release 1.3's views in place of release 1.2's. The chip's
+registers that talk to the block are balanced to the insertion delays
+above, and the test patterns are generated again from release 1.3's
+netlist, whose spare flops are in no chain and hold their outputs open.
+
+11.2  Metal-only Changes
+------------------------
+
+A later fix is made on release 1.3's layout by the metal-only ECO stage
+(Knapweed-DSR Specification, section 13.5). It rewires spare pins and
+reroutes the touched nets, so the base layers up to the contacts stay and
+every mask from Metal1 up may change. The stage writes the changed
+database, DEF, netlist and GDS. The other views of a changed block (LEF,
+Liberty, SPEF, constraints and IR reports) must be written again from the
+changed database, which the hand-off target has not yet been run on
+(Knapweed-DSR Design Review, row U8). A changed block is signed off in full
+before the chip takes it, because the stage itself judges no timing. The spare list in the hand-off gives, for each spare, its place
+and pins, so that the chip team can see what the islands still hold.
