@@ -44,3 +44,18 @@ knapweed_dsr-eco1,setup_slack_ns,1.29524
 knapweed_dsr-eco1,synth_cells,23829
 knapweed_dsr-eco1,timed_endpoints,26316
 knapweed_dsr-eco1,wire_length_um,2.19975e+06
+knapweed_dsr-spares,bench_frame_cycles,22420
+knapweed_dsr-spares,bench_pixels_per_cycle,1
+knapweed_dsr-spares,cell_area_um2,577534
+knapweed_dsr-spares,core_area_um2,3.77606e+06
+knapweed_dsr-spares,die_area_um2,3.95089e+06
+knapweed_dsr-spares,excepted_endpoints,4762
+knapweed_dsr-spares,exceptions,21
+knapweed_dsr-spares,hold_slack_ns,0.110054
+knapweed_dsr-spares,max_delays_ns,27.407
+knapweed_dsr-spares,period_ns,7.407
+knapweed_dsr-spares,power_mw,171.708
+knapweed_dsr-spares,setup_slack_ns,0.607258
+knapweed_dsr-spares,synth_cells,23719
+knapweed_dsr-spares,timed_endpoints,26316
+knapweed_dsr-spares,wire_length_um,2.19061e+06
