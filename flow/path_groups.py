@@ -254,7 +254,7 @@ def read_netlist(path):
 # Clocks of the macros and clock gates, which the table lists with no sink:
 # the registers on the same clock net, or below it through buffers and gates,
 # else on the net one repeater up.
-REPEATER_LEVELS = 8
+REPEATER_LEVELS = 16
 
 
 def traced_clocks(netlist, arcs, register_clocks, targets):
