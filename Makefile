@@ -1585,6 +1585,7 @@ path-groups-flow:
 	    echo "path-groups-flow: GROUP_FLOW lies in $(RESULTS)"; exit 1;; esac
 	@rm -rf $(GROUP_FLOW)
 	@mkdir -p $(GROUP_FLOW)
+	@if [ -e $(RESULTS)/spares.tsv ]; then cp $(RESULTS)/spares.tsv $(GROUP_FLOW)/spares.tsv; fi
 	@echo "path-groups-flow: flow/path_groups.tcl on $(RESULTS)/final.odb"
 	@GROUP_DATABASE=$(abspath $(RESULTS))/final.odb GROUP_OUT=$(GROUP_FLOW) FLOW_RESULTS=$(GROUP_FLOW) \
 	    $(PNR) flow/path_groups.tcl > $(GROUP_FLOW)/path_groups.log 2>&1 \
