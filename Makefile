@@ -321,13 +321,16 @@ $(REPORTS)/placed.png: $(RESULTS)/5_detail_place.odb flow/picture.tcl
 	    > $(LOGS)/picture.log 2>&1 || { tail -n 25 $(LOGS)/picture.log; exit 1; }
 	@test -s $@ || { echo "picture: no image at $@"; exit 1; }
 
-# Small copy for the README, reduced with ImageMagick
+# Small copy for the README, reduced with ImageMagick, and release 1.3's
+# island map beside it
 README_PICTURE_STAGE ?= placed
 
 .PHONY: readme-picture
 readme-picture:
 	@test -s $(REPORTS)/$(README_PICTURE_STAGE).png || { echo "readme-picture: make the $(README_PICTURE_STAGE) picture first"; exit 1; }
 	convert $(REPORTS)/$(README_PICTURE_STAGE).png -resize 800x -colors 64 doc/images/layout.png
+	@if [ "$(SPARES)" = 1 ]; then test -s $(REPORTS)/spares.png || { echo "readme-picture: make spares-picture first"; exit 1; }; \
+	    cp $(REPORTS)/spares.png doc/images/spares.png; echo "readme-picture: doc/images/spares.png from $(REPORTS)/spares.png"; fi
 
 # ------------------------------------------------------------------------------
 # Floorplan checks

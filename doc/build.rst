@@ -54,8 +54,8 @@ Command                             Result
 ``make grade-checks``               the same on release 1.2
 ``make spares-checks``              the same on release 1.3, with the spare checks on the
                                     placed and final databases
-``make *-checks-bad``               the bad cases of each release's checks, each of which
-                                    must fail
+``make spares-checks-bad``          the bad cases of release 1.3's checks, each of which
+                                    must fail, and likewise for the other releases
 ``make check-spares``               spare list, islands, coverage and clock taps of a
                                     database (``SPARES_STAGE=``)
 ``make release-checksums``          netlists and DEF of releases 1.0 to 1.2 against
