@@ -1168,6 +1168,27 @@ $(ECO1_RESULTS)/final.gds: $(ECO1_RESULTS)/final.def flow/merge_gds.py
 	    || { tail -n 25 $(ECO1_LOGS)/merge_gds.log; echo "$(ECO1) gds: failed, log in $(ECO1_LOGS)/merge_gds.log"; rm -f $@; exit 1; }
 	@tail -n 1 $(ECO1_LOGS)/merge_gds.log
 
+# A start that holds a spare cell and no spare list beside it must stop the
+# ECO before its sweep of gates without loads
+ECO1_SPARES_BAD      := build/eco1_spares_bad
+ECO1_SPARES_BAD_CASE := tests/cases/eco1_spares_bad.tcl
+
+.PHONY: eco1-spares-bad
+
+eco1-spares-bad: $(ECO1_SPARES_BAD_CASE)
+	@for file in $(ECO1_START) $(ECO1_PATCH) $(ECO1_CHAINS); do \
+	    test -s $$file || { echo "eco1-spares-bad: $$file is missing, run make eco1"; exit 1; }; done
+	@rm -rf $(ECO1_SPARES_BAD) && mkdir -p $(ECO1_SPARES_BAD)/start $(ECO1_SPARES_BAD)/eco
+	@SPARES_BAD_START=$(ECO1_START) SPARES_BAD_OUT=$(ECO1_SPARES_BAD)/start/final.odb $(PNR) $(ECO1_SPARES_BAD_CASE) \
+	    > $(ECO1_SPARES_BAD)/case.log 2>&1 || { tail -n 25 $(ECO1_SPARES_BAD)/case.log; exit 1; }
+	@if FLOW_RESULTS=$(ECO1_SPARES_BAD)/eco NUM_THREADS=$(ECO1_THREADS) ECO_START=$(ECO1_SPARES_BAD)/start/final.odb \
+	    ECO_PATCH=$(ECO1_PATCH) ECO_CHAINS=$(ECO1_CHAINS) $(PNR) flow/eco1.tcl > $(ECO1_SPARES_BAD)/eco1.log 2>&1; then \
+	    echo "eco1-spares-bad: the ECO ran on a start with a spare and no list"; exit 1; fi
+	@grep -E '^FLOW ERROR' $(ECO1_SPARES_BAD)/eco1.log
+	@grep -q '^FLOW ERROR: spare_probe_inv2_0 stands in the start database' $(ECO1_SPARES_BAD)/eco1.log \
+	    || { echo "eco1-spares-bad: stopped elsewhere"; exit 1; }
+	@echo "eco1-spares-bad: failed as expected on the spare without a list"
+
 # ==============================================================================
 # Timing model check
 # ==============================================================================

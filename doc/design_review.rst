@@ -712,9 +712,10 @@ Each finding is listed below with what was changed or why it stays open.
        start, and swept them silently otherwise.
      - medium
      - The ECO stops on a start with spare cells and no list.
-     - Release 1.1's rebuild against its checksums; the stop itself was
-       not run on a layout with spares.
-     - fixed, not run
+     - Release 1.1's rebuild against its checksums, and ``make
+       eco1-spares-bad``, in which release 1.0's layout with one spare and
+       no list must stop the ECO.
+     - fixed
    * - U7
      - The trial and its bad case ran in no lane.
      - medium
