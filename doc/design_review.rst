@@ -541,7 +541,7 @@ flow check that covers it, and the status says whether that run has passed.
 T1 to T5 come from the review of release 1.3, which lays out release 1.2
 again with islands of spare cells and adds a metal-only ECO stage
 (Knapweed-DSR Specification, section 13). They are listed below in the same
-way. No release run has judged them yet.
+way, each with its status after run 09.
 
 .. list-table::
    :header-rows: 1
@@ -569,7 +569,9 @@ way. No release run has judged them yet.
        check, ``make check-spares`` on its final database, and
        ``make check-spares-bad``, in which a removed and a moved spare must
        fail the list.
-     - open until the release run
+     - done: run 09 built the layout through routing with the stage check
+       after every stage, and ``check-spares`` passed on it while its bad
+       cases failed
    * - T2
      - A spare flop with its clock tied has no scan clock and no clock
        arrival. The own clock, stagger and capture measurements take every
@@ -586,7 +588,9 @@ way. No release run has judged them yet.
      - The flow's constraint check at each stage of the spares layout, the
        own stagger, capture and clock checks on it with their bad cases,
        and a bad case with a functional flop's clock tied, which must fail.
-     - open until the release run
+     - done: in run 09 the flow's checks set aside exactly the 63 spare
+       flops in every mode, the own checks passed, and their bad cases, the
+       tied functional flop included, failed
    * - T3
      - A grid island in each of the seven 190 x 220 um channel blockages
        would add its cells to the floorplan check's keep-out count, 126
@@ -603,7 +607,9 @@ way. No release run has judged them yet.
      - The floorplan check on the placed and final databases of the spares
        layout, and the coverage item of ``make check-spares``, with the
        dropped island of ``make check-spares-bad``, which must fail it.
-     - open until the release run
+     - done: run 09's floorplan check passed on both databases, with 17
+       logic cells in the channels at placement, and coverage was 128.5 um
+       against 150 um
    * - T4
      - Signing off only the newest release of each grade and proving
        releases 1.0 and 1.2 by checksums brings back the fault of S4. Only
@@ -621,9 +627,8 @@ way. No release run has judged them yet.
      - The release run of release 1.3: SIGNOFF PASS for releases 1.0 to
        1.3, the checksum comparison including release 1.2, and the run's
        wall time.
-     - open until the release run, with release 1.3's lane, the checksums
-       of release 1.2 and the zeroed GDS sums of releases 1.0 to 1.2 in
-       ``make signoff``
+     - done: run 09 gave SIGNOFF PASS for releases 1.0 to 1.3 with every
+       checksum and zeroed GDS sum equal, in 1 h 46 min
    * - T5
      - Release 1.1's ECO machinery would destroy the base. Its sweep
        removes every non-register cell whose outputs drive nothing, in
@@ -644,7 +649,8 @@ way. No release run has judged them yet.
        ``ID`` on both netlists and runs sign-off's frozen check with the
        base layers kept, and ``make eco-metal-bad``, in which a moved
        spare and an added buffer must fail.
-     - open until the trial's record and the release run
+     - done: in run 09 the trial passed the frozen check with the base
+       layers kept and 9 nets rerouted, and both bad cases failed
 
 U1 to U12 come from a second review of the island step and the metal-only
 stage, made on the first routed layout of release 1.3 and its trial change.

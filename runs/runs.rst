@@ -17,6 +17,8 @@ cells. Run 06 timed run 05's layout again to explain a difference and built
 nothing. Run 07 gives release 1.1, the ECO layout, and rebuilt release 1.0
 unchanged beside it. Run 08 gives release 1.2, the 135 MHz grade, with its
 timing at 7.407 ns, and rebuilt releases 1.0 and 1.1 unchanged beside it.
+Run 09 gives release 1.3, the grade with spare islands, and rebuilt
+releases 1.0 to 1.2 unchanged beside it.
 
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -29,6 +31,7 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 06     a9f68b6   timing only       +1.295    0         n/a        n/a       n/a    547,742      `06 Port paths`_
 07     609bea2   sign-off, ECO     +1.295    0         +0.079     0         0      547,918      `07 Release 1.1`_
 08     8a653c5   sign-off, 135     +0.689    0         +0.114     0         0      556,772      `08 Release 1.2`_
+09     1e112a1   sign-off, spares  +0.607    0         +0.110     0         0      577,534      `09 Release 1.3`_
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 
 .. _01 First synthesis: 01_first_synthesis.rst
@@ -39,3 +42,4 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 .. _06 Port paths: 06_port_paths.rst
 .. _07 Release 1.1: 07_release_1_1.rst
 .. _08 Release 1.2: 08_release_1_2.rst
+.. _09 Release 1.3: 09_release_1_3.rst
