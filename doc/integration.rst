@@ -533,7 +533,7 @@ standard cells, routed         33,959                    35,797, 1,134 of them s
 slow mean
 scan chains                    16, 249 to 250 flops      16, 249 to 250 flops, stitched anew;
                                                          the 63 spare flops are in no chain
-power, workload (sign-off)     171.2 mW                  @@POWER@@
+power, workload (sign-off)     171.2 mW                  171.7 mW
 IR drop at 1.25 x, workload    1.01% (VDD), 1.02% (VSS)  1.04% (VDD), 1.02% (VSS)
 IR drop at 1.25 x, shift       0.26% (VDD)               0.29% (VDD)
 timing models                  func                      func, shift and capture, each at
