@@ -273,12 +273,15 @@ kit DRC, SRAM layouts inside         0 markers in 37 tables
 10  Hand-off of Release 1.3
 ===========================
 
-``make spares-handoff`` wrote and read back every view of release 1.3 in
-48 s, the spare list and its map beside them. The six timing models (func,
+``make spares-handoff``, run in the release run's checkout and build folder
+once the run had ended, wrote and read back every view of release 1.3 in
+45 s, the spare list and its map beside them. The six timing models (func,
 shift and capture at the slow and fast corners) lie within 4.7 ps of the
 netlist's timing, against the bar of 10 ps, with the writer's late margin
 taken off as the integration notes, section 8.1, describe. The read-back
-checked every clock's period in the three written constraint files, and
+checked the period and waveform of every clock in the three written
+constraint files, two in func, four in shift and one in capture, with
+``core_clk`` at 7.407 ns, and
 ``make spares-handoff-bad`` failed on the spoiled abstract and the spoiled
 model.
 
