@@ -285,6 +285,11 @@ constraint files, two in func, four in shift and one in capture, with
 ``make spares-handoff-bad`` failed on the spoiled abstract and the spoiled
 model.
 
+CI (``.ci/run`` from a clean clone with an empty ``HOME``) passed at
+c74c90d in 6 min 10 s, release 1.3's flow through detailed placement, its
+spare check with the bad cases and the early sign-off of its constraints
+included.
+
 11  Not Run or Open
 ===================
 
