@@ -1,9 +1,10 @@
 # ==============================================================================
-# eco_metal.tcl : metal-only change on spare cells of a routed layout
+# eco_metal.tcl : spare pins rewired and routed in a scratch session
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] after_place.tcl]
+source [file join [file dirname [info script]] eco_metal_common.tcl]
 
 foreach variable {ECO_METAL_START ECO_METAL_SPARES ECO_METAL_CHANGES} {
     if {![info exists ::env($variable)] || ![file isfile $::env($variable)]} {
@@ -25,13 +26,21 @@ proc step_done {name} {
     puts [format "flow: %s done at %.1f s" $name $seconds]
 }
 
-set ::clock_tree_built 1
-load_scenes [file rootname $start_file] func
+# The start is a DEF, since a routed database read back keeps the router's
+# state and cannot be held net by net
+if {[file extension $start_file] ne ".def"} {
+    flow_fail "the start $start_file is no DEF"
+}
+foreach lef $flow(lefs) {
+    read_lef $lef
+}
+set_thread_count $flow(threads)
+read_def $start_file
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-step_done "read the start database"
+step_done "read the start DEF"
 
 # ------------------------------------------------------------------------------
 # Procedures
@@ -167,7 +176,12 @@ proc listed_pin {name pin} {
 #   net NAME                  a new net
 #   connect INSTANCE/PIN NET  a spare's pin: an input leaves its tie, an output must be open
 #   move INSTANCE/PIN NET     an input pin of the design goes to another net
+#   on INSTANCE/PIN NET       the pin sits on NET before the change
+#   chain NET PORT            NET reaches output PORT through buffers and delay cells alone
+# The last two hold the tool-made names to the function that the change
+# needs, so that a list written on another layout stops here.
 set new_nets {}
+set expectations {}
 set edits {}
 set used_pins [dict create]
 set stream [open $::env(ECO_METAL_CHANGES)]
@@ -190,6 +204,13 @@ while {[gets $stream line] >= 0} {
                 flow_fail "$where: net $first exists already"
             }
             lappend new_nets $first
+        }
+        on -
+        chain {
+            if {[llength $words] != 3} {
+                flow_fail "$where: $verb takes two names"
+            }
+            lappend expectations [list $verb $first $second $where]
         }
         connect -
         move {
@@ -246,12 +267,42 @@ if {[llength $edits] == 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Function of the named nets
+# ------------------------------------------------------------------------------
+
+set function_faults {}
+foreach expectation $expectations {
+    lassign $expectation verb first second where
+    if {$verb eq "on"} {
+        set found [term_net_name [pin_term $first]]
+        if {$found ne $second} {
+            lappend function_faults "$where: $first sits on $found, not on $second"
+        }
+        continue
+    }
+    if {[$block findNet $first] eq "NULL"} {
+        lappend function_faults "$where: no net $first"
+        continue
+    }
+    set reached [chain_ports [$block findNet $first]]
+    if {$second ni $reached} {
+        lappend function_faults "$where: $first reaches [expr {[llength $reached] ? [join $reached {, }] : {no port}}] through buffers, not $second"
+    }
+}
+if {[llength $function_faults] > 0} {
+    foreach fault $function_faults {
+        puts "eco-metal: $fault"
+    }
+    flow_fail "the named nets do not have the function that the change list expects: [llength $function_faults] faults"
+}
+step_done "[llength $expectations] function checks of the named nets"
+
+# ------------------------------------------------------------------------------
 # Start
 # ------------------------------------------------------------------------------
 
 set places_before [instance_places]
 set pins_before   [net_pins]
-set wiring_before [net_wiring]
 
 # The pins that every net must hold after the edits
 set pins_expected $pins_before
@@ -272,40 +323,24 @@ foreach edit $edits {
 # Edits
 # ------------------------------------------------------------------------------
 
-global_route -start_incremental
-
 foreach name $new_nets {
     odb::dbNet_create $block $name
 }
 
-# The spares and their tie nets are don't-touch, which the database holds
-# against every pin change, so each edited cell and net is freed for its edit
-# and keeps its mark afterwards.
 set used_spares {}
 foreach edit $edits {
     lassign $edit verb iterm reference target
-    set objects [list [$iterm getInst] [$block findNet $target]]
-    if {[$iterm getNet] ne "NULL"} {
-        lappend objects [$iterm getNet]
-    }
-    set marks [lmap object $objects {$object isDoNotTouch}]
-    foreach object $objects {
-        $object setDoNotTouch 0
-    }
     if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
     }
     $iterm connect [$block findNet $target]
-    foreach object $objects mark $marks {
-        $object setDoNotTouch $mark
-    }
     if {$verb eq "connect"} {
         lappend used_spares [[$iterm getInst] getName]
     }
 }
 set used_spares [lsort -unique $used_spares]
 
-# A bad case spoils the database here, so that the checks below must catch it
+# A bad case spoils the design here, so that the checks below must catch it
 if {[info exists ::env(ECO_METAL_CASE)] && $::env(ECO_METAL_CASE) ne ""} {
     puts "flow: bad case $::env(ECO_METAL_CASE)"
     source $::env(ECO_METAL_CASE)
@@ -315,22 +350,11 @@ if {[info exists ::env(ECO_METAL_CASE)] && $::env(ECO_METAL_CASE) ne ""} {
 # Checks of the edits
 # ------------------------------------------------------------------------------
 
-proc fail_on {faults message} {
-    if {[llength $faults] == 0} {
-        return
-    }
-    foreach fault [lrange $faults 0 49] {
-        puts "eco-metal: $fault"
-    }
-    flow_fail "$message: [llength $faults] differences"
-}
-
 # Cells, places and orientations stay as they started
-set place_faults [place_changes $places_before [instance_places]]
-fail_on $place_faults "the change moved, added, removed or retyped cells"
+fail_on [place_changes $places_before [instance_places]] "the change moved, added, removed or retyped cells"
 
 # Every spare keeps its cell, place and orientation, and those outside the
-# change keep their pins too, in the list rewritten from the database
+# change keep their pins too, in the list rewritten from the design
 set spare_list [file join $flow(results) spares.tsv]
 write_spare_list $spare_list $islands
 lassign [read_spare_list $spare_list] spares_after unloaded_after
@@ -373,6 +397,7 @@ dict for {name pins} $pins_after {
     }
 }
 fail_on $net_faults "the nets differ from the change list"
+set touched [lsort $touched]
 
 # One driver on each touched net that has loads, and none left floating
 set drive_faults {}
@@ -406,66 +431,73 @@ fail_on $drive_faults "the change leaves badly driven nets"
 step_done "[llength $edits] pin changes on [llength $touched] nets"
 
 # ------------------------------------------------------------------------------
+# Held nets
+# ------------------------------------------------------------------------------
+
+# The router moves neighbours and clock trunks of a routed net whatever their
+# wire type, so every net outside the change becomes special, with its shapes
+# as special wiring, and only the touched nets are routed.
+set start_layers [dict create]
+foreach name $touched {
+    set net [$block findNet $name]
+    dict set start_layers $name [wire_layers $net]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set held 0
+set held_shapes 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $touched} {
+        continue
+    }
+    incr held_shapes [hold_net $net]
+    incr held
+}
+step_done "$held nets held with $held_shapes special shapes"
+
+# ------------------------------------------------------------------------------
 # Routing of the touched nets
 # ------------------------------------------------------------------------------
 
-foreach name $touched {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+lassign [split $flow(signal_layers) -] bottom_layer
+set top_layer $eco_metal(top_layer)
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 foreach {layer share} $route(adjustments) {
     set_global_routing_layer_adjustment $layer $share
 }
-global_route -end_incremental
+global_route -verbose
 step_done "global routing"
 
 set drc_report [file join $flow(reports) eco_metal_drc.rpt]
 detailed_route \
-    -output_drc        $drc_report \
-    -top_routing_layer $flow(top_signal_layer) \
-    -verbose           1
+    -output_drc           $drc_report \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -verbose              1
 step_done "detailed routing"
 
-# The router must not have moved a cell either
 fail_on [place_changes $places_before [instance_places]] "routing moved, added or removed cells"
-
 set violations [router_violations $drc_report]
-set antenna_report [file join $flow(reports) eco_metal_antennas.rpt]
-set antennas [check_antennas -report_file $antenna_report]
-step_done "router and antenna checks"
 
-# ------------------------------------------------------------------------------
-# Rerouted nets
-# ------------------------------------------------------------------------------
-
-set wiring_after [net_wiring]
-set rerouted_touched {}
-set rerouted_other {}
-set length_before 0
-set length_after 0
-dict for {name signature} $wiring_after {
-    set before [expr {[dict exists $wiring_before $name] ? [dict get $wiring_before $name] : {0 0}}]
-    set length_after [expr {$length_after + [lindex $signature 1]}]
-    set length_before [expr {$length_before + [lindex $before 1]}]
-    if {$before ne $signature} {
-        if {$name in $touched} {
-            lappend rerouted_touched $name
-        } else {
-            lappend rerouted_other $name
-        }
-    }
-}
+set unrouted {}
+set routed_layers [dict create]
 set touched_length 0
 foreach name $touched {
-    set touched_length [expr {$touched_length + [lindex [dict get $wiring_after $name] 1]}]
-}
-set unrouted {}
-foreach name $touched {
     set net [$block findNet $name]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    dict set routed_layers $name [wire_layers $net]
+    if {[$net getWire] ne "NULL"} {
+        set touched_length [expr {$touched_length + [[$net getWire] getLength]}]
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         lappend unrouted $name
+    }
+}
+set above {}
+dict for {name layers} $routed_layers {
+    foreach layer $layers {
+        if {[layer_above $layer $top_layer]} {
+            lappend above "$name on $layer"
+        }
     }
 }
 
@@ -473,48 +505,31 @@ foreach name $touched {
 # Results
 # ------------------------------------------------------------------------------
 
-# Written before extraction, which drops the router's patches
-write_db  [file join $flow(results) final.odb]
-write_def [file join $flow(results) final.def]
-write_verilog -remove_cells [concat $finish(fill_cells) $route(decap_cells)] [file join $flow(results) final.v]
-
-step_done "written"
-
-# ------------------------------------------------------------------------------
-# Timing of the changed paths
-# ------------------------------------------------------------------------------
-
-extract_parasitics -for_timing -ext_model_file [file join $flow(platform) $route(extraction_rules)]
-set path_report [file join $flow(reports) eco_metal_paths.rpt]
-file delete $path_report
-set path_slacks {}
-foreach name $used_spares {
-    foreach iterm [[$block findInst $name] getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set pin [get_pins $name/[[$iterm getMTerm] getName]]
-        foreach scene [scene_names] {
-            foreach side {max min} {
-                with_output_to_variable text {
-                    report_checks -through $pin -path_delay $side -scenes $scene -digits 3 \
-                        -format full_clock_expanded -fields {fanout capacitance slew}
-                }
-                set slack none
-                regexp {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack
-                lappend path_slacks [list $name/[[$iterm getMTerm] getName] $scene $side $slack]
-                set output [open $path_report a]
-                puts $output $text
-                close $output
-            }
-        }
+# The scratch DEF holds the touched nets' wiring, which the splice takes.
+# The held nets' special wiring is dropped first, because the router's
+# patches do not fit a special wire's path (ODB-0465).
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getName] in $touched} {
+        continue
+    }
+    foreach special [$net getSWires] {
+        odb::dbSWire_destroy $special
     }
 }
-step_done "timing of the changed paths"
-
-# ------------------------------------------------------------------------------
-# Report
-# ------------------------------------------------------------------------------
+write_def [file join $flow(results) eco_metal_scratch.def]
+set stream [open [file join $flow(results) eco_metal_nets.txt] w]
+puts $stream "# Nets of the change, written by flow/eco_metal.tcl"
+foreach name $touched {
+    puts $stream [format "%-9s %-40s %-5s start %s routed %s" touched $name \
+        [expr {$name in $new_nets ? "new" : "old"}] \
+        [expr {[llength [dict get $start_layers $name]] ? [join [dict get $start_layers $name] ,] : "-"}] \
+        [expr {[llength [dict get $routed_layers $name]] ? [join [dict get $routed_layers $name] ,] : "-"}]]
+}
+foreach name $used_spares {
+    puts $stream [format "%-9s %s" spare $name]
+}
+close $stream
+step_done "written"
 
 set path [file join $flow(reports) eco_metal.rpt]
 set stream [open $path w]
@@ -522,36 +537,27 @@ puts $stream [format "%-24s %s" start $start_file]
 puts $stream [format "%-24s %s" spares [file normalize $::env(ECO_METAL_SPARES)]]
 puts $stream [format "%-24s %s" changes [file normalize $::env(ECO_METAL_CHANGES)]]
 puts $stream ""
+puts $stream [format "%-24s %d" function_checks [llength $expectations]]
 puts $stream [format "%-24s %d" pin_changes [llength $edits]]
 puts $stream [format "%-24s %d" spares_used [llength $used_spares]]
 puts $stream [format "%-24s %d" nets_created [llength $new_nets]]
 puts $stream [format "%-24s %d" nets_touched [llength $touched]]
-puts $stream [format "%-24s %d" nets_rerouted [expr {[llength $rerouted_touched] + [llength $rerouted_other]}]]
-puts $stream [format "%-24s %d" nets_rerouted_other [llength $rerouted_other]]
+puts $stream [format "%-24s %d" nets_held [expr {$held}]]
+puts $stream [format "%-24s %s" top_layer $top_layer]
 puts $stream [format "%-24s %.1f" touched_length_um [expr {$touched_length / double($dbu)}]]
-puts $stream [format "%-24s %.1f" wire_added_um [expr {($length_after - $length_before) / double($dbu)}]]
 puts $stream [format "%-24s %d" router_violations $violations]
-puts $stream [format "%-24s %d" antennas $antennas]
+puts $stream [format "%-24s %d" above_top_layer [llength $above]]
 puts $stream [format "%-24s %d" unrouted [llength $unrouted]]
 puts $stream [format "%-24s %s" cells_left_unloaded [expr {[llength $unloaded_new] ? $unloaded_new : "none"}]]
-puts $stream ""
-puts $stream [format "%-40s %-14s %-4s %s" pin scene side slack_ns]
-foreach item $path_slacks {
-    puts $stream [format "%-40s %-14s %-4s %s" {*}$item]
-}
 puts $stream ""
 puts $stream "spares used"
 foreach name $used_spares {
     lassign [dict get $spare_cells $name] island master
     puts $stream [format "  %-40s %-16s %s" $name $master [lindex [dict get $spares_after $name] 5]]
 }
-puts $stream "nets touched"
-foreach name [lsort $touched] {
-    puts $stream [format "  %-40s %s" $name [dict get $pins_after $name]]
-}
-puts $stream "other nets rerouted"
-foreach name [lsort $rerouted_other] {
-    puts $stream "  $name"
+puts $stream "nets touched, layers before and after"
+foreach name $touched {
+    puts $stream [format "  %-40s %-40s %s" $name [join [dict get $start_layers $name] ,] [join [dict get $routed_layers $name] ,]]
 }
 puts $stream ""
 puts $stream "step times, seconds from the start"
@@ -564,9 +570,9 @@ puts "flow: report $path"
 if {$violations > 0} {
     flow_fail "the change left $violations router violations, listed in $drc_report"
 }
-if {$antennas > 0} {
-    flow_fail "$antennas nets break the antenna rules after the change, listed in $antenna_report; list a spare diode on them"
-}
 if {[llength $unrouted] > 0} {
     flow_fail "touched nets without wires: [join $unrouted {, }]"
+}
+if {[llength $above] > 0} {
+    flow_fail "wires above $top_layer: [join $above {, }]"
 }

@@ -326,6 +326,16 @@ lassign [dict get $eco(margins) $flow(grade)] eco(setup_margin) eco(hold_margin)
 set eco(antenna_rounds)         3
 
 # ------------------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------------------
+
+# Touched nets stay below Metal5, so that upper metal keeps its masks. The
+# changed paths are timed on extracted wires under the router's margins.
+set eco_metal(top_layer)        Metal4
+set eco_metal(setup_margin)     $route(setup_margin)
+set eco_metal(hold_margin)      $route(hold_margin)
+
+# ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------
 

@@ -135,7 +135,7 @@ proc spare_faults {path} {
         if {$found ne [list $master $x $y $orient]} {
             lappend faults "$name is $found, listed as [list $master $x $y $orient]"
         }
-        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
             lappend faults "$name is [$inst getPlacementStatus], not fixed"
         }
         if {[spare_connections $inst] ne $connections} {
@@ -145,6 +145,45 @@ proc spare_faults {path} {
     foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]] && ![dict exists $cells [$inst getName]]} {
             lappend faults "[$inst getName] is not listed"
+        }
+    }
+
+    # Each tie net holds exactly the spare pins listed on it, so that a design
+    # pin moved onto a tie is caught
+    set tie_loads [dict create]
+    dict for {name entry} $cells {
+        if {[string match *tie* [lindex $entry 1]]} {
+            foreach item [lindex $entry 5] {
+                regexp {^[^=]+=(.+)$} $item -> net
+                dict set tie_loads $net {}
+            }
+        }
+    }
+    dict for {name entry} $cells {
+        if {[string match *tie* [lindex $entry 1]]} {
+            continue
+        }
+        foreach item [lindex $entry 5] {
+            if {[regexp {^([^=]+)=(.+)$} $item -> pin net] && [dict exists $tie_loads $net]} {
+                dict lappend tie_loads $net $name/$pin
+            }
+        }
+    }
+    dict for {net listed} $tie_loads {
+        set found {}
+        set tie_net [$block findNet $net]
+        if {$tie_net eq "NULL"} {
+            lappend faults "tie net $net is missing"
+            continue
+        }
+        foreach iterm [$tie_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend found [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        lappend found {*}[lmap bterm [$tie_net getBTerms] {$bterm getName}]
+        if {[lsort $found] ne [lsort $listed]} {
+            lappend faults "tie net $net loads [lsort $found], listed [lsort $listed]"
         }
     }
     set extra [lmap name [unloaded_cells] {expr {$name in $unloaded ? [continue] : $name}}]
