@@ -370,7 +370,7 @@ check-floorplan-bad: $(RESULTS)/$(CHECK_STAGE).odb $(BAD_CASE)
 # The branches are independent and .ci/run starts them side by side. The
 # scan and reset simulations of the placed netlist and their bad cases run in
 # make signoff, on the final netlists of both releases.
-ci: ci-function ci-eco1-function ci-flow ci-equivalence ci-early ci-checks ci-grade ci-spares
+ci: ci-function ci-eco1-function ci-flow ci-equivalence ci-early ci-checks ci-grade ci-spares ci-eco2
 
 # Bench, mutants and the lock, by the sign-off tool
 ci-function:
@@ -1085,20 +1085,21 @@ eco1-endpoints: $(ECO1_ENDPOINTS)
 eco1: $(ECO1_RESULTS)/final.gds
 
 # Compares netlists $(1) and $(2) in folder $(3) and holds the list to the
-# committed one. A list that gains or misses a point against it names each
-# such point and fails, and only a list equal to it is written to $(4).
+# committed one ($(5) if given, and label $(6) in its lines). A list that
+# gains or misses a point against it names each such point and fails, and
+# only a list equal to it is written to $(4).
 define eco1_endpoints_run
 rm -f $(4); \
 $(call changed_endpoints,$(1),$(2),$(3),$(3)/changed_endpoints.tsv) || exit 1; \
 awk -F'\t' 'FILENAME == ARGV[1] { if (!/^(#|$$)/) expected[$$0] = 1; next } \
-    { listed[$$0] = 1; if (!($$0 in expected)) print "$(ECO1) endpoints: gained " $$1 " " $$2 } \
-    END { for (row in expected) if (!(row in listed)) { split(row, field, "\t"); print "$(ECO1) endpoints: missing " field[1] " " field[2] } }' \
-    $(ECO1_EXPECTED) $(3)/changed_endpoints.tsv | sort > $(3)/difference.txt \
-    || { echo "$(ECO1) endpoints: no comparison with $(ECO1_EXPECTED)"; exit 1; }; \
+    { listed[$$0] = 1; if (!($$0 in expected)) print "$(or $(6),$(ECO1)) endpoints: gained " $$1 " " $$2 } \
+    END { for (row in expected) if (!(row in listed)) { split(row, field, "\t"); print "$(or $(6),$(ECO1)) endpoints: missing " field[1] " " field[2] } }' \
+    $(or $(5),$(ECO1_EXPECTED)) $(3)/changed_endpoints.tsv | sort > $(3)/difference.txt \
+    || { echo "$(or $(6),$(ECO1)) endpoints: no comparison with $(or $(5),$(ECO1_EXPECTED))"; exit 1; }; \
 if [ -s $(3)/difference.txt ]; then \
     cat $(3)/difference.txt; \
-    echo "$(ECO1) endpoints: the list differs from $(ECO1_EXPECTED) as above, so none is written"; exit 1; fi; \
-echo "$(ECO1) endpoints: equal to $(ECO1_EXPECTED)"; \
+    echo "$(or $(6),$(ECO1)) endpoints: the list differs from $(or $(5),$(ECO1_EXPECTED)) as above, so none is written"; exit 1; fi; \
+echo "$(or $(6),$(ECO1)) endpoints: equal to $(or $(5),$(ECO1_EXPECTED))"; \
 cp $(3)/changed_endpoints.tsv $(4)
 endef
 
@@ -1413,7 +1414,7 @@ eco1-floorplan-bad: $(BAD_CASE)
 # near minute 150, so the target takes about 2 h 30 min.
 
 .PHONY: signoff eco1-signoff signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc \
-        signoff-lane-eco1-drc signoff-lane-grade
+        signoff-lane-eco1-drc signoff-lane-grade signoff-lane-spares signoff-lane-eco2
 
 ECO1_SIGNOFF_JOBS     ?= 6
 ECO1_SIGNOFF_FREE_GB  ?= 20
@@ -1422,11 +1423,12 @@ GRADE_SIGNOFF_FREE_GB ?= 25
 GRADE_SIGNOFF_CALM    ?= 5
 SIGNOFF_STEPS         := build/signoff_steps
 SIGNOFF_LANES         := signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc \
-                         signoff-lane-eco1-drc signoff-lane-grade signoff-lane-spares
+                         signoff-lane-eco1-drc signoff-lane-grade signoff-lane-spares signoff-lane-eco2
 SIGNOFF_STEP_NAMES    := final release-signoff eco1 release-checksums outline-table eco1-signoff \
                          release-checks eco1-checks eco1-checks-bad kit-drc eco1-kit-drc \
                          grade-final grade-signoff grade-checks grade-checks-bad grade-kit-drc \
-                         spares-final eco-metal-trial spares-signoff spares-checks spares-checks-bad spares-kit-drc
+                         spares-final spares-checksums eco-metal-trial spares-signoff spares-checks spares-checks-bad \
+                         spares-kit-drc eco2 eco2-signoff eco2-checks eco2-checks-bad eco2-bench-release eco2-kit-drc
 
 # The configuration names the run $(DESIGN)-$(ECO1), and its folder is
 # given so that it stays apart from release 1.0's whatever the name.
@@ -1437,7 +1439,7 @@ eco1-signoff:
 # Runs target $(2) as step $(1) with its own log, and records the verdict
 # and the minutes taken
 define signoff_step
-echo "$$(date +%H:%M) $(1): started"; \
+echo "$$(date +%H:%M) $(1): started"; touch $(SIGNOFF_STEPS)/$(1).started; \
 start=$$(date +%s); \
 if $(MAKE) --no-print-directory -j 1 $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
@@ -1488,7 +1490,10 @@ signoff-lane-checks:
 	$(call signoff_after,grade-final,grade-checks,grade-checks); \
 	$(call signoff_after,grade-final,grade-checks-bad,grade-checks-bad); \
 	$(call signoff_after,spares-final,spares-checks,spares-checks); \
-	$(call signoff_after,spares-final,spares-checks-bad,spares-checks-bad)
+	$(call signoff_after,spares-final,spares-checks-bad,spares-checks-bad); \
+	$(call signoff_after,eco2,eco2-checks,GRADE=135 SPARES=1 eco2-checks); \
+	$(call signoff_after,eco2,eco2-checks-bad,GRADE=135 SPARES=1 eco2-checks-bad); \
+	$(call signoff_after,eco2,eco2-bench-release,eco2-bench-release)
 
 signoff-lane-drc:
 	@$(call signoff_after,final,kit-drc,kit-drc); \
@@ -1496,7 +1501,8 @@ signoff-lane-drc:
 
 signoff-lane-eco1-drc:
 	@$(call signoff_after,eco1,eco1-kit-drc,eco1-kit-drc); \
-	$(call signoff_after,spares-final,spares-kit-drc,spares-kit-drc)
+	$(call signoff_after,spares-final,spares-kit-drc,spares-kit-drc); \
+	$(call signoff_after,eco2,eco2-kit-drc,eco2-kit-drc)
 
 signoff-lane-grade:
 	@$(call signoff_step,grade-final,GRADE=135 final); \
@@ -1509,20 +1515,45 @@ signoff-lane-grade:
 	$(call signoff_after,grade-final eco1,grade-signoff,grade-signoff)
 
 # Release 1.3 copies the grade's netlist, so its flow waits for the grade's.
-# A fourth run at its peak beside the other three would pass the machine's
-# memory, so its sign-off waits until two of them have ended, or one has and
-# SPARES_SIGNOFF_FREE_GB have stayed available for SPARES_SIGNOFF_CALM
-# minutes in a row.
+# Its sums are checked once it is built, and release 1.4's stage starts from
+# it only after that check has passed. The sign-offs of releases 1.3 and 1.4
+# start after the grade's has started, and each only while at most one other
+# sign-off runs, or two with SPARES_SIGNOFF_FREE_GB available for
+# SPARES_SIGNOFF_CALM minutes in a row, so that no more than two run at their
+# peak. A lock file makes the decision and its mark one step, so that the
+# two cannot start together on one count.
 signoff-lane-spares:
 	@$(call signoff_after,grade-final,spares-final,GRADE=135 SPARES=1 final); \
+	$(call signoff_after,spares-final,spares-checksums,spares-checksums); \
 	$(call signoff_after,spares-final,eco-metal-trial,GRADE=135 SPARES=1 eco-metal-trial eco-metal-bad eco-metal-reuse-bad); \
-	calm=0; \
-	until ended=$$(ls $(SIGNOFF_STEPS)/release-signoff.done $(SIGNOFF_STEPS)/eco1-signoff.done \
-	        $(SIGNOFF_STEPS)/grade-signoff.done 2>/dev/null | wc -l); \
-	    [ $$ended -ge 2 ] || { [ $$ended -ge 1 ] && [ $$calm -ge $(SPARES_SIGNOFF_CALM) ]; } \
-	    || ! grep -q '^PASS' $(SIGNOFF_STEPS)/spares-final.done; do \
-	    sleep 60; if [ $(available_gb) -ge $(SPARES_SIGNOFF_FREE_GB) ]; then calm=$$((calm + 1)); else calm=0; fi; done; \
+	$(call late_gate,spares-signoff,release-signoff eco1-signoff grade-signoff eco2-signoff,spares-final); \
 	$(call signoff_after,spares-final grade-final,spares-signoff,spares-signoff)
+
+signoff-lane-eco2:
+	@$(call signoff_after,spares-checksums,eco2,GRADE=135 SPARES=1 eco2); \
+	$(call late_gate,eco2-signoff,release-signoff eco1-signoff grade-signoff spares-signoff,eco2); \
+	$(call signoff_after,eco2,eco2-signoff,eco2-signoff)
+
+# $(call late_gate,NAME,OTHERS,BEFORE) waits as above and marks NAME as
+# started; a failed step BEFORE lets it go at once, to be recorded as not run
+define late_gate
+calm=0; \
+while :; do \
+    until mkdir $(SIGNOFF_STEPS)/gate.lock 2>/dev/null; do sleep 1; done; \
+    running=0; \
+    for other in $(2); do \
+        if [ -e $(SIGNOFF_STEPS)/$$other.started ] && [ ! -e $(SIGNOFF_STEPS)/$$other.done ]; then running=$$((running + 1)); fi; done; \
+    go=0; \
+    if [ -e $(SIGNOFF_STEPS)/grade-signoff.started ] || [ -e $(SIGNOFF_STEPS)/grade-signoff.done ]; then \
+        if [ $$running -le 1 ] || { [ $$running -le 2 ] && [ $$calm -ge $(SPARES_SIGNOFF_CALM) ]; }; then go=1; fi; fi; \
+    grep -qs '^PASS' $(SIGNOFF_STEPS)/$(3).done || go=1; \
+    if [ $$go -eq 1 ]; then touch $(SIGNOFF_STEPS)/$(1).started; fi; \
+    rmdir $(SIGNOFF_STEPS)/gate.lock; \
+    if [ $$go -eq 1 ]; then break; fi; \
+    sleep 60; if [ $(available_gb) -ge $(SPARES_SIGNOFF_FREE_GB) ]; then calm=$$((calm + 1)); else calm=0; fi; \
+done; \
+echo "$$(date +%H:%M) $(1): gate open with $$running other sign-offs running"
+endef
 
 # ------------------------------------------------------------------------------
 # ECO 1 bench on release 1.0
@@ -1640,7 +1671,7 @@ path-groups-bad: $(GROUP_BAD_CASE)
 # stage rules above. Its sign-off design file is release 1.1's with the
 # grade's core period, at which the bench then runs.
 
-.PHONY: grade-design outline-table release-checksums release-checksums-bad
+.PHONY: grade-design outline-table release-checksums release-checksums-bad spares-checksums
 
 GRADE_RESULTS := build/$(DESIGN)_135
 GRADE_DESIGN  := $(GRADE_RESULTS)/design.json
@@ -1674,11 +1705,32 @@ RELEASE_CHECKSUMS := runs/release_checksums.sha256
 RELEASE_GDS_SUMS  := runs/release_gds_zeroed.sha256
 GDS_SUMS_BAD      := build/gds_sums_bad
 
+# Release 1.3's sums are checked apart, once its own rebuild has ended.
+# spares-checksums takes them for the files in SPARES_CHECKSUM_FOLDER, the
+# start of release 1.4.
+CHECKSUM_WORK          := build/checksums
+SPARES_CHECKSUM_FOLDER ?= build/$(DESIGN)_spares
+
+# $(call checksums_run,GREP_OPTION,FOLDER,WORK) checks the sums whose paths
+# the pattern of release 1.3 matches (-e) or does not (-v), with that folder
+# put in place of release 1.3's
+define checksums_run
+rm -rf $(3); mkdir -p $(3); status=0; \
+for file in $(RELEASE_CHECKSUMS) $(RELEASE_GDS_SUMS); do \
+    grep -v '^#' $$file | grep $(1) ' build/$(DESIGN)_spares/' | sed 's#  build/$(DESIGN)_spares/#  $(2)/#' \
+        > $(3)/$$(basename $$file) || true; \
+    test -s $(3)/$$(basename $$file) || { echo "checksums: no sums selected from $$file"; status=1; }; done; \
+[ $$status -eq 0 ] || exit 1; \
+sha256sum --check --strict $(3)/$$(basename $(RELEASE_CHECKSUMS)) || status=1; \
+$(PYTHON_EXE) flow/gds_sums.py --check $(3)/$$(basename $(RELEASE_GDS_SUMS)) || status=1; \
+exit $$status
+endef
+
 release-checksums:
-	@status=0; \
-	grep -v '^#' $(RELEASE_CHECKSUMS) | sha256sum --check --strict - || status=1; \
-	$(PYTHON_EXE) flow/gds_sums.py --check $(RELEASE_GDS_SUMS) || status=1; \
-	exit $$status
+	@$(call checksums_run,-v,build/$(DESIGN)_spares,$(CHECKSUM_WORK)/releases)
+
+spares-checksums:
+	@$(call checksums_run,-e,$(SPARES_CHECKSUM_FOLDER),$(CHECKSUM_WORK)/spares)
 
 # The GDS of the build with new time stamps must match its own zeroed sum,
 # and with one vertex moved by one database unit must not
@@ -1934,41 +1986,64 @@ ci-spares: ci-grade
 # ==============================================================================
 
 # make GRADE=135 SPARES=1 eco-metal ECO_METAL_CHANGES=LIST ECO_METAL_OUT=FOLDER
-# rewires the listed spare pins of the release's final layout and reroutes the
-# touched nets into FOLDER. It places, fills and repairs nothing, and fails on
-# any cell that differs from its start. The release's folder is read as it
-# stands and never written.
+# rewires the listed spare pins of the release's final layout into FOLDER. It
+# places, fills and repairs nothing. The router on a routed database moves
+# neighbouring nets whatever their wire type, so the pin changes are made and
+# routed in a scratch session read from the release's DEF, in which every
+# other net is held as special wiring, and the touched nets' wiring is
+# spliced into the release's DEF. The final database is read from that DEF,
+# its spares and tie loads checked against the list, the changed paths timed
+# in every scene, and its DEF compared net by net with the start. The
+# release's folder is read as it stands and never written.
 .PHONY: eco-metal eco-metal-bad eco-metal-reuse-bad eco-metal-trial eco-metal-id eco-metal-frozen
 
-ECO_METAL_START   ?= $(RESULTS)/final.odb
+ECO_METAL_START   ?= $(RESULTS)/final.def
 ECO_METAL_SPARES  ?= $(dir $(ECO_METAL_START))spares.tsv
 ECO_METAL_CHANGES ?=
 ECO_METAL_OUT     ?=
+ECO_METAL_RESULTS := final.odb final.def final.v final.gds final_min.spef final_max.spef spares.tsv patched.def \
+                     eco_metal_scratch.def eco_metal_nets.txt
 
 # Runs the stage with change list $(1) into folder $(2), with bad case $(3)
+# in the scratch session and bad case $(4) in the final one
 define eco_metal_run
-test -s $(ECO_METAL_START) || { echo "eco-metal: no start database at $(ECO_METAL_START)"; exit 1; }; \
+test -s $(ECO_METAL_START) || { echo "eco-metal: no start DEF at $(ECO_METAL_START)"; exit 1; }; \
 test -s $(ECO_METAL_SPARES) || { echo "eco-metal: no spare list at $(ECO_METAL_SPARES)"; exit 1; }; \
 test -s "$(1)" || { echo "eco-metal: no change list at '$(1)'"; exit 1; }; \
 test -n "$(2)" || { echo "eco-metal: give ECO_METAL_OUT, a folder of its own"; exit 1; }; \
 [ "$(call folder_of,$(2))" != "$(call folder_of,$(dir $(ECO_METAL_START)))" ] \
-    || { echo "eco-metal: $(2) holds the start database, which is never written"; exit 1; }; \
-mkdir -p $(2)/logs; rm -f $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.gds $(2)/spares.tsv; \
-echo "eco-metal: running flow/eco_metal.tcl on $(ECO_METAL_START) with $(1)"; \
+    || { echo "eco-metal: $(2) holds the start, which is never written"; exit 1; }; \
+mkdir -p $(2)/logs $(2)/reports; rm -f $(addprefix $(2)/,$(ECO_METAL_RESULTS)); \
+failed() { tail -n 25 $$1; echo "eco-metal: failed, log in $$1"; rm -f $(addprefix $(2)/,$(ECO_METAL_RESULTS)); exit 1; }; \
+echo "eco-metal: scratch session, flow/eco_metal.tcl on $(ECO_METAL_START) with $(1)"; \
 FLOW_RESULTS=$(2) ECO_METAL_START=$(ECO_METAL_START) ECO_METAL_SPARES=$(ECO_METAL_SPARES) \
     ECO_METAL_CHANGES=$(1) ECO_METAL_CASE=$(3) $(PNR) flow/eco_metal.tcl > $(2)/logs/eco_metal.log 2>&1 \
-    || { tail -n 25 $(2)/logs/eco_metal.log; echo "eco-metal: failed, log in $(2)/logs/eco_metal.log"; \
-         rm -f $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/spares.tsv; exit 1; }
+    || failed $(2)/logs/eco_metal.log; \
+echo "eco-metal: splice, flow/def_nets.py"; \
+$(PYTHON_EXE) flow/def_nets.py splice --start $(ECO_METAL_START) --scratch $(2)/eco_metal_scratch.def \
+    --nets $(2)/eco_metal_nets.txt --out $(2)/patched.def > $(2)/logs/splice.log 2>&1 || failed $(2)/logs/splice.log; \
+echo "eco-metal: final database, flow/eco_metal_final.tcl"; \
+FLOW_RESULTS=$(2) ECO_METAL_LAYOUT=$(2)/patched.def ECO_METAL_NETS=$(2)/eco_metal_nets.txt ECO_METAL_CASE=$(4) \
+    $(PNR) flow/eco_metal_final.tcl > $(2)/logs/eco_metal_final.log 2>&1 || failed $(2)/logs/eco_metal_final.log; \
+echo "eco-metal: nets compared with the start, flow/def_nets.py"; \
+$(PYTHON_EXE) flow/def_nets.py compare --before $(ECO_METAL_START) --after $(2)/final.def --nets $(2)/eco_metal_nets.txt \
+    --out $(2)/reports/eco_metal_nets.rpt > $(2)/logs/compare.log 2>&1 || failed $(2)/logs/compare.log; \
+tail -n 1 $(2)/logs/compare.log
+endef
+
+# GDS of folder $(1) from its final DEF
+define eco_metal_gds
+echo "eco-metal gds: running flow/merge_gds.py"; \
+$(PYTHON_EXE) flow/merge_gds.py --def $(1)/final.def $(GDS_VIEWS) --out $(1)/final.gds > $(1)/logs/merge_gds.log 2>&1 \
+    || { tail -n 25 $(1)/logs/merge_gds.log; echo "eco-metal gds: failed"; rm -f $(1)/final.gds; exit 1; }; \
+tail -n 1 $(1)/logs/merge_gds.log
 endef
 
 eco-metal:
-	@$(call eco_metal_run,$(ECO_METAL_CHANGES),$(ECO_METAL_OUT),)
-	@sed -n '/^pin_changes/,/^unrouted/p' $(ECO_METAL_OUT)/reports/eco_metal.rpt
-	@echo "eco-metal gds: running flow/merge_gds.py"
-	@$(PYTHON_EXE) flow/merge_gds.py --def $(ECO_METAL_OUT)/final.def $(GDS_VIEWS) --out $(ECO_METAL_OUT)/final.gds \
-	    > $(ECO_METAL_OUT)/logs/merge_gds.log 2>&1 \
-	    || { tail -n 25 $(ECO_METAL_OUT)/logs/merge_gds.log; echo "eco-metal gds: failed"; rm -f $(ECO_METAL_OUT)/final.gds; exit 1; }
-	@tail -n 1 $(ECO_METAL_OUT)/logs/merge_gds.log
+	@$(call eco_metal_run,$(ECO_METAL_CHANGES),$(ECO_METAL_OUT),,)
+	@sed -n '/^function_checks/,/^cells_left/p' $(ECO_METAL_OUT)/reports/eco_metal.rpt
+	@sed -n '/^pins_timed/,/^untimed/p' $(ECO_METAL_OUT)/reports/eco_metal_final.rpt
+	@$(call eco_metal_gds,$(ECO_METAL_OUT))
 
 # The trial's change list with a spare moved and a buffer added must fail on
 # both, before routing, and write no layout
@@ -1977,7 +2052,7 @@ ECO_METAL_BAD      ?= build/eco_metal_bad
 ECO_METAL_BAD_CASE := tests/cases/eco_metal_bad.tcl
 
 eco-metal-bad: $(ECO_METAL_BAD_CASE)
-	@if ( $(call eco_metal_run,$(ECO_METAL_TRIAL),$(ECO_METAL_BAD),$(abspath $(ECO_METAL_BAD_CASE))) ); then \
+	@if ( $(call eco_metal_run,$(ECO_METAL_TRIAL),$(ECO_METAL_BAD),$(abspath $(ECO_METAL_BAD_CASE)),) ); then \
 	    echo "eco-metal-bad: the stage passed $(ECO_METAL_BAD_CASE)"; exit 1; fi
 	@grep -E '^eco-metal: |^FLOW ERROR' $(ECO_METAL_BAD)/logs/eco_metal.log
 	@grep -q '^FLOW ERROR: the change moved, added, removed or retyped cells' $(ECO_METAL_BAD)/logs/eco_metal.log \
@@ -1994,8 +2069,8 @@ eco-metal-bad: $(ECO_METAL_BAD_CASE)
 ECO_METAL_REUSE_BAD ?= build/eco_metal_reuse_bad
 
 eco-metal-reuse-bad: tests/cases/eco_metal_reuse_bad.txt
-	@test -s $(ECO_METAL_TRIAL_OUT)/final.odb || { echo "eco-metal-reuse-bad: no trial layout, run make eco-metal-trial"; exit 1; }
-	@if ( $(MAKE) --no-print-directory eco-metal ECO_METAL_START=$(ECO_METAL_TRIAL_OUT)/final.odb \
+	@test -s $(ECO_METAL_TRIAL_OUT)/final.def || { echo "eco-metal-reuse-bad: no trial layout, run make eco-metal-trial"; exit 1; }
+	@if ( $(MAKE) --no-print-directory eco-metal ECO_METAL_START=$(ECO_METAL_TRIAL_OUT)/final.def \
 	    ECO_METAL_CHANGES=tests/cases/eco_metal_reuse_bad.txt ECO_METAL_OUT=$(ECO_METAL_REUSE_BAD) ) > $(ECO_METAL_REUSE_BAD).log 2>&1; then \
 	    echo "eco-metal-reuse-bad: the stage rewired spares in use"; exit 1; fi
 	@grep -E '^FLOW ERROR' $(ECO_METAL_REUSE_BAD)/logs/eco_metal.log
@@ -2060,3 +2135,425 @@ eco-metal-id:
 eco-metal-frozen:
 	signoff run $(ECO_METAL_FROZEN) --only frozen -D release=$(patsubst %/,%,$(ECO_METAL_RELEASE)) \
 	    -D trial=$(ECO_METAL_TRIAL_OUT) --out build/signoff/eco-metal-trial
+
+# ==============================================================================
+# Release 1.4: the 135 MHz grade's own ID by a metal-only change
+# ==============================================================================
+
+# The grade's ID patch and its bench patch stand in eco/grade_id/, which
+# release 1.1's wildcard over eco/*.patch does not match. They are applied to
+# a copy of release 1.1's patched sources in build/eco2/src, so that releases
+# 1.0 to 1.3 never see them. build/eco2 holds the patched sources, their
+# sign-off design file (release 1.2's, with these sources), the netlist of the
+# patched RTL and the changed-endpoint list; the layout is built into
+# build/$(DESIGN)_eco2 by make GRADE=135 SPARES=1 eco2.
+
+.PHONY: eco2-sources eco2-synth eco2-endpoints eco2-endpoints-bad eco2-equivalence
+
+ECO2                := eco2
+ECO2_BUILD          := build/$(ECO2)
+ECO2_SOURCES        := $(ECO2_BUILD)/src
+ECO2_HASHES         := $(ECO2_BUILD)/hashes
+ECO2_PATCHES        := $(sort $(wildcard eco/grade_id/*.patch))
+ECO2_RTL_FILES      := $(addprefix $(ECO2_SOURCES)/,$(RELEASE_RTL_FILES))
+ECO2_BENCH_FILES    := $(addprefix $(ECO2_SOURCES)/,$(BENCH_FILES))
+ECO2_DESIGN         := $(ECO2_BUILD)/design.json
+ECO2_EXPECTED       := eco/grade_id/changed_endpoints.txt
+ECO2_ENDPOINTS      := $(ECO2_BUILD)/changed_endpoints.tsv
+ECO2_RELEASED_SYNTH := build/$(DESIGN)_135/1_synth.v
+
+$(ECO2_HASHES)/sources: $(ECO1_RESULTS)/design.json FORCE
+	@mkdir -p $(ECO2_HASHES)
+	@{ sha256sum $(ECO2_PATCHES) $(ECO1_RTL_FILES) $(ECO1_BENCH_FILES) $(GRADE_DESIGN); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO2) sources: inputs changed"; fi
+
+eco2-sources: $(ECO2_DESIGN)
+
+$(ECO2_DESIGN): $(ECO2_HASHES)/sources $(GRADE_DESIGN)
+	@rm -rf $(ECO2_SOURCES)
+	@mkdir -p $(ECO2_SOURCES)
+	@cp -r $(ECO1_SOURCES)/rtl $(ECO1_SOURCES)/tb $(ECO2_SOURCES)/
+	@for patch in $(ECO2_PATCHES); do \
+	    patch -s -p1 -d $(ECO2_SOURCES) --no-backup-if-mismatch < $$patch \
+	        || { echo "$(ECO2): $$patch does not apply to release 1.1's patched sources"; exit 1; }; done
+	@sed 's#$(ECO1_SOURCES)/#$(ECO2_SOURCES)/#g' $(GRADE_DESIGN) > $@
+	@! grep -q '$(ECO1_SOURCES)/' $@ || { echo "$(ECO2): $@ still names $(ECO1_SOURCES)"; exit 1; }
+	@echo "$(ECO2): patched $(notdir $(ECO2_PATCHES)) into $(ECO2_SOURCES)"
+
+eco2-synth: $(ECO2_BUILD)/1_synth.v
+
+$(ECO2_BUILD)/1_synth.v: $(ECO2_DESIGN) $(SYNTHESIS_INPUTS) $(CONSTRAINTS)
+	@mkdir -p $(ECO2_BUILD)/logs
+	@echo "$(ECO2) synth: patched RTL at 7.407 ns"
+	@FLOW_RESULTS=$(ECO2_BUILD) RTL_FILES="$(ECO2_RTL_FILES)" CORE_PERIOD_NS=7.407 $(SYNTHESIS) \
+	    > $(ECO2_BUILD)/logs/1_synth.log 2>&1 \
+	    || { tail -n 25 $(ECO2_BUILD)/logs/1_synth.log; echo "$(ECO2) synth: failed, log in $(ECO2_BUILD)/logs/1_synth.log"; exit 1; }
+	@test -s $@ || { echo "$(ECO2) synth: no netlist at $@"; exit 1; }
+
+# The patched netlist against the RTL that it was synthesized from
+eco2-equivalence: $(ECO2_BUILD)/1_synth.v
+	$(MAKE) --no-print-directory equivalence FLOW_RESULTS=$(ECO2_BUILD) RTL_FILES="$(ECO2_RTL_FILES)"
+
+# The released netlist of the grade (release 1.2's, which release 1.3 lays
+# out) against the patched one: the list must be the committed one, which
+# names hrdata[12] alone.
+eco2-endpoints: $(ECO2_ENDPOINTS)
+
+$(ECO2_ENDPOINTS): $(ECO2_BUILD)/1_synth.v $(ECO2_EXPECTED) $(ECO_POINTS_INPUTS)
+	@test -s $(ECO2_RELEASED_SYNTH) || { echo "$(ECO2) endpoints: no released netlist at $(ECO2_RELEASED_SYNTH)"; exit 1; }
+	@echo "$(ECO2) endpoints: $(ECO2_RELEASED_SYNTH) against $(ECO2_BUILD)/1_synth.v"
+	@$(call eco1_endpoints_run,$(ECO2_RELEASED_SYNTH),$(ECO2_BUILD)/1_synth.v,$(ECO2_BUILD)/changes,$@,$(ECO2_EXPECTED),$(ECO2))
+
+# A copy of the patched netlist with hrdata[13] inverted at its port cell
+# must fail on exactly that point and write no list
+ECO2_ENDPOINTS_BAD       := $(ECO2_BUILD)_endpoints_bad
+ECO2_ENDPOINTS_BAD_CASE  := tests/cases/endpoints_grade_bad.py
+ECO2_ENDPOINTS_BAD_FAILS := 'gained output hrdata[13]'
+
+eco2-endpoints-bad: $(ECO2_ENDPOINTS_BAD_CASE) $(ECO2_BUILD)/1_synth.v
+	@rm -rf $(ECO2_ENDPOINTS_BAD)
+	@mkdir -p $(ECO2_ENDPOINTS_BAD)
+	@$(PYTHON_EXE) $(ECO2_ENDPOINTS_BAD_CASE) $(ECO2_BUILD)/1_synth.v $(ECO2_ENDPOINTS_BAD)/1_synth.v
+	@if ( $(call eco1_endpoints_run,$(ECO2_RELEASED_SYNTH),$(ECO2_ENDPOINTS_BAD)/1_synth.v,$(ECO2_ENDPOINTS_BAD)/changes,$(ECO2_ENDPOINTS_BAD)/changed_endpoints.tsv,$(ECO2_EXPECTED),$(ECO2)) ) \
+	    > $(ECO2_ENDPOINTS_BAD)/endpoints.log 2>&1; then \
+	    cat $(ECO2_ENDPOINTS_BAD)/endpoints.log; echo "eco2-endpoints-bad: the step passed $(ECO2_ENDPOINTS_BAD_CASE)"; exit 1; fi
+	@cat $(ECO2_ENDPOINTS_BAD)/endpoints.log
+	@test -s $(ECO2_ENDPOINTS_BAD)/changes/difference.txt || { echo "eco2-endpoints-bad: stopped before the comparison"; exit 1; }
+	@caught=0; \
+	for item in $(ECO2_ENDPOINTS_BAD_FAILS); do \
+	    grep -qxF "$(ECO2) endpoints: $$item" $(ECO2_ENDPOINTS_BAD)/changes/difference.txt \
+	        || { echo "eco2-endpoints-bad: '$$item' was not caught"; exit 1; }; caught=$$((caught + 1)); done; \
+	[ $$(wc -l < $(ECO2_ENDPOINTS_BAD)/changes/difference.txt) -eq $$caught ] \
+	    || { echo "eco2-endpoints-bad: more points differ than the case changed"; exit 1; }
+	@test ! -e $(ECO2_ENDPOINTS_BAD)/changed_endpoints.tsv || { echo "eco2-endpoints-bad: a list was written"; exit 1; }
+	@echo "eco2-endpoints-bad: failed as expected on the gained point"
+
+# ------------------------------------------------------------------------------
+# Release 1.4 layout
+# ------------------------------------------------------------------------------
+
+# make GRADE=135 SPARES=1 eco2 builds release 1.4 in build/$(DESIGN)_eco2 from
+# release 1.3's layout in ECO2_START, which must first equal release 1.3's
+# sums, so that the change list's names point where they were traced. The
+# stage is the metal-only stage above with the committed change list. The
+# placed database, chain table and repair lists that the own checks read are
+# release 1.3's, copied, since a metal-only change alters none of them.
+.PHONY: eco2 eco2-masks
+
+ECO2_RESULTS  ?= build/$(DESIGN)_eco2
+ECO2_START    ?= $(SPARES_RESULTS)
+ECO2_CHANGES  := eco/grade_id/changes.txt
+ECO2_LAYOUT   := flow/eco_metal.tcl flow/eco_metal_final.tcl flow/eco_metal_common.tcl flow/def_nets.py flow/merge_gds.py \
+                 $(LATE_COMMON) $(ECO2_CHANGES)
+ECO2_COPIED   := 5_detail_place.odb 5_detail_place.def scan_chains.tsv reports/scan_chains.rpt reports/supply_taps.txt \
+                 reports/6_clock_tree_hold_cells.txt reports/7_route_hold_cells.txt reports/8_eco_hold_cells.txt
+ECO2_SECTIONS := Design Routing Finishing Metal-only
+
+$(call refuse_results,$(ECO2_RESULTS),eco2)
+
+ECO2_LAYOUT_HASH = $(ECO2_RESULTS)/hashes/layout
+
+eco2: $(ECO2_RESULTS)/final.gds
+
+# The own checks name the folder as RESULTS, whose stage rules then stand
+ifneq ($(call folder_of,$(RESULTS)),$(call folder_of,$(ECO2_RESULTS)))
+
+$(ECO2_LAYOUT_HASH): FORCE
+	@test "$(GRADE) $(SPARES)" = "135 1" || { echo "eco2: give GRADE=135 SPARES=1"; exit 1; }
+	@$(MAKE) --no-print-directory spares-checksums SPARES_CHECKSUM_FOLDER=$(ECO2_START) \
+	    || { echo "eco2: $(ECO2_START) differs from release 1.3's sums, so the stage does not start"; exit 1; }
+	@$(MAKE) --no-print-directory eco2-endpoints
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(ECO2_LAYOUT) $(ECO2_START)/final.def $(ECO2_START)/spares.tsv $(ECO2_ENDPOINTS) \
+	      $(addprefix $(ECO2_START)/,$(ECO2_COPIED)); $(call settings_of,$(ECO2_SECTIONS)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@ && test -s $(ECO2_RESULTS)/final.gds; then rm $@.new; \
+	    else mv $@.new $@; echo "eco2 layout: inputs changed"; fi
+
+$(ECO2_RESULTS)/final.gds: $(ECO2_LAYOUT_HASH)
+	@rm -f $@
+	@$(MAKE) --no-print-directory eco-metal ECO_METAL_START=$(ECO2_START)/final.def ECO_METAL_SPARES=$(ECO2_START)/spares.tsv \
+	    ECO_METAL_CHANGES=$(ECO2_CHANGES) ECO_METAL_OUT=$(ECO2_RESULTS)
+	@echo "eco2: changed paths of release 1.3, for comparison"
+	@FLOW_RESULTS=$(ECO2_RESULTS) ECO_METAL_TIMING_ONLY=1 ECO_METAL_LAYOUT=$(ECO2_START)/final.def \
+	    ECO_METAL_NETS=$(ECO2_RESULTS)/eco_metal_nets.txt $(PNR) flow/eco_metal_final.tcl \
+	    > $(ECO2_RESULTS)/logs/eco_metal_start.log 2>&1 \
+	    || { tail -n 25 $(ECO2_RESULTS)/logs/eco_metal_start.log; echo "eco2: failed, log in $(ECO2_RESULTS)/logs/eco_metal_start.log"; \
+	         rm -f $@; exit 1; }
+	@for file in $(ECO2_COPIED); do mkdir -p $(ECO2_RESULTS)/$$(dirname $$file); cp $(ECO2_START)/$$file $(ECO2_RESULTS)/$$file; done
+	@$(MAKE) --no-print-directory eco2-masks || { rm -f $@; exit 1; }
+endif
+
+# ------------------------------------------------------------------------------
+# Release 1.4 bad cases
+# ------------------------------------------------------------------------------
+
+# Each spoils one input of the stage and must stop it with its own message:
+# a start that differs from release 1.3's sums (one DEF coordinate moved by
+# 5 nm), a change list whose bit 30 net is the read net of hrdata[12], a
+# final layout with a net outside the change unrouted, and one with a design
+# pin on a spare tie. None may leave a layout.
+.PHONY: eco2-bad eco2-start-bad eco2-function-bad eco2-wires-bad eco2-ties-bad
+
+ECO2_BAD := build/eco2_bad
+
+eco2-bad:
+	@status=0; \
+	for case in start function wires ties; do $(MAKE) --no-print-directory eco2-$$case-bad || status=1; done; \
+	exit $$status
+
+# $(call eco2_bad_judge,NAME,LOG,MESSAGE,FOLDER) passes when the log holds the message and no layout was left
+define eco2_bad_judge
+grep -E '^FLOW ERROR|^eco-metal: |^eco2: |^def-compare: |^spares: ' $(2) | head -n 8; \
+grep -qF -- "$(3)" $(2) || { echo "eco2-$(1)-bad: the stage did not stop on '$(3)'"; exit 1; }; \
+test ! -e $(4)/final.def || { echo "eco2-$(1)-bad: a layout was left in $(4)"; exit 1; }; \
+echo "eco2-$(1)-bad: failed as expected"
+endef
+
+eco2-start-bad:
+	@rm -rf $(ECO2_BAD)/start
+	@mkdir -p $(ECO2_BAD)/start/release
+	@for file in final.v final.gds spares.tsv $(ECO2_COPIED); do \
+	    mkdir -p $(ECO2_BAD)/start/release/$$(dirname $$file); cp $(SPARES_RESULTS)/$$file $(ECO2_BAD)/start/release/$$file; done
+	@awk '!done && /^    - spare_mouth_b_0_xor2_0 / { sub(/\( 805440 /, "( 805445 "); done = 1 } { print }' \
+	    $(SPARES_RESULTS)/final.def > $(ECO2_BAD)/start/release/final.def
+	@! cmp -s $(SPARES_RESULTS)/final.def $(ECO2_BAD)/start/release/final.def || { echo "eco2-start-bad: the DEF was not spoiled"; exit 1; }
+	@if $(MAKE) --no-print-directory GRADE=135 SPARES=1 eco2 ECO2_START=$(ECO2_BAD)/start/release \
+	    ECO2_RESULTS=$(ECO2_BAD)/start/out > $(ECO2_BAD)/start/eco2.log 2>&1; then \
+	    echo "eco2-start-bad: the stage ran on a changed start"; exit 1; fi
+	@grep -E 'FAILED|^eco2: ' $(ECO2_BAD)/start/eco2.log
+	@grep -q 'final.def: FAILED' $(ECO2_BAD)/start/eco2.log || { echo "eco2-start-bad: the DEF was not caught"; exit 1; }
+	@$(call eco2_bad_judge,start,$(ECO2_BAD)/start/eco2.log,differs from release 1.3's sums,$(ECO2_BAD)/start/out)
+
+eco2-function-bad:
+	@rm -rf $(ECO2_BAD)/function
+	@mkdir -p $(ECO2_BAD)/function
+	@sed -E 's/^(chain +)net12865( +hrdata\[30\])/\1net12845\2/' $(ECO2_CHANGES) > $(ECO2_BAD)/function/changes.txt
+	@! cmp -s $(ECO2_CHANGES) $(ECO2_BAD)/function/changes.txt || { echo "eco2-function-bad: the list was not spoiled"; exit 1; }
+	@if ( $(MAKE) --no-print-directory eco-metal ECO_METAL_START=$(ECO2_START)/final.def ECO_METAL_SPARES=$(ECO2_START)/spares.tsv \
+	    ECO_METAL_CHANGES=$(ECO2_BAD)/function/changes.txt ECO_METAL_OUT=$(ECO2_BAD)/function/out ) > $(ECO2_BAD)/function/eco2.log 2>&1; then \
+	    echo "eco2-function-bad: the stage ran with the wrong bit 30 net"; exit 1; fi
+	@$(call eco2_bad_judge,function,$(ECO2_BAD)/function/out/logs/eco_metal.log,net12845 reaches hrdata[12],$(ECO2_BAD)/function/out)
+
+eco2-wires-bad eco2-ties-bad: ECO_METAL_START = $(ECO2_START)/final.def
+eco2-wires-bad eco2-ties-bad: ECO_METAL_SPARES = $(ECO2_START)/spares.tsv
+
+eco2-wires-bad: tests/cases/eco_metal_wires_bad.tcl
+	@rm -rf $(ECO2_BAD)/wires
+	@if ( $(call eco_metal_run,$(ECO2_CHANGES),$(ECO2_BAD)/wires,,$(abspath tests/cases/eco_metal_wires_bad.tcl)) ) \
+	    > $(ECO2_BAD)/wires.log 2>&1; then echo "eco2-wires-bad: the stage passed a net moved outside the change"; exit 1; fi
+	@$(call eco2_bad_judge,wires,$(ECO2_BAD)/wires/logs/compare.log,def-compare: net net12845 has other wires or pins,$(ECO2_BAD)/wires)
+
+eco2-ties-bad: tests/cases/eco_metal_ties_bad.tcl
+	@rm -rf $(ECO2_BAD)/ties
+	@if ( $(call eco_metal_run,$(ECO2_CHANGES),$(ECO2_BAD)/ties,,$(abspath tests/cases/eco_metal_ties_bad.tcl)) ) \
+	    > $(ECO2_BAD)/ties.log 2>&1; then echo "eco2-ties-bad: the stage passed a design pin on a spare tie"; exit 1; fi
+	@$(call eco2_bad_judge,ties,$(ECO2_BAD)/ties/logs/eco_metal_final.log,spares: tie net spare_mouth_b_0_low_1 loads,$(ECO2_BAD)/ties)
+
+# ------------------------------------------------------------------------------
+# Release 1.4 own checks, kit DRC and hand-off
+# ------------------------------------------------------------------------------
+
+# As release 1.3's, on release 1.4's layout, with make bench-flooded on the
+# patched RTL. The spare check runs on the final database, where the used
+# spare counts as used; the placed database is release 1.3's and was checked
+# there.
+.PHONY: eco2-checks eco2-checks-bad eco2-kit-drc eco2-floorplan eco2-floorplan-bad eco2-picture eco2-handoff \
+        eco2-handoff-bad eco2-signoff ci-eco2
+
+ECO2_CONFIGURATION := signoff/$(DESIGN)_eco2.toml
+ECO2_CHECKS        := $(ECO2_RESULTS)_checks
+ECO2_CHECK_LIST    := check-taps activity measure scan-sim reset-x bench-flooded check-spares
+ECO2_BAD_LIST      := check-taps-bad measure-bad scan-sim-bad check-spares-bad
+
+ECO2_OVERRIDES = GRADE=135 SPARES=1 RESULTS=$(ECO2_RESULTS) LOGS=$(ECO2_CHECKS)/logs \
+                 RTL_FILES="$(ECO2_RTL_FILES)" BENCH_FILES="$(ECO2_BENCH_FILES)" \
+                 TAPS_CONFIGURATION=$(ECO2_CONFIGURATION) \
+                 MEASURE_DIR=$(ECO2_CHECKS)/measure SIM_BUILD=$(ECO2_CHECKS)/scan_sim
+
+ECO2_FLOORPLAN_OVERRIDES = GRADE=135 SPARES=1 GRADE_RESULTS=$(ECO2_RESULTS) GRADE_CHECKS=$(ECO2_CHECKS)
+
+eco2-checks: $(ECO2_DESIGN)
+	@status=0; \
+	for check in $(ECO2_CHECK_LIST); do $(MAKE) --no-print-directory $$check $(ECO2_OVERRIDES) || status=1; done; \
+	$(MAKE) --no-print-directory eco2-floorplan || status=1; \
+	exit $$status
+
+eco2-checks-bad: $(ECO2_DESIGN)
+	@status=0; \
+	for check in $(ECO2_BAD_LIST); do $(MAKE) --no-print-directory $$check $(ECO2_OVERRIDES) || status=1; done; \
+	$(MAKE) --no-print-directory eco2-floorplan-bad || status=1; \
+	$(MAKE) --no-print-directory eco2-bad || status=1; \
+	$(MAKE) --no-print-directory eco2-endpoints-bad || status=1; \
+	exit $$status
+
+eco2-kit-drc:
+	@$(MAKE) --no-print-directory kit-drc KIT_DRC_GDS=$(ECO2_RESULTS)/final.gds KIT_DRC_DIR=$(ECO2_CHECKS)/kit_drc
+
+eco2-floorplan:
+	@$(MAKE) --no-print-directory grade-floorplan $(ECO2_FLOORPLAN_OVERRIDES)
+
+eco2-floorplan-bad:
+	@$(MAKE) --no-print-directory grade-floorplan-bad $(ECO2_FLOORPLAN_OVERRIDES)
+
+# Map of the islands with the used spare, from the final DEF and the list
+ECO2_PICTURE := $(ECO2_RESULTS)/reports/spares.png
+
+eco2-picture:
+	@$(MAKE) --no-print-directory spares-picture SPARES_RESULTS=$(ECO2_RESULTS) SPARES_PICTURE=$(ECO2_PICTURE)
+
+# Views of release 1.4, with the spare list as it now stands, its map and the
+# list of masks to re-spin
+eco2-handoff:
+	@$(MAKE) --no-print-directory handoff GRADE=135 SPARES=1 RESULTS=$(ECO2_RESULTS) IR_VOLTAGES=$(ECO2_CHECKS)/measure
+	@$(MAKE) --no-print-directory eco2-picture
+	@cp $(ECO2_RESULTS)/spares.tsv $(ECO2_RESULTS)/handoff/$(DESIGN)_spares.tsv
+	@cp $(ECO2_PICTURE) $(ECO2_RESULTS)/handoff/$(DESIGN)_spares.png
+	@cp $(ECO2_RESULTS)/reports/mask_changes.rpt $(ECO2_RESULTS)/handoff/$(DESIGN)_masks.txt
+	@echo "handoff: spare list, its map and the masks to re-spin in $(ECO2_RESULTS)/handoff"
+
+eco2-handoff-bad:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-bad GRADE=135 SPARES=1 RESULTS=$(ECO2_RESULTS) HANDOFF_BAD=$(ECO2_CHECKS)/handoff_bad || status=1; \
+	$(MAKE) --no-print-directory model-check-bad GRADE=135 SPARES=1 RESULTS=$(ECO2_RESULTS) || status=1; \
+	exit $$status
+
+# The frozen table reads release 1.3's final DEF
+ECO2_SIGNOFF_JOBS ?= 5
+ECO2_SIGNOFF_OUT  := build/signoff/$(DESIGN)-eco2
+
+eco2-signoff:
+	@for file in $(ECO2_CONFIGURATION) $(ECO2_DESIGN) $(ECO2_BUILD)/1_synth.v $(SPARES_RESULTS)/final.def \
+	    $(ECO2_RESULTS)/final.def $(ECO2_RESULTS)/final.gds; do \
+	    test -s $$file || { echo "eco2-signoff: $$file is missing"; exit 1; }; done
+	signoff run $(ECO2_CONFIGURATION) -j $(ECO2_SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT)
+
+# The patched RTL's design and bench items, the equivalence of its
+# synthesized netlist with it and the changed-endpoint list with its bad
+# case. The list compares with the grade's synthesized netlist, which the
+# grade's branch builds first.
+ci-eco2: $(ECO2_DESIGN) ci-grade
+	@status=0; \
+	signoff run $(ECO2_CONFIGURATION) --only lock,design,bench -j 4 --out build/signoff/ci-eco2-function || status=1; \
+	$(MAKE) --no-print-directory eco2-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco2-endpoints eco2-endpoints-bad || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Release 1.4 bench on release 1.3
+# ------------------------------------------------------------------------------
+
+# Release 1.4's bench at gate level on release 1.3's final netlist, through
+# the sign-off's netlist simulation, which also runs every run on the patched
+# RTL's netlist. Release 1.3 reads the ID of grade 0, so the final netlist
+# must fail, and every error that a run prints must be an ID read. The
+# target fails if the run does not start, if a log is missing or ends without
+# a verdict, if a run of the patched netlist fails, if a failing run prints
+# any other error line, or if nothing fails.
+.PHONY: eco2-bench-release
+
+ECO2_RELEASE         := build/signoff/eco2-bench-release
+ECO2_RELEASE_LAYOUT  ?= build/$(DESIGN)_spares
+ECO2_RELEASE_STARTS  := 4
+ECO2_RELEASE_ID      := ^BENCH ERROR at [0-9.]+ ns, core cycle [0-9]+: ID( after a write)? (\(000\) )?reads [0-9a-f]{8}(, expected [0-9a-f]{8})?$$
+ECO2_RELEASE_ERROR   := ^BENCH ERROR|^BENCH FAIL|^phase [a-z_]+: FAIL|%Error|Assertion|Abort|Segmentation|[Tt]ime-?out
+ECO2_RELEASE_VERDICT := ^BENCH FAIL(: [0-9]+ errors)?$$|^phase [a-z_]+: FAIL, [0-9]+ errors$$|^\[[0-9]+\] %Error: [^ ]+: Assertion failed in knapweed_dsr_tb\.finish_run: [0-9]+ checks failed$$|^%Error: [^ ]+: Verilog \$$stop$$|^Aborting\.\.\.$$
+
+# Judges the run folder $(1) with $(2) runs per netlist
+define eco2_release_judge
+status=0; failing=0; \
+for netlist in synth final; do \
+    count=$$(ls $(1)/gatesim/$$netlist/run.*.log 2>/dev/null | wc -l); \
+    [ $$count -eq $(2) ] || { echo "eco2-bench-release: $$count run logs on the $$netlist netlist, expected $(2)"; status=1; }; \
+    for log in $(1)/gatesim/$$netlist/run.*.log; do \
+        [ -e $$log ] || continue; \
+        run=$$netlist/$$(basename $$log .log | sed 's/^run\.//'); \
+        if ! grep -qE '$(ECO2_RELEASE_ERROR)' $$log; then \
+            grep -qx 'BENCH PASS' $$log || { echo "eco2-bench-release: $$run ended without a verdict"; status=1; }; \
+            continue; fi; \
+        if [ $$netlist = synth ]; then echo "eco2-bench-release: $$run failed on the patched netlist"; status=1; fi; \
+        failing=$$((failing + 1)); \
+        grep -qx 'BENCH FAIL' $$log || { echo "eco2-bench-release: $$run failed without a bench verdict"; status=1; }; \
+        other=$$(grep -E '$(ECO2_RELEASE_ERROR)' $$log | grep -vE '$(ECO2_RELEASE_ID)' | grep -vE '$(ECO2_RELEASE_VERDICT)'); \
+        [ -z "$$other" ] || { echo "$$other" | head -n 5; echo "eco2-bench-release: $$run failed on more than the ID"; status=1; }; \
+        reads=$$(grep -cE '$(ECO2_RELEASE_ID)' $$log); \
+        errors=$$(sed -n 's/^BENCH FAIL: \([0-9]*\) errors$$/\1/p' $$log); \
+        [ $$reads -gt 0 ] && [ "$$errors" = "$$reads" ] \
+            || { echo "eco2-bench-release: $$run counts $${errors:-no} errors against $$reads ID reads"; status=1; }; \
+        echo "eco2-bench-release: $$run: $$(grep -E '$(ECO2_RELEASE_ID)' $$log | head -n 1 | sed 's/^BENCH ERROR at [^:]*: //')"; \
+    done; \
+done; \
+[ $$failing -gt 0 ] || { echo "eco2-bench-release: no run failed on release 1.3"; status=1; }; \
+[ $$status -eq 0 ]
+endef
+
+eco2-bench-release: $(ECO2_DESIGN) $(ECO2_BUILD)/1_synth.v
+	@test -s $(ECO2_RELEASE_LAYOUT)/final.def || { echo "eco2-bench-release: no layout at $(ECO2_RELEASE_LAYOUT)"; exit 1; }
+	@echo "eco2-bench-release: release 1.4's bench at gate level on $(ECO2_RELEASE_LAYOUT)"
+	@signoff run signoff/$(DESIGN)_$(ECO2).toml --only gatesim -D layout=$(ECO2_RELEASE_LAYOUT) -j 4 --out $(ECO2_RELEASE) \
+	    > $(ECO2_RELEASE).log 2>&1; code=$$?; \
+	grep -E '^(PASS|FAIL|ERROR) |^SIGNOFF' $(ECO2_RELEASE).log | cut -c 1-160; \
+	[ $$code -eq 1 ] && grep -qE '^FAIL +gatesim ' $(ECO2_RELEASE).log \
+	    || { tail -n 5 $(ECO2_RELEASE).log; echo "eco2-bench-release: the gate-level run did not fail as a bench (exit $$code)"; exit 1; }
+	@runs=$$($(PYTHON_EXE) -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO2_DESIGN)) \
+	    || { echo "eco2-bench-release: no bench runs in $(ECO2_DESIGN)"; exit 1; }; \
+	$(call eco2_release_judge,$(ECO2_RELEASE),$$((runs * $(ECO2_RELEASE_STARTS))))
+	@echo "eco2-bench-release: failed as expected, on the ID alone"
+
+# ------------------------------------------------------------------------------
+# Masks to re-spin
+# ------------------------------------------------------------------------------
+
+# Per-layer XOR of two GDS files, flattened from their top cells, with the
+# kit's layer names. Metal1 to Metal4 and Via1 to Via3 may change, Metal5 and
+# Via4 only when MASK_ALLOW names them (comma-separated), and no other layer.
+# The report ends with the masks to re-spin.
+.PHONY: mask-changes mask-changes-bad
+
+MASK_BEFORE ?= $(SPARES_RESULTS)/final.gds
+MASK_AFTER  ?= $(ECO2_RESULTS)/final.gds
+MASK_ALLOW  ?=
+MASK_REPORT ?= $(ECO2_RESULTS)/reports/mask_changes.rpt
+MASK_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+mask-changes: flow/mask_changes.py
+	@mkdir -p $(dir $(MASK_REPORT))
+	@echo "mask-changes: $(MASK_BEFORE) against $(MASK_AFTER), allowed '$(MASK_ALLOW)'"
+	@$(PYTHON_EXE) flow/mask_changes.py --before $(MASK_BEFORE) --after $(MASK_AFTER) --layers $(MASK_LAYERS) \
+	    --allow "$(MASK_ALLOW)" --threads $(NUM_THREADS) --out $(MASK_REPORT) > $(MASK_REPORT).log 2>&1; status=$$?; \
+	grep -E '^(masks|fault): |^mask-changes: (PASS|FAIL|[0-9]+ layers)' $(MASK_REPORT).log; \
+	[ $$status -eq 0 ] || grep -q '^mask-changes: FAIL' $(MASK_REPORT).log || tail -n 20 $(MASK_REPORT).log; \
+	exit $$status
+
+# Copies of MASK_BEFORE with one 2 um square each must fail on that layer
+# alone: TopMetal1 and Activ with Metal5 and Via4 allowed, Metal5 with
+# nothing allowed, and layer 255/99, which the kit does not name
+MASK_BAD       ?= build/mask_changes_bad
+MASK_BAD_CASE  := tests/cases/mask_changes_bad.py
+MASK_BAD_CASES := topmetal1:Metal5,Via4:126/0 activ:Metal5,Via4:1/0 metal5::67/0 unmapped:Metal5,Via4:255/99
+
+mask-changes-bad: $(MASK_BAD_CASE) flow/mask_changes.py
+	@rm -rf $(MASK_BAD)
+	@$(PYTHON_EXE) $(MASK_BAD_CASE) $(MASK_BEFORE) $(MASK_BAD)
+	@for case in $(MASK_BAD_CASES); do \
+	    IFS=: read name allow layer <<< "$$case"; \
+	    if $(MAKE) --no-print-directory mask-changes MASK_AFTER=$(MASK_BAD)/$$name.gds MASK_ALLOW=$$allow \
+	        MASK_REPORT=$(MASK_BAD)/$$name.rpt > $(MASK_BAD)/$$name.log 2>&1; then \
+	        cat $(MASK_BAD)/$$name.log; echo "mask-changes-bad: $$name.gds passed"; exit 1; fi; \
+	    grep -q '^mask-changes: FAIL' $(MASK_BAD)/$$name.rpt \
+	        || { cat $(MASK_BAD)/$$name.log; echo "mask-changes-bad: $$name.gds stopped before its report"; exit 1; }; \
+	    grep '^fault: ' $(MASK_BAD)/$$name.rpt; \
+	    [ "$$(grep -c '^fault: ' $(MASK_BAD)/$$name.rpt)" -eq 1 ] && grep -q "^fault: $$layer " $(MASK_BAD)/$$name.rpt \
+	        || { echo "mask-changes-bad: $$name.gds did not fail on $$layer alone"; exit 1; }; \
+	    echo "mask-changes-bad: $$name.gds failed as expected on $$layer"; done
+	@echo "mask-changes-bad: failed as expected on TopMetal1, Activ, Metal5 not allowed and an unnamed layer"
+
+# Metal5 and Via4 may change only where a touched net had wires there in
+# release 1.3, as the stage's net list gives
+ECO2_MASK_ALLOW = $(shell awk '$$1 == "touched" && $$4 == "start" { count = split($$5, layer, ","); \
+    for (i = 1; i <= count; i++) { sub(/_.*/, "", layer[i]); if (layer[i] == "Metal5" || layer[i] == "Via4") allow[layer[i]] = 1 } } \
+    END { for (name in allow) { printf "%s%s", separator, name; separator = "," } }' $(ECO2_RESULTS)/eco_metal_nets.txt)
+
+eco2-masks:
+	@test -s $(ECO2_RESULTS)/eco_metal_nets.txt || { echo "eco2-masks: no net list in $(ECO2_RESULTS)"; exit 1; }
+	@$(MAKE) --no-print-directory mask-changes MASK_BEFORE=$(ECO2_START)/final.gds MASK_AFTER=$(ECO2_RESULTS)/final.gds \
+	    MASK_ALLOW='$(ECO2_MASK_ALLOW)' MASK_REPORT=$(ECO2_RESULTS)/reports/mask_changes.rpt
