@@ -766,3 +766,95 @@ Each finding is listed below with what was changed or why it stays open.
      - None. Section 13 states what the islands are for.
      - Specification, section 13.
      - listed open
+
+V1 to V5 come from the review of release 1.4, which gives the 135 MHz grade
+its own ID by a metal-only change on release 1.3's layout (Knapweed-DSR
+Specification, section 14). They are listed below in the same way. A
+finding that no run has judged yet is open until the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - V1
+     - Release 1.1's source step applies every ``eco/*.patch`` in name
+       order, and releases 1.2 and 1.3 are synthesized from its copy. A
+       grade ID patch in ``eco/`` would either give the 115 MHz grade
+       0x4B44_1212, so that release 1.1's changed-endpoint list meets
+       ``hrdata[12]`` and its ECO stops, or fail to apply to the 0x01
+       context. The bench patch would do the same to release 1.1's bench,
+       and releases 1.1 to 1.3, with the start of release 1.4, would fail.
+     - high
+     - The grade's patches stand in ``eco/grade_id/``, which the wildcard
+       does not match, and make applies them to a copy of release 1.1's
+       patched sources in ``build/eco2/src`` (Knapweed-DSR Specification,
+       section 14.2).
+     - Releases 1.0 to 1.3 rebuilt equal to their checksums in the release
+       run, release 1.1's changed-endpoint list unchanged, and ``make
+       eco2-endpoints`` with its bad case ``eco2-endpoints-bad``.
+     - open until the release run
+   * - V2
+     - A bench test for the surviving mutant of bit 21 of the flag count
+       needs over 2,097,152 flagged pixels in one frame, about 54 s of
+       simulation, against the bench's 40 s budget and its twelve runs,
+       all in use. Gate-level and mutant runs would repeat it, so sign-off's
+       bench and CI would time out.
+     - high
+     - None in the sign-off bench. The mutant stays listed, and ``make
+       bench-flooded`` runs on release 1.4's patched RTL as an own check.
+     - The bench and mutant items of release 1.4's sign-off within budget,
+       and ``make bench-flooded`` on the patched RTL in the release run.
+     - open until the release run
+   * - V3
+     - The checksum step ran after release 1.2's rebuild and release 1.1's
+       ECO only, so release 1.3's sums would be checked before its DEF
+       exists in a clean checkout, or on the last run's files in a reused
+       folder. Release 1.4 could then start from a rebuilt release 1.3 that
+       no step proved equal to the released one, so ``base_layers`` could
+       pass against a base not on the wafers, and the change list's net
+       names could point elsewhere.
+     - medium
+     - Release 1.3's netlist, DEF and zeroed GDS sums are checked in a step
+       after its rebuild, and release 1.4's stage starts only after that
+       step has passed and stops on a start that differs from the sums
+       (Knapweed-DSR Specification, sections 14.4 and 14.6).
+     - The step order and checksum step of the release run, and the
+       stage's bad case with a changed start.
+     - open until the release run
+   * - V4
+     - Keeping the new wires below Metal5 by the router's layer range fails
+       on a routed database, where lowering the top layer stops at the old
+       guides, and the router moves neighbouring nets and clock trunks
+       whatever their wire type. A stage that fails when any other net
+       changes then has no way through.
+     - medium
+     - The touched nets are routed in a scratch session read from release
+       1.3's DEF, with every other net held as special wiring and Metal4 as
+       their top layer, and their wiring is spliced into the patched DEF,
+       from which the final database is read (Knapweed-DSR Specification,
+       section 14.4).
+     - The stage's report of changed nets, with none outside the change
+       list, and its per-layer comparison, and sign-off's frozen check with
+       the base layers and the kept routing layers.
+     - open until the release run
+   * - V5
+     - Release 1.4's sign-off would start beside those of releases 1.0 and
+       1.1 at their peak of about 20 GB each, with kit DRC and own checks,
+       about 72 GB against the machine's 47 GB, because release 1.3's
+       memory gate counted only releases 1.0 to 1.2.
+     - medium
+     - Release 1.4's sign-off waits for memory like release 1.3's, and
+       each counts the other, so no more than two sign-offs run at their
+       peak. The run time is restated as about 2 h 10 min to 2 h 30 min
+       (Knapweed-DSR Specification, section 14.6).
+     - The release run's step table with start times, and its wall time.
+     - open until the release run
+
+Findings of a later review of release 1.4 are numbered from W1 and follow
+this table in the same layout.

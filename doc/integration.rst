@@ -589,3 +589,78 @@ changed database, which the hand-off target has not yet been run on
 (Knapweed-DSR Design Review, row U8). A changed block is signed off in full
 before the chip takes it, because the stage itself judges no timing. The spare list in the hand-off gives, for each spare, its place
 and pins, so that the chip team can see what the islands still hold.
+
+12  Release 1.4
+===============
+
+Release 1.4 is release 1.3's routed layout with one metal-only change that
+gives the 135 MHz grade an ID of its own (Knapweed-DSR Specification,
+section 14). A spare XOR2 of the island at the top of the channel between
+the first two macros of the south SRAM row sets bit 12 of ``hrdata`` when
+``ID`` is read. Function, clocks and limits are release 1.3's in every
+other respect, and the block takes release 1.3's place in the chip without
+a change of floorplan.
+
+The items that the chip sees are compared below.
+
+=============================  ========================  ====================================
+Item                           Release 1.3               Release 1.4
+=============================  ========================  ====================================
+outline, pins, pin order,      release 1.1's             the same, held by the frozen check
+supply taps
+abstract (LEF)                 release 1.1's size, pins  the same size, pins and taps, with
+                               and taps                  TopMetal2 free for the chip
+cells and their places         35,797 standard cells     the same, held by the frozen check;
+                               (run 09)                  one spare XOR2 now in use
+scan chains                    16, 249 to 250 flops      the same chains and order
+clock trees, power grid        release 1.3's             the same
+timing models                  func, shift and capture   the same apart from the paths to
+                               at slow and fast          ``hrdata[12]``
+ID                             0x4B44_0212               0x4B44_1212
+masks                          full set                  metal masks only, listed in the
+                                                         release record
+=============================  ========================  ====================================
+
+12.1  Masks to Re-spin
+----------------------
+
+Only metal masks are made again. The layers that change are found by a
+per-layer comparison of release 1.3's and release 1.4's GDS, which holds
+them to the rules of Knapweed-DSR Specification, section 14.4. The touched
+nets are routed with Metal4 as their top layer, so the list is expected to
+hold at most Metal1 to Metal4 with Via1 to Via3. The list measured in the
+release run is given in the release record and handed over with the views.
+Every other mask, the base layers, Via4, Metal5 and the top metals
+included, is release 1.3's.
+
+12.2  What Software Reads
+-------------------------
+
+Release 1.4 reads ``ID`` as 0x4B44_1212. Software that must know the grade
+reads the speed grade field, bits [15:12], which is 1 for the 135 MHz grade
+and 0 for the 115 MHz grade. Releases 1.2 and 1.3 read 0x4B44_0212, grade 0,
+although they run at 135 MHz, so a chip that still carries either must take
+the grade from elsewhere. The function revision, bits [11:8], reads 2 in
+both grades. Knapweed-DSR Interface, section 7.2, lists the ID of every
+release.
+
+12.3  Hand-off of Release 1.4
+-----------------------------
+
+The hand-off views of release 1.4 are those of release 1.3 (section 11),
+written from release 1.4's database in ``build/knapweed_dsr_eco2`` and read
+back as in section 7, the model check included. They are the GDS, the
+abstract, the Liberty models of the three modes at the slow and fast
+corners, both netlists, both SPEF files, the constraints by mode, both IR
+reports and the spare list with its map, which now shows the used XOR2 as
+used. The list of masks to re-spin is added. The sign-off configuration of
+release 1.4 is ``signoff/knapweed_dsr_eco2.toml``.
+
+A chip built with release 1.3 changes to release 1.4 by replacing the
+block's views and the listed masks. The clock trees are unchanged, so the
+insertion delays of section 11 hold and the chip's registers need no new
+balance. The chains are unchanged too, but the test patterns are generated
+again from release 1.4's netlist, because the expected value of
+``hrdata[12]`` differs whenever the data-phase address holds ``ID``. The
+chip's timing is run again with release 1.4's models, whose changed arcs
+are those to ``hrdata[12]``.

@@ -50,8 +50,8 @@ core_rst_n, fabric_rst_n                      in   1, 1             async       
 3.1  Clocks and Modes
 ---------------------
 
-``core_clk`` runs at 115 MHz (8.695 ns), or at 135 MHz (7.407 ns) in release
-1.2, and ``fabric_clk`` at 50 MHz, with no phase relation between them.
+``core_clk`` runs at 115 MHz (8.695 ns), or at 135 MHz (7.407 ns) in releases
+1.2 to 1.4, and ``fabric_clk`` at 50 MHz, with no phase relation between them.
 ``scan_clk[3:0]`` are used only in the test modes. The modes are selected as
 follows, and ``scan_mode`` must not change while any clock runs.
 
@@ -342,7 +342,8 @@ The registers are listed below. Reset values are those after a fabric reset.
 ======  ==============  ====  ===========  ====================================
 Offset  Name            Type  Reset        Fields
 ======  ==============  ====  ===========  ====================================
-0x000   ID              RO    0x4B44_0212  [31:16] 0x4B44, [15:8] version 0x02,
+0x000   ID              RO    by release   [31:16] 0x4B44, [15:12] speed grade,
+                                           [11:8] function revision,
                                            [7:0] MEDIAN_TAPS
 0x004   CONTROL         RW    0x0          [1:0] WINDOW, 0 or 3 automatic,
                                            1 force 3x3, 2 force 5x5
@@ -368,8 +369,23 @@ Offset  Name            Type  Reset        Fields
                                            frame is 5x5
 ======  ==============  ====  ===========  ====================================
 
-The ID reads 0x4B44_020E with 14 taps and 0x4B44_020A with 10. Release 1.0
-reads version 0x01 (section 9).
+The speed grade is 0 for 115 MHz and 1 for 135 MHz, and the function
+revision is 1 for release 1.0's function and 2 for release 1.1's. The ID of
+each release with 18 taps is listed below. With 14 taps the low byte reads
+0x0E, and with 10 taps 0x0A.
+
+========  ==========  ===========  ==============================================
+Release   Core clock  ID           Fields
+========  ==========  ===========  ==============================================
+1.0       115 MHz     0x4B44_0112  grade 0, revision 1
+1.1       115 MHz     0x4B44_0212  grade 0, revision 2
+1.2, 1.3  135 MHz     0x4B44_0212  grade 0, revision 2, although the core runs at
+                                   135 MHz
+1.4       135 MHz     0x4B44_1212  grade 1, revision 2
+========  ==========  ===========  ==============================================
+
+Software can tell the grades apart by the grade field from release 1.4 on.
+Releases 1.2 and 1.3 cannot be told from release 1.1 by the block.
 
 7.3  Configuration and Status Timing
 ------------------------------------
@@ -496,9 +512,9 @@ accept either outcome.
 ===========================
 
 Release 1.1 differs from release 1.0 in the status registers and the ID
-alone. Ports, pins, timing and every other function are unchanged. Release
-1.2 has release 1.1's function, registers and ID, with ``core_clk`` at
-135 MHz. The changes of release 1.1 are listed below.
+alone. Ports, pins, timing and every other function are unchanged. Releases
+1.2 and 1.3 have release 1.1's function, registers and ID, with ``core_clk``
+at 135 MHz. The changes of release 1.1 are listed below.
 
 ======================  ==================================  ==================================
 Item                    Release 1.0                         Release 1.1
@@ -511,4 +527,16 @@ ERROR_COUNT bound       only after the next completed       128 ``core_clk`` cyc
 Frame fields after a    last frame before the reset         0 until the first frame after the
 core reset                                                  reset completes
 ID                      0x4B44_0112                         0x4B44_0212
+======================  ==================================  ==================================
+
+Release 1.4 differs from release 1.3 in the ID alone. Its version byte is
+read as two fields, and the 135 MHz grade reads grade 1, as listed below.
+Section 7.2 gives the ID of every release.
+
+======================  ==================================  ==================================
+Item                    Release 1.3                         Release 1.4
+======================  ==================================  ==================================
+ID                      0x4B44_0212                         0x4B44_1212
+ID bits [15:8]          version 0x02                        [15:12] speed grade 1,
+                                                            [11:8] function revision 2
 ======================  ==================================  ==================================

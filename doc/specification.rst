@@ -19,7 +19,8 @@ of the compensated neighbourhood. One pixel is accepted in every cycle of the
 AHB-Lite port on the 50 MHz fabric clock holds the configuration and status.
 Release 1.2 is a speed grade of the same design with a 135 MHz core clock
 (section 12), and release 1.3 is that grade laid out again with spare cells
-for changes in the metal layers alone (section 13).
+for changes in the metal layers alone (section 13). Release 1.4 gives the
+grade an ID of its own by such a change (section 14).
 
 The block is implemented flat as one level, ``knapweed_dsr``, on IHP SG13G2.
 It contains 11 two-port SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist``) and about
@@ -953,3 +954,189 @@ the older releases. Its sign-off waits until two
 of the other three have ended, or one has and memory has stayed free. The
 whole run took 1 h 46 min in run 09 (Knapweed-DSR Design Review, row T4). The figures of release 1.3 are given in the README and its
 release record.
+
+14  Grade ID by Metal-only ECO (Release 1.4)
+============================================
+
+Releases 1.1 to 1.3 all read ``ID`` as 0x4B44_0212, so software cannot tell
+the 115 MHz grade from the 135 MHz grade. Release 1.4 is release 1.3's
+routed layout with one metal-only change, made with one spare XOR2, that
+gives the 135 MHz grade an ID of its own. Its function, clocks, limits,
+outline, pins, pin order, supply taps and abstract are release 1.3's, and so
+are its cells and their places, the scan chains, the clock trees and the
+power grid. It drops into release 1.3's place in the chip, and only metal
+masks are made again.
+
+14.1  Grade and Revision Fields
+-------------------------------
+
+The version byte of ``ID`` becomes two fields. Bits [15:12] hold the speed
+grade (0 for 115 MHz, 1 for 135 MHz) and bits [11:8] the function revision,
+which is 2 for release 1.1's function. The 115 MHz grade keeps 0x4B44_0212,
+which already reads grade 0 and revision 2, so releases 1.0 and 1.1 are not
+changed. The value of every release is given in Knapweed-DSR Interface,
+section 7.2.
+
+Only bit 12 of the read data changes. ``hrdata`` is a combinational case on
+the registered data-phase address, and bit 30 is 1 only when ``ID`` is
+addressed, because ``THRESHOLDS``, the widest other register, ends at bit
+29. Bit 12 of the old ``ID`` is 0, so the new bit 12 is the old bit 12
+XOR the net of bit 30, which is the same as their OR. No flop is added, so
+chain lengths, stagger and capture alignment stay as they are. The new gate
+sits on a ``fabric_clk`` path to an AHB output, which is timed against the
+11 ns AHB port budget.
+
+14.2  RTL Patch and Changed Endpoints
+-------------------------------------
+
+The grade's value is set by ``eco/grade_id/rtl.patch``, which gives
+``ID_GRADE`` = 1 and ``ID_REVISION`` = 2, and the bench patch
+``eco/grade_id/tb.patch`` makes the bench expect 0x4B44_1212. Release 1.1's
+source step applies every ``eco/*.patch`` to its copy, and releases 1.2 and
+1.3 are synthesized from that copy. The grade's patches therefore stand in
+a folder that this pattern does not match (Knapweed-DSR Design Review, row
+V1). make copies release 1.1's patched sources to ``build/eco2/src`` and
+applies the patches of ``eco/grade_id/`` there, so releases 1.0 to 1.3 never
+see them.
+
+The patched copy is synthesized at 7.407 ns with the release's synthesis
+script into ``build/eco2/1_synth.v`` (``make eco2-synth``), and ``make
+eco2-equivalence`` proves that netlist equal to its RTL. ``make
+eco2-endpoints`` compares release 1.2's synthesized netlist, which release
+1.3 lays out, with the patched one. The changed endpoints must equal the
+committed ``eco/grade_id/changed_endpoints.txt``, which names ``hrdata[12]``
+alone, or the target names each point gained or missed and writes no list.
+Its bad case, ``make eco2-endpoints-bad``, inverts ``hrdata[13]`` in a copy
+of the patched netlist and must fail on exactly that point. The comparison
+shows the scope of the patch. That the layout carries it is proved by
+sign-off's equivalence with the patched netlist (section 14.6).
+
+14.3  Change List
+-----------------
+
+The change uses the XOR2 of island ``mouth_b_0``, at the top of the channel
+between the first two macros of the south SRAM row. The island stands at
+(787.68, 257.04) um and its XOR2 at (805.44, 257.04) um. The ``hrdata``
+ports lie on the south edge at the foot of that channel, about 230 um below
+the island, and no island is nearer to them (``grid_b_0_04`` is 288 um away
+and ``unit_registers`` 302 um).
+
+Both inputs of the XOR2 are taken at the port side, from the nets that feed
+the ports' last cells. Taken at the register file's island, they would
+reroute the two 370 um decode and read nets, which have Metal5 wires in
+release 1.3, and change the Metal5 and Via4 masks. At the ports every
+touched net stays short and below Metal5. The change list
+(``eco/grade_id/changes.txt``) holds the lines below. Besides the lines of
+section 13.5, it uses two that only check the start. ``on INSTANCE/PIN NET``
+requires that the pin sits on that net, and ``chain NET PORT`` that the net
+reaches the output port through buffers and delay cells alone. They hold
+the names, which the tools made, to the function that the change needs.
+
+=====================================================  ============================================
+Line                                                   Purpose
+=====================================================  ============================================
+``chain net12865 hrdata[30]``                          the bit 30 net, at the port side
+``chain net17850 hrdata[12]``                          the old bit 12 net, at the port side
+``on output12889/A net12865``                          port cell of ``hrdata[30]``
+``on output12869/A net17850``                          port cell of ``hrdata[12]``
+``net eco_id_bit_12``                                  new bit 12 of the read data
+``connect spare_mouth_b_0_xor2_0/A net17850``          old bit 12, the output of hold buffer
+                                                       ``hold17892``, which feeds the port cell
+                                                       ``output12869`` of ``hrdata[12]``
+``connect spare_mouth_b_0_xor2_0/B net12865``          bit 30, the output of buffer
+                                                       ``rebuffer5946``, which feeds the port cell
+                                                       ``output12889`` of ``hrdata[30]``
+``connect spare_mouth_b_0_xor2_0/X eco_id_bit_12``     output of the XOR2
+``move output12869/A eco_id_bit_12``                   the port cell, a delay cell, moves onto
+                                                       the new net
+=====================================================  ============================================
+
+The port cell of ``hrdata[12]``, its first cell counted from the pin, stays
+in place. The island's tie net ``spare_mouth_b_0_low_0`` loses the two XOR2
+inputs, so the change touches ``eco_id_bit_12``, ``net17850``,
+``net12865`` and ``spare_mouth_b_0_low_0``. The names are those of release
+1.3's final netlist, which the stage checks against its sums before it reads
+them (section 14.4).
+
+14.4  Metal-only Stage of Release 1.4
+-------------------------------------
+
+``make GRADE=135 SPARES=1 eco2`` runs the metal-only stage
+(``flow/eco_metal.tcl``) on release 1.3's final layout and writes release
+1.4 into ``build/knapweed_dsr_eco2``. It goes through the steps below and
+stops at the first that fails.
+
+1. Release 1.3's netlist, DEF and zeroed GDS must equal their committed
+   sums, so the change is never made on a base other than the released one
+   (Knapweed-DSR Design Review, row V3). A changed start must stop it.
+2. Each ``chain`` and ``on`` line of the list must hold, so a list
+   written on another layout stops here.
+3. The pin changes are made in a scratch session read from release 1.3's
+   DEF, in which every other net is made special and its shapes become
+   special wiring. The touched nets are routed there with Metal4 as their
+   top layer. On a routed database the router moves neighbouring nets and
+   clock trunks whatever their wire type, and lowering its top layer there
+   stops at the old guides, so the change is not routed in place (row V4).
+4. The touched nets' wiring is spliced into release 1.3's DEF, which gives
+   the patched DEF, and the final database is read from it.
+5. The stage fails if any net outside the change list has different wires,
+   and if a tie net's loads differ from the spare list, so a design pin
+   moved onto a spare tie is caught (rows U9 and U10). Each check has a bad
+   case.
+6. The changed paths are timed in every mode at both corners under the
+   flow's margins, and a negative slack fails the stage (row U3).
+7. The stage writes the database, DEF, netlist, SPEF and GDS, and the spare
+   list as it now stands, with the XOR2 shown as used.
+
+A per-layer XOR of release 1.3's and release 1.4's GDS then lists the layers
+whose shapes differ. These are the masks to re-spin, and the comparison
+fails on a change outside the rules below.
+
+=====================================  ============================================
+Layers                                 Rule
+=====================================  ============================================
+base layers, contacts included         never change
+Metal1 to Metal4, Via1 to Via3         may change
+Via4 and Metal5                        change only where a touched net had wires
+                                       there in release 1.3
+TopVia1, TopMetal1, TopVia2,           never change
+TopMetal2
+=====================================  ============================================
+
+14.5  Own Checks and Hand-off
+-----------------------------
+
+Every own check of release 1.3 runs on release 1.4's layout. These are the
+scan simulation through the 16 chains on the final netlist, the four-state
+reset check, chain lengths, stagger and capture alignment at both RC
+corners, the hold-buffer share, static IR drop at 1.25 times the workload
+at 7.407 ns and shift at 50 MHz, utilization, taps, the floorplan check and
+the spare check, with the used spares shown as used. ``make bench-flooded``
+runs on the patched RTL, and the kit's DRC runs with the SRAM layouts
+inside. The hand-off has every view of release 1.3's, written from release
+1.4's database and read back, and the list of masks to re-spin.
+
+14.6  Building and Signing Off Release 1.4
+------------------------------------------
+
+Sign-off uses ``signoff/knapweed_dsr_eco2.toml`` (``knapweed_dsr-eco2``)
+with the locked limits of the grade. Its ``files.synth`` is the patched
+netlist, so equivalence proves the change, and the bench runs on the
+patched RTL and on the final netlist. The frozen table starts from release
+1.3's final DEF. It keeps the base layers, ports, pins, pin order and
+outline, and the routing layers that the per-layer comparison finds
+unchanged (Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2). Its
+goals bound cells added, removed, resized and moved at 0 and nets rerouted
+at 5.
+
+``make signoff`` builds and signs off releases 1.0 to 1.4. Release 1.3's
+netlist, DEF and zeroed GDS sums join the checksum files, and a step after
+release 1.3's rebuild checks them, which release 1.4's stage waits for (row
+V3). Release 1.4's sign-off waits for memory like release 1.3's, and each
+counts the other, so no more than two sign-offs run at their peak (row V5).
+The whole run is expected to take about 2 h 10 min to 2 h 30 min.
+
+Rows U1, U2, U5 and U12 stay open, because each needs new base layers.
+The surviving mutant of bit 21 of the flag count also stays listed. It needs
+over 2.1 million flagged pixels in one frame, far beyond the sign-off
+bench's time budget, and ``make bench-flooded`` catches it (row V2).
