@@ -770,7 +770,11 @@ Each finding is listed below with what was changed or why it stays open.
 V1 to V5 come from the review of release 1.4, which gives the 135 MHz grade
 its own ID by a metal-only change on release 1.3's layout (Knapweed-DSR
 Specification, section 14). They are listed below in the same way. A
-finding that no run has judged yet is open until the release run.
+finding that no run has judged yet is open until the release run. Release
+1.4's stage also takes up rows U3, U9 and U10 with a timing check, a
+net-by-net comparison and a check of the tie loads (Knapweed-DSR
+Specification, section 14.4), and their status above is kept until the
+release run has judged them.
 
 .. list-table::
    :header-rows: 1
@@ -795,9 +799,10 @@ finding that no run has judged yet is open until the release run.
        does not match, and make applies them to a copy of release 1.1's
        patched sources in ``build/eco2/src`` (Knapweed-DSR Specification,
        section 14.2).
-     - Releases 1.0 to 1.3 rebuilt equal to their checksums in the release
-       run, release 1.1's changed-endpoint list unchanged, and ``make
-       eco2-endpoints`` with its bad case ``eco2-endpoints-bad``.
+     - ``make release-checksums`` and ``make spares-checksums`` on
+       releases 1.0 to 1.3 rebuilt in the release run, release 1.1's
+       changed-endpoint list unchanged, and ``make eco2-endpoints`` with
+       its bad case ``eco2-endpoints-bad``.
      - open until the release run
    * - V2
      - A bench test for the surviving mutant of bit 21 of the flag count
@@ -824,8 +829,9 @@ finding that no run has judged yet is open until the release run.
        after its rebuild, and release 1.4's stage starts only after that
        step has passed and stops on a start that differs from the sums
        (Knapweed-DSR Specification, sections 14.4 and 14.6).
-     - The step order and checksum step of the release run, and the
-       stage's bad case with a changed start.
+     - The step order of the release run with ``make spares-checksums``,
+       and ``make eco2-start-bad``, in which a start DEF with one
+       coordinate moved by 5 nm must stop the stage.
      - open until the release run
    * - V4
      - Keeping the new wires below Metal5 by the router's layer range fails
@@ -839,8 +845,9 @@ finding that no run has judged yet is open until the release run.
        their top layer, and their wiring is spliced into the patched DEF,
        from which the final database is read (Knapweed-DSR Specification,
        section 14.4).
-     - The stage's report of changed nets, with none outside the change
-       list, and its per-layer comparison, and sign-off's frozen check with
+     - The stage's net-by-net comparison of the final DEF with release
+       1.3's and its bad case ``make eco2-wires-bad``, the per-layer
+       comparison of the two GDS files, and sign-off's frozen check with
        the base layers and the kept routing layers.
      - open until the release run
    * - V5

@@ -610,8 +610,8 @@ outline, pins, pin order,      release 1.1's             the same, held by the f
 supply taps
 abstract (LEF)                 release 1.1's size, pins  the same size, pins and taps, with
                                and taps                  TopMetal2 free for the chip
-cells and their places         35,797 standard cells     the same, held by the frozen check;
-                               (run 09)                  one spare XOR2 now in use
+cells and their places         35,797 standard cells     the same, held by the frozen check,
+                               (run 09)                  with one spare XOR2 in use
 scan chains                    16, 249 to 250 flops      the same chains and order
 clock trees, power grid        release 1.3's             the same
 timing models                  func, shift and capture   the same apart from the paths to
@@ -652,8 +652,8 @@ written from release 1.4's database in ``build/knapweed_dsr_eco2`` and read
 back as in section 7, the model check included. They are the GDS, the
 abstract, the Liberty models of the three modes at the slow and fast
 corners, both netlists, both SPEF files, the constraints by mode, both IR
-reports and the spare list with its map, which now shows the used XOR2 as
-used. The list of masks to re-spin is added. The sign-off configuration of
+reports and the spare list as it now stands, with its map. The list of
+masks to re-spin is added. The sign-off configuration of
 release 1.4 is ``signoff/knapweed_dsr_eco2.toml``.
 
 A chip built with release 1.3 changes to release 1.4 by replacing the
@@ -661,6 +661,7 @@ block's views and the listed masks. The clock trees are unchanged, so the
 insertion delays of section 11 hold and the chip's registers need no new
 balance. The chains are unchanged too, but the test patterns are generated
 again from release 1.4's netlist, because the expected value of
-``hrdata[12]`` differs whenever the data-phase address holds ``ID``. The
+``hrdata[12]`` differs whenever the data-phase address holds 0, the offset
+of ``ID``. The
 chip's timing is run again with release 1.4's models, whose changed arcs
 are those to ``hrdata[12]``.

@@ -982,9 +982,7 @@ the registered data-phase address, and bit 30 is 1 only when ``ID`` is
 addressed, because ``THRESHOLDS``, the widest other register, ends at bit
 29. Bit 12 of the old ``ID`` is 0, so the new bit 12 is the old bit 12
 XOR the net of bit 30, which is the same as their OR. No flop is added, so
-chain lengths, stagger and capture alignment stay as they are. The new gate
-sits on a ``fabric_clk`` path to an AHB output, which is timed against the
-11 ns AHB port budget.
+chain lengths, stagger and capture alignment stay as they are.
 
 14.2  RTL Patch and Changed Endpoints
 -------------------------------------
@@ -1061,32 +1059,45 @@ them (section 14.4).
 14.4  Metal-only Stage of Release 1.4
 -------------------------------------
 
-``make GRADE=135 SPARES=1 eco2`` runs the metal-only stage
-(``flow/eco_metal.tcl``) on release 1.3's final layout and writes release
-1.4 into ``build/knapweed_dsr_eco2``. It goes through the steps below and
-stops at the first that fails.
+``make GRADE=135 SPARES=1 eco2`` makes the change on release 1.3's final
+layout and writes release 1.4 into ``build/knapweed_dsr_eco2``. It goes
+through the steps below and stops at the first that fails.
 
 1. Release 1.3's netlist, DEF and zeroed GDS must equal their committed
    sums, so the change is never made on a base other than the released one
-   (Knapweed-DSR Design Review, row V3). A changed start must stop it.
-2. Each ``chain`` and ``on`` line of the list must hold, so a list
-   written on another layout stops here.
-3. The pin changes are made in a scratch session read from release 1.3's
-   DEF, in which every other net is made special and its shapes become
-   special wiring. The touched nets are routed there with Metal4 as their
-   top layer. On a routed database the router moves neighbouring nets and
-   clock trunks whatever their wire type, and lowering its top layer there
-   stops at the old guides, so the change is not routed in place (row V4).
+   (Knapweed-DSR Design Review, row V3), and ``make eco2-endpoints`` must
+   pass.
+2. The metal-only stage (``flow/eco_metal.tcl``) reads release 1.3's DEF in
+   a scratch session. Each ``chain`` and ``on`` line of the list must hold,
+   so a list traced on another layout stops here.
+3. The pin changes are made, and every net outside the change is made
+   special, with its shapes as special wiring. The touched nets are routed
+   with Metal4 as their top layer and must end with no router violation and
+   no wire above Metal4. On a routed database the router moves neighbouring
+   nets and clock trunks whatever their wire type, and lowering its top
+   layer there stops at the old guides, so the change is not routed in
+   place (row V4).
 4. The touched nets' wiring is spliced into release 1.3's DEF, which gives
    the patched DEF, and the final database is read from it.
-5. The stage fails if any net outside the change list has different wires,
-   and if a tie net's loads differ from the spare list, so a design pin
-   moved onto a spare tie is caught (rows U9 and U10). Each check has a bad
-   case.
-6. The changed paths are timed in every mode at both corners under the
-   flow's margins, and a negative slack fails the stage (row U3).
-7. The stage writes the database, DEF, netlist, SPEF and GDS, and the spare
-   list as it now stands, with the XOR2 shown as used.
+5. The final database must match the spare list as the stage rewrote it,
+   each tie net with exactly its listed loads, so a design pin moved onto a
+   spare tie is caught (row U10). Antenna faults also stop the stage. The
+   database, DEF, netlist, SPEF at both RC corners and the spare list as it
+   now stands, with the XOR2 in use, are written.
+6. The changed paths are timed through every load pin of the touched nets
+   in every mode at both corners, on extracted wires, and a slack below the
+   router's setup or hold margin fails the stage (row U3). The same pins of
+   release 1.3 are timed for comparison.
+7. The final DEF is compared net by net with release 1.3's, and any net
+   outside the change list with other wires or pins fails the stage (row
+   U9).
+8. The GDS is merged from the final DEF.
+
+``make eco2-bad`` must see the stage stop on each of four spoiled inputs: a
+start DEF with one coordinate moved by 5 nm, a change list that names the
+read net of ``hrdata[12]`` as the bit 30 net, a final layout with a net
+outside the change left unrouted, and one with a design pin on a spare tie.
+None of them may leave a layout.
 
 A per-layer XOR of release 1.3's and release 1.4's GDS then lists the layers
 whose shapes differ. These are the masks to re-spin, and the comparison
@@ -1106,35 +1117,46 @@ TopMetal2
 14.5  Own Checks and Hand-off
 -----------------------------
 
-Every own check of release 1.3 runs on release 1.4's layout. These are the
-scan simulation through the 16 chains on the final netlist, the four-state
-reset check, chain lengths, stagger and capture alignment at both RC
-corners, the hold-buffer share, static IR drop at 1.25 times the workload
-at 7.407 ns and shift at 50 MHz, utilization, taps, the floorplan check and
-the spare check, with the used spares shown as used. ``make bench-flooded``
-runs on the patched RTL, and the kit's DRC runs with the SRAM layouts
-inside. The hand-off has every view of release 1.3's, written from release
-1.4's database and read back, and the list of masks to re-spin.
+Every own check of release 1.3 runs on release 1.4's layout through ``make
+eco2-checks``. These are the scan simulation through the 16 chains on the
+final netlist, the four-state reset check, chain lengths, stagger and
+capture alignment at both RC corners, the hold-buffer share, static IR drop
+at 1.25 times the workload at 7.407 ns and shift at 50 MHz, utilization,
+taps, the floorplan check and the spare check, which shows the used spare
+as used. ``make bench-flooded`` runs on the patched RTL. The placed
+database, the chain table and the hold-cell lists that some checks read are
+copied from release 1.3, because a metal-only change alters none of them.
+``make eco2-checks-bad`` runs the bad cases of these checks with those of
+sections 14.2 and 14.4, and ``make eco2-kit-drc`` runs the kit's DRC with
+the SRAM layouts inside.
+
+``make eco2-handoff`` writes every view of release 1.3's hand-off from
+release 1.4's layout and reads it back, the model check included, and adds
+the spare list with its map and the list of masks to re-spin
+(``knapweed_dsr_masks.txt``).
 
 14.6  Building and Signing Off Release 1.4
 ------------------------------------------
 
-Sign-off uses ``signoff/knapweed_dsr_eco2.toml`` (``knapweed_dsr-eco2``)
-with the locked limits of the grade. Its ``files.synth`` is the patched
-netlist, so equivalence proves the change, and the bench runs on the
-patched RTL and on the final netlist. The frozen table starts from release
-1.3's final DEF. It keeps the base layers, ports, pins, pin order and
-outline, and the routing layers that the per-layer comparison finds
-unchanged (Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2). Its
-goals bound cells added, removed, resized and moved at 0 and nets rerouted
-at 5.
+Sign-off of release 1.4 is ``make eco2-signoff``, with
+``signoff/knapweed_dsr_eco2.toml`` (``knapweed_dsr-eco2``) and the locked
+limits of the grade. Its ``files.synth`` is the patched netlist, so
+equivalence proves the change, and the bench runs on the patched RTL and on
+the final netlist. The frozen table starts from release 1.3's final DEF. It
+keeps the base layers, ports, pins, pin order and outline, and the routing
+layers that the per-layer comparison finds unchanged (Via4, Metal5,
+TopVia1, TopMetal1, TopVia2 and TopMetal2). Its goals bound cells added,
+removed, resized and moved at 0 and nets rerouted at 5.
 
-``make signoff`` builds and signs off releases 1.0 to 1.4. Release 1.3's
-netlist, DEF and zeroed GDS sums join the checksum files, and a step after
-release 1.3's rebuild checks them, which release 1.4's stage waits for (row
-V3). Release 1.4's sign-off waits for memory like release 1.3's, and each
-counts the other, so no more than two sign-offs run at their peak (row V5).
-The whole run is expected to take about 2 h 10 min to 2 h 30 min.
+``make signoff`` builds and signs off releases 1.0 to 1.4, and runs release
+1.4's own checks, bad cases and kit DRC beside those of the older releases.
+Release 1.3's netlist, DEF and zeroed GDS sums are now in the checksum
+files. They are checked by ``make spares-checksums`` once release 1.3 has
+been rebuilt, and release 1.4's stage waits for that step (row V3). The
+sign-offs of releases 1.3 and 1.4 each start only while at most one other
+sign-off runs, or two when memory has stayed free for a while, and each
+counts the other, so no more than two run at their peak (row V5). The whole
+run is expected to take about 2 h 10 min to 2 h 30 min.
 
 Rows U1, U2, U5 and U12 stay open, because each needs new base layers.
 The surviving mutant of bit 21 of the flag count also stays listed. It needs
