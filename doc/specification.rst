@@ -997,6 +997,15 @@ V1). make copies release 1.1's patched sources to ``build/eco2/src`` and
 applies the patches of ``eco/grade_id/`` there, so releases 1.0 to 1.3 never
 see them.
 
+The bench patch also adds a phase to the sinks run, in which every inner
+pixel of one frame is checked against the latency bound after the stalling
+sinks, with ready dropped while no beat is offered. It restores the latency
+check of that run, which the bench of releases 1.1 to 1.3 lacks. ``make
+eco2-bench-release`` runs release 1.4's bench at gate level on the patched
+netlist and on release 1.3's final netlist. Every run must pass on the
+first, and on the second at least one run must fail, with ID reads as its
+only errors.
+
 The patched copy is synthesized at 7.407 ns with the release's synthesis
 script into ``build/eco2/1_synth.v`` (``make eco2-synth``), and ``make
 eco2-equivalence`` proves that netlist equal to its RTL. ``make
@@ -1099,9 +1108,13 @@ read net of ``hrdata[12]`` as the bit 30 net, a final layout with a net
 outside the change left unrouted, and one with a design pin on a spare tie.
 None of them may leave a layout.
 
-A per-layer XOR of release 1.3's and release 1.4's GDS then lists the layers
-whose shapes differ. These are the masks to re-spin, and the comparison
-fails on a change outside the rules below.
+A per-layer XOR of release 1.3's and release 1.4's GDS, flattened from
+their top cells and named by the kit's layer map, then lists the layers
+whose shapes differ (``make eco2-masks``). These are the masks to re-spin,
+and the comparison fails on a change outside the rules below or on a layer
+that the kit does not name. Its bad case, ``make mask-changes-bad``, adds a
+2 um square to copies of release 1.3's GDS on TopMetal1, Activ, Metal5 and
+an unnamed layer, and each copy must fail on its layer alone.
 
 =====================================  ============================================
 Layers                                 Rule
@@ -1126,9 +1139,9 @@ taps, the floorplan check and the spare check, which shows the used spare
 as used. ``make bench-flooded`` runs on the patched RTL. The placed
 database, the chain table and the hold-cell lists that some checks read are
 copied from release 1.3, because a metal-only change alters none of them.
-``make eco2-checks-bad`` runs the bad cases of these checks with those of
-sections 14.2 and 14.4, and ``make eco2-kit-drc`` runs the kit's DRC with
-the SRAM layouts inside.
+``make eco2-checks-bad`` runs the bad cases of these checks with
+``eco2-bad`` and ``eco2-endpoints-bad``, and ``make eco2-kit-drc`` runs the
+kit's DRC with the SRAM layouts inside.
 
 ``make eco2-handoff`` writes every view of release 1.3's hand-off from
 release 1.4's layout and reads it back, the model check included, and adds
@@ -1150,8 +1163,8 @@ removed, resized and moved at 0 and nets rerouted at 5.
 
 ``make signoff`` builds and signs off releases 1.0 to 1.4, and runs release
 1.4's own checks, bad cases and kit DRC beside those of the older releases.
-Release 1.3's netlist, DEF and zeroed GDS sums are now in the checksum
-files. They are checked by ``make spares-checksums`` once release 1.3 has
+Release 1.3's netlist, DEF and zeroed GDS sums, taken from run 09's
+layout, are now in the checksum files. They are checked by ``make spares-checksums`` once release 1.3 has
 been rebuilt, and release 1.4's stage waits for that step (row V3). The
 sign-offs of releases 1.3 and 1.4 each start only while at most one other
 sign-off runs, or two when memory has stayed free for a while, and each
