@@ -648,12 +648,13 @@ release.
 -----------------------------
 
 The hand-off views of release 1.4 are those of release 1.3 (section 11),
-written from release 1.4's database in ``build/knapweed_dsr_eco2`` and read
-back as in section 7, the model check included. They are the GDS, the
+written from release 1.4's database in ``build/knapweed_dsr_eco2`` by
+``make eco2-handoff`` into its ``handoff`` folder and read back as in
+section 7, the model check included. They are the GDS, the
 abstract, the Liberty models of the three modes at the slow and fast
 corners, both netlists, both SPEF files, the constraints by mode, both IR
 reports and the spare list as it now stands, with its map. The list of
-masks to re-spin is added. The sign-off configuration of
+masks to re-spin is added as ``knapweed_dsr_masks.txt``. The sign-off configuration of
 release 1.4 is ``signoff/knapweed_dsr_eco2.toml``.
 
 A chip built with release 1.3 changes to release 1.4 by replacing the

@@ -997,10 +997,9 @@ V1). make copies release 1.1's patched sources to ``build/eco2/src`` and
 applies the patches of ``eco/grade_id/`` there, so releases 1.0 to 1.3 never
 see them.
 
-The bench patch also adds a phase to the sinks run, in which every inner
-pixel of one frame is checked against the latency bound after the stalling
-sinks, with ready dropped while no beat is offered. It restores the latency
-check of that run, which the bench of releases 1.1 to 1.3 lacks. ``make
+The bench patch also restores the latency check of the sinks run, which
+the bench of releases 1.1 to 1.3 lacks, with a phase that checks every
+inner pixel of one frame after the stalling sinks. ``make
 eco2-bench-release`` runs release 1.4's bench at gate level on the patched
 netlist and on release 1.3's final netlist. Every run must pass on the
 first, and on the second at least one run must fail, with ID reads as its
@@ -1110,22 +1109,14 @@ None of them may leave a layout.
 
 A per-layer XOR of release 1.3's and release 1.4's GDS, flattened from
 their top cells and named by the kit's layer map, then lists the layers
-whose shapes differ (``make eco2-masks``). These are the masks to re-spin,
-and the comparison fails on a change outside the rules below or on a layer
-that the kit does not name. Its bad case, ``make mask-changes-bad``, adds a
-2 um square to copies of release 1.3's GDS on TopMetal1, Activ, Metal5 and
-an unnamed layer, and each copy must fail on its layer alone.
-
-=====================================  ============================================
-Layers                                 Rule
-=====================================  ============================================
-base layers, contacts included         never change
-Metal1 to Metal4, Via1 to Via3         may change
-Via4 and Metal5                        change only where a touched net had wires
-                                       there in release 1.3
-TopVia1, TopMetal1, TopVia2,           never change
-TopMetal2
-=====================================  ============================================
+whose shapes differ (``make eco2-masks``). These are the masks to re-spin.
+Metal1 to Metal4 and Via1 to Via3 may change, and Via4 and Metal5 only
+where a touched net had wires there in release 1.3. Any other layer that
+changes, a base layer or a top metal or its via, fails the comparison, and
+so does a layer that the kit does not name. Its bad case, ``make
+mask-changes-bad``, adds a 2 um square to copies of release 1.3's GDS on
+TopMetal1, Activ, Metal5 and an unnamed layer, and each copy must fail on
+its layer alone.
 
 14.5  Own Checks and Hand-off
 -----------------------------
@@ -1159,13 +1150,15 @@ the final netlist. The frozen table starts from release 1.3's final DEF. It
 keeps the base layers, ports, pins, pin order and outline, and the routing
 layers that the per-layer comparison finds unchanged (Via4, Metal5,
 TopVia1, TopMetal1, TopVia2 and TopMetal2). Its goals bound cells added,
-removed, resized and moved at 0 and nets rerouted at 5.
+removed, resized and moved at 0 and nets rerouted at the four nets that
+the change touches.
 
 ``make signoff`` builds and signs off releases 1.0 to 1.4, and runs release
 1.4's own checks, bad cases and kit DRC beside those of the older releases.
 Release 1.3's netlist, DEF and zeroed GDS sums, taken from run 09's
-layout, are now in the checksum files. They are checked by ``make spares-checksums`` once release 1.3 has
-been rebuilt, and release 1.4's stage waits for that step (row V3). The
+layout, are now in the checksum files. They are checked by ``make
+spares-checksums`` once release 1.3 has been rebuilt, and release 1.4's
+stage waits for that step (row V3). The
 sign-offs of releases 1.3 and 1.4 each start only while at most one other
 sign-off runs, or two when memory has stayed free for a while, and each
 counts the other, so no more than two run at their peak (row V5). The whole
