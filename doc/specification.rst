@@ -1069,14 +1069,17 @@ them (section 14.4).
 
 ``make GRADE=135 SPARES=1 eco2`` makes the change on release 1.3's final
 layout and writes release 1.4 into ``build/knapweed_dsr_eco2``. It goes
-through the steps below and stops at the first that fails.
+through the steps below and stops at the first that fails. Steps 2 to 8
+are the metal-only stage (``make eco-metal``), which since this release
+works in this way for every change list, the trial of section 13.5
+included.
 
 1. Release 1.3's netlist, DEF and zeroed GDS must equal their committed
    sums, so the change is never made on a base other than the released one
    (Knapweed-DSR Design Review, row V3), and ``make eco2-endpoints`` must
    pass.
-2. The metal-only stage (``flow/eco_metal.tcl``) reads release 1.3's DEF in
-   a scratch session. Each ``chain`` and ``on`` line of the list must hold,
+2. The stage (``flow/eco_metal.tcl``) reads release 1.3's final DEF in a
+   scratch session. Each ``chain`` and ``on`` line of the list must hold,
    so a list traced on another layout stops here.
 3. The pin changes are made, and every net outside the change is made
    special, with its shapes as special wiring. The touched nets are routed
@@ -1094,12 +1097,15 @@ through the steps below and stops at the first that fails.
    now stands, with the XOR2 in use, are written.
 6. The changed paths are timed through every load pin of the touched nets
    in every mode at both corners, on extracted wires, and a slack below the
-   router's setup or hold margin fails the stage (row U3). The same pins of
-   release 1.3 are timed for comparison.
+   router's setup or hold margin fails the stage (row U3).
 7. The final DEF is compared net by net with release 1.3's, and any net
    outside the change list with other wires or pins fails the stage (row
    U9).
 8. The GDS is merged from the final DEF.
+
+``make eco2`` then times the touched nets of release 1.3 in the same way,
+for comparison, and compares the two GDS files layer by layer, as given
+below.
 
 ``make eco2-bad`` must see the stage stop on each of four spoiled inputs: a
 start DEF with one coordinate moved by 5 nm, a change list that names the
@@ -1107,8 +1113,8 @@ read net of ``hrdata[12]`` as the bit 30 net, a final layout with a net
 outside the change left unrouted, and one with a design pin on a spare tie.
 None of them may leave a layout.
 
-A per-layer XOR of release 1.3's and release 1.4's GDS, flattened from
-their top cells and named by the kit's layer map, then lists the layers
+The per-layer XOR of release 1.3's and release 1.4's GDS, flattened from
+their top cells and named by the kit's layer map, lists the layers
 whose shapes differ (``make eco2-masks``). These are the masks to re-spin.
 Metal1 to Metal4 and Via1 to Via3 may change, and Via4 and Metal5 only
 where a touched net had wires there in release 1.3. Any other layer that
@@ -1116,7 +1122,7 @@ changes, a base layer or a top metal or its via, fails the comparison, and
 so does a layer that the kit does not name. Its bad case, ``make
 mask-changes-bad``, adds a 2 um square to copies of release 1.3's GDS on
 TopMetal1, Activ, Metal5 and an unnamed layer, and each copy must fail on
-its layer alone.
+its layer alone. It is run by hand and is not part of ``make signoff``.
 
 14.5  Own Checks and Hand-off
 -----------------------------
@@ -1148,7 +1154,7 @@ limits of the grade. Its ``files.synth`` is the patched netlist, so
 equivalence proves the change, and the bench runs on the patched RTL and on
 the final netlist. The frozen table starts from release 1.3's final DEF. It
 keeps the base layers, ports, pins, pin order and outline, and the routing
-layers that the per-layer comparison finds unchanged (Via4, Metal5,
+layers that the per-layer comparison finds unchanged (Metal1, Via4, Metal5,
 TopVia1, TopMetal1, TopVia2 and TopMetal2). Its goals bound cells added,
 removed, resized and moved at 0 and nets rerouted at the four nets that
 the change touches.
@@ -1162,7 +1168,10 @@ stage waits for that step (row V3). The
 sign-offs of releases 1.3 and 1.4 each start only while at most one other
 sign-off runs, or two when memory has stayed free for a while, and each
 counts the other, so no more than two run at their peak (row V5). The whole
-run is expected to take about 2 h 10 min to 2 h 30 min.
+run is expected to take about 2 h 10 min to 2 h 30 min. CI runs sign-off's
+lock, design and bench items on the patched RTL, the equivalence of its
+netlist and the changed-endpoint comparison with its bad case
+(``make ci-eco2``).
 
 Rows U1, U2, U5 and U12 stay open, because each needs new base layers.
 The surviving mutant of bit 21 of the flag count also stays listed. It needs
