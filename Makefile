@@ -1371,29 +1371,32 @@ eco1-floorplan-bad: $(BAD_CASE)
 	@echo "eco1-floorplan-bad: failed as expected on $(BAD_CASE_FAILS)"
 
 # ==============================================================================
-# Sign-off of four releases
+# Sign-off of five releases
 # ==============================================================================
 
-# The patched sources and the grade's design file are written first. Seven
+# The patched sources and the grade's design file are written first. Eight
 # lanes then run side by side, each a sequence of steps that goes on after a
 # failed step, and the target fails if any step fails. A step that reads
 # another step's results waits for it and is recorded as not run if that
 # failed. Release 1.0's flow (final) and the grade's flow (grade-final, make
 # GRADE=135 final) start at once, since the grade reads only the patched
-# sources. Release 1.3's flow copies the grade's netlist and follows it.
+# sources. Release 1.3's flow copies the grade's netlist and follows it, and
+# release 1.4's stage starts once release 1.3's rebuild equals its sums.
 #
 #   lane      steps
 #   release   final, then release-signoff (taps, sign-off with -j SIGNOFF_JOBS)
 #   eco1      eco1 and outline-table, then eco1-signoff (-j ECO1_SIGNOFF_JOBS)
 #   checks    release-checks, eco1-checks, eco1-checks-bad, grade-checks, grade-checks-bad,
-#             spares-checks, spares-checks-bad
-#   drc       kit-drc, then grade-kit-drc
-#   eco1-drc  eco1-kit-drc once eco1 has passed, then spares-kit-drc
+#             spares-checks, spares-checks-bad, eco2-checks, eco2-checks-bad, eco2-bench-release
+#   drc       kit-drc, grade-kit-drc, then mask-changes-bad once eco2 has passed
+#   eco1-drc  eco1-kit-drc once eco1 has passed, spares-kit-drc, then eco2-kit-drc
 #   grade     grade-final, release-checksums (with its bad case) once eco1 has passed,
 #             then grade-signoff (-j GRADE_SIGNOFF_JOBS)
 #   spares    spares-final (make GRADE=135 SPARES=1 final) once grade-final has passed,
-#             eco-metal-trial (the trial with the stage's bad cases), then
-#             spares-signoff (-j SPARES_SIGNOFF_JOBS)
+#             spares-checksums, eco-metal-trial (the trial with the stage's bad cases),
+#             then spares-signoff (-j SPARES_SIGNOFF_JOBS)
+#   eco2      eco2 (make GRADE=135 SPARES=1 eco2) once spares-checksums has passed,
+#             then eco2-signoff (-j ECO2_SIGNOFF_JOBS)
 #
 # A sign-off run took about 110 minutes in run 07 and about 20 GB at -j 6,
 # with its peak in the first 45 minutes while the simulations, LVS and DRC
@@ -1406,12 +1409,13 @@ eco1-floorplan-bad: $(BAD_CASE)
 # own peak and a kit DRC run) have stayed available for GRADE_SIGNOFF_CALM
 # minutes in a row, or until release 1.0's or release 1.1's run has ended.
 # With all three at -j 6, the first try of run 08 had only about 5 GB left
-# while they overlapped, so the grade's run takes -j 5, and release 1.3's run
-# waits for two of the three to end, or for one and calm memory.
+# while they overlapped, so the grade's run takes -j 5. The runs of releases
+# 1.3 and 1.4 wait behind the grade's and each other, as signoff-lane-spares
+# describes.
 #
-# In run 08 the three runs took 57, 72 and 86 minutes and the whole target
-# 1 h 28 min. Release 1.3's run then starts near minute 60 and should end
-# near minute 150, so the target takes about 2 h 30 min.
+# In run 09 the whole target took 1 h 46 min with four sign-offs. Release
+# 1.4's run adds about 40 to 60 minutes behind them, so the target takes
+# about 2 h 10 min to 2 h 30 min.
 
 .PHONY: signoff eco1-signoff signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc \
         signoff-lane-eco1-drc signoff-lane-grade signoff-lane-spares signoff-lane-eco2
@@ -1428,7 +1432,8 @@ SIGNOFF_STEP_NAMES    := final release-signoff eco1 release-checksums outline-ta
                          release-checks eco1-checks eco1-checks-bad kit-drc eco1-kit-drc \
                          grade-final grade-signoff grade-checks grade-checks-bad grade-kit-drc \
                          spares-final spares-checksums eco-metal-trial spares-signoff spares-checks spares-checks-bad \
-                         spares-kit-drc eco2 eco2-signoff eco2-checks eco2-checks-bad eco2-bench-release eco2-kit-drc
+                         spares-kit-drc eco2 eco2-signoff eco2-checks eco2-checks-bad eco2-bench-release eco2-kit-drc \
+                         mask-changes-bad
 
 # The configuration names the run $(DESIGN)-$(ECO1), and its folder is
 # given so that it stays apart from release 1.0's whatever the name.
@@ -1497,7 +1502,8 @@ signoff-lane-checks:
 
 signoff-lane-drc:
 	@$(call signoff_after,final,kit-drc,kit-drc); \
-	$(call signoff_after,grade-final,grade-kit-drc,grade-kit-drc)
+	$(call signoff_after,grade-final,grade-kit-drc,grade-kit-drc); \
+	$(call signoff_after,eco2,mask-changes-bad,mask-changes-bad)
 
 signoff-lane-eco1-drc:
 	@$(call signoff_after,eco1,eco1-kit-drc,eco1-kit-drc); \
@@ -1530,7 +1536,7 @@ signoff-lane-spares:
 	$(call signoff_after,spares-final grade-final,spares-signoff,spares-signoff)
 
 signoff-lane-eco2:
-	@$(call signoff_after,spares-checksums,eco2,GRADE=135 SPARES=1 eco2); \
+	@$(call signoff_after,spares-checksums release-checksums,eco2,GRADE=135 SPARES=1 eco2); \
 	$(call late_gate,eco2-signoff,release-signoff eco1-signoff grade-signoff spares-signoff,eco2); \
 	$(call signoff_after,eco2,eco2-signoff,eco2-signoff)
 
@@ -2199,7 +2205,7 @@ eco2-equivalence: $(ECO2_BUILD)/1_synth.v
 # names hrdata[12] alone.
 eco2-endpoints: $(ECO2_ENDPOINTS)
 
-$(ECO2_ENDPOINTS): $(ECO2_BUILD)/1_synth.v $(ECO2_EXPECTED) $(ECO_POINTS_INPUTS)
+$(ECO2_ENDPOINTS): $(ECO2_BUILD)/1_synth.v $(ECO2_RELEASED_SYNTH) $(ECO2_EXPECTED) $(ECO_POINTS_INPUTS)
 	@test -s $(ECO2_RELEASED_SYNTH) || { echo "$(ECO2) endpoints: no released netlist at $(ECO2_RELEASED_SYNTH)"; exit 1; }
 	@echo "$(ECO2) endpoints: $(ECO2_RELEASED_SYNTH) against $(ECO2_BUILD)/1_synth.v"
 	@$(call eco1_endpoints_run,$(ECO2_RELEASED_SYNTH),$(ECO2_BUILD)/1_synth.v,$(ECO2_BUILD)/changes,$@,$(ECO2_EXPECTED),$(ECO2))
@@ -2290,15 +2296,17 @@ endif
 # Each spoils one input of the stage and must stop it with its own message:
 # a start that differs from release 1.3's sums (one DEF coordinate moved by
 # 5 nm), a change list whose bit 30 net is the read net of hrdata[12], a
-# final layout with a net outside the change unrouted, and one with a design
-# pin on a spare tie. None may leave a layout.
-.PHONY: eco2-bad eco2-start-bad eco2-function-bad eco2-wires-bad eco2-ties-bad
+# final layout with a stub on a net outside the change, a change list that
+# also moves the input of hrdata[30]'s port cell onto a spare tie, and a
+# setup margin of 5 ns, which the changed path to hrdata[12] cannot meet.
+# None may leave a layout.
+.PHONY: eco2-bad eco2-start-bad eco2-function-bad eco2-wires-bad eco2-ties-bad eco2-timing-bad
 
 ECO2_BAD := build/eco2_bad
 
 eco2-bad:
 	@status=0; \
-	for case in start function wires ties; do $(MAKE) --no-print-directory eco2-$$case-bad || status=1; done; \
+	for case in start function wires ties timing; do $(MAKE) --no-print-directory eco2-$$case-bad || status=1; done; \
 	exit $$status
 
 # $(call eco2_bad_judge,NAME,LOG,MESSAGE,FOLDER) passes when the log holds the message and no layout was left
@@ -2334,8 +2342,9 @@ eco2-function-bad:
 	    echo "eco2-function-bad: the stage ran with the wrong bit 30 net"; exit 1; fi
 	@$(call eco2_bad_judge,function,$(ECO2_BAD)/function/out/logs/eco_metal.log,net12845 reaches hrdata[12],$(ECO2_BAD)/function/out)
 
-eco2-wires-bad eco2-ties-bad: ECO_METAL_START = $(ECO2_START)/final.def
-eco2-wires-bad eco2-ties-bad: ECO_METAL_SPARES = $(ECO2_START)/spares.tsv
+eco2-wires-bad eco2-ties-bad eco2-timing-bad: ECO_METAL_START = $(ECO2_START)/final.def
+eco2-wires-bad eco2-ties-bad eco2-timing-bad: ECO_METAL_SPARES = $(ECO2_START)/spares.tsv
+eco2-timing-bad: export ECO_METAL_SETUP_MARGIN = 5.0
 
 eco2-wires-bad: tests/cases/eco_metal_wires_bad.tcl
 	@rm -rf $(ECO2_BAD)/wires
@@ -2343,11 +2352,19 @@ eco2-wires-bad: tests/cases/eco_metal_wires_bad.tcl
 	    > $(ECO2_BAD)/wires.log 2>&1; then echo "eco2-wires-bad: the stage passed a net moved outside the change"; exit 1; fi
 	@$(call eco2_bad_judge,wires,$(ECO2_BAD)/wires/logs/compare.log,def-compare: net net12845 has other wires or pins,$(ECO2_BAD)/wires)
 
-eco2-ties-bad: tests/cases/eco_metal_ties_bad.tcl
+eco2-ties-bad:
 	@rm -rf $(ECO2_BAD)/ties
-	@if ( $(call eco_metal_run,$(ECO2_CHANGES),$(ECO2_BAD)/ties,,$(abspath tests/cases/eco_metal_ties_bad.tcl)) ) \
+	@mkdir -p $(ECO2_BAD)/ties
+	@{ cat $(ECO2_CHANGES); echo "move    output12889/A                  spare_mouth_b_0_low_1"; } > $(ECO2_BAD)/ties_changes.txt
+	@if ( $(call eco_metal_run,$(ECO2_BAD)/ties_changes.txt,$(ECO2_BAD)/ties,,) ) \
 	    > $(ECO2_BAD)/ties.log 2>&1; then echo "eco2-ties-bad: the stage passed a design pin on a spare tie"; exit 1; fi
 	@$(call eco2_bad_judge,ties,$(ECO2_BAD)/ties/logs/eco_metal_final.log,spares: tie net spare_mouth_b_0_low_1 loads,$(ECO2_BAD)/ties)
+
+eco2-timing-bad:
+	@rm -rf $(ECO2_BAD)/timing
+	@if ( $(call eco_metal_run,$(ECO2_CHANGES),$(ECO2_BAD)/timing,,) ) > $(ECO2_BAD)/timing.log 2>&1; then \
+	    echo "eco2-timing-bad: the stage passed changed paths below a 5 ns margin"; exit 1; fi
+	@$(call eco2_bad_judge,timing,$(ECO2_BAD)/timing/logs/eco_metal_final.log,changed paths below the flow's margins: output12869/A func_slow max,$(ECO2_BAD)/timing)
 
 # ------------------------------------------------------------------------------
 # Release 1.4 own checks, kit DRC and hand-off
@@ -2383,6 +2400,7 @@ eco2-checks-bad: $(ECO2_DESIGN)
 	for check in $(ECO2_BAD_LIST); do $(MAKE) --no-print-directory $$check $(ECO2_OVERRIDES) || status=1; done; \
 	$(MAKE) --no-print-directory eco2-floorplan-bad || status=1; \
 	$(MAKE) --no-print-directory eco2-bad || status=1; \
+	$(MAKE) --no-print-directory eco2-masks-bad || status=1; \
 	$(MAKE) --no-print-directory eco2-endpoints-bad || status=1; \
 	exit $$status
 
@@ -2422,6 +2440,8 @@ ECO2_SIGNOFF_JOBS ?= 5
 ECO2_SIGNOFF_OUT  := build/signoff/$(DESIGN)-eco2
 
 eco2-signoff:
+	@test "$(call folder_of,$(ECO2_START))" = "$(call folder_of,$(SPARES_RESULTS))" \
+	    || { echo "eco2-signoff: the frozen check starts from $(SPARES_RESULTS), not ECO2_START=$(ECO2_START)"; exit 1; }
 	@for file in $(ECO2_CONFIGURATION) $(ECO2_DESIGN) $(ECO2_BUILD)/1_synth.v $(SPARES_RESULTS)/final.def \
 	    $(ECO2_RESULTS)/final.def $(ECO2_RESULTS)/final.gds; do \
 	    test -s $$file || { echo "eco2-signoff: $$file is missing"; exit 1; }; done
@@ -2557,3 +2577,36 @@ eco2-masks:
 	@test -s $(ECO2_RESULTS)/eco_metal_nets.txt || { echo "eco2-masks: no net list in $(ECO2_RESULTS)"; exit 1; }
 	@$(MAKE) --no-print-directory mask-changes MASK_BEFORE=$(ECO2_START)/final.gds MASK_AFTER=$(ECO2_RESULTS)/final.gds \
 	    MASK_ALLOW='$(ECO2_MASK_ALLOW)' MASK_REPORT=$(ECO2_RESULTS)/reports/mask_changes.rpt
+	@$(call mask_list_check,$(ECO2_RESULTS)/reports/mask_changes.rpt,$(ECO2_RESULTS)/eco_metal_nets.txt)
+
+# $(call mask_list_check,REPORT,NETS) holds the mask list to the stage: every
+# layer and via layer that a touched net was routed on must be among the
+# masks, and no layer that sign-off's frozen table holds may be
+define mask_list_check
+masks=$$(sed -n 's/^masks: //p' $(1)); \
+test -n "$$masks" || { echo "mask-list: no mask line in $(1)"; exit 1; }; \
+routed=$$(awk '$$1 == "touched" { for (i = 1; i < NF; i++) if ($$i == "routed") print $$(i + 1) }' $(2) \
+    | tr ',' '\n' | sed 's/_.*//' | grep -E '^(Metal|Via)[0-9]$$' | sort -u); \
+test -n "$$routed" || { echo "mask-list: no routed layers in $(2)"; exit 1; }; \
+held=$$(sed -n 's/^layers *= *\[\(.*\)\]/\1/p' $(ECO2_CONFIGURATION) | tr -d '" ' | tr ',' '\n'); \
+test -n "$$held" || { echo "mask-list: no frozen layers in $(ECO2_CONFIGURATION)"; exit 1; }; \
+status=0; \
+for layer in $$routed; do \
+    echo " $$masks " | grep -q " $$layer " || { echo "mask-list: $$layer carries new wires but is not among the masks"; status=1; }; done; \
+for layer in $$held; do \
+    echo " $$masks " | grep -q " $$layer " && { echo "mask-list: $$layer is held by the frozen table but changed"; status=1; }; done; \
+[ $$status -eq 0 ] && echo "mask-list: PASS, masks $$masks cover the routed layers $$(echo $$routed) and none of the held $$(echo $$held)"; \
+exit $$status
+endef
+
+# A report with no changed mask, and one that also names Metal5, must fail
+.PHONY: eco2-masks-bad
+
+eco2-masks-bad:
+	@mkdir -p $(ECO2_BAD)/masks
+	@sed 's/^masks: .*/masks: none/' $(ECO2_RESULTS)/reports/mask_changes.rpt > $(ECO2_BAD)/masks/none.rpt
+	@sed 's/^masks: .*/& Metal5/' $(ECO2_RESULTS)/reports/mask_changes.rpt > $(ECO2_BAD)/masks/metal5.rpt
+	@for case in none metal5; do \
+	    if ( $(call mask_list_check,$(ECO2_BAD)/masks/$$case.rpt,$(ECO2_RESULTS)/eco_metal_nets.txt) ); then \
+	        echo "eco2-masks-bad: the $$case report passed"; exit 1; fi; done
+	@echo "eco2-masks-bad: failed as expected on a report without the routed masks and on a held layer"

@@ -6,12 +6,21 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] after_place.tcl]
 source [file join [file dirname [info script]] eco_metal_common.tcl]
 
+# The constraints propagate the clocks and take the port budgets' reference
+# from the trees
+set ::clock_tree_built 1
+
 foreach variable {ECO_METAL_LAYOUT ECO_METAL_NETS} {
     if {![info exists ::env($variable)] || ![file isfile $::env($variable)]} {
         flow_fail "$variable does not name a file"
     }
 }
 set timing_only [expr {[info exists ::env(ECO_METAL_TIMING_ONLY)] && $::env(ECO_METAL_TIMING_ONLY) == 1}]
+
+# A bad case asks for a setup margin that the changed paths cannot meet
+if {[info exists ::env(ECO_METAL_SETUP_MARGIN)] && $::env(ECO_METAL_SETUP_MARGIN) ne ""} {
+    set eco_metal(setup_margin) $::env(ECO_METAL_SETUP_MARGIN)
+}
 set report_name [expr {$timing_only ? "eco_metal_paths_start.rpt" : "eco_metal_final.rpt"}]
 
 # ------------------------------------------------------------------------------

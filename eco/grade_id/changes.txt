@@ -4,12 +4,13 @@
 
 # Bit 30 of the read data is set by ID alone, and bit 12 of the old ID is 0,
 # so the new bit 12 is the old bit 12 XOR bit 30. Both are taken at the port
-# side, where their nets are short and have no Metal5 wires: net12865 feeds
-# hrdata[30]'s port cell, and net17850, from the hold buffer of hrdata[12],
-# feeds that port's delay cell, which moves onto the new net. mouth_b_0, at
-# the top of the channel that leads to the AHB ports, is the island nearest
-# to both. The names are those of release 1.3's layout, which the stage
-# proves equal to its sums before it starts.
+# side, where neither net has Metal5 wires: net12865 feeds hrdata[30]'s port
+# cell, and net17850, from the hold buffer of hrdata[12], feeds that port's
+# delay cell, which moves onto the new net. The read and decode nets further
+# back run 370 um on Metal5, and rerouting them below it would re-spin Metal5.
+# mouth_b_0, at the top of the channel that leads to the AHB ports, is the
+# island nearest to both, about 230 um up the channel. The names are those of
+# release 1.3's layout, which the stage proves equal to its sums first.
 
 # ------------------------------------------------------------------------------
 # Function of the named nets
