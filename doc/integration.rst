@@ -585,10 +585,11 @@ reroutes the touched nets, so the base layers up to the contacts stay and
 every mask from Metal1 up may change. The stage writes the changed
 database, DEF, netlist and GDS. The other views of a changed block (LEF,
 Liberty, SPEF, constraints and IR reports) must be written again from the
-changed database, which the hand-off target has not yet been run on
-(Knapweed-DSR Design Review, row U8). A changed block is signed off in full
-before the chip takes it, because the stage itself judges no timing. The spare list in the hand-off gives, for each spare, its place
-and pins, so that the chip team can see what the islands still hold.
+changed database, as release 1.4's hand-off does (section 12.3). A changed
+block is signed off in full before the chip takes it, because the stage
+times only the changed paths. The spare list in the hand-off gives, for
+each spare, its place and pins, so that the chip team can see what the
+islands still hold.
 
 12  Release 1.4
 ===============
@@ -628,10 +629,12 @@ Only metal masks are made again. The layers that change are found by a
 per-layer comparison of release 1.3's and release 1.4's GDS, which holds
 them to the rules of Knapweed-DSR Specification, section 14.4. The touched
 nets are routed with Metal4 as their top layer, so the list is expected to
-hold at most Metal1 to Metal4 with Via1 to Via3. The list measured in the
-release run is given in the release record and handed over with the views.
-Every other mask, the base layers, Via4, Metal5 and the top metals
-included, is release 1.3's.
+hold at most Metal1 to Metal4 with Via1 to Via3. It must hold every layer
+that the touched nets were routed on and none that sign-off's frozen table
+holds. Metal1 is expected to stay, because the Metal1 pad of each new Via1
+lies inside a cell pin. The list measured in the release run is given in
+the release record and handed over with the views. Every other mask, the
+base layers, Via4, Metal5 and the top metals included, is release 1.3's.
 
 12.2  What Software Reads
 -------------------------
@@ -654,8 +657,8 @@ section 7, the model check included. They are the GDS, the
 abstract, the Liberty models of the three modes at the slow and fast
 corners, both netlists, both SPEF files, the constraints by mode, both IR
 reports and the spare list as it now stands, with its map. The list of
-masks to re-spin is added as ``knapweed_dsr_masks.txt``. The sign-off configuration of
-release 1.4 is ``signoff/knapweed_dsr_eco2.toml``.
+masks to re-spin is added as ``knapweed_dsr_masks.txt``. The sign-off
+configuration of release 1.4 is ``signoff/knapweed_dsr_eco2.toml``.
 
 A chip built with release 1.3 changes to release 1.4 by replacing the
 block's views and the listed masks. The clock trees are unchanged, so the
@@ -663,6 +666,5 @@ insertion delays of section 11 hold and the chip's registers need no new
 balance. The chains are unchanged too, but the test patterns are generated
 again from release 1.4's netlist, because the expected value of
 ``hrdata[12]`` differs whenever the data-phase address holds 0, the offset
-of ``ID``. The
-chip's timing is run again with release 1.4's models, whose changed arcs
-are those to ``hrdata[12]``.
+of ``ID``. The chip's timing is run again with release 1.4's models, whose
+changed arcs are those to ``hrdata[12]``.

@@ -911,6 +911,10 @@ netlist and GDS with the spare list as it stands, and reports the nets
 routed again, the wire length and the timing of the changed paths at each
 corner of the functional mode. Release 1.1's sweep of gates without loads
 leaves the listed spares in place (Knapweed-DSR Design Review, row T5).
+Since release 1.4 the stage works as section 14.4 describes, for the trial
+too. It routes the touched nets in a scratch session, splices their wiring
+into the release's DEF and times the changed paths in every mode with
+propagated clocks.
 
 The trial, ``make GRADE=135 SPARES=1 eco-metal-trial``, tries the first
 change planned on this base, an ID of the grade's own, because both grades
@@ -924,9 +928,9 @@ release 1.3's final DEF. The trial's list names the nets of one layout.
 ``make GRADE=135 SPARES=1 eco-metal-bad`` runs it with a spare moved and a
 buffer added and must stop before routing, and ``eco-metal-reuse-bad`` must
 refuse a change on the trial's layout that takes a spare it used. The stage
-judges no timing, so a real change needs a full sign-off of its layout
-(Knapweed-DSR Design Review, row U3). Release 1.3 itself carries no change,
-and the trial's figures are given in its run record.
+times only the changed paths, so a real change needs a full sign-off of its
+layout (Knapweed-DSR Design Review, row U3). Release 1.3 itself carries no
+change, and the trial's figures are given in its run record.
 
 13.6  Building Release 1.3
 --------------------------
@@ -1012,10 +1016,12 @@ eco2-endpoints`` compares release 1.2's synthesized netlist, which release
 1.3 lays out, with the patched one. The changed endpoints must equal the
 committed ``eco/grade_id/changed_endpoints.txt``, which names ``hrdata[12]``
 alone, or the target names each point gained or missed and writes no list.
-Its bad case, ``make eco2-endpoints-bad``, inverts ``hrdata[13]`` in a copy
-of the patched netlist and must fail on exactly that point. The comparison
-shows the scope of the patch. That the layout carries it is proved by
-sign-off's equivalence with the patched netlist (section 14.6).
+The list is made again whenever either netlist changes (Knapweed-DSR Design
+Review, row W6). Its bad case, ``make eco2-endpoints-bad``, inverts
+``hrdata[13]`` in a copy of the patched netlist and must fail on exactly
+that point. The comparison shows the scope of the patch. That the layout
+carries it is proved by sign-off's equivalence with the patched netlist
+(section 14.6).
 
 14.3  Change List
 -----------------
@@ -1030,13 +1036,15 @@ and ``unit_registers`` 302 um).
 Both inputs of the XOR2 are taken at the port side, from the nets that feed
 the ports' last cells. Taken at the register file's island, they would
 reroute the two 370 um decode and read nets, which have Metal5 wires in
-release 1.3, and change the Metal5 and Via4 masks. At the ports every
-touched net stays short and below Metal5. The change list
-(``eco/grade_id/changes.txt``) holds the lines below. Besides the lines of
-section 13.5, it uses two that only check the start. ``on INSTANCE/PIN NET``
-requires that the pin sits on that net, and ``chain NET PORT`` that the net
-reaches the output port through buffers and delay cells alone. They hold
-the names, which the tools made, to the function that the change needs.
+release 1.3, and change the Metal5 and Via4 masks. At the ports none of
+the touched nets has Metal5 wires, and the new wiring stays below Metal5.
+The length of the new wiring is given in the release record. The change
+list (``eco/grade_id/changes.txt``) holds the lines below. Besides the
+lines of section 13.5, it uses two that only check the start.
+``on INSTANCE/PIN NET`` requires that the pin sits on that net, and
+``chain NET PORT`` that the net reaches the output port through buffers and
+delay cells alone. They hold the names, which the tools made, to the
+function that the change needs.
 
 =====================================================  ============================================
 Line                                                   Purpose
@@ -1096,8 +1104,11 @@ included.
    database, DEF, netlist, SPEF at both RC corners and the spare list as it
    now stands, with the XOR2 in use, are written.
 6. The changed paths are timed through every load pin of the touched nets
-   in every mode at both corners, on extracted wires, and a slack below the
-   router's setup or hold margin fails the stage (row U3).
+   in every mode at both corners, on extracted wires. The constraints are
+   read with the clock tree built, as in the flow's stages after clock tree
+   synthesis, so the clocks are propagated and the port budgets take their
+   reference from the trees (row W3). A slack below the router's setup or
+   hold margin fails the stage (row U3).
 7. The final DEF is compared net by net with release 1.3's, and any net
    outside the change list with other wires or pins fails the stage (row
    U9).
@@ -1107,22 +1118,44 @@ included.
 for comparison, and compares the two GDS files layer by layer, as given
 below.
 
-``make eco2-bad`` must see the stage stop on each of four spoiled inputs: a
-start DEF with one coordinate moved by 5 nm, a change list that names the
-read net of ``hrdata[12]`` as the bit 30 net, a final layout with a net
-outside the change left unrouted, and one with a design pin on a spare tie.
-None of them may leave a layout.
+``make eco2-bad`` runs the five bad cases below. Each spoils one input and
+must stop the stage with its own message, and none may leave a layout.
+
+=======================  ==============================================  =================
+Target                   Spoiled input                                   Stops at
+=======================  ==============================================  =================
+``eco2-start-bad``       release 1.3's DEF with the XOR2 moved by 5 nm   step 1, sums
+``eco2-function-bad``    a change list that names ``net12845``, the      step 2, function
+                         read net of ``hrdata[12]``, as the bit 30 net
+``eco2-wires-bad``       a final layout with a 2 um Metal3 stub on       step 7, nets
+                         ``net12845``, which is outside the change
+``eco2-ties-bad``        a change list that also moves                   step 5, tie loads
+                         ``output12889/A``, the input of the port cell
+                         of ``hrdata[30]``, onto the tie net
+                         ``spare_mouth_b_0_low_1``
+``eco2-timing-bad``      a setup margin of 5 ns, which the changed path  step 6, timing
+                         to ``hrdata[12]`` cannot meet
+=======================  ==============================================  =================
 
 The per-layer XOR of release 1.3's and release 1.4's GDS, flattened from
-their top cells and named by the kit's layer map, lists the layers
-whose shapes differ (``make eco2-masks``). These are the masks to re-spin.
-Metal1 to Metal4 and Via1 to Via3 may change, and Via4 and Metal5 only
-where a touched net had wires there in release 1.3. Any other layer that
-changes, a base layer or a top metal or its via, fails the comparison, and
-so does a layer that the kit does not name. Its bad case, ``make
-mask-changes-bad``, adds a 2 um square to copies of release 1.3's GDS on
-TopMetal1, Activ, Metal5 and an unnamed layer, and each copy must fail on
-its layer alone. It is run by hand and is not part of ``make signoff``.
+their top cells and named by the kit's layer map, lists the layers whose
+shapes differ (``make eco2-masks``). These are the masks to re-spin. Metal1
+to Metal4 and Via1 to Via3 may change, and Via4 and Metal5 only where a
+touched net had wires there in release 1.3. Any other layer that changes, a
+base layer or a top metal or its via, fails the comparison, and so does a
+layer that the kit does not name. The Metal1 mask is expected to stay,
+because the Metal1 pad of each new Via1 lies inside a cell pin.
+
+The list of masks is then held to the stage. Every metal and via layer that
+the touched nets were routed on must be among the masks, and no layer that
+sign-off's frozen table holds (section 14.6) may be. A report with no
+changed mask therefore fails as well (rows W1 and W8).
+
+Two bad cases cover the comparison. ``make mask-changes-bad`` adds a 2 um
+square to copies of release 1.3's GDS on TopMetal1, Activ, Metal5 and an
+unnamed layer, and each copy must fail on its layer alone. ``make
+eco2-masks-bad`` must fail on a report whose mask line names no layer and
+on one that adds Metal5. Both run in ``make signoff`` (section 14.6).
 
 14.5  Own Checks and Hand-off
 -----------------------------
@@ -1137,8 +1170,8 @@ as used. ``make bench-flooded`` runs on the patched RTL. The placed
 database, the chain table and the hold-cell lists that some checks read are
 copied from release 1.3, because a metal-only change alters none of them.
 ``make eco2-checks-bad`` runs the bad cases of these checks with
-``eco2-bad`` and ``eco2-endpoints-bad``, and ``make eco2-kit-drc`` runs the
-kit's DRC with the SRAM layouts inside.
+``eco2-bad``, ``eco2-masks-bad`` and ``eco2-endpoints-bad``, and ``make
+eco2-kit-drc`` runs the kit's DRC with the SRAM layouts inside.
 
 ``make eco2-handoff`` writes every view of release 1.3's hand-off from
 release 1.4's layout and reads it back, the model check included, and adds
@@ -1152,26 +1185,37 @@ Sign-off of release 1.4 is ``make eco2-signoff``, with
 ``signoff/knapweed_dsr_eco2.toml`` (``knapweed_dsr-eco2``) and the locked
 limits of the grade. Its ``files.synth`` is the patched netlist, so
 equivalence proves the change, and the bench runs on the patched RTL and on
-the final netlist. The frozen table starts from release 1.3's final DEF. It
-keeps the base layers, ports, pins, pin order and outline, and the routing
-layers that the per-layer comparison finds unchanged (Metal1, Via4, Metal5,
-TopVia1, TopMetal1, TopVia2 and TopMetal2). Its goals bound cells added,
-removed, resized and moved at 0 and nets rerouted at the four nets that
-the change touches.
+the final netlist. The frozen table starts from release 1.3's final DEF.
+It keeps the base layers, ports, pins, pin order and outline, and the
+layers above the change (Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2). Its goals bound cells added, removed, resized and moved at 0
+and nets rerouted at the four nets that the change touches. Because the
+table names release 1.3's folder, ``make eco2-signoff`` refuses to run when
+``ECO2_START`` names another (row W7).
+
+Metal1 is not held. The per-layer comparison finds its mask unchanged,
+because the Metal1 pad of each new Via1 lies inside a cell pin, but the
+frozen check counts such a pad as a Metal1 change (row W1). The masks to
+re-spin are those of the per-layer comparison.
 
 ``make signoff`` builds and signs off releases 1.0 to 1.4, and runs release
 1.4's own checks, bad cases and kit DRC beside those of the older releases.
-Release 1.3's netlist, DEF and zeroed GDS sums, taken from run 09's
-layout, are now in the checksum files. They are checked by ``make
+Release 1.3's netlist, DEF and zeroed GDS sums, taken from run 09's layout,
+are now in the checksum files. They are checked by ``make
 spares-checksums`` once release 1.3 has been rebuilt, and release 1.4's
-stage waits for that step (row V3). The
-sign-offs of releases 1.3 and 1.4 each start only while at most one other
-sign-off runs, or two when memory has stayed free for a while, and each
-counts the other, so no more than two run at their peak (row V5). The whole
-run is expected to take about 2 h 10 min to 2 h 30 min. CI runs sign-off's
-lock, design and bench items on the patched RTL, the equivalence of its
-netlist and the changed-endpoint comparison with its bad case
-(``make ci-eco2``).
+stage waits for that step and for ``make release-checksums`` (rows V3 and
+W6). Once the stage has passed, the checks lane runs ``eco2-checks``,
+``eco2-checks-bad`` and ``eco2-bench-release``, while the two DRC lanes
+run ``eco2-kit-drc`` and ``mask-changes-bad``. The sign-offs of
+releases 1.3 and 1.4 each start only while at most one other sign-off
+runs, or two when memory has stayed free for a while, and each counts the
+other, so no more than two run at their peak (row V5).
+``eco2-bench-release`` and ``mask-changes-bad`` run beside the sign-offs
+outside that gate, and their memory is to be measured in the release run
+(row W9). The whole run is expected to take about 2 h 10 min to 2 h 30 min.
+CI runs sign-off's lock, design and bench items on the patched RTL, the
+equivalence of its netlist and the changed-endpoint comparison with its bad
+case (``make ci-eco2``).
 
 Rows U1, U2, U5 and U12 stay open, because each needs new base layers.
 The surviving mutant of bit 21 of the flag count also stays listed. It needs
