@@ -863,5 +863,132 @@ release run has judged them.
      - The release run's step table with start times, and its wall time.
      - open until the release run
 
-Findings of a later review of release 1.4 are numbered from W1 and follow
-this table in the same layout.
+W1 to W10 come from a second review of release 1.4, made on its first
+layout with the requirements, the plan, the changed documents and the
+implementation. Each finding is listed below with what was
+changed or why it stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - W1
+     - The frozen table held Metal1, but every new Via1 draws a Metal1 pad,
+       so sign-off's frozen check failed on ``layer/Metal1`` with 4
+       changes. No other check held Metal1, while the documents said that
+       it was kept.
+     - high
+     - Metal1 is left out of the held layers, with the reason in the
+       configuration. The per-layer comparison gives the masks, and a check
+       of the mask list requires every layer that the touched nets were
+       routed on and none that the frozen table holds (Knapweed-DSR
+       Specification, sections 14.4 and 14.6).
+     - ``make eco2-masks`` and its bad case ``eco2-masks-bad``, and
+       sign-off's frozen check in the release run.
+     - fixed
+   * - W2
+     - ``eco2-wires-bad`` stopped at extraction on an unrouted net, before
+       the net comparison, and the connect of ``eco2-ties-bad`` was refused
+       by the tie net's don't-touch mark. The checks of rows U9 and U10 had
+       not been seen to fail.
+     - high
+     - ``eco2-ties-bad`` takes the change list itself with one more line,
+       which moves ``output12889/A`` onto ``spare_mouth_b_0_low_1``.
+       ``eco2-wires-bad`` adds a 2 um stub to ``net12845``, which
+       extraction accepts.
+     - ``make eco2-ties-bad`` and ``make eco2-wires-bad``.
+     - fixed: both fail as expected, each on its own message
+   * - W3
+     - The stage timed the changed paths on the DEF with ideal clocks, so a
+       change between registers would be judged without clock skew. The
+       setup slack of ``hrdata[12]`` at ``func_slow`` read 3.025 ns on the
+       first layout, against 1.680 ns in the review's own timing with
+       propagated clocks and another port reference.
+     - medium
+     - The stage reads the constraints with the clock tree built, so the
+       clocks are propagated and the port budgets take their reference from
+       the trees, as in the flow's stages after clock tree synthesis
+       (Knapweed-DSR Specification, section 14.4).
+     - The stage's changed-path report and its timing of release 1.3's
+       same paths.
+     - fixed: on the layout built at commit 9b4494a the slack reads
+       2.850 ns, against 3.025 ns with ideal clocks and 4.622 ns on release
+       1.3's same path
+   * - W4
+     - The stage's timing gate had no bad case.
+     - medium
+     - ``make eco2-timing-bad`` asks for a setup margin of 5 ns, which the
+       changed path to ``hrdata[12]`` cannot meet, and must stop the stage.
+     - ``make eco2-timing-bad``.
+     - fixed
+   * - W5
+     - ``eco2-bench-release``, the hand-off of release 1.4 and a full
+       sign-off of its layout had not been run.
+     - medium
+     - None before the release run. The bench on release 1.3 and the
+       sign-off run in lanes of ``make signoff``.
+     - The release run, with ``make eco2-handoff`` and
+       ``eco2-handoff-bad``.
+     - open until the release run
+   * - W6
+     - The changed-endpoint list did not depend on the released netlist, so
+       a rebuilt release 1.2 netlist left the old list in place, and
+       release 1.4's lane did not wait for ``release-checksums``.
+     - low
+     - The list is made again whenever either netlist changes, and release
+       1.4's stage waits for both checksum steps (Knapweed-DSR
+       Specification, sections 14.2 and 14.6).
+     - ``make eco2-endpoints`` and the step order of the release run.
+     - fixed
+   * - W7
+     - The frozen table starts from release 1.3's folder, while the stage
+       takes its start from ``ECO2_START``, so a layout built on another
+       start would be signed off against release 1.3.
+     - low
+     - ``make eco2-signoff`` refuses to run when ``ECO2_START`` names
+       another folder (Knapweed-DSR Specification, section 14.6).
+     - The start check of ``make eco2-signoff``.
+     - fixed
+   * - W8
+     - The mask comparison passed with no mask changed, and it does not
+       compare the names of the top cells.
+     - low
+     - The mask list check fails a report with no changed mask, because
+       every layer that the touched nets were routed on must be among the
+       masks. The top-cell names are printed and not compared.
+     - ``make eco2-masks-bad``, case of a report with no mask.
+     - partly fixed; the top-cell names are listed open
+   * - W9
+     - ``eco2-bench-release`` and ``mask-changes-bad`` run beside the
+       sign-offs outside the memory gate.
+     - low
+     - None yet. Their memory is to be measured in the release run.
+     - The release run's step table and memory record.
+     - open until the release run
+   * - W10
+     - The documents and the change list's comment called the touched nets
+       short and quoted the 1.48 ns that the trial's wiring cost.
+     - low
+     - The comment and the documents give the layers of the touched nets
+       and leave the wire length to the release record.
+     - Knapweed-DSR Specification, section 14.3.
+     - fixed
+
+The review also checked the following and found them sound. The XOR gives
+the new bit 12, because bit 30 is set by ``ID`` alone and bit 12 of the old
+``ID`` is 0. Release 1.1's wildcard leaves the grade's patches alone (row
+V1), and the stage checks its start against the sums (row V3). The island
+is the nearest to the ports (``mouth_b_0``, with ``grid_b_0_04`` next). On
+the first layout the change list's function checks held, no difference was
+found outside the touched nets and no cell moved. The router left no
+violation and no wire above Metal4, the per-layer XOR was zero on Via4,
+Metal5, TopVia1, TopMetal1 and every base layer, and the kit's DRC found no
+marker. The output slew of the XOR2 was 0.525 ns against a limit of
+2.507 ns, hold slack only improved, and the own checks passed. The lock and
+the count of the sign-off gate are also sound.
