@@ -14,7 +14,7 @@ database. A stage is rerun when the content of its inputs changes, never for
 a file date, so a fresh checkout rebuilds exactly what the committed files
 give. Results go to ``build/``, which is best made a link to a cache folder.
 Every stage target takes ``GRADE=135`` for the 135 MHz grade and, with it,
-``SPARES=1`` for release 1.3.
+``SPARES=1`` for release 1.3 and the stage of release 1.4.
 
 The stage and release targets are listed below.
 
@@ -29,17 +29,21 @@ Command                             Result
 ``make GRADE=135 final``            release 1.2 in ``build/knapweed_dsr_135``
 ``make GRADE=135 SPARES=1 final``   release 1.3 in ``build/knapweed_dsr_spares``, from
                                     release 1.2's netlist, with the spare islands
+``make GRADE=135 SPARES=1 eco2``    release 1.4 in ``build/knapweed_dsr_eco2``, release
+                                    1.3's layout with the grade's own ID as a
+                                    metal-only change
 ``make picture``                    picture of the placed design
 ==================================  ==========================================================
 
 2  Sign-off and Release Checks
 ==============================
 
-``make signoff`` builds the four releases from a clean checkout and signs
-each off in lanes side by side, as the Makefile's sign-off section sets out.
-Every release gets its sign-off run, its own checks with their bad cases and
-the kit's DRC, and the netlists, DEF and GDS of releases 1.0 to 1.2 are
-compared with their committed checksums. The target fails if any step fails.
+``make signoff`` builds the five releases from a clean checkout and signs
+each off in eight lanes side by side, as the Makefile's sign-off section
+sets out. Every release gets its sign-off run, its own checks with their bad
+cases and the kit's DRC, and the netlists, DEF and GDS of releases 1.0 to
+1.3 are compared with their committed checksums. The target fails if any
+step fails.
 
 The checks that make signoff runs can also be run one at a time.
 
@@ -61,6 +65,8 @@ Command                             Result
 ``make release-checksums``          netlists and DEF of releases 1.0 to 1.2 against
                                     ``runs/release_checksums.sha256``, and their GDS with
                                     time stamps zeroed against ``runs/release_gds_zeroed.sha256``
+``make spares-checksums``           the same for release 1.3, in
+                                    ``SPARES_CHECKSUM_FOLDER=`` if given
 ``make kit-drc``                    the kit's DRC deck on a final GDS with the SRAM layouts
                                     inside, markers counted by rule
 ``make path-groups``                worst slack by path group from a sign-off folder
@@ -95,7 +101,61 @@ Command                             Result
                                     sign-off's frozen check with the base layers held
 ==================================  ==========================================================
 
-4  Continuous Integration
+4  Release 1.4
+==============
+
+Release 1.4 is built and checked by the targets below, as section 14 of the
+specification describes. The layout and its own checks take
+``GRADE=135 SPARES=1``, as ``make signoff`` gives them.
+
+==================================  ==========================================================
+Command                             Result
+==================================  ==========================================================
+``make eco2-sources``               release 1.1's patched sources with the patches of
+                                    ``eco/grade_id/``, in ``build/eco2/src``
+``make eco2-synth``                 netlist of the patched RTL at 7.407 ns,
+                                    ``build/eco2/1_synth.v``
+``make eco2-equivalence``           equivalence of that netlist against the patched RTL
+``make eco2-endpoints``             changed endpoints of release 1.2's netlist against the
+                                    patched one, which must equal
+                                    ``eco/grade_id/changed_endpoints.txt``
+``make eco2-endpoints-bad``         the comparison with ``hrdata[13]`` inverted, which must
+                                    fail on that point alone
+``make eco2``                       the layout, after release 1.3's sums and the endpoint
+                                    list, with the timing of release 1.3's changed paths
+                                    and the masks to re-spin
+``make eco2-bad``                   the stage's five bad cases ``eco2-start-bad``,
+                                    ``eco2-function-bad``, ``eco2-wires-bad``,
+                                    ``eco2-ties-bad`` and ``eco2-timing-bad``, each of
+                                    which must stop it
+``make eco2-masks``                 per-layer comparison with release 1.3's GDS, and the
+                                    mask list held to the routed and the frozen layers
+``make eco2-masks-bad``             the mask list check on a report with no mask and on
+                                    one with Metal5, both of which must fail
+``make mask-changes``               per-layer comparison of ``MASK_BEFORE=`` and
+                                    ``MASK_AFTER=``, with Metal5 and Via4 allowed only
+                                    by ``MASK_ALLOW=``
+``make mask-changes-bad``           copies of release 1.3's GDS with one square on
+                                    TopMetal1, Activ, Metal5 and an unnamed layer, each of
+                                    which must fail on that layer alone
+``make eco2-checks``                own checks of release 1.3 on release 1.4's layout, and
+                                    the flooded bench on the patched RTL
+``make eco2-checks-bad``            their bad cases, with ``eco2-bad``, ``eco2-masks-bad``
+                                    and ``eco2-endpoints-bad``
+``make eco2-kit-drc``               the kit's DRC on release 1.4's GDS
+``make eco2-floorplan``             floorplan check of release 1.4, and
+                                    ``eco2-floorplan-bad`` its bad cases
+``make eco2-picture``               map of the islands with the used spare
+``make eco2-handoff``               views of release 1.4 with the spare list, its map and
+                                    the masks to re-spin, in
+                                    ``build/knapweed_dsr_eco2/handoff``
+``make eco2-handoff-bad``           the hand-off and model check bad cases on release 1.4
+``make eco2-signoff``               sign-off of release 1.4, from release 1.3's folder only
+``make eco2-bench-release``         release 1.4's bench at gate level on release 1.3's
+                                    final netlist, which must fail on ID reads alone
+==================================  ==========================================================
+
+5  Continuous Integration
 =========================
 
 ``.ci/run`` installs what CI needs and runs ``make ci``: the bench, mutants
@@ -104,4 +164,7 @@ flows of releases 1.0 and 1.2 through global placement and of release 1.3
 through detailed placement, where its islands are made, the floorplan and
 spare checks with their bad cases, equivalence of release 1.0's placed
 netlist, the early sign-off of the constraints of releases 1.0, 1.2 and 1.3,
-and the chain check with its bad input.
+and the chain check with its bad input. Its part for release 1.4, ``make
+ci-eco2``, runs the design and bench items on the patched RTL, the
+equivalence of its netlist and the changed-endpoint comparison with its bad
+case.
