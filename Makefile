@@ -1395,7 +1395,7 @@ eco1-floorplan-bad: $(BAD_CASE)
 #   spares    spares-final (make GRADE=135 SPARES=1 final) once grade-final has passed,
 #             spares-checksums, eco-metal-trial (the trial with the stage's bad cases),
 #             then spares-signoff (-j SPARES_SIGNOFF_JOBS)
-#   eco2      eco2 (make GRADE=135 SPARES=1 eco2) once spares-checksums has passed,
+#   eco2      eco2 (make GRADE=135 SPARES=1 eco2) once both checksum steps have passed,
 #             then eco2-signoff (-j ECO2_SIGNOFF_JOBS)
 #
 # A sign-off run took about 110 minutes in run 07 and about 20 GB at -j 6,
@@ -2401,6 +2401,7 @@ eco2-checks-bad: $(ECO2_DESIGN)
 	$(MAKE) --no-print-directory eco2-floorplan-bad || status=1; \
 	$(MAKE) --no-print-directory eco2-bad || status=1; \
 	$(MAKE) --no-print-directory eco2-masks-bad || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff-start-bad || status=1; \
 	$(MAKE) --no-print-directory eco2-endpoints-bad || status=1; \
 	exit $$status
 
@@ -2446,6 +2447,17 @@ eco2-signoff:
 	    $(ECO2_RESULTS)/final.def $(ECO2_RESULTS)/final.gds; do \
 	    test -s $$file || { echo "eco2-signoff: $$file is missing"; exit 1; }; done
 	signoff run $(ECO2_CONFIGURATION) -j $(ECO2_SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT)
+
+# The sign-off must refuse a start folder other than release 1.3's, whose
+# DEF its frozen table reads
+.PHONY: eco2-signoff-start-bad
+
+eco2-signoff-start-bad:
+	@if $(MAKE) --no-print-directory eco2-signoff ECO2_START=$(ECO2_BAD)/start/release > $(ECO2_BAD)/signoff_start.log 2>&1; then \
+	    echo "eco2-signoff-start-bad: the sign-off ran from another start"; exit 1; fi
+	@grep -q '^eco2-signoff: the frozen check starts from' $(ECO2_BAD)/signoff_start.log \
+	    || { cat $(ECO2_BAD)/signoff_start.log; echo "eco2-signoff-start-bad: it stopped for another reason"; exit 1; }
+	@echo "eco2-signoff-start-bad: failed as expected"
 
 # The patched RTL's design and bench items, the equivalence of its
 # synthesized netlist with it and the changed-endpoint list with its bad
