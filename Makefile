@@ -1469,7 +1469,9 @@ signoff:
 	@$(MAKE) --no-print-directory grade-design
 	@rm -rf $(SIGNOFF_STEPS)
 	@mkdir -p $(SIGNOFF_STEPS)
-	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) $(SIGNOFF_LANES)
+	@{ while [ ! -e $(SIGNOFF_STEPS)/ended ]; do echo "$$(date +%H:%M) $(available_gb) GB available"; sleep 60; done \
+	    > $(SIGNOFF_STEPS)/memory.log & }; \
+	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) $(SIGNOFF_LANES); touch $(SIGNOFF_STEPS)/ended
 	@echo "signoff: steps, logs in $(SIGNOFF_STEPS)"
 	@for step in $(SIGNOFF_STEP_NAMES); do \
 	    printf '  %-18s %s\n' $$step "$$(cat $(SIGNOFF_STEPS)/$$step.done 2>/dev/null || echo 'FAIL no record')"; done
