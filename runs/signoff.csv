@@ -44,6 +44,21 @@ knapweed_dsr-eco1,setup_slack_ns,1.29524
 knapweed_dsr-eco1,synth_cells,23829
 knapweed_dsr-eco1,timed_endpoints,26316
 knapweed_dsr-eco1,wire_length_um,2.19975e+06
+knapweed_dsr-eco2,bench_frame_cycles,22420
+knapweed_dsr-eco2,bench_pixels_per_cycle,1
+knapweed_dsr-eco2,cell_area_um2,577534
+knapweed_dsr-eco2,core_area_um2,3.77606e+06
+knapweed_dsr-eco2,die_area_um2,3.95089e+06
+knapweed_dsr-eco2,excepted_endpoints,4762
+knapweed_dsr-eco2,exceptions,21
+knapweed_dsr-eco2,hold_slack_ns,0.110054
+knapweed_dsr-eco2,max_delays_ns,27.407
+knapweed_dsr-eco2,period_ns,7.407
+knapweed_dsr-eco2,power_mw,171.709
+knapweed_dsr-eco2,setup_slack_ns,0.607258
+knapweed_dsr-eco2,synth_cells,23802
+knapweed_dsr-eco2,timed_endpoints,26316
+knapweed_dsr-eco2,wire_length_um,2.19142e+06
 knapweed_dsr-spares,bench_frame_cycles,22420
 knapweed_dsr-spares,bench_pixels_per_cycle,1
 knapweed_dsr-spares,cell_area_um2,577534
