@@ -696,7 +696,7 @@ Each finding is listed below with what was changed or why it stays open.
      - None in this release, which carries no change. A real change needs
        a full sign-off of its layout with an RTL patch for equivalence.
      - The trial's record.
-     - listed open
+     - fixed in release 1.4: the stage times every load pin of the touched nets in each mode and corner and fails below the margins (run 10, ``make eco2-timing-bad``)
    * - U4
      - A spare that an earlier change put to use stays in the rewritten
        list, so a second change could rewire its inputs.
@@ -737,14 +737,14 @@ Each finding is listed below with what was changed or why it stays open.
        in the hand-off. A changed block's own views are not written by the
        stage.
      - ``make spares-handoff``.
-     - partly fixed
+     - fixed in release 1.4: ``make eco2-handoff`` writes and reads back every view of the changed block with the masks to re-spin (run 10)
    * - U9
      - Nets of other cells that the router changes in a metal-only change
        are only counted.
      - low
      - None; the trial changed none.
      - The trial's record.
-     - listed open
+     - fixed in release 1.4: the final DEF is compared net by net with the start, 0 other nets changed (run 10, ``make eco2-wires-bad``)
    * - U10
      - The stage check compares only the spares' own pins, so a design pin
        moved onto a spare tie net passes it.
@@ -752,7 +752,7 @@ Each finding is listed below with what was changed or why it stays open.
      - The islands item counts each tie's loads against the fanout limit.
        A design pin on a tie with room is not caught.
      - ``make check-spares-bad``, overloaded tie.
-     - listed open
+     - fixed in release 1.4: the spare check holds each tie net's loads to the list (run 10, ``make eco2-ties-bad``)
    * - U11
      - The islands and taps items had never been seen to fail.
      - low
@@ -773,8 +773,8 @@ Specification, section 14). They are listed below in the same way. A
 finding that no run has judged yet is open until the release run. Release
 1.4's stage also takes up rows U3, U9 and U10 with a timing check, a
 net-by-net comparison and a check of the tie loads (Knapweed-DSR
-Specification, section 14.4), and their status above is kept until the
-release run has judged them.
+Specification, section 14.4), and their status above gives run 10's
+result.
 
 .. list-table::
    :header-rows: 1
@@ -803,7 +803,7 @@ release run has judged them.
        releases 1.0 to 1.3 rebuilt in the release run, release 1.1's
        changed-endpoint list unchanged, and ``make eco2-endpoints`` with
        its bad case ``eco2-endpoints-bad``.
-     - open until the release run
+     - fixed: releases 1.0 to 1.3 rebuilt equal to their sums and release 1.1's ECO passed with its list (run 10)
    * - V2
      - A bench test for the surviving mutant of bit 21 of the flag count
        needs over 2,097,152 flagged pixels in one frame, about 54 s of
@@ -815,7 +815,7 @@ release run has judged them.
        bench-flooded`` runs on release 1.4's patched RTL as an own check.
      - The bench and mutant items of release 1.4's sign-off within budget,
        and ``make bench-flooded`` on the patched RTL in the release run.
-     - open until the release run
+     - fixed: bench 16 of 16 and mutants 30 of 30 within budget, ``make bench-flooded`` passed on the patched RTL (run 10)
    * - V3
      - The checksum step ran after release 1.2's rebuild and release 1.1's
        ECO only, so release 1.3's sums would be checked before its DEF
@@ -832,7 +832,7 @@ release run has judged them.
      - The step order of the release run with ``make spares-checksums``,
        and ``make eco2-start-bad``, in which a start DEF with one
        coordinate moved by 5 nm must stop the stage.
-     - open until the release run
+     - fixed: ``spares-checksums`` passed at 01:04 and release 1.4's stage started after it; ``make eco2-start-bad`` stopped the stage (run 10)
    * - V4
      - Keeping the new wires below Metal5 by the router's layer range fails
        on a routed database, where lowering the top layer stops at the old
@@ -849,7 +849,7 @@ release run has judged them.
        1.3's and its bad case ``make eco2-wires-bad``, the per-layer
        comparison of the two GDS files, and sign-off's frozen check with
        the base layers and the kept routing layers.
-     - open until the release run
+     - fixed: 0 other nets changed, no changed layer above Metal4, frozen check 11 of 11 (run 10)
    * - V5
      - Release 1.4's sign-off would start beside those of releases 1.0 and
        1.1 at their peak of about 20 GB each, with kit DRC and own checks,
@@ -861,7 +861,7 @@ release run has judged them.
        peak. The run time is restated as about 2 h 10 min to 2 h 30 min
        (Knapweed-DSR Specification, section 14.6).
      - The release run's step table with start times, and its wall time.
-     - open until the release run
+     - partly fixed: each late sign-off counts the other, but the calm rule let release 1.3's start beside two others, and available memory fell to 6 GB (run 10); listed open
 
 W1 to W10 come from a second review of release 1.4, made on its first
 layout with the requirements, the plan, the changed documents and the
@@ -935,7 +935,7 @@ changed or why it stays open.
        sign-off run in lanes of ``make signoff``.
      - The release run, with ``make eco2-handoff`` and
        ``eco2-handoff-bad``.
-     - open until the release run
+     - fixed: all three ran in run 10 and passed
    * - W6
      - The changed-endpoint list did not depend on the released netlist, so
        a rebuilt release 1.2 netlist left the old list in place, and
@@ -970,7 +970,7 @@ changed or why it stays open.
      - low
      - None yet. Their memory is to be measured in the release run.
      - The release run's step table and memory record.
-     - open until the release run
+     - listed open: available memory fell to 6 GB at 02:24 with both steps beside three sign-offs (run 10)
    * - W10
      - The documents and the change list's comment called the touched nets
        short and quoted the 1.48 ns that the trial's wiring cost.

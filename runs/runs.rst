@@ -18,7 +18,9 @@ nothing. Run 07 gives release 1.1, the ECO layout, and rebuilt release 1.0
 unchanged beside it. Run 08 gives release 1.2, the 135 MHz grade, with its
 timing at 7.407 ns, and rebuilt releases 1.0 and 1.1 unchanged beside it.
 Run 09 gives release 1.3, the grade with spare islands, and rebuilt
-releases 1.0 to 1.2 unchanged beside it.
+releases 1.0 to 1.2 unchanged beside it. Run 10 gives release 1.4, a
+metal-only change of release 1.3, and rebuilt releases 1.0 to 1.3 unchanged
+beside it.
 
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -32,6 +34,7 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 07     609bea2   sign-off, ECO     +1.295    0         +0.079     0         0      547,918      `07 Release 1.1`_
 08     8a653c5   sign-off, 135     +0.689    0         +0.114     0         0      556,772      `08 Release 1.2`_
 09     1e112a1   sign-off, spares  +0.607    0         +0.110     0         0      577,534      `09 Release 1.3`_
+10     bdf3cfe   sign-off, metal   +0.607    0         +0.110     0         0      577,534      `10 Release 1.4`_
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 
 .. _01 First synthesis: 01_first_synthesis.rst
@@ -43,3 +46,4 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 .. _07 Release 1.1: 07_release_1_1.rst
 .. _08 Release 1.2: 08_release_1_2.rst
 .. _09 Release 1.3: 09_release_1_3.rst
+.. _10 Release 1.4: 10_release_1_4.rst
