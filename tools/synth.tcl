@@ -15,11 +15,17 @@ set_thread_count $env(NUM_THREADS)
 
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
+# Two-port line buffers unless the release names its macro
+set macro RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists env(FLOW_MACRO)]} {
+    set macro $env(FLOW_MACRO)
+}
+
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 read_lef     $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef     $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef     $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef     $kit/sg13g2_sram/lef/${macro}.lef
 
 # Scan flops come from the scan step, latches only from the clock gate wrapper,
 # and delay cells only from hold repair.

@@ -25,8 +25,9 @@ SYNTHESIS_INPUTS = tools/synth.tcl tools/tools.mk
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 export RTL_FILES
 
+FLOW_MACRO   ?= RM_IHPSG13_2P_512x32_c2_bm_bist
 KIT_LIBRARIES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(FLOW_MACRO)_slow_1p08V_125C.lib
 
 # ------------------------------------------------------------------------------
 # Equivalence
