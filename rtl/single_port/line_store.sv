@@ -73,23 +73,31 @@ module line_store (
   // ==========================================================================
 
   logic south_stall;
+  logic middle_stall;
   logic north_stall;
+  logic middle_advance;
   logic north_advance;
 
-  // One copy for the south band and one for the north band, both fed from the output port.
+  // One copy for each band, all fed from the output port. The south band
+  // holds the current cascade, the middle band stages 0 and 1 of the
+  // compensated cascades and the detector inputs, the north band stages 2
+  // and 3.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      south_stall <= 1'b0;
-      north_stall <= 1'b0;
+      south_stall  <= 1'b0;
+      middle_stall <= 1'b0;
+      north_stall  <= 1'b0;
     end
     else begin
-      south_stall <= output_held;
-      north_stall <= output_held;
+      south_stall  <= output_held;
+      middle_stall <= output_held;
+      north_stall  <= output_held;
     end
   end
 
-  assign south_advance = slot & ~south_stall;
-  assign north_advance = slot & ~north_stall;
+  assign south_advance  = slot & ~south_stall;
+  assign middle_advance = slot & ~middle_stall;
+  assign north_advance  = slot & ~north_stall;
 
   // ==========================================================================
   // Addresses
@@ -98,24 +106,30 @@ module line_store (
   // Each macro is read L columns ahead of the live column and written D
   // columns behind it, where D = -1 writes one column ahead. The write
   // address trails the read address by the lead L + D, which stays between 1
-  // and 15, so a read never meets the write of its own cycle and still sees
-  // the line written before at the narrowest stripe. Each macro holds pixel
-  // pairs and is read in the slots of one column parity and written in those
-  // of the other, which needs every lead to be even (line_buffer_ram.sv).
+  // and 15, so a read still sees the line written before at the narrowest
+  // stripe. Each macro holds pixel pairs and is read in the slots of one
+  // column parity and written in those of the other, which needs every lead
+  // to be even (line_buffer_ram.sv).
   //
   //   macro                  L    D   lead   read word goes to
   //   current 0              2    0    2     detector, current 1
-  //   backward 0, forward 0  2    0    2     detector, stage 1 across the channel
+  //   backward 0, forward 0  2    0    2     detector, stage 1
   //   current 1, current 2  -2    4    2     dilation, current 2, output
-  //   backward 1, forward 1  3    1    4     detector across the channel, median
+  //   backward 1, forward 1  3    1    4     detector, median, stage 2
   //   stages 2 and 3         3   -1    2     median, next stage
 
-  // South read addresses of the next slot
+  // Each write address is registered beside its read address, as the read
+  // address less the lead, so that the macro's address setup follows a
+  // register and a multiplexer alone.
+
+  // South addresses of the next slot
   logic            south_address_clk;
   logic [8:0]      current_read_address_0;
   logic [8:0]      current_read_address_1;
   logic [8:0]      current_read_address_2;
-  logic [1:0][8:0] stage_0_read_address;
+  logic [8:0]      current_write_address_0;
+  logic [8:0]      current_write_address_1;
+  logic [8:0]      current_write_address_2;
 
   clock_gate u_south_address_gate (
     .clk         (clk),
@@ -128,19 +142,48 @@ module line_store (
     current_read_address_0 <= column_ahead(column, width, 4'd3);
     current_read_address_1 <= column_behind(column, width, 4'd1);
     current_read_address_2 <= column_behind(column, width, 4'd1);
-    for (int d = 0; d < 2; d++)
-      stage_0_read_address[d] <= column_ahead(column, width, 4'd3);
+    current_write_address_0 <= column_ahead(column, width, 4'd1);
+    current_write_address_1 <= column_behind(column, width, 4'd3);
+    current_write_address_2 <= column_behind(column, width, 4'd3);
   end
 
-  // North read addresses of the next slot
-  // The north band counts from a copy of the column one slot old, so its
-  // offset is two larger than the read lead.
+  // Middle addresses of the next slot
+  // Stage 1 counts from a copy of the column one slot old, so its offset is
+  // two larger than the read lead. The north band keeps a copy of its own.
+  logic            middle_address_clk;
+  logic [8:0]      middle_column;
+  logic [9:0]      middle_width;
+  logic [1:0][8:0] stage_0_read_address;
+  logic [1:0][8:0] stage_1_read_address;
+  logic [1:0][8:0] stage_0_write_address;
+  logic [1:0][8:0] stage_1_write_address;
+
+  clock_gate u_middle_address_gate (
+    .clk         (clk),
+    .enable      (middle_advance),
+    .test_enable (test_enable),
+    .gated_clk   (middle_address_clk)
+  );
+
+  always_ff @(posedge middle_address_clk) begin
+    middle_column <= column;
+    middle_width  <= width;
+    for (int d = 0; d < 2; d++) begin
+      stage_0_read_address[d] <= column_ahead(column, width, 4'd3);
+      stage_0_write_address[d] <= column_ahead(column, width, 4'd1);
+      stage_1_read_address[d] <= column_ahead(middle_column, middle_width, 4'd5);
+      stage_1_write_address[d] <= column_ahead(middle_column, middle_width, 4'd1);
+    end
+  end
+
+  // North addresses of the next slot
   logic            north_address_clk;
   logic [8:0]      north_column;
   logic [9:0]      north_width;
-  logic [1:0][8:0] stage_1_read_address;
   logic [1:0][8:0] stage_2_read_address;
   logic [1:0][8:0] stage_3_read_address;
+  logic [1:0][8:0] stage_2_write_address;
+  logic [1:0][8:0] stage_3_write_address;
 
   clock_gate u_north_address_gate (
     .clk         (clk),
@@ -153,32 +196,11 @@ module line_store (
     north_column <= column;
     north_width  <= width;
     for (int d = 0; d < 2; d++) begin
-      stage_1_read_address[d] <= column_ahead(north_column, north_width, 4'd5);
       stage_2_read_address[d] <= column_ahead(north_column, north_width, 4'd5);
       stage_3_read_address[d] <= column_ahead(north_column, north_width, 4'd5);
+      stage_2_write_address[d] <= column_ahead(north_column, north_width, 4'd3);
+      stage_3_write_address[d] <= column_ahead(north_column, north_width, 4'd3);
     end
-  end
-
-  // Write addresses
-  // Taken from the read address of the same macro, so the two never match,
-  // even before the first slot has loaded the read address.
-  logic [8:0]      current_write_address_0;
-  logic [8:0]      current_write_address_1;
-  logic [8:0]      current_write_address_2;
-  logic [1:0][8:0] stage_0_write_address;
-  logic [1:0][8:0] stage_1_write_address;
-  logic [1:0][8:0] stage_2_write_address;
-  logic [1:0][8:0] stage_3_write_address;
-
-  assign current_write_address_0 = column_behind(current_read_address_0, width, 4'd2);
-  assign current_write_address_1 = column_behind(current_read_address_1, width, 4'd2);
-  assign current_write_address_2 = column_behind(current_read_address_2, width, 4'd2);
-
-  for (genvar d = 0; d < 2; d++) begin : g_write_address
-    assign stage_0_write_address[d] = column_behind(stage_0_read_address[d], width, 4'd2);
-    assign stage_1_write_address[d] = column_behind(stage_1_read_address[d], north_width, 4'd4);
-    assign stage_2_write_address[d] = column_behind(stage_2_read_address[d], north_width, 4'd2);
-    assign stage_3_write_address[d] = column_behind(stage_3_read_address[d], north_width, 4'd2);
   end
 
   // ==========================================================================
@@ -300,7 +322,7 @@ module line_store (
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .scan_mode     (scan_mode),
-    .advance       (south_advance),
+    .advance       (middle_advance),
     .width         (width),
     .read_address  (stage_0_read_address[BACKWARD]),
     .read_data     (stage_0_data[BACKWARD]),
@@ -313,8 +335,8 @@ module line_store (
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .scan_mode     (scan_mode),
-    .advance       (north_advance),
-    .width         (north_width),
+    .advance       (middle_advance),
+    .width         (middle_width),
     .read_address  (stage_1_read_address[BACKWARD]),
     .read_data     (stage_1_data[BACKWARD]),
     .write_address (stage_1_write_address[BACKWARD]),
@@ -353,7 +375,7 @@ module line_store (
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .scan_mode     (scan_mode),
-    .advance       (south_advance),
+    .advance       (middle_advance),
     .width         (width),
     .read_address  (stage_0_read_address[FORWARD]),
     .read_data     (stage_0_data[FORWARD]),
@@ -366,8 +388,8 @@ module line_store (
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .scan_mode     (scan_mode),
-    .advance       (north_advance),
-    .width         (north_width),
+    .advance       (middle_advance),
+    .width         (middle_width),
     .read_address  (stage_1_read_address[FORWARD]),
     .read_data     (stage_1_data[FORWARD]),
     .write_address (stage_1_write_address[FORWARD]),
@@ -404,18 +426,20 @@ module line_store (
   // Compensated read registers
   // ==========================================================================
 
-  logic stage_0_read_clk;
+  logic middle_read_clk;
   logic north_read_clk;
 
-  clock_gate u_stage_0_read_gate (
+  clock_gate u_middle_read_gate (
     .clk         (clk),
-    .enable      (south_advance),
+    .enable      (middle_advance),
     .test_enable (test_enable),
-    .gated_clk   (stage_0_read_clk)
+    .gated_clk   (middle_read_clk)
   );
 
-  always_ff @(posedge stage_0_read_clk)
+  always_ff @(posedge middle_read_clk) begin
     stage_0_read <= stage_0_data;
+    stage_1_read <= stage_1_data;
+  end
 
   clock_gate u_north_read_gate (
     .clk         (clk),
@@ -426,7 +450,6 @@ module line_store (
 
   always_ff @(posedge north_read_clk) begin
     for (int d = 0; d < 2; d++) begin
-      stage_1_read[d] <= stage_1_data[d];
       stage_2_read[d] <= stage_2_data[d];
       stage_3_read[d] <= stage_3_data[d][29:0];
     end
@@ -442,17 +465,17 @@ module line_store (
   assign forward_code     = stage_2_read[FORWARD][31:30];
 
   // ==========================================================================
-  // West channel crossings
+  // Transport registers
   // ==========================================================================
 
-  // Stage 0 words cross north to be written into stage 1, and stage 1 words
-  // cross south to reach the detector beside the live column.
+  // Stage 0 words wait a slot before stage 1 writes them, and stage 1 words
+  // a slot before the detector takes them beside the live column.
   logic north_channel_clk;
   logic south_channel_clk;
 
   clock_gate u_north_channel_gate (
     .clk         (clk),
-    .enable      (north_advance),
+    .enable      (middle_advance),
     .test_enable (test_enable),
     .gated_clk   (north_channel_clk)
   );
@@ -462,7 +485,7 @@ module line_store (
 
   clock_gate u_south_channel_gate (
     .clk         (clk),
-    .enable      (south_advance),
+    .enable      (middle_advance),
     .test_enable (test_enable),
     .gated_clk   (south_channel_clk)
   );
@@ -484,7 +507,7 @@ module line_store (
 
   clock_gate u_detector_gate (
     .clk         (clk),
-    .enable      (south_advance),
+    .enable      (middle_advance),
     .test_enable (test_enable),
     .gated_clk   (detector_clk)
   );
