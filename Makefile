@@ -47,6 +47,31 @@ else
 $(error SPARES=$(SPARES) is neither 0 nor 1)
 endif
 
+# Release 2.0 is the grade with spare cells on single-port macros, each
+# holding a line as pixel pairs, laid out on a die of its own from a full
+# synthesis of release 1.4's sources with the single-port line store.
+MEMORY ?= 2P
+
+ifeq ($(MEMORY),1P)
+ifneq ($(GRADE) $(SPARES),135 1)
+$(error MEMORY=1P is release 2.0 of the 135 MHz grade with spare cells: give GRADE=135 SPARES=1 with it)
+endif
+SINGLE_PORT_FILES  := rtl/single_port/line_buffer_ram.sv rtl/single_port/line_store.sv
+SINGLE_PORT_SOURCE := build/eco2/src
+RESULTS            := build/$(DESIGN)_1p
+RTL_FILES          := $(foreach file,$(RELEASE_RTL_FILES),$(or $(filter %/$(notdir $(file)),$(SINGLE_PORT_FILES)),$(SINGLE_PORT_SOURCE)/$(file)))
+GRADE_SOURCES      := $(RESULTS)/design.json
+GRADE_OUTLINE      :=
+SETTINGS_FILES     := flow/settings.tcl flow/settings_1p.tcl
+export FLOW_MACRO  := RM_IHPSG13_1P_256x64_c2_bm_bist
+else ifeq ($(MEMORY),2P)
+SETTINGS_FILES     := flow/settings.tcl
+export FLOW_MACRO  := RM_IHPSG13_2P_512x32_c2_bm_bist
+else
+$(error MEMORY=$(MEMORY) is neither 2P nor 1P)
+endif
+export FLOW_MEMORY := $(MEMORY)
+
 REPORTS := $(RESULTS)/reports
 LOGS    := $(RESULTS)/logs
 HASHES  := $(RESULTS)/hashes
@@ -84,7 +109,7 @@ PLACE_FILES      := flow/detail_place.tcl flow/spares.tcl $(FLOW_COMMON)
 # output, and the hash file is rewritten only when that hash differs.
 HASH        := \#
 settings_of = awk '/^$(HASH) -+$$/ { ruled = 1; next } ruled && /^$(HASH) [A-Z]/ { section = $$2 } { ruled = 0 } \
-                   $(foreach name,$(1),section == "$(name)" ||) 0' flow/settings.tcl
+                   $(foreach name,$(1),section == "$(name)" ||) 0' $(SETTINGS_FILES)
 
 define update_hash
 	@mkdir -p $(HASHES)
@@ -160,7 +185,7 @@ power_grid: $(RESULTS)/3_power_grid.odb
 gpl: $(RESULTS)/4_global_place.odb
 place: $(RESULTS)/5_detail_place.odb
 
-ifeq ($(SPARES),1)
+ifeq ($(SPARES) $(MEMORY),1 2P)
 # The netlist of release 1.2, built in its own folder and copied when it differs
 $(RESULTS)/1_synth.v: FORCE
 	@$(MAKE) --no-print-directory GRADE=135 SPARES=0 synth
@@ -233,7 +258,7 @@ $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(HASHES)/final
 
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-KIT_MACRO    := RM_IHPSG13_2P_512x32_c2_bm_bist
+KIT_MACRO    := $(FLOW_MACRO)
 PYTHON_EXE   ?= python3
 
 # The kit's cell and macro layouts take the place of the LEF views
@@ -408,8 +433,8 @@ SIM_SECONDS     := 180
 KIT_VERILOG     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS      := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-                   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+                   $(KIT_VERILOG)/sg13g2_sram/verilog/$(if $(filter 1P,$(MEMORY)),RM_IHPSG13_1P_core_behavioral_bm_bist.v,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+                   $(KIT_VERILOG)/sg13g2_sram/verilog/$(FLOW_MACRO).v
 KIT_LIBERTY     := $(KIT_VERILOG)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 SCAN_BAD_CASE   := tests/cases/scan_netlist_bad.tcl
@@ -2624,3 +2649,25 @@ eco2-masks-bad:
 	    if ( $(call mask_list_check,$(ECO2_BAD)/masks/$$case.rpt,$(ECO2_RESULTS)/eco_metal_nets.txt) ); then \
 	        echo "eco2-masks-bad: the $$case report passed"; exit 1; fi; done
 	@echo "eco2-masks-bad: failed as expected on a report without the routed masks and on a held layer"
+
+# ==============================================================================
+# Release 2.0: single-port line buffers on a die of its own
+# ==============================================================================
+
+# make GRADE=135 SPARES=1 MEMORY=1P final builds release 2.0 in
+# build/$(DESIGN)_1p: release 1.4's sources with the single-port line store,
+# synthesized in full and laid out with the settings of flow/settings_1p.tcl.
+
+SINGLE_PORT_RESULTS := build/$(DESIGN)_1p
+SINGLE_PORT_DESIGN  := $(SINGLE_PORT_RESULTS)/design.json
+
+# Release 1.4's description with the two files swapped and the macro renamed
+$(SINGLE_PORT_DESIGN): $(ECO2_DESIGN) rtl/single_port/line_buffer_ram.sv rtl/single_port/line_store.sv
+	@mkdir -p $(@D)
+	@sed -e 's#$(ECO2_SOURCES)/rtl/line_buffer_ram.sv#rtl/single_port/line_buffer_ram.sv#' \
+	     -e 's#$(ECO2_SOURCES)/rtl/line_store.sv#rtl/single_port/line_store.sv#' \
+	     -e 's#RM_IHPSG13_2P_512x32_c2_bm_bist#RM_IHPSG13_1P_256x64_c2_bm_bist#' $(ECO2_DESIGN) > $@.new
+	@for file in rtl/single_port/line_buffer_ram.sv rtl/single_port/line_store.sv RM_IHPSG13_1P_256x64_c2_bm_bist; do \
+	    grep -q "\"$$file\"" $@.new || { echo "single-port sources: $@ does not name $$file"; rm -f $@.new; exit 1; }; done
+	@mv $@.new $@
+	@echo "single-port sources: $@ written from $(ECO2_DESIGN)"

@@ -92,13 +92,30 @@ foreach cell [all_registers -edge_triggered -cells] {
 }
 set cell_area [expr {$cell_area + $scan_growth}]
 
-# Width is set by three macro columns and two channels, height by the area that
-# the target utilization leaves for cells, split into two equal bands.
-set core_width  [snap_up [expr {3 * $macro_width + 2 * $floorplan(channel)}] $x_pitch]
-set area_height [expr {($cell_area + $macro_area) / $floorplan(utilization) / $core_width}]
-set band        [expr {max($floorplan(min_band), ($area_height - 4 * $macro_height) / 2)}]
-set band        [snap_down $band $row_height]
-set core_height [snap_up [expr {4 * $macro_height + 2 * $band + $floorplan(row_gap)}] $row_height]
+if {$floorplan(style) eq "rows"} {
+    # Width is set by three macro columns and two channels, height by the area
+    # that the target utilization leaves for cells, split into two equal bands.
+    set core_width  [snap_up [expr {3 * $macro_width + 2 * $floorplan(channel)}] $x_pitch]
+    set area_height [expr {($cell_area + $macro_area) / $floorplan(utilization) / $core_width}]
+    set band        [expr {max($floorplan(min_band), ($area_height - 4 * $macro_height) / 2)}]
+    set band        [snap_down $band $row_height]
+    set core_height [snap_up [expr {4 * $macro_height + 2 * $band + $floorplan(row_gap)}] $row_height]
+} else {
+    # The core takes the target utilization at the aspect ratio, and the
+    # height left beside the macro rows is split into equal bands.
+    set core_area   [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
+    set core_width  [snap_up [expr {sqrt($core_area * $floorplan(aspect))}] $x_pitch]
+    set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+    if {$core_width - 2 * $macro_width < $floorplan(min_channel)} {
+        flow_fail [format "the channel would be %.1f um wide" [expr {$core_width - 2 * $macro_width}]]
+    }
+    set rows  [llength [lsearch -all -regexp $floorplan(stack) {^[A-Z][0-9]$}]]
+    set bands [llength [lsearch -all -exact $floorplan(stack) band]]
+    set gaps  [llength [lsearch -all -exact $floorplan(stack) gap]]
+    set band  [snap_down [expr {($core_height - $rows * $macro_height - $gaps * $floorplan(row_gap)) / $bands}] $row_height]
+    set core_height [expr {$rows * $macro_height + $gaps * $floorplan(row_gap) + $bands * $band}]
+    set core_height [snap_up $core_height $row_height]
+}
 lassign $floorplan(core_margin) margin_x margin_y
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
@@ -148,15 +165,35 @@ set_layers
 set core_x $margin_x
 set core_y $margin_y
 # Lower left corners
-set row_y [dict create \
-    S1 $core_y \
-    S2 [expr {$core_y + $macro_height + $band}] \
-    N2 [expr {$core_y + 2 * $macro_height + $band + $floorplan(row_gap)}] \
-    N1 [expr {$core_y + $core_height - $macro_height}]]
-set column_x [list \
-    $core_x \
-    [expr {$core_x + [snap_up [expr {$macro_width + $floorplan(channel)}] $x_pitch]}] \
-    [expr {$core_x + [snap_down [expr {$core_width - $macro_width}] $x_pitch]}]]
+if {$floorplan(style) eq "rows"} {
+    set row_y [dict create \
+        S1 $core_y \
+        S2 [expr {$core_y + $macro_height + $band}] \
+        N2 [expr {$core_y + 2 * $macro_height + $band + $floorplan(row_gap)}] \
+        N1 [expr {$core_y + $core_height - $macro_height}]]
+    set column_x [list \
+        $core_x \
+        [expr {$core_x + [snap_up [expr {$macro_width + $floorplan(channel)}] $x_pitch]}] \
+        [expr {$core_x + [snap_down [expr {$core_width - $macro_width}] $x_pitch]}]]
+} else {
+    # Rows stack from the south edge, and the last one abuts the north edge
+    set row_y [dict create]
+    set y $core_y
+    foreach item $floorplan(stack) {
+        switch -- $item {
+            band    { set y [expr {$y + $band}] }
+            gap     { set y [expr {$y + $floorplan(row_gap)}] }
+            default {
+                dict set row_y $item $y
+                set y [expr {$y + $macro_height}]
+            }
+        }
+    }
+    dict set row_y [lindex $floorplan(stack) end] [expr {$core_y + $core_height - $macro_height}]
+    set column_x [list \
+        $core_x \
+        [expr {$core_x + [snap_down [expr {$core_width - $macro_width}] $x_pitch]}]]
+}
 
 set found [planned_macros]
 
@@ -181,8 +218,7 @@ if {$outline ne ""} {
     }
 }
 set band [expr {[dict get $row_y S2] - [dict get $row_y S1] - $macro_height}]
-puts [format "floorplan: rows S1 %.2f S2 %.2f N2 %.2f N1 %.2f, band %.2f um" \
-    [dict get $row_y S1] [dict get $row_y S2] [dict get $row_y N2] [dict get $row_y N1] $band]
+puts "floorplan: rows [join [lmap {row y} $row_y {format {%s %.2f} $row $y}] {, }], band [format %.2f $band] um"
 
 # ------------------------------------------------------------------------------
 # Macro placement
@@ -214,7 +250,7 @@ proc macro_in {plan row column} {
     return 0
 }
 
-foreach row {S1 S2 N2 N1} {
+foreach row [expr {$floorplan(style) eq "rows" ? {S1 S2 N2 N1} : {}}] {
     set y0 [dict get $row_y $row]
     set y1 [expr {$y0 + $macro_height}]
     foreach channel {0 1} {
@@ -241,17 +277,24 @@ proc port_names {patterns} {
     return [lsort -unique $names]
 }
 
-# Stream pins face band B on both sides, the others the two channel openings
-# between the S1 macros.
+# Stream pins face band B on both sides, the others the openings in row S1
 set band_b_low  [expr {[dict get $row_y S1] + $macro_height + $floorplan(halo)}]
 set band_b_high [expr {[dict get $row_y S2] - $floorplan(halo)}]
 set inset $floorplan(pin_inset)
 
+if {$floorplan(style) eq "rows"} {
+    set south_west [list [expr {[lindex $column_x 0] + $macro_width + $inset}] [expr {[lindex $column_x 1] - $inset}]]
+    set south_east [list [expr {[lindex $column_x 1] + $macro_width + $inset}] [expr {[lindex $column_x 2] - $inset}]]
+} else {
+    # The free west slot of row S1, and the channel opening
+    set south_west [list [expr {$core_x + $inset}] [expr {$core_x + $macro_width - $inset}]]
+    set south_east [list [expr {$core_x + $macro_width + $inset}] [expr {[lindex $column_x 1] - $inset}]]
+}
 set sides [dict create \
     west       [list $floorplan(pins_west)       left:$band_b_low-$band_b_high] \
     east       [list $floorplan(pins_east)       right:$band_b_low-$band_b_high] \
-    south_west [list $floorplan(pins_south_west) bottom:[expr {[lindex $column_x 0] + $macro_width + $inset}]-[expr {[lindex $column_x 1] - $inset}]] \
-    south_east [list $floorplan(pins_south_east) bottom:[expr {[lindex $column_x 1] + $macro_width + $inset}]-[expr {[lindex $column_x 2] - $inset}]]]
+    south_west [list $floorplan(pins_south_west) bottom:[join $south_west -]] \
+    south_east [list $floorplan(pins_south_east) bottom:[join $south_east -]]]
 
 # Edge constraints
 set assigned [dict create]

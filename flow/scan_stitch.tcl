@@ -64,8 +64,36 @@ set core_clk_net   [port_net core_clk]
 set fabric_clk_net [port_net fabric_clk]
 set scan_clk_nets  [lmap group {0 1 2 3} {port_net "scan_clk\[$group\]"}]
 
+# Synthesis may drive a wide scan_mode net through a buffer or a pair of
+# inverters, so the mux selects are looked for on every net of its polarity.
+proc same_polarity_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            lappend nets {*}[same_polarity_nets [pin_net $inst X]]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            foreach second [[pin_net $inst Y] getITerms] {
+                if {[$second isInputSignal] && [string match sg13g2_inv_* [[[$second getInst] getMaster] getName]]} {
+                    lappend nets {*}[same_polarity_nets [pin_net [$second getInst] Y]]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+set mode_selects {}
+foreach net [same_polarity_nets $scan_mode_net] {
+    lappend mode_selects {*}[$net getITerms]
+}
+
 set fabric_clock ""
-foreach iterm [$scan_mode_net getITerms] {
+foreach iterm $mode_selects {
     if {[[$iterm getMTerm] getName] ne "S"} {
         continue
     }

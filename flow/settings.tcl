@@ -22,6 +22,17 @@ if {$flow(grade) ni {115 135}} {
     error "settings: no speed grade $flow(grade)"
 }
 
+# Line buffers: two-port macros for releases 1.0 to 1.4, single-port macros
+# of pixel pairs for release 2.0, whose die takes the settings of
+# settings_1p.tcl over these
+set flow(memory)                2P
+if {[info exists ::env(FLOW_MEMORY)]} {
+    set flow(memory) $::env(FLOW_MEMORY)
+}
+if {$flow(memory) ni {2P 1P}} {
+    error "settings: no line buffer memory $flow(memory)"
+}
+
 # Derates on cells and nets
 set flow(derate_early)          0.95
 set flow(derate_late)           1.05
@@ -36,7 +47,8 @@ set flow(supply_layers)         {Metal1 Metal5 TopMetal1}
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline
+# Outline. Releases 1.0 to 1.4 stand macros in rows of three across the die.
+set floorplan(style)            rows
 set floorplan(utilization)      0.56
 set floorplan(core_margin)      {20.16 22.68}
 set floorplan(channel)          190.0
@@ -399,4 +411,12 @@ set spares(clock_muxes) {
                                 group_2       u_clocks.g_group\[2\].u_mode.u_cell
                                 group_3       u_clocks.g_group\[3\].u_mode.u_cell
                                 fabric        u_clocks.u_fabric.u_cell
+}
+
+# ------------------------------------------------------------------------------
+# Release 2.0
+# ------------------------------------------------------------------------------
+
+if {$flow(memory) eq "1P"} {
+    source [file join [file dirname [info script]] settings_1p.tcl]
 }

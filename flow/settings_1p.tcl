@@ -1,0 +1,48 @@
+# ==============================================================================
+# settings_1p.tcl : layout settings of the single-port die
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Two macro columns at the west and east edges of the core, with a channel
+# between them that runs the full height. The outline follows from the cell
+# and macro area at the target utilization and aspect ratio.
+set floorplan(style)            columns
+set floorplan(aspect)           1.5
+set floorplan(min_channel)      300.0
+set floorplan(outline_table)    {}
+
+# Macros
+set floorplan(macro_master)     RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Macro rows from north to south, in pairs facing three logic bands: band A
+# holds the median networks, band M the detector, dilation and density
+# monitor, band B the ingress, sequencer, output stage and registers.
+#                               row  cascade   stage  column  orientation
+set floorplan(macro_plan) {
+                                N1   backward  2      0       R0
+                                N1   forward   2      1       R0
+                                N2   backward  3      0       MX
+                                N2   forward   3      1       MX
+                                M1   backward  1      0       R0
+                                M1   forward   1      1       R0
+                                M2   backward  0      0       MX
+                                M2   forward   0      1       MX
+                                S2   current   0      0       R0
+                                S2   current   1      1       R0
+                                S1   current   2      1       MX
+}
+
+# Rows, bands and the single cell row between rows standing back to back,
+# from south to north
+set floorplan(stack)            {S1 band S2 gap M2 band M1 gap N2 band N1}
+
+# Pins. Every stream input enters band B from the west beside the ingress,
+# the output leaves it to the east, and the south edge takes the register
+# port in the free west slot of row S1 and the rest at the channel opening.
+set floorplan(pins_west)        {cur_* bwd_* fwd_*}
+set floorplan(pins_east)        {out_*}
+set floorplan(pins_south_west)  {h* fabric_clk fabric_rst_n}
+set floorplan(pins_south_east)  {scan_* core_clk core_rst_n}
