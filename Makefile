@@ -2671,3 +2671,13 @@ $(SINGLE_PORT_DESIGN): $(ECO2_DESIGN) rtl/single_port/line_buffer_ram.sv rtl/sin
 	    grep -q "\"$$file\"" $@.new || { echo "single-port sources: $@ does not name $$file"; rm -f $@.new; exit 1; }; done
 	@mv $@.new $@
 	@echo "single-port sources: $@ written from $(ECO2_DESIGN)"
+
+# Judging the floorplan at placement: worst slack of each stream's port paths,
+# nets crossing between bands and a trial global routing of the placement
+.PHONY: placement-review
+
+placement-review: $(RESULTS)/5_detail_place.odb
+	@mkdir -p $(LOGS)
+	@$(PNR) flow/placement_review.tcl > $(LOGS)/placement_review.log 2>&1 \
+	    || { tail -n 25 $(LOGS)/placement_review.log; echo "placement-review: failed, log in $(LOGS)/placement_review.log"; exit 1; }
+	@cat $(REPORTS)/placement_review.rpt

@@ -101,9 +101,10 @@ if {$floorplan(style) eq "rows"} {
     set band        [snap_down $band $row_height]
     set core_height [snap_up [expr {4 * $macro_height + 2 * $band + $floorplan(row_gap)}] $row_height]
 } else {
-    # The core takes the target utilization at the aspect ratio, and the
-    # height left beside the macro rows is split into equal bands.
-    set core_area   [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
+    # The core takes the target utilization of the placed cells at the aspect
+    # ratio, and the height left beside the macro rows is split into equal
+    # bands.
+    set core_area   [expr {($cell_area * $floorplan(cell_growth) + $macro_area) / $floorplan(utilization)}]
     set core_width  [snap_up [expr {sqrt($core_area * $floorplan(aspect))}] $x_pitch]
     set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
     if {$core_width - 2 * $macro_width < $floorplan(min_channel)} {

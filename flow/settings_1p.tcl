@@ -12,6 +12,11 @@
 set floorplan(style)            columns
 set floorplan(aspect)           1.5
 set floorplan(min_channel)      300.0
+
+# Placement adds repair buffers and the spare islands to the synthesized
+# cells with their scan flops: 11.9% more cell area at the first placement
+# of this die, for which the outline is sized.
+set floorplan(cell_growth)      1.12
 set floorplan(outline_table)    {}
 
 # Macros

@@ -50,39 +50,87 @@ puts "spares: island [to_um $island_width] x [to_um $island_height] um"
 # Bands, slot and obstacles
 # ------------------------------------------------------------------------------
 
-# Macro rows by height, from the south: S1, S2, N2, N1
-set macro_rows [dict create]
-foreach inst [macro_instances] {
-    set box [$inst getBBox]
-    dict lappend macro_rows [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set row_keys [lsort -integer [dict keys $macro_rows]]
-if {[llength $row_keys] != 4} {
-    flow_fail "spares: [llength $row_keys] macro rows, the floorplan has 4"
-}
-lassign [lmap key $row_keys {dict get $macro_rows $key}] s1_boxes s2_boxes n2_boxes n1_boxes
-
-proc row_span {boxes} {
-    set low [lindex $boxes 0 1]
-    set high [lindex $boxes 0 3]
-    set east [lindex $boxes 0 2]
-    foreach box $boxes {
-        set east [expr {max($east, [lindex $box 2])}]
+if {$floorplan(style) eq "rows"} {
+    # Macro rows by height, from the south: S1, S2, N2, N1
+    set macro_rows [dict create]
+    foreach inst [macro_instances] {
+        set box [$inst getBBox]
+        dict lappend macro_rows [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    return [list $low $high $east]
+    set row_keys [lsort -integer [dict keys $macro_rows]]
+    if {[llength $row_keys] != 4} {
+        flow_fail "spares: [llength $row_keys] macro rows, the floorplan has 4"
+    }
+    lassign [lmap key $row_keys {dict get $macro_rows $key}] s1_boxes s2_boxes n2_boxes n1_boxes
+
+    proc row_span {boxes} {
+        set low [lindex $boxes 0 1]
+        set high [lindex $boxes 0 3]
+        set east [lindex $boxes 0 2]
+        foreach box $boxes {
+            set east [expr {max($east, [lindex $box 2])}]
+        }
+        return [list $low $high $east]
+    }
+
+    set halo [to_dbu $floorplan(halo)]
+    lassign [row_span $s1_boxes] - s1_high
+    lassign [row_span $s2_boxes] s2_low s2_high s2_east
+    lassign [row_span $n2_boxes] n2_low n2_high
+    lassign [row_span $n1_boxes] n1_low
+
+    # Regions that carry logic: the two bands and the free east slot of row S2
+    set regions [dict create \
+        b    [list [$core xMin] [expr {$s1_high + $halo}] [$core xMax] [expr {$s2_low - $halo}]] \
+        a    [list [$core xMin] [expr {$n2_high + $halo}] [$core xMax] [expr {$n1_low - $halo}]] \
+        slot [list [expr {$s2_east + $halo}] [expr {$s2_low + $halo}] [$core xMax] [expr {$n2_low - $halo}]]]
+
+} else {
+    # Bands between macro rows that stand apart, the channel beside each
+    # stack of rows standing back to back, and each free macro slot
+    set levels [dict create]
+    set west_column_east [$core xMin]
+    set east_column_west [$core xMax]
+    foreach inst [macro_instances] {
+        set box [$inst getBBox]
+        dict lappend levels [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]} {
+            set west_column_east [expr {max($west_column_east, [$box xMax])}]
+        } else {
+            set east_column_west [expr {min($east_column_west, [$box xMin])}]
+        }
+    }
+    set halo [to_dbu $floorplan(halo)]
+    set level_keys [lsort -integer [dict keys $levels]]
+    set regions [dict create]
+    set stack_low {}
+    for {set index 0} {$index < [llength $level_keys]} {incr index} {
+        set boxes [dict get $levels [lindex $level_keys $index]]
+        lassign [lindex $boxes 0] - low - high
+        if {$stack_low eq {}} {
+            set stack_low $low
+        }
+        if {[llength $boxes] == 1} {
+            lassign [lindex $boxes 0] x0
+            if {$x0 - [$core xMin] < [$core xMax] - $x0} {
+                dict set regions slot_$index [list [expr {$west_column_east + $halo}] $low [$core xMax] $high]
+            } else {
+                dict set regions slot_$index [list [$core xMin] $low [expr {$east_column_west - $halo}] $high]
+            }
+        }
+        set next_low [expr {$index + 1 < [llength $level_keys] ? [lindex $level_keys [expr {$index + 1}]] : {}}]
+        if {$next_low eq {} || $next_low - $high > 2 * $halo} {
+            if {[llength $boxes] > 1 || $stack_low != $low} {
+                dict set regions channel_$index [list [expr {$west_column_east + $halo}] $stack_low \
+                    [expr {$east_column_west - $halo}] $high]
+            }
+            if {$next_low ne {}} {
+                dict set regions band_$index [list [$core xMin] [expr {$high + $halo}] [$core xMax] [expr {$next_low - $halo}]]
+            }
+            set stack_low {}
+        }
+    }
 }
-
-set halo [to_dbu $floorplan(halo)]
-lassign [row_span $s1_boxes] - s1_high
-lassign [row_span $s2_boxes] s2_low s2_high s2_east
-lassign [row_span $n2_boxes] n2_low n2_high
-lassign [row_span $n1_boxes] n1_low
-
-# Regions that carry logic: the two bands and the free east slot of row S2
-set regions [dict create \
-    b    [list [$core xMin] [expr {$s1_high + $halo}] [$core xMax] [expr {$s2_low - $halo}]] \
-    a    [list [$core xMin] [expr {$n2_high + $halo}] [$core xMax] [expr {$n1_low - $halo}]] \
-    slot [list [expr {$s2_east + $halo}] [expr {$s2_low + $halo}] [$core xMax] [expr {$n2_low - $halo}]]]
 
 set blocked {}
 foreach blockage [$block getBlockages] {
