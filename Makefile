@@ -2681,3 +2681,69 @@ placement-review: $(RESULTS)/5_detail_place.odb
 	@$(PNR) flow/placement_review.tcl > $(LOGS)/placement_review.log 2>&1 \
 	    || { tail -n 25 $(LOGS)/placement_review.log; echo "placement-review: failed, log in $(LOGS)/placement_review.log"; exit 1; }
 	@cat $(REPORTS)/placement_review.rpt
+
+# ------------------------------------------------------------------------------
+# Line store test
+# ------------------------------------------------------------------------------
+
+# The line store alone against the plain model of tests/line_store_tb.sv.
+# Release 1.4's two-port line store runs first, since the model must pass
+# there before it can judge release 2.0's single-port line store.
+.PHONY: line-store-test line-store-test-bad
+
+LINE_STORE_BUILD     := build/line_store
+LINE_STORE_SECONDS   := 120
+LINE_STORE_BAD_CASE  := tests/cases/line_store_bad.patch
+LINE_STORE_RTL_2P    := rtl/clock_gate.sv rtl/line_buffer_ram.sv rtl/line_store.sv
+LINE_STORE_RTL_1P    := rtl/clock_gate.sv rtl/single_port/line_buffer_ram.sv rtl/single_port/line_store.sv
+LINE_STORE_CELLS     := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                        $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+LINE_STORE_MODELS_2P := $(LINE_STORE_CELLS) \
+                        $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                        $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+LINE_STORE_MODELS_1P := $(LINE_STORE_CELLS) \
+                        $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                        $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+
+# Runs line_store_tb on file list $(1) with models $(2), log $(3). A crash,
+# a time-out or a log without the verdict line fails.
+define line_store_run
+timeout $(LINE_STORE_SECONDS) $(call simulate_rtl,$(1),line_store_tb,$(SIM_SEED),$(2)) > $(3) 2>&1; status=$$?; \
+[ $$status -ne 124 ] || echo "line-store: no result within $(LINE_STORE_SECONDS) s" >> $(3); \
+grep -E '^line-store: ' $(3); \
+grep -qE '^line-store: (PASS|FAIL)' $(3) || tail -n 5 $(3); \
+[ $$status -eq 0 ] && grep -q '^line-store: PASS' $(3)
+endef
+
+line-store-test:
+	@mkdir -p $(LINE_STORE_BUILD)
+	@printf '%s\n' $(LINE_STORE_RTL_2P) tests/line_store_tb.sv > $(LINE_STORE_BUILD)/two_port.f
+	@printf '%s\n' $(LINE_STORE_RTL_1P) tests/line_store_tb.sv > $(LINE_STORE_BUILD)/single_port.f
+	@echo "line-store-test: release 1.4, two-port line store"
+	@$(call line_store_run,$(LINE_STORE_BUILD)/two_port.f,$(LINE_STORE_MODELS_2P),$(LINE_STORE_BUILD)/two_port.log); \
+	two_port=$$?; \
+	echo "line-store-test: release 2.0, single-port line store"; \
+	$(call line_store_run,$(LINE_STORE_BUILD)/single_port.f,$(LINE_STORE_MODELS_1P),$(LINE_STORE_BUILD)/single_port.log); \
+	single_port=$$?; \
+	[ $$two_port -eq 0 ] || echo "line-store-test: the model fails release 1.4's line store"; \
+	[ $$two_port -eq 0 ] && [ $$single_port -eq 0 ]
+
+# The single-port line store without the held write of odd stripes must fail,
+# and name a pixel of the last stored pair (columns w - 3 and w - 2) of an odd
+# stripe, which the unpatched line store never does
+line-store-test-bad: $(LINE_STORE_BAD_CASE)
+	@rm -rf $(LINE_STORE_BUILD)/bad
+	@mkdir -p $(LINE_STORE_BUILD)/bad
+	@cp -r rtl $(LINE_STORE_BUILD)/bad/
+	@patch -s -p1 -d $(LINE_STORE_BUILD)/bad --no-backup-if-mismatch < $(LINE_STORE_BAD_CASE) \
+	    || { echo "line-store-test-bad: $(LINE_STORE_BAD_CASE) no longer applies"; exit 1; }
+	@printf '%s\n' $(addprefix $(LINE_STORE_BUILD)/bad/,$(LINE_STORE_RTL_1P)) tests/line_store_tb.sv > $(LINE_STORE_BUILD)/bad/files.f
+	@if $(call line_store_run,$(LINE_STORE_BUILD)/bad/files.f,$(LINE_STORE_MODELS_1P),$(LINE_STORE_BUILD)/bad/line_store.log); then \
+	    echo "line-store-test-bad: the test passed $(LINE_STORE_BAD_CASE)"; exit 1; fi
+	@grep -q '^line-store: FAIL' $(LINE_STORE_BUILD)/bad/line_store.log \
+	    || { echo "line-store-test-bad: stopped without a verdict"; exit 1; }
+	@awk '/^line-store: mismatch on width/ { width = $$5 + 0; column = $$NF + 0; \
+	        if (width % 2 == 1 && column >= width - 3) found = 1 } END { exit !found }' \
+	    $(LINE_STORE_BUILD)/bad/line_store.log \
+	    || { echo "line-store-test-bad: no mismatch on the last stored pair of an odd stripe"; exit 1; }
+	@echo "line-store-test-bad: failed as expected on the last stored pair of an odd stripe"

@@ -53,9 +53,11 @@ module line_buffer_ram (
 
   assign read_slot     = ~read_address[0] & ~last_odd_column;
   assign pair_complete = write_address[0];
-  assign write_slot    = (pair_complete & ~read_slot) | write_held;
+  assign write_slot    = pair_complete ? ~read_slot : write_held;
 
-  // A pair completed in a read slot waits one slot
+  // A pair completed in a read slot waits one slot. A pair completed in the
+  // next slot, which only a jump of the column at a stripe start brings,
+  // takes the slot instead.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       write_held <= 1'b0;
@@ -80,11 +82,11 @@ module line_buffer_ram (
   assign macro_write  = ~read_slot;
 
   // A held pair is the one before the write column of its slot
-  assign macro_address = read_slot  ? read_address[8:1] :
-                         write_held ? write_address[8:1] - 8'd1 :
-                                      write_address[8:1];
+  assign macro_address = read_slot     ? read_address[8:1] :
+                         pair_complete ? write_address[8:1] :
+                                         write_address[8:1] - 8'd1;
 
-  assign macro_data = {write_held ? high_half : write_data, low_half};
+  assign macro_data = {pair_complete ? write_data : high_half, low_half};
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),

@@ -120,7 +120,8 @@ module line_store (
 
   // Each write address is registered beside its read address, as the read
   // address less the lead, so that the macro's address setup follows a
-  // register and a multiplexer alone.
+  // register and a multiplexer alone. A reset starts every address at column
+  // 0, whose slot reads and does not write.
 
   // South addresses of the next slot
   logic            south_address_clk;
@@ -138,13 +139,23 @@ module line_store (
     .gated_clk   (south_address_clk)
   );
 
-  always_ff @(posedge south_address_clk) begin
-    current_read_address_0 <= column_ahead(column, width, 4'd3);
-    current_read_address_1 <= column_behind(column, width, 4'd1);
-    current_read_address_2 <= column_behind(column, width, 4'd1);
-    current_write_address_0 <= column_ahead(column, width, 4'd1);
-    current_write_address_1 <= column_behind(column, width, 4'd3);
-    current_write_address_2 <= column_behind(column, width, 4'd3);
+  always_ff @(posedge south_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_read_address_0  <= '0;
+      current_read_address_1  <= '0;
+      current_read_address_2  <= '0;
+      current_write_address_0 <= '0;
+      current_write_address_1 <= '0;
+      current_write_address_2 <= '0;
+    end
+    else begin
+      current_read_address_0  <= column_ahead(column, width, 4'd3);
+      current_read_address_1  <= column_behind(column, width, 4'd1);
+      current_read_address_2  <= column_behind(column, width, 4'd1);
+      current_write_address_0 <= column_ahead(column, width, 4'd1);
+      current_write_address_1 <= column_behind(column, width, 4'd3);
+      current_write_address_2 <= column_behind(column, width, 4'd3);
+    end
   end
 
   // Middle addresses of the next slot
@@ -165,14 +176,24 @@ module line_store (
     .gated_clk   (middle_address_clk)
   );
 
-  always_ff @(posedge middle_address_clk) begin
-    middle_column <= column;
-    middle_width  <= width;
-    for (int d = 0; d < 2; d++) begin
-      stage_0_read_address[d] <= column_ahead(column, width, 4'd3);
-      stage_0_write_address[d] <= column_ahead(column, width, 4'd1);
-      stage_1_read_address[d] <= column_ahead(middle_column, middle_width, 4'd5);
-      stage_1_write_address[d] <= column_ahead(middle_column, middle_width, 4'd1);
+  always_ff @(posedge middle_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      middle_column         <= '0;
+      middle_width          <= '0;
+      stage_0_read_address  <= '0;
+      stage_0_write_address <= '0;
+      stage_1_read_address  <= '0;
+      stage_1_write_address <= '0;
+    end
+    else begin
+      middle_column <= column;
+      middle_width  <= width;
+      for (int d = 0; d < 2; d++) begin
+        stage_0_read_address[d]  <= column_ahead(column, width, 4'd3);
+        stage_0_write_address[d] <= column_ahead(column, width, 4'd1);
+        stage_1_read_address[d]  <= column_ahead(middle_column, middle_width, 4'd5);
+        stage_1_write_address[d] <= column_ahead(middle_column, middle_width, 4'd1);
+      end
     end
   end
 
@@ -192,14 +213,24 @@ module line_store (
     .gated_clk   (north_address_clk)
   );
 
-  always_ff @(posedge north_address_clk) begin
-    north_column <= column;
-    north_width  <= width;
-    for (int d = 0; d < 2; d++) begin
-      stage_2_read_address[d] <= column_ahead(north_column, north_width, 4'd5);
-      stage_3_read_address[d] <= column_ahead(north_column, north_width, 4'd5);
-      stage_2_write_address[d] <= column_ahead(north_column, north_width, 4'd3);
-      stage_3_write_address[d] <= column_ahead(north_column, north_width, 4'd3);
+  always_ff @(posedge north_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      north_column          <= '0;
+      north_width           <= '0;
+      stage_2_read_address  <= '0;
+      stage_3_read_address  <= '0;
+      stage_2_write_address <= '0;
+      stage_3_write_address <= '0;
+    end
+    else begin
+      north_column <= column;
+      north_width  <= width;
+      for (int d = 0; d < 2; d++) begin
+        stage_2_read_address[d]  <= column_ahead(north_column, north_width, 4'd5);
+        stage_3_read_address[d]  <= column_ahead(north_column, north_width, 4'd5);
+        stage_2_write_address[d] <= column_ahead(north_column, north_width, 4'd3);
+        stage_3_write_address[d] <= column_ahead(north_column, north_width, 4'd3);
+      end
     end
   end
 
