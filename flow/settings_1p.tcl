@@ -51,3 +51,15 @@ set floorplan(pins_west)        {cur_* bwd_* fwd_*}
 set floorplan(pins_east)        {out_*}
 set floorplan(pins_south_west)  {h* fabric_clk fabric_rst_n}
 set floorplan(pins_south_east)  {scan_* core_clk core_rst_n}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The single-port macro's read data leave 5.15 ns after its clock at the slow
+# corner and 1.85 ns at the fast corner, against 6.56 and 2.35 ns for the
+# two-port macro, so the read paths need little lead and the read hold
+# allows less.
+set cts(macro_lead)             0.5
+set cts(macro_lead_least)       0.2
+set cts(macro_lead_ceiling)     1.3
