@@ -97,6 +97,10 @@ set floorplan(macro_plan) {
                                 S1   current   2      2       MX
 }
 
+# Units fenced beside the pins of an edge
+#                               region    cells     edge      width
+set floorplan(regions)          {}
+
 # Pins by edge
 set floorplan(pins_west)        {cur_* bwd_* fwd_*}
 set floorplan(pins_east)        {out_*}

@@ -44,6 +44,15 @@ set floorplan(macro_plan) {
 # from south to north
 set floorplan(stack)            {S1 band S2 gap M2 band M1 gap N2 band N1}
 
+# The stream ingress would follow the join's loads into the channel, about
+# 800 um from its pins, where the stream inputs miss setup by 0.2 ns at the
+# slow corner after the clock tree. It is fenced into the west end of band B
+# and the free slot below it.
+#                               region    cells       edge      width
+set floorplan(regions) {
+                                ingress   u_ingress.  west      400.0
+}
+
 # Pins. Every stream input enters band B from the west beside the ingress,
 # the output leaves it to the east, and the south edge takes the register
 # port in the free west slot of row S1 and the rest at the channel opening.
