@@ -20,7 +20,8 @@ timing at 7.407 ns, and rebuilt releases 1.0 and 1.1 unchanged beside it.
 Run 09 gives release 1.3, the grade with spare islands, and rebuilt
 releases 1.0 to 1.2 unchanged beside it. Run 10 gives release 1.4, a
 metal-only change of release 1.3, and rebuilt releases 1.0 to 1.3 unchanged
-beside it.
+beside it. Run 11 is the trial placement of release 2.0, the single-port
+derivative on a die of its own, with ideal clocks.
 
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -35,6 +36,7 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 08     8a653c5   sign-off, 135     +0.689    0         +0.114     0         0      556,772      `08 Release 1.2`_
 09     1e112a1   sign-off, spares  +0.607    0         +0.110     0         0      577,534      `09 Release 1.3`_
 10     bdf3cfe   sign-off, metal   +0.607    0         +0.110     0         0      577,534      `10 Release 1.4`_
+11     c10796a   detailed place    +0.793    0         not run    0         n/a    591,785      `11 Release 2.0 placement`_
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 
 .. _01 First synthesis: 01_first_synthesis.rst
@@ -47,3 +49,4 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 .. _08 Release 1.2: 08_release_1_2.rst
 .. _09 Release 1.3: 09_release_1_3.rst
 .. _10 Release 1.4: 10_release_1_4.rst
+.. _11 Release 2.0 placement: 11_release_2_0_placement.rst
