@@ -72,3 +72,26 @@ set floorplan(pins_south_east)  {scan_* core_clk core_rst_n}
 set cts(macro_lead)             0.5
 set cts(macro_lead_least)       0.2
 set cts(macro_lead_ceiling)     1.3
+
+# ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# Release 1.3's island with a delay cell, for a hold fix, and a strong buffer,
+# for a long new wire, each tied low by a tie cell of its own
+set spares(island_rows) {
+    {dfrbpq_0 sg13g2_dfrbpq_1  mux2_0 sg13g2_mux2_1  xor2_0 sg13g2_xor2_1  tiehi_0 sg13g2_tiehi  tielo_0 sg13g2_tielo
+     delay_0 sg13g2_dlygate4sd3_1  buf8_0 sg13g2_buf_8  tielo_3 sg13g2_tielo}
+    {nand2_0 sg13g2_nand2_1  nand2_1 sg13g2_nand2_1  nor2_0 sg13g2_nor2_1  nor2_1 sg13g2_nor2_1
+     inv2_0 sg13g2_inv_2  inv2_1 sg13g2_inv_2  a21oi_0 sg13g2_a21oi_1  o21ai_0 sg13g2_o21ai_1
+     buf2_0 sg13g2_buf_2  diode_0 sg13g2_antennanp  diode_1 sg13g2_antennanp  tielo_1 sg13g2_tielo  tielo_2 sg13g2_tielo}
+}
+
+#                               tie       net     loads
+set spares(ties) {
+                                tielo_0   low_0   {dfrbpq_0/CLK dfrbpq_0/D mux2_0/A0 mux2_0/A1 mux2_0/S xor2_0/A xor2_0/B buf2_0/A}
+                                tielo_1   low_1   {nand2_0/A nand2_0/B nand2_1/A nand2_1/B nor2_0/A nor2_0/B nor2_1/A nor2_1/B}
+                                tielo_2   low_2   {inv2_0/A inv2_1/A a21oi_0/A1 a21oi_0/A2 a21oi_0/B1 o21ai_0/A1 o21ai_0/A2 o21ai_0/B1}
+                                tielo_3   low_3   {delay_0/A buf8_0/A}
+                                tiehi_0   high    {dfrbpq_0/RESET_B}
+}

@@ -64,7 +64,7 @@ proc write_spare_list {path islands} {
         if {![string match spare_* $name]} {
             continue
         }
-        if {![regexp {^spare_(.+)_(dfrbpq|nand2|nor2|inv2|mux2|xor2|a21oi|o21ai|buf2|diode|tielo|tiehi)_[0-9]+$} $name -> island]} {
+        if {![regexp {^spare_(.+)_(dfrbpq|nand2|nor2|inv2|mux2|xor2|a21oi|o21ai|buf2|buf8|delay|diode|tielo|tiehi)_[0-9]+$} $name -> island]} {
             error "spares: cannot tell the island of $name"
         }
         lassign [$inst getLocation] x y
