@@ -14,26 +14,31 @@ database. A stage is rerun when the content of its inputs changes, never for
 a file date, so a fresh checkout rebuilds exactly what the committed files
 give. Results go to ``build/``, which is best made a link to a cache folder.
 Every stage target takes ``GRADE=135`` for the 135 MHz grade and, with it,
-``SPARES=1`` for release 1.3 and the stage of release 1.4.
+``SPARES=1`` for release 1.3 and the stage of release 1.4. With both,
+``MEMORY=1P`` selects release 2.0, whose single-port line store and die
+settings the default ``MEMORY=2P`` leaves out.
 
 The stage and release targets are listed below.
 
-==================================  ==========================================================
-Command                             Result
-==================================  ==========================================================
-``make synth``                      synthesized netlist ``build/knapweed_dsr/1_synth.v``
-``make place``                      floorplan, power grid, placement and scan chains
-``make final``                      clock tree, routing, ECO stage, decap and fill, and the
-                                    final DEF, netlist and GDS of release 1.0
-``make eco1``                       the ECO layout of release 1.1 in ``build/eco1``
-``make GRADE=135 final``            release 1.2 in ``build/knapweed_dsr_135``
-``make GRADE=135 SPARES=1 final``   release 1.3 in ``build/knapweed_dsr_spares``, from
-                                    release 1.2's netlist, with the spare islands
-``make GRADE=135 SPARES=1 eco2``    release 1.4 in ``build/knapweed_dsr_eco2``, release
-                                    1.3's layout with the grade's own ID as a
-                                    metal-only change
-``make picture``                    picture of the placed design
-==================================  ==========================================================
+============================================  ==========================================================
+Command                                       Result
+============================================  ==========================================================
+``make synth``                                synthesized netlist ``build/knapweed_dsr/1_synth.v``
+``make place``                                floorplan, power grid, placement and scan chains
+``make final``                                clock tree, routing, ECO stage, decap and fill, and the
+                                              final DEF, netlist and GDS of release 1.0
+``make eco1``                                 the ECO layout of release 1.1 in ``build/eco1``
+``make GRADE=135 final``                      release 1.2 in ``build/knapweed_dsr_135``
+``make GRADE=135 SPARES=1 final``             release 1.3 in ``build/knapweed_dsr_spares``, from
+                                              release 1.2's netlist, with the spare islands
+``make GRADE=135 SPARES=1 eco2``              release 1.4 in ``build/knapweed_dsr_eco2``, release
+                                              1.3's layout with the grade's own ID as a
+                                              metal-only change
+``make GRADE=135 SPARES=1 MEMORY=1P final``   release 2.0 in ``build/knapweed_dsr_1p``, a full
+                                              synthesis of release 1.4's sources with the
+                                              single-port line store, on a die of its own
+``make picture``                              picture of the placed design
+============================================  ==========================================================
 
 2  Sign-off and Release Checks
 ==============================
@@ -77,6 +82,9 @@ Command                             Result
 ``make bench-flooded``              the bench's flooded frame, which checks the top bits of
                                     the counts, past the sign-off bench's time budget
 ``make equivalence``                equivalence of a netlist against the RTL
+``make line-store-test``            the directed test of release 1.4's and release 2.0's
+                                    line stores against one model, and
+                                    ``line-store-test-bad`` its bad case
 ==================================  ==========================================================
 
 3  Hand-off and Metal-only ECO

@@ -992,3 +992,127 @@ Metal5, TopVia1, TopMetal1 and every base layer, and the kit's DRC found no
 marker. The output slew of the XOR2 was 0.525 ns against a limit of
 2.507 ns, hold slack only improved, and the own checks passed. The lock and
 the count of the sign-off gate are also sound.
+
+X1 to X5 come from the review of release 2.0, the single-port derivative
+of the 135 MHz grade on a die of its own (Knapweed-DSR Specification,
+section 15). X6 was found by the directed line-store test after the first
+RTL, and X7 is the weakness that the test lists. Each finding is listed
+below with its status as far as runs exist. Release 2.0's islands also
+take up row U12, since each holds a delay cell and a strong buffer
+(Knapweed-DSR Specification, section 15.9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - X1
+     - At w = 17, as in the locked bench, a line has 9 even and 8 odd
+       slots but 9 pairs, so one pair a line finds no write slot and the
+       shortfall grows line by line. Columns w − 1 and 0 are both even, so
+       a write after the wrap lands on a read slot, and the macro writes
+       through when read and write are enabled together, so one access
+       cannot do both.
+     - high
+     - An odd stripe stores columns 0 to w − 2, (w − 1)/2 pairs, and the
+       slot of column w − 1 leaves the macro idle. Column w − 1 is overlap
+       and reaches no window. A pair that completes in a read slot is
+       written in the next slot, which is never a read slot (Knapweed-DSR
+       Specification, section 15.3).
+     - The locked bench's 17 x 17 geometry and random widths, and ``make
+       line-store-test`` over odd and even widths from 16 to 512 with
+       stalls and resets on both parities. Its bad case, ``make
+       line-store-test-bad``, drops the held write and must fail on the
+       last stored pair of an odd stripe.
+     - fixed: the test passed on both line stores with 363,077 checks at
+       commit 8dd7ae3 and its bad case failed with 4,718 mismatches, and
+       the locked bench passed 16 of 16 on release 2.0's RTL in a first
+       sign-off run without a run record
+   * - X2
+     - Stream pins at band M's west opening reach the ingress in band B
+       only by about 785 um east, 241 um south through the channel and
+       785 um west, because Metal1 to Metal4 are blocked over the west
+       column and Metal5 runs east-west. That is about 1.8 mm on the ports
+       whose input budget was already the hardest at 135 MHz. Splitting
+       the skid buffers instead splits the lockstep join.
+     - high
+     - Every stream input pin stands on the west edge within band B
+       beside the ingress, the joined beat crosses to band M after the
+       join, and the ingress is fenced into the west 400 um of the core
+       below row S2 (Knapweed-DSR Specification, sections 15.7 and 15.8).
+       Macro columns in the middle with logic at the edges stay the
+       alternative.
+     - Placed timing of the stream ports at the slow corner, sign-off's
+       port budgets, and the pin map of the specification.
+     - partly done: run 11's port paths had +1.283 to +1.498 ns of setup
+       on the input streams with ideal clocks, and the clock tree stage
+       +0.232 ns in func at the slow corner after the fence. Sign-off's
+       port budgets have not run.
+   * - X3
+     - The derivative's limits raised the cell ceiling from the grade's
+       58,000 to 60,000, which relaxes a locked bar that nothing needs
+       (about 30,000 placed and about 1,100 spare cells).
+     - medium
+     - The ceiling stays at 58,000.
+     - Sign-off's size item.
+     - fixed: the locked limits hold 58,000, and run 11 placed 35,254
+       instances
+   * - X4
+     - The metal-only trial's change list names release 1.3's nets
+       (``net12871``, ``hold17844`` and its island's XOR2). On the new
+       layout the names are missing, so the stage stops, or they name
+       other nets, so a spare is wired to an unrelated net that the
+       frozen check alone does not see.
+     - medium
+     - A trial change list of release 2.0's own, traced on its final
+       netlist, with the stage's function checks and bad cases.
+     - The trial on release 2.0 in a scratch folder, judged by the frozen
+       check with the base layers kept. Its function-check bad case must
+       stop it.
+     - open: the trial is being built, and no run has judged it
+   * - X5
+     - Sign-off's mutant item draws from the new line store, while the
+       locked bench has one odd width and uses all twelve runs and its
+       40 s budget, so a survivor there would fail the item with no test
+       to add.
+     - medium
+     - A bench patch of release 2.0 may add phases within the runs and
+       the budget and must not remove or change a check. A survivor that
+       it cannot catch stays listed with a test of its own, and the
+       directed line-store test runs in the release run.
+     - Sign-off's mutant items on release 2.0's RTL, and ``make
+       line-store-test`` with its bad case.
+     - done in a first run on release 2.0's RTL: 9 mutants drawn from the
+       new line store were all caught by the bench, and only release
+       1.4's survivor in bit 21 of the flag count remained (row V2). The
+       line-store test runs in the checks lane of ``make signoff`` and
+       not yet in CI.
+   * - X6
+     - A resynchronization after column w − 3 of an odd stripe left a
+       pair of the old line held, and the held write took the next slot.
+       The pair of columns 0 and 1 that the new stripe completed in that
+       slot was dropped, so column 1 of its first line was lost. The
+       address registers also had no reset, so the first slot after a
+       reset used whatever address they held.
+     - high
+     - A pair that completes in the slot after a held one takes the slot,
+       and the held pair of the abandoned line is dropped. Every address
+       register starts at column 0 on a reset, whose slot reads and does
+       not write (Knapweed-DSR Specification, sections 15.2 and 15.3).
+     - ``make line-store-test``, whose endings fall after columns w − 3
+       and w − 2 of odd stripes.
+     - fixed at commit 8dd7ae3: the test passes on both line stores
+   * - X7
+     - Column 0 of the first line of each stripe is written at the address
+       that the slot before set up, so neither line store stores it, and
+       the directed test leaves it unchecked.
+     - low
+     - None. The column is overlap and reaches no window, in release 1.4
+       as in release 2.0 (Knapweed-DSR Specification, section 15.3).
+     - The directed test's count of skipped pixels.
+     - listed open as a limit of the test

@@ -675,3 +675,112 @@ of ``ID``. The chip's timing is run again with release 1.4's models. The
 largest change is the arc to ``hrdata[12]``, 1.77 ns slower at the slow
 corner. Nets beside the new wires in the channel see more coupling, and the
 setup of ``hwdata[3]`` in shift and capture grew by 49 ps (run 10).
+
+13  Release 2.0
+===============
+
+Release 2.0 is the 135 MHz grade with single-port line buffers on a die of
+its own (Knapweed-DSR Specification, section 15). Its function, register
+map, ``ID``, clocks, modes, port budgets and scan protocol are release
+1.4's. It does not drop into release 1.4's place, because its outline,
+pins, taps and abstract are new. The outline is run 11's. The pin and tap
+places were read from the final DEF and the tap report of a routed build
+of the same floorplan, which has no run record yet, and the power is an
+estimate.
+
+The outline is given below.
+
+=========================  ==============================  ====================
+Item                       Value                           Note
+=========================  ==============================  ====================
+die                        2,126.40 x 1,436.40 um          3.054 mm², origin at
+                                                           the lower left
+core                       2,086.08 x 1,391.04 um          20.16 um in from west
+                                                           and east, 22.68 um
+                                                           from south and north
+utilization                55.7% placed (run 11)           cells and macros over
+                                                           the core
+macros                     11 ``RM_IHPSG13_1P_256x64_      two columns at the
+                           c2_bm_bist``                    west and east edges
+signal layers              Metal1 to Metal5
+block grid                 Metal5 and TopMetal1
+free for the chip          TopMetal2
+=========================  ==============================  ====================
+
+13.1  Pins
+----------
+
+The pins stand on the same edges as in release 1.4 but at new places, as
+counted from the final DEF below. Every stream pin faces the lowest logic
+band, beside the stream ingress. Their exact positions are given in the
+LEF.
+
+=====  =====  =======  =============================  ==========================
+Edge   Pins   Layer    Signals                        Span (um)
+=====  =====  =======  =============================  ==========================
+west   111    Metal3   ``cur_*``, ``bwd_*``,          y = 154.14 to 352.38
+                       ``fwd_*``
+east   37     Metal3   ``out_*``                      y = 274.26 to 338.94
+south  96     Metal2   AHB-Lite, ``fabric_clk``,      x = 30.24 to 794.40
+                       ``fabric_rst_n``
+south  40     Metal2   scan, ``core_clk``,            x = 816.48 to 1,310.88
+                       ``core_rst_n``
+north  0               none
+=====  =====  =======  =============================  ==========================
+
+13.2  Supply Taps
+-----------------
+
+Each rail is fed at six 10 um taps on the TopMetal1 straps, three at the
+south edge and three at the north edge, at one sixth, one half and five
+sixths of the new die width. The chip's TopMetal2 must land on all six taps
+of each rail. Their centres, from the power grid stage's tap report, are
+listed below.
+
+=====  ===========================  ===========
+Rail   x (um)                       y (um)
+=====  ===========================  ===========
+VDD    346.4, 1,055.2, 1,764.0      2.0 and 1,434.4
+VSS    362.4, 1,071.2, 1,780.0      2.0 and 1,434.4
+=====  ===========================  ===========
+
+13.3  Power and Static IR Drop
+------------------------------
+
+The workload's power is estimated at about 148 mW at the typical corner,
+against the locked goal of 155 mW. The macros take about 84 mW of it, 32 mW
+less than release 1.4's, and the logic about 64 mW (Knapweed-DSR
+Specification, section 15.6). The estimate rests on the kit's Liberty views
+of the macros. The measured power and both static IR drops at 1.25 times
+their load come from the sign-off of the routed layout and the project's
+own IR check, which have not run, so this section gives no measured figure
+yet. The block's drop must stay within 2% per rail at 1.25 times the
+heavier load, and the chip's grid holds its own drop to the supply budget
+less the block's share, as in section 4.3.
+
+13.4  Changing to Release 2.0
+-----------------------------
+
+A chip built with release 1.4 changes to release 2.0 in the steps below.
+
+1. Make a new place for the block in the chip's floorplan for the outline
+   of this section, and route the streams, the AHB-Lite port, the scan
+   ports and the clocks and resets to the pin places of section 13.1. The
+   edges are those of release 1.4, and the stream ports still face the
+   compensator on the west and the frame-store writer on the east.
+2. Land the chip's TopMetal2 on the twelve taps of section 13.2.
+3. Replace every hand-off view of the block with release 2.0's, the
+   abstract included, which carries the new size, pins, taps and Metal1
+   to Metal5 obstructions.
+4. Time the chip with release 2.0's models, and balance the chip's
+   registers that talk to the block to its insertion delays. The port
+   budgets outside the block stay at 3.5, 4.3, 11 and 8 ns.
+5. Run the chip's static IR drop with release 2.0's power.
+6. Generate the test patterns from release 2.0's netlist. Its 4,836 flops
+   form 16 chains of 302 or 303 flops, so a load takes 303 shift cycles.
+   The scan protocol of section 6 is unchanged.
+7. Run the chip's DRC and LVS with release 2.0's GDS and netlist.
+
+Release 2.0 reads ``ID`` as 0x4B44_1212, like release 1.4, and no register
+of the block tells the two dies apart. A chip that must know which die it
+carries takes that from its own identification.

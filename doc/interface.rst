@@ -51,7 +51,7 @@ core_rst_n, fabric_rst_n                      in   1, 1             async       
 ---------------------
 
 ``core_clk`` runs at 115 MHz (8.695 ns), or at 135 MHz (7.407 ns) in releases
-1.2 to 1.4, and ``fabric_clk`` at 50 MHz, with no phase relation between them.
+1.2 to 1.4 and 2.0, and ``fabric_clk`` at 50 MHz, with no phase relation between them.
 ``scan_clk[3:0]`` are used only in the test modes. The modes are selected as
 follows, and ``scan_mode`` must not change while any clock runs.
 
@@ -382,10 +382,13 @@ Release   Core clock  ID           Fields
 1.2, 1.3  135 MHz     0x4B44_0212  grade 0, revision 2, although the core runs at
                                    135 MHz
 1.4       135 MHz     0x4B44_1212  grade 1, revision 2
+2.0       135 MHz     0x4B44_1212  grade 1, revision 2, the same as release 1.4
 ========  ==========  ===========  ==============================================
 
 Software can tell the grades apart by the grade field from release 1.4 on.
-Releases 1.2 and 1.3 cannot be told from release 1.1 by the block.
+Releases 1.2 and 1.3 cannot be told from release 1.1 by the block, and
+release 2.0 cannot be told from release 1.4. No register of the block
+tells the two dies apart, so the chip's own identification must.
 
 7.3  Configuration and Status Timing
 ------------------------------------
@@ -539,4 +542,21 @@ Item                    Release 1.3                         Release 1.4
 ID                      0x4B44_0212                         0x4B44_1212
 ID bits [15:8]          version 0x02                        [15:12] speed grade 1,
                                                             [11:8] function revision 2
+======================  ==================================  ==================================
+
+Release 2.0 has release 1.4's ports, register map, ``ID`` and latency bound
+of 3w + 11 cycles, and it sends the same output beats for every input. Its
+line buffers are single-port macros that hold pixel pairs, which is not
+seen at the ports. The items are compared below.
+
+======================  ==================================  ==================================
+Item                    Release 1.4                         Release 2.0
+======================  ==================================  ==================================
+ID                      0x4B44_1212                         0x4B44_1212
+ports, registers,       sections 2 to 8                     the same
+streams and resets
+latency bound           3w + 11 cycles                      3w + 11 cycles
+line buffers            two-port macros                     single-port macros holding pixel
+                                                            pairs
+die                     release 1.1's outline               an outline of its own
 ======================  ==================================  ==================================

@@ -20,7 +20,8 @@ AHB-Lite port on the 50 MHz fabric clock holds the configuration and status.
 Release 1.2 is a speed grade of the same design with a 135 MHz core clock
 (section 12), and release 1.3 is that grade laid out again with spare cells
 for changes in the metal layers alone (section 13). Release 1.4 gives the
-grade an ID of its own by such a change (section 14).
+grade an ID of its own by such a change (section 14). Release 2.0 is the
+same function on single-port line buffers and a smaller die (section 15).
 
 The block is implemented flat as one level, ``knapweed_dsr``, on IHP SG13G2.
 It contains 11 two-port SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist``) and about
@@ -1221,3 +1222,407 @@ Rows U1, U2, U5 and U12 stay open, because each needs new base layers.
 The surviving mutant of bit 21 of the flag count also stays listed. It needs
 over 2.1 million flagged pixels in one frame, far beyond the sign-off
 bench's time budget, and ``make bench-flooded`` catches it (row V2).
+
+15  Single-port Line Buffers (Release 2.0)
+==========================================
+
+The 11 two-port macros take 1.657 of the 2.17 mm² that release 1.4 places,
+and about 116 of its 171.7 mW on the workload. Release 2.0 is a cost-down
+derivative of the 135 MHz grade on a new, smaller die. Each line buffer is
+one single-port macro of twice the width, which holds a line as pairs of
+pixels. Function, registers, ``ID`` (0x4B44_1212), ports, clocks, modes,
+timing limits and latency are release 1.4's. Releases 1.0 to 1.4 stay as
+released, and release 1.4 stays the two-port product.
+
+The RTL is release 1.4's sources with ``line_store`` and
+``line_buffer_ram`` replaced by the single-port versions in
+``rtl/single_port/``, under the same module names. Every other unit and the
+top are shared.
+
+15.1  Memory Macro
+------------------
+
+All 11 macros are ``RM_IHPSG13_1P_256x64_c2_bm_bist``. Their physical
+view, from the kit's abstract, is given below.
+
+==========================  ================================================
+Item                        Value
+==========================  ================================================
+size                        784.48 x 118.78 um, 93,181 um² (62% of the
+                            two-port macro)
+signal pins                 346 on Metal2 along the bottom edge, 349 pins
+                            with the supplies
+blockage                    Metal1 to Metal4
+``VSS!``                    68 Metal4 stripes, full height
+``VDD!``                    64 Metal4 stripes in the bottom 38.8 um, and 4
+                            full-height stripes near the middle
+``VDDARRAY!``               64 Metal4 stripes from 45.5 um to the top
+==========================  ================================================
+
+The BIST inputs are tied off, ``A_DLY`` is tied to 1, the bit mask is all
+ones, and every enable is held low while ``scan_mode`` is high, as on the
+two-port macro.
+
+Timing and energy are compared below with the two-port macro, from the
+slow (1.08 V, 125 C), fast (1.32 V, −55 C) and typical (1.20 V, 25 C)
+Liberty views of each. An access costs the internal energy of the clock
+pin for its enable state, in pJ. A stored pixel costs one read and one
+write of the two-port macro, and half a read and half a write of the
+single-port one.
+
+================================  ==============  ==============
+Item                              Two-port        Single-port
+================================  ==============  ==============
+clock to read data, slow          6.56 ns         5.15 to 5.29 ns
+clock to read data, fast          2.35 ns         1.85 to 1.94 ns
+read energy, slow                 29.17 pJ        42.14 pJ
+write energy, slow                35.05 pJ        53.29 pJ
+energy per stored pixel, slow     64.21 pJ        47.72 pJ
+read energy, typical              36.01 pJ        49.63 pJ
+write energy, typical             42.32 pJ        63.44 pJ
+energy per stored pixel, typical  78.33 pJ        56.53 pJ
+================================  ==============  ==============
+
+A stored pixel therefore costs 26% less at the slow corner and 28% less at
+the typical corner. The figures rest on the kit's Liberty views and are
+estimates until sign-off measures the workload.
+
+The macro's datasheet (section Operation Tables) gives a read with
+``A_REN`` high and ``A_WEN`` low, a write with ``A_WEN`` high and ``A_REN``
+low, and a write-through with both high, which returns the written word.
+Its timing diagrams do not say what ``A_DOUT`` shows after a write. In the
+kit's model ``A_DOUT`` changes only at a read or a write-through, and holds
+its word through a write with ``A_REN`` low and through every cycle with
+``A_MEN`` low. The wrapper never asks for a write-through, and it takes
+``A_DOUT`` only in the slot after a read. Both halves of the word are
+registered at the first advancing edge after the read, the even pixel in
+the line store's read register and the odd one in the wrapper's own. A
+stall holds the macro's enable low, so across stalled cycles ``A_DOUT``
+still shows the word that was read.
+
+The read data leave 1.4 ns earlier than on the two-port macro. The budget
+of one read bit at the slow corner is derived below.
+
+==============================================  =========
+Item                                            ns
+==============================================  =========
+clock period                                    7.407
+setup uncertainty                               −0.260
+clock to read data, 10 fF load                  −5.180
+5% late derate on that delay                    −0.259
+setup of ``sg13g2_sdfrbpq_1``                   −0.350
+clock derate past the common point              −0.100
+left for wire and clock skew                    1.258
+macro clock lead (``cts(macro_lead)``)          +0.500
+left for wire                                   1.758
+==============================================  =========
+
+The grade's lead of 1.5 ns (section 12.3) is not needed. At the fast corner
+the read data leave 0.5 ns earlier than on the two-port macro, which lowers
+the lead that their hold allows. The clock tree stage of release 2.0
+therefore aims at a lead of 0.5 ns and fails outside 0.2 to 1.3 ns.
+
+15.2  Paired Line Store
+-----------------------
+
+Each macro word holds two horizontally adjacent pixels of one line, column
+2k in bits 31:0 and column 2k + 1 in bits 63:32. The flag bits of the
+current cascade stay in bits 30 and 31 of each half. The three cascades,
+their stages and their roles are those of section 3, and a stage's read
+pair is the next stage's write pair.
+
+A macro is accessed at most once in an advancing slot. It reads a pair in a
+slot whose read column is even and writes a pair in a slot whose write
+column is odd, that is, once both pixels of the pair are in. The parity
+follows the sequencer's column, not a free-running counter, so a bubble, a
+stall, a resynchronization, a stripe start and a reset all keep it. On a
+reset every address register starts at column 0, whose slot reads and does
+not write.
+
+Each macro is read L columns ahead of the live column and written D columns
+behind it, so its write column trails its read column by the lead L + D.
+The leads are release 1.4's, so the pairing adds no cycle. The table gives
+the parity of the live column in the slots in which each macro reads and
+writes, on an even stripe.
+
+=========================  ====  ====  ====  ==========  ===========  ============================
+Macro                      L     D     Lead  Read slots  Write slots  Read pair goes to
+=========================  ====  ====  ====  ==========  ===========  ============================
+current 0                  2     0     2     even        odd          detector, current 1
+backward 0, forward 0      2     0     2     even        odd          detector, stage 1
+current 1, current 2       −2    4     2     even        odd          dilation, current 2, output
+backward 1, forward 1      3     1     4     odd         even         detector, median, stage 2
+stages 2 and 3             3     −1    2     odd         even         median, next stage
+=========================  ====  ====  ====  ==========  ===========  ============================
+
+Every lead must be even. The read and write columns of one slot then have
+the same parity, so a read slot (even) is never a write slot (odd). With an
+odd lead every other slot would need a read and a write, which one port can
+serve only as a write-through, and that returns the written pair instead of
+the stored one. The largest lead, 4 columns, stays well below the 16-column
+stripe (8 pairs), so a read still finds the line written before.
+
+15.3  Odd Widths
+----------------
+
+A line of odd width w has one odd slot fewer than its pairs, and columns
+w − 1 and 0 are both even, so the parity slips at every line end. An odd
+stripe stores columns 0 to w − 2 only, (w − 1)/2 pairs. The slot whose read
+column is w − 1 leaves the macro idle, and its read output shows the even
+pixel of the last pair read. Column w − 1 is overlap and reaches no window,
+because the 5x5 dilation reaches column w − 2, the median w − 3 and the
+output w − 4 (Knapweed-DSR Interface, sections 4.3 and 5). Column 0 of the
+first line of each stripe is not stored either, because its slot writes at
+the address that the slot before set up. This holds for release 1.4's line
+store too, and that column also reaches no window.
+
+Right after a line end the write column lags the read column across the
+wrap, so a pair can complete in a read slot. That pair is held for one slot
+and written in the next, whose read column is odd, at the address before
+that slot's write column. A pair that completes in the slot after a held
+one, which only a jump of the column to a stripe start brings, takes the
+slot, and the held pair of the abandoned line is dropped (Knapweed-DSR
+Design Review, row X6).
+
+15.4  Stall Copies and Addresses
+--------------------------------
+
+The macros stand in three bands (section 15.7), so the line store keeps
+one copy of the registered held beat in each band, all fed from the output
+port. The south copy serves the current cascade, the middle copy stages 0
+and 1 of the compensated cascades and the detector inputs, and the north
+copy stages 2 and 3. The middle and north bands also keep their own copy of
+the column and width, one slot old, from which their addresses count. Each
+write address is registered beside its read address, so the macro's
+address setup follows a register and a multiplexer alone.
+
+Each wrapper adds 66 flops (the even pixel of the pair being gathered, the
+odd pixel of the pair read, and two control flops), and the band address
+registers add 119. The synthesized netlist thus holds 4,836 registers
+against release 1.4's 3,991. Their effect on the first global placement of
+run 11 is given below.
+
+=================================================  ==================
+Line store                                         Worst setup, ns
+=================================================  ==================
+addresses from the north band, as in release 1.4   −8.51
+a stall copy and addresses in each band            −1.02
+write addresses registered as well                 +0.35
+=================================================  ==================
+
+15.5  Latency
+-------------
+
+The pipeline of section 4 is unchanged, and so is the bound of 3w + 11
+cycles. The bench's worst latency is 3w + 9 cycles in ``test=sinks`` in
+release 1.4 (run 10), and a first sign-off bench on release 2.0's RTL,
+which has no run record, showed the same margin of 2 cycles in every run. The cycles are listed
+below with the band in which each stage works. Band B holds the ingress,
+sequencer, output stage and registers, band M the detector, dilation and
+density monitor, and band A the median networks.
+
+======  ===============================================  ==================
+Cycle   Stage                                            Band
+======  ===============================================  ==================
+0       handshake into the skid buffer                   B, fenced ingress
+1       join pop, live beat and stored pairs into the    B to M
+        detector input registers
+2 to 4  rank-order detection per colour                  M
+5       flag dilation, median result ready               M, and A for the
+                                                         median
+6       replacement select into the output buffer        M and A to B
+7       ``out_tvalid`` with the pixel                    B
+8, 9    spare                                            
+======  ===============================================  ==================
+
+Three crossings are timed in one cycle each through the central channel:
+band B to band M in cycle 1, band M to band A for the stage 1 pairs ahead
+of the median windows, and bands M and A back to band B in cycle 6. At run
+11's placement 1,137 nets cross between bands (613 between A and M, 501
+between M and B and 23 between A and B), and every crossing met timing
+with ideal clocks. The 2 spare cycles stay free for transport registers.
+
+15.6  Area, Outline and Power
+-----------------------------
+
+The outline follows from the cell area at 56% and an aspect ratio of 1.5.
+Repair and the spare islands add about 12% to the synthesized cells with
+their scan flops (run 11), so the floorplan sizes the core for that growth
+(``floorplan(cell_growth)`` = 1.12). The figures are derived below. The
+synthesized cell area and the placed figures are those of run 11.
+
+================================================  =================
+Item                                              Value
+================================================  =================
+synthesized cells with scan flops                 534,960 um²
+the same times 1.12                               599,155 um²
+11 macros of 93,181 um²                           1,024,986 um²
+core at 56%                                       2,900,252 um²
+core, 2,086.08 x 1,391.04 um                      2,901,821 um²
+die, 20.16 um and 22.68 um margins                2,126.40 x 1,436.40 um
+die area                                          3,054,361 um²
+placed cells (run 11)                             591,785 um², 55.7%
+================================================  =================
+
+The die is 22.7% smaller than release 1.4's 3,950,890 um² and meets the
+locked goal of 3,160,000 um². Run 11 placed 35,254 instances, within the
+locked ceiling of 58,000 cells.
+
+The workload's power is derived below at the typical corner and 135 MHz,
+with one stored pixel per macro and cycle. The logic of release 2.0 is
+scaled from release 1.4's by the placed cell area (591,785 against about
+514,000 um²). The macro share rests on the kit's Liberty views, so every
+figure is an estimate.
+
+==================================================  =========
+Item                                                mW
+==================================================  =========
+release 1.4 on the workload (sign-off, run 10)      171.7
+its 11 two-port macros, 78.33 pJ a pixel            116.3
+its logic and clock tree                            55.4
+11 single-port macros, 56.53 pJ a pixel             84.0
+logic and clock tree, times 1.15                    63.8
+release 2.0                                         147.8
+==================================================  =========
+
+The estimate lies 7 mW under the locked goal of 155 mW. The measured
+workload power comes from sign-off of the routed layout, which has not run.
+
+15.7  Floorplan
+---------------
+
+Two macro columns stand at the west and east edges of the core, with a
+central channel of 516.8 um between them over the full height. Six macro
+rows in three pairs face three logic bands, listed below from north to
+south with the lower edge of each row. Rows that stand back to back keep
+one cell row (3.78 um) between them.
+
+=======  ===============================  ===========  ==========  ============
+Row      Macros, west and east            Orientation  Pins face   y (um)
+=======  ===============================  ===========  ==========  ============
+N1       backward 2, forward 2            R0           band A      1,294.94
+band A   median networks                                           224.8 high
+N2       backward 3, forward 3            MX           band A      951.40
+M1       backward 1, forward 1            R0           band M      828.84
+band M   detector, dilation, density                               223.0 high
+         monitor
+M2       backward 0, forward 0            MX           band M      487.04
+S2       current 0, current 1             R0           band B      364.48
+band B   ingress, sequencer, output                                223.0 high
+         stage, registers
+S1       current 2 (east only)            MX           band B      22.68
+=======  ===============================  ===========  ==========  ============
+
+The order follows the data flow. The streams enter band B. Current stages
+0 and 1 face it beside the ingress, and current stage 2, which holds the
+line being sent, faces it from the east beside the output stage. Stages 0
+and 1 of the compensated cascades face band M, where the detector takes
+them beside the live beat. Stages 2 and 3 face band A, where the median
+windows take them with stage 1's pair from band M. Every
+read bit enters the band that its macro faces, so none crosses a macro.
+Metal5 runs east-west and TopMetal1 carries supply, so all north-south
+traffic runs in the central channel. The west slot of row S1 is free logic
+area.
+
+The placer pulled the stream ingress about 800 um into the channel, after
+the join's loads, so each stream input drove that wire and hold repair
+added a 1.6 ns delay cell on top. The forward stream then missed setup by
+0.130 ns after the clock tree (run 11). The ingress (``u_ingress``) is
+therefore fenced into a region of the west 400 um of the core below row
+S2, which takes the west end of band B and the free slot of row S1 beside
+the stream pins, and the clock tree stage ended at +0.232 ns in func at the
+slow corner.
+
+15.8  Pins
+----------
+
+The pins stand on three edges, as counted below from the final DEF of a
+routed build of run 11's floorplan.
+Metal1 to Metal4 are blocked over the west macro column, so a stream pin
+at band M would reach the ingress only by a detour of about 1.8 mm. Every
+stream input therefore enters band B beside the ingress, and the joined
+beat crosses to band M after the join (Knapweed-DSR Design Review, row X2).
+
+=====  =====  =======  =====================================================
+Edge   Pins   Layer    Signals and span
+=====  =====  =======  =====================================================
+west   111    Metal3   ``cur_*``, ``bwd_*``, ``fwd_*``, y = 154.1 to
+                       352.4 um, within band B
+east   37     Metal3   ``out_*``, y = 274.3 to 338.9 um, within band B
+south  96     Metal2   AHB-Lite, ``fabric_clk`` and ``fabric_rst_n``, x =
+                       30.2 to 794.4 um, below the free west slot of S1
+south  40     Metal2   scan, ``core_clk`` and ``core_rst_n``, x = 816.5 to
+                       1,310.9 um, at the channel opening
+north  0               supply taps only
+=====  =====  =======  =====================================================
+
+Run 11 timed the port paths on the placed layout with ideal clocks. The
+input streams had at least +1.283 ns of setup slack (forward stream) and
++0.301 ns of hold slack, and the output stream +1.648 ns and +0.447 ns.
+
+15.9  Grid, Taps, Scan and Spares
+---------------------------------
+
+The grid settings are those of releases 1.0 to 1.4, and the power grid
+script places them on the new die. They are listed below.
+
+====================  ==========================================================
+Layer                 Shapes
+====================  ==========================================================
+Metal1                rails of 0.44 um along the cell rows
+Metal5, over cells    straps of 2.5 um running east-west, a pair every eight rows
+Metal5, over macros   straps of 4 um every 20 um
+TopMetal1             straps of 12 um running north-south, 16 pairs in each
+                      third of the die width (44.3 um pitch)
+====================  ==========================================================
+
+At a 20 um pitch at least one Metal5 strap crosses the ``VDD!`` stripes in
+the bottom 38.8 um of each macro, and at least three cross its
+``VDDARRAY!`` stripes. The chip feeds each rail at six TopMetal1 taps at
+one sixth, one half and five sixths of the die width, three on each of the
+north and south edges. Their places are given in Knapweed-DSR Integration
+Notes, section 13.
+
+The 4,836 flops form 16 chains of 302 or 303 flops in four groups of
+1,208 to 1,211, stitched after the first global placement (run 11). The
+stagger and capture alignment of section 9.2 apply unchanged.
+
+The islands follow the recipe of section 13.1 with three more cells: a
+delay cell (``delay_0``, ``sg13g2_dlygate4sd3_1``) for a hold fix and a
+strong buffer (``buf8_0``, ``sg13g2_buf_8``) for a long new wire, both tied
+low by a tie of their own (``tielo_3``). An island thus holds 21 cells,
+239.5 um², in rows of 37.92 and 25.44 um (Knapweed-DSR Design Review, row
+U12). The column floorplan has no channel blockage, so the islands stand
+on the places listed below, 45 in all with 945 spare cells.
+
+=========================  =====  ==========================================
+Islands                    Count  Place
+=========================  =====  ==========================================
+grid in bands A, M and B   30     10 columns at the core's 208.6 um pitch,
+                                  one row a band
+channel stacks             6      two in the channel beside each stack of
+                                  rows (S2 and M2, M1 and N2, N1)
+free slot of row S1        6      one row, in the columns that fit the slot
+units                      3      centre of the placed cells of
+                                  ``u_registers``, ``u_config_sync`` and
+                                  ``u_output``
+=========================  =====  ==========================================
+
+15.10  Building and Signing Off Release 2.0
+-------------------------------------------
+
+Release 2.0 is built by ``make GRADE=135 SPARES=1 MEMORY=1P final`` into
+``build/knapweed_dsr_1p``, from a full synthesis of its sources, with
+release 1.0's stage scripts. The settings of the die stand in
+``flow/settings_1p.tcl``, which the settings read last when the memory is
+single-port (floorplan style ``columns``, rows, regions, pins, macro lead
+and island cells). The default ``MEMORY=2P`` leaves releases 1.0 to 1.4
+byte for byte as released. ``make line-store-test`` runs the directed test
+of both line stores, and ``make line-store-test-bad`` its bad case.
+
+Sign-off uses ``signoff/knapweed_dsr_1p.toml`` (``knapweed_dsr-1p``),
+which includes the locked ``signoff/knapweed_dsr_1p.limits.toml``: the
+grade's limits with the single-port macro, the ceiling of 58,000 cells and
+goals of at most 3,160,000 um² of die and 155 mW on the workload. It has no
+frozen table, because the die is new, and its power sources are the twelve
+taps of the integration notes.
