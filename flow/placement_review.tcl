@@ -39,8 +39,8 @@ foreach {name patterns direction} {
             set paths [find_timing_paths -to $ports -path_delay $kind -sort_by_slack -group_path_count 1]
         } else {
             set paths [concat \
-                [find_timing_paths -from [all_inputs] -to [get_cells -hierarchical *] -path_delay $kind -sort_by_slack -group_path_count 1] \
-                [find_timing_paths -to $ports -path_delay $kind -sort_by_slack -group_path_count 1]]
+                [find_timing_paths -from [get_ports $patterns -filter "direction == input"] -path_delay $kind -sort_by_slack -group_path_count 1] \
+                [find_timing_paths -to [get_ports $patterns -filter "direction == output"] -path_delay $kind -sort_by_slack -group_path_count 1]]
         }
         set worst {}
         foreach path $paths {

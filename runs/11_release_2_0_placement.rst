@@ -101,8 +101,13 @@ forward stream        +1.283      +0.584
 input ready           +2.336      +0.349
 output stream         +1.648      +0.447
 output ready          +1.043      +0.139
-register port         +1.043      +0.139
+register port         +5.293      +0.248
 ====================  ==========  ==========
+
+The register port's row comes from the corrected review script on the
+placement of commit 1792eaa, the same floorplan with the larger spare
+islands. The first version of the script took every input for that row and
+repeated the output ready path.
 
 1,137 nets cross between bands through the channel: 613 between bands A and
 M, 501 between bands M and B, and 23 that reach band A from band B. The
