@@ -192,6 +192,8 @@ try:
     before = read_gds(args.before)
     after = read_gds(args.after)
     header.append(f"top:      {before[1].name} and {after[1].name}")
+    if before[1].name != after[1].name:
+        faults.append(f"top cell {before[1].name} of the release is named {after[1].name} in the change")
     header.append(f"layers:   {args.layers}")
     if abs(before[0].dbu - after[0].dbu) > 1e-12:
         raise CompareError(f"database units differ ({before[0].dbu} and {after[0].dbu} um)")

@@ -1,5 +1,5 @@
 # ==============================================================================
-# mask_changes_bad.py : GDS copies with one rectangle on a kept layer
+# mask_changes_bad.py : GDS copies with one kept layer or the top changed
 # ==============================================================================
 
 import os
@@ -64,3 +64,13 @@ for name, number, datatype in COPIES:
     path = os.path.join(folder, f"{name}.gds")
     layout.write(path)
     print(f"mask-changes-bad: {path} with a {SIDE_UM:g} um square on {number}/{datatype} at {box.to_dtype(layout.dbu)}")
+
+# A copy whose top cell alone is renamed
+layout = db.Layout()
+layout.read(source)
+top = layout.top_cells()[0]
+old_name = top.name
+top.name = f"{old_name}_renamed"
+path = os.path.join(folder, "renamed.gds")
+layout.write(path)
+print(f"mask-changes-bad: {path} with top cell {old_name} named {top.name}")
