@@ -288,7 +288,7 @@ $(REPORTS)/final.png: $(RESULTS)/final.def flow/final_picture.tcl
 
 .PHONY: release-signoff release-checks check-taps check-taps-bad
 
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 5
 
 # The sign-off configuration reads the files of build/$(DESIGN), so a run in
 # another results folder would judge a stale layout. The supply taps are
@@ -395,7 +395,7 @@ check-floorplan-bad: $(RESULTS)/$(CHECK_STAGE).odb $(BAD_CASE)
 # The branches are independent and .ci/run starts them side by side. The
 # scan and reset simulations of the placed netlist and their bad cases run in
 # make signoff, on the final netlists of both releases.
-ci: ci-function ci-eco1-function ci-flow ci-equivalence ci-early ci-checks ci-grade ci-spares ci-eco2
+ci: ci-function ci-eco1-function ci-flow ci-equivalence ci-early ci-checks ci-grade ci-spares ci-eco2 ci-single-port
 
 # Bench, mutants and the lock, by the sign-off tool
 ci-function:
@@ -1396,69 +1396,72 @@ eco1-floorplan-bad: $(BAD_CASE)
 	@echo "eco1-floorplan-bad: failed as expected on $(BAD_CASE_FAILS)"
 
 # ==============================================================================
-# Sign-off of five releases
+# Sign-off of six releases
 # ==============================================================================
 
-# The patched sources and the grade's design file are written first. Eight
+# The patched sources and the grade's design file are written first. Nine
 # lanes then run side by side, each a sequence of steps that goes on after a
 # failed step, and the target fails if any step fails. A step that reads
 # another step's results waits for it and is recorded as not run if that
-# failed. Release 1.0's flow (final) and the grade's flow (grade-final, make
-# GRADE=135 final) start at once, since the grade reads only the patched
-# sources. Release 1.3's flow copies the grade's netlist and follows it, and
-# release 1.4's stage starts once release 1.3's rebuild equals its sums.
+# failed. Release 1.0's flow (final), the grade's flow (grade-final) and
+# release 2.0's flow (single-port-final) start at once, since the last two
+# read only the patched sources. Release 1.3's flow copies the grade's
+# netlist and follows it, and release 1.4's stage starts once release 1.3's
+# rebuild equals its sums.
 #
-#   lane      steps
-#   release   final, then release-signoff (taps, sign-off with -j SIGNOFF_JOBS)
-#   eco1      eco1 and outline-table, then eco1-signoff (-j ECO1_SIGNOFF_JOBS)
-#   checks    release-checks, eco1-checks, eco1-checks-bad, grade-checks, grade-checks-bad,
-#             spares-checks, spares-checks-bad, eco2-checks, eco2-checks-bad, eco2-bench-release
-#   drc       kit-drc, grade-kit-drc, then mask-changes-bad once eco2 has passed
-#   eco1-drc  eco1-kit-drc once eco1 has passed, spares-kit-drc, then eco2-kit-drc
-#   grade     grade-final, release-checksums (with its bad case) once eco1 has passed,
-#             then grade-signoff (-j GRADE_SIGNOFF_JOBS)
-#   spares    spares-final (make GRADE=135 SPARES=1 final) once grade-final has passed,
-#             spares-checksums, eco-metal-trial (the trial with the stage's bad cases),
-#             then spares-signoff (-j SPARES_SIGNOFF_JOBS)
-#   eco2      eco2 (make GRADE=135 SPARES=1 eco2) once both checksum steps have passed,
-#             then eco2-signoff (-j ECO2_SIGNOFF_JOBS)
+#   lane         steps
+#   release      final, then release-signoff
+#   eco1         eco1 and outline-table, then eco1-signoff
+#   grade        grade-final, release-checksums (with its bad case) once eco1 has passed,
+#                then grade-signoff
+#   spares       spares-final once grade-final has passed, spares-checksums,
+#                eco-metal-trial (the trial with the stage's bad cases), then spares-signoff
+#   eco2         eco2 once both checksum steps have passed, eco2-checksums, then eco2-signoff
+#   single-port  single-port-final, single-port-eco-trial (release 2.0's own trial with
+#                its bad cases), then single-port-signoff
+#   checks       line-store-test (with its bad case), release-checks, eco1-checks,
+#                eco1-checks-bad, grade-checks, grade-checks-bad, spares-checks,
+#                spares-checks-bad, eco2-checks, eco2-checks-bad, eco2-bench-release,
+#                single-port-checks, single-port-checks-bad
+#   drc          kit-drc, grade-kit-drc, mask-changes-bad once eco2 has passed,
+#                single-port-kit-drc
+#   eco1-drc     eco1-kit-drc once eco1 has passed, spares-kit-drc, eco2-kit-drc
 #
-# A sign-off run took about 110 minutes in run 07 and about 20 GB at -j 6,
-# with its peak in the first 45 minutes while the simulations, LVS and DRC
-# tables run together. Both runs at -j 6, the own checks (3.5 GB) and the two
-# kit DRC runs (4.5 GB each) come to about 49 GB. The ECO's run therefore
-# starts only once ECO1_SIGNOFF_FREE_GB are available, or once release 1.0's
-# run has ended, so that a machine short of memory delays it rather than
-# failing it. A third run beside the first two at their peak would pass the
-# machine's 47 GB, so the grade's run waits until GRADE_SIGNOFF_FREE_GB (its
-# own peak and a kit DRC run) have stayed available for GRADE_SIGNOFF_CALM
-# minutes in a row, or until release 1.0's or release 1.1's run has ended.
-# With all three at -j 6, the first try of run 08 had only about 5 GB left
-# while they overlapped, so the grade's run takes -j 5. The runs of releases
-# 1.3 and 1.4 wait behind the grade's and each other, as signoff-lane-spares
-# describes.
+# Every heavy step passes a gate first: the flows and stages, the own checks
+# with their gate-level simulations, the gate-level bench run, the mask
+# comparison, kit DRC and the sign-offs. Each running heavy step holds a
+# share of SIGNOFF_BUDGET_GB, sized from run 10's memory log and steps: a
+# sign-off about 15 GB at its peak (three of them and the gate-level bench
+# left 6 of 47 GB), kit DRC and the own checks 5 GB, a flow 4 GB, the bench
+# run and the mask comparison 3 GB. A step starts only when its share fits
+# beside those of the running steps, and a sign-off only while fewer than
+# two others run, so at most two sign-offs are ever at their peak. A step
+# that would wait on an empty machine starts. The gate reads and writes its
+# marks under a lock, so that two steps cannot take one place.
 #
-# In run 09 the whole target took 1 h 46 min with four sign-offs. Release
-# 1.4's run adds about 40 to 60 minutes behind them, so the target takes
-# about 2 h 10 min to 2 h 30 min.
+# Run 10 took 2 h 2 min with five sign-offs of 41 to 61 minutes. Six, two at
+# a time, take about 2 h 45 min to 3 h. The memory log of the steps folder
+# gives the available memory each minute, and the target ends with its
+# lowest figure.
 
 .PHONY: signoff eco1-signoff signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc \
-        signoff-lane-eco1-drc signoff-lane-grade signoff-lane-spares signoff-lane-eco2
+        signoff-lane-eco1-drc signoff-lane-grade signoff-lane-spares signoff-lane-eco2 signoff-lane-single-port
 
-ECO1_SIGNOFF_JOBS     ?= 6
-ECO1_SIGNOFF_FREE_GB  ?= 20
+ECO1_SIGNOFF_JOBS     ?= 5
 ECO1_SIGNOFF_OUT      := build/signoff/$(DESIGN)-$(ECO1)
-GRADE_SIGNOFF_FREE_GB ?= 25
-GRADE_SIGNOFF_CALM    ?= 5
 SIGNOFF_STEPS         := build/signoff_steps
+SIGNOFF_BUDGET_GB     ?= 42
+SIGNOFF_SHARE_GB      := signoff:15 drc:5 checks:5 flow:4 bench:3 masks:3
 SIGNOFF_LANES         := signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc \
-                         signoff-lane-eco1-drc signoff-lane-grade signoff-lane-spares signoff-lane-eco2
+                         signoff-lane-eco1-drc signoff-lane-grade signoff-lane-spares signoff-lane-eco2 \
+                         signoff-lane-single-port
 SIGNOFF_STEP_NAMES    := final release-signoff eco1 release-checksums outline-table eco1-signoff \
                          release-checks eco1-checks eco1-checks-bad kit-drc eco1-kit-drc \
                          grade-final grade-signoff grade-checks grade-checks-bad grade-kit-drc \
                          spares-final spares-checksums eco-metal-trial spares-signoff spares-checks spares-checks-bad \
-                         spares-kit-drc eco2 eco2-signoff eco2-checks eco2-checks-bad eco2-bench-release eco2-kit-drc \
-                         mask-changes-bad
+                         spares-kit-drc eco2 eco2-checksums eco2-signoff eco2-checks eco2-checks-bad eco2-bench-release \
+                         eco2-kit-drc mask-changes-bad line-store-test single-port-final single-port-eco-trial \
+                         single-port-signoff single-port-checks single-port-checks-bad single-port-kit-drc
 
 # The configuration names the run $(DESIGN)-$(ECO1), and its folder is
 # given so that it stays apart from release 1.0's whatever the name.
@@ -1486,6 +1489,35 @@ if [ -z "$$failed" ]; then $(call signoff_step,$(2),$(3)); \
 else echo "FAIL not run, $$failed failed" > $(SIGNOFF_STEPS)/$(2).done; echo "$$(date +%H:%M) $(2): not run, $$failed failed"; fi
 endef
 
+# $(call heavy_after,BEFORE,NAME,TARGET,KIND) runs step NAME as signoff_after
+# does, once the gate gives a heavy step of KIND (a key of SIGNOFF_SHARE_GB)
+# its share
+define heavy_after
+for before in $(1); do until [ -e $(SIGNOFF_STEPS)/$$before.done ]; do sleep 30; done; done; \
+failed=$$(for before in $(1); do grep -q '^PASS' $(SIGNOFF_STEPS)/$$before.done || echo $$before; done | xargs); \
+if [ -n "$$failed" ]; then echo "FAIL not run, $$failed failed" > $(SIGNOFF_STEPS)/$(2).done; \
+    echo "$$(date +%H:%M) $(2): not run, $$failed failed"; \
+else \
+    share=$(patsubst $(4):%,%,$(filter $(4):%,$(SIGNOFF_SHARE_GB))); \
+    while :; do \
+        until mkdir $(SIGNOFF_STEPS)/gate.lock 2>/dev/null; do sleep 1; done; \
+        held=$$(cat $(SIGNOFF_STEPS)/*.share 2>/dev/null | awk '{ total += $$1 } END { print total + 0 }'); \
+        signoffs=$$(ls $(SIGNOFF_STEPS) | grep -c '\.signoff$$'); \
+        go=0; \
+        if [ $$((held + share)) -le $(SIGNOFF_BUDGET_GB) ] || [ $$held -eq 0 ]; then go=1; fi; \
+        if [ "$(4)" = signoff ] && [ $$signoffs -ge 2 ]; then go=0; fi; \
+        if [ $$go -eq 1 ]; then echo $$share > $(SIGNOFF_STEPS)/$(2).share; \
+            if [ "$(4)" = signoff ]; then touch $(SIGNOFF_STEPS)/$(2).signoff; fi; fi; \
+        rmdir $(SIGNOFF_STEPS)/gate.lock; \
+        if [ $$go -eq 1 ]; then break; fi; \
+        sleep 20; \
+    done; \
+    echo "$$(date +%H:%M) $(2): gate open with $$held of $(SIGNOFF_BUDGET_GB) GB held and $$signoffs sign-offs running"; \
+    $(call signoff_step,$(2),$(3)); \
+    rm -f $(SIGNOFF_STEPS)/$(2).share $(SIGNOFF_STEPS)/$(2).signoff; \
+fi
+endef
+
 # Memory available, in whole GB
 available_gb = $$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo)
 
@@ -1494,99 +1526,79 @@ signoff:
 	@$(MAKE) --no-print-directory grade-design
 	@rm -rf $(SIGNOFF_STEPS)
 	@mkdir -p $(SIGNOFF_STEPS)
+	@date +%s > $(SIGNOFF_STEPS)/began
 	@{ while [ ! -e $(SIGNOFF_STEPS)/ended ]; do echo "$$(date +%H:%M) $(available_gb) GB available"; sleep 60; done \
 	    > $(SIGNOFF_STEPS)/memory.log & }; \
 	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) $(SIGNOFF_LANES); touch $(SIGNOFF_STEPS)/ended
 	@echo "signoff: steps, logs in $(SIGNOFF_STEPS)"
 	@for step in $(SIGNOFF_STEP_NAMES); do \
-	    printf '  %-18s %s\n' $$step "$$(cat $(SIGNOFF_STEPS)/$$step.done 2>/dev/null || echo 'FAIL no record')"; done
+	    printf '  %-22s %s\n' $$step "$$(cat $(SIGNOFF_STEPS)/$$step.done 2>/dev/null || echo 'FAIL no record')"; done
+	@minutes=$$(( ($$(date +%s) - $$(cat $(SIGNOFF_STEPS)/began) + 30) / 60 )); \
+	echo "signoff: wall time $$((minutes / 60)) h $$((minutes % 60)) min"
+	@sort -k2 -n $(SIGNOFF_STEPS)/memory.log | head -n 1 | awk '{ print "signoff: lowest available memory " $$2 " GB at " $$1 }'
 	@for step in $(SIGNOFF_STEP_NAMES); do \
 	    if ! grep -qs '^PASS' $(SIGNOFF_STEPS)/$$step.done && [ -s $(SIGNOFF_STEPS)/$$step.log ]; then \
 	        echo "$$step:"; grep -E 'FAIL|ERROR|failed|[Ee]rror' $(SIGNOFF_STEPS)/$$step.log | head -n 12 | sed 's/^/  /'; fi; done
 	@for step in $(SIGNOFF_STEP_NAMES); do grep -qs '^PASS' $(SIGNOFF_STEPS)/$$step.done || exit 1; done
 
 signoff-lane-release:
-	@$(call signoff_step,final,final); \
-	$(call signoff_after,final,release-signoff,release-signoff)
+	@$(call heavy_after,,final,final,flow); \
+	$(call heavy_after,final,release-signoff,release-signoff,signoff)
 
 signoff-lane-eco1:
-	@$(call signoff_after,final,eco1,eco1); \
+	@$(call heavy_after,final,eco1,eco1,flow); \
 	$(call signoff_after,eco1,outline-table,outline-table); \
-	until [ -e $(SIGNOFF_STEPS)/release-signoff.done ] || [ $(available_gb) -ge $(ECO1_SIGNOFF_FREE_GB) ]; do sleep 60; done; \
-	$(call signoff_after,eco1,eco1-signoff,eco1-signoff)
-
-signoff-lane-checks:
-	@$(call signoff_after,final,release-checks,release-checks); \
-	$(call signoff_after,eco1,eco1-checks,eco1-checks); \
-	$(call signoff_after,eco1,eco1-checks-bad,eco1-checks-bad); \
-	$(call signoff_after,grade-final,grade-checks,grade-checks); \
-	$(call signoff_after,grade-final,grade-checks-bad,grade-checks-bad); \
-	$(call signoff_after,spares-final,spares-checks,spares-checks); \
-	$(call signoff_after,spares-final,spares-checks-bad,spares-checks-bad); \
-	$(call signoff_after,eco2,eco2-checks,GRADE=135 SPARES=1 eco2-checks); \
-	$(call signoff_after,eco2,eco2-checks-bad,GRADE=135 SPARES=1 eco2-checks-bad); \
-	$(call signoff_after,eco2,eco2-bench-release,eco2-bench-release)
-
-signoff-lane-drc:
-	@$(call signoff_after,final,kit-drc,kit-drc); \
-	$(call signoff_after,grade-final,grade-kit-drc,grade-kit-drc); \
-	$(call signoff_after,eco2,mask-changes-bad,mask-changes-bad)
-
-signoff-lane-eco1-drc:
-	@$(call signoff_after,eco1,eco1-kit-drc,eco1-kit-drc); \
-	$(call signoff_after,spares-final,spares-kit-drc,spares-kit-drc); \
-	$(call signoff_after,eco2,eco2-kit-drc,eco2-kit-drc)
+	$(call heavy_after,eco1,eco1-signoff,eco1-signoff,signoff)
 
 signoff-lane-grade:
-	@$(call signoff_step,grade-final,GRADE=135 final); \
+	@$(call heavy_after,,grade-final,GRADE=135 final,flow); \
 	$(call signoff_after,grade-final eco1,release-checksums,release-checksums release-checksums-bad); \
-	calm=0; \
-	grep -q '^PASS' $(SIGNOFF_STEPS)/grade-final.done || calm=$(GRADE_SIGNOFF_CALM); \
-	until [ -e $(SIGNOFF_STEPS)/release-signoff.done ] || [ -e $(SIGNOFF_STEPS)/eco1-signoff.done ] \
-	    || [ $$calm -ge $(GRADE_SIGNOFF_CALM) ]; do \
-	    sleep 60; if [ $(available_gb) -ge $(GRADE_SIGNOFF_FREE_GB) ]; then calm=$$((calm + 1)); else calm=0; fi; done; \
-	$(call signoff_after,grade-final eco1,grade-signoff,grade-signoff)
+	$(call heavy_after,grade-final eco1,grade-signoff,grade-signoff,signoff)
 
 # Release 1.3 copies the grade's netlist, so its flow waits for the grade's.
 # Its sums are checked once it is built, and release 1.4's stage starts from
-# it only after that check has passed. The sign-offs of releases 1.3 and 1.4
-# start after the grade's has started, and each only while at most one other
-# sign-off runs, or two with SPARES_SIGNOFF_FREE_GB available for
-# SPARES_SIGNOFF_CALM minutes in a row, so that no more than two run at their
-# peak. A lock file makes the decision and its mark one step, so that the
-# two cannot start together on one count.
+# it only after that check has passed.
 signoff-lane-spares:
-	@$(call signoff_after,grade-final,spares-final,GRADE=135 SPARES=1 final); \
+	@$(call heavy_after,grade-final,spares-final,GRADE=135 SPARES=1 final,flow); \
 	$(call signoff_after,spares-final,spares-checksums,spares-checksums); \
-	$(call signoff_after,spares-final,eco-metal-trial,GRADE=135 SPARES=1 eco-metal-trial eco-metal-bad eco-metal-reuse-bad); \
-	$(call late_gate,spares-signoff,release-signoff eco1-signoff grade-signoff eco2-signoff,spares-final); \
-	$(call signoff_after,spares-final grade-final,spares-signoff,spares-signoff)
+	$(call heavy_after,spares-final,eco-metal-trial,GRADE=135 SPARES=1 eco-metal-trial eco-metal-bad eco-metal-reuse-bad,flow); \
+	$(call heavy_after,spares-final grade-final,spares-signoff,spares-signoff,signoff)
 
 signoff-lane-eco2:
-	@$(call signoff_after,spares-checksums release-checksums,eco2,GRADE=135 SPARES=1 eco2); \
-	$(call late_gate,eco2-signoff,release-signoff eco1-signoff grade-signoff spares-signoff,eco2); \
-	$(call signoff_after,eco2,eco2-signoff,eco2-signoff)
+	@$(call heavy_after,spares-checksums release-checksums,eco2,GRADE=135 SPARES=1 eco2,flow); \
+	$(call signoff_after,eco2,eco2-checksums,eco2-checksums); \
+	$(call heavy_after,eco2,eco2-signoff,eco2-signoff,signoff)
 
-# $(call late_gate,NAME,OTHERS,BEFORE) waits as above and marks NAME as
-# started; a failed step BEFORE lets it go at once, to be recorded as not run
-define late_gate
-calm=0; \
-while :; do \
-    until mkdir $(SIGNOFF_STEPS)/gate.lock 2>/dev/null; do sleep 1; done; \
-    running=0; \
-    for other in $(2); do \
-        if [ -e $(SIGNOFF_STEPS)/$$other.started ] && [ ! -e $(SIGNOFF_STEPS)/$$other.done ]; then running=$$((running + 1)); fi; done; \
-    go=0; \
-    if [ -e $(SIGNOFF_STEPS)/grade-signoff.started ] || [ -e $(SIGNOFF_STEPS)/grade-signoff.done ]; then \
-        if [ $$running -le 1 ] || { [ $$running -le 2 ] && [ $$calm -ge $(SPARES_SIGNOFF_CALM) ]; }; then go=1; fi; fi; \
-    grep -qs '^PASS' $(SIGNOFF_STEPS)/$(3).done || go=1; \
-    if [ $$go -eq 1 ]; then touch $(SIGNOFF_STEPS)/$(1).started; fi; \
-    rmdir $(SIGNOFF_STEPS)/gate.lock; \
-    if [ $$go -eq 1 ]; then break; fi; \
-    sleep 60; if [ $(available_gb) -ge $(SPARES_SIGNOFF_FREE_GB) ]; then calm=$$((calm + 1)); else calm=0; fi; \
-done; \
-echo "$$(date +%H:%M) $(1): gate open with $$running other sign-offs running"
-endef
+signoff-lane-single-port:
+	@$(call heavy_after,,single-port-final,GRADE=135 SPARES=1 MEMORY=1P final,flow); \
+	$(call heavy_after,single-port-final,single-port-eco-trial,single-port-eco-trial single-port-eco-trial-bad,flow); \
+	$(call heavy_after,single-port-final,single-port-signoff,single-port-signoff,signoff)
+
+signoff-lane-checks:
+	@$(call signoff_after,,line-store-test,line-store-test line-store-test-bad); \
+	$(call heavy_after,final,release-checks,release-checks,checks); \
+	$(call heavy_after,eco1,eco1-checks,eco1-checks,checks); \
+	$(call heavy_after,eco1,eco1-checks-bad,eco1-checks-bad,checks); \
+	$(call heavy_after,grade-final,grade-checks,grade-checks,checks); \
+	$(call heavy_after,grade-final,grade-checks-bad,grade-checks-bad,checks); \
+	$(call heavy_after,spares-final,spares-checks,spares-checks,checks); \
+	$(call heavy_after,spares-final,spares-checks-bad,spares-checks-bad,checks); \
+	$(call heavy_after,eco2,eco2-checks,GRADE=135 SPARES=1 eco2-checks,checks); \
+	$(call heavy_after,eco2,eco2-checks-bad,GRADE=135 SPARES=1 eco2-checks-bad,checks); \
+	$(call heavy_after,eco2,eco2-bench-release,eco2-bench-release,bench); \
+	$(call heavy_after,single-port-final,single-port-checks,single-port-checks,checks); \
+	$(call heavy_after,single-port-final,single-port-checks-bad,single-port-checks-bad,checks)
+
+signoff-lane-drc:
+	@$(call heavy_after,final,kit-drc,kit-drc,drc); \
+	$(call heavy_after,grade-final,grade-kit-drc,grade-kit-drc,drc); \
+	$(call heavy_after,eco2,mask-changes-bad,mask-changes-bad,masks); \
+	$(call heavy_after,single-port-final,single-port-kit-drc,single-port-kit-drc,drc)
+
+signoff-lane-eco1-drc:
+	@$(call heavy_after,eco1,eco1-kit-drc,eco1-kit-drc,drc); \
+	$(call heavy_after,spares-final,spares-kit-drc,spares-kit-drc,drc); \
+	$(call heavy_after,eco2,eco2-kit-drc,eco2-kit-drc,drc)
 
 # ------------------------------------------------------------------------------
 # ECO 1 bench on release 1.0
@@ -1704,7 +1716,7 @@ path-groups-bad: $(GROUP_BAD_CASE)
 # stage rules above. Its sign-off design file is release 1.1's with the
 # grade's core period, at which the bench then runs.
 
-.PHONY: grade-design outline-table release-checksums release-checksums-bad spares-checksums
+.PHONY: grade-design outline-table release-checksums release-checksums-bad spares-checksums eco2-checksums
 
 GRADE_RESULTS := build/$(DESIGN)_135
 GRADE_DESIGN  := $(GRADE_RESULTS)/design.json
@@ -1740,30 +1752,34 @@ GDS_SUMS_BAD      := build/gds_sums_bad
 
 # Release 1.3's sums are checked apart, once its own rebuild has ended.
 # spares-checksums takes them for the files in SPARES_CHECKSUM_FOLDER, the
-# start of release 1.4.
+# start of release 1.4. Release 1.4's are checked once its stage has ended.
 CHECKSUM_WORK          := build/checksums
 SPARES_CHECKSUM_FOLDER ?= build/$(DESIGN)_spares
+LATER_RELEASES         := build/$(DESIGN)_(spares|eco2)/
 
-# $(call checksums_run,GREP_OPTION,FOLDER,WORK) checks the sums whose paths
-# the pattern of release 1.3 matches (-e) or does not (-v), with that folder
-# put in place of release 1.3's
+# $(call checksums_run,GREP_OPTIONS,PATTERN,FOLDER,TO,WORK) checks the sums
+# whose paths the extended pattern matches (-E) or does not (-v -E), with
+# FOLDER put in place of TO
 define checksums_run
-rm -rf $(3); mkdir -p $(3); status=0; \
+rm -rf $(5); mkdir -p $(5); status=0; \
 for file in $(RELEASE_CHECKSUMS) $(RELEASE_GDS_SUMS); do \
-    grep -v '^#' $$file | grep $(1) ' build/$(DESIGN)_spares/' | sed 's#  build/$(DESIGN)_spares/#  $(2)/#' \
-        > $(3)/$$(basename $$file) || true; \
-    test -s $(3)/$$(basename $$file) || { echo "checksums: no sums selected from $$file"; status=1; }; done; \
+    grep -v '^#' $$file | grep $(1) ' $(2)' | sed 's#  $(3)/#  $(4)/#' \
+        > $(5)/$$(basename $$file) || true; \
+    test -s $(5)/$$(basename $$file) || { echo "checksums: no sums selected from $$file"; status=1; }; done; \
 [ $$status -eq 0 ] || exit 1; \
-sha256sum --check --strict $(3)/$$(basename $(RELEASE_CHECKSUMS)) || status=1; \
-$(PYTHON_EXE) flow/gds_sums.py --check $(3)/$$(basename $(RELEASE_GDS_SUMS)) || status=1; \
+sha256sum --check --strict $(5)/$$(basename $(RELEASE_CHECKSUMS)) || status=1; \
+$(PYTHON_EXE) flow/gds_sums.py --check $(5)/$$(basename $(RELEASE_GDS_SUMS)) || status=1; \
 exit $$status
 endef
 
 release-checksums:
-	@$(call checksums_run,-v,build/$(DESIGN)_spares,$(CHECKSUM_WORK)/releases)
+	@$(call checksums_run,-v -E,$(LATER_RELEASES),build/$(DESIGN),build/$(DESIGN),$(CHECKSUM_WORK)/releases)
 
 spares-checksums:
-	@$(call checksums_run,-e,$(SPARES_CHECKSUM_FOLDER),$(CHECKSUM_WORK)/spares)
+	@$(call checksums_run,-E,build/$(DESIGN)_spares/,build/$(DESIGN)_spares,$(SPARES_CHECKSUM_FOLDER),$(CHECKSUM_WORK)/spares)
+
+eco2-checksums:
+	@$(call checksums_run,-E,build/$(DESIGN)_eco2/,build/$(DESIGN)_eco2,build/$(DESIGN)_eco2,$(CHECKSUM_WORK)/eco2)
 
 # The GDS of the build with new time stamps must match its own zeroed sum,
 # and with one vertex moved by one database unit must not
@@ -2588,7 +2604,8 @@ mask-changes: flow/mask_changes.py
 # nothing allowed, and layer 255/99, which the kit does not name
 MASK_BAD       ?= build/mask_changes_bad
 MASK_BAD_CASE  := tests/cases/mask_changes_bad.py
-MASK_BAD_CASES := topmetal1:Metal5,Via4:126/0 activ:Metal5,Via4:1/0 metal5::67/0 unmapped:Metal5,Via4:255/99
+MASK_BAD_CASES := topmetal1:Metal5,Via4:126/0 activ:Metal5,Via4:1/0 metal5::67/0 unmapped:Metal5,Via4:255/99 \
+                  renamed:Metal5,Via4:top
 
 mask-changes-bad: $(MASK_BAD_CASE) flow/mask_changes.py
 	@rm -rf $(MASK_BAD)
@@ -2604,7 +2621,7 @@ mask-changes-bad: $(MASK_BAD_CASE) flow/mask_changes.py
 	    [ "$$(grep -c '^fault: ' $(MASK_BAD)/$$name.rpt)" -eq 1 ] && grep -q "^fault: $$layer " $(MASK_BAD)/$$name.rpt \
 	        || { echo "mask-changes-bad: $$name.gds did not fail on $$layer alone"; exit 1; }; \
 	    echo "mask-changes-bad: $$name.gds failed as expected on $$layer"; done
-	@echo "mask-changes-bad: failed as expected on TopMetal1, Activ, Metal5 not allowed and an unnamed layer"
+	@echo "mask-changes-bad: failed as expected on TopMetal1, Activ, Metal5 not allowed, an unnamed layer and a renamed top cell"
 
 # Metal5 and Via4 may change only where a touched net had wires there in
 # release 1.3, as the stage's net list gives
@@ -2747,3 +2764,28 @@ line-store-test-bad: $(LINE_STORE_BAD_CASE)
 	    $(LINE_STORE_BUILD)/bad/line_store.log \
 	    || { echo "line-store-test-bad: no mismatch on the last stored pair of an odd stripe"; exit 1; }
 	@echo "line-store-test-bad: failed as expected on the last stored pair of an odd stripe"
+
+# ------------------------------------------------------------------------------
+# Release 2.0 sign-off and continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: single-port-signoff ci-single-port
+
+SINGLE_PORT_CONFIGURATION := signoff/$(DESIGN)_1p.toml
+SINGLE_PORT_SIGNOFF_JOBS  ?= 5
+SINGLE_PORT_SIGNOFF_OUT   := build/signoff/$(DESIGN)-1p
+
+single-port-signoff:
+	@for file in $(SINGLE_PORT_CONFIGURATION) $(SINGLE_PORT_DESIGN) $(SINGLE_PORT_RESULTS)/final.def; do \
+	    test -s $$file || { echo "single-port-signoff: $$file is missing"; exit 1; }; done
+	signoff run $(SINGLE_PORT_CONFIGURATION) -j $(SINGLE_PORT_SIGNOFF_JOBS) --out $(SINGLE_PORT_SIGNOFF_OUT)
+
+# The locked bench with both patches on release 2.0's RTL, the directed
+# line-store test with its bad case, and the synthesized netlist against its
+# RTL
+ci-single-port: $(SINGLE_PORT_DESIGN)
+	@status=0; \
+	signoff run $(SINGLE_PORT_CONFIGURATION) --only lock,design,bench -j 4 --out build/signoff/ci-single-port-function || status=1; \
+	$(MAKE) --no-print-directory line-store-test line-store-test-bad || status=1; \
+	$(MAKE) --no-print-directory GRADE=135 SPARES=1 MEMORY=1P synth equivalence || status=1; \
+	exit $$status
