@@ -335,10 +335,11 @@ The grid uses Metal1 rails (0.44 um), Metal5 straps running east-west and
 TopMetal1 straps running north-south. Over the logic the Metal5 straps are
 2.5 um wide with one pair every eight rows (30.24 um), which takes about 16%
 of the layer and leaves the rest for the read bits. Over the macros they are
-2 um wide at a 40 um pitch and reach the Metal4 ``VDD!``, ``VSS!`` and
+4 um wide at a 20 um pitch and reach the Metal4 ``VDD!``, ``VSS!`` and
 ``VDDARRAY!`` pins, and the array supply is joined to ``VDD``. The TopMetal1
-straps are 16 um wide, with a pair every 1/24 of the die width (about 103 um)
-and one pair centred on each tap line. The chip feeds each rail through six
+straps are 12 um wide with 4 um between the two rails of a pair, 16 pairs
+in each third of the die width (a pair every 51.6 um at release 1.0's
+width), and one pair centred on each tap line. The chip feeds each rail through six
 TopMetal1 taps, three on the north edge and three on the south edge, at one
 sixth, one half and five sixths of the die width. Signals use Metal1 to Metal5
 only.
