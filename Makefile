@@ -905,16 +905,20 @@ handoff:
 	[ $$status -eq 0 ] || { echo "handoff: read-back failed, logs in $(HANDOFF_LOGS)"; exit 1; }
 	@$(MAKE) --no-print-directory model-check
 
-# The spoiled abstract must fail its read-back on each item that it spoils
+# The spoiled abstract must fail its read-back on each item that it spoils.
+# The strap that it drops lies under the middle VDD taps of the tap record,
+# at 1230.400 um on the dies of releases 1.0 to 1.4.
 HANDOFF_BAD       := build/handoff_bad
 HANDOFF_BAD_CASE  := tests/cases/abstract_bad.tcl
-HANDOFF_BAD_FAILS := 'abstract: size' 'pins, the layout has' 'shapes on TopMetal2' 'VDD tap at 1230'
+HANDOFF_BAD_TAP    = $(shell awk '$$1 == "VDD" && $$2 == "south" { print $$3 }' $(REPORTS)/supply_taps.txt 2> /dev/null | sort -n | sed -n 2p)
+HANDOFF_BAD_FAILS  = 'abstract: size' 'pins, the layout has' 'shapes on TopMetal2' 'VDD tap at $(HANDOFF_BAD_TAP) '
 
 handoff-bad: $(HANDOFF_BAD_CASE)
 	@test -s $(HANDOFF)/$(DESIGN).lef || { echo "handoff-bad: no abstract in $(HANDOFF), run make handoff"; exit 1; }
+	@test -n "$(HANDOFF_BAD_TAP)" || { echo "handoff-bad: no middle VDD tap in $(REPORTS)/supply_taps.txt"; exit 1; }
 	@rm -rf $(HANDOFF_BAD)
 	@mkdir -p $(HANDOFF_BAD)/work
-	@tclsh $(HANDOFF_BAD_CASE) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_BAD)/$(DESIGN).lef
+	@tclsh $(HANDOFF_BAD_CASE) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_BAD)/$(DESIGN).lef $(HANDOFF_BAD_TAP)
 	@if HANDOFF_DIR=$(HANDOFF_BAD) READBACK_VIEW=abstract $(PNR) flow/readback.tcl > $(HANDOFF_BAD)/readback.log 2>&1; then \
 	    grep '^abstract' $(HANDOFF_BAD)/readback.log; echo "handoff-bad: the read-back passed $(HANDOFF_BAD_CASE)"; exit 1; fi
 	@grep '^fault' $(HANDOFF_BAD)/readback.log || { tail -n 25 $(HANDOFF_BAD)/readback.log; echo "handoff-bad: stopped without a fault"; exit 1; }
@@ -1987,12 +1991,13 @@ spares-floorplan-bad:
 	@$(MAKE) --no-print-directory grade-floorplan-bad $(SPARES_FLOORPLAN_OVERRIDES)
 
 # Map of the islands over the floorplan, from the final DEF and the list
-SPARES_PICTURE := $(SPARES_RESULTS)/reports/spares.png
+SPARES_PICTURE         := $(SPARES_RESULTS)/reports/spares.png
+SPARES_PICTURE_OPTIONS ?=
 
 spares-picture:
 	@$(PYTHON_EXE) flow/spares_picture.py --def $(SPARES_RESULTS)/final.def --spares $(SPARES_RESULTS)/spares.tsv \
 	    --macro $(KIT_MACRO) --lef $(KIT_SRAM)/lef/$(KIT_MACRO).lef --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
-	    --out $(SPARES_PICTURE)
+	    $(SPARES_PICTURE_OPTIONS) --out $(SPARES_PICTURE)
 
 # Views of release 1.3, the spare list and its map among them
 spares-handoff:

@@ -21,6 +21,7 @@ parser.add_argument("--spares", required=True)
 parser.add_argument("--macro", required=True)
 parser.add_argument("--lef", required=True, action="append")
 parser.add_argument("--out", required=True)
+parser.add_argument("--label-macros", action="store_true", help="name each macro by its cascade and stage")
 args = parser.parse_args()
 
 # ------------------------------------------------------------------------------
@@ -52,7 +53,7 @@ for name, x, y, orient in pattern.findall(text):
     width, height = sizes[args.macro]
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
-    macros.append((int(x) / scale, int(y) / scale, width, height))
+    macros.append((name, int(x) / scale, int(y) / scale, width, height))
 if not macros:
     fail(f"no {args.macro} in {args.def_file}")
 
@@ -61,6 +62,14 @@ section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
 if section:
     for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1)):
         blockages.append([int(value) / scale for value in box])
+
+# Fences, such as the stream ingress of the column floorplan
+regions = []
+section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+if section:
+    for name, boxes_text in re.findall(r"^\s*- (\S+)((?: \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+)", section.group(1), re.M):
+        for box in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", boxes_text):
+            regions.append((name, [int(value) / scale for value in box]))
 
 # ------------------------------------------------------------------------------
 # Islands from the spare list, boxed by their cells
@@ -92,12 +101,21 @@ outline_layer = layout.layer(0, 0)
 macro_layer = layout.layer(1, 0)
 channel_layer = layout.layer(2, 0)
 island_layer = layout.layer(3, 0)
+region_layer = layout.layer(4, 0)
+label_layer = layout.layer(5, 0)
 
 top.shapes(outline_layer).insert(db.DBox(*die_box))
-for x, y, width, height in macros:
+for name, x, y, width, height in macros:
     top.shapes(macro_layer).insert(db.DBox(x, y, x + width, y + height))
+    if args.label_macros:
+        match = re.search(r"u_(backward|forward|current)_(\d+)", name)
+        label = f"{match.group(1)} {match.group(2)}" if match else name
+        top.shapes(label_layer).insert(db.DText(label, db.DTrans(x + 10, y + height / 2 - 15)))
 for box in blockages:
     top.shapes(channel_layer).insert(db.DBox(*box))
+for name, box in regions:
+    top.shapes(region_layer).insert(db.DBox(*box))
+    top.shapes(outline_layer).insert(db.DText(f"{name} fence", db.DTrans(box[0] + 10, box[3] - 50)))
 for island, (x0, y0, x1, y1) in boxes.items():
     # Drawn at least 20 um across so that each shows at this size
     middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
@@ -114,7 +132,8 @@ view.set_config("text-lazy-rendering", "false")
 view.show_layout(layout, False)
 view.clear_layers()
 for source, fill, frame, dither in (("0/0", 0xffffff, 0x000000, 1), ("1/0", 0xc0c0c0, 0x808080, 0),
-                                     ("2/0", 0xf0e0a0, 0xc0a040, 0), ("3/0", 0xe02020, 0xa00000, 0)):
+                                     ("2/0", 0xf0e0a0, 0xc0a040, 0), ("3/0", 0xe02020, 0xa00000, 0),
+                                     ("4/0", 0x4060c0, 0x4060c0, 5), ("5/0", 0x000000, 0x000000, 1)):
     properties = lay.LayerPropertiesNode()
     properties.source = source
     properties.fill_color = fill
@@ -124,4 +143,5 @@ for source, fill, frame, dither in (("0/0", 0xffffff, 0x000000, 1), ("1/0", 0xc0
 view.max_hier()
 view.zoom_fit()
 view.save_image(args.out, 1200, 800)
-print(f"spares-picture: {args.out}, {len(boxes)} islands, {len(macros)} macros, {len(blockages)} channel blockages")
+print(f"spares-picture: {args.out}, {len(boxes)} islands, {len(macros)} macros, {len(blockages)} channel blockages, "
+      f"{len(regions)} fences")
