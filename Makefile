@@ -2794,3 +2794,42 @@ ci-single-port: $(SINGLE_PORT_DESIGN)
 	$(MAKE) --no-print-directory line-store-test line-store-test-bad || status=1; \
 	$(MAKE) --no-print-directory GRADE=135 SPARES=1 MEMORY=1P synth equivalence || status=1; \
 	exit $$status
+
+# ==============================================================================
+# Release 2.0: hand-off and metal-only trial
+# ==============================================================================
+
+# The views of release 2.0 are release 1.4's, written from its own layout and
+# read back: GDS, abstract, Liberty of three modes at both corners with the
+# model check, netlists, parasitics, constraints by mode, both IR reports
+# from the own checks' measure folder, and the spare list with its map over
+# the column floorplan. Like the other hand-offs, they read the layout and
+# the IR reports as they stand: make GRADE=135 SPARES=1 MEMORY=1P final and
+# ir come first.
+.PHONY: single-port-picture single-port-handoff single-port-handoff-bad
+
+SINGLE_PORT_OVERRIDES := GRADE=135 SPARES=1 MEMORY=1P
+SINGLE_PORT_CHECKS    := $(SINGLE_PORT_RESULTS)_checks
+SINGLE_PORT_MEASURE   ?= $(SINGLE_PORT_CHECKS)/measure
+SINGLE_PORT_HANDOFF   := $(SINGLE_PORT_RESULTS)/handoff
+SINGLE_PORT_PICTURE   := $(SINGLE_PORT_RESULTS)/reports/spares.png
+
+single-port-picture:
+	@$(MAKE) --no-print-directory spares-picture $(SINGLE_PORT_OVERRIDES) SPARES_RESULTS=$(SINGLE_PORT_RESULTS) \
+	    SPARES_PICTURE=$(SINGLE_PORT_PICTURE) SPARES_PICTURE_OPTIONS=--label-macros
+
+single-port-handoff:
+	@$(MAKE) --no-print-directory handoff $(SINGLE_PORT_OVERRIDES) IR_VOLTAGES=$(SINGLE_PORT_MEASURE)
+	@$(MAKE) --no-print-directory single-port-picture
+	@cp $(SINGLE_PORT_RESULTS)/spares.tsv $(SINGLE_PORT_HANDOFF)/$(DESIGN)_spares.tsv
+	@cp $(SINGLE_PORT_PICTURE) $(SINGLE_PORT_HANDOFF)/$(DESIGN)_spares.png
+	@echo "handoff: spare list $(SINGLE_PORT_HANDOFF)/$(DESIGN)_spares.tsv and map $(DESIGN)_spares.png"
+
+# The spoiled abstract, slow model and constraints must each fail on
+# release 2.0's own views
+single-port-handoff-bad:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-bad $(SINGLE_PORT_OVERRIDES) HANDOFF_BAD=$(SINGLE_PORT_CHECKS)/handoff_bad || status=1; \
+	$(MAKE) --no-print-directory model-check-bad $(SINGLE_PORT_OVERRIDES) || status=1; \
+	$(MAKE) --no-print-directory handoff-constraints-bad $(SINGLE_PORT_OVERRIDES) || status=1; \
+	exit $$status
