@@ -2833,3 +2833,73 @@ single-port-handoff-bad:
 	$(MAKE) --no-print-directory model-check-bad $(SINGLE_PORT_OVERRIDES) || status=1; \
 	$(MAKE) --no-print-directory handoff-constraints-bad $(SINGLE_PORT_OVERRIDES) || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Metal-only trial on release 2.0
+# ------------------------------------------------------------------------------
+
+# The trial list, traced on release 2.0's final netlist, sets the function
+# revision of ID from 2 to 3 on a copy of the layout in its own folder. The
+# AHB reads of both final netlists must give each its own ID, and sign-off's
+# frozen check alone holds the base layers, the layers above Metal4, ports,
+# pins, pin order and outline to the release's final DEF. The changed paths
+# are also timed on the release, for comparison.
+.PHONY: single-port-eco-trial single-port-eco-start single-port-eco-trial-bad single-port-eco-function-bad \
+        single-port-eco-cells-bad
+
+SINGLE_PORT_TRIAL        := tests/cases/eco_metal_trial_1p.txt
+SINGLE_PORT_TRIAL_OUT    ?= build/eco_metal_trial_1p
+SINGLE_PORT_TRIAL_BAD    := build/eco_metal_trial_1p_bad
+SINGLE_PORT_TRIAL_FROZEN := signoff/$(DESIGN)_1p_eco_trial.toml
+SINGLE_PORT_TRIAL_IDS    := ECO_METAL_RELEASE_ID=4b441212 ECO_METAL_TRIAL_ID=4b441312
+SINGLE_PORT_TRIAL_SIGNOFF = build/signoff/single-port-eco-trial
+
+single-port-eco-trial:
+	@$(MAKE) --no-print-directory eco-metal $(SINGLE_PORT_OVERRIDES) ECO_METAL_CHANGES=$(SINGLE_PORT_TRIAL) \
+	    ECO_METAL_OUT=$(SINGLE_PORT_TRIAL_OUT)
+	@$(MAKE) --no-print-directory single-port-eco-start $(SINGLE_PORT_OVERRIDES)
+	@status=0; \
+	$(MAKE) --no-print-directory eco-metal-id $(SINGLE_PORT_OVERRIDES) $(SINGLE_PORT_TRIAL_IDS) \
+	    ECO_METAL_TRIAL_OUT=$(SINGLE_PORT_TRIAL_OUT) || status=1; \
+	signoff run $(SINGLE_PORT_TRIAL_FROZEN) --only frozen -D release=$(SINGLE_PORT_RESULTS) \
+	    -D trial=$(SINGLE_PORT_TRIAL_OUT) --out $(SINGLE_PORT_TRIAL_SIGNOFF) || status=1; \
+	exit $$status
+
+# The stage's settings and macro views are release 2.0's only under MEMORY=1P
+single-port-eco-start:
+	@test "$(MEMORY)" = 1P || { echo "single-port-eco-start: give $(SINGLE_PORT_OVERRIDES)"; exit 1; }
+	@test -s $(SINGLE_PORT_TRIAL_OUT)/eco_metal_nets.txt || { echo "single-port-eco-start: no trial in $(SINGLE_PORT_TRIAL_OUT)"; exit 1; }
+	@echo "single-port-eco-trial: changed paths of release 2.0, for comparison"
+	@FLOW_RESULTS=$(SINGLE_PORT_TRIAL_OUT) ECO_METAL_TIMING_ONLY=1 ECO_METAL_LAYOUT=$(SINGLE_PORT_RESULTS)/final.def \
+	    ECO_METAL_NETS=$(SINGLE_PORT_TRIAL_OUT)/eco_metal_nets.txt $(PNR) flow/eco_metal_final.tcl \
+	    > $(SINGLE_PORT_TRIAL_OUT)/logs/eco_metal_start.log 2>&1 \
+	    || { tail -n 25 $(SINGLE_PORT_TRIAL_OUT)/logs/eco_metal_start.log; echo "single-port-eco-start: failed, log in $(SINGLE_PORT_TRIAL_OUT)/logs/eco_metal_start.log"; exit 1; }
+
+# The function checks must stop a list whose decode net is another port's
+# read net (net13442 feeds hrdata[3]), and the stage must stop on a moved
+# spare and an added buffer. Neither may leave a layout.
+single-port-eco-trial-bad:
+	@status=0; \
+	for case in function cells; do $(MAKE) --no-print-directory single-port-eco-$$case-bad || status=1; done; \
+	exit $$status
+
+single-port-eco-function-bad:
+	@rm -rf $(SINGLE_PORT_TRIAL_BAD)/function
+	@mkdir -p $(SINGLE_PORT_TRIAL_BAD)/function
+	@sed -E 's/\bnet13441\b/net13442/g' $(SINGLE_PORT_TRIAL) > $(SINGLE_PORT_TRIAL_BAD)/function/changes.txt
+	@! cmp -s $(SINGLE_PORT_TRIAL) $(SINGLE_PORT_TRIAL_BAD)/function/changes.txt \
+	    || { echo "single-port-eco-function-bad: the list was not spoiled"; exit 1; }
+	@if ( $(MAKE) --no-print-directory eco-metal $(SINGLE_PORT_OVERRIDES) ECO_METAL_CHANGES=$(SINGLE_PORT_TRIAL_BAD)/function/changes.txt \
+	    ECO_METAL_OUT=$(SINGLE_PORT_TRIAL_BAD)/function/out ) > $(SINGLE_PORT_TRIAL_BAD)/function/eco.log 2>&1; then \
+	    echo "single-port-eco-function-bad: the stage ran with another port's read net"; exit 1; fi
+	@grep -E '^FLOW ERROR|^eco-metal: ' $(SINGLE_PORT_TRIAL_BAD)/function/out/logs/eco_metal.log | head -n 8
+	@grep -qF 'net13442 reaches hrdata[3] through buffers, not hrdata[30]' $(SINGLE_PORT_TRIAL_BAD)/function/out/logs/eco_metal.log \
+	    && grep -qF 'output13473/A sits on net13441, not on net13442' $(SINGLE_PORT_TRIAL_BAD)/function/out/logs/eco_metal.log \
+	    || { echo "single-port-eco-function-bad: the stage did not stop on the function checks"; exit 1; }
+	@test ! -e $(SINGLE_PORT_TRIAL_BAD)/function/out/final.def \
+	    || { echo "single-port-eco-function-bad: a layout was left"; exit 1; }
+	@echo "single-port-eco-function-bad: failed as expected"
+
+single-port-eco-cells-bad:
+	@$(MAKE) --no-print-directory eco-metal-bad $(SINGLE_PORT_OVERRIDES) ECO_METAL_TRIAL=$(SINGLE_PORT_TRIAL) \
+	    ECO_METAL_BAD=$(SINGLE_PORT_TRIAL_BAD)/cells
