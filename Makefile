@@ -2804,22 +2804,23 @@ ci-single-port: $(SINGLE_PORT_DESIGN)
 # model check, netlists, parasitics, constraints by mode, both IR reports
 # from the own checks' measure folder, and the spare list with its map over
 # the column floorplan. Like the other hand-offs, they read the layout and
-# the IR reports as they stand: make GRADE=135 SPARES=1 MEMORY=1P final and
-# ir come first.
+# the IR reports as they stand, so make GRADE=135 SPARES=1 MEMORY=1P final
+# and the IR runs of release 2.0's own checks, which write their voltages
+# into SINGLE_PORT_MEASURE, come first.
 .PHONY: single-port-picture single-port-handoff single-port-handoff-bad
 
-SINGLE_PORT_OVERRIDES := GRADE=135 SPARES=1 MEMORY=1P
+SINGLE_PORT_VARIABLES := GRADE=135 SPARES=1 MEMORY=1P
 SINGLE_PORT_CHECKS    := $(SINGLE_PORT_RESULTS)_checks
 SINGLE_PORT_MEASURE   ?= $(SINGLE_PORT_CHECKS)/measure
 SINGLE_PORT_HANDOFF   := $(SINGLE_PORT_RESULTS)/handoff
 SINGLE_PORT_PICTURE   := $(SINGLE_PORT_RESULTS)/reports/spares.png
 
 single-port-picture:
-	@$(MAKE) --no-print-directory spares-picture $(SINGLE_PORT_OVERRIDES) SPARES_RESULTS=$(SINGLE_PORT_RESULTS) \
+	@$(MAKE) --no-print-directory spares-picture $(SINGLE_PORT_VARIABLES) SPARES_RESULTS=$(SINGLE_PORT_RESULTS) \
 	    SPARES_PICTURE=$(SINGLE_PORT_PICTURE) SPARES_PICTURE_OPTIONS=--label-macros
 
 single-port-handoff:
-	@$(MAKE) --no-print-directory handoff $(SINGLE_PORT_OVERRIDES) IR_VOLTAGES=$(SINGLE_PORT_MEASURE)
+	@$(MAKE) --no-print-directory handoff $(SINGLE_PORT_VARIABLES) IR_VOLTAGES=$(SINGLE_PORT_MEASURE)
 	@$(MAKE) --no-print-directory single-port-picture
 	@cp $(SINGLE_PORT_RESULTS)/spares.tsv $(SINGLE_PORT_HANDOFF)/$(DESIGN)_spares.tsv
 	@cp $(SINGLE_PORT_PICTURE) $(SINGLE_PORT_HANDOFF)/$(DESIGN)_spares.png
@@ -2829,9 +2830,9 @@ single-port-handoff:
 # release 2.0's own views
 single-port-handoff-bad:
 	@status=0; \
-	$(MAKE) --no-print-directory handoff-bad $(SINGLE_PORT_OVERRIDES) HANDOFF_BAD=$(SINGLE_PORT_CHECKS)/handoff_bad || status=1; \
-	$(MAKE) --no-print-directory model-check-bad $(SINGLE_PORT_OVERRIDES) || status=1; \
-	$(MAKE) --no-print-directory handoff-constraints-bad $(SINGLE_PORT_OVERRIDES) || status=1; \
+	$(MAKE) --no-print-directory handoff-bad $(SINGLE_PORT_VARIABLES) HANDOFF_BAD=$(SINGLE_PORT_CHECKS)/handoff_bad || status=1; \
+	$(MAKE) --no-print-directory model-check-bad $(SINGLE_PORT_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory handoff-constraints-bad $(SINGLE_PORT_VARIABLES) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -2843,7 +2844,8 @@ single-port-handoff-bad:
 # AHB reads of both final netlists must give each its own ID, and sign-off's
 # frozen check alone holds the base layers, the layers above Metal4, ports,
 # pins, pin order and outline to the release's final DEF. The changed paths
-# are also timed on the release, for comparison.
+# are also timed on the release, for comparison, and the per-layer
+# comparison of the two GDS files lists the masks that the change re-spins.
 .PHONY: single-port-eco-trial single-port-eco-start single-port-eco-trial-bad single-port-eco-function-bad \
         single-port-eco-cells-bad
 
@@ -2855,19 +2857,22 @@ SINGLE_PORT_TRIAL_IDS    := ECO_METAL_RELEASE_ID=4b441212 ECO_METAL_TRIAL_ID=4b4
 SINGLE_PORT_TRIAL_SIGNOFF = build/signoff/single-port-eco-trial
 
 single-port-eco-trial:
-	@$(MAKE) --no-print-directory eco-metal $(SINGLE_PORT_OVERRIDES) ECO_METAL_CHANGES=$(SINGLE_PORT_TRIAL) \
+	@$(MAKE) --no-print-directory eco-metal $(SINGLE_PORT_VARIABLES) ECO_METAL_CHANGES=$(SINGLE_PORT_TRIAL) \
 	    ECO_METAL_OUT=$(SINGLE_PORT_TRIAL_OUT)
-	@$(MAKE) --no-print-directory single-port-eco-start $(SINGLE_PORT_OVERRIDES)
+	@$(MAKE) --no-print-directory single-port-eco-start $(SINGLE_PORT_VARIABLES)
 	@status=0; \
-	$(MAKE) --no-print-directory eco-metal-id $(SINGLE_PORT_OVERRIDES) $(SINGLE_PORT_TRIAL_IDS) \
+	$(MAKE) --no-print-directory eco-metal-id $(SINGLE_PORT_VARIABLES) $(SINGLE_PORT_TRIAL_IDS) \
 	    ECO_METAL_TRIAL_OUT=$(SINGLE_PORT_TRIAL_OUT) || status=1; \
 	signoff run $(SINGLE_PORT_TRIAL_FROZEN) --only frozen -D release=$(SINGLE_PORT_RESULTS) \
 	    -D trial=$(SINGLE_PORT_TRIAL_OUT) --out $(SINGLE_PORT_TRIAL_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory mask-changes MASK_BEFORE=$(SINGLE_PORT_RESULTS)/final.gds \
+	    MASK_AFTER=$(SINGLE_PORT_TRIAL_OUT)/final.gds MASK_ALLOW= MASK_REPORT=$(SINGLE_PORT_TRIAL_OUT)/reports/mask_changes.rpt \
+	    || status=1; \
 	exit $$status
 
 # The stage's settings and macro views are release 2.0's only under MEMORY=1P
 single-port-eco-start:
-	@test "$(MEMORY)" = 1P || { echo "single-port-eco-start: give $(SINGLE_PORT_OVERRIDES)"; exit 1; }
+	@test "$(MEMORY)" = 1P || { echo "single-port-eco-start: give $(SINGLE_PORT_VARIABLES)"; exit 1; }
 	@test -s $(SINGLE_PORT_TRIAL_OUT)/eco_metal_nets.txt || { echo "single-port-eco-start: no trial in $(SINGLE_PORT_TRIAL_OUT)"; exit 1; }
 	@echo "single-port-eco-trial: changed paths of release 2.0, for comparison"
 	@FLOW_RESULTS=$(SINGLE_PORT_TRIAL_OUT) ECO_METAL_TIMING_ONLY=1 ECO_METAL_LAYOUT=$(SINGLE_PORT_RESULTS)/final.def \
@@ -2889,7 +2894,7 @@ single-port-eco-function-bad:
 	@sed -E 's/\bnet13441\b/net13442/g' $(SINGLE_PORT_TRIAL) > $(SINGLE_PORT_TRIAL_BAD)/function/changes.txt
 	@! cmp -s $(SINGLE_PORT_TRIAL) $(SINGLE_PORT_TRIAL_BAD)/function/changes.txt \
 	    || { echo "single-port-eco-function-bad: the list was not spoiled"; exit 1; }
-	@if ( $(MAKE) --no-print-directory eco-metal $(SINGLE_PORT_OVERRIDES) ECO_METAL_CHANGES=$(SINGLE_PORT_TRIAL_BAD)/function/changes.txt \
+	@if ( $(MAKE) --no-print-directory eco-metal $(SINGLE_PORT_VARIABLES) ECO_METAL_CHANGES=$(SINGLE_PORT_TRIAL_BAD)/function/changes.txt \
 	    ECO_METAL_OUT=$(SINGLE_PORT_TRIAL_BAD)/function/out ) > $(SINGLE_PORT_TRIAL_BAD)/function/eco.log 2>&1; then \
 	    echo "single-port-eco-function-bad: the stage ran with another port's read net"; exit 1; fi
 	@grep -E '^FLOW ERROR|^eco-metal: ' $(SINGLE_PORT_TRIAL_BAD)/function/out/logs/eco_metal.log | head -n 8
@@ -2901,5 +2906,5 @@ single-port-eco-function-bad:
 	@echo "single-port-eco-function-bad: failed as expected"
 
 single-port-eco-cells-bad:
-	@$(MAKE) --no-print-directory eco-metal-bad $(SINGLE_PORT_OVERRIDES) ECO_METAL_TRIAL=$(SINGLE_PORT_TRIAL) \
+	@$(MAKE) --no-print-directory eco-metal-bad $(SINGLE_PORT_VARIABLES) ECO_METAL_TRIAL=$(SINGLE_PORT_TRIAL) \
 	    ECO_METAL_BAD=$(SINGLE_PORT_TRIAL_BAD)/cells
