@@ -92,7 +92,8 @@ Command                             Result
 
 The hand-off targets write every view of a release and read each back, as
 section 7 of the integration notes describes. The metal-only ECO stage works
-on release 1.3 only, as section 13 of the specification describes.
+on a release with spare islands, as section 13 of the specification
+describes, and is tried on releases 1.3 and 2.0.
 
 ==================================  ==========================================================
 Command                             Result
@@ -107,6 +108,14 @@ Command                             Result
                                     spares of release 1.3's layout, in ``ECO_METAL_OUT=``
 ``make eco-metal-trial``            the trial change of the grade's ID, its AHB reads and
                                     sign-off's frozen check with the base layers held
+``make single-port-handoff``        views of release 2.0, its spare list and map in
+                                    ``build/knapweed_dsr_1p/handoff``, after the IR runs of
+                                    its own checks, and ``single-port-handoff-bad`` its
+                                    bad cases
+``make single-port-eco-trial``      the trial change of release 2.0's ID revision in
+                                    ``build/eco_metal_trial_1p``, its AHB reads and
+                                    sign-off's frozen check alone, and
+                                    ``single-port-eco-trial-bad`` its bad cases
 ==================================  ==========================================================
 
 4  Release 1.4

@@ -1074,7 +1074,11 @@ take up row U12, since each holds a delay cell and a strong buffer
      - The trial on release 2.0 in a scratch folder, judged by the frozen
        check with the base layers kept. Its function-check bad case must
        stop it.
-     - open: the trial is being built, and no run has judged it
+     - fixed: ``make single-port-eco-trial`` sets the function revision
+       of ``ID`` with one spare XOR2 on a layout of release 2.0, and the
+       frozen check passed 11 of 11 items with 4 nets rerouted. With
+       another port's read net in the list the function checks stopped
+       the stage (``make single-port-eco-trial-bad``, run 14)
    * - X5
      - Sign-off's mutant item draws from the new line store, while the
        locked bench has one odd width and uses all twelve runs and its

@@ -747,16 +747,26 @@ VSS    362.4, 1,071.2, 1,780.0      2.0 and 1,434.4
 13.3  Power and Static IR Drop
 ------------------------------
 
-The workload's power is estimated at about 148 mW at the typical corner,
-against the locked goal of 155 mW. The macros take about 84 mW of it, 32 mW
-less than release 1.4's, and the logic about 64 mW (Knapweed-DSR
-Specification, section 15.6). The estimate rests on the kit's Liberty views
-of the macros. The measured power and both static IR drops at 1.25 times
-their load come from the sign-off of the routed layout and the project's
-own IR check, which have not run, so this section gives no measured figure
-yet. The block's drop must stay within 2% per rail at 1.25 times the
-heavier load, and the chip's grid holds its own drop to the supply budget
-less the block's share, as in section 4.3.
+The workload's power was estimated at about 148 mW at the typical corner,
+against the locked goal of 155 mW, with about 84 mW in the macros
+(Knapweed-DSR Specification, section 15.6). The project's own IR check on a
+routed layout of release 2.0 (run 14), which has not been signed off,
+measured the figures below from the switching activity of a simulation of
+its final netlist. The macro power rests on the kit's typical Liberty view
+of the macro, so it is an estimate.
+
+========  ==========  ==========  ======================  ======================
+Load      Power       Macros      VDD drop, x1.25         VSS drop, x1.25
+========  ==========  ==========  ======================  ======================
+workload  137.0 mW    73.2 mW     11.46 mV, 1.194%        11.55 mV, 1.203%
+shift     37.5 mW     3.9 mW      3.91 mV, 0.407%         4.21 mV, 0.439%
+========  ==========  ==========  ======================  ======================
+
+The block's drop must stay within 2% per rail at 1.25 times the heavier
+load, and the chip's grid holds its own drop to the supply budget less the
+block's share, as in section 4.3. Sign-off measured 139.4 mW on the
+workload and a static drop of 0.52% on the layout of run 12, whose islands
+lacked the delay cell and strong buffer.
 
 13.4  Changing to Release 2.0
 -----------------------------
@@ -784,3 +794,22 @@ A chip built with release 1.4 changes to release 2.0 in the steps below.
 Release 2.0 reads ``ID`` as 0x4B44_1212, like release 1.4, and no register
 of the block tells the two dies apart. A chip that must know which die it
 carries takes that from its own identification.
+
+13.5  Hand-off of Release 2.0
+-----------------------------
+
+The hand-off views of release 2.0 are those of release 1.4 (section 12.3),
+written from release 2.0's database in ``build/knapweed_dsr_1p`` by ``make
+single-port-handoff`` into its ``handoff`` folder and read back as in
+section 7, the model check included. The IR reports and their drop maps
+are those of release 2.0's own checks, which run first, with their
+voltages in ``build/knapweed_dsr_1p_checks/measure``.
+The spare list comes with a map of the islands over the column floorplan,
+with the ingress fence and each macro named. ``make
+single-port-handoff-bad`` holds the read-back and the model check to fail
+on a spoiled abstract, slow model and set of constraints.
+
+On run 14's layout the six models lay within 1.2 ps of the netlist's
+timing (bar 10 ps), both netlists were proved equal to the final netlist,
+and the abstract measured 2,126.40 x 1,436.40 um with 286 pins and its 12
+supply taps on TopMetal1 pins of their rails.

@@ -22,7 +22,10 @@ releases 1.0 to 1.2 unchanged beside it. Run 10 gives release 1.4, a
 metal-only change of release 1.3, and rebuilt releases 1.0 to 1.3 unchanged
 beside it. Run 11 is the trial placement of release 2.0, the single-port
 derivative on a die of its own, with ideal clocks, and run 12 its first
-full pass with sign-off.
+full pass with sign-off. Run 14 gives release 2.0's hand-off and its
+metal-only trial on a routed layout with the islands of commit 1792eaa,
+which was not signed off, so its slack, hold and area are the flow's final
+figures and its DRC count is the router's.
 
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -39,6 +42,7 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 10     bdf3cfe   sign-off, metal   +0.607    0         +0.110     0         0      577,534      `10 Release 1.4`_
 11     c10796a   detailed place    +0.793    0         not run    0         n/a    591,785      `11 Release 2.0 placement`_
 12     c10796a   sign-off, 2.0     +0.690    0         +0.048     0         0      661,717      `12 Release 2.0 first pass`_
+14     1792eaa   hand-off, trial   +0.095    0         +0.046     0         0      668,115      `14 Release 2.0 hand-off`_
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 
 .. _01 First synthesis: 01_first_synthesis.rst
@@ -53,3 +57,4 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 .. _10 Release 1.4: 10_release_1_4.rst
 .. _11 Release 2.0 placement: 11_release_2_0_placement.rst
 .. _12 Release 2.0 first pass: 12_release_2_0_first_pass.rst
+.. _14 Release 2.0 hand-off: 14_release_2_0_handoff.rst
