@@ -2216,7 +2216,7 @@ ECO2_EXPECTED       := eco/grade_id/changed_endpoints.txt
 ECO2_ENDPOINTS      := $(ECO2_BUILD)/changed_endpoints.tsv
 ECO2_RELEASED_SYNTH := build/$(DESIGN)_135/1_synth.v
 
-$(ECO2_HASHES)/sources: $(ECO1_RESULTS)/design.json FORCE
+$(ECO2_HASHES)/sources: $(ECO1_RESULTS)/design.json $(GRADE_DESIGN) FORCE
 	@mkdir -p $(ECO2_HASHES)
 	@{ sha256sum $(ECO2_PATCHES) $(ECO1_RTL_FILES) $(ECO1_BENCH_FILES) $(GRADE_DESIGN); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO2) sources: inputs changed"; fi
