@@ -52,6 +52,12 @@ proc overlaps {a b} {
     return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+proc box_inside {inner outer} {
+    lassign $inner ix0 iy0 ix1 iy1
+    lassign $outer ox0 oy0 ox1 oy1
+    return [expr {$ix0 >= $ox0 && $iy0 >= $oy0 && $ix1 <= $ox1 && $iy1 <= $oy1}]
+}
+
 proc box_of {shape} {
     return [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
 }
@@ -144,8 +150,36 @@ foreach {row cascade stage_number column orientation} $floorplan(macro_plan) {
     dict lappend row_boxes $row [box_of [$inst getBBox]]
     dict lappend column_boxes $column [box_of [$inst getBBox]]
 }
+if {$floorplan(style) eq "rows"} {
+    set orientation_text "R0 in N1 and S2, MX in N2 and S1, pins towards their bands"
+} else {
+    # Macro pins run along the bottom edge, so R0 and MY face south and MX
+    # and R180 north, and the stack must hold a band on that side.
+    set facing [dict create]
+    foreach {row cascade stage_number column orientation} $floorplan(macro_plan) {
+        if {![dict exists $found "$cascade $stage_number"]} {
+            continue
+        }
+        set inst [dict get $found "$cascade $stage_number"]
+        set step [expr {[$inst getOrient] in {R0 MY} ? -1 : 1}]
+        set index [lsearch -exact $floorplan(stack) $row]
+        if {$index < 0 || $index + $step < 0 || [lindex $floorplan(stack) [expr {$index + $step}]] ne "band"} {
+            lappend wrong_orientation "[$inst getName] [$inst getOrient] faces no band"
+        }
+        dict set facing $orientation $row 1
+    }
+    set orientation_text {}
+    dict for {orientation rows} $facing {
+        set rows [dict keys $rows]
+        if {[llength $rows] > 1} {
+            set rows "[join [lrange $rows 0 end-1] {, }] and [lindex $rows end]"
+        }
+        lappend orientation_text "$orientation in $rows"
+    }
+    set orientation_text "[join $orientation_text {, }], pins towards their bands"
+}
 verdict macro_orientation [expr {[llength $wrong_orientation] == 0}] \
-    [expr {[llength $wrong_orientation] ? "not as planned: [join $wrong_orientation {, }]" : "R0 in N1 and S2, MX in N2 and S1, pins towards their bands"}]
+    [expr {[llength $wrong_orientation] ? "not as planned: [join $wrong_orientation {, }]" : $orientation_text}]
 
 # Rows stand at the core's south and north edges, N2 one row gap above S2, and the two
 # bands between them are equal to a row of cells.
@@ -160,7 +194,77 @@ proc column_span {boxes} {
     set high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
     return [list $low $high]
 }
-if {[dict size $row_boxes] == 4 && [dict size $column_boxes] == 3} {
+set plan_rows [lsort -unique [lmap {row cascade stage_number column orientation} $floorplan(macro_plan) {set row}]]
+set plan_columns [lsort -unique [lmap {row cascade stage_number column orientation} $floorplan(macro_plan) {set column}]]
+set rows_found [expr {[lsort [dict keys $row_boxes]] eq $plan_rows && [lsort [dict keys $column_boxes]] eq $plan_columns}]
+if {$floorplan(style) eq "columns"} {
+    if {$rows_found} {
+        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+        foreach row $plan_rows {
+            lassign [row_span [dict get $row_boxes $row]] low($row) high($row)
+            foreach box [dict get $row_boxes $row] {
+                if {[lindex $box 1] != $low($row)} {
+                    lappend misplaced "row $row is not level"
+                }
+            }
+        }
+        foreach column $plan_columns {
+            lassign [column_span [dict get $column_boxes $column]] left($column) right($column)
+        }
+
+        # Stack from the south core edge to the north one: a band or a single
+        # cell row between each pair of macro rows
+        set row_gap [expr {round($floorplan(row_gap) * $dbu)}]
+        set bands {}
+        set previous {}
+        set between {}
+        foreach item $floorplan(stack) {
+            if {$item in {band gap}} {
+                set between $item
+                continue
+            }
+            if {![info exists low($item)]} {
+                lappend misplaced "row $item of the stack has no macro"
+                continue
+            }
+            if {$previous eq ""} {
+                if {$low($item) != [$core yMin]} {
+                    lappend misplaced "$item is off the south core edge"
+                }
+            } elseif {$between eq "band"} {
+                lappend bands [expr {$low($item) - $high($previous)}]
+            } elseif {$low($item) - $high($previous) != $row_gap} {
+                lappend misplaced "$item is not one row gap above $previous"
+            }
+            set previous $item
+            set between {}
+        }
+        if {$previous ne "" && [$core yMax] - $high($previous) >= $row_height} {
+            lappend misplaced "$previous is off the north core edge"
+        }
+        if {[llength $bands] > 0 && [tcl::mathfunc::max {*}$bands] - [tcl::mathfunc::min {*}$bands] > $row_height} {
+            lappend misplaced "bands differ"
+        }
+        if {[lsort [lsearch -all -inline -regexp $floorplan(stack) {^[A-Z][0-9]$}]] ne $plan_rows} {
+            lappend misplaced "the stack and the plan name other rows"
+        }
+
+        # Two columns at the west and east core edges, the channel between
+        set west [lindex $plan_columns 0]
+        set east [lindex $plan_columns end]
+        set channel [um [expr {$left($east) - $right($west)}]]
+        if {$left($west) - [$core xMin] >= $site}          { lappend misplaced "column $west is off the west core edge" }
+        if {[$core xMax] - $right($east) >= $site}         { lappend misplaced "column $east is off the east core edge" }
+        if {$channel < $floorplan(min_channel)} {
+            lappend misplaced [format "the channel is %.2f um" $channel]
+        }
+        verdict macro_rows [expr {[llength $misplaced] == 0}] \
+            [expr {[llength $misplaced] ? [join [lsort -unique $misplaced] ", "] : [format "rows %s from south to north, bands %s um, back-to-back rows one cell row apart, channel %.2f um" \
+                [join [lsearch -all -inline -regexp $floorplan(stack) {^[A-Z][0-9]$}] {, }] [join [lmap band $bands {format %.2f [um $band]}] {, }] $channel]}]
+    } else {
+        verdict macro_rows 0 "the plan's rows and columns are not all occupied"
+    }
+} elseif {[dict size $row_boxes] == 4 && [dict size $column_boxes] == 3} {
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     foreach row {S1 S2 N2 N1} {
         lassign [row_span [dict get $row_boxes $row]] low($row) high($row)
@@ -275,7 +379,7 @@ foreach inst [$block getInsts] {
 
 # Channels between two macros of a row
 set channels_planned 0
-foreach row {S1 S2 N2 N1} {
+foreach row [expr {$floorplan(style) eq "rows" ? {S1 S2 N2 N1} : {}}] {
     foreach column {0 1} {
         set west 0
         set east 0
@@ -300,10 +404,90 @@ verdict keepouts [expr {$rows_in_halo == 0 && [llength $channel_boxes] == $chann
         $rows_in_halo $cells_text [llength $channel_boxes] $channels_planned $in_channel $channel_limit]
 
 # ------------------------------------------------------------------------------
+# Fences
+# ------------------------------------------------------------------------------
+
+# Each fenced unit must be a member of its region, whose box runs from the
+# south core edge to the halo below row S2 at the planned edge, and stand
+# inside it.
+if {[llength $floorplan(regions)] > 0} {
+    set fence_faults {}
+    set fence_texts {}
+    set halo_dbu [expr {round($floorplan(halo) * $dbu)}]
+    foreach {name prefix edge width} $floorplan(regions) {
+        set region [$block findRegion $name]
+        if {$region eq "NULL"} {
+            lappend fence_faults "no region $name"
+            continue
+        }
+        set boundaries [$region getBoundaries]
+        if {[llength $boundaries] != 1} {
+            lappend fence_faults "region $name has [llength $boundaries] boxes"
+            continue
+        }
+        set box [box_of [lindex $boundaries 0]]
+        set width_dbu [expr {round($width * $dbu)}]
+        set x0 [expr {$edge eq "west" ? [$core xMin] : [$core xMax] - $width_dbu}]
+        set y1 [expr {[info exists low(S2)] ? $low(S2) - $halo_dbu : [$core yMax]}]
+        foreach value $box planned [list $x0 [$core yMin] [expr {$x0 + $width_dbu}] $y1] {
+            if {abs($value - $planned) > 1} {
+                lappend fence_faults [format "region %s spans %s um, planned %s um" $name \
+                    [join [lmap value $box {format %.2f [um $value]}] " "] \
+                    [join [lmap value [list $x0 [$core yMin] [expr {$x0 + $width_dbu}] $y1] {format %.2f [um $value]}] " "]]
+                break
+            }
+        }
+        set cells 0
+        set members 0
+        set outside {}
+        foreach inst [$block getInsts] {
+            if {[string first $prefix [$inst getName]] != 0} {
+                continue
+            }
+            incr cells
+            set member [$inst getRegion]
+            if {$member ne "NULL" && [$member getName] eq $name} {
+                incr members
+            }
+            if {[$inst isPlaced] && ![box_inside [box_of [$inst getBBox]] $box]} {
+                lappend outside [$inst getName]
+            }
+        }
+        if {$cells == 0} {
+            lappend fence_faults "no cells named $prefix*"
+        }
+        if {$members != $cells} {
+            lappend fence_faults "$members of $cells $prefix* cells are members of region $name"
+        }
+        if {[llength $outside] > 0} {
+            set farthest 0
+            foreach inst_name $outside {
+                set cell_box [[$block findInst $inst_name] getBBox]
+                set farthest [expr {$edge eq "west" ? max($farthest, [$cell_box xMax] - [lindex $box 2]) : max($farthest, [lindex $box 0] - [$cell_box xMin])}]
+            }
+            lappend fence_faults [format "%d of %d %s* cells stand outside region %s, up to %.1f um beyond it, such as %s" \
+                [llength $outside] $cells $prefix $name [um $farthest] [lindex $outside 0]]
+        }
+        lappend fence_texts [format "%d %s* cells in region %s, %.2f to %.2f um east and %.2f to %.2f um north" \
+            $cells $prefix $name [um [lindex $box 0]] [um [lindex $box 2]] [um [lindex $box 1]] [um [lindex $box 3]]]
+    }
+    verdict fence [expr {[llength $fence_faults] == 0}] \
+        [expr {[llength $fence_faults] ? [join [lrange $fence_faults 0 4] "; "] : [join $fence_texts "; "]}]
+}
+
+# ------------------------------------------------------------------------------
 # Pins by edge
 # ------------------------------------------------------------------------------
 
-if {[dict size $row_boxes] == 4 && [dict size $column_boxes] == 3} {
+if {$floorplan(style) eq "columns" && $rows_found} {
+    # The register port stands below the free west slot of row S1, the test
+    # and clock pins at the channel opening
+    set band_low  [expr {$high(S1) + round($floorplan(halo) * $dbu)}]
+    set band_high [expr {$low(S2) - round($floorplan(halo) * $dbu)}]
+    set openings [dict create \
+        south_west [list [$core xMin] $right($west)] \
+        south_east [list $right($west) $left($east)]]
+} elseif {$floorplan(style) eq "rows" && [dict size $row_boxes] == 4 && [dict size $column_boxes] == 3} {
     set band_low  [expr {$high(S1) + round($floorplan(halo) * $dbu)}]
     set band_high [expr {$low(S2) - round($floorplan(halo) * $dbu)}]
     set openings [dict create \
@@ -362,8 +546,13 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+if {$floorplan(style) eq "rows"} {
+    set pins_text "streams west and east in band B, register, test and clock pins south in the channel openings"
+} else {
+    set pins_text "stream inputs west and output east in band B, register pins south below the free slot of row S1, test and clock pins south in the channel opening"
+}
 verdict pin_sides [expr {[llength $wrong_pins] == 0}] \
-    [expr {[llength $wrong_pins] ? "[llength $wrong_pins] off their edge: [join [lrange $wrong_pins 0 4] {; }]" : "$pin_count pins: streams west and east in band B, register, test and clock pins south in the channel openings"}]
+    [expr {[llength $wrong_pins] ? "[llength $wrong_pins] off their edge: [join [lrange $wrong_pins 0 4] {; }]" : "$pin_count pins: $pins_text"}]
 
 # ------------------------------------------------------------------------------
 # Routing layers
