@@ -134,6 +134,75 @@ proc box_wire {x y box} {
     return [expr {$dx + $dy}]
 }
 
+# Logic regions of the column floorplan, from the macros as they stand: each
+# band between rows that stand apart, each free macro slot and the channel
+# between the columns, tried in that order. A point on a macro or in its halo
+# lies in none.
+set columns [expr {$floorplan(style) eq "columns"}]
+set halo_boxes {}
+set region_boxes {}
+if {$columns} {
+    set halo [expr {round($floorplan(halo) * $dbu)}]
+    set core [$block getCoreArea]
+    set macros [planned_macros]
+    set row_columns [dict create]
+    set west_right [$core xMin]
+    set east_left [$core xMax]
+    foreach {row cascade stage_number column orientation} $floorplan(macro_plan) {
+        set box [[dict get $macros "$cascade $stage_number"] getBBox]
+        lappend halo_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        set row_low($row) [$box yMin]
+        set row_high($row) [$box yMax]
+        dict lappend row_columns $row $column
+        if {$column == 0} {
+            set west_right [expr {max($west_right, [$box xMax])}]
+        } else {
+            set east_left [expr {min($east_left, [$box xMin])}]
+        }
+    }
+    set previous {}
+    set between {}
+    foreach item $floorplan(stack) {
+        if {$item in {band gap}} {
+            set between $item
+            continue
+        }
+        if {$between eq "band" && $previous ne ""} {
+            lappend region_boxes "band $previous-$item" [list [$core xMin] [expr {$row_high($previous) + $halo}] \
+                [$core xMax] [expr {$row_low($item) - $halo}]]
+        }
+        set previous $item
+        set between {}
+    }
+    dict for {row used} $row_columns {
+        set low [expr {max([$core yMin], $row_low($row) - $halo)}]
+        set high [expr {min([$core yMax], $row_high($row) + $halo)}]
+        if {0 ni $used} {
+            lappend region_boxes "slot $row" [list [$core xMin] $low [expr {$east_left - $halo}] $high]
+        } elseif {1 ni $used} {
+            lappend region_boxes "slot $row" [list [expr {$west_right + $halo}] $low [$core xMax] $high]
+        }
+    }
+    lappend region_boxes channel [list [expr {$west_right + $halo}] [$core yMin] [expr {$east_left - $halo}] [$core yMax]]
+}
+
+proc region_of {x y} {
+    foreach box $::halo_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return none
+        }
+    }
+    foreach {name box} $::region_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return $name
+        }
+    }
+    return none
+}
+
 # Distance from each logic cell's centre to the nearest island, and to the
 # nearest free spare of each master where some island has used its own
 set logic_masters {sg13g2_fill_* sg13g2_decap_*}
@@ -154,6 +223,9 @@ foreach blockage [$block getBlockages] {
     lappend channel_boxes [list [$box xMin] [expr {[$box yMin] - $gap}] [$box xMax] [expr {[$box yMax] + $gap}]]
 }
 set logic_cells 0
+set region_cells [dict create]
+set region_wire [dict create]
+set region_reach [dict create]
 set channel_cells 0
 set channel_worst 0.0
 set channel_wire 0.0
@@ -201,6 +273,16 @@ foreach inst [$block getInsts] {
     }
     incr logic_cells
     set worst_wire [expr {max($worst_wire, $wire)}]
+    if {$columns} {
+        set region [region_of $x $y]
+        dict incr region_cells $region
+        if {![dict exists $region_wire $region] || $wire > [dict get $region_wire $region]} {
+            dict set region_wire $region $wire
+        }
+        if {![dict exists $region_reach $region] || $nearest > [dict get $region_reach $region]} {
+            dict set region_reach $region $nearest
+        }
+    }
     if {$nearest > $worst_distance} {
         set worst_distance $nearest
         set worst_cell [$inst getName]
@@ -227,10 +309,43 @@ foreach master [lsort [dict keys $free]] {
 }
 verdict coverage [expr {$logic_cells > 0 && $worst_um <= $spares(reach)}] \
     [format "%d logic cells, largest distance to an island %.1f um (limit %.0f), at %s" $logic_cells $worst_um $spares(reach) $worst_cell]
-lappend lines [format "info      wire      along the axes, the largest distance is %.1f um outside the channels and %.1f um in them" \
-    [expr {$worst_wire / $dbu}] [expr {$channel_wire / $dbu}]]
-lappend lines [format "info      channels %d cells in the channel blockages, which hold no island, up to %.1f um from one" \
-    $channel_cells [expr {$channel_worst / $dbu}]]
+if {!$columns} {
+    lappend lines [format "info      wire      along the axes, the largest distance is %.1f um outside the channels and %.1f um in them" \
+        [expr {$worst_wire / $dbu}] [expr {$channel_wire / $dbu}]]
+    lappend lines [format "info      channels %d cells in the channel blockages, which hold no island, up to %.1f um from one" \
+        $channel_cells [expr {$channel_worst / $dbu}]]
+} else {
+    # Every island stands wholly inside one region, and every band, slot and
+    # the channel holds at least one
+    set region_islands [dict create]
+    set stray {}
+    dict for {island box} $island_boxes {
+        lassign $box x0 y0 x1 y1
+        set corners [lsort -unique [list [region_of $x0 $y0] [region_of $x1 $y0] [region_of $x0 $y1] [region_of $x1 $y1]]]
+        if {[llength $corners] != 1 || [lindex $corners 0] eq "none"} {
+            lappend stray [format "%s at %.1f %.1f" $island [expr {$x0 / $dbu}] [expr {$y0 / $dbu}]]
+        } else {
+            dict lappend region_islands [lindex $corners 0] $island
+        }
+    }
+    set empty [lmap {name box} $region_boxes {expr {[dict exists $region_islands $name] ? [continue] : $name}}]
+    set counts [join [lmap {name box} $region_boxes {format "%s %d" $name \
+        [expr {[dict exists $region_islands $name] ? [llength [dict get $region_islands $name]] : 0}]}] ", "]
+    verdict places [expr {[llength $stray] == 0 && [llength $empty] == 0}] \
+        [format "%d islands: %s%s%s" [dict size $island_boxes] $counts \
+            [expr {[llength $stray] ? ", off every band, slot and the channel: [join [lrange $stray 0 4] {; }]" : ""}] \
+            [expr {[llength $empty] ? ", none in [join $empty {, }]" : ""}]]
+
+    lappend lines "" "Largest distance from a logic cell to the nearest island by region, straight and along the axes as an ECO wire runs:"
+    foreach name [concat [lmap {name box} $region_boxes {set name}] none] {
+        if {![dict exists $region_cells $name]} {
+            continue
+        }
+        lappend lines [format "  %-16s %6d cells %8.1f um straight %8.1f um along the axes" $name \
+            [dict get $region_cells $name] [expr {[dict get $region_reach $name] / $dbu}] [expr {[dict get $region_wire $name] / $dbu}]]
+    }
+    lappend lines [format "info      wire      along the axes, the largest distance is %.1f um" [expr {$worst_wire / $dbu}]]
+}
 
 # ------------------------------------------------------------------------------
 # Clock taps
@@ -321,18 +436,20 @@ dict for {island names} $islands {
 
 # Distances are taken along the axes, as the wire runs. In func mode every
 # group carries core_clk, so a spare flop may join the nearest group's leaf.
-set header [format "%-14s %10s %10s %5s %-9s" island x y cells "tie loads"]
+set name_width [expr {$columns ? 20 : 14}]
+set header [format "%-*s %10s %10s %5s %-9s" $name_width island x y cells "tie loads"]
 foreach {tree taps} $trees {
     append header [format "  %-40s" "$tree leaf (loads, um)"]
 }
 lappend lines "" "Islands, the origin of the first cell, cells, tie loads, and the nearest leaf net of each clock tree with room for a load:" $header
 set far_islands {}
 set worst_core 0.0
+set island_leaf [dict create]
 foreach island [lsort [dict keys $island_boxes]] {
     lassign [dict get $island_boxes $island] x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2.0}]
     set y [expr {($y0 + $y1) / 2.0}]
-    set line [format "%-14s %10.3f %10.3f %5d %-9s" $island [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] \
+    set line [format "%-*s %10.3f %10.3f %5d %-9s" $name_width $island [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] \
         [dict get $island_cells $island] [dict get $island_ties $island]]
     set core_best {}
     foreach {tree taps} $trees {
@@ -358,8 +475,24 @@ foreach island [lsort [dict keys $island_boxes]] {
     }
     if {$core_best ne {}} {
         set worst_core [expr {max($worst_core, $core_best)}]
+        dict set island_leaf $island $core_best
     }
     lappend lines $line
+}
+if {$columns && [dict size $island_leaf] > 0} {
+    set leaf_lines {}
+    foreach {name box} $region_boxes {
+        if {![dict exists $region_islands $name]} {
+            continue
+        }
+        set distances [lmap island [dict get $region_islands $name] {
+            expr {[dict exists $island_leaf $island] ? [dict get $island_leaf $island] : [continue]}}]
+        if {[llength $distances] > 0} {
+            lappend leaf_lines [format "  %-16s %3d islands %8.1f um nearest %8.1f um farthest" $name [llength $distances] \
+                [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances]]
+        }
+    }
+    lappend lines "" "Distance along the axes from each island to its nearest core_clk leaf with room for a load, by region:" {*}$leaf_lines
 }
 if {$stage in {final 8_eco 7_route 6_clock_tree}} {
     verdict taps [expr {[llength $far_islands] == 0 && [llength $trees] == [llength $spares(clock_muxes)]}] \
