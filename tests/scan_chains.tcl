@@ -899,11 +899,19 @@ puts $table "endfunction"
 puts $table ""
 
 # Macro read data is never clocked in test modes, so a known value is placed
-# in each read register of the kit model before the first capture.
+# in each read register of the kit model before the first capture. The
+# single-port model has one read register, the two-port model one a port.
 puts $table "task automatic preset_macros();"
 foreach macro [lsort $macros] {
-    foreach register {dr_a_r dr_b_r} {
-        puts $table "  [reference $macro i_SRAM_2P_behavioral_bm_bist].$register = \$urandom;"
+    if {[string match RM_IHPSG13_1P_* $master_of($macro)]} {
+        set model i_SRAM_1P_behavioral_bm_bist
+        set registers {dr_r}
+    } else {
+        set model i_SRAM_2P_behavioral_bm_bist
+        set registers {dr_a_r dr_b_r}
+    }
+    foreach register $registers {
+        puts $table "  [reference $macro $model].$register = \$urandom;"
     }
 }
 puts $table "endtask"
