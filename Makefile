@@ -954,9 +954,12 @@ handoff-constraints-bad: $(HANDOFF_SDC_BAD_CASE)
 # database as it stands.
 .PHONY: check-spares check-spares-bad
 
-SPARES_STAGE      ?= final
-SPARES_BAD        := $(RESULTS)_checks/spares_bad
-SPARES_BAD_CASES  := spares_bad:list coverage_bad:coverage islands_bad:islands taps_bad:taps
+SPARES_STAGE       ?= final
+SPARES_BAD         := $(RESULTS)_checks/spares_bad
+SPARES_BAD_CASES   := spares_bad:list coverage_bad:coverage islands_bad:islands taps_bad:taps
+SPARES_BAD_REMOVED := spare_unit_registers_xor2_0
+SPARES_BAD_MOVED   := spare_grid_a_0_05_nand2_0
+SPARES_LIST_CASE    = $(firstword $(subst :, ,$(firstword $(SPARES_BAD_CASES))))
 
 check-spares:
 	@mkdir -p $(LOGS)
@@ -978,9 +981,9 @@ check-spares-bad: $(foreach case,$(SPARES_BAD_CASES),tests/cases/$(firstword $(s
 	        grep -E '^(PASS|FAIL) ' $$log; echo "check-spares-bad: the check passed tests/cases/$$case.tcl"; exit 1; fi; \
 	    grep -E "^FAIL $$item " $$log || { tail -n 25 $$log; echo "check-spares-bad: $$case did not fail $$item"; exit 1; }; \
 	done
-	@grep -h '^fault' $(SPARES_BAD)/spares_bad.log
-	@grep -q 'spare_unit_registers_xor2_0 is missing' $(SPARES_BAD)/spares_bad.log \
-	    && grep -q 'spare_grid_a_0_05_nand2_0 is .*, listed as' $(SPARES_BAD)/spares_bad.log \
+	@grep -h '^fault' $(SPARES_BAD)/$(SPARES_LIST_CASE).log
+	@grep -q '$(SPARES_BAD_REMOVED) is missing' $(SPARES_BAD)/$(SPARES_LIST_CASE).log \
+	    && grep -q '$(SPARES_BAD_MOVED) is .*, listed as' $(SPARES_BAD)/$(SPARES_LIST_CASE).log \
 	    || { echo "check-spares-bad: the removed or the moved spare was not caught"; exit 1; }
 	@echo "check-spares-bad: failed as expected on $(SPARES_BAD_CASES)"
 
@@ -1828,17 +1831,18 @@ GRADE_FLOORPLAN       := $(GRADE_CHECKS)/floorplan
 GRADE_PLACED          := $(GRADE_RESULTS)/5_detail_place.odb
 GRADE_PLACED_ITEMS    := outline utilization macro_legal macro_orientation macro_rows keepouts pin_sides \
                          routing_layers scan_chains
-GRADE_FINAL_ITEMS     := $(filter-out utilization,$(GRADE_PLACED_ITEMS))
 
 # Judges the reports of the placed and final checks in folders $(1) and $(2)
-# into $(3), and fails on any item that is missing or fails
+# into $(3), and fails on any item that is missing or fails. Items $(4) are
+# held on the placed database, release 1.2's by default, and all of them but
+# utilization on the final one.
 define grade_floorplan_judge
 { sed 's/^/placed  /' $(1)/reports/check_floorplan.rpt; \
   sed -E 's/^(PASS|FAIL) utilization /info utilization /; s/^/final   /' $(2)/reports/check_floorplan.rpt; \
   status=0; \
-  for item in $(GRADE_PLACED_ITEMS); do \
+  for item in $(or $(4),$(GRADE_PLACED_ITEMS)); do \
       grep -q "^PASS $$item " $(1)/reports/check_floorplan.rpt || { echo "FAIL placed $$item"; status=1; }; done; \
-  for item in $(GRADE_FINAL_ITEMS); do \
+  for item in $(filter-out utilization,$(or $(4),$(GRADE_PLACED_ITEMS))); do \
       grep -q "^PASS $$item " $(2)/reports/check_floorplan.rpt || { echo "FAIL final $$item"; status=1; }; done; \
   [ $$status -eq 0 ] && echo "check: PASS" || echo "check: FAIL"; } > $(3); \
 grep -q '^check: PASS' $(3)
@@ -2747,3 +2751,93 @@ line-store-test-bad: $(LINE_STORE_BAD_CASE)
 	    $(LINE_STORE_BUILD)/bad/line_store.log \
 	    || { echo "line-store-test-bad: no mismatch on the last stored pair of an odd stripe"; exit 1; }
 	@echo "line-store-test-bad: failed as expected on the last stored pair of an odd stripe"
+
+# ==============================================================================
+# Release 2.0: own checks
+# ==============================================================================
+
+# Release 1.4's own checks on release 2.0's layout, read as it stands, with
+# work folders of their own. MEMORY=1P names the layout, the single-port RTL,
+# its macro model and the settings of the die, on which the floorplan check
+# takes its columns branch. The bench is release 1.4's patched bench. The
+# spare check runs on the placed and the final database, since the islands
+# are new on this die.
+.PHONY: single-port-checks single-port-checks-bad single-port-kit-drc single-port-floorplan single-port-floorplan-bad
+
+SINGLE_PORT_CONFIGURATION := signoff/$(DESIGN)_1p.toml
+SINGLE_PORT_CHECKS        := $(SINGLE_PORT_RESULTS)_checks
+SINGLE_PORT_CHECK_LIST    := check-taps activity measure scan-sim reset-x bench-flooded check-spares
+SINGLE_PORT_BAD_LIST      := check-taps-bad measure-bad scan-sim-bad check-spares-bad
+
+# Bad cases that name the taps, islands and spares of this die
+SINGLE_PORT_TAPS_BAD   := tests/cases/taps_1p_bad.toml
+SINGLE_PORT_SPARES_BAD := spares_1p_bad:list coverage_1p_bad:coverage islands_1p_bad:islands taps_bad:taps \
+                          places_1p_bad:places
+
+SINGLE_PORT_OVERRIDES = GRADE=135 SPARES=1 MEMORY=1P LOGS=$(SINGLE_PORT_CHECKS)/logs \
+                        BENCH_FILES="$(ECO2_BENCH_FILES)" \
+                        TAPS_CONFIGURATION=$(SINGLE_PORT_CONFIGURATION) TAPS_BAD_CASE=$(SINGLE_PORT_TAPS_BAD) \
+                        SPARES_BAD_CASES="$(SINGLE_PORT_SPARES_BAD)" \
+                        SPARES_BAD_REMOVED=spare_unit_registers_xor2_0 SPARES_BAD_MOVED=spare_grid_band_4_0_05_nand2_0 \
+                        MEASURE_DIR=$(SINGLE_PORT_CHECKS)/measure SIM_BUILD=$(SINGLE_PORT_CHECKS)/scan_sim
+
+single-port-checks: $(SINGLE_PORT_DESIGN)
+	@status=0; \
+	for check in $(SINGLE_PORT_CHECK_LIST); do $(MAKE) --no-print-directory $$check $(SINGLE_PORT_OVERRIDES) || status=1; done; \
+	$(MAKE) --no-print-directory check-spares SPARES_STAGE=5_detail_place $(SINGLE_PORT_OVERRIDES) || status=1; \
+	$(MAKE) --no-print-directory single-port-floorplan || status=1; \
+	exit $$status
+
+single-port-checks-bad: $(SINGLE_PORT_DESIGN)
+	@status=0; \
+	for check in $(SINGLE_PORT_BAD_LIST); do $(MAKE) --no-print-directory $$check $(SINGLE_PORT_OVERRIDES) || status=1; done; \
+	$(MAKE) --no-print-directory single-port-floorplan-bad || status=1; \
+	exit $$status
+
+# The merged GDS must hold the drawn layout of every placed master, the
+# eleven single-port macros among them, before the deck runs on it
+single-port-kit-drc:
+	@mkdir -p $(SINGLE_PORT_CHECKS)/kit_drc_input
+	@$(PYTHON_EXE) flow/readback_gds.py --gds $(SINGLE_PORT_RESULTS)/final.gds --def $(SINGLE_PORT_RESULTS)/final.def \
+	    --top $(DESIGN) --macro RM_IHPSG13_1P_256x64_c2_bm_bist --fill sg13g2_fill_ \
+	    > $(SINGLE_PORT_CHECKS)/kit_drc_input/readback_gds.txt 2>&1; status=$$?; \
+	    cat $(SINGLE_PORT_CHECKS)/kit_drc_input/readback_gds.txt; \
+	    [ $$status -eq 0 ] && grep -qE '^gds +11 instances of RM_IHPSG13_1P_256x64_c2_bm_bist drawn on [1-9]' \
+	        $(SINGLE_PORT_CHECKS)/kit_drc_input/readback_gds.txt \
+	    || { echo "single-port-kit-drc: the GDS lacks the single-port macro layouts"; exit 1; }
+	@$(MAKE) --no-print-directory kit-drc GRADE=135 SPARES=1 MEMORY=1P \
+	    KIT_DRC_GDS=$(SINGLE_PORT_RESULTS)/final.gds KIT_DRC_DIR=$(SINGLE_PORT_CHECKS)/kit_drc
+
+# Floorplan of two macro columns: the placed database is held to every item,
+# the ingress fence among them, and the final one to all but utilization.
+# The bad case spoils both, and each item that it spoils must fail on both,
+# utilization on the placed one.
+SINGLE_PORT_FLOORPLAN       := $(SINGLE_PORT_CHECKS)/floorplan
+SINGLE_PORT_FLOORPLAN_ENV   := FLOW_GRADE=135 FLOW_SPARES=1 FLOW_MEMORY=1P
+SINGLE_PORT_FLOORPLAN_ITEMS := outline utilization macro_legal macro_orientation macro_rows keepouts pin_sides \
+                               fence routing_layers scan_chains
+SINGLE_PORT_FLOORPLAN_BAD   := tests/cases/floorplan_1p_bad.tcl
+SINGLE_PORT_FLOORPLAN_FAILS := utilization macro_orientation macro_rows keepouts pin_sides fence routing_layers \
+                               scan_chains
+
+single-port-floorplan:
+	@echo "single-port-floorplan: $(SINGLE_PORT_RESULTS)/5_detail_place.odb and $(SINGLE_PORT_RESULTS)/final.odb"
+	@$(call floorplan_run,$(SINGLE_PORT_RESULTS)/5_detail_place.odb,$(SINGLE_PORT_FLOORPLAN)/placed,$(SINGLE_PORT_FLOORPLAN_ENV))
+	@$(call floorplan_run,$(SINGLE_PORT_RESULTS)/final.odb,$(SINGLE_PORT_FLOORPLAN)/final,$(SINGLE_PORT_FLOORPLAN_ENV))
+	@$(call grade_floorplan_judge,$(SINGLE_PORT_FLOORPLAN)/placed,$(SINGLE_PORT_FLOORPLAN)/final,$(SINGLE_PORT_FLOORPLAN)/floorplan.rpt,$(SINGLE_PORT_FLOORPLAN_ITEMS)); \
+	    status=$$?; cat $(SINGLE_PORT_FLOORPLAN)/floorplan.rpt; exit $$status
+
+single-port-floorplan-bad: $(SINGLE_PORT_FLOORPLAN_BAD)
+	@echo "single-port-floorplan-bad: both databases with $(SINGLE_PORT_FLOORPLAN_BAD)"
+	@$(call floorplan_run,$(SINGLE_PORT_RESULTS)/5_detail_place.odb,$(SINGLE_PORT_FLOORPLAN)/bad_placed,$(SINGLE_PORT_FLOORPLAN_ENV) FLOW_CHECK_CASE=$(abspath $(SINGLE_PORT_FLOORPLAN_BAD)))
+	@$(call floorplan_run,$(SINGLE_PORT_RESULTS)/final.odb,$(SINGLE_PORT_FLOORPLAN)/bad_final,$(SINGLE_PORT_FLOORPLAN_ENV) FLOW_CHECK_CASE=$(abspath $(SINGLE_PORT_FLOORPLAN_BAD)))
+	@if $(call grade_floorplan_judge,$(SINGLE_PORT_FLOORPLAN)/bad_placed,$(SINGLE_PORT_FLOORPLAN)/bad_final,$(SINGLE_PORT_FLOORPLAN)/floorplan_bad.rpt,$(SINGLE_PORT_FLOORPLAN_ITEMS)); then \
+	    cat $(SINGLE_PORT_FLOORPLAN)/floorplan_bad.rpt; echo "single-port-floorplan-bad: the check passed $(SINGLE_PORT_FLOORPLAN_BAD)"; exit 1; fi
+	@grep -E '^FAIL |^check:' $(SINGLE_PORT_FLOORPLAN)/floorplan_bad.rpt
+	@for item in $(SINGLE_PORT_FLOORPLAN_FAILS); do \
+	    grep -q "^FAIL placed $$item$$" $(SINGLE_PORT_FLOORPLAN)/floorplan_bad.rpt \
+	        || { echo "single-port-floorplan-bad: $$item was not caught on the placed database"; exit 1; }; done
+	@for item in $(filter-out utilization,$(SINGLE_PORT_FLOORPLAN_FAILS)); do \
+	    grep -q "^FAIL final $$item$$" $(SINGLE_PORT_FLOORPLAN)/floorplan_bad.rpt \
+	        || { echo "single-port-floorplan-bad: $$item was not caught on the final database"; exit 1; }; done
+	@echo "single-port-floorplan-bad: failed as expected on $(SINGLE_PORT_FLOORPLAN_FAILS)"
