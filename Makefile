@@ -505,6 +505,12 @@ reset-x:
 	else echo "reset-x: no netlist at $(SIM_NETLIST)"; netlist=1; fi; \
 	[ $$rtl -eq 0 ] && [ $$netlist -eq 0 ]
 
+# The spoiled RTL runs copy rtl/ and patch the copy. A release whose sources
+# are a patched copy names it in BAD_SOURCES, whose rtl/ then goes over the
+# copy, and its files are read from there.
+BAD_SOURCES   ?=
+BAD_RTL_FILES  = $(if $(BAD_SOURCES),$(patsubst $(BAD_SOURCES)/%,%,$(RTL_FILES)),$(RTL_FILES))
+
 # A frame of five 512-column stripes with every pixel flagged, so that the
 # top bits of the flag and replacement counts are checked. It runs for over
 # two million cycles, beyond the sign-off bench's time budget, so it stands
@@ -533,10 +539,10 @@ bench-flooded:
 bench-flooded-bad: $(FLOODED_BAD_CASE)
 	@rm -rf $(SIM_BUILD)/flooded_bad
 	@mkdir -p $(SIM_BUILD)/flooded_bad
-	@cp -r rtl $(SIM_BUILD)/flooded_bad/
+	@cp -r rtl $(SIM_BUILD)/flooded_bad/$(if $(BAD_SOURCES), && cp -r $(BAD_SOURCES)/rtl/. $(SIM_BUILD)/flooded_bad/rtl/)
 	@patch -s -p1 -d $(SIM_BUILD)/flooded_bad --no-backup-if-mismatch < $(FLOODED_BAD_CASE) \
 	    || { echo "bench-flooded-bad: $(FLOODED_BAD_CASE) no longer applies"; exit 1; }
-	@printf '%s\n' $(addprefix $(SIM_BUILD)/flooded_bad/,$(RTL_FILES)) $(BENCH_FILES) > $(SIM_BUILD)/flooded_bad/files.f
+	@printf '%s\n' $(addprefix $(SIM_BUILD)/flooded_bad/,$(BAD_RTL_FILES)) $(BENCH_FILES) > $(SIM_BUILD)/flooded_bad/files.f
 	@if $(call flooded_run,$(SIM_BUILD)/flooded_bad/files.f,$(SIM_BUILD)/flooded_bad/flooded.log); then \
 	    echo "bench-flooded-bad: the run passed $(FLOODED_BAD_CASE)"; exit 1; fi
 	@grep -q '^BENCH FAIL' $(SIM_BUILD)/flooded_bad/flooded.log \
@@ -547,10 +553,10 @@ bench-flooded-bad: $(FLOODED_BAD_CASE)
 reset-x-bad: $(RESET_BAD_CASE)
 	@rm -rf $(SIM_BUILD)/reset_x_bad
 	@mkdir -p $(SIM_BUILD)/reset_x_bad
-	@cp -r rtl $(SIM_BUILD)/reset_x_bad/
+	@cp -r rtl $(SIM_BUILD)/reset_x_bad/$(if $(BAD_SOURCES), && cp -r $(BAD_SOURCES)/rtl/. $(SIM_BUILD)/reset_x_bad/rtl/)
 	@patch -s -p1 -d $(SIM_BUILD)/reset_x_bad --no-backup-if-mismatch < $(RESET_BAD_CASE) \
 	    || { echo "reset-x-bad: $(RESET_BAD_CASE) no longer applies"; exit 1; }
-	@printf '%s\n' $(addprefix $(SIM_BUILD)/reset_x_bad/,$(RTL_FILES)) tests/reset_x_tb.sv > $(SIM_BUILD)/reset_x_bad/files.f
+	@printf '%s\n' $(addprefix $(SIM_BUILD)/reset_x_bad/,$(BAD_RTL_FILES)) tests/reset_x_tb.sv > $(SIM_BUILD)/reset_x_bad/files.f
 	@if $(call reset_run,$(SIM_BUILD)/reset_x_bad/files.f,$(SIM_BUILD)/reset_x_bad/reset_x.log,); then \
 	    echo "reset-x-bad: the check passed $(RESET_BAD_CASE)"; exit 1; fi
 	@for item in $(RESET_BAD_FAILS); do \
@@ -2767,7 +2773,7 @@ line-store-test-bad: $(LINE_STORE_BAD_CASE)
 SINGLE_PORT_CONFIGURATION := signoff/$(DESIGN)_1p.toml
 SINGLE_PORT_CHECKS        := $(SINGLE_PORT_RESULTS)_checks
 SINGLE_PORT_CHECK_LIST    := check-taps activity measure scan-sim reset-x bench-flooded check-spares
-SINGLE_PORT_BAD_LIST      := check-taps-bad measure-bad scan-sim-bad check-spares-bad
+SINGLE_PORT_BAD_LIST      := check-taps-bad measure-bad scan-sim-bad check-spares-bad reset-x-bad bench-flooded-bad
 
 # Bad cases that name the taps, islands and spares of this die
 SINGLE_PORT_TAPS_BAD   := tests/cases/taps_1p_bad.toml
@@ -2779,7 +2785,8 @@ SINGLE_PORT_OVERRIDES = GRADE=135 SPARES=1 MEMORY=1P LOGS=$(SINGLE_PORT_CHECKS)/
                         TAPS_CONFIGURATION=$(SINGLE_PORT_CONFIGURATION) TAPS_BAD_CASE=$(SINGLE_PORT_TAPS_BAD) \
                         SPARES_BAD_CASES="$(SINGLE_PORT_SPARES_BAD)" \
                         SPARES_BAD_REMOVED=spare_unit_registers_xor2_0 SPARES_BAD_MOVED=spare_grid_band_4_0_05_nand2_0 \
-                        MEASURE_DIR=$(SINGLE_PORT_CHECKS)/measure SIM_BUILD=$(SINGLE_PORT_CHECKS)/scan_sim
+                        MEASURE_DIR=$(SINGLE_PORT_CHECKS)/measure SIM_BUILD=$(SINGLE_PORT_CHECKS)/scan_sim \
+                        BAD_SOURCES=$(ECO2_SOURCES)
 
 single-port-checks: $(SINGLE_PORT_DESIGN)
 	@status=0; \
