@@ -21,7 +21,9 @@ Run 09 gives release 1.3, the grade with spare islands, and rebuilt
 releases 1.0 to 1.2 unchanged beside it. Run 10 gives release 1.4, a
 metal-only change of release 1.3, and rebuilt releases 1.0 to 1.3 unchanged
 beside it. Run 11 is the trial placement of release 2.0, the single-port
-derivative on a die of its own, with ideal clocks.
+derivative on a die of its own, with ideal clocks. Run 12 gives the own
+checks and the kit's DRC on release 2.0's routed layout, whose timing is the
+flow's, since sign-off was not run.
 
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -37,6 +39,7 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 09     1e112a1   sign-off, spares  +0.607    0         +0.110     0         0      577,534      `09 Release 1.3`_
 10     bdf3cfe   sign-off, metal   +0.607    0         +0.110     0         0      577,534      `10 Release 1.4`_
 11     c10796a   detailed place    +0.793    0         not run    0         n/a    591,785      `11 Release 2.0 placement`_
+12     cac66f1   own checks, 1P    +0.095    0         +0.046     0         11264  668,115      `12 Release 2.0 checks`_
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 
 .. _01 First synthesis: 01_first_synthesis.rst
@@ -50,3 +53,4 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 .. _09 Release 1.3: 09_release_1_3.rst
 .. _10 Release 1.4: 10_release_1_4.rst
 .. _11 Release 2.0 placement: 11_release_2_0_placement.rst
+.. _12 Release 2.0 checks: 12_release_2_0_checks.rst
