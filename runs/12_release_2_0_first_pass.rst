@@ -11,7 +11,7 @@ commit c10796a through the clock tree, routing, the ECO stage and the GDS
 merge. ``signoff run signoff/knapweed_dsr_1p.toml -j 8`` then ran every
 item on that layout. The islands still had release 1.3's recipe (45
 islands, 810 spare cells), without the delay cell and strong buffer that
-run 13 adds.
+commit 1792eaa adds (runs 13 and 14).
 
 Flow
 ====
