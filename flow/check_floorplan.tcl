@@ -408,13 +408,13 @@ verdict keepouts [expr {$rows_in_halo == 0 && [llength $channel_boxes] == $chann
 # ------------------------------------------------------------------------------
 
 # Each fenced unit must be a member of its region, whose box runs from the
-# south core edge to the halo below row S2 at the planned edge, and stand
-# inside it.
+# south core edge to its clearance below row S2's halo at the planned edge,
+# and stand inside it.
 if {[llength $floorplan(regions)] > 0} {
     set fence_faults {}
     set fence_texts {}
     set halo_dbu [expr {round($floorplan(halo) * $dbu)}]
-    foreach {name prefix edge width} $floorplan(regions) {
+    foreach {name prefix edge width clearance} $floorplan(regions) {
         set region [$block findRegion $name]
         if {$region eq "NULL"} {
             lappend fence_faults "no region $name"
@@ -428,7 +428,7 @@ if {[llength $floorplan(regions)] > 0} {
         set box [box_of [lindex $boundaries 0]]
         set width_dbu [expr {round($width * $dbu)}]
         set x0 [expr {$edge eq "west" ? [$core xMin] : [$core xMax] - $width_dbu}]
-        set y1 [expr {[info exists low(S2)] ? $low(S2) - $halo_dbu : [$core yMax]}]
+        set y1 [expr {[info exists low(S2)] ? $low(S2) - $halo_dbu - round($clearance * $dbu) : [$core yMax]}]
         foreach value $box planned [list $x0 [$core yMin] [expr {$x0 + $width_dbu}] $y1] {
             if {abs($value - $planned) > 1} {
                 lappend fence_faults [format "region %s spans %s um, planned %s um" $name \

@@ -265,35 +265,6 @@ foreach row [expr {$floorplan(style) eq "rows" ? {S1 S2 N2 N1} : {}}] {
 }
 
 # ------------------------------------------------------------------------------
-# Placement regions
-# ------------------------------------------------------------------------------
-
-# A unit fenced into the west or east end of the core below row S2, which
-# takes band B and the free slot of row S1, so that it stays beside the pins
-# of its edge.
-foreach {name prefix edge width} $floorplan(regions) {
-    set dbu    [$block getDbUnitsPerMicron]
-    set y0     $core_y
-    set y1     [expr {[dict get $row_y S2] - $floorplan(halo)}]
-    set x0     [expr {$edge eq "west" ? $core_x : $core_x + $core_width - $width}]
-    set x1     [expr {$x0 + $width}]
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[string first $prefix [$inst getName]] == 0} {
-            $region addInst $inst
-            incr count
-        }
-    }
-    if {$count == 0} {
-        flow_fail "region $name: no cells named $prefix*"
-    }
-    puts [format "floorplan: region %s holds %d cells in %.2f %.2f %.2f %.2f" $name $count $x0 $y0 $x1 $y1]
-}
-
-# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
@@ -372,6 +343,36 @@ if {$outline eq ""} {
 # ------------------------------------------------------------------------------
 
 flow_source scan_replace.tcl
+
+# ------------------------------------------------------------------------------
+# Placement regions
+# ------------------------------------------------------------------------------
+
+# A unit fenced into the west or east end of the core from the south edge
+# to a clearance below row S2, which takes the free slot of row S1 and the
+# lower part of band B, so that it stays beside the pins of its edge. Scan
+# replacement makes new flops, so the fence follows it.
+foreach {name prefix edge width clearance} $floorplan(regions) {
+    set dbu    [$block getDbUnitsPerMicron]
+    set y0     $core_y
+    set y1     [expr {[dict get $row_y S2] - $floorplan(halo) - $clearance}]
+    set x0     [expr {$edge eq "west" ? $core_x : $core_x + $core_width - $width}]
+    set x1     [expr {$x0 + $width}]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] == 0} {
+            $region addInst $inst
+            incr count
+        }
+    }
+    if {$count == 0} {
+        flow_fail "region $name: no cells named $prefix*"
+    }
+    puts [format "floorplan: region %s holds %d cells in %.2f %.2f %.2f %.2f" $name $count $x0 $y0 $x1 $y1]
+}
 
 # ------------------------------------------------------------------------------
 # Checks and outputs

@@ -98,7 +98,7 @@ set floorplan(macro_plan) {
 }
 
 # Units fenced beside the pins of an edge
-#                               region    cells     edge      width
+#                               region    cells     edge      width     clearance
 set floorplan(regions)          {}
 
 # Pins by edge
