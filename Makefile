@@ -1028,7 +1028,7 @@ start=$$(date +%s); \
 (cd $(KIT_DRC_DECK) && timeout $(KIT_DRC_MINUTES)m $(PYTHON_EXE) run_drc.py --path=$(abspath $(1)) \
     --run_dir=$(abspath $(2)) $(KIT_DRC_OPTIONS)) > $(2)/kit_drc.log 2>&1; status=$$?; \
 $(PYTHON_EXE) flow/kit_drc_summary.py --run-dir $(2) --gds $(1) --status $$status \
-    --seconds $$(( $$(date +%s) - start )) --report $(2)/summary.txt
+    --seconds $$(( $$(date +%s) - start )) --report $(2)/summary.txt $(KIT_DRC_SUMMARY_OPTIONS)
 endef
 
 kit-drc:
@@ -1606,7 +1606,7 @@ signoff-lane-drc:
 	@$(call heavy_after,final,kit-drc,kit-drc,drc); \
 	$(call heavy_after,grade-final,grade-kit-drc,grade-kit-drc,drc); \
 	$(call heavy_after,eco2,mask-changes-bad,mask-changes-bad,masks); \
-	$(call heavy_after,single-port-final,single-port-kit-drc,single-port-kit-drc,drc)
+	$(call heavy_after,single-port-final,single-port-kit-drc,single-port-kit-drc single-port-kit-drc-bad,drc)
 
 signoff-lane-eco1-drc:
 	@$(call heavy_after,eco1,eco1-kit-drc,eco1-kit-drc,drc); \
@@ -2784,7 +2784,7 @@ line-store-test-bad: $(LINE_STORE_BAD_CASE)
 # Release 2.0 sign-off and continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: single-port-signoff ci-single-port
+.PHONY: single-port-signoff ci-single-port single-port-kit-drc-bad
 
 SINGLE_PORT_CONFIGURATION := signoff/$(DESIGN)_1p.toml
 SINGLE_PORT_SIGNOFF_JOBS  ?= 5
@@ -2802,7 +2802,8 @@ ci-single-port: $(SINGLE_PORT_DESIGN)
 	@status=0; \
 	signoff run $(SINGLE_PORT_CONFIGURATION) --only lock,design,bench -j 4 --out build/signoff/ci-single-port-function || status=1; \
 	$(MAKE) --no-print-directory line-store-test line-store-test-bad || status=1; \
-	$(MAKE) --no-print-directory GRADE=135 SPARES=1 MEMORY=1P synth equivalence || status=1; \
+	{ $(MAKE) --no-print-directory GRADE=135 SPARES=1 MEMORY=1P synth \
+	    && $(MAKE) --no-print-directory GRADE=135 SPARES=1 MEMORY=1P equivalence; } || status=1; \
 	exit $$status
 
 # ==============================================================================
@@ -2972,7 +2973,30 @@ single-port-kit-drc:
 	        $(SINGLE_PORT_CHECKS)/kit_drc_input/readback_gds.txt \
 	    || { echo "single-port-kit-drc: the GDS lacks the single-port macro layouts"; exit 1; }
 	@$(MAKE) --no-print-directory kit-drc GRADE=135 SPARES=1 MEMORY=1P \
-	    KIT_DRC_GDS=$(SINGLE_PORT_RESULTS)/final.gds KIT_DRC_DIR=$(SINGLE_PORT_CHECKS)/kit_drc
+	    KIT_DRC_GDS=$(SINGLE_PORT_RESULTS)/final.gds KIT_DRC_DIR=$(SINGLE_PORT_CHECKS)/kit_drc \
+	    KIT_DRC_SUMMARY_OPTIONS="$(SINGLE_PORT_KIT_DRC_OPTIONS)"
+
+# The kit's single-port macro layout holds Metal1 pin shapes off the 5 nm
+# grid (rule metal1_pin_Offgrid, 1,024 markers in each macro, run 13). Those
+# markers are listed apart when they lie inside a placed macro; the same
+# rule anywhere else fails. The bad case moves one of them into the channel.
+SINGLE_PORT_KIT_DRC_OPTIONS := --def $(SINGLE_PORT_RESULTS)/final.def --lef $(KIT_SRAM)/lef/$(FLOW_MACRO).lef \
+                               --macro RM_IHPSG13_1P_256x64_c2_bm_bist --macro-rules metal1_pin_Offgrid
+SINGLE_PORT_KIT_DRC_BAD     := $(SINGLE_PORT_CHECKS)/kit_drc_bad
+
+single-port-kit-drc-bad: tests/cases/kit_drc_macro_bad.py
+	@test -s $(SINGLE_PORT_CHECKS)/kit_drc/summary.txt || { echo "single-port-kit-drc-bad: run single-port-kit-drc first"; exit 1; }
+	@rm -rf $(SINGLE_PORT_KIT_DRC_BAD)
+	@cp -r $(SINGLE_PORT_CHECKS)/kit_drc $(SINGLE_PORT_KIT_DRC_BAD)
+	@rm -f $(SINGLE_PORT_KIT_DRC_BAD)/summary.txt
+	@$(PYTHON_EXE) tests/cases/kit_drc_macro_bad.py $(SINGLE_PORT_KIT_DRC_BAD)
+	@if $(PYTHON_EXE) flow/kit_drc_summary.py --run-dir $(SINGLE_PORT_KIT_DRC_BAD) --gds $(SINGLE_PORT_RESULTS)/final.gds \
+	    --status 0 --seconds 0 --report $(SINGLE_PORT_KIT_DRC_BAD)/summary.txt $(SINGLE_PORT_KIT_DRC_OPTIONS) \
+	    > $(SINGLE_PORT_KIT_DRC_BAD)/summary.log 2>&1; then \
+	    cat $(SINGLE_PORT_KIT_DRC_BAD)/summary.log; echo "single-port-kit-drc-bad: a marker outside the macros passed"; exit 1; fi
+	@grep -q '^kit-drc: FAIL 1 markers in 1 rules' $(SINGLE_PORT_KIT_DRC_BAD)/summary.txt \
+	    || { cat $(SINGLE_PORT_KIT_DRC_BAD)/summary.txt; echo "single-port-kit-drc-bad: did not fail on the moved marker alone"; exit 1; }
+	@echo "single-port-kit-drc-bad: failed as expected on a metal1_pin_Offgrid marker outside the macros"
 
 # Floorplan of two macro columns: the placed database is held to every item,
 # the ingress fence among them, and the final one to all but utilization.
