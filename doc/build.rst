@@ -43,12 +43,15 @@ Command                                       Result
 2  Sign-off and Release Checks
 ==============================
 
-``make signoff`` builds the five releases from a clean checkout and signs
-each off in eight lanes side by side, as the Makefile's sign-off section
-sets out. Every release gets its sign-off run, its own checks with their bad
-cases and the kit's DRC, and the netlists, DEF and GDS of releases 1.0 to
-1.3 are compared with their committed checksums. The target fails if any
-step fails.
+``make signoff`` builds releases 1.0 to 1.4 and 2.0 from a clean checkout
+and signs each off in nine lanes side by side, as the Makefile's sign-off
+section sets out. Every release gets its sign-off run, its own checks with
+their bad cases and the kit's DRC, and the netlists, DEF and GDS of
+releases 1.0 to 1.4 are compared with their committed checksums. Release
+2.0 also gets its metal-only trial and the directed line-store test. At
+most two sign-offs run at their peak, and every heavy step waits for its
+share of memory. The target fails if any step fails, and it ends with its
+wall time and the lowest available memory.
 
 The checks that make signoff runs can also be run one at a time.
 
@@ -172,7 +175,56 @@ Command                             Result
                                     final netlist, which must fail on ID reads alone
 ==================================  ==========================================================
 
-5  Continuous Integration
+5  Release 2.0
+==============
+
+Release 2.0 is built by ``make GRADE=135 SPARES=1 MEMORY=1P final``, as
+section 15 of the specification describes. Its own checks, kit DRC and
+sign-off read that layout as it stands and work in
+``build/knapweed_dsr_1p_checks``. The targets are listed below.
+
+==================================  ==========================================================
+Command                             Result
+==================================  ==========================================================
+``make single-port-checks``         release 1.4's own checks on release 2.0's layout with
+                                    release 1.4's patched bench: taps, activity, both IR
+                                    loads, stagger, capture, chains, hold share, clocks,
+                                    constraints, scan and reset simulation, flooded bench,
+                                    the spare checks on the placed and final databases and
+                                    the floorplan check
+``make single-port-checks-bad``     their bad cases, each of which must fail, with the
+                                    taps, islands and floorplan of this die
+``make single-port-floorplan``      floorplan check of the column floorplan on the placed
+                                    and final databases, and ``single-port-floorplan-bad``
+                                    its bad case
+``make single-port-kit-drc``        the kit's DRC on release 2.0's GDS with the single-port
+                                    macro layouts read back inside it
+``make single-port-kit-drc-bad``    the summary with one off-grid Metal1 pin marker moved
+                                    into the channel, which must fail
+``make single-port-signoff``        sign-off of release 2.0's layout with
+                                    ``signoff/knapweed_dsr_1p.toml``
+``make single-port-picture``        map of the islands over the column floorplan, with the
+                                    fence and the macros named
+==================================  ==========================================================
+
+The kit's single-port macro layout holds Metal1 pin shapes off the 5 nm
+grid (rule ``metal1_pin_Offgrid``, 1,024 markers in each macro, in its cell
+``RM_IHPSG13_1P_BLDRV``). The DRC summary lists markers of that rule inside
+the placed macros apart and fails the rule anywhere else. The two-port
+macro has no such marker.
+
+On the final layout of release 2.0 (run 15) ``make single-port-checks``
+passed and every case of ``make single-port-checks-bad`` failed as it
+must. Sign-off passed all 29 items with its record in 41 minutes. ``make
+single-port-kit-drc`` found the 11,264 markers of the macros and no other,
+but its summary failed, because without ``MEMORY=1P`` on the command line
+it takes the macro's size from the two-port macro's abstract. ``make
+single-port-kit-drc-bad`` could not judge the moved marker for the same
+reason. Run 13
+gives the first run of these checks and run 14 the first hand-off and
+trial.
+
+6  Continuous Integration
 =========================
 
 ``.ci/run`` installs what CI needs and runs ``make ci``: the bench, mutants
@@ -184,4 +236,8 @@ netlist, the early sign-off of the constraints of releases 1.0, 1.2 and 1.3,
 and the chain check with its bad input. Its part for release 1.4, ``make
 ci-eco2``, runs the design and bench items on the patched RTL, the
 equivalence of its netlist and the changed-endpoint comparison with its bad
-case.
+case. Its part for release 2.0, ``make ci-single-port``, runs the lock,
+design and bench items on release 2.0's RTL, the directed line-store test
+with its bad case, and the synthesis of release 2.0 with its equivalence.
+``.ci/run`` with an empty home folder passed at commit fd95593 in
+9 min 57 s.

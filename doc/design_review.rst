@@ -996,10 +996,14 @@ the count of the sign-off gate are also sound.
 X1 to X5 come from the review of release 2.0, the single-port derivative
 of the 135 MHz grade on a die of its own (Knapweed-DSR Specification,
 section 15). X6 was found by the directed line-store test after the first
-RTL, and X7 is the weakness that the test lists. Each finding is listed
-below with its status as far as runs exist. Release 2.0's islands also
-take up row U12, since each holds a delay cell and a strong buffer
-(Knapweed-DSR Specification, section 15.9).
+RTL, and X7 is the weakness that the test lists. X8 to X10 were found by
+the own checks, the kit's DRC and the metal-only trial on release 2.0's
+layouts. Y1 to Y11 come from a second review of the line store and the
+floorplan against the RTL, the documents and the runs up to run 14. Each
+finding is listed below with its status after the runs on the final
+layout (run 15). Release 2.0's islands also take up row U12, since each
+holds a delay cell and a strong buffer (Knapweed-DSR Specification,
+section 15.9).
 
 .. list-table::
    :header-rows: 1
@@ -1029,10 +1033,11 @@ take up row U12, since each holds a delay cell and a strong buffer
        stalls and resets on both parities. Its bad case, ``make
        line-store-test-bad``, drops the held write and must fail on the
        last stored pair of an odd stripe.
-     - fixed: the test passed on both line stores with 363,077 checks at
-       commit 8dd7ae3 and its bad case failed with 4,718 mismatches, and
-       the locked bench passed 16 of 16 on release 2.0's RTL in a first
-       sign-off run without a run record
+     - fixed: the test passes on both line stores with 339,706 checks
+       each at the default seed 1 (204,854 pixels skipped), and at commit
+       8dd7ae3 it gave 363,077 checks at seed 6 and its bad case failed
+       with 4,718 mismatches. The locked bench passed on release 2.0's RTL
+       in sign-off (runs 12 and 15)
    * - X2
      - Stream pins at band M's west opening reach the ingress in band B
        only by about 785 um east, 241 um south through the channel and
@@ -1049,10 +1054,9 @@ take up row U12, since each holds a delay cell and a strong buffer
        alternative.
      - Placed timing of the stream ports at the slow corner, sign-off's
        port budgets, and the pin map of the specification.
-     - partly done: run 11's port paths had +1.283 to +1.498 ns of setup
-       on the input streams with ideal clocks, and the clock tree stage
-       +0.232 ns in func at the slow corner after the fence. Sign-off's
-       port budgets have not run.
+     - done: sign-off's port budgets passed on the final layout (run 15),
+       after run 11's port paths had +1.283 to +1.498 ns of setup on the
+       input streams with ideal clocks
    * - X3
      - The derivative's limits raised the cell ceiling from the grade's
        58,000 to 60,000, which relaxes a locked bar that nothing needs
@@ -1060,8 +1064,8 @@ take up row U12, since each holds a delay cell and a strong buffer
      - medium
      - The ceiling stays at 58,000.
      - Sign-off's size item.
-     - fixed: the locked limits hold 58,000, and run 11 placed 35,254
-       instances
+     - fixed: the locked limits hold 58,000, and sign-off's size item
+       passed with 27,557 cells (run 15)
    * - X4
      - The metal-only trial's change list names release 1.3's nets
        (``net12871``, ``hold17844`` and its island's XOR2). On the new
@@ -1075,10 +1079,11 @@ take up row U12, since each holds a delay cell and a strong buffer
        check with the base layers kept. Its function-check bad case must
        stop it.
      - fixed: ``make single-port-eco-trial`` sets the function revision
-       of ``ID`` with one spare XOR2 on a layout of release 2.0, and the
-       frozen check passed 11 of 11 items with 4 nets rerouted. With
-       another port's read net in the list the function checks stopped
-       the stage (``make single-port-eco-trial-bad``, run 14)
+       of ``ID`` with one spare XOR2, and on the final layout the frozen
+       check passed 11 of 11 items with 4 nets touched and 708.9 um of new
+       wire (run 15, row X10). With another port's read net in the list
+       the function checks stopped the stage (``make
+       single-port-eco-trial-bad``, runs 14 and 15)
    * - X5
      - Sign-off's mutant item draws from the new line store, while the
        locked bench has one odd width and uses all twelve runs and its
@@ -1091,11 +1096,12 @@ take up row U12, since each holds a delay cell and a strong buffer
        directed line-store test runs in the release run.
      - Sign-off's mutant items on release 2.0's RTL, and ``make
        line-store-test`` with its bad case.
-     - done in a first run on release 2.0's RTL: 9 mutants drawn from the
-       new line store were all caught by the bench, and only release
-       1.4's survivor in bit 21 of the flag count remained (row V2). The
-       line-store test runs in the checks lane of ``make signoff`` and
-       not yet in CI.
+     - done: the mutant items gave 100% of all and 95% of control
+       mutants, with release 1.4's survivor in bit 21 of the flag count
+       alone (row V2, run 15). The 9 mutants of the first draw that fell
+       in the new line store were all caught (run 12). The line-store
+       test and its bad case run in CI (``make ci-single-port``) and in
+       the release run
    * - X6
      - A resynchronization after column w − 3 of an odd stripe left a
        pair of the old line held, and the held write took the next slot.
@@ -1120,3 +1126,206 @@ take up row U12, since each holds a delay cell and a strong buffer
        as in release 2.0 (Knapweed-DSR Specification, section 15.3).
      - The directed test's count of skipped pixels.
      - listed open as a limit of the test
+   * - X8
+     - The floorplan stage put the 225 ingress cells into their region,
+       but scan replacement then recreated the flops, so the region lost
+       its members and placement ignored it. On the layout of run 13, 80
+       ingress cells stood outside the west 400 um of band B, up to
+       570.6 um beyond the region.
+     - medium
+     - The region is made after scan replacement, and it stops 100 um
+       below the halo of row S2, so that the read registers of current
+       stage 0 keep their place beside its pins. Fenced up to row S2,
+       placement ended at −0.369 ns, and with the clearance at +0.717 ns
+       (Knapweed-DSR Specification, section 15.7).
+     - The fence item of the floorplan check on the placed and final
+       databases, and its bad case.
+     - fixed: 225 of 225 cells in the region on both databases (run 15)
+   * - X9
+     - The kit's DRC with the SRAM layouts inside finds 11,264 markers of
+       ``metal1_pin_Offgrid``, 1,024 in each single-port macro, from
+       Metal1 pin shapes off the 5 nm grid in the kit's cell
+       ``RM_IHPSG13_1P_BLDRV``. The two-port macro has none (run 13).
+     - medium
+     - None in the design, because the shapes belong to the kit's macro
+       layout. The DRC summary lists markers of that rule inside the
+       placed macros apart and fails the rule anywhere else.
+     - ``make single-port-kit-drc``, and ``make single-port-kit-drc-bad``,
+       which moves one marker into the channel and must fail. Sign-off's
+       own DRC reports 0 markers.
+     - open: on the final layout the deck found 11,264 markers of that
+       rule and no other (run 15), but the summary failed, because the
+       target took the macro's size from the two-port macro's abstract
+       when run without ``MEMORY=1P``. Its bad case could not judge the
+       moved marker for the same reason
+   * - X10
+     - On the final layout the output of the XOR2 of
+       ``grid_slot_0_0_03``, the island nearest to the AHB ports, has no
+       access point left among the wires that the metal-only stage holds,
+       so the router cannot reach it.
+     - low
+     - The trial takes the XOR2 of ``grid_slot_0_0_04`` at the channel
+       opening instead, with 708.9 um of new wire on Metal2 to Metal4. An
+       island whose pins the held wiring covers cannot serve a metal-only
+       change, and the spare check does not see it.
+     - ``make single-port-eco-trial``: ``hrdata[8]`` has +3.249 ns of
+       setup in func at the slow corner after the change, with the
+       router's margins, and the frozen check passes 11 of 11 (run 15).
+     - listed as a weakness of the islands
+   * - Y1
+     - Release 1.4's own checks (four-state reset, scan simulation
+       through all 16 chains, stagger, capture alignment, chains, hold
+       share, floorplan and spares) and the kit's DRC with the SRAM
+       layouts had not run on release 2.0, and the layout handed off in
+       run 14 had no sign-off. The specification still stated the chains
+       and the stagger and capture rules as if they were met.
+     - high
+     - The own checks with their bad cases and the kit's DRC run on
+       release 2.0, and the final layout is signed off with its record.
+       The specification gives the measured figures (Knapweed-DSR
+       Specification, sections 15.9 and 15.10).
+     - ``make single-port-checks`` and ``single-port-checks-bad`` (runs
+       13 and 15), ``make single-port-kit-drc``, and sign-off of the final
+       layout.
+     - done but for the kit's DRC summary (row X9): every own check
+       passed on the final layout and every bad case failed, and sign-off
+       passed 29 items with its record (run 15)
+   * - Y2
+     - The macro address pins carry the thinnest hold of the design. On
+       run 14's layout the worst func hold at the fast corner was
+       +0.046 ns, from the north address registers straight into
+       ``A_ADDR``, below the flow's macro input hold margin of 0.050 ns,
+       because every write address is now registered beside its read
+       address and the path holds almost no logic.
+     - medium
+     - None. Sign-off's hold on the final layout is +0.053 ns at worst
+       (capture mode, fast corner) and +0.093 ns in func at the fast
+       corner, so the margin is accepted (Knapweed-DSR Specification,
+       section 15.4).
+     - Sign-off's hold at the fast corner (run 15).
+     - accepted, listed
+   * - Y3
+     - The read pair is not registered whole in the cycle that it
+       arrives. The odd pixel is registered at the first advancing edge
+       after the read and the even pixel by the line store's read
+       register at that edge, so across a stall or bubble both rely on
+       ``A_DOUT`` holding while ``A_MEN`` is low. The macro's datasheet
+       does not say so, and only the kit's model shows it.
+     - medium
+     - None. Release 1.4's read registers relied on the same holding,
+       and registering both halves at the first clock edge after the read
+       would add 352 flops (Knapweed-DSR Specification, section 15.1).
+     - The locked bench and the directed test with stalls and bubbles
+       on both parities, on the kit's model. No run puts X on ``A_DOUT``
+       while ``A_MEN`` is low.
+     - listed as a weakness, not changed
+   * - Y4
+     - The specification said that the macro's address setup follows a
+       register and a multiplexer alone. The address and enable also pass
+       the comparison of the read column with the width, a three-way
+       multiplexer and, for a held pair, an 8-bit decrement, and stage 0
+       of the compensated cascades takes the width from band B, so a
+       combinational band crossing ends on ``A_MEN`` and ``A_ADDR``.
+     - low
+     - The text is corrected (Knapweed-DSR Specification, section 15.4).
+       The logic stays, since it meets timing.
+     - Sign-off's setup on the final layout, worst +0.711 ns in func at
+       the slow corner (run 15).
+     - fixed in the text
+   * - Y5
+     - The flow reads the macro's clock-to-data arc at 6.30 ns, 0.87 ns
+       above the Liberty table's 5.17 ns, because the router adds its own
+       sign-off margin, while the specification's read budget rests on
+       the table and named neither reading. Under the flow's reading the
+       read path to ``current_read_0[19]`` had +0.10 ns on run 14's
+       layout.
+     - low
+     - Both readings are stated (Knapweed-DSR Specification, section
+       15.1). Sign-off reads the table.
+     - Sign-off's read paths on the final layout, within the worst setup
+       of +0.711 ns (run 15).
+     - fixed in the text
+   * - Y6
+     - The interface notes said that release 2.0 sends the same output
+       beats as release 1.4 for every input, which no run shows. The
+       directed test compares only line-store outputs and skips column
+       w − 1 of odd stripes and column 0 of each stripe's first line, and
+       the locked bench judges each release alone.
+     - medium
+     - The sentence now says that both releases pass the same locked
+       bench against the same reference model (Knapweed-DSR Interface,
+       section 9). A lockstep run of both releases' RTL on the same
+       streams was not made.
+     - The locked bench on both releases (runs 10 and 15).
+     - fixed in the text, the lockstep comparison listed open
+   * - Y7
+     - The directed line-store test holds ``scan_mode`` and
+       ``test_enable`` low and checks no X. The wrapper's behaviour under
+       scan (``odd_read`` held low, the macro idle) and the pair halves
+       without reset, which reach ``stage_1_flags`` and ``stage_2_flags``
+       after power-up, are not tested there.
+     - medium
+     - None in the directed test. The four-state reset check covers the
+       halves without reset.
+     - The four-state reset check on release 2.0's RTL and final netlist,
+       0 wrong of 7,073 samples (run 15), and the locked bench's capture
+       phases.
+     - listed: the wrapper's scan-mode behaviour is tested only through
+       the locked bench's capture phases
+   * - Y8
+     - The spare coverage of about 150 um had not been measured on
+       release 2.0. Measured to the island origins on run 14's layout,
+       310 cells at the east side of the channel lie more than 150 um
+       from every island, the worst 170 um away.
+     - low
+     - None. The spare check measures to the edge of each island's box,
+       and both measures are stated (Knapweed-DSR Specification, section
+       15.9).
+     - The spare check of ``make single-port-checks``: 148.7 um at worst
+       on the final layout, against 150 um (run 15).
+     - passes, the measure to the origins listed
+   * - Y9
+     - The documents disagreed with the runs. They said a first sign-off
+       had no run record and a routed build none yet, where runs 12 and
+       14 exist, that the measured workload power had not run, and that
+       the line-store test was not in CI, which ``make ci-single-port``
+       runs. A comment of the die's flow settings gives the stream miss
+       of run 11 as 0.2 ns, against the 0.130 ns measured.
+     - low
+     - The documents are corrected. The settings comment is left for a
+       change of the flow's files.
+     - No run is needed.
+     - fixed in the documents, the settings comment open
+   * - Y10
+     - Row X1 quoted 363,077 checks, which the directed test does not
+       give at its default seed, and named no seed.
+     - low
+     - Row X1 gives the count at the default seed 1 and names seed 6 for
+       the earlier count.
+     - ``make line-store-test`` at seed 1: 339,706 checks on each line
+       store, 204,854 skipped.
+     - fixed
+   * - Y11
+     - Some line-store words cross bands in one cycle.
+       ``current_read_0``, loaded from current stage 0 in the west column,
+       feeds ``detector_current`` in band M about 1 mm away, and
+       ``stage_1_read`` in band M drives the write data of stage 2 in band
+       A and the median. Run 11 timed the crossings with ideal clocks
+       only.
+     - low
+     - None. The 2 spare cycles stay in reserve for transport registers
+       (Knapweed-DSR Specification, section 15.5).
+     - Sign-off's setup on the routed layout: every crossing meets, the
+       worst setup being +0.711 ns (run 15).
+     - passes, listed
+
+The second review of release 2.0 also checked the following and found them
+sound. The pairing logic holds on even and odd stripes, for the held write
+with leads of 2 and 4, the slot after a held one, the write in the slot of
+column w − 1 and stalls between a read slot and its odd slot. Every lead
+of the line store is even. Synthesis keeps all three stall copies. The
+taps bracket one sixth, one half and five sixths of the die width. Every
+macro gets two Metal5 straps with 136 vias onto its ``VDD!`` stripes in
+the pin-side zone and 204 to 272 vias over its ``VDDARRAY!`` zone, in both
+orientations. The stream, output, AHB and scan pins stand on the edges and
+spans of the specification.

@@ -684,9 +684,8 @@ its own (Knapweed-DSR Specification, section 15). Its function, register
 map, ``ID``, clocks, modes, port budgets and scan protocol are release
 1.4's. It does not drop into release 1.4's place, because its outline,
 pins, taps and abstract are new. The outline is run 11's. The pin and tap
-places were read from the final DEF and the tap report of a routed build
-of the same floorplan, which has no run record yet, and the power is an
-estimate.
+places, the power and the IR drop below are those of the final layout,
+which passed sign-off with its record (run 15).
 
 The outline is given below.
 
@@ -698,7 +697,7 @@ die                        2,126.40 x 1,436.40 um          3.054 mm², origin at
 core                       2,086.08 x 1,391.04 um          20.16 um in from west
                                                            and east, 22.68 um
                                                            from south and north
-utilization                55.7% placed (run 11)           cells and macros over
+utilization                55.7% placed, 58.0% routed      cells and macros over
                                                            the core
 macros                     11 ``RM_IHPSG13_1P_256x64_      two columns at the
                            c2_bm_bist``                    west and east edges
@@ -735,7 +734,8 @@ Each rail is fed at six 10 um taps on the TopMetal1 straps, three at the
 south edge and three at the north edge, at one sixth, one half and five
 sixths of the new die width. The chip's TopMetal2 must land on all six taps
 of each rail. Their centres, from the power grid stage's tap report, are
-listed below.
+listed below. The tap check found all 12 on TopMetal1 straps of their rail
+(run 15).
 
 =====  ===========================  ===========
 Rail   x (um)                       y (um)
@@ -747,26 +747,23 @@ VSS    362.4, 1,071.2, 1,780.0      2.0 and 1,434.4
 13.3  Power and Static IR Drop
 ------------------------------
 
-The workload's power was estimated at about 148 mW at the typical corner,
-against the locked goal of 155 mW, with about 84 mW in the macros
-(Knapweed-DSR Specification, section 15.6). The project's own IR check on a
-routed layout of release 2.0 (run 14), which has not been signed off,
-measured the figures below from the switching activity of a simulation of
-its final netlist. The macro power rests on the kit's typical Liberty view
-of the macro, so it is an estimate.
+Sign-off measured 137.5 mW on the workload at the typical corner, 72.1 mW
+of it in the macros, against the locked goal of 155 mW, and a static drop
+of 0.55% (run 15). The project's own IR check measured both loads on the
+same layout from the switching activity of a simulation of its final
+netlist, as below. The macro power rests on the kit's typical Liberty view
+of the macro.
 
 ========  ==========  ==========  ======================  ======================
 Load      Power       Macros      VDD drop, x1.25         VSS drop, x1.25
 ========  ==========  ==========  ======================  ======================
-workload  137.0 mW    73.2 mW     11.46 mV, 1.194%        11.55 mV, 1.203%
-shift     37.5 mW     3.9 mW      3.91 mV, 0.407%         4.21 mV, 0.439%
+workload  134.0 mW    73.3 mW     13.74 mV, 1.145%        11.98 mV, 0.998%
+shift     35.9 mW     3.7 mW      4.62 mV, 0.385%         4.36 mV, 0.363%
 ========  ==========  ==========  ======================  ======================
 
 The block's drop must stay within 2% per rail at 1.25 times the heavier
 load, and the chip's grid holds its own drop to the supply budget less the
-block's share, as in section 4.3. Sign-off measured 139.4 mW on the
-workload and a static drop of 0.52% on the layout of run 12, whose islands
-lacked the delay cell and strong buffer.
+block's share, as in section 4.3.
 
 13.4  Changing to Release 2.0
 -----------------------------
@@ -809,7 +806,10 @@ with the ingress fence and each macro named. ``make
 single-port-handoff-bad`` holds the read-back and the model check to fail
 on a spoiled abstract, slow model and set of constraints.
 
-On run 14's layout the six models lay within 1.2 ps of the netlist's
-timing (bar 10 ps), both netlists were proved equal to the final netlist,
-and the abstract measured 2,126.40 x 1,436.40 um with 286 pins and its 12
-supply taps on TopMetal1 pins of their rails.
+On the final layout (run 15) the GDS held the 11 macros, the six models
+lay within 2.0 ps of the netlist's timing (bar 10 ps), both netlists were
+equal to the final netlist, and the abstract measured 2,126.40 x
+1,436.40 um with 286 pins (284 signal pins) and its 12 supply taps on
+TopMetal1 pins of their rails. The parasitics at both corners, the
+constraints of each mode read back, both IR reports, the spare list and
+its map were written, and every spoiled view of the bad case failed.

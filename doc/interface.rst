@@ -544,10 +544,12 @@ ID bits [15:8]          version 0x02                        [15:12] speed grade 
                                                             [11:8] function revision 2
 ======================  ==================================  ==================================
 
-Release 2.0 has release 1.4's ports, register map, ``ID`` and latency bound
-of 3w + 11 cycles, and it sends the same output beats for every input. Its
-line buffers are single-port macros that hold pixel pairs, which is not
-seen at the ports. The items are compared below.
+Release 2.0 has release 1.4's ports, register map, ``ID``, function and
+latency bound of 3w + 11 cycles. Its line buffers are single-port macros
+that hold pixel pairs, which is not seen at the ports. Both releases pass
+the same locked bench against the same reference model. No run has
+compared their output beats on the same input streams in lockstep
+(Knapweed-DSR Design Review, row Y6). The items are compared below.
 
 ======================  ==================================  ==================================
 Item                    Release 1.4                         Release 2.0

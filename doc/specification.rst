@@ -1228,10 +1228,10 @@ bench's time budget, and ``make bench-flooded`` catches it (row V2).
 ==========================================
 
 The 11 two-port macros take 1.657 of the 2.17 mm² that release 1.4 places,
-and about 116 of its 171.7 mW on the workload. Release 2.0 is a cost-down
-derivative of the 135 MHz grade on a new, smaller die. Each line buffer is
-one single-port macro of twice the width, which holds a line as pairs of
-pixels. Function, registers, ``ID`` (0x4B44_1212), ports, clocks, modes,
+and 115.1 of its 171.7 mW on the workload (run 10). Release 2.0 is a
+cost-down derivative of the 135 MHz grade on a new, smaller die. Each line
+buffer is one single-port macro of twice the width, which holds a line as
+pairs of pixels. Function, registers, ``ID`` (0x4B44_1212), ports, clocks, modes,
 timing limits and latency are release 1.4's. Releases 1.0 to 1.4 stay as
 released, and release 1.4 stays the two-port product.
 
@@ -1285,8 +1285,9 @@ energy per stored pixel, typical  78.33 pJ        56.53 pJ
 ================================  ==============  ==============
 
 A stored pixel therefore costs 26% less at the slow corner and 28% less at
-the typical corner. The figures rest on the kit's Liberty views and are
-estimates until sign-off measures the workload.
+the typical corner. On the workload sign-off measured 72.1 mW in the 11
+single-port macros against 115.1 mW in release 1.4's two-port macros, 37%
+less (run 15, section 15.6).
 
 The macro's datasheet (section Operation Tables) gives a read with
 ``A_REN`` high and ``A_WEN`` low, a write with ``A_WEN`` high and ``A_REN``
@@ -1295,11 +1296,16 @@ Its timing diagrams do not say what ``A_DOUT`` shows after a write. In the
 kit's model ``A_DOUT`` changes only at a read or a write-through, and holds
 its word through a write with ``A_REN`` low and through every cycle with
 ``A_MEN`` low. The wrapper never asks for a write-through, and it takes
-``A_DOUT`` only in the slot after a read. Both halves of the word are
-registered at the first advancing edge after the read, the even pixel in
-the line store's read register and the odd one in the wrapper's own. A
-stall holds the macro's enable low, so across stalled cycles ``A_DOUT``
-still shows the word that was read.
+``A_DOUT`` only in the slot after a read.
+
+The read pair is not registered whole in the cycle that it arrives. The odd
+pixel is registered in the wrapper and the even pixel in the line store's
+read register, both at the first advancing edge after the read. A stall
+holds the macro's enable low, so across stalled cycles both halves rely on
+``A_DOUT`` holding the word that was read, as release 1.4's read registers
+did on the two-port macro. Registering both halves at the first clock edge
+after the read would add 352 flops, and the wrapper was left as it is
+(Knapweed-DSR Design Review, row Y3).
 
 The read data leave 1.4 ns earlier than on the two-port macro. The budget
 of one read bit at the slow corner is derived below.
@@ -1321,7 +1327,18 @@ left for wire                                   1.758
 The grade's lead of 1.5 ns (section 12.3) is not needed. At the fast corner
 the read data leave 0.5 ns earlier than on the two-port macro, which lowers
 the lead that their hold allows. The clock tree stage of release 2.0
-therefore aims at a lead of 0.5 ns and fails outside 0.2 to 1.3 ns.
+therefore aims at a lead of 0.5 ns and fails outside 0.2 to 1.3 ns. On the
+final layout the macros stand 0.47 to 0.53 ns ahead at the slow corner and
+0.20 to 0.24 ns at the fast corner, and the worst read hold is 1.470 ns
+(run 15).
+
+The budget above uses the Liberty table, as sign-off does. The flow's own
+timing read the arc at 6.30 ns on the layout of run 14, against 5.17 ns
+from the table for the same load, because the router adds its own sign-off
+margin to the macro's output (Knapweed-DSR Design Review, row Y5). The read
+paths meet under both readings. On the final layout the flow ended routing
+at +0.044 ns, and sign-off's worst setup slack in func at the slow corner
+is +0.711 ns (run 15).
 
 15.2  Paired Line Store
 -----------------------
@@ -1394,8 +1411,15 @@ port. The south copy serves the current cascade, the middle copy stages 0
 and 1 of the compensated cascades and the detector inputs, and the north
 copy stages 2 and 3. The middle and north bands also keep their own copy of
 the column and width, one slot old, from which their addresses count. Each
-write address is registered beside its read address, so the macro's
-address setup follows a register and a multiplexer alone.
+write address is registered beside its read address.
+
+The macro's address and enable still pass through logic after those
+registers: the comparison of the read column with the width that finds the
+last odd column, a three-way multiplexer and, for a held pair, an 8-bit
+decrement. Stage 0 of the compensated cascades takes the width straight
+from the sequencer in band B, so that path crosses into band M in one cycle
+and ends on ``A_MEN`` and ``A_ADDR`` (Knapweed-DSR Design Review, row Y4).
+It meets timing on the final layout (run 15).
 
 Each wrapper adds 66 flops (the even pixel of the pair being gathered, the
 odd pixel of the pair read, and two control flops), and the band address
@@ -1411,16 +1435,24 @@ a stall copy and addresses in each band            −1.02
 write addresses registered as well                 +0.35
 =================================================  ==================
 
+The address paths hold little logic, so their hold into the macros is
+thin. On the layout of run 14 the flow gave +0.046 ns in func at the fast
+corner from the north address registers into ``A_ADDR``. On the final
+layout sign-off's worst hold slack over every mode is +0.053 ns (capture
+mode, fast corner), and +0.093 ns in func at the fast corner (run 15). The
+margin is accepted and listed (Knapweed-DSR Design Review, row Y2).
+
 15.5  Latency
 -------------
 
 The pipeline of section 4 is unchanged, and so is the bound of 3w + 11
 cycles. The bench's worst latency is 3w + 9 cycles in ``test=sinks`` in
-release 1.4 (run 10), and a first sign-off bench on release 2.0's RTL,
-which has no run record, showed the same margin of 2 cycles in every run. The cycles are listed
-below with the band in which each stage works. Band B holds the ingress,
-sequencer, output stage and registers, band M the detector, dilation and
-density monitor, and band A the median networks.
+release 1.4 (run 10), and sign-off's bench gives release 2.0 the same
+(81 of 83 cycles in ``test=sinks``), with a margin of 2 cycles in every run
+(runs 12 and 15). The cycles are listed below with the band in which each
+stage works. Band B holds the ingress, sequencer, output stage and
+registers, band M the detector, dilation and density monitor, and band A
+the median networks.
 
 ======  ===============================================  ==================
 Cycle   Stage                                            Band
@@ -1441,7 +1473,17 @@ band B to band M in cycle 1, band M to band A for the stage 1 pairs ahead
 of the median windows, and bands M and A back to band B in cycle 6. At run
 11's placement 1,137 nets cross between bands (613 between A and M, 501
 between M and B and 23 between A and B), and every crossing met timing
-with ideal clocks. The 2 spare cycles stay free for transport registers.
+with ideal clocks.
+
+Some line-store words cross further in their one cycle. ``current_read_0``
+is loaded on the south band's gate from current stage 0 in the west column
+and feeds ``detector_current`` in band M, about 1 mm away through the
+channel. ``stage_1_read`` in band M drives both the median and the write
+data of stage 2 in band A. Sign-off times every crossing on the routed
+layout with propagated clocks and extracted parasitics, and all meet, the
+worst setup slack in func at the slow corner being +0.711 ns (run 15,
+Knapweed-DSR Design Review, row Y11). The 2 spare cycles stay free for
+transport registers.
 
 15.6  Area, Outline and Power
 -----------------------------
@@ -1450,7 +1492,8 @@ The outline follows from the cell area at 56% and an aspect ratio of 1.5.
 Repair and the spare islands add about 12% to the synthesized cells with
 their scan flops (run 11), so the floorplan sizes the core for that growth
 (``floorplan(cell_growth)`` = 1.12). The figures are derived below. The
-synthesized cell area and the placed figures are those of run 11.
+synthesized cell area is that of run 11, and the placed figures are those
+of the final layout (run 15).
 
 ================================================  =================
 Item                                              Value
@@ -1462,32 +1505,42 @@ core at 56%                                       2,900,252 um²
 core, 2,086.08 x 1,391.04 um                      2,901,821 um²
 die, 20.16 um and 22.68 um margins                2,126.40 x 1,436.40 um
 die area                                          3,054,361 um²
-placed cells (run 11)                             591,785 um², 55.7%
+placed cells (run 15)                             592,249 um², 55.7%
 ================================================  =================
 
-The die is 22.7% smaller than release 1.4's 3,950,890 um² and meets the
-locked goal of 3,160,000 um². Run 11 placed 35,254 instances, within the
-locked ceiling of 58,000 cells.
+Sign-off measured the final layout as below, against the locked goals and
+release 1.4 (run 15).
 
-The workload's power is derived below at the typical corner and 135 MHz,
-with one stored pixel per macro and cycle. The logic of release 2.0 is
-scaled from release 1.4's by the placed cell area (591,785 against about
-514,000 um²). The macro share rests on the kit's Liberty views, so every
-figure is an estimate.
+===========================  =================  ===============  =================
+Item                         Release 2.0        Goal or limit    Release 1.4
+===========================  =================  ===============  =================
+die area                     3,054,361 um²      3,160,000 um²    3,950,892 um²
+synthesized cells            27,557             58,000           23,802
+synthesized registers        4,836                               3,991
+placed cells                 39,877                              35,797
+cell area                    657,954 um²                         577,534 um²
+utilization, routed          58.0%                               59.2%
+wire                         2,619,945 um                        2,191,423 um
+===========================  =================  ===============  =================
 
-==================================================  =========
-Item                                                mW
-==================================================  =========
-release 1.4 on the workload (sign-off, run 10)      171.7
-its 11 two-port macros, 78.33 pJ a pixel            116.3
-its logic and clock tree                            55.4
-11 single-port macros, 56.53 pJ a pixel             84.0
-logic and clock tree, times 1.15                    63.8
-release 2.0                                         147.8
-==================================================  =========
+The die is 22.7% smaller than release 1.4's, against the goal of 20%.
 
-The estimate lies 7 mW under the locked goal of 155 mW. The measured
-workload power comes from sign-off of the routed layout, which has not run.
+The workload's power at the typical corner and 135 MHz is compared below,
+from sign-off on ``test=workload``.
+
+===========================  =============  =============
+Item                         Release 2.0    Release 1.4
+===========================  =============  =============
+macros                       72.1 mW        115.1 mW
+clock tree                   14.1 mW        14.4 mW
+sequential cells             31.5 mW        26.8 mW
+combinational cells          19.8 mW        15.3 mW
+total                        137.5 mW       171.7 mW
+===========================  =============  =============
+
+Release 2.0 draws 19.9% less than release 1.4 and lies 17.5 mW under the
+locked goal of 155 mW. The macros take 43.0 mW less, and the 845 added
+flops with their clock take about 9 mW more.
 
 15.7  Floorplan
 ---------------
@@ -1529,17 +1582,28 @@ The placer pulled the stream ingress about 800 um into the channel, after
 the join's loads, so each stream input drove that wire and hold repair
 added a 1.6 ns delay cell on top. The forward stream then missed setup by
 0.130 ns after the clock tree (run 11). The ingress (``u_ingress``) is
-therefore fenced into a region of the west 400 um of the core below row
-S2, which takes the west end of band B and the free slot of row S1 beside
-the stream pins, and the clock tree stage ended at +0.232 ns in func at the
-slow corner.
+therefore fenced into a region of the west 400 um of the core, which takes
+the west end of band B and the free slot of row S1 beside the stream pins.
+
+The region is made after scan replacement, because that step recreates the
+flops and a region made before it loses them (run 13 found 80 of the 225
+cells outside). It stops 100 um below the halo of row S2, at 20.16 to
+420.16 um east and 22.68 to 252.48 um north, so that the read registers of
+current stage 0 keep their place beside its pins. With the fence up to row
+S2 those read paths lost 0.37 ns and placement ended at −0.369 ns, and with
+the clearance at +0.717 ns (run 15).
+
+The floorplan check passed on the placed and the final database of run 15.
+It found an aspect ratio of 1.48, 55.7% utilization after placement, bands
+of 223.02, 223.02 and 224.76 um, a channel of 516.80 um, all 225 ingress
+cells in the region, the 284 signal pins on their edges, signals up to
+Metal5 and 16 chains of 302 to 303 flops.
 
 15.8  Pins
 ----------
 
-The pins stand on three edges, as counted below from the final DEF of a
-routed build of run 11's floorplan.
-Metal1 to Metal4 are blocked over the west macro column, so a stream pin
+The pins stand on three edges, as counted below from the final DEF of
+run 15. Metal1 to Metal4 are blocked over the west macro column, so a stream pin
 at band M would reach the ingress only by a detour of about 1.8 mm. Every
 stream input therefore enters band B beside the ingress, and the joined
 beat crosses to band M after the join (Knapweed-DSR Design Review, row X2).
@@ -1560,6 +1624,7 @@ north  0               supply taps only
 Run 11 timed the port paths on the placed layout with ideal clocks. The
 input streams had at least +1.283 ns of setup slack (forward stream) and
 +0.301 ns of hold slack, and the output stream +1.648 ns and +0.447 ns.
+Sign-off's port budgets pass on the final layout (run 15).
 
 15.9  Grid, Taps, Scan and Spares
 ---------------------------------
@@ -1585,8 +1650,31 @@ north and south edges. Their places are given in Knapweed-DSR Integration
 Notes, section 13.
 
 The 4,836 flops form 16 chains of 302 or 303 flops in four groups of
-1,208 to 1,211, stitched after the first global placement (run 11). The
-stagger and capture alignment of section 9.2 apply unchanged.
+1,208 to 1,211, stitched after the first global placement. The stagger and
+capture alignment of section 9.2 apply unchanged. The own checks measured
+them with the hold share, both IR loads and the simulations on the final
+layout, as below (run 15). Every bad case of these checks failed as it
+must.
+
+=======================  ==========================================  ===========
+Check                    Figure                                      Limit
+=======================  ==========================================  ===========
+supply taps              12 of 12 on TopMetal1 straps of their rail  all
+scan chains              16 of 302 to 303 flops                      within 10
+stagger                  4.366 ns, the least between groups          2.00 ns
+capture alignment        +0.117 ns, the worst                        0.300 ns
+hold-buffer share        5.21% of the cell area                      8%
+IR drop, workload        1.145% VDD, 0.998% VSS at 1.25 times        2%
+IR drop, shift           0.385% VDD, 0.363% VSS at 1.25 times        2%
+scan simulation          16 chains, 0 wrong, 4,616 of 4,836 flops    0 wrong
+                         observed
+four-state reset         0 wrong of 7,073 samples, RTL and final     0 wrong
+                         netlist
+flooded frame            bench passed                                bench
+=======================  ==========================================  ===========
+
+The workload load is the simulated activity of the final netlist, 134.0 mW
+at the typical corner.
 
 The islands follow the recipe of section 13.1 with three more cells: a
 delay cell (``delay_0``, ``sg13g2_dlygate4sd3_1``) for a hold fix and a
@@ -1609,6 +1697,50 @@ units                      3      centre of the placed cells of
                                   ``u_output``
 =========================  =====  ==========================================
 
+By region the islands lie 12 in band B, 10 in band M, 10 in band A, 7 in
+the free slot of row S1 and 6 in the channel. The spare check of the final
+layout found 0 faults and measured the largest distance from a logic cell
+to its nearest island as below (run 15). The straight figure is to the
+edge of the island's box, and the other is the length of an ECO wire along
+the axes (Knapweed-DSR Design Review, row U2).
+
+=======  ===========  =============  ===================
+Region   Logic cells  Straight (um)  Along the axes (um)
+=======  ===========  =============  ===================
+band B   7,581        126.0          178.1
+band M   10,845       127.2          179.4
+band A   7,499        128.5          181.3
+slot S1  1,720        134.1          177.2
+channel  11,287       148.7          198.8
+=======  ===========  =============  ===================
+
+Every logic cell thus lies within 148.7 um of an island, against a limit of
+150 um. Measured to the origin of each island's first cell instead, some
+cells at the east side of the channel lie up to 170 um away (Knapweed-DSR
+Design Review, row Y8). Every island has a ``core_clk`` leaf with room for
+a load, the farthest 889.8 um away, and the spare report lists the nearest
+leaf of each tree for each island (row U1).
+
+The metal-only stage of section 14.4 was tried on the final layout with a
+change list of release 2.0's own, traced on its final netlist (run 15). It
+sets the function revision of ``ID`` to 3, so that the block would read
+0x4B44_1312, with the XOR2 of island ``grid_slot_0_0_04`` at the channel
+opening. The XOR2 of the nearest island, ``grid_slot_0_0_03``, cannot
+serve, because its output has no access point among the wires that the
+stage holds (Knapweed-DSR Design Review, row X10). The results are listed
+below, and every bad case of the trial stopped the stage.
+
+=============================  ============================================
+Item                           Result
+=============================  ============================================
+``ID`` read back               0x4B44_1212 before, 0x4B44_1312 after
+nets touched                   4, with 708.9 um of new wire
+masks changed                  Via1, Metal2, Via2, Metal3, Via3, Metal4
+frozen check, base layers      11 of 11 items pass
+``hrdata[8]`` setup            +3.249 ns in func at the slow corner, with
+                               the router's margins
+=============================  ============================================
+
 15.10  Building and Signing Off Release 2.0
 -------------------------------------------
 
@@ -1627,3 +1759,29 @@ grade's limits with the single-port macro, the ceiling of 58,000 cells and
 goals of at most 3,160,000 um² of die and 155 mW on the workload. It has no
 frozen table, because the die is new, and its power sources are the twelve
 taps of the integration notes.
+
+The final layout is built from the layout inputs of the fence fix (section
+15.7). Its stage figures are listed below, in func at the slow corner for
+setup and worst over every scene for hold, with the flow's margins until
+sign-off (run 15).
+
+==============  ===================  ==========  ===================
+Stage           Setup, ns            Hold, ns    Hold cells
+==============  ===================  ==========  ===================
+placement       +0.717
+clock tree      −0.015 (TNS −0.016)  +0.177      1,890
+routing         +0.044               +0.019      640 added
+sign-off        +0.711               +0.053
+==============  ===================  ==========  ===================
+
+Routing leaves no overflow, no router violation and no antenna fault, and
+the ECO stage finds nothing to repair. Sign-off passed all 29 items with
+its record in 41 minutes, the kit's DRC in sign-off with 0 markers and LVS
+among them. The project's own run of the kit's DRC with the SRAM layouts
+inside found 11,264 markers, all of rule ``metal1_pin_Offgrid`` and 1,024
+for each macro, and no marker of any other rule. Its summary failed,
+because it took the macro's size from the two-port macro's abstract and so
+could not list the markers inside the macros apart (Knapweed-DSR Design
+Review, row X9). The release run, which rebuilds every release from a clean
+checkout and signs each off, has not finished, so no figure of it is given
+here.
