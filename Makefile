@@ -2980,22 +2980,23 @@ single-port-kit-drc:
 # grid (rule metal1_pin_Offgrid, 1,024 markers in each macro, run 13). Those
 # markers are listed apart when they lie inside a placed macro; the same
 # rule anywhere else fails. The bad case moves one of them into the channel.
-SINGLE_PORT_KIT_DRC_OPTIONS := --def $(SINGLE_PORT_RESULTS)/final.def --lef $(KIT_SRAM)/lef/$(FLOW_MACRO).lef \
-                               --macro RM_IHPSG13_1P_256x64_c2_bm_bist --macro-rules metal1_pin_Offgrid
+SINGLE_PORT_MACRO           := RM_IHPSG13_1P_256x64_c2_bm_bist
+SINGLE_PORT_KIT_DRC_OPTIONS := --def $(SINGLE_PORT_RESULTS)/final.def --lef $(KIT_SRAM)/lef/$(SINGLE_PORT_MACRO).lef \
+                               --macro $(SINGLE_PORT_MACRO) --macro-rules metal1_pin_Offgrid
 SINGLE_PORT_KIT_DRC_BAD     := $(SINGLE_PORT_CHECKS)/kit_drc_bad
 
 single-port-kit-drc-bad: tests/cases/kit_drc_macro_bad.py
 	@test -s $(SINGLE_PORT_CHECKS)/kit_drc/summary.txt || { echo "single-port-kit-drc-bad: run single-port-kit-drc first"; exit 1; }
-	@rm -rf $(SINGLE_PORT_KIT_DRC_BAD)
+	@rm -rf $(SINGLE_PORT_KIT_DRC_BAD) $(SINGLE_PORT_KIT_DRC_BAD)_summary.txt $(SINGLE_PORT_KIT_DRC_BAD)_summary.out
 	@cp -r $(SINGLE_PORT_CHECKS)/kit_drc $(SINGLE_PORT_KIT_DRC_BAD)
 	@rm -f $(SINGLE_PORT_KIT_DRC_BAD)/summary.txt
 	@$(PYTHON_EXE) tests/cases/kit_drc_macro_bad.py $(SINGLE_PORT_KIT_DRC_BAD)
 	@if $(PYTHON_EXE) flow/kit_drc_summary.py --run-dir $(SINGLE_PORT_KIT_DRC_BAD) --gds $(SINGLE_PORT_RESULTS)/final.gds \
-	    --status 0 --seconds 0 --report $(SINGLE_PORT_KIT_DRC_BAD)/summary.txt $(SINGLE_PORT_KIT_DRC_OPTIONS) \
-	    > $(SINGLE_PORT_KIT_DRC_BAD)/summary.log 2>&1; then \
-	    cat $(SINGLE_PORT_KIT_DRC_BAD)/summary.log; echo "single-port-kit-drc-bad: a marker outside the macros passed"; exit 1; fi
-	@grep -q '^kit-drc: FAIL 1 markers in 1 rules' $(SINGLE_PORT_KIT_DRC_BAD)/summary.txt \
-	    || { cat $(SINGLE_PORT_KIT_DRC_BAD)/summary.txt; echo "single-port-kit-drc-bad: did not fail on the moved marker alone"; exit 1; }
+	    --status 0 --seconds 0 --report $(SINGLE_PORT_KIT_DRC_BAD)_summary.txt $(SINGLE_PORT_KIT_DRC_OPTIONS) \
+	    > $(SINGLE_PORT_KIT_DRC_BAD)_summary.out 2>&1; then \
+	    cat $(SINGLE_PORT_KIT_DRC_BAD)_summary.out; echo "single-port-kit-drc-bad: a marker outside the macros passed"; exit 1; fi
+	@grep -q '^kit-drc: FAIL 1 markers in 1 rules' $(SINGLE_PORT_KIT_DRC_BAD)_summary.txt \
+	    || { cat $(SINGLE_PORT_KIT_DRC_BAD)_summary.txt; echo "single-port-kit-drc-bad: did not fail on the moved marker alone"; exit 1; }
 	@echo "single-port-kit-drc-bad: failed as expected on a metal1_pin_Offgrid marker outside the macros"
 
 # Floorplan of two macro columns: the placed database is held to every item,

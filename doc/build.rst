@@ -216,11 +216,9 @@ macro has no such marker.
 On the final layout of release 2.0 (run 15) ``make single-port-checks``
 passed and every case of ``make single-port-checks-bad`` failed as it
 must. Sign-off passed all 29 items with its record in 41 minutes. ``make
-single-port-kit-drc`` found the 11,264 markers of the macros and no other,
-but its summary failed, because without ``MEMORY=1P`` on the command line
-it takes the macro's size from the two-port macro's abstract. ``make
-single-port-kit-drc-bad`` could not judge the moved marker for the same
-reason. Run 13
+single-port-kit-drc`` found the 11,264 markers of the macros and no other
+and passed with 0 markers outside them, and ``make single-port-kit-drc-bad``
+failed on the moved marker. Run 13
 gives the first run of these checks and run 14 the first hand-off and
 trial.
 

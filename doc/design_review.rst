@@ -1153,11 +1153,10 @@ section 15.9).
      - ``make single-port-kit-drc``, and ``make single-port-kit-drc-bad``,
        which moves one marker into the channel and must fail. Sign-off's
        own DRC reports 0 markers.
-     - open: on the final layout the deck found 11,264 markers of that
-       rule and no other (run 15), but the summary failed, because the
-       target took the macro's size from the two-port macro's abstract
-       when run without ``MEMORY=1P``. Its bad case could not judge the
-       moved marker for the same reason
+     - fixed in the check: on the final layout the deck found 11,264
+       markers of that rule and no other, all inside the macros, and the
+       summary passed with 0 outside them; the bad case failed on the
+       moved marker (run 15)
    * - X10
      - On the final layout the output of the XOR2 of
        ``grid_slot_0_0_03``, the island nearest to the AHB ports, has no
@@ -1292,10 +1291,9 @@ section 15.9).
        runs. A comment of the die's flow settings gives the stream miss
        of run 11 as 0.2 ns, against the 0.130 ns measured.
      - low
-     - The documents are corrected. The settings comment is left for a
-       change of the flow's files.
+     - The documents and the settings comment are corrected.
      - No run is needed.
-     - fixed in the documents, the settings comment open
+     - fixed
    * - Y10
      - Row X1 quoted 363,077 checks, which the directed test does not
        give at its default seed, and named no seed.

@@ -45,7 +45,7 @@ set floorplan(macro_plan) {
 set floorplan(stack)            {S1 band S2 gap M2 band M1 gap N2 band N1}
 
 # The stream ingress would follow the join's loads into the channel, about
-# 800 um from its pins, where the stream inputs miss setup by 0.2 ns at the
+# 800 um from its pins, where the stream inputs miss setup by 0.13 ns at the
 # slow corner after the clock tree. It is fenced into the west end of the
 # core below band B's upper 100 um, which the read registers of current
 # stage 0 need beside that macro's pins: a fence up to row S2 pushed them

@@ -44,7 +44,7 @@ Item                   First attempt               c10796a
 die                    2,085.12 x 1,402.38 um      2,126.40 x 1,436.40 um
 die area               2,924,131 um2               3,054,361 um2
 core                   2,044.80 x 1,357.02 um      2,086.08 x 1,391.04 um
-channel                475.8 um                    517.1 um
+channel                475.5 um                    516.8 um
 bands                  211.7 to 213.4 um           223.0 to 224.8 um
 placed instances       35,125                      35,254
 cell area              593,452 um2                 591,785 um2

@@ -26,7 +26,8 @@ full pass with sign-off. Run 13 gives the own checks and the kit's DRC, and
 run 14 the hand-off and the metal-only trial, on a routed layout with the
 islands of commit 1792eaa that was not signed off, so their slack, hold and
 area are the flow's final figures. Run 13's DRC count is the kit deck's,
-run 14's the router's.
+run 14's the router's. Run 15 gives release 2.0's closed layout with its
+recorded sign-off.
 
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -45,6 +46,7 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 12     c10796a   sign-off, 2.0     +0.690    0         +0.048     0         0      661,717      `12 Release 2.0 first pass`_
 13     cac66f1   own checks, 1P    +0.095    0         +0.046     0         11264  668,115      `13 Release 2.0 checks`_
 14     1792eaa   hand-off, trial   +0.095    0         +0.046     0         0      668,115      `14 Release 2.0 hand-off`_
+15     f8a361a   sign-off, 2.0     +0.711    0         +0.053     0         0      657,954      `15 Release 2.0 closure`_
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 
 .. _01 First synthesis: 01_first_synthesis.rst
@@ -61,3 +63,4 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 .. _12 Release 2.0 first pass: 12_release_2_0_first_pass.rst
 .. _13 Release 2.0 checks: 13_release_2_0_checks.rst
 .. _14 Release 2.0 hand-off: 14_release_2_0_handoff.rst
+.. _15 Release 2.0 closure: 15_release_2_0_closure.rst
