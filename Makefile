@@ -1430,8 +1430,8 @@ eco1-floorplan-bad: $(BAD_CASE)
 #   spares       spares-final once grade-final has passed, spares-checksums,
 #                eco-metal-trial (the trial with the stage's bad cases), then spares-signoff
 #   eco2         eco2 once both checksum steps have passed, eco2-checksums, then eco2-signoff
-#   single-port  single-port-final, single-port-eco-trial (release 2.0's own trial with
-#                its bad cases), then single-port-signoff
+#   single-port  single-port-final, single-port-signoff, then single-port-eco-trial
+#                (release 2.0's own trial with its bad cases)
 #   checks       line-store-test (with its bad case), release-checks, eco1-checks,
 #                eco1-checks-bad, grade-checks, grade-checks-bad, spares-checks,
 #                spares-checks-bad, eco2-checks, eco2-checks-bad, eco2-bench-release,
@@ -1446,11 +1446,14 @@ eco1-floorplan-bad: $(BAD_CASE)
 # share of SIGNOFF_BUDGET_GB, sized from run 10's memory log and steps: a
 # sign-off about 15 GB at its peak (three of them and the gate-level bench
 # left 6 of 47 GB), kit DRC and the own checks 5 GB, a flow 4 GB, the bench
-# run and the mask comparison 3 GB. A step starts only when its share fits
-# beside those of the running steps, and a sign-off only while fewer than
-# two others run, so at most two sign-offs are ever at their peak. A step
-# that would wait on an empty machine starts. The gate reads and writes its
-# marks under a lock, so that two steps cannot take one place.
+# run and the mask comparison 3 GB. Two sign-off places of 15 GB are kept
+# apart, so a sign-off starts whenever fewer than two run and at most two
+# are ever at their peak. The other steps share what is left
+# (SIGNOFF_WORK_GB), and a step starts only when its share fits beside
+# theirs, or on an empty machine. When the sign-offs shared the whole
+# budget with the other steps, these took each freed gigabyte and the
+# sign-offs ran one at a time. The gate reads and writes its marks under a
+# lock, so that two steps cannot take one place.
 #
 # Run 10 took 2 h 2 min with five sign-offs of 41 to 61 minutes. Six, two at
 # a time, take about 2 h 45 min to 3 h. The memory log of the steps folder
@@ -1463,8 +1466,9 @@ eco1-floorplan-bad: $(BAD_CASE)
 ECO1_SIGNOFF_JOBS     ?= 5
 ECO1_SIGNOFF_OUT      := build/signoff/$(DESIGN)-$(ECO1)
 SIGNOFF_STEPS         := build/signoff_steps
-SIGNOFF_BUDGET_GB     ?= 42
+SIGNOFF_BUDGET_GB     ?= 44
 SIGNOFF_SHARE_GB      := signoff:15 drc:5 checks:5 flow:4 bench:3 masks:3
+SIGNOFF_WORK_GB       := $(shell echo $$(( $(SIGNOFF_BUDGET_GB) - 2 * 15 )))
 SIGNOFF_LANES         := signoff-lane-release signoff-lane-eco1 signoff-lane-checks signoff-lane-drc \
                          signoff-lane-eco1-drc signoff-lane-grade signoff-lane-spares signoff-lane-eco2 \
                          signoff-lane-single-port
@@ -1516,9 +1520,11 @@ else \
         until mkdir $(SIGNOFF_STEPS)/gate.lock 2>/dev/null; do sleep 1; done; \
         held=$$(cat $(SIGNOFF_STEPS)/*.share 2>/dev/null | awk '{ total += $$1 } END { print total + 0 }'); \
         signoffs=$$(ls $(SIGNOFF_STEPS) | grep -c '\.signoff$$'); \
+        work=$$((held - 15 * signoffs)); \
         go=0; \
-        if [ $$((held + share)) -le $(SIGNOFF_BUDGET_GB) ] || [ $$held -eq 0 ]; then go=1; fi; \
-        if [ "$(4)" = signoff ] && [ $$signoffs -ge 2 ]; then go=0; fi; \
+        if [ "$(4)" = signoff ]; then \
+            if [ $$signoffs -lt 2 ]; then go=1; fi; \
+        elif [ $$((work + share)) -le $(SIGNOFF_WORK_GB) ] || [ $$held -eq 0 ]; then go=1; fi; \
         if [ $$go -eq 1 ]; then echo $$share > $(SIGNOFF_STEPS)/$(2).share; \
             if [ "$(4)" = signoff ]; then touch $(SIGNOFF_STEPS)/$(2).signoff; fi; fi; \
         rmdir $(SIGNOFF_STEPS)/gate.lock; \
@@ -1584,8 +1590,8 @@ signoff-lane-eco2:
 
 signoff-lane-single-port:
 	@$(call heavy_after,,single-port-final,GRADE=135 SPARES=1 MEMORY=1P final,flow); \
-	$(call heavy_after,single-port-final,single-port-eco-trial,single-port-eco-trial single-port-eco-trial-bad,flow); \
-	$(call heavy_after,single-port-final,single-port-signoff,single-port-signoff,signoff)
+	$(call heavy_after,single-port-final,single-port-signoff,single-port-signoff,signoff); \
+	$(call heavy_after,single-port-final,single-port-eco-trial,single-port-eco-trial single-port-eco-trial-bad,flow)
 
 signoff-lane-checks:
 	@$(call signoff_after,,line-store-test,line-store-test line-store-test-bad); \
