@@ -2985,11 +2985,14 @@ single-port-kit-drc:
 # The kit's single-port macro layout holds Metal1 pin shapes off the 5 nm
 # grid (rule metal1_pin_Offgrid, 1,024 markers in each macro, run 13). Those
 # markers are listed apart when they lie inside a placed macro; the same
-# rule anywhere else fails. The bad case moves one of them into the channel.
+# rule anywhere else fails. The runner exits 1 on those markers too, so only
+# an exit with no marker at all fails the run. The bad cases move one of
+# them into the channel, and empty the database of a run that exited with 1.
 SINGLE_PORT_MACRO           := RM_IHPSG13_1P_256x64_c2_bm_bist
 SINGLE_PORT_KIT_DRC_OPTIONS := --def $(SINGLE_PORT_RESULTS)/final.def --lef $(KIT_SRAM)/lef/$(SINGLE_PORT_MACRO).lef \
                                --macro $(SINGLE_PORT_MACRO) --macro-rules metal1_pin_Offgrid
 SINGLE_PORT_KIT_DRC_BAD     := $(SINGLE_PORT_CHECKS)/kit_drc_bad
+SINGLE_PORT_KIT_DRC_EMPTY   := $(SINGLE_PORT_CHECKS)/kit_drc_empty_bad
 
 single-port-kit-drc-bad: tests/cases/kit_drc_macro_bad.py
 	@test -s $(SINGLE_PORT_CHECKS)/kit_drc/summary.txt || { echo "single-port-kit-drc-bad: run single-port-kit-drc first"; exit 1; }
@@ -3004,6 +3007,17 @@ single-port-kit-drc-bad: tests/cases/kit_drc_macro_bad.py
 	@grep -q '^kit-drc: FAIL 1 markers in 1 rules' $(SINGLE_PORT_KIT_DRC_BAD)_summary.txt \
 	    || { cat $(SINGLE_PORT_KIT_DRC_BAD)_summary.txt; echo "single-port-kit-drc-bad: did not fail on the moved marker alone"; exit 1; }
 	@echo "single-port-kit-drc-bad: failed as expected on a metal1_pin_Offgrid marker outside the macros"
+	@rm -rf $(SINGLE_PORT_KIT_DRC_EMPTY) $(SINGLE_PORT_KIT_DRC_EMPTY)_summary.txt $(SINGLE_PORT_KIT_DRC_EMPTY)_summary.out
+	@cp -r $(SINGLE_PORT_CHECKS)/kit_drc $(SINGLE_PORT_KIT_DRC_EMPTY)
+	@rm -f $(SINGLE_PORT_KIT_DRC_EMPTY)/summary.txt
+	@$(PYTHON_EXE) tests/cases/kit_drc_empty_bad.py $(SINGLE_PORT_KIT_DRC_EMPTY)
+	@if $(PYTHON_EXE) flow/kit_drc_summary.py --run-dir $(SINGLE_PORT_KIT_DRC_EMPTY) --gds $(SINGLE_PORT_RESULTS)/final.gds \
+	    --status 1 --seconds 0 --report $(SINGLE_PORT_KIT_DRC_EMPTY)_summary.txt $(SINGLE_PORT_KIT_DRC_OPTIONS) \
+	    > $(SINGLE_PORT_KIT_DRC_EMPTY)_summary.out 2>&1; then \
+	    cat $(SINGLE_PORT_KIT_DRC_EMPTY)_summary.out; echo "single-port-kit-drc-bad: a failed run with no marker passed"; exit 1; fi
+	@grep -q '^kit-drc: the deck exited with 1 and left no marker' $(SINGLE_PORT_KIT_DRC_EMPTY)_summary.txt \
+	    || { cat $(SINGLE_PORT_KIT_DRC_EMPTY)_summary.txt; echo "single-port-kit-drc-bad: did not fail on the empty run"; exit 1; }
+	@echo "single-port-kit-drc-bad: failed as expected on a run that exited with 1 and left no marker"
 
 # Floorplan of two macro columns: the placed database is held to every item,
 # the ingress fence among them, and the final one to all but utilization.

@@ -128,7 +128,9 @@ else:
 total = sum(counts.values())
 if args.status == 124:
     problems.append("the deck ran out of time")
-elif args.status != 0 and total == 0:
+elif args.status != 0 and total == 0 and not macro_counts:
+    # The runner exits 1 on markers, those listed apart included, so only
+    # an exit with no marker at all is an error of the run
     problems.append(f"the deck exited with {args.status} and left no marker")
 
 lines = [
