@@ -200,7 +200,8 @@ Command                             Result
 ``make single-port-kit-drc``        the kit's DRC on release 2.0's GDS with the single-port
                                     macro layouts read back inside it
 ``make single-port-kit-drc-bad``    the summary with one off-grid Metal1 pin marker moved
-                                    into the channel, which must fail
+                                    into the channel, and with every marker of a run that
+                                    exited with 1 removed, each of which must fail
 ``make single-port-signoff``        sign-off of release 2.0's layout with
                                     ``signoff/knapweed_dsr_1p.toml``
 ``make single-port-picture``        map of the islands over the column floorplan, with the
@@ -210,8 +211,10 @@ Command                             Result
 The kit's single-port macro layout holds Metal1 pin shapes off the 5 nm
 grid (rule ``metal1_pin_Offgrid``, 1,024 markers in each macro, in its cell
 ``RM_IHPSG13_1P_BLDRV``). The DRC summary lists markers of that rule inside
-the placed macros apart and fails the rule anywhere else. The two-port
-macro has no such marker.
+the placed macros apart and fails the rule anywhere else. The deck's
+runner exits 1 on those markers too, so the summary fails an exit of 1
+only when the run left no marker at all. The two-port macro has no such
+marker.
 
 On the final layout of release 2.0 (run 15) ``make single-port-checks``
 passed and every case of ``make single-port-checks-bad`` failed as it

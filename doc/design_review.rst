@@ -861,7 +861,7 @@ result.
        peak. The run time is restated as about 2 h 10 min to 2 h 30 min
        (Knapweed-DSR Specification, section 14.6).
      - The release run's step table with start times, and its wall time.
-     - partly fixed: each late sign-off counts the other, but the calm rule let release 1.3's start beside two others, and available memory fell to 6 GB (run 10); listed open
+     - fixed: every heavy step now holds a share of memory and no more than two sign-offs ran at once; the lowest available memory was 14 GB in 2 h 36 min (run 16)
 
 W1 to W10 come from a second review of release 1.4, made on its first
 layout with the requirements, the plan, the changed documents and the
@@ -961,16 +961,18 @@ changed or why it stays open.
      - low
      - The mask list check fails a report with no changed mask, because
        every layer that the touched nets were routed on must be among the
-       masks. The top-cell names are printed and not compared.
-     - ``make eco2-masks-bad``, case of a report with no mask.
-     - partly fixed; the top-cell names are listed open
+       masks. The comparison also fails when the change's top cell is
+       named otherwise than the release's.
+     - ``make eco2-masks-bad``, case of a report with no mask, and
+       ``make mask-changes-bad``, case of a renamed top cell.
+     - fixed: the comparison now fails a top cell named otherwise, and ``mask-changes-bad``'s renamed copy failed on it (run 16)
    * - W9
      - ``eco2-bench-release`` and ``mask-changes-bad`` run beside the
        sign-offs outside the memory gate.
      - low
      - None yet. Their memory is to be measured in the release run.
      - The release run's step table and memory record.
-     - listed open: available memory fell to 6 GB at 02:24 with both steps beside three sign-offs (run 10)
+     - fixed: both steps wait for their shares; the lowest available memory was 14 GB (run 16)
    * - W10
      - The documents and the change list's comment called the touched nets
        short and quoted the 1.48 ns that the trial's wiring cost.
