@@ -29,7 +29,8 @@ area are the flow's final figures. Run 13's DRC count is the kit deck's,
 run 14's the router's. Run 15 gives release 2.0's closed layout with its
 recorded sign-off. Run 16 is the release run of releases 1.0 to 1.4 and
 2.0, whose figures are release 2.0's; its kit DRC step failed on the
-project's summary and passed again at de2da1b.
+project's summary and passed again at de2da1b. Run 17 is the complete
+release run at a371169, every step passed.
 
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -50,6 +51,7 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 14     1792eaa   hand-off, trial   +0.095    0         +0.046     0         0      668,115      `14 Release 2.0 hand-off`_
 15     f8a361a   sign-off, 2.0     +0.711    0         +0.053     0         0      657,954      `15 Release 2.0 closure`_
 16     35be45d   release run       +0.711    0         +0.053     0         0      657,954      `16 Release 2.0 release`_
+17     a371169   release run       +0.711    0         +0.053     0         0      657,954      `17 Final release run`_
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 
 .. _01 First synthesis: 01_first_synthesis.rst
@@ -68,3 +70,4 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 .. _14 Release 2.0 hand-off: 14_release_2_0_handoff.rst
 .. _15 Release 2.0 closure: 15_release_2_0_closure.rst
 .. _16 Release 2.0 release: 16_release_2_0_release.rst
+.. _17 Final release run: 17_final_release_run.rst
