@@ -154,7 +154,7 @@ module knapweed_dsr #(
   // ==========================================================================
 
   logic        output_held;
-  logic [1:0]  accept_limit;
+  logic [1:0]  beats_left;
   logic        resync;
   logic        join_pop;
   logic        join_ready;
@@ -183,7 +183,7 @@ module knapweed_dsr #(
     .fwd_tlast       (fwd_tlast),
     .fwd_tuser       (fwd_tuser),
     .fwd_tready      (fwd_tready),
-    .accept_limit    (accept_limit),
+    .beats_left      (beats_left),
     .resync          (resync),
     .join_pop        (join_pop),
     .expected_tuser  (expected_tuser),
@@ -223,7 +223,7 @@ module knapweed_dsr #(
     .active_config       (active_config),
     .join_ready          (join_ready),
     .marker_mismatch     (marker_mismatch),
-    .accept_limit        (accept_limit),
+    .beats_left          (beats_left),
     .resync              (resync),
     .join_pop            (join_pop),
     .expected_tuser      (expected_tuser),

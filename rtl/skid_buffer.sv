@@ -7,13 +7,14 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [1:0]       accept_limit,
+  input  logic             stop,
   input  logic [WIDTH-1:0] in_data,
   input  logic             in_valid,
   output logic             in_ready,
   output logic [WIDTH-1:0] head_data,
   output logic             head_valid,
-  input  logic             pop
+  input  logic             pop,
+  output logic [1:0]       count_next
 );
 
   // ==========================================================================
@@ -26,7 +27,6 @@ module skid_buffer #(
   logic       write_pointer;
   logic       read_pointer;
   logic [1:0] count;
-  logic [1:0] count_next;
 
   assign push       = in_valid & in_ready;
   assign head_valid = (count != 2'd0);
@@ -52,7 +52,7 @@ module skid_buffer #(
       if (pop)
         read_pointer <= ~read_pointer;
       count    <= count_next;
-      in_ready <= (count_next < accept_limit);
+      in_ready <= (count_next != 2'd2) & ~stop;
     end
   end
 

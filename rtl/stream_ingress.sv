@@ -24,7 +24,7 @@ module stream_ingress (
   output logic        fwd_tready,
 
   // Sequencer
-  input  logic [1:0]  accept_limit,
+  input  logic [1:0]  beats_left,
   input  logic        resync,
   input  logic        join_pop,
   input  logic [1:0]  expected_tuser,
@@ -48,21 +48,29 @@ module stream_ingress (
 
   logic [2:0]      head_valid;
   logic [2:0]      pop;
+  logic [2:0][1:0] count_next;
+  logic            stop;
   logic [2:0][1:0] head_tuser;
   logic [2:0]      head_tlast;
+
+  // A stream that leads takes beats while it has room, until every stream
+  // holds the beats that the join has still to take from the stripe
+  assign stop = (count_next[CURRENT] >= beats_left) & (count_next[BACKWARD] >= beats_left)
+              & (count_next[FORWARD] >= beats_left);
 
   skid_buffer #(
     .WIDTH (33)
   ) u_current (
     .clk          (clk),
     .rst_n        (rst_n),
-    .accept_limit (accept_limit),
+    .stop         (stop),
     .in_data      ({cur_tuser, cur_tlast, cur_tdata[29:0]}),
     .in_valid     (cur_tvalid),
     .in_ready     (cur_tready),
     .head_data    ({head_tuser[CURRENT], head_tlast[CURRENT], current_head}),
     .head_valid   (head_valid[CURRENT]),
-    .pop          (pop[CURRENT])
+    .pop          (pop[CURRENT]),
+    .count_next   (count_next[CURRENT])
   );
 
   skid_buffer #(
@@ -70,13 +78,14 @@ module stream_ingress (
   ) u_backward (
     .clk          (clk),
     .rst_n        (rst_n),
-    .accept_limit (accept_limit),
+    .stop         (stop),
     .in_data      ({bwd_tuser, bwd_tlast, bwd_tdata}),
     .in_valid     (bwd_tvalid),
     .in_ready     (bwd_tready),
     .head_data    ({head_tuser[BACKWARD], head_tlast[BACKWARD], backward_head}),
     .head_valid   (head_valid[BACKWARD]),
-    .pop          (pop[BACKWARD])
+    .pop          (pop[BACKWARD]),
+    .count_next   (count_next[BACKWARD])
   );
 
   skid_buffer #(
@@ -84,13 +93,14 @@ module stream_ingress (
   ) u_forward (
     .clk          (clk),
     .rst_n        (rst_n),
-    .accept_limit (accept_limit),
+    .stop         (stop),
     .in_data      ({fwd_tuser, fwd_tlast, fwd_tdata}),
     .in_valid     (fwd_tvalid),
     .in_ready     (fwd_tready),
     .head_data    ({head_tuser[FORWARD], head_tlast[FORWARD], forward_head}),
     .head_valid   (head_valid[FORWARD]),
-    .pop          (pop[FORWARD])
+    .pop          (pop[FORWARD]),
+    .count_next   (count_next[FORWARD])
   );
 
   // ==========================================================================

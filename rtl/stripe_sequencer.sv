@@ -16,7 +16,7 @@ module stripe_sequencer (
   // Ingress
   input  logic                  join_ready,
   input  logic                  marker_mismatch,
-  output logic [1:0]            accept_limit,
+  output logic [1:0]            beats_left,
   output logic                  resync,
   output logic                  join_pop,
   output logic [1:0]            expected_tuser,
@@ -116,9 +116,10 @@ module stripe_sequencer (
   // Input acceptance
   // ==========================================================================
 
-  // Beats the streams may hold in the next cycle. The streams take no beat
-  // past the end of a stripe until its flush is over, so that every stripe
-  // is accepted at one beat per cycle from its first beat to its last.
+  // Beats that the join has still to take from the stripe after this cycle,
+  // counted up to 2, and 0 in the flush and before the first configuration.
+  // Once every stream holds that many, the ingress stops all three until the
+  // flush is over, so every stripe is accepted at one beat per cycle.
   logic last_beat;
   logic second_last_beat;
 
@@ -128,23 +129,23 @@ module stripe_sequencer (
   always_comb begin
     case (phase)
       RESYNC: begin
-        accept_limit = 2'd2;
+        beats_left = 2'd2;
       end
       INPUT: begin
         if (framing_error)
-          accept_limit = 2'd2;
+          beats_left = 2'd2;
         else if (last_beat)
-          accept_limit = join_pop ? 2'd0 : 2'd1;
+          beats_left = join_pop ? 2'd0 : 2'd1;
         else if (second_last_beat)
-          accept_limit = join_pop ? 2'd1 : 2'd2;
+          beats_left = join_pop ? 2'd1 : 2'd2;
         else
-          accept_limit = 2'd2;
+          beats_left = 2'd2;
       end
       FLUSH: begin
-        accept_limit = stripe_end ? 2'd2 : 2'd0;
+        beats_left = stripe_end ? 2'd2 : 2'd0;
       end
       default: begin
-        accept_limit = 2'd0;
+        beats_left = 2'd0;
       end
     endcase
   end
