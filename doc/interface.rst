@@ -128,13 +128,13 @@ tlast           last beat of line      last beat of line       same
 
 A beat is transferred on a rising edge of ``core_clk`` at which ``tvalid`` and
 ``tready`` are both high. Each input has its own ``tready``, which is high
-while its two-entry skid buffer has room, so one source may lag the others by
-up to two beats before they see ``tready`` low. The n-th beats of the three
-inputs form one triple, which the block takes together. The output keeps the
-AXI4-Stream rules, so ``out_tvalid`` never waits for ``out_tready``, and once
-it is high ``out_tdata``, ``out_tuser`` and ``out_tlast`` stay stable until
-the transfer. No port takes a transfer while
-the logic behind it is in reset.
+while its two-entry skid buffer has room, apart from the flush of section 4.4,
+so one source may lag the others by up to two beats before they see
+``tready`` low. The n-th beats of the three inputs form one triple, which the
+block takes together. The output keeps the AXI4-Stream rules, so
+``out_tvalid`` never waits for ``out_tready``, and once it is high
+``out_tdata``, ``out_tuser`` and ``out_tlast`` stay stable until the
+transfer. No port takes a transfer while the logic behind it is in reset.
 
 4.3  Stripe Geometry
 --------------------
@@ -170,10 +170,12 @@ and never sent out. Each output line therefore holds columns 3 to w − 4
 ----------
 
 After the last triple of line H − 1 of a stripe the block runs 3w flush slots
-and at most 16 drain slots. It takes no triple during them, although each skid
-buffer may still take up to two beats, and then it starts the next stripe. A
-slot is a cycle in which the pipeline advances, so a stall lengthens the
-flush. Markers are only checked and never start a flush.
+and at most 16 drain slots. It takes no triple during them. After the edge at
+which every input has delivered the stripe's last beat, and until the flush is
+over, no input takes a beat, so only beats that a leading input took at or
+before that edge wait in its skid buffer. The block then starts the next
+stripe. A slot is a cycle in which the pipeline advances, so a stall lengthens
+the flush. Markers are only checked and never start a flush.
 
 4.5  Throughput and Latency
 ---------------------------
@@ -305,6 +307,10 @@ head is held and no searching stream has had a beat at its head for 16
 consecutive cycles, every held head is dropped and the search goes on. This
 releases a source that advances its three streams only together, which
 cannot deliver the lagging stream's beats while the held streams are full.
+Such a source is joined only while its streams lie within two beats of each
+other, the depth of the skid buffers. Further apart, its held heads are
+dropped at every frame start and no frame is sent until its streams come
+within two beats again.
 
 The lag is therefore bounded only by gaps. The source of a stream that is
 still searching may hold its ``tvalid`` low for up to 15 consecutive cycles
@@ -459,7 +465,8 @@ accept either outcome.
    * - ``out_tready`` low in the cycle in which the last beat of a stripe is
        offered, or during a flush
      - The beat is held and the flush lengthens by the stalled slots. The next
-       stripe's beats wait in the skid buffers, and no beat is lost.
+       stripe's beats wait at the inputs, or in the skid buffers where a
+       leading input took them before the flush, and no beat is lost.
    * - ``core_rst_n`` falls in mid-traffic or while an output beat is held
      - Beats already taken are lost, and ``out_tvalid`` falls with the reset,
        so the sink drops a held beat that was never transferred. The block
