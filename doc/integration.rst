@@ -85,11 +85,13 @@ registers that talk to the block.
 ===================
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at any
-time without a clock. Each is released through a two-stage synchronizer in
-its own domain, so its release needs no timing at the chip. Either reset may
-be used alone, and each should be held low for at least two cycles of its own
-clock. The outcome of each reset alone is defined in Knapweed-DSR Interface,
-section 3.
+time without a clock. ``core_rst_n`` is released through a two-stage
+synchronizer in the core domain, so its release needs no timing at the chip.
+``fabric_rst_n`` clears the AHB-Lite address-phase registers directly, so the
+chip must release it synchronously to ``fabric_clk``, within the budget of
+the AHB-Lite inputs (section 5). Either reset may be used alone, and each
+should be held low for at least two cycles of its own clock. The outcome of
+each reset alone is defined in Knapweed-DSR Interface, section 3.
 
 At power-up both resets are held low while both clocks start. The order of
 release is free, but the core takes no stream until the fabric side has made
@@ -175,9 +177,9 @@ Ports                              Clock       Outside  Inside    Driver        
 =================================  ==========  =======  ========  ============  =====
 ``cur_*``, ``bwd_*``, ``fwd_*``    core_clk    3.5 ns   4.935 ns  sg13g2_buf_2  10 fF
 ``out_*``                          core_clk    4.3 ns   4.135 ns  sg13g2_buf_4  40 fF
-``h*``                             fabric_clk  11 ns    8.4 ns    sg13g2_buf_4  20 fF
+``h*``, rise of ``fabric_rst_n``   fabric_clk  11 ns    8.4 ns    sg13g2_buf_4  20 fF
 ``scan_*`` in shift and capture    scan_clk    8 ns     11.4 ns   sg13g2_buf_4  20 fF
-``core_rst_n``, ``fabric_rst_n``   none                           sg13g2_buf_4
+``core_rst_n``                     none                           sg13g2_buf_4
 =================================  ==========  =======  ========  ============  =====
 
 Setup uncertainty is 260 ps on ``core_clk`` and 600 ps on the other clocks,
@@ -292,13 +294,17 @@ the limits below apply.
 - Exceptions given with ``-through`` or ``-to`` are left out of the model,
   so a path that they relax appears at its full length. The model can only
   be tighter than the block.
-- Each reset port has one setup arc to its own clock, the recovery check of
+- ``core_rst_n`` has one setup arc to ``core_clk``, the recovery check of
   its synchronizer against the propagated clock. The constraints bound the
   reset's spread to one period without clock latency, which is tighter by
   the clock insertion delay at the synchronizer (2.21 ns at slow). That
   bound is not carried into the arc, so the chip should keep its own bound
   on the reset release. The release is synchronized inside the block, so no
   hold arc is given.
+- ``fabric_rst_n`` has a setup arc and a hold arc to ``fabric_clk``, the
+  recovery and removal checks of the flops that it clears directly (the
+  address-phase registers and its synchronizer). The chip times its release
+  against them as it times the AHB-Lite inputs.
 - In the test modes the resets reach every register straight from their
   ports. ``core_rst_n`` then has a setup arc to each scan clock, the
   recovery check of that clock's registers, and ``fabric_rst_n`` has one to
@@ -346,11 +352,12 @@ both sides, and the model's delays are derated as the chip will derate
 them. Each input arc is timed from an input delay on its own clock, on paths
 that end at registers of that clock, and each clock-to-output arc counts
 from its clock's rising edge, which a shift clock has 5 to 15 ns into the
-period. The reset ports are timed on the recovery checks that the model
-gives them, so their max-delay bound is taken out in that session. A value
-may differ from the netlist by 10 ps, and a missing arc or model fails the
-check. The table of every arc goes to ``model_check.txt`` in the hand-off
-folder, with the margin taken off each late value.
+period. The reset ports are timed on the recovery and removal checks that
+the model gives them, and the max-delay bound of ``core_rst_n`` is taken out
+in that session. A value may differ from the netlist by 10 ps, and a missing
+arc or model fails the check. The table of every arc goes to
+``model_check.txt`` in the hand-off folder, with the margin taken off each
+late value.
 
 The results on the layouts of run 05 (release 1.0) and run 08 (release 1.2),
 rebuilt byte for byte, are given below. Every clock-to-output value agrees

@@ -41,7 +41,8 @@ scan_out                                      out  16               scan        
 scan_mode                                     in   1                static      test mode select
 scan_clk                                      in   4                clock       one test clock per group
 core_clk, fabric_clk                          in   1, 1             clock       115 or 135 MHz, and 50 MHz
-core_rst_n, fabric_rst_n                      in   1, 1             async       active-low resets
+core_rst_n                                    in   1                async       active-low core reset
+fabric_rst_n                                  in   1                fabric_clk  active-low fabric reset
 ============================================  ===  ===============  ==========  ============================
 
 3  Clocks, Resets and Modes
@@ -92,13 +93,17 @@ start as described in section 6. The first frame after a core reset uses the
 -----------------
 
 ``fabric_rst_n`` low returns every register, the status registers included,
-to its reset value and discards a write whose data phase is in progress. While
-it is low, ``hreadyout`` is high and a transfer is ignored, with undefined read
-data. A transfer whose address phase is sampled after ``fabric_rst_n`` rises,
-while the synchronized reset is still active, is held with ``hreadyout`` low
-for at most three wait states and then completes normally, so a read in the
-first cycle after the reset returns the reset value. The core goes on with the configuration
-that it loaded at its last frame start and is not otherwise disturbed.
+to its reset value and discards a write whose data phase is in progress. It
+may fall at any time without a clock, and it must rise synchronously to
+``fabric_clk`` within the timing of Knapweed-DSR Integration Notes, section 5.
+While it is low, ``hreadyout`` is high and a transfer is ignored, with
+undefined read data. After a release that meets that timing, a transfer
+whose address phase is sampled after ``fabric_rst_n`` rises, while the
+synchronized reset is still active, is held with ``hreadyout`` low for at
+most three wait states and then completes normally, so a read in the first
+cycle after the reset returns the reset value. The core goes on with the
+configuration that it loaded at its last frame start and is not otherwise
+disturbed.
 
 4  Streams
 ==========

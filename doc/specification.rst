@@ -183,11 +183,15 @@ The fabric registers belong to group 0 and take ``scan_clk[0]`` in both test
 modes. In the func mode the four group trees are balanced to each other as one
 ``core_clk`` tree.
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. With ``scan_mode`` high, the internal reset of
-each domain is taken straight from its port through a mux after the
-synchronizer, so shifting never resets a domain. The reset of each domain
-alone is defined in Knapweed-DSR Interface, section 3.
+Both resets are asserted asynchronously. The core reset is released through
+a two-stage synchronizer in the core domain. The fabric reset reaches the
+register file through a two-stage synchronizer, and it clears the AHB-Lite
+address-phase registers directly, so that a transfer pending at the reset is
+dropped. Its release is therefore timed on ``fabric_clk`` like an AHB-Lite
+input (Knapweed-DSR Integration Notes, section 5). With ``scan_mode`` high,
+the internal reset of each domain is taken straight from its port through a
+mux after the synchronizer, so shifting never resets a domain. The reset of
+each domain alone is defined in Knapweed-DSR Interface, section 3.
 
 Configuration reaches the core through a request and acknowledge loop that
 runs continuously and leaves a pending set in the core. At each frame start
