@@ -820,3 +820,16 @@ equal to the final netlist, and the abstract measured 2,126.40 x
 TopMetal1 pins of their rails. The parasitics at both corners, the
 constraints of each mode read back, both IR reports, the spare list and
 its map were written, and every spoiled view of the bad case failed.
+
+14  Earlier Layouts
+===================
+
+The signed-off layouts of releases 1.0 to 1.4 and the first layout of
+release 2.0 (commit 350881b) predate the stream intake of Knapweed-DSR
+Interface, section 4.4, and the timed release of ``fabric_rst_n`` of
+section 3. Release 2.0 is being laid out again with both. A chip that uses
+one of the earlier layouts must release ``fabric_rst_n`` synchronously to
+``fabric_clk``. It must also keep the three input streams within one beat
+of each other at a stripe end, or feed them from independent sources that
+do not wait for one another, because in those layouts an input that holds
+the rest of its stripe takes no beat until the flush is over.
