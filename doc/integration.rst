@@ -94,13 +94,14 @@ should be held low for at least two cycles of its own clock. The outcome of
 each reset alone is defined in Knapweed-DSR Interface, section 3.
 
 At power-up both resets are held low while both clocks start. The order of
-release is free, but the core takes no stream until the fabric side has made
-its first configuration transfer, so ``fabric_clk`` must run with
-``fabric_rst_n`` high before the first frame. Registers should be written
-before the first frame start that is to use them. From release 1.1 on,
-``fabric_clk`` must also run while ``core_rst_n`` is low and for at least
-four of its cycles after the release, so that both handshakes restart from
-a known state (Knapweed-DSR Interface, section 3.2).
+release is free, but every ``*_tready`` stays low until the fabric side has
+made its first configuration transfer (Knapweed-DSR Interface, section 3.2),
+so ``fabric_clk`` must run with ``fabric_rst_n`` high before the first
+frame. Registers should be written before the first frame start that is to
+use them. From release 1.1 on, ``fabric_clk`` must also run while
+``core_rst_n`` is low and for at least four of its cycles after the
+release, so that both handshakes restart from a known state (Knapweed-DSR
+Interface, section 3.2).
 
 In functional operation ``scan_mode``, ``scan_en`` and the scan clocks must be
 held low, and ``scan_out`` is then 0. ``scan_mode`` changes only while every

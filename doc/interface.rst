@@ -73,21 +73,22 @@ is given in Knapweed-DSR Integration Notes, section 6.
 
 ``core_rst_n`` low clears the pipeline, the skid buffers, the line and column
 counters, the stall and the core-side status, at once and without a clock.
-While it is low and for at least two ``core_clk`` cycles after it rises,
-every ``*_tready`` and ``out_tvalid`` is low. The register file keeps its
-values. The status registers keep theirs until the first status transfer
+While it is low and at the first two rising edges of ``core_clk`` after it
+rises, every ``*_tready`` and ``out_tvalid`` is low. The register file keeps
+its values. The status registers keep theirs until the first status transfer
 captured after the reset (section 7.3), apart from a transfer already in
 flight when the reset falls, which may still load the status captured before
 it. A frame end or framing error that has not been captured when the reset
-falls is dropped with the core-side status. From the first transfer captured after the reset, ERROR_COUNT counts the
-framing errors since the reset, and FRAME_COUNT, FLAG_COUNT, REPLACED_COUNT
-and STATUS read 0 until the first frame after the reset completes.
-``fabric_clk`` must run while ``core_rst_n`` is low and for at least four of
-its cycles after the release, so that the handshakes restart from a known
-state. After the release the core waits for
-one configuration transfer from the fabric side and then searches for a frame
-start as described in section 6. The first frame after a core reset uses the
-3x3 window when the choice is automatic.
+falls is dropped with the core-side status. From the first transfer captured
+after the reset, ERROR_COUNT counts the framing errors since the reset, and
+FRAME_COUNT, FLAG_COUNT, REPLACED_COUNT and STATUS read 0 until the first
+frame after the reset completes. ``fabric_clk`` must run while
+``core_rst_n`` is low and for at least four of its cycles after the release,
+so that the handshakes restart from a known state. After the release every
+``*_tready`` stays low until the core has had one configuration transfer
+from the fabric side, and the core then searches for a frame start as
+described in section 6. The first frame after a core reset uses the 3x3
+window when the choice is automatic.
 
 3.3  Fabric Reset
 -----------------
@@ -112,8 +113,8 @@ disturbed.
 ----------------
 
 The three inputs and the output share one beat format, given below. A
-reliability code of 0 means that the vector is unusable, and 3 means that it
-is fully reliable.
+reliability code of 0 is the least reliable and 3 fully reliable, and
+section 5.4 gives which codes are usable.
 
 ==============  =====================  ======================  ================
 Bits            ``cur``                ``bwd``, ``fwd``        ``out``
@@ -188,23 +189,25 @@ the flush. Markers are only checked and never start a flush.
 With every source valid in every cycle and ``out_tready`` high, one beat per
 input is accepted in every cycle from the first beat of a stripe to its last.
 The bench figure ``pixels_per_cycle``, which counts accepted beats over those
-cycles for every stripe, must be at least 0.999.
+cycles for every stripe, must be at least 0.999. An input's beats taken before
+the flush that precedes the stripe are left out of the count.
 
-Output pixel (x, y) is first offered on ``out`` at most 3w + 11 cycles after
-the cycle in which input (x, y) was transferred on ``cur``, where w is the
+Output pixel (x, y) is first offered on ``out`` at most 3w + 11 ``core_clk``
+edges after the edge that transfers input (x, y) on ``cur``, counted to the
+first edge at which ``out_tvalid`` is high with the pixel, where w is the
 width of its stripe. This holds when every source offered every beat since
 then and ``out_tready`` stayed high, in both window sizes and on every line,
 including the last three lines of a stripe that is followed by an idle source.
-The bound is 59 cycles for w = 16 and 1259 cycles for w = 416.
+The bound is 59 edges for w = 16 and 1259 edges for w = 416.
 
 4.6  Stall
 ----------
 
 A held beat (``out_tvalid`` high and ``out_tready`` low) stalls the block in
 the next cycle. The two-entry output buffer keeps the beats already in
-flight, and the skid buffers keep accepting until they are full. A low
-``out_tready`` while no beat is offered stalls nothing, so a sink that waits
-for ``out_tvalid`` before it raises ``out_tready`` works. No pattern of
+flight, and the skid buffers keep accepting as in section 4.2 until they are
+full. A low ``out_tready`` while no beat is offered stalls nothing, so a sink
+that waits for ``out_tvalid`` before it raises ``out_tready`` works. No pattern of
 ``out_tready`` loses, repeats or reorders a beat.
 
 5  Processing
@@ -309,13 +312,14 @@ Held heads wait for as long as any stream that is still searching delivers
 beats, so a stream that reaches its frame start later than the others is
 waited for however long its lag is, provided its source keeps sending. When a
 head is held and no searching stream has had a beat at its head for 16
-consecutive cycles, every held head is dropped and the search goes on. This
-releases a source that advances its three streams only together, which
-cannot deliver the lagging stream's beats while the held streams are full.
-Such a source is joined only while its streams lie within two beats of each
-other, the depth of the skid buffers. Further apart, its held heads are
-dropped at every frame start and no frame is sent until its streams come
-within two beats again.
+consecutive cycles, every held head is dropped and the search goes on. The
+count runs only while a head is held, and a frame start that becomes a further
+held head does not start it again. The time-out releases a source that
+advances its three streams only together, which cannot deliver the lagging
+stream's beats while the held streams are full. Such a source is joined only
+while its streams lie within two beats of each other, the depth of the skid
+buffers. Further apart, its held heads are dropped at every frame start and no
+frame is sent until its streams come within two beats again.
 
 The lag is therefore bounded only by gaps. The source of a stream that is
 still searching may hold its ``tvalid`` low for up to 15 consecutive cycles
@@ -406,8 +410,10 @@ tells the two dies apart, so the chip's own identification must.
 
 A register write is used by every frame whose first ``cur`` beat is
 transferred at least 64 ``core_clk`` cycles after the end of the write's data
-phase. A frame uses the register file as it stood at one instant, so it never
-mixes old and new values of one write.
+phase, provided that ``fabric_clk`` runs throughout those cycles. After a stop
+of ``fabric_clk`` the cycles count from its restart. A frame uses the register
+file as it stood at one instant, so it never mixes old and new values of one
+write.
 
 The status registers (0x040 to 0x050) are loaded together by a status
 transfer, which copies the core-side status at one instant, the capture, to
@@ -459,7 +465,9 @@ accept either outcome.
 
    * - Event
      - Outcome
-   * - A configuration write less than 64 core cycles before a frame start
+   * - A configuration write less than 64 core cycles before the transfer of
+       a frame's first ``cur`` beat, or after it while that beat waits in a
+       skid buffer
      - The frame uses either the old or the new value. The order is free.
    * - A status register read in the cycle in which a status transfer loads it
      - The read returns the old or the new value. The order is free. Reads of
@@ -477,8 +485,9 @@ accept either outcome.
        so the sink drops a held beat that was never transferred. The block
        then drops input beats until a frame start on all three inputs.
    * - A beat offered in the first cycle after ``core_rst_n`` rises
-     - ``*_tready`` stays low for at least two cycles and the source holds the
-       beat. It is then taken and dropped unless it starts a frame.
+     - ``*_tready`` stays low until the core has had its first configuration
+       transfer (section 3.2), and the source holds the beat. It is then taken
+       and dropped unless it starts a frame.
    * - A framing error on one input, or on several inputs of one triple
      - The whole triple is discarded and ERROR_COUNT counts one. Each input
        then searches for its next frame start alone (section 6).
@@ -492,7 +501,9 @@ accept either outcome.
    * - ``fabric_rst_n`` falls during a frame
      - The frame finishes on its own configuration. The next frame that starts
        at least 64 core cycles after the fabric reset ends uses the reset
-       values unless they were written again.
+       values unless they were written again. A frame that starts earlier uses
+       either the configuration from before the reset or the reset values,
+       never a mix.
    * - A status transfer in flight when ``fabric_rst_n`` falls
      - Whether it completes after the reset is free. Every frame end and
        framing error at least 64 core cycles after the fabric reset ends is

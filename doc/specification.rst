@@ -139,12 +139,11 @@ the east port, so no net crosses the die in the cycle after a register. With
 5  Throughput, Flush and Frame Time
 ===================================
 
-With the sources valid in every cycle and the sink ready, one beat per stream
-is accepted in every cycle from a stripe's first beat to its last. After the
-last beat of a stripe the block runs three lines of flush slots (3w) and at
-most 16 drain slots, then takes the next stripe. The 2048x1556 format uses
-four stripes of 416 columns and a last stripe of 414 columns. Its frame time
-is derived in the next table.
+With the sources valid in every cycle and the sink ready, the block takes a
+stripe at one beat per cycle and then runs three lines of flush slots (3w)
+and at most 16 drain slots (Knapweed-DSR Interface, sections 4.4 and 4.5).
+The 2048x1556 format uses four stripes of 416 columns and a last stripe of
+414 columns. Its frame time is derived in the next table.
 
 =================================  =================  =========================
 Item                               Cycles             Note
@@ -156,10 +155,10 @@ frame, at most                     3,239,682          28.17 ms at 8.695 ns
 =================================  =================  =========================
 
 The frame takes 70.4% of the 40 ms frame time at 25 fps and leaves 11.8 ms.
-The flush and drain cost 0.195% of the frame and are left out of the
-throughput figure, so the bench reports them as their own figure
-(``frame_cycles``). On a short test stripe the flush share is much larger (3
-of 7 lines at the smallest height).
+The flush and drain cost 0.195% of the frame. The throughput figure leaves
+them out (Knapweed-DSR Interface, section 4.5), so the bench reports them as
+their own figure (``frame_cycles``). On a short test stripe the flush share
+is much larger (3 of 7 lines at the smallest height).
 
 6  Clocks, Resets and Modes
 ===========================
