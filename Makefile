@@ -2787,6 +2787,44 @@ line-store-test-bad: $(LINE_STORE_BAD_CASE)
 	@echo "line-store-test-bad: failed as expected on the last stored pair of an odd stripe"
 
 # ------------------------------------------------------------------------------
+# Stream join test
+# ------------------------------------------------------------------------------
+
+# Release 2.0's block with one input two beats behind the others through
+# stripe and frame ends, from a source that advances its inputs together and
+# from sources that hold back one of a stripe's last three beats.
+.PHONY: stream-join-test
+
+STREAM_JOIN_BUILD    := build/stream_join
+STREAM_JOIN_SECONDS  := 120
+STREAM_JOIN_MODELS   := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                        $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                        $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                        $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+
+# Writes the RTL files of release 2.0's description to list $(1)
+define stream_join_files
+$(PYTHON_EXE) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(SINGLE_PORT_DESIGN) > $(1)
+endef
+
+# Runs stream_join_tb on file list $(1), log $(2). A crash, a time-out or a
+# log without the verdict line fails.
+define stream_join_run
+timeout $(STREAM_JOIN_SECONDS) $(call simulate_rtl,$(1),stream_join_tb,$(SIM_SEED),$(STREAM_JOIN_MODELS)) > $(2) 2>&1; status=$$?; \
+[ $$status -ne 124 ] || echo "stream-join: no result within $(STREAM_JOIN_SECONDS) s" >> $(2); \
+grep -E '^stream-join: ' $(2); \
+grep -qE '^stream-join: (PASS|FAIL)' $(2) || tail -n 5 $(2); \
+[ $$status -eq 0 ] && grep -q '^stream-join: PASS' $(2)
+endef
+
+stream-join-test: $(SINGLE_PORT_DESIGN)
+	@mkdir -p $(STREAM_JOIN_BUILD)
+	@$(call stream_join_files,$(STREAM_JOIN_BUILD)/files.f)
+	@echo tests/stream_join_tb.sv >> $(STREAM_JOIN_BUILD)/files.f
+	@echo "stream-join-test: release 2.0, seed $(SIM_SEED)"
+	@$(call stream_join_run,$(STREAM_JOIN_BUILD)/files.f,$(STREAM_JOIN_BUILD)/stream_join.log)
+
+# ------------------------------------------------------------------------------
 # Release 2.0 sign-off and continuous integration
 # ------------------------------------------------------------------------------
 
