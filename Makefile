@@ -2793,10 +2793,12 @@ line-store-test-bad: $(LINE_STORE_BAD_CASE)
 # Release 2.0's block with one input two beats behind the others through
 # stripe and frame ends, from a source that advances its inputs together and
 # from sources that hold back one of a stripe's last three beats.
-.PHONY: stream-join-test
+.PHONY: stream-join-test stream-join-test-bad
 
 STREAM_JOIN_BUILD    := build/stream_join
 STREAM_JOIN_SECONDS  := 120
+STREAM_JOIN_BAD_CASE := tests/cases/stream_join_bad.patch
+STREAM_JOIN_RTL      := knapweed_dsr.sv skid_buffer.sv stream_ingress.sv stripe_sequencer.sv
 STREAM_JOIN_MODELS   := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                         $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                         $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -2823,6 +2825,33 @@ stream-join-test: $(SINGLE_PORT_DESIGN)
 	@echo tests/stream_join_tb.sv >> $(STREAM_JOIN_BUILD)/files.f
 	@echo "stream-join-test: release 2.0, seed $(SIM_SEED)"
 	@$(call stream_join_run,$(STREAM_JOIN_BUILD)/files.f,$(STREAM_JOIN_BUILD)/stream_join.log)
+
+# Release 2.0's sources with the ingress and sequencer that stop every input
+# at one limit counted from the join. The test must fail with a stall at a
+# stripe end under the source that advances its inputs together, and with a
+# short lead after a held last beat of a stripe.
+stream-join-test-bad: $(STREAM_JOIN_BAD_CASE) $(SINGLE_PORT_DESIGN)
+	@rm -rf $(STREAM_JOIN_BUILD)/bad
+	@mkdir -p $(STREAM_JOIN_BUILD)/bad
+	@cp -r rtl $(STREAM_JOIN_BUILD)/bad/ && cp -r $(ECO2_SOURCES)/rtl/. $(STREAM_JOIN_BUILD)/bad/rtl/
+	@patch -s -p1 -d $(STREAM_JOIN_BUILD)/bad --no-backup-if-mismatch < $(STREAM_JOIN_BAD_CASE) \
+	    || { echo "stream-join-test-bad: $(STREAM_JOIN_BAD_CASE) no longer applies"; exit 1; }
+	@$(call stream_join_files,$(STREAM_JOIN_BUILD)/bad/release.f)
+	@sed -e 's#^$(ECO2_SOURCES)/##' -e 's#^rtl/#$(STREAM_JOIN_BUILD)/bad/rtl/#' $(STREAM_JOIN_BUILD)/bad/release.f \
+	    > $(STREAM_JOIN_BUILD)/bad/files.f
+	@for file in $(STREAM_JOIN_RTL); do \
+	    grep -qx "$(STREAM_JOIN_BUILD)/bad/rtl/$$file" $(STREAM_JOIN_BUILD)/bad/files.f \
+	        || { echo "stream-join-test-bad: the file list does not name the patched $$file"; exit 1; }; done
+	@echo tests/stream_join_tb.sv >> $(STREAM_JOIN_BUILD)/bad/files.f
+	@if $(call stream_join_run,$(STREAM_JOIN_BUILD)/bad/files.f,$(STREAM_JOIN_BUILD)/bad/stream_join.log); then \
+	    echo "stream-join-test-bad: the test passed $(STREAM_JOIN_BAD_CASE)"; exit 1; fi
+	@grep -q '^stream-join: FAIL' $(STREAM_JOIN_BUILD)/bad/stream_join.log \
+	    || { echo "stream-join-test-bad: stopped without a verdict"; exit 1; }
+	@grep -q '^stream-join: lockstep.*: stalled at the end of a stripe' $(STREAM_JOIN_BUILD)/bad/stream_join.log \
+	    || { echo "stream-join-test-bad: no stall at a stripe end"; exit 1; }
+	@grep -q '^stream-join: held.*(short lead at the end of a stripe)' $(STREAM_JOIN_BUILD)/bad/stream_join.log \
+	    || { echo "stream-join-test-bad: no short lead at a stripe end"; exit 1; }
+	@echo "stream-join-test-bad: failed as expected, stalled and short lead at a stripe end"
 
 # ------------------------------------------------------------------------------
 # Release 2.0 sign-off and continuous integration
