@@ -68,6 +68,10 @@ set_input_delay  {*}$fabric_reference -min 0.0  $fabric_inputs
 set_output_delay {*}$fabric_reference -max 11.0 $fabric_outputs
 set_output_delay {*}$fabric_reference -min 0.0  $fabric_outputs
 
+# The chip asserts the fabric reset at any time but must release it on fabric_clk with the budget of the other fabric inputs, because the AHB address phase registers take it directly
+set_input_delay  {*}$fabric_reference -max 11.0 [get_ports fabric_rst_n]
+set_input_delay  {*}$fabric_reference -min 0.0  [get_ports fabric_rst_n]
+
 # ------------------------------------------------------------------------------
 # Crossings between core_clk and fabric_clk
 # ------------------------------------------------------------------------------
@@ -90,11 +94,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # No clock launches the core reset
 set_false_path -hold -from [get_ports core_rst_n]
-
-# The fabric reset asserts asynchronously and is released through its synchronizer, so bound its spread to one fabric period
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports fabric_rst_n]
-# No clock launches the fabric reset
-set_false_path -hold -from [get_ports fabric_rst_n]
 
 # Scan flops ignore scan_in while scan_en is 0, so its value never matters here
 set_case_analysis 0 $chain_inputs
