@@ -910,6 +910,8 @@ handoff:
 	cat $(HANDOFF)/readback.txt; \
 	[ $$status -eq 0 ] || { echo "handoff: read-back failed, logs in $(HANDOFF_LOGS)"; exit 1; }
 	@$(MAKE) --no-print-directory model-check
+	@$(MAKE) --no-print-directory check-reset-release RESET_RELEASE_STAGE=final \
+	    RESET_RELEASE_MODELS="$(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib"
 
 # The spoiled abstract must fail its read-back on each item that it spoils.
 # The strap that it drops lies under the middle VDD taps of the tap record,
@@ -2878,6 +2880,50 @@ ci-single-port: $(SINGLE_PORT_DESIGN)
 	{ $(MAKE) --no-print-directory GRADE=135 SPARES=1 MEMORY=1P synth \
 	    && $(MAKE) --no-print-directory GRADE=135 SPARES=1 MEMORY=1P equivalence; } || status=1; \
 	exit $$status
+
+# ==============================================================================
+# Fabric reset release
+# ==============================================================================
+
+# The chip releases fabric_rst_n on fabric_clk, so each register that it
+# resets through buffers alone must have a recovery and a removal check
+# against fabric_clk in the func mode. The check reads the database of
+# RESET_RELEASE_STAGE as it stands, by default the globally placed design
+# that CI's flow ends with. RESET_RELEASE_MODELS names func models that must
+# carry both arcs of the port, which the hand-off gives it.
+.PHONY: check-reset-release check-reset-release-bad
+
+RESET_RELEASE_STAGE    ?= 4_global_place
+RESET_RELEASE_MODELS   ?=
+RESET_RELEASE_BAD_CASE := tests/cases/reset_release_bad.sdc
+
+# $(call reset_release_run,REPORT,LOG,ENVIRONMENT)
+define reset_release_run
+RESET_RELEASE_STAGE=$(RESET_RELEASE_STAGE) RESET_RELEASE_REPORT=$(1) $(3) $(PNR) flow/check_reset_release.tcl > $(2) 2>&1
+endef
+
+check-reset-release:
+	@mkdir -p $(LOGS)
+	@$(call reset_release_run,$(REPORTS)/reset_release.rpt,$(LOGS)/check_reset_release.log,RESET_RELEASE_MODELS="$(RESET_RELEASE_MODELS)"); \
+	    status=$$?; \
+	    grep -E '^(PASS|FAIL) |^reset-release: ' $(LOGS)/check_reset_release.log \
+	        || tail -n 5 $(LOGS)/check_reset_release.log; \
+	    [ $$status -eq 0 ] && grep -q '^reset-release: PASS' $(LOGS)/check_reset_release.log
+
+# The former lines of the fabric reset, read after the func constraints,
+# must fail the recovery checks on their max delay and the removal checks on
+# their false path, with the registers found
+check-reset-release-bad: $(RESET_RELEASE_BAD_CASE)
+	@mkdir -p $(LOGS)
+	@if $(call reset_release_run,$(REPORTS)/reset_release_bad.rpt,$(LOGS)/check_reset_release_bad.log,RESET_RELEASE_CASE=$(RESET_RELEASE_BAD_CASE)); then \
+	    echo "check-reset-release-bad: the check passed $(RESET_RELEASE_BAD_CASE)"; exit 1; fi
+	@grep -E '^(PASS|FAIL) ' $(LOGS)/check_reset_release_bad.log \
+	    || { tail -n 5 $(LOGS)/check_reset_release_bad.log; echo "check-reset-release-bad: stopped without a verdict"; exit 1; }
+	@grep -q '^PASS registers ' $(LOGS)/check_reset_release_bad.log \
+	    && grep -q '^reset-release: recovery fault: .* bounded by a max_delay' $(LOGS)/check_reset_release_bad.log \
+	    && grep -q '^reset-release: removal fault: .* no constrained path' $(LOGS)/check_reset_release_bad.log \
+	    || { echo "check-reset-release-bad: the case did not fail on both checks of the registers found"; exit 1; }
+	@echo "check-reset-release-bad: failed as expected"
 
 # ==============================================================================
 # Release 2.0: hand-off and metal-only trial
