@@ -207,15 +207,20 @@ if {[catch {read_checked_constraints $mode_copy} message]} {
 set_propagated_clock [all_clocks]
 
 # Reset release arcs
-# The model gives each reset port the recovery check of the registers that
-# it reaches, clock insertion included: its synchronizer in the func mode,
-# every register of a group in the test modes. The constraints bound the
-# port with a max delay that ignores the insertion. That exception is taken
-# out here, and each arc is timed from an input delay on its own clock, so
-# the netlist is timed on the same check as the model.
+# The model gives a reset port without a budget the recovery check of the
+# registers that it reaches, clock insertion included: the core reset's
+# synchronizer in the func mode, every register of a group in the test
+# modes. The constraints bound such a port with a max delay that ignores the
+# insertion. That exception is taken out here, and each arc is timed from an
+# input delay on its own clock, so the netlist is timed on the same check as
+# the model. The fabric reset has the register port's budget in the func
+# mode, and its recovery and removal arcs are compared as the setup and hold
+# arcs of any other input.
 set sta_recovery_removal_checks_enabled 1
 foreach name {core_rst_n fabric_rst_n} {
-    unset_path_exceptions -setup -from [get_ports $name]
+    if {![dict exists $port_clock $name]} {
+        unset_path_exceptions -setup -from [get_ports $name]
+    }
 }
 
 # Clocks by the port that carries them, since the model names the port
