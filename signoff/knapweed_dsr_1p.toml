@@ -35,6 +35,17 @@ name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The chip releases the fabric reset on fabric_clk, so in the func mode it has
+# the register port's budget
+[[timing.port]]
+name     = ["fabric_rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 11.0]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -62,7 +73,7 @@ reason = "core reset port, released through its two-stage synchronizer"
 [[crossing]]
 scheme = "other"
 from   = ["fabric_rst_n"]
-reason = "fabric reset port, released through its synchronizer; it also clears the AHB address phase at once, whose input is IDLE while the master is in reset"
+reason = "fabric reset port, asserted asynchronously and released synchronously to fabric_clk, whose recovery and removal are timed at the AHB address phase registers and at the two-stage synchronizer that resets the register file"
 
 [[crossing]]
 scheme = "synchroniser"
