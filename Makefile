@@ -3011,7 +3011,7 @@ single-port-eco-start:
 	    || { tail -n 25 $(SINGLE_PORT_TRIAL_OUT)/logs/eco_metal_start.log; echo "single-port-eco-start: failed, log in $(SINGLE_PORT_TRIAL_OUT)/logs/eco_metal_start.log"; exit 1; }
 
 # The function checks must stop a list whose decode net is another port's
-# read net (net13056 feeds hrdata[3]), and the stage must stop on a moved
+# read net (net13396 feeds hrdata[3]), and the stage must stop on a moved
 # spare and an added buffer. Neither may leave a layout.
 single-port-eco-trial-bad:
 	@status=0; \
@@ -3021,15 +3021,15 @@ single-port-eco-trial-bad:
 single-port-eco-function-bad:
 	@rm -rf $(SINGLE_PORT_TRIAL_BAD)/function
 	@mkdir -p $(SINGLE_PORT_TRIAL_BAD)/function
-	@sed -E 's/\bnet15127\b/net13056/g' $(SINGLE_PORT_TRIAL) > $(SINGLE_PORT_TRIAL_BAD)/function/changes.txt
+	@sed -E 's/\bnet13395\b/net13396/g' $(SINGLE_PORT_TRIAL) > $(SINGLE_PORT_TRIAL_BAD)/function/changes.txt
 	@! cmp -s $(SINGLE_PORT_TRIAL) $(SINGLE_PORT_TRIAL_BAD)/function/changes.txt \
 	    || { echo "single-port-eco-function-bad: the list was not spoiled"; exit 1; }
 	@if ( $(MAKE) --no-print-directory eco-metal $(SINGLE_PORT_VARIABLES) ECO_METAL_CHANGES=$(SINGLE_PORT_TRIAL_BAD)/function/changes.txt \
 	    ECO_METAL_OUT=$(SINGLE_PORT_TRIAL_BAD)/function/out ) > $(SINGLE_PORT_TRIAL_BAD)/function/eco.log 2>&1; then \
 	    echo "single-port-eco-function-bad: the stage ran with another port's read net"; exit 1; fi
 	@grep -E '^FLOW ERROR|^eco-metal: ' $(SINGLE_PORT_TRIAL_BAD)/function/out/logs/eco_metal.log | head -n 8
-	@grep -qF 'net13056 reaches hrdata[3] through buffers, not hrdata[30]' $(SINGLE_PORT_TRIAL_BAD)/function/out/logs/eco_metal.log \
-	    && grep -qF 'output13094/A sits on net15127, not on net13056' $(SINGLE_PORT_TRIAL_BAD)/function/out/logs/eco_metal.log \
+	@grep -qF 'net13396 reaches hrdata[3] through buffers, not hrdata[30]' $(SINGLE_PORT_TRIAL_BAD)/function/out/logs/eco_metal.log \
+	    && grep -qF 'output13416/A sits on net13395, not on net13396' $(SINGLE_PORT_TRIAL_BAD)/function/out/logs/eco_metal.log \
 	    || { echo "single-port-eco-function-bad: the stage did not stop on the function checks"; exit 1; }
 	@test ! -e $(SINGLE_PORT_TRIAL_BAD)/function/out/final.def \
 	    || { echo "single-port-eco-function-bad: a layout was left"; exit 1; }

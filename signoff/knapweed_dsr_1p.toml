@@ -93,10 +93,10 @@ reason = "holding registers stay stable while their request and acknowledge cros
 # three on the south edge, at one sixth, one half and five sixths of the width.
 [power]
 workload    = "test=workload"
-sources.VDD = [["TopMetal1", 346.4, 2.0], ["TopMetal1", 1055.2, 2.0], ["TopMetal1", 1764.0, 2.0],
-               ["TopMetal1", 346.4, 1434.4], ["TopMetal1", 1055.2, 1434.4], ["TopMetal1", 1764.0, 1434.4]]
-sources.VSS = [["TopMetal1", 362.4, 2.0], ["TopMetal1", 1071.2, 2.0], ["TopMetal1", 1780.0, 2.0],
-               ["TopMetal1", 362.4, 1434.4], ["TopMetal1", 1071.2, 1434.4], ["TopMetal1", 1780.0, 1434.4]]
+sources.VDD = [["TopMetal1", 346.56, 2.0], ["TopMetal1", 1055.68, 2.0], ["TopMetal1", 1764.8, 2.0],
+               ["TopMetal1", 346.56, 1434.4], ["TopMetal1", 1055.68, 1434.4], ["TopMetal1", 1764.8, 1434.4]]
+sources.VSS = [["TopMetal1", 362.56, 2.0], ["TopMetal1", 1071.68, 2.0], ["TopMetal1", 1780.8, 2.0],
+               ["TopMetal1", 362.56, 1434.4], ["TopMetal1", 1071.68, 1434.4], ["TopMetal1", 1780.8, 1434.4]]
 
 # ------------------------------------------------------------------------------
 # Structure
