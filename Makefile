@@ -1446,19 +1446,57 @@ single-port-signoff:
 	    test -s $$file || { echo "single-port-signoff: $$file is missing"; exit 1; }; done
 	signoff run $(SINGLE_PORT_CONFIGURATION) -j $(SINGLE_PORT_SIGNOFF_JOBS) --out $(SINGLE_PORT_SIGNOFF_OUT)
 
-# Continuous integration: the locked bench with both patches on release
-# 2.0's RTL, the directed line-store test with its bad case, and the
-# synthesized netlist against its RTL
-.PHONY: ci ci-single-port
+# Continuous integration runs the steps below one after another, each at
+# four threads or fewer, and goes on after a failed step. Each step can also
+# be run alone, and those that read the placed design run the flow first,
+# which is then up to date unless it failed. The scan and reset simulations
+# of the final netlist and their bad cases run in make signoff.
+.PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan ci-chains ci-line-store ci-function
 
-ci: ci-single-port
+CI_STEPS       := ci-flow ci-equivalence ci-early ci-floorplan ci-chains ci-line-store ci-function
+CI_STEPS_TABLE := build/ci_steps.txt
+CI_ITEMS       := lock,design,bench,mutants,coverage
 
-ci-single-port: $(SINGLE_PORT_DESIGN)
-	@status=0; \
-	signoff run $(SINGLE_PORT_CONFIGURATION) --only lock,design,bench -j 4 --out build/signoff/ci-single-port-function || status=1; \
-	$(MAKE) --no-print-directory line-store-test line-store-test-bad || status=1; \
-	{ $(MAKE) --no-print-directory GRADE=135 SPARES=1 MEMORY=1P synth \
-	    && $(MAKE) --no-print-directory GRADE=135 SPARES=1 MEMORY=1P equivalence; } || status=1; \
+# Flow through global placement, which stops on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply
+ci-flow: $(SINGLE_PORT_DESIGN)
+	$(MAKE) --no-print-directory $(SINGLE_PORT_VARIABLES) gpl
+
+# Last netlist of that flow against the RTL
+ci-equivalence: ci-flow
+	$(MAKE) --no-print-directory $(SINGLE_PORT_VARIABLES) equivalence EQUIVALENCE_NETLIST=$(RESULTS)/4_global_place.v
+
+# Constraints in every mode and corner on the placed design
+ci-early: ci-flow
+	signoff run $(SINGLE_PORT_CONFIGURATION) --early $(RESULTS)/4_global_place.def -j 4 --out build/signoff/ci-early
+
+# Floorplan and scan targets on the detailed placement, with the bad case
+ci-floorplan: ci-flow
+	$(MAKE) --no-print-directory $(SINGLE_PORT_VARIABLES) check-floorplan check-floorplan-bad
+
+# Chain check on the placed netlist, with its bad input. It reads the
+# detailed placement, because the global placement has no spare cells yet
+# and fails the census against a spare list left beside it.
+ci-chains: ci-flow
+	$(MAKE) --no-print-directory $(SINGLE_PORT_VARIABLES) place
+	$(MAKE) --no-print-directory check-chains check-chains-bad MEASURE_STAGE=5_detail_place
+
+ci-line-store:
+	$(MAKE) --no-print-directory line-store-test line-store-test-bad
+
+# Bench, mutants, coverage and the lock, by the sign-off tool
+ci-function: $(SINGLE_PORT_DESIGN)
+	signoff run $(SINGLE_PORT_CONFIGURATION) --only $(CI_ITEMS) -j 4 --out build/signoff/ci-function
+
+ci:
+	@mkdir -p $(dir $(CI_STEPS_TABLE)); rm -f $(CI_STEPS_TABLE); status=0; began=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory -j 1 $$step; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    printf '  %-16s %s after %d s\n' $$step $$verdict $$(( $$(date +%s) - start )) | tee -a $(CI_STEPS_TABLE); \
+	done; \
+	echo "ci: steps"; cat $(CI_STEPS_TABLE); \
+	echo "ci: $$(( $$(date +%s) - began )) s in all"; \
 	exit $$status
 
 # ==============================================================================
