@@ -1446,15 +1446,18 @@ single-port-signoff:
 	    test -s $$file || { echo "single-port-signoff: $$file is missing"; exit 1; }; done
 	signoff run $(SINGLE_PORT_CONFIGURATION) -j $(SINGLE_PORT_SIGNOFF_JOBS) --out $(SINGLE_PORT_SIGNOFF_OUT)
 
-# Continuous integration runs the steps below one after another, each at
-# four threads or fewer, and goes on after a failed step. Each step can also
-# be run alone, and those that read the placed design run the flow first,
+# Continuous integration runs the sign-off tool's function items at eight
+# threads beside the other steps, which run one after another at four
+# threads or fewer, and goes on after a failed step. Each step can also be
+# run alone, and those that read the placed design run the flow first,
 # which is then up to date unless it failed. The scan and reset simulations
 # of the final netlist and their bad cases run in make signoff.
-.PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan ci-chains ci-line-store ci-function
+.PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan ci-chains ci-reset-release ci-line-store ci-stream-join \
+        ci-function
 
-CI_STEPS       := ci-flow ci-equivalence ci-early ci-floorplan ci-chains ci-line-store ci-function
+CI_STEPS       := ci-flow ci-equivalence ci-early ci-floorplan ci-chains ci-reset-release ci-line-store ci-stream-join
 CI_STEPS_TABLE := build/ci_steps.txt
+CI_FUNCTION    := build/ci_function
 CI_ITEMS       := lock,design,bench,mutants,coverage
 
 # Flow through global placement, which stops on an unconstrained endpoint, a
@@ -1481,20 +1484,34 @@ ci-chains: ci-flow
 	$(MAKE) --no-print-directory $(SINGLE_PORT_VARIABLES) place
 	$(MAKE) --no-print-directory check-chains check-chains-bad MEASURE_STAGE=5_detail_place
 
+# Fabric reset release on the placed design, with the old constraints as bad case
+ci-reset-release: ci-flow
+	$(MAKE) --no-print-directory $(SINGLE_PORT_VARIABLES) check-reset-release check-reset-release-bad
+
 ci-line-store:
 	$(MAKE) --no-print-directory line-store-test line-store-test-bad
 
+ci-stream-join:
+	$(MAKE) --no-print-directory stream-join-test stream-join-test-bad
+
 # Bench, mutants, coverage and the lock, by the sign-off tool
 ci-function: $(SINGLE_PORT_DESIGN)
-	signoff run $(SINGLE_PORT_CONFIGURATION) --only $(CI_ITEMS) -j 4 --out build/signoff/ci-function
+	signoff run $(SINGLE_PORT_CONFIGURATION) --only $(CI_ITEMS) -j 8 --out build/signoff/ci-function
 
 ci:
-	@mkdir -p $(dir $(CI_STEPS_TABLE)); rm -f $(CI_STEPS_TABLE); status=0; began=$$(date +%s); \
+	@mkdir -p $(dir $(CI_STEPS_TABLE)); rm -f $(CI_STEPS_TABLE) $(CI_FUNCTION).*; status=0; began=$$(date +%s); \
+	{ if $(MAKE) --no-print-directory -j 1 ci-function > $(CI_FUNCTION).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  printf '  %-16s %s after %d s\n' ci-function $$verdict $$(( $$(date +%s) - began )) > $(CI_FUNCTION).txt; } & \
+	function=$$!; \
 	for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory -j 1 $$step; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	    printf '  %-16s %s after %d s\n' $$step $$verdict $$(( $$(date +%s) - start )) | tee -a $(CI_STEPS_TABLE); \
 	done; \
+	wait $$function; \
+	echo "ci-function:"; cat $(CI_FUNCTION).log; \
+	cat $(CI_FUNCTION).txt >> $(CI_STEPS_TABLE) 2>/dev/null || echo "  ci-function      FAIL no record" >> $(CI_STEPS_TABLE); \
+	grep -q ' PASS ' $(CI_FUNCTION).txt 2>/dev/null || status=1; \
 	echo "ci: steps"; cat $(CI_STEPS_TABLE); \
 	echo "ci: $$(( $$(date +%s) - began )) s in all"; \
 	exit $$status
@@ -1782,8 +1799,8 @@ single-port-floorplan-bad: $(BAD_CASE)
 #   single-port  single-port-final, single-port-signoff, then single-port-eco-trial
 #                (the metal-only trial with its bad cases)
 #   checks       line-store-test and stream-join-test (each with its bad case), then,
-#                once single-port-final has passed, check-reset-release (with its
-#                bad case), single-port-checks and single-port-checks-bad
+#                once single-port-final has passed, check-reset-release on the final
+#                layout (with its bad case), single-port-checks and single-port-checks-bad
 #   drc          single-port-kit-drc (with its bad case), then mask-changes-bad, the
 #                bad case of the trial's mask comparison, on the release's GDS
 #
@@ -1888,7 +1905,7 @@ signoff-lane-single-port:
 signoff-lane-checks:
 	@$(call signoff_after,,line-store-test,line-store-test line-store-test-bad); \
 	$(call signoff_after,,stream-join-test,stream-join-test stream-join-test-bad); \
-	$(call heavy_after,single-port-final,check-reset-release,$(SINGLE_PORT_VARIABLES) check-reset-release check-reset-release-bad,checks); \
+	$(call heavy_after,single-port-final,check-reset-release,$(SINGLE_PORT_VARIABLES) RESET_RELEASE_STAGE=final check-reset-release check-reset-release-bad,checks); \
 	$(call heavy_after,single-port-final,single-port-checks,single-port-checks,checks); \
 	$(call heavy_after,single-port-final,single-port-checks-bad,single-port-checks-bad,checks)
 
