@@ -1498,7 +1498,9 @@ ci-stream-join:
 ci-function: $(SINGLE_PORT_DESIGN)
 	signoff run $(SINGLE_PORT_CONFIGURATION) --only $(CI_ITEMS) -j 8 --out build/signoff/ci-function
 
-ci:
+# The sources are written before the function items start, so that the two
+# lines of steps never write them at once.
+ci: $(SINGLE_PORT_DESIGN)
 	@mkdir -p $(dir $(CI_STEPS_TABLE)); rm -f $(CI_STEPS_TABLE) $(CI_FUNCTION).*; status=0; began=$$(date +%s); \
 	{ if $(MAKE) --no-print-directory -j 1 ci-function > $(CI_FUNCTION).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  printf '  %-16s %s after %d s\n' ci-function $$verdict $$(( $$(date +%s) - began )) > $(CI_FUNCTION).txt; } & \
