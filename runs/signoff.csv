@@ -31,19 +31,19 @@ knapweed_dsr-135,timed_endpoints,26316
 knapweed_dsr-135,wire_length_um,2.1739e+06
 knapweed_dsr-1p,bench_frame_cycles,22420
 knapweed_dsr-1p,bench_pixels_per_cycle,1
-knapweed_dsr-1p,cell_area_um2,657954
-knapweed_dsr-1p,core_area_um2,2.90182e+06
-knapweed_dsr-1p,die_area_um2,3.05436e+06
-knapweed_dsr-1p,excepted_endpoints,7108
-knapweed_dsr-1p,exceptions,21
-knapweed_dsr-1p,hold_slack_ns,0.053474
+knapweed_dsr-1p,cell_area_um2,672027
+knapweed_dsr-1p,core_area_um2,2.90316e+06
+knapweed_dsr-1p,die_area_um2,3.05574e+06
+knapweed_dsr-1p,excepted_endpoints,7486
+knapweed_dsr-1p,exceptions,19
+knapweed_dsr-1p,hold_slack_ns,0.062287
 knapweed_dsr-1p,max_delays_ns,27.407
 knapweed_dsr-1p,period_ns,7.407
-knapweed_dsr-1p,power_mw,137.483
-knapweed_dsr-1p,setup_slack_ns,0.711489
-knapweed_dsr-1p,synth_cells,27557
-knapweed_dsr-1p,timed_endpoints,32451
-knapweed_dsr-1p,wire_length_um,2.61995e+06
+knapweed_dsr-1p,power_mw,140.858
+knapweed_dsr-1p,setup_slack_ns,0.531666
+knapweed_dsr-1p,synth_cells,27579
+knapweed_dsr-1p,timed_endpoints,32450
+knapweed_dsr-1p,wire_length_um,2.69671e+06
 knapweed_dsr-eco1,bench_frame_cycles,22420
 knapweed_dsr-eco1,bench_pixels_per_cycle,1
 knapweed_dsr-eco1,cell_area_um2,548056
