@@ -30,7 +30,9 @@ run 14's the router's. Run 15 gives release 2.0's closed layout with its
 recorded sign-off. Run 16 is the release run of releases 1.0 to 1.4 and
 2.0, whose figures are release 2.0's; its kit DRC step failed on the
 project's summary and passed again at de2da1b. Run 17 is the complete
-release run at a371169, every step passed.
+release run at a371169, every step passed. Run 18 gives release 2.0 laid
+out again from sources mended in two faults that every earlier layout
+keeps.
 
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -52,6 +54,7 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 15     f8a361a   sign-off, 2.0     +0.711    0         +0.053     0         0      657,954      `15 Release 2.0 closure`_
 16     35be45d   release run       +0.711    0         +0.053     0         0      657,954      `16 Release 2.0 release`_
 17     a371169   release run       +0.711    0         +0.053     0         0      657,954      `17 Final release run`_
+18     708ea92   sign-off, repair  +0.532    0         +0.062     0         0      672,027      `18 Release 2.0 repair`_
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 
 .. _01 First synthesis: 01_first_synthesis.rst
@@ -71,3 +74,4 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 .. _15 Release 2.0 closure: 15_release_2_0_closure.rst
 .. _16 Release 2.0 release: 16_release_2_0_release.rst
 .. _17 Final release run: 17_final_release_run.rst
+.. _18 Release 2.0 repair: 18_release_2_0_repair.rst
