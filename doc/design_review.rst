@@ -20,6 +20,8 @@ function, and S5 to S11 from a second review of the grade against the
 changed documents, settings and scripts and its first layout. Every fix is
 part of Knapweed-DSR Specification and Knapweed-DSR Interface. Each finding is listed below with the bench run or
 flow check that covers it, and the status says whether that run has passed.
+Rows of releases 1.0 to 1.4 name make targets of commit 4c45a21, where
+those releases are built, as do rows X5 and Y9 with ``ci-single-port``.
 
 .. list-table::
    :header-rows: 1
@@ -1003,7 +1005,7 @@ the own checks, the kit's DRC and the metal-only trial on release 2.0's
 layouts. Y1 to Y11 come from a second review of the line store and the
 floorplan against the RTL, the documents and the runs up to run 14. Each
 finding is listed below with its status after the runs on the final
-layout (run 15). Release 2.0's islands also take up row U12, since each
+layout (run 18). Release 2.0's islands also take up row U12, since each
 holds a delay cell and a strong buffer (Knapweed-DSR Specification,
 section 15.9).
 
@@ -1039,7 +1041,7 @@ section 15.9).
        each at the default seed 1 (204,854 pixels skipped), and at commit
        8dd7ae3 it gave 363,077 checks at seed 6 and its bad case failed
        with 4,718 mismatches. The locked bench passed on release 2.0's RTL
-       in sign-off (runs 12 and 15)
+       in sign-off (runs 12, 15 and 18)
    * - X2
      - Stream pins at band M's west opening reach the ingress in band B
        only by about 785 um east, 241 um south through the channel and
@@ -1056,7 +1058,7 @@ section 15.9).
        alternative.
      - Placed timing of the stream ports at the slow corner, sign-off's
        port budgets, and the pin map of the specification.
-     - done: sign-off's port budgets passed on the final layout (run 15),
+     - done: sign-off's port budgets passed on the final layout (run 18),
        after run 11's port paths had +1.283 to +1.498 ns of setup on the
        input streams with ideal clocks
    * - X3
@@ -1067,7 +1069,7 @@ section 15.9).
      - The ceiling stays at 58,000.
      - Sign-off's size item.
      - fixed: the locked limits hold 58,000, and sign-off's size item
-       passed with 27,557 cells (run 15)
+       passed with 27,579 cells (run 18)
    * - X4
      - The metal-only trial's change list names release 1.3's nets
        (``net12871``, ``hold17844`` and its island's XOR2). On the new
@@ -1082,10 +1084,10 @@ section 15.9).
        stop it.
      - fixed: ``make single-port-eco-trial`` sets the function revision
        of ``ID`` with one spare XOR2, and on the final layout the frozen
-       check passed 11 of 11 items with 4 nets touched and 708.9 um of new
-       wire (run 15, row X10). With another port's read net in the list
-       the function checks stopped the stage (``make
-       single-port-eco-trial-bad``, runs 14 and 15)
+       check passed 11 of 11 items with 4 nets touched and routed again
+       with 299.1 um of wire (run 18, row X10). With another port's read
+       net in the list the function checks stopped the stage (``make
+       single-port-eco-trial-bad``, runs 14, 15 and 18)
    * - X5
      - Sign-off's mutant item draws from the new line store, while the
        locked bench has one odd width and uses all twelve runs and its
@@ -1100,7 +1102,7 @@ section 15.9).
        line-store-test`` with its bad case.
      - done: the mutant items gave 100% of all and 95% of control
        mutants, with release 1.4's survivor in bit 21 of the flag count
-       alone (row V2, run 15). The 9 mutants of the first draw that fell
+       alone (row V2, run 18). The 9 mutants of the first draw that fell
        in the new line store were all caught (run 12). The line-store
        test and its bad case run in CI (``make ci-single-port``) and in
        the release run
@@ -1138,11 +1140,11 @@ section 15.9).
      - The region is made after scan replacement, and it stops 100 um
        below the halo of row S2, so that the read registers of current
        stage 0 keep their place beside its pins. Fenced up to row S2,
-       placement ended at −0.369 ns, and with the clearance at +0.717 ns
-       (Knapweed-DSR Specification, section 15.7).
+       placement ended at −0.369 ns, and with the clearance it meets setup
+       (Knapweed-DSR Specification, sections 15.7 and 15.10).
      - The fence item of the floorplan check on the placed and final
        databases, and its bad case.
-     - fixed: 225 of 225 cells in the region on both databases (run 15)
+     - fixed: 225 of 225 cells in the region on both databases (run 18)
    * - X9
      - The kit's DRC with the SRAM layouts inside finds 11,264 markers of
        ``metal1_pin_Offgrid``, 1,024 in each single-port macro, from
@@ -1158,20 +1160,21 @@ section 15.9).
      - fixed in the check: on the final layout the deck found 11,264
        markers of that rule and no other, all inside the macros, and the
        summary passed with 0 outside them; the bad case failed on the
-       moved marker (run 15)
+       moved marker (run 18)
    * - X10
      - On the final layout the output of the XOR2 of
        ``grid_slot_0_0_03``, the island nearest to the AHB ports, has no
        access point left among the wires that the metal-only stage holds,
        so the router cannot reach it.
      - low
-     - The trial takes the XOR2 of ``grid_slot_0_0_04`` at the channel
-       opening instead, with 708.9 um of new wire on Metal2 to Metal4. An
-       island whose pins the held wiring covers cannot serve a metal-only
-       change, and the spare check does not see it.
-     - ``make single-port-eco-trial``: ``hrdata[8]`` has +3.249 ns of
-       setup in func at the slow corner after the change, with the
-       router's margins, and the frozen check passes 11 of 11 (run 15).
+     - The trial takes the XOR2 of ``unit_registers`` beside the
+       register file, about 100 um from the port cells, instead, and
+       routes the touched nets with 299.1 um of wire on Metal2 to Metal4.
+       An island whose pins the held wiring covers cannot serve a
+       metal-only change, and the spare check does not see it.
+     - ``make single-port-eco-trial``: ``hrdata[8]`` meets setup in func
+       at the slow corner after the change, with the router's margins,
+       and the frozen check passes 11 of 11 (run 18).
      - listed as a weakness of the islands
    * - Y1
      - Release 1.4's own checks (four-state reset, scan simulation
@@ -1186,11 +1189,11 @@ section 15.9).
        The specification gives the measured figures (Knapweed-DSR
        Specification, sections 15.9 and 15.10).
      - ``make single-port-checks`` and ``single-port-checks-bad`` (runs
-       13 and 15), ``make single-port-kit-drc``, and sign-off of the final
-       layout.
+       13, 15 and 18), ``make single-port-kit-drc``, and sign-off of the
+       final layout.
      - done but for the kit's DRC summary (row X9): every own check
        passed on the final layout and every bad case failed, and sign-off
-       passed 29 items with its record (run 15)
+       passed 29 items with its record (run 18)
    * - Y2
      - The macro address pins carry the thinnest hold of the design. On
        run 14's layout the worst func hold at the fast corner was
@@ -1199,11 +1202,12 @@ section 15.9).
        because every write address is now registered beside its read
        address and the path holds almost no logic.
      - medium
-     - None. Sign-off's hold on the final layout is +0.053 ns at worst
-       (capture mode, fast corner) and +0.093 ns in func at the fast
-       corner, so the margin is accepted (Knapweed-DSR Specification,
-       section 15.4).
-     - Sign-off's hold at the fast corner (run 15).
+     - None. On the final layout the flow's worst hold into the macro
+       inputs is +0.070 ns, and sign-off's worst hold on a data path is
+       +0.084 ns (capture mode, fast corner) and +0.085 ns in func at the
+       fast corner, so the margin is accepted (Knapweed-DSR
+       Specification, section 15.4).
+     - Sign-off's hold at the fast corner (run 18).
      - accepted, listed
    * - Y3
      - The read pair is not registered whole in the cycle that it
@@ -1230,8 +1234,8 @@ section 15.9).
      - low
      - The text is corrected (Knapweed-DSR Specification, section 15.4).
        The logic stays, since it meets timing.
-     - Sign-off's setup on the final layout, worst +0.711 ns in func at
-       the slow corner (run 15).
+     - Sign-off's setup on the final layout, worst +0.532 ns in func at
+       the slow corner (run 18).
      - fixed in the text
    * - Y5
      - The flow reads the macro's clock-to-data arc at 6.30 ns, 0.87 ns
@@ -1244,7 +1248,7 @@ section 15.9).
      - Both readings are stated (Knapweed-DSR Specification, section
        15.1). Sign-off reads the table.
      - Sign-off's read paths on the final layout, within the worst setup
-       of +0.711 ns (run 15).
+       of +0.532 ns (run 18).
      - fixed in the text
    * - Y6
      - The interface notes said that release 2.0 sends the same output
@@ -1269,7 +1273,7 @@ section 15.9).
      - None in the directed test. The four-state reset check covers the
        halves without reset.
      - The four-state reset check on release 2.0's RTL and final netlist,
-       0 wrong of 7,073 samples (run 15), and the locked bench's capture
+       0 wrong (run 18), and the locked bench's capture
        phases.
      - listed: the wrapper's scan-mode behaviour is tested only through
        the locked bench's capture phases
@@ -1282,8 +1286,8 @@ section 15.9).
      - None. The spare check measures to the edge of each island's box,
        and both measures are stated (Knapweed-DSR Specification, section
        15.9).
-     - The spare check of ``make single-port-checks``: 148.7 um at worst
-       on the final layout, against 150 um (run 15).
+     - The spare check of ``make single-port-checks``: 149.0 um at worst
+       on the final layout, against 150 um (run 18).
      - passes, the measure to the origins listed
    * - Y9
      - The documents disagreed with the runs. They said a first sign-off
@@ -1316,7 +1320,7 @@ section 15.9).
      - None. The 2 spare cycles stay in reserve for transport registers
        (Knapweed-DSR Specification, section 15.5).
      - Sign-off's setup on the routed layout: every crossing meets, the
-       worst setup being +0.711 ns (run 15).
+       worst setup being +0.532 ns (run 18).
      - passes, listed
 
 The second review of release 2.0 also checked the following and found them

@@ -230,13 +230,14 @@ corner and the fast corner with min RC.
 7  Hand-off Views
 =================
 
-``make handoff`` writes the views below from the final database into
-``build/handoff``, after ``make signoff`` has built the layout and the IR
-reports. Each view is read back once by the tool that takes it, and the
-target fails if a view cannot be written or read, if a written clock
-differs from the table below, or if a timing model differs from the
-netlist (section 8.1). ``RESULTS=`` names another results folder, whose
-views then go to its own ``handoff`` folder.
+``make handoff`` writes the views below from release 2.0's final database
+into ``build/knapweed_dsr_1p/handoff``, after ``make signoff`` has built the
+layout and the IR reports. Each view is read back once by the tool that
+takes it, and the target fails if a view cannot be written or read, if a
+written clock differs from the table below, or if a timing model differs
+from the netlist (section 8.1). Releases 1.0 to 1.4 are built at commit
+4c45a21, and the hand-off targets that sections 9 to 12 give for them are
+those of that commit.
 
 ==============================  ==================================  ==========================
 View                            Content                             Read back
@@ -336,7 +337,7 @@ the limits below apply.
 8.1  Model Check
 ----------------
 
-``make model-check``, the last step of ``make handoff``, times every arc of
+``make model-check``, a step of ``make handoff``, times every arc of
 the six models on the final netlist, with the hand-off parasitics of the
 model's corner and the model's mode constraints without driving cells, one
 mode and corner per session. Clocks, inputs and outputs are set to the table
@@ -690,22 +691,23 @@ setup of ``hwdata[3]`` in shift and capture grew by 49 ps (run 10).
 Release 2.0 is the 135 MHz grade with single-port line buffers on a die of
 its own (Knapweed-DSR Specification, section 15). Its function, register
 map, ``ID``, clocks, modes, port budgets and scan protocol are release
-1.4's. It does not drop into release 1.4's place, because its outline,
-pins, taps and abstract are new. The outline is run 11's. The pin and tap
-places, the power and the IR drop below are those of the final layout,
-which passed sign-off with its record (run 15).
+1.4's, and its present layout also has the stream intake and the timed
+release of ``fabric_rst_n`` that section 14 names. It does not drop into
+release 1.4's place, because its outline, pins, taps and abstract are new.
+The outline, the pin and tap places, the power and the IR drop below are
+those of the final layout, which passed sign-off with its record (run 18).
 
 The outline is given below.
 
 =========================  ==============================  ====================
 Item                       Value                           Note
 =========================  ==============================  ====================
-die                        2,126.40 x 1,436.40 um          3.054 mm², origin at
+die                        2,127.36 x 1,436.40 um          3.056 mm², origin at
                                                            the lower left
-core                       2,086.08 x 1,391.04 um          20.16 um in from west
+core                       2,087.04 x 1,391.04 um          20.16 um in from west
                                                            and east, 22.68 um
                                                            from south and north
-utilization                55.7% placed, 58.0% routed      cells and macros over
+utilization                55.8% placed, 58.5% routed      cells and macros over
                                                            the core
 macros                     11 ``RM_IHPSG13_1P_256x64_      two columns at the
                            c2_bm_bist``                    west and east edges
@@ -727,10 +729,10 @@ Edge   Pins   Layer    Signals                        Span (um)
 =====  =====  =======  =============================  ==========================
 west   111    Metal3   ``cur_*``, ``bwd_*``,          y = 154.14 to 352.38
                        ``fwd_*``
-east   37     Metal3   ``out_*``                      y = 274.26 to 338.94
+east   37     Metal3   ``out_*``                      y = 267.54 to 323.82
 south  96     Metal2   AHB-Lite, ``fabric_clk``,      x = 30.24 to 794.40
                        ``fabric_rst_n``
-south  40     Metal2   scan, ``core_clk``,            x = 816.48 to 1,310.88
+south  40     Metal2   scan, ``core_clk``,            x = 815.52 to 1,311.84
                        ``core_rst_n``
 north  0               none
 =====  =====  =======  =============================  ==========================
@@ -743,21 +745,21 @@ south edge and three at the north edge, at one sixth, one half and five
 sixths of the new die width. The chip's TopMetal2 must land on all six taps
 of each rail. Their centres, from the power grid stage's tap report, are
 listed below. The tap check found all 12 on TopMetal1 straps of their rail
-(run 15).
+(run 18).
 
 =====  ===========================  ===========
 Rail   x (um)                       y (um)
 =====  ===========================  ===========
-VDD    346.4, 1,055.2, 1,764.0      2.0 and 1,434.4
-VSS    362.4, 1,071.2, 1,780.0      2.0 and 1,434.4
+VDD    346.56, 1,055.68, 1,764.80   2.0 and 1,434.4
+VSS    362.56, 1,071.68, 1,780.80   2.0 and 1,434.4
 =====  ===========================  ===========
 
 13.3  Power and Static IR Drop
 ------------------------------
 
-Sign-off measured 137.5 mW on the workload at the typical corner, 72.1 mW
+Sign-off measured 140.9 mW on the workload at the typical corner, 72.1 mW
 of it in the macros, against the locked goal of 155 mW, and a static drop
-of 0.55% (run 15). The project's own IR check measured both loads on the
+of 0.63% (run 18). The project's own IR check measured both loads on the
 same layout from the switching activity of a simulation of its final
 netlist, as below. The macro power rests on the kit's typical Liberty view
 of the macro.
@@ -765,8 +767,8 @@ of the macro.
 ========  ==========  ==========  ======================  ======================
 Load      Power       Macros      VDD drop, x1.25         VSS drop, x1.25
 ========  ==========  ==========  ======================  ======================
-workload  134.0 mW    73.3 mW     13.74 mV, 1.145%        11.98 mV, 0.998%
-shift     35.9 mW     3.7 mW      4.62 mV, 0.385%         4.36 mV, 0.363%
+workload  137.0 mW    73.3 mW     12.96 mV, 1.080%        14.04 mV, 1.170%
+shift     37.7 mW     3.9 mW      4.51 mV, 0.376%         5.36 mV, 0.447%
 ========  ==========  ==========  ======================  ======================
 
 The block's drop must stay within 2% per rail at 1.25 times the heavier
@@ -814,13 +816,23 @@ with the ingress fence and each macro named. ``make
 single-port-handoff-bad`` holds the read-back and the model check to fail
 on a spoiled abstract, slow model and set of constraints.
 
-On the final layout (run 15) the GDS held the 11 macros, the six models
-lay within 2.0 ps of the netlist's timing (bar 10 ps), both netlists were
-equal to the final netlist, and the abstract measured 2,126.40 x
+On the final layout (run 18) the GDS held the 11 macros, the six models
+lay within 1.2 ps of the netlist's timing (bar 10 ps), both netlists were
+equal to the final netlist, and the abstract measured 2,127.36 x
 1,436.40 um with 286 pins (284 signal pins) and its 12 supply taps on
 TopMetal1 pins of their rails. The parasitics at both corners, the
 constraints of each mode read back, both IR reports, the spare list and
 its map were written, and every spoiled view of the bad case failed.
+The func models hold 1,167 values each, among them the setup and hold arcs
+of ``fabric_rst_n`` to ``fabric_clk`` (section 8), which read as below at
+the model check's table point.
+
+=====  ==========  =========
+Model  Setup, ns   Hold, ns
+=====  ==========  =========
+slow   −0.651      +0.892
+fast   −0.284      +0.378
+=====  ==========  =========
 
 14  Earlier Layouts
 ===================
@@ -828,7 +840,7 @@ its map were written, and every spoiled view of the bad case failed.
 The signed-off layouts of releases 1.0 to 1.4 and the first layout of
 release 2.0 (commit 350881b) predate the stream intake of Knapweed-DSR
 Interface, section 4.4, and the timed release of ``fabric_rst_n`` of
-section 3. Release 2.0 is being laid out again with both. A chip that uses
+section 3. Release 2.0's present layout (run 18) has both. A chip that uses
 one of the earlier layouts must release ``fabric_rst_n`` synchronously to
 ``fabric_clk``. It must also keep the three input streams within one beat
 of each other at a stripe end, or feed them from independent sources that

@@ -569,7 +569,11 @@ ID bits [15:8]          version 0x02                        [15:12] speed grade 
 
 Release 2.0 has release 1.4's ports, register map, ``ID``, function and
 latency bound of 3w + 11 cycles. Its line buffers are single-port macros
-that hold pixel pairs, which is not seen at the ports. Both releases pass
+that hold pixel pairs, which is not seen at the ports. Its present layout
+follows sections 2 to 8. The layouts of releases 1.0 to 1.4 and the first
+layout of release 2.0 differ from them in the two points of Knapweed-DSR
+Integration Notes, section 14: the stream intake at a stripe end (section
+4.4) and the release of ``fabric_rst_n`` (section 3.3). Both releases pass
 the same locked bench against the same reference model. No run has
 compared their output beats on the same input streams in lockstep
 (Knapweed-DSR Design Review, row Y6). The items are compared below.
@@ -578,8 +582,8 @@ compared their output beats on the same input streams in lockstep
 Item                    Release 1.4                         Release 2.0
 ======================  ==================================  ==================================
 ID                      0x4B44_1212                         0x4B44_1212
-ports, registers,       sections 2 to 8                     the same
-streams and resets
+ports, registers,       sections 2 to 8, but its layout     sections 2 to 8 in the present
+streams and resets      differs in the two points above     layout
 latency bound           3w + 11 cycles                      3w + 11 cycles
 line buffers            two-port macros                     single-port macros holding pixel
                                                             pairs

@@ -712,9 +712,13 @@ fill more than 58% of the fixed core.
 12.6  Building Each Grade
 -------------------------
 
-Every release is built from one checkout, as listed below. The layout
-scripts are release 1.0's, with the grade as a parameter, and their values
-for release 1.0 leave its database as it was.
+Releases 1.0 to 1.4 are built at commit 4c45a21, where ``make signoff``
+builds and signs off every release, and the make targets that sections 12
+to 14 give for them are those of that commit. This checkout builds release
+2.0 alone (section 15.10). At that commit every release is built from one
+checkout, as listed below. The layout scripts are release 1.0's, with the
+grade as a parameter, and their values for release 1.0 leave its database
+as it was.
 
 =======  ==========  ============================  ==========================  ===============================================
 Release  Core clock  Command                       Build folder                Built from
@@ -736,13 +740,14 @@ capture constraints are the same in both grades. The grade's sign-off, own
 checks and hand-off views are made by ``make grade-signoff``,
 ``make grade-checks`` (with ``grade-checks-bad``) and ``make grade-handoff``.
 
-``make signoff`` signs off releases 1.0, 1.1 and 1.2, each with its own
-configuration and checks, and fails if any of them fails. It also compares
-the rebuilt netlists (``1_synth.v`` and ``final.v``) and DEF
-(``final.def``) of all three releases with checksums committed in
-``runs/``, so a change to a script of both grades that moves a release
-shows at once. The sums of releases 1.0 and 1.1 come from run 07, and those
-of release 1.2 from a rebuild at its release commit, equal to run 08's.
+In release 1.2's checkout, ``make signoff`` signs off releases 1.0, 1.1
+and 1.2, each with its own configuration and checks, and fails if any of
+them fails. It also compares the rebuilt netlists (``1_synth.v`` and
+``final.v``) and DEF (``final.def``) of all three releases with checksums
+committed in ``runs/``, so a change to a script of both grades that moves a
+release shows at once. The sums of releases 1.0 and 1.1 come from run 07,
+and those of release 1.2 from a rebuild at its release commit, equal to run
+08's.
 The GDS writer puts the time into each library and cell record, so each
 release's GDS is compared with a sum taken with those time stamps set to
 zero, committed from run 08. Sign-off and the kit's DRC judge the GDS as
@@ -953,16 +958,16 @@ cells, spares included, form a new layout. The targets ``spares-checks``,
 ``spares-checks-bad``, ``spares-kit-drc``, ``spares-handoff`` and
 ``spares-signoff`` serve release 1.3 as the grade's serve release 1.2, and
 the hand-off adds the spare list as ``knapweed_dsr_spares.tsv`` and its map
-as ``knapweed_dsr_spares.png``. CI builds
-release 1.3 through detailed placement with the spare check and its bad
-cases, the floorplan check and the early sign-off.
+as ``knapweed_dsr_spares.png``.
 
-``make signoff`` builds release 1.3 after release 1.2, runs the metal-only
-trial with its bad cases, and runs its checks and kit DRC beside those of
-the older releases. Its sign-off waits until two
-of the other three have ended, or one has and memory has stayed free. The
-whole run took 1 h 46 min in run 09 (Knapweed-DSR Design Review, row T4). The figures of release 1.3 are given in the README and its
-release record.
+In release 1.3's checkout, CI builds release 1.3 through detailed placement
+with the spare check and its bad cases, the floorplan check and the early
+sign-off. ``make signoff`` builds release 1.3 after release 1.2, runs the
+metal-only trial with its bad cases, and runs its checks and kit DRC beside
+those of the older releases. Its sign-off waits until two of the other
+three have ended, or one has and memory has stayed free. The whole run took
+1 h 46 min in run 09 (Knapweed-DSR Design Review, row T4). The figures of
+release 1.3 are given in its release record.
 
 14  Grade ID by Metal-only ECO (Release 1.4)
 ============================================
@@ -1203,8 +1208,9 @@ because the Metal1 pad of each new Via1 lies inside a cell pin, but the
 frozen check counts such a pad as a Metal1 change (row W1). The masks to
 re-spin are those of the per-layer comparison.
 
-``make signoff`` builds and signs off releases 1.0 to 1.4, and runs release
-1.4's own checks, bad cases and kit DRC beside those of the older releases.
+In release 1.4's checkout, ``make signoff`` builds and signs off releases
+1.0 to 1.4, and runs release 1.4's own checks, bad cases and kit DRC beside
+those of the older releases.
 Release 1.3's netlist, DEF and zeroed GDS sums, taken from run 09's layout,
 are now in the checksum files. They are checked by ``make
 spares-checksums`` once release 1.3 has been rebuilt, and release 1.4's
@@ -1234,9 +1240,12 @@ The 11 two-port macros take 1.657 of the 2.17 mm² that release 1.4 places,
 and 115.1 of its 171.7 mW on the workload (run 10). Release 2.0 is a
 cost-down derivative of the 135 MHz grade on a new, smaller die. Each line
 buffer is one single-port macro of twice the width, which holds a line as
-pairs of pixels. Function, registers, ``ID`` (0x4B44_1212), ports, clocks, modes,
-timing limits and latency are release 1.4's. Releases 1.0 to 1.4 stay as
-released, and release 1.4 stays the two-port product.
+pairs of pixels. Function, registers, ``ID`` (0x4B44_1212), ports, clocks,
+modes, timing limits and latency are release 1.4's. Unlike the layouts of
+releases 1.0 to 1.4, the present layout of release 2.0 has the stream
+intake at a stripe end and the timed release of ``fabric_rst_n`` that
+Knapweed-DSR Integration Notes, section 14, names. Releases 1.0 to 1.4
+stay as released, and release 1.4 stays the two-port product.
 
 The RTL is release 1.4's sources with ``line_store`` and
 ``line_buffer_ram`` replaced by the single-port versions in
@@ -1290,7 +1299,7 @@ energy per stored pixel, typical  78.33 pJ        56.53 pJ
 A stored pixel therefore costs 26% less at the slow corner and 28% less at
 the typical corner. On the workload sign-off measured 72.1 mW in the 11
 single-port macros against 115.1 mW in release 1.4's two-port macros, 37%
-less (run 15, section 15.6).
+less (run 18, section 15.6).
 
 The macro's datasheet (section Operation Tables) gives a read with
 ``A_REN`` high and ``A_WEN`` low, a write with ``A_WEN`` high and ``A_REN``
@@ -1330,18 +1339,19 @@ left for wire                                   1.758
 The grade's lead of 1.5 ns (section 12.3) is not needed. At the fast corner
 the read data leave 0.5 ns earlier than on the two-port macro, which lowers
 the lead that their hold allows. The clock tree stage of release 2.0
-therefore aims at a lead of 0.5 ns and fails outside 0.2 to 1.3 ns. On the
-final layout the macros stand 0.47 to 0.53 ns ahead at the slow corner and
-0.20 to 0.24 ns at the fast corner, and the worst read hold is 1.470 ns
-(run 15).
+therefore aims at a lead of 0.5 ns and fails below 0.2 ns at the slow
+corner or above 1.3 ns at the fast corner. In the clock tree stage of the
+final layout the macros stand 0.47 to 0.52 ns ahead at the slow corner and
+0.18 to 0.24 ns at the fast corner, and the worst read hold is 1.420 ns
+(run 18).
 
 The budget above uses the Liberty table, as sign-off does. The flow's own
 timing read the arc at 6.30 ns on the layout of run 14, against 5.17 ns
 from the table for the same load, because the router adds its own sign-off
 margin to the macro's output (Knapweed-DSR Design Review, row Y5). The read
-paths meet under both readings. On the final layout the flow ended routing
-at +0.044 ns, and sign-off's worst setup slack in func at the slow corner
-is +0.711 ns (run 15).
+paths meet under both readings. On the final layout the flow's worst
+setup slack is +0.026 ns after the ECO stage, on a read path, and
+sign-off's worst in func at the slow corner is +0.532 ns (run 18).
 
 15.2  Paired Line Store
 -----------------------
@@ -1422,7 +1432,7 @@ last odd column, a three-way multiplexer and, for a held pair, an 8-bit
 decrement. Stage 0 of the compensated cascades takes the width straight
 from the sequencer in band B, so that path crosses into band M in one cycle
 and ends on ``A_MEN`` and ``A_ADDR`` (Knapweed-DSR Design Review, row Y4).
-It meets timing on the final layout (run 15).
+It meets timing on the final layout (run 18).
 
 Each wrapper adds 66 flops (the even pixel of the pair being gathered, the
 odd pixel of the pair read, and two control flops), and the band address
@@ -1441,8 +1451,10 @@ write addresses registered as well                 +0.35
 The address paths hold little logic, so their hold into the macros is
 thin. On the layout of run 14 the flow gave +0.046 ns in func at the fast
 corner from the north address registers into ``A_ADDR``. On the final
-layout sign-off's worst hold slack over every mode is +0.053 ns (capture
-mode, fast corner), and +0.093 ns in func at the fast corner (run 15). The
+layout the flow's worst hold into the macro inputs is +0.070 ns. Sign-off's
+worst hold slack over every mode is +0.062 ns, the removal check of
+``fabric_rst_n`` at the fast corner, and on a data path +0.084 ns (capture
+mode, fast corner), with +0.085 ns in func at the fast corner (run 18). The
 margin is accepted and listed (Knapweed-DSR Design Review, row Y2).
 
 15.5  Latency
@@ -1452,7 +1464,7 @@ The pipeline of section 4 is unchanged, and so is the bound of 3w + 11
 cycles. The bench's worst latency is 3w + 9 cycles in ``test=sinks`` in
 release 1.4 (run 10), and sign-off's bench gives release 2.0 the same
 (81 of 83 cycles in ``test=sinks``), with a margin of 2 cycles in every run
-(runs 12 and 15). The cycles are listed below with the band in which each
+(runs 12, 15 and 18). The cycles are listed below with the band in which each
 stage works. Band B holds the ingress, sequencer, output stage and
 registers, band M the detector, dilation and density monitor, and band A
 the median networks.
@@ -1484,7 +1496,7 @@ and feeds ``detector_current`` in band M, about 1 mm away through the
 channel. ``stage_1_read`` in band M drives both the median and the write
 data of stage 2 in band A. Sign-off times every crossing on the routed
 layout with propagated clocks and extracted parasitics, and all meet, the
-worst setup slack in func at the slow corner being +0.711 ns (run 15,
+worst setup slack in func at the slow corner being +0.532 ns (run 18,
 Knapweed-DSR Design Review, row Y11). The 2 spare cycles stay free for
 transport registers.
 
@@ -1494,36 +1506,36 @@ transport registers.
 The outline follows from the cell area at 56% and an aspect ratio of 1.5.
 Repair and the spare islands add about 12% to the synthesized cells with
 their scan flops (run 11), so the floorplan sizes the core for that growth
-(``floorplan(cell_growth)`` = 1.12). The figures are derived below. The
-synthesized cell area is that of run 11, and the placed figures are those
-of the final layout (run 15).
+(``floorplan(cell_growth)`` = 1.12). The figures are derived below, from
+the synthesized cell area and the placement of the final layout (run 18).
+The core width is rounded up to whole sites.
 
 ================================================  =================
 Item                                              Value
 ================================================  =================
-synthesized cells with scan flops                 534,960 um²
-the same times 1.12                               599,155 um²
+synthesized cells with scan flops                 536,184 um²
+the same times 1.12                               600,526 um²
 11 macros of 93,181 um²                           1,024,986 um²
-core at 56%                                       2,900,252 um²
-core, 2,086.08 x 1,391.04 um                      2,901,821 um²
-die, 20.16 um and 22.68 um margins                2,126.40 x 1,436.40 um
-die area                                          3,054,361 um²
-placed cells (run 15)                             592,249 um², 55.7%
+core at 56%                                       2,902,700 um²
+core, 2,087.04 x 1,391.04 um                      2,903,156 um²
+die, 20.16 um and 22.68 um margins                2,127.36 x 1,436.40 um
+die area                                          3,055,740 um²
+placed cells                                      594,358 um², 55.8%
 ================================================  =================
 
 Sign-off measured the final layout as below, against the locked goals and
-release 1.4 (run 15).
+release 1.4 (run 18).
 
 ===========================  =================  ===============  =================
 Item                         Release 2.0        Goal or limit    Release 1.4
 ===========================  =================  ===============  =================
-die area                     3,054,361 um²      3,160,000 um²    3,950,892 um²
-synthesized cells            27,557             58,000           23,802
+die area                     3,055,740 um²      3,160,000 um²    3,950,892 um²
+synthesized cells            27,579             58,000           23,802
 synthesized registers        4,836                               3,991
-placed cells                 39,877                              35,797
-cell area                    657,954 um²                         577,534 um²
-utilization, routed          58.0%                               59.2%
-wire                         2,619,945 um                        2,191,423 um
+placed cells                 40,922                              35,797
+cell area                    672,027 um²                         577,534 um²
+utilization, routed          58.5%                               59.2%
+wire                         2,696,705 um                        2,191,423 um
 ===========================  =================  ===============  =================
 
 The die is 22.7% smaller than release 1.4's, against the goal of 20%.
@@ -1535,21 +1547,21 @@ from sign-off on ``test=workload``.
 Item                         Release 2.0    Release 1.4
 ===========================  =============  =============
 macros                       72.1 mW        115.1 mW
-clock tree                   14.1 mW        14.4 mW
-sequential cells             31.5 mW        26.8 mW
-combinational cells          19.8 mW        15.3 mW
-total                        137.5 mW       171.7 mW
+clock tree                   16.7 mW        14.4 mW
+sequential cells             31.4 mW        26.8 mW
+combinational cells          20.6 mW        15.3 mW
+total                        140.9 mW       171.7 mW
 ===========================  =============  =============
 
-Release 2.0 draws 19.9% less than release 1.4 and lies 17.5 mW under the
-locked goal of 155 mW. The macros take 43.0 mW less, and the 845 added
-flops with their clock take about 9 mW more.
+Release 2.0 draws 18.0% less than release 1.4 and lies 14.1 mW under the
+locked goal of 155 mW. The macros take 43.0 mW less, and the cells and the
+clock tree, with 845 more flops, take 12.2 mW more.
 
 15.7  Floorplan
 ---------------
 
 Two macro columns stand at the west and east edges of the core, with a
-central channel of 516.8 um between them over the full height. Six macro
+central channel of 517.76 um between them over the full height. Six macro
 rows in three pairs face three logic bands, listed below from north to
 south with the lower edge of each row. Rows that stand back to back keep
 one cell row (3.78 um) between them.
@@ -1593,12 +1605,13 @@ flops and a region made before it loses them (run 13 found 80 of the 225
 cells outside). It stops 100 um below the halo of row S2, at 20.16 to
 420.16 um east and 22.68 to 252.48 um north, so that the read registers of
 current stage 0 keep their place beside its pins. With the fence up to row
-S2 those read paths lost 0.37 ns and placement ended at −0.369 ns, and with
-the clearance at +0.717 ns (run 15).
+S2 those read paths lost 0.37 ns and placement ended at −0.369 ns (run 15).
+With the clearance, placement of the final layout meets setup (section
+15.10).
 
-The floorplan check passed on the placed and the final database of run 15.
-It found an aspect ratio of 1.48, 55.7% utilization after placement, bands
-of 223.02, 223.02 and 224.76 um, a channel of 516.80 um, all 225 ingress
+The floorplan check passed on the placed and the final database of run 18.
+It found an aspect ratio of 1.48, 55.8% utilization after placement, bands
+of 223.02, 223.02 and 224.76 um, a channel of 517.76 um, all 225 ingress
 cells in the region, the 284 signal pins on their edges, signals up to
 Metal5 and 16 chains of 302 to 303 flops.
 
@@ -1606,28 +1619,29 @@ Metal5 and 16 chains of 302 to 303 flops.
 ----------
 
 The pins stand on three edges, as counted below from the final DEF of
-run 15. Metal1 to Metal4 are blocked over the west macro column, so a stream pin
-at band M would reach the ingress only by a detour of about 1.8 mm. Every
-stream input therefore enters band B beside the ingress, and the joined
-beat crosses to band M after the join (Knapweed-DSR Design Review, row X2).
+run 18. Metal1 to Metal4 are blocked over the west macro column, so a
+stream pin at band M would reach the ingress only by a detour of about
+1.8 mm. Every stream input therefore enters band B beside the ingress, and
+the joined beat crosses to band M after the join (Knapweed-DSR Design
+Review, row X2).
 
 =====  =====  =======  =====================================================
 Edge   Pins   Layer    Signals and span
 =====  =====  =======  =====================================================
 west   111    Metal3   ``cur_*``, ``bwd_*``, ``fwd_*``, y = 154.1 to
                        352.4 um, within band B
-east   37     Metal3   ``out_*``, y = 274.3 to 338.9 um, within band B
+east   37     Metal3   ``out_*``, y = 267.5 to 323.8 um, within band B
 south  96     Metal2   AHB-Lite, ``fabric_clk`` and ``fabric_rst_n``, x =
                        30.2 to 794.4 um, below the free west slot of S1
-south  40     Metal2   scan, ``core_clk`` and ``core_rst_n``, x = 816.5 to
-                       1,310.9 um, at the channel opening
+south  40     Metal2   scan, ``core_clk`` and ``core_rst_n``, x = 815.5 to
+                       1,311.8 um, at the channel opening
 north  0               supply taps only
 =====  =====  =======  =====================================================
 
 Run 11 timed the port paths on the placed layout with ideal clocks. The
 input streams had at least +1.283 ns of setup slack (forward stream) and
 +0.301 ns of hold slack, and the output stream +1.648 ns and +0.447 ns.
-Sign-off's port budgets pass on the final layout (run 15).
+Sign-off's port budgets pass on the final layout (run 18).
 
 15.9  Grid, Taps, Scan and Spares
 ---------------------------------
@@ -1653,10 +1667,10 @@ north and south edges. Their places are given in Knapweed-DSR Integration
 Notes, section 13.
 
 The 4,836 flops form 16 chains of 302 or 303 flops in four groups of
-1,208 to 1,211, stitched after the first global placement. The stagger and
+1,208 to 1,210, stitched after the first global placement. The stagger and
 capture alignment of section 9.2 apply unchanged. The own checks measured
 them with the hold share, both IR loads and the simulations on the final
-layout, as below (run 15). Every bad case of these checks failed as it
+layout, as below (run 18). Every bad case of these checks failed as it
 must.
 
 =======================  ==========================================  ===========
@@ -1664,19 +1678,18 @@ Check                    Figure                                      Limit
 =======================  ==========================================  ===========
 supply taps              12 of 12 on TopMetal1 straps of their rail  all
 scan chains              16 of 302 to 303 flops                      within 10
-stagger                  4.366 ns, the least between groups          2.00 ns
-capture alignment        +0.117 ns, the worst                        0.300 ns
-hold-buffer share        5.21% of the cell area                      8%
-IR drop, workload        1.145% VDD, 0.998% VSS at 1.25 times        2%
-IR drop, shift           0.385% VDD, 0.363% VSS at 1.25 times        2%
-scan simulation          16 chains, 0 wrong, 4,616 of 4,836 flops    0 wrong
-                         observed
-four-state reset         0 wrong of 7,073 samples, RTL and final     0 wrong
-                         netlist
+stagger                  4.464 ns, the least between groups          2.00 ns
+capture alignment        +0.115 ns, the worst                        0.300 ns
+hold-buffer share        6.11% of the cell area                      8%
+IR drop, workload        1.080% VDD, 1.170% VSS at 1.25 times        2%
+IR drop, shift           0.376% VDD, 0.447% VSS at 1.25 times        2%
+scan simulation          16 chains, 0 wrong, 95.7% of the 4,836      0 wrong
+                         flops observed
+four-state reset         0 wrong, RTL and final netlist              0 wrong
 flooded frame            bench passed                                bench
 =======================  ==========================================  ===========
 
-The workload load is the simulated activity of the final netlist, 134.0 mW
+The workload load is the simulated activity of the final netlist, 137.0 mW
 at the typical corner.
 
 The islands follow the recipe of section 13.1 with three more cells: a
@@ -1690,7 +1703,7 @@ on the places listed below, 45 in all with 945 spare cells.
 =========================  =====  ==========================================
 Islands                    Count  Place
 =========================  =====  ==========================================
-grid in bands A, M and B   30     10 columns at the core's 208.6 um pitch,
+grid in bands A, M and B   30     10 columns at the core's 208.7 um pitch,
                                   one row a band
 channel stacks             6      two in the channel beside each stack of
                                   rows (S2 and M2, M1 and N2, N1)
@@ -1703,45 +1716,46 @@ units                      3      centre of the placed cells of
 By region the islands lie 12 in band B, 10 in band M, 10 in band A, 7 in
 the free slot of row S1 and 6 in the channel. The spare check of the final
 layout found 0 faults and measured the largest distance from a logic cell
-to its nearest island as below (run 15). The straight figure is to the
+to its nearest island as below (run 18). The straight figure is to the
 edge of the island's box, and the other is the length of an ECO wire along
 the axes (Knapweed-DSR Design Review, row U2).
 
 =======  ===========  =============  ===================
 Region   Logic cells  Straight (um)  Along the axes (um)
 =======  ===========  =============  ===================
-band B   7,581        126.0          178.1
-band M   10,845       127.2          179.4
-band A   7,499        128.5          181.3
-slot S1  1,720        134.1          177.2
-channel  11,287       148.7          198.8
+band B   7,990        126.0          178.1
+band M   9,372        128.0          180.6
+band A   11,677       128.2          180.9
+slot S1  1,898        133.9          177.0
+channel  9,040        149.0          198.8
 =======  ===========  =============  ===================
 
-Every logic cell thus lies within 148.7 um of an island, against a limit of
+Every logic cell thus lies within 149.0 um of an island, against a limit of
 150 um. Measured to the origin of each island's first cell instead, some
-cells at the east side of the channel lie up to 170 um away (Knapweed-DSR
+cells at the east side of the channel lie up to 173 um away (Knapweed-DSR
 Design Review, row Y8). Every island has a ``core_clk`` leaf with room for
-a load, the farthest 889.8 um away, and the spare report lists the nearest
+a load, the farthest 912.5 um away, and the spare report lists the nearest
 leaf of each tree for each island (row U1).
 
 The metal-only stage of section 14.4 was tried on the final layout with a
-change list of release 2.0's own, traced on its final netlist (run 15). It
+change list of release 2.0's own, traced on its final netlist (run 18). It
 sets the function revision of ``ID`` to 3, so that the block would read
-0x4B44_1312, with the XOR2 of island ``grid_slot_0_0_04`` at the channel
-opening. The XOR2 of the nearest island, ``grid_slot_0_0_03``, cannot
-serve, because its output has no access point among the wires that the
-stage holds (Knapweed-DSR Design Review, row X10). The results are listed
-below, and every bad case of the trial stopped the stage.
+0x4B44_1312, with the XOR2 of island ``unit_registers`` beside the register
+file, about 100 um from the port cells. The XOR2 of the nearest island,
+``grid_slot_0_0_03``, cannot serve, because its output has no access point
+among the wires that the stage holds (Knapweed-DSR Design Review, row X10).
+The results are listed below, and every bad case of the trial stopped the
+stage.
 
 =============================  ============================================
 Item                           Result
 =============================  ============================================
 ``ID`` read back               0x4B44_1212 before, 0x4B44_1312 after
-nets touched                   4, with 708.9 um of new wire
+nets touched                   4, routed again with 299.1 um of wire
 masks changed                  Via1, Metal2, Via2, Metal3, Via3, Metal4
 frozen check, base layers      11 of 11 items pass
-``hrdata[8]`` setup            +3.249 ns in func at the slow corner, with
-                               the router's margins
+``hrdata[8]`` setup            met in func at the slow corner, with the
+                               router's margins
 =============================  ============================================
 
 15.10  Building and Signing Off Release 2.0
@@ -1752,9 +1766,10 @@ Release 2.0 is built by ``make GRADE=135 SPARES=1 MEMORY=1P final`` into
 release 1.0's stage scripts. The settings of the die stand in
 ``flow/settings_1p.tcl``, which the settings read last when the memory is
 single-port (floorplan style ``columns``, rows, regions, pins, macro lead
-and island cells). The default ``MEMORY=2P`` leaves releases 1.0 to 1.4
-byte for byte as released. ``make line-store-test`` runs the directed test
-of both line stores, and ``make line-store-test-bad`` its bad case.
+and island cells). The stage targets stop without these three variables,
+because this checkout builds release 2.0 alone (section 12.6). ``make
+line-store-test`` runs the directed test of both line stores, and ``make
+line-store-test-bad`` its bad case.
 
 Sign-off uses ``signoff/knapweed_dsr_1p.toml`` (``knapweed_dsr-1p``),
 which includes the locked ``signoff/knapweed_dsr_1p.limits.toml``: the
@@ -1763,25 +1778,28 @@ goals of at most 3,160,000 um² of die and 155 mW on the workload. It has no
 frozen table, because the die is new, and its power sources are the twelve
 taps of the integration notes.
 
-The final layout is built from the layout inputs of the fence fix (section
-15.7). Its stage figures are listed below, in func at the slow corner for
-setup and worst over every scene for hold, with the flow's margins until
-sign-off (run 15).
+The final layout is built from the layout inputs of commit 708ea92. Its
+stage figures are listed below, in func at the slow corner for setup and
+worst over every scene for hold, with the flow's margins until sign-off
+(run 18).
 
 ==============  ===================  ==========  ===================
 Stage           Setup, ns            Hold, ns    Hold cells
 ==============  ===================  ==========  ===================
-placement       +0.717
-clock tree      −0.015 (TNS −0.016)  +0.177      1,890
-routing         +0.044               +0.019      640 added
-sign-off        +0.711               +0.053
+placement       +0.691
+clock tree      −0.195 (TNS −0.195)  +0.030      1,929
+routing         −0.021 (TNS −0.042)  −0.039      1,181 added
+ECO             +0.026               +0.033      141 added
+sign-off        +0.532               +0.062
 ==============  ===================  ==========  ===================
 
-Routing leaves no overflow, no router violation and no antenna fault, and
-the ECO stage finds nothing to repair. Sign-off passed all 29 items with
-its record in 41 minutes, the kit's DRC in sign-off with 0 markers and LVS
-among them. The project's own run of the kit's DRC with the SRAM layouts
-inside found 11,264 markers, all of rule ``metal1_pin_Offgrid`` and 1,024
-for each macro, and no marker of any other rule. Its summary lists those
-markers apart, since all lie inside the placed macros, and passes with 0
-markers outside them (Knapweed-DSR Design Review, row X9).
+Routing leaves no overflow, no router violation and no antenna fault. The
+ECO stage repairs the setup and hold misses of func at both corners that
+routing leaves, with 294 cells added, 141 of them for hold, and 358
+resized. Sign-off passed all 29 items with its record in 61 minutes, the
+kit's DRC in sign-off with 0 markers and LVS among them. The project's own
+run of the kit's DRC with the SRAM layouts inside found 11,264 markers, all
+of rule ``metal1_pin_Offgrid`` and 1,024 for each macro, and no marker of
+any other rule. Its summary lists those markers apart, since all lie inside
+the placed macros, and passes with 0 markers outside them (Knapweed-DSR
+Design Review, row X9).
