@@ -1495,14 +1495,17 @@ ci-stream-join:
 	$(MAKE) --no-print-directory stream-join-test stream-join-test-bad
 
 # Bench, mutants, coverage and the lock, by the sign-off tool
-ci-function: $(SINGLE_PORT_DESIGN)
-	signoff run $(SINGLE_PORT_CONFIGURATION) --only $(CI_ITEMS) -j 8 --out build/signoff/ci-function
+CI_FUNCTION_RUN = signoff run $(SINGLE_PORT_CONFIGURATION) --only $(CI_ITEMS) -j 8 --out build/signoff/ci-function
 
-# The sources are written before the function items start, so that the two
-# lines of steps never write them at once.
+ci-function: $(SINGLE_PORT_DESIGN)
+	$(CI_FUNCTION_RUN)
+
+# The sources are written before the function items start, and the items
+# run without a make of their own, because the hash steps of the sources
+# rerun in every make and two of them at once share a temporary file.
 ci: $(SINGLE_PORT_DESIGN)
 	@mkdir -p $(dir $(CI_STEPS_TABLE)); rm -f $(CI_STEPS_TABLE) $(CI_FUNCTION).*; status=0; began=$$(date +%s); \
-	{ if $(MAKE) --no-print-directory -j 1 ci-function > $(CI_FUNCTION).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	{ if $(CI_FUNCTION_RUN) > $(CI_FUNCTION).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  printf '  %-16s %s after %d s\n' ci-function $$verdict $$(( $$(date +%s) - began )) > $(CI_FUNCTION).txt; } & \
 	function=$$!; \
 	for step in $(CI_STEPS); do \
