@@ -211,29 +211,32 @@ Target                              Result
 5  Continuous Integration
 =========================
 
-``.ci/run`` installs what CI needs and runs ``make ci``, which runs the
-steps below one after another, each at four threads or fewer, goes on
-after a failed step and ends with a table of each step's verdict and
-seconds. Each step is also a target of its own. The times were measured
-by ``.ci/run`` with an empty home folder in a clean clone with an empty
-build folder.
+``.ci/run`` installs what CI needs and runs ``make ci``, which writes
+release 2.0's sources, starts the sign-off tool's function items at eight
+threads and runs the other steps beside them one after another, each at
+four threads or fewer. It goes on after a failed step and ends with a
+table of each step's verdict and seconds. Each step is also a target of
+its own. The times below were measured by ``.ci/run`` with an empty home
+folder in a clean clone of commit 3bf6d12 with an empty build folder, in
+12 min 8 s in all.
 
-==================  ==============================================================  =======
-Step                Checks                                                          Seconds
-==================  ==============================================================  =======
-``ci-flow``         the flow through global placement, with its stops               16
-``ci-equivalence``  the global placement's netlist against the RTL                  5
-``ci-early``        sign-off's early run on the global placement's DEF              71
-``ci-floorplan``    floorplan and scan targets on the detailed placement, and       6
-                    their bad case
-``ci-chains``       the chain check on the detailed placement, and its bad input    1
-``ci-line-store``   the line-store test and its bad case                            3
-``ci-function``     the lock, design, bench, mutants and coverage items             1,266
-==================  ==============================================================  =======
+======================  ==============================================================  =======
+Step                    Checks                                                          Seconds
+======================  ==============================================================  =======
+``ci-flow``             the flow through global placement, with its stops               12
+``ci-equivalence``      the global placement's netlist against the RTL                  4
+``ci-early``            sign-off's early run on the global placement's DEF              54
+``ci-floorplan``        floorplan and scan targets on the detailed placement, and       4
+                        their bad case
+``ci-chains``           the chain check on the detailed placement, and its bad input    1
+``ci-reset-release``    the fabric reset release on the global placement, and its       1
+                        bad case
+``ci-line-store``       the line-store test and its bad case                            2
+``ci-stream-join``      the stream join test and its bad case                           1
+``ci-function``         the lock, design, bench, mutants and coverage items, beside     728
+                        the steps above
+======================  ==============================================================  =======
 
-CI misses its aim of 20 minutes. At commit c294daf ``.ci/run`` took
-22 min 53 s, of which ``make ci`` took 22 min 48 s and ``ci-function``
-21 min 6 s. The sign-off tool builds the bench three times, for the bench,
-coverage and mutant items, each build taking 6 to 7 minutes on one thread,
-and at four cores it makes them one after another. The runs themselves take
-about 2 minutes, and all other steps under 2 minutes together.
+The function items set the time. The sign-off tool builds the bench for
+the bench, coverage and mutant items, and the mutant runs take about six
+of the twelve minutes.
