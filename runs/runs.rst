@@ -32,7 +32,8 @@ recorded sign-off. Run 16 is the release run of releases 1.0 to 1.4 and
 project's summary and passed again at de2da1b. Run 17 is the complete
 release run at a371169, every step passed. Run 18 gives release 2.0 laid
 out again from sources mended in two faults that every earlier layout
-keeps.
+keeps. Run 19 is the release run of release 2.0 alone at 2ed9b15, every
+step passed.
 
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -55,6 +56,7 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 16     35be45d   release run       +0.711    0         +0.053     0         0      657,954      `16 Release 2.0 release`_
 17     a371169   release run       +0.711    0         +0.053     0         0      657,954      `17 Final release run`_
 18     708ea92   sign-off, repair  +0.532    0         +0.062     0         0      672,027      `18 Release 2.0 repair`_
+19     2ed9b15   release run       +0.532    0         +0.062     0         0      672,027      `19 Release run`_
 =====  ========  ================  ========  ========  =========  ========  =====  ===========  ========================
 
 .. _01 First synthesis: 01_first_synthesis.rst
@@ -75,3 +77,4 @@ Run    Commit    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC 
 .. _16 Release 2.0 release: 16_release_2_0_release.rst
 .. _17 Final release run: 17_final_release_run.rst
 .. _18 Release 2.0 repair: 18_release_2_0_repair.rst
+.. _19 Release run: 19_release_run.rst
